@@ -1,0 +1,36 @@
+# ondatra_chest sign-off configuration
+
+include = "signoff/ondatra_chest.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/ondatra_chest.v"
+def = "build/final/ondatra_chest.def"
+gds = "build/final/ondatra_chest.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ondatra_chest_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ondatra_chest_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["model/fakeram_256x128.sv"]
+
+# scan chains and their enable are added in the layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flip-flops are swapped for scan twins after the floorplan and stitched after placement"
+
+# raw resets reach only their synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each synchronized into both clock domains"
