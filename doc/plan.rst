@@ -379,7 +379,10 @@ Port budgets inside the block, at 909 ps with 27 ps of uncertainty and 5% derate
      - about 290 ps
 
 The tracker's registers sit within 20 um of their pins on the north edge and reach the fit through a
-second register.
+second register. The requirement counts the tracker's inside share of about 320 ps from the clock pin,
+insertion included, so the tracker port registers are clocked from a short early branch of about 100 ps:
+from the pin an output then has 909 - 590 - 27 - 100 = 192 ps for clock to output and the wire to the
+pin. The second register stage absorbs the skew between that branch and the common level.
 
 Macro clock offset. The macros' clock pins are driven from a branch that arrives about 100 ps ahead of
 the mean register arrival at SS (about 60 ps at FF). The macros need 50 ps of input hold plus 10% derate;
@@ -410,7 +413,8 @@ Clock tree and power
 ``clk_core`` enters on the south edge near the centre and is distributed by a balanced trunk on M5 to M7
 with double width and spacing, then by clock gates placed after the trunk. The targets at SS are about
 250 ps of insertion, 30 ps of skew at the port registers, and 60 ps of slew at every sink at TT. The port
-registers stay on the tree's common level.
+registers stay on the tree's common level, except the tracker's, which hang on an early branch as the
+budgets above require.
 
 Signals route on M1 to M7. The grid has the cells' rails on M1 and M2, straps on M8 and M9, and via stacks
 to the rails and to the macros' M4 supply stripes. The block's supply pins are its M9 straps. Static IR

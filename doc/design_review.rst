@@ -1,0 +1,110 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before the RTL was written, by readers who had no part in
+it. Each row gives a failing case that they showed, its severity, the fix taken into the specification,
+and the test or run that covers it. The bench runs are named as in ``design.json``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With ``out_ready`` only entering a port register, egress learns of a transfer a cycle late and
+       either repeats or drops a subcarrier, or sends one every two cycles; eight beams then need
+       160,192 of 137,500 cycles.
+     - high
+     - ``out_ready`` drives the egress output register's load enable and the FIFO read directly, the
+       one exception to the port-register rule.
+     - bench ``backpressure`` (toggling and random ``out_ready``, no loss or repeat); figure
+       ``slot_cycles`` of ``workload``; the ``out_ready`` paths in placed timing
+   * - R2
+     - The kit's model of ``fakeram_256x128`` ORs each write into the old word, so a second beam
+       through the pilot store reads the OR of both beams.
+     - high
+     - The project's own macro model overwrites and returns an unknown word after a cycle with the
+       enable low; it is named as the macro's model for every simulation.
+     - ``workload``: eight beams with different data through the same addresses, on RTL and netlists
+   * - R3
+     - 30 of the 39 xp33 and xp67 masters that the kit update bans have no legal twin of the same
+       footprint, so a freeze that uses them cannot reach zero banned instances within the ECO's 5%.
+     - high
+     - The frozen dont-use list keeps out every master that the update bans (all 39, and the SLVT
+       AND-OR and OR-AND gates of five or more inputs), and hold is repaired with plain buffers.
+     - the banned-cell count on the frozen netlist and on the ECO database
+   * - R4
+     - Configuration hand-off: a write after a commit waits for a beam start that never comes; a core
+       reset clears a pending commit; a core reset copies a half-written working set.
+     - high
+     - Working, committed, pending and active sets; writes acknowledged at once; a commit offers the
+       committed set by a four-phase handshake; after a reset of either side the committed set is offered
+       again; ``reg_ack`` never waits on ``clk_core``.
+     - bench ``config``: commit with no traffic, commit during a beam, core reset alone with no later
+       commit, core reset with a half-written working set
+   * - R5
+     - Subcarrier 791 (comb offset 0) and subcarrier 0 (offset 1) have a neighbour outside the pilots,
+       which maps to a spare grid word.
+     - high
+     - The neighbour index is clamped to pilots 0 and 395, so the edge subcarrier takes the edge anchor
+       alone.
+     - bench ``shapes``: subcarriers 0, 1, 790 and 791 for both comb offsets
+   * - R6
+     - After one cycle of ``out_ready`` low the FIFO keeps one entry for the rest of the beam, so every
+       later beat leaves after 18 cycles.
+     - medium
+     - Admission counts the subcarriers in the FIFO and in flight, so every beat leaves after exactly 17
+       cycles unless ``out_ready`` falls during its own flight.
+     - bench ``backpressure``: single-cycle and long stalls, the latency rule on every beat; figure
+       ``eq_latency_cycles``
+   * - R7
+     - At three lanes a beat's products straddle cycles and its last subcarrier leaves after 18 cycles;
+       two lanes need 160,192 cycles a slot.
+     - medium
+     - ``LANES`` is 4, one lane per port.
+     - synthesis cell count in the run table; ``eq_latency_cycles`` and ``slot_cycles``
+   * - R8
+     - The residual needs 16 squared magnitudes a pilot; in the four shared multipliers the fit would
+       take 3,960 cycles before fill.
+     - medium
+     - Four dedicated squarers take the pilot power in the derotation pass, and the residual is that
+       power less N times the anchor power, which the grid build computes.
+     - figure ``fit_latency_cycles`` at N = 4 and the smallest group size; the grid words compared bit
+       for bit with the model
+   * - S1
+     - A commit deferred behind a copy in progress loads the working registers as they stand later, so
+       a half-written next set mixes into the committed one.
+     - high
+     - A commit during an offer is refused and reported in STATUS[1]; there is no deferred load.
+     - bench ``config``: a refused commit, a write during the offer, and the repeated commit
+   * - S2
+     - After a core reset in mid-beam the slot buffer continues its stream, and the counters take beat
+       1,001 for pilot 0, so every later beam is shifted.
+     - high
+     - A start-of-beam flag, ``in_sob``; after a core reset ingress discards beats until it.
+     - bench ``resets``: a core reset in mid-beam with the stream continuing; bench ``sideband``
+   * - S3
+     - Holding ingress until the FIFO is empty after any stall costs a pipeline drain (about 17 cycles)
+       per stalled cycle; with ``out_ready`` low one cycle in eight a slot needs about 160,000 cycles.
+     - high
+     - The admission rule of R6 pauses one cycle per subcarrier that the stall left in the FIFO.
+     - bench ``backpressure``: data phase within its data cycles plus the stall cycles and a small
+       constant
+   * - S4
+     - The tracker output budget counted from the mean clock arrival leaves out the insertion delay,
+       which the requirement counts in: from the ``clk_core`` pin only about 42 ps remain at SS.
+     - high
+     - The tracker port registers are clocked from a short early branch, and their budgets are checked
+       from the clock pin as well as from the mean arrival.
+     - open: needs the clock tree; a timing check of the tracker ports from the clock pin on the routed
+       layout
+   * - S5
+     - With one DMRS symbol the residual is always zero and there is no phase to fit.
+     - medium
+     - A one-symbol beam takes the tracker prior as its slope and the noise_one register as its noise;
+       every other beam's noise is at least noise_min.
+     - bench ``shapes``: N = 1 beams
