@@ -157,7 +157,7 @@ r_b as unsigned numbers, with its fields sh and mant.
 
 Combining and rotation. With the port values y_p (12 bits):
 
-- v = sum over p of conj(H_p) y_p, exact (28 bits);
+- v = sum over p of conj(H_p) y_p, exact (29 bits, since all four products can reach 2^25 together);
 - the group's phasor R = ROT(wrap16(icpt_j + slope_j x d(l))), with the line word of group j;
 - w = (v R) >>> 14 for each part (30 bits).
 

@@ -1,0 +1,708 @@
+// Equalizer
+
+module ondatra_equalizer (
+  input  logic                 clk,
+  input  logic                 reset,
+  input  logic                 scan_en,
+  input  ondatra_pkg::config_t active_config,
+  input  logic                 eq_valid,
+  input  logic [191:0]         eq_re,
+  input  logic [8:0]           eq_beat,
+  input  logic [3:0]           eq_symbol,
+  input  logic                 eq_sos,
+  input  logic [3:0]           eq_beam,
+  input  logic                 grid_done,
+  output logic                 data_open,
+  output logic [1:0]           grid_read,
+  output logic [15:0]          grid_address,
+  input  logic [255:0]         grid_rdata,
+  output logic                 eq_idle,
+  output logic                 out_valid,
+  output logic [15:0]          out_i,
+  output logic [15:0]          out_q,
+  output logic [7:0]           out_sinr,
+  output logic [3:0]           out_beam,
+  output logic                 out_sos
+);
+
+  localparam int LANES = ondatra_pkg::LANES;
+  localparam int SLOT_SYMBOLS = ondatra_pkg::SLOT_SYMBOLS;
+  localparam logic [8:0] LAST_BEAT = 9'(ondatra_pkg::BEATS_PER_SYMBOL - 1);
+  localparam logic [7:0] LINE_BASE = 8'd198;
+  localparam int QUEUE_DEPTH = 4;
+  localparam int CORDIC_LATENCY = 16;
+
+  // Stages after the transport registers carry one subcarrier each. Stage 0 interpolates, 1 to 3
+  // are the lanes, 4 and 5 sum the ports, 6 to 8 rotate, 9 and 10 scale, and 11 is the output.
+  localparam int STAGES = 12;
+  localparam int POP_STAGE = 4;
+  localparam int SINR_STAGE = 6;
+  localparam int OUTPUT_STAGE = STAGES - 1;
+
+  typedef struct packed {
+    logic       odd;
+    logic       pair_first;
+    logic       pair_second;
+    logic       group_first;
+    logic       sos;
+    logic [3:0] beam;
+  } beat_t;
+
+  typedef struct packed {
+    logic [15:0] phasor_i;
+    logic [15:0] phasor_q;
+    logic [6:0]  noise_log;
+  } phasor_t;
+
+  // take the noise log in eighths
+  function automatic logic [6:0] log8(input logic [15:0] value);
+    logic [18:0] extended;
+    extended = {value, 3'd0};
+    log8 = '0;
+    for (int h = 0; h < 16; h++) begin
+      if (value[h]) begin
+        log8 = {4'(h), extended[h +: 3]};
+      end
+    end
+  endfunction
+
+  // shift by sh - 26 and saturate
+  function automatic logic [15:0] scale(input logic [41:0] product, input logic [4:0] shift);
+    logic [46:0] extended;
+    logic [46:0] shifted;
+    logic [46:0] differs;
+    logic [46:0] upper;
+    logic [4:0]  right;
+    logic        overflow;
+    extended = {product, 5'd0};
+    right    = 5'd31 - shift;
+    shifted  = 47'(signed'(extended) >>> right);
+    differs  = extended ^ {47{extended[46]}};
+    upper    = {47{1'b1}} << (6'd15 + 6'(right));
+    overflow = |(differs & upper);
+    if (overflow) begin
+      scale = {extended[46], {15{!extended[46]}}};
+    end else begin
+      scale = shifted[15:0];
+    end
+  endfunction
+
+  // mark the DMRS symbols
+  logic [15:0] dmrs_mask;
+
+  always_comb begin
+    dmrs_mask = '0;
+    for (int k = 0; k < 4; k++) begin
+      if (active_config.dmrs_count > 3'(k)) begin
+        dmrs_mask[active_config.dmrs_pos[4*k +: 4]] = 1'b1;
+      end
+    end
+  end
+
+  logic [3:0] reference_position;
+  logic [3:0] group_beats_last;
+  logic [6:0] groups_last;
+
+  assign reference_position = active_config.dmrs_pos[4*active_config.ref_index +: 4];
+  assign group_beats_last   = active_config.group_two ? 4'd11 : 4'd5;
+  assign groups_last        = active_config.group_two ? 7'd32 : 7'd65;
+
+  // prefetch the group phasors
+  logic       prefetch_active;
+  logic       open_pending;
+  logic [3:0] prefetch_symbol;
+  logic [6:0] prefetch_group;
+  logic [2:0] outstanding;
+  logic       symbol_skip;
+  logic       symbol_end;
+  logic       prefetch_issue;
+  logic       phasor_pop;
+  logic       phasor_write;
+
+  assign symbol_skip    = dmrs_mask[prefetch_symbol];
+  assign symbol_end     = symbol_skip | (prefetch_issue & (prefetch_group == groups_last));
+  assign prefetch_issue = prefetch_active & !symbol_skip & (outstanding != 3'(QUEUE_DEPTH)) & !eq_valid;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      prefetch_active <= 1'b0;
+      open_pending         <= 1'b0;
+      data_open       <= 1'b0;
+      prefetch_symbol <= '0;
+      prefetch_group  <= '0;
+      outstanding     <= '0;
+    end else begin
+      data_open <= open_pending & phasor_write;
+
+      if (grid_done) begin
+        open_pending <= 1'b1;
+      end else if (phasor_write) begin
+        open_pending <= 1'b0;
+      end
+
+      if (grid_done) begin
+        prefetch_active <= 1'b1;
+        prefetch_symbol <= '0;
+        prefetch_group  <= '0;
+      end else if (prefetch_active & symbol_end) begin
+        prefetch_group <= '0;
+        if (prefetch_symbol == 4'(SLOT_SYMBOLS - 1)) begin
+          prefetch_active <= 1'b0;
+        end else begin
+          prefetch_symbol <= prefetch_symbol + 4'd1;
+        end
+      end else if (prefetch_issue) begin
+        prefetch_group <= prefetch_group + 7'd1;
+      end
+
+      outstanding <= outstanding + 3'(prefetch_issue) - 3'(phasor_pop);
+    end
+  end
+
+  // capture the line word
+  logic               line_pending;
+  logic               line_bank;
+  logic signed [4:0]  line_distance;
+  logic               line_valid;
+  logic               line_clk;
+  logic [127:0]       line_word;
+  logic signed [15:0] line_slope;
+  logic [15:0]        line_intercept;
+  logic [15:0]        line_noise;
+  logic signed [4:0]  line_distance_held;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      line_pending <= 1'b0;
+      line_valid   <= 1'b0;
+    end else begin
+      line_pending <= prefetch_issue;
+      line_valid   <= line_pending;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (prefetch_issue) begin
+      line_bank     <= prefetch_group[0];
+      line_distance <= signed'(5'({1'b0, prefetch_symbol}) - 5'({1'b0, reference_position}));
+    end
+  end
+
+  ondatra_clock_gate u_clock_gate_line (
+    .clk       (clk),
+    .enable    (line_pending),
+    .scan_en   (scan_en),
+    .gated_clk (line_clk)
+  );
+
+  assign line_word = line_bank ? grid_rdata[255:128] : grid_rdata[127:0];
+
+  always_ff @(posedge line_clk) begin
+    line_slope         <= signed'(line_word[15:0]);
+    line_intercept     <= line_word[31:16];
+    line_noise         <= line_word[47:32];
+    line_distance_held <= line_distance;
+  end
+
+  // compute the group phase
+  logic                      phase_valid;
+  logic                      phase_clk;
+  logic signed [20:0]        phase_offset;
+  logic [15:0]               phase;
+  logic [CORDIC_LATENCY-1:0] cordic_valid;
+  logic [15:0]               cordic_i;
+  logic [15:0]               cordic_q;
+
+  assign phase_offset = line_slope * line_distance_held;
+
+  ondatra_clock_gate u_clock_gate_phase (
+    .clk       (clk),
+    .enable    (line_valid),
+    .scan_en   (scan_en),
+    .gated_clk (phase_clk)
+  );
+
+  always_ff @(posedge phase_clk) begin
+    phase <= line_intercept + phase_offset[15:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      phase_valid  <= 1'b0;
+      cordic_valid <= '0;
+    end else begin
+      phase_valid  <= line_valid;
+      cordic_valid <= {cordic_valid[CORDIC_LATENCY-2:0], phase_valid};
+    end
+  end
+
+  ondatra_cordic_rotate u_cordic (
+    .clk      (clk),
+    .phase    (phase),
+    .phasor_i (cordic_i),
+    .phasor_q (cordic_q)
+  );
+
+  assign phasor_write = cordic_valid[CORDIC_LATENCY-1];
+
+  // An entry takes its noise log when the line word arrives and its phasor when the CORDIC ends.
+  logic [1:0] log_pointer;
+  logic [1:0] write_pointer;
+  logic [1:0] read_pointer;
+  phasor_t    queue [QUEUE_DEPTH];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      log_pointer   <= '0;
+      write_pointer <= '0;
+      read_pointer  <= '0;
+    end else begin
+      log_pointer   <= log_pointer + 2'(line_valid);
+      write_pointer <= write_pointer + 2'(phasor_write);
+      read_pointer  <= read_pointer + 2'(phasor_pop);
+    end
+  end
+
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
+    logic        phasor_clk;
+    logic        log_clk;
+    logic [15:0] stored_i;
+    logic [15:0] stored_q;
+    logic [6:0]  stored_log;
+
+    ondatra_clock_gate u_clock_gate_phasor (
+      .clk       (clk),
+      .enable    (phasor_write & (write_pointer == 2'(entry))),
+      .scan_en   (scan_en),
+      .gated_clk (phasor_clk)
+    );
+
+    ondatra_clock_gate u_clock_gate_log (
+      .clk       (clk),
+      .enable    (line_valid & (log_pointer == 2'(entry))),
+      .scan_en   (scan_en),
+      .gated_clk (log_clk)
+    );
+
+    always_ff @(posedge phasor_clk) begin
+      stored_i <= cordic_i;
+      stored_q <= cordic_q;
+    end
+
+    always_ff @(posedge log_clk) begin
+      stored_log <= log8(line_noise);
+    end
+
+    assign queue[entry] = {stored_i, stored_q, stored_log};
+  end
+
+  // count beats in the group
+  logic [3:0] group_beat;
+  logic       group_first;
+
+  assign group_first = eq_sos | (group_beat == group_beats_last);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      group_beat <= '0;
+    end else if (eq_valid) begin
+      if (group_first) begin
+        group_beat <= '0;
+      end else begin
+        group_beat <= group_beat + 4'd1;
+      end
+    end
+  end
+
+  // read pilots m - c and m + 1 - c
+  logic [9:0] pair_low;
+  logic [9:0] pair_high;
+  logic [7:0] line_address;
+
+  assign pair_low     = {1'b0, eq_beat} - {9'd0, active_config.comb};
+  assign pair_high    = pair_low + 10'd1;
+  assign line_address = LINE_BASE + {2'd0, prefetch_group[6:1]};
+
+  assign grid_read[0]       = eq_valid | (prefetch_issue & !prefetch_group[0]);
+  assign grid_read[1]       = eq_valid | (prefetch_issue & prefetch_group[0]);
+  assign grid_address[7:0]  = eq_valid ? pair_high[8:1] : line_address;
+  assign grid_address[15:8] = eq_valid ? pair_low[8:1] : line_address;
+
+  // classify the beat
+  beat_t beat_in;
+
+  assign beat_in.odd         = eq_beat[0];
+  assign beat_in.pair_first  = active_config.comb & !eq_sos;
+  assign beat_in.pair_second = !active_config.comb & (eq_beat != LAST_BEAT);
+  assign beat_in.group_first = group_first;
+  assign beat_in.sos         = eq_sos;
+  assign beat_in.beam        = eq_beam;
+
+  // carry the beat east
+  logic [1:0]   transport_valid;
+  logic         transport_first_clk;
+  logic         transport_second_clk;
+  logic [191:0] transport_first_re;
+  logic [191:0] transport_second_re;
+  beat_t        transport_first_beat;
+  beat_t        transport_second_beat;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      transport_valid <= '0;
+    end else begin
+      transport_valid <= {transport_valid[0], eq_valid};
+    end
+  end
+
+  ondatra_clock_gate u_clock_gate_transport_first (
+    .clk       (clk),
+    .enable    (eq_valid),
+    .scan_en   (scan_en),
+    .gated_clk (transport_first_clk)
+  );
+
+  ondatra_clock_gate u_clock_gate_transport_second (
+    .clk       (clk),
+    .enable    (transport_valid[0]),
+    .scan_en   (scan_en),
+    .gated_clk (transport_second_clk)
+  );
+
+  always_ff @(posedge transport_first_clk) begin
+    transport_first_re   <= eq_re;
+    transport_first_beat <= beat_in;
+  end
+
+  always_ff @(posedge transport_second_clk) begin
+    transport_second_re   <= transport_first_re;
+    transport_second_beat <= transport_first_beat;
+  end
+
+  // capture the anchors
+  logic         anchor_clk;
+  logic [255:0] anchor_word;
+
+  ondatra_clock_gate u_clock_gate_anchor (
+    .clk       (clk),
+    .enable    (transport_valid[0]),
+    .scan_en   (scan_en),
+    .gated_clk (anchor_clk)
+  );
+
+  always_ff @(posedge anchor_clk) begin
+    anchor_word <= grid_rdata;
+  end
+
+  // track the valid subcarriers
+  logic [STAGES-1:0] stage_valid;
+  logic              subcarrier;
+  logic              channel_load;
+
+  assign channel_load = transport_valid[1] | subcarrier;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      subcarrier  <= 1'b0;
+      stage_valid <= '0;
+    end else begin
+      subcarrier  <= transport_valid[1];
+      stage_valid <= {stage_valid[STAGES-2:0], channel_load};
+    end
+  end
+
+  // The second subcarrier of a beat takes the cycle that the next beat must leave free.
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(eq_valid & transport_valid[0]));
+    end
+  end
+
+  // interpolate the channel
+  beat_t              beat;
+  logic               pair;
+  logic [15:0]        even_code;
+  logic [15:0]        odd_code;
+  logic [15:0]        channel_code;
+  logic signed [13:0] channel_i [LANES];
+  logic signed [13:0] channel_q [LANES];
+  logic [11:0]        sample_i [LANES];
+  logic [11:0]        sample_q [LANES];
+  logic               channel_clk;
+
+  assign beat         = transport_second_beat;
+  assign pair         = subcarrier ? beat.pair_second : beat.pair_first;
+  assign even_code    = anchor_word[127:112];
+  assign odd_code     = anchor_word[255:240];
+
+  always_comb begin
+    if (pair) begin
+      channel_code = (even_code > odd_code) ? even_code : odd_code;
+    end else if (beat.odd) begin
+      channel_code = odd_code;
+    end else begin
+      channel_code = even_code;
+    end
+  end
+
+  ondatra_clock_gate u_clock_gate_channel (
+    .clk       (clk),
+    .enable    (channel_load),
+    .scan_en   (scan_en),
+    .gated_clk (channel_clk)
+  );
+
+  for (genvar port = 0; port < LANES; port++) begin : g_interpolate
+    logic signed [13:0] even_i;
+    logic signed [13:0] even_q;
+    logic signed [13:0] odd_i;
+    logic signed [13:0] odd_q;
+    logic signed [13:0] single_i;
+    logic signed [13:0] single_q;
+    logic signed [14:0] sum_i;
+    logic signed [14:0] sum_q;
+
+    assign even_i   = signed'(anchor_word[28*port +: 14]);
+    assign even_q   = signed'(anchor_word[28*port+14 +: 14]);
+    assign odd_i    = signed'(anchor_word[128+28*port +: 14]);
+    assign odd_q    = signed'(anchor_word[128+28*port+14 +: 14]);
+    assign single_i = beat.odd ? odd_i : even_i;
+    assign single_q = beat.odd ? odd_q : even_q;
+
+    // A single pilot is added to itself, so the halving returns it unchanged.
+    assign sum_i = 15'(pair ? even_i : single_i) + 15'(pair ? odd_i : single_i);
+    assign sum_q = 15'(pair ? even_q : single_q) + 15'(pair ? odd_q : single_q);
+
+    always_ff @(posedge channel_clk) begin
+      channel_i[port] <= sum_i[14:1];
+      channel_q[port] <= sum_q[14:1];
+      sample_i[port]  <= transport_second_re[24*(4*subcarrier+port) +: 12];
+      sample_q[port]  <= transport_second_re[24*(4*subcarrier+port)+12 +: 12];
+    end
+  end
+
+  logic [15:0] interpolated_code;
+  logic [3:0]  interpolated_beam;
+  logic        interpolated_sos;
+  logic        interpolated_first;
+
+  always_ff @(posedge channel_clk) begin
+    interpolated_code  <= channel_code;
+    interpolated_beam  <= beat.beam;
+    interpolated_sos   <= beat.sos & !subcarrier;
+    interpolated_first <= beat.group_first & !subcarrier;
+  end
+
+  // multiply per port
+  logic [26:0] product_i [LANES];
+  logic [26:0] product_q [LANES];
+  logic        lane_enable;
+
+  assign lane_enable = |stage_valid[2:0];
+
+  for (genvar port = 0; port < LANES; port++) begin : g_lane
+    ondatra_lane u_lane (
+      .clk       (clk),
+      .scan_en   (scan_en),
+      .enable    (lane_enable),
+      .channel_i (channel_i[port]),
+      .channel_q (channel_q[port]),
+      .sample_i  (sample_i[port]),
+      .sample_q  (sample_q[port]),
+      .product_i (product_i[port]),
+      .product_q (product_q[port])
+    );
+  end
+
+  // carry the sideband
+  logic pipeline_clk;
+
+  ondatra_clock_gate u_clock_gate_pipeline (
+    .clk       (clk),
+    .enable    (|stage_valid[OUTPUT_STAGE-1:0]),
+    .scan_en   (scan_en),
+    .gated_clk (pipeline_clk)
+  );
+
+  logic [15:0] code_pipe [1:OUTPUT_STAGE-3];
+  logic [4:0]  shift_pipe [OUTPUT_STAGE-2:OUTPUT_STAGE-1];
+  logic [3:0]  beam_pipe [1:OUTPUT_STAGE];
+  logic        sos_pipe [1:OUTPUT_STAGE];
+  logic        first_pipe [1:POP_STAGE];
+  logic [7:0]  sinr_pipe [SINR_STAGE:OUTPUT_STAGE];
+
+  always_ff @(posedge pipeline_clk) begin
+    code_pipe[1]  <= interpolated_code;
+    beam_pipe[1]  <= interpolated_beam;
+    sos_pipe[1]   <= interpolated_sos;
+    first_pipe[1] <= interpolated_first;
+    for (int stage = 2; stage <= OUTPUT_STAGE; stage++) begin
+      beam_pipe[stage] <= beam_pipe[stage-1];
+      sos_pipe[stage]  <= sos_pipe[stage-1];
+    end
+    for (int stage = 2; stage <= OUTPUT_STAGE - 3; stage++) begin
+      code_pipe[stage] <= code_pipe[stage-1];
+    end
+    for (int stage = 2; stage <= POP_STAGE; stage++) begin
+      first_pipe[stage] <= first_pipe[stage-1];
+    end
+    shift_pipe[OUTPUT_STAGE-2] <= code_pipe[OUTPUT_STAGE-3][15:11];
+    shift_pipe[OUTPUT_STAGE-1] <= shift_pipe[OUTPUT_STAGE-2];
+  end
+
+  // sum the ports
+  logic signed [27:0] pair_sum_i [2];
+  logic signed [27:0] pair_sum_q [2];
+  logic signed [28:0] combined_i;
+  logic signed [28:0] combined_q;
+
+  always_ff @(posedge pipeline_clk) begin
+    for (int half = 0; half < 2; half++) begin
+      pair_sum_i[half] <= 28'(signed'(product_i[2*half])) + 28'(signed'(product_i[2*half+1]));
+      pair_sum_q[half] <= 28'(signed'(product_q[2*half])) + 28'(signed'(product_q[2*half+1]));
+    end
+    combined_i <= 29'(pair_sum_i[0]) + 29'(pair_sum_i[1]);
+    combined_q <= 29'(pair_sum_q[0]) + 29'(pair_sum_q[1]);
+  end
+
+  // take the phasor at each group start
+  logic    group_phasor_clk;
+  phasor_t group_phasor;
+
+  assign phasor_pop = stage_valid[POP_STAGE] & first_pipe[POP_STAGE];
+
+  ondatra_clock_gate u_clock_gate_group_phasor (
+    .clk       (clk),
+    .enable    (phasor_pop),
+    .scan_en   (scan_en),
+    .gated_clk (group_phasor_clk)
+  );
+
+  always_ff @(posedge group_phasor_clk) begin
+    group_phasor <= queue[read_pointer];
+  end
+
+  // split the phasor into bytes
+  logic signed [7:0]  phasor_i_high;
+  logic signed [7:0]  phasor_q_high;
+  logic signed [8:0]  phasor_i_low;
+  logic signed [8:0]  phasor_q_low;
+  logic signed [36:0] ii_high;
+  logic signed [36:0] ii_low;
+  logic signed [36:0] qq_high;
+  logic signed [36:0] qq_low;
+  logic signed [36:0] iq_high;
+  logic signed [36:0] iq_low;
+  logic signed [36:0] qi_high;
+  logic signed [36:0] qi_low;
+
+  assign phasor_i_high = signed'(group_phasor.phasor_i[15:8]);
+  assign phasor_q_high = signed'(group_phasor.phasor_q[15:8]);
+  assign phasor_i_low  = signed'({1'b0, group_phasor.phasor_i[7:0]});
+  assign phasor_q_low  = signed'({1'b0, group_phasor.phasor_q[7:0]});
+
+  // rotate in byte parts
+  always_ff @(posedge pipeline_clk) begin
+    ii_high <= combined_i * phasor_i_high;
+    ii_low  <= combined_i * phasor_i_low;
+    qq_high <= combined_q * phasor_q_high;
+    qq_low  <= combined_q * phasor_q_low;
+    iq_high <= combined_i * phasor_q_high;
+    iq_low  <= combined_i * phasor_q_low;
+    qi_high <= combined_q * phasor_i_high;
+    qi_low  <= combined_q * phasor_i_low;
+  end
+
+  // estimate the SINR
+  logic [4:0]        sinr_shift;
+  logic [2:0]        sinr_mantissa;
+  logic signed [9:0] sinr_value;
+
+  assign sinr_shift    = code_pipe[SINR_STAGE-1][15:11];
+  assign sinr_mantissa = code_pipe[SINR_STAGE-1][10:8];
+  assign sinr_value    = 10'sd239 - signed'({2'd0, sinr_shift, 3'd0}) - signed'({7'd0, sinr_mantissa})
+                         - signed'({3'd0, group_phasor.noise_log});
+
+  always_ff @(posedge pipeline_clk) begin
+    if (sinr_value < 0) begin
+      sinr_pipe[SINR_STAGE] <= '0;
+    end else begin
+      sinr_pipe[SINR_STAGE] <= sinr_value[7:0];
+    end
+    for (int stage = SINR_STAGE + 1; stage <= OUTPUT_STAGE; stage++) begin
+      sinr_pipe[stage] <= sinr_pipe[stage-1];
+    end
+  end
+
+  // Drop the low byte of the low sums here, because the high sums have zeros below bit 8.
+  logic signed [37:0] rotated_i_high;
+  logic signed [29:0] rotated_i_low;
+  logic signed [37:0] rotated_q_high;
+  logic signed [29:0] rotated_q_low;
+  logic signed [37:0] rotated_i_low_full;
+  logic signed [37:0] rotated_q_low_full;
+  logic signed [38:0] rotated_i_sum;
+  logic signed [38:0] rotated_q_sum;
+  logic signed [29:0] rotated_i;
+  logic signed [29:0] rotated_q;
+
+  assign rotated_i_low_full = 38'(ii_low) - 38'(qq_low);
+  assign rotated_q_low_full = 38'(iq_low) + 38'(qi_low);
+
+  always_ff @(posedge pipeline_clk) begin
+    rotated_i_high <= 38'(ii_high) - 38'(qq_high);
+    rotated_q_high <= 38'(iq_high) + 38'(qi_high);
+    rotated_i_low  <= rotated_i_low_full[37:8];
+    rotated_q_low  <= rotated_q_low_full[37:8];
+  end
+
+  // join the byte parts
+  assign rotated_i_sum = 39'(rotated_i_high) + 39'(rotated_i_low);
+  assign rotated_q_sum = 39'(rotated_q_high) + 39'(rotated_q_low);
+
+  always_ff @(posedge pipeline_clk) begin
+    rotated_i <= rotated_i_sum[35:6];
+    rotated_q <= rotated_q_sum[35:6];
+  end
+
+  // scale by 2048 + mant in two parts
+  logic signed [6:0]  scale_high;
+  logic signed [6:0]  scale_low;
+  logic signed [35:0] scaled_i_high;
+  logic signed [35:0] scaled_i_low;
+  logic signed [35:0] scaled_q_high;
+  logic signed [35:0] scaled_q_low;
+  logic [41:0]        scaled_i;
+  logic [41:0]        scaled_q;
+
+  assign scale_high = signed'({2'b01, code_pipe[OUTPUT_STAGE-3][10:6]});
+  assign scale_low  = signed'({1'b0, code_pipe[OUTPUT_STAGE-3][5:0]});
+
+  always_ff @(posedge pipeline_clk) begin
+    scaled_i_high <= rotated_i * scale_high;
+    scaled_i_low  <= rotated_i * scale_low;
+    scaled_q_high <= rotated_q * scale_high;
+    scaled_q_low  <= rotated_q * scale_low;
+  end
+
+  // join the scaling parts
+  always_ff @(posedge pipeline_clk) begin
+    scaled_i <= {scaled_i_high, 6'd0} + 42'(scaled_i_low);
+    scaled_q <= {scaled_q_high, 6'd0} + 42'(scaled_q_low);
+  end
+
+  // shift and saturate
+  always_ff @(posedge pipeline_clk) begin
+    out_i <= scale(scaled_i, shift_pipe[OUTPUT_STAGE-1]);
+    out_q <= scale(scaled_q, shift_pipe[OUTPUT_STAGE-1]);
+  end
+
+  assign out_valid = stage_valid[OUTPUT_STAGE];
+  assign out_sinr  = sinr_pipe[OUTPUT_STAGE];
+  assign out_beam  = beam_pipe[OUTPUT_STAGE];
+  assign out_sos   = sos_pipe[OUTPUT_STAGE];
+
+  assign eq_idle = !eq_valid & !(|transport_valid) & !subcarrier & !(|stage_valid) & !prefetch_active
+                   & !open_pending & !line_pending & !line_valid & !phase_valid & !(|cordic_valid);
+
+endmodule
