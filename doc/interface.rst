@@ -216,7 +216,9 @@ output register and the FIFO read directly, so that a subcarrier is offered in e
 ``out_ready`` is high.
 
 Latency. A data beat accepted at edge e has its two subcarriers transferred at edges e + 16 and e + 17
-whenever ``out_ready`` is high at every edge from e + 1 to e + 17. ``out_ready`` low delays the
+whenever ``out_ready`` is high at every edge from e - 1 to e + 17. The window starts before the
+acceptance because ``in_ready`` is a register: admission is decided one edge ahead, so a stall at edge
+e - 1 or e is not yet seen when the beat is accepted. ``out_ready`` low delays the
 subcarriers behind the stall by the stall's length. Admission then pauses for one cycle per subcarrier
 that the stall left in the FIFO, so the next beat admitted again leaves with the fixed latency. No
 subcarrier is lost or repeated, whatever ``out_ready`` does.

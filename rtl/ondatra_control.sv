@@ -1,0 +1,134 @@
+// Core configuration and status
+
+module ondatra_control (
+  input  logic                 clk,
+  input  logic                 reset,
+  input  logic                 reg_reset,
+  input  ondatra_pkg::config_t committed_config,
+  input  logic                 config_offer,
+  output logic                 config_taken,
+  output logic                 status_toggle,
+  output logic [31:0]          status_hold,
+  input  logic                 status_ack,
+  output logic                 core_configured,
+  input  logic                 ingress_idle,
+  input  logic                 eq_idle,
+  input  logic                 beam_accepted,
+  input  logic                 sideband_error,
+  input  logic                 beat_discarded,
+  output ondatra_pkg::config_t active_config,
+  output logic                 config_hold
+);
+
+  // configuration hand-off
+  logic                 offer_seen;
+  logic                 take;
+  logic                 apply;
+  logic                 pending_valid;
+  ondatra_pkg::config_t pending_config;
+
+  ondatra_sync #(
+    .WIDTH (1)
+  ) u_sync_offer (
+    .clk (clk),
+    .d   (config_offer),
+    .q   (offer_seen)
+  );
+
+  assign take  = offer_seen & !config_taken & !reg_reset;
+  assign apply = pending_valid & ingress_idle & eq_idle;
+
+  always_ff @(posedge clk) begin
+    if (reset | reg_reset) begin
+      config_taken  <= 1'b0;
+      pending_valid <= 1'b0;
+    end else begin
+      if (take) begin
+        config_taken <= 1'b1;
+      end else if (!offer_seen) begin
+        config_taken <= 1'b0;
+      end
+
+      if (take) begin
+        pending_valid <= 1'b1;
+      end else if (apply) begin
+        pending_valid <= 1'b0;
+      end
+    end
+  end
+
+  // a register reset keeps the active set
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      core_configured <= 1'b0;
+    end else if (apply) begin
+      core_configured <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      pending_config <= committed_config;
+    end
+
+    if (apply) begin
+      active_config <= pending_config;
+    end
+  end
+
+  assign config_hold = !core_configured | pending_valid;
+
+  // status counters
+  logic [15:0] beams;
+  logic [7:0]  sideband_errors;
+  logic [7:0]  discarded_beats;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      beams           <= 16'd0;
+      sideband_errors <= 8'd0;
+      discarded_beats <= 8'd0;
+    end else begin
+      if (beam_accepted) begin
+        beams <= beams + 16'd1;
+      end
+
+      if (sideband_error & (sideband_errors != 8'hFF)) begin
+        sideband_errors <= sideband_errors + 8'd1;
+      end
+
+      if (beat_discarded & (discarded_beats != 8'hFF)) begin
+        discarded_beats <= discarded_beats + 8'd1;
+      end
+    end
+  end
+
+  // status crossing to the register port
+  logic ack_seen;
+  logic refresh;
+
+  ondatra_sync #(
+    .WIDTH (1)
+  ) u_sync_status_ack (
+    .clk (clk),
+    .d   (status_ack),
+    .q   (ack_seen)
+  );
+
+  assign refresh = ack_seen == status_toggle;
+
+  always_ff @(posedge clk) begin
+    if (reset | reg_reset) begin
+      status_toggle <= 1'b0;
+    end else if (refresh) begin
+      status_toggle <= !status_toggle;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (refresh & !reset & !reg_reset) begin
+      status_hold <= {discarded_beats, sideband_errors, beams};
+    end
+  end
+
+endmodule

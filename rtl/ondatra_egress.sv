@@ -1,0 +1,164 @@
+// Egress FIFO
+
+module ondatra_egress (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        scan_en,
+  input  logic        admit,
+  output logic        admit_ok,
+  input  logic        eq_valid,
+  input  logic [15:0] eq_i,
+  input  logic [15:0] eq_q,
+  input  logic [7:0]  eq_sinr,
+  input  logic [3:0]  eq_beam,
+  input  logic        eq_sos,
+  output logic        out_valid,
+  input  logic        out_ready,
+  output logic [15:0] out_i,
+  output logic [15:0] out_q,
+  output logic [7:0]  out_sinr,
+  output logic [3:0]  out_beam,
+  output logic        out_sos
+);
+
+  localparam int DEPTH = ondatra_pkg::EGRESS_DEPTH;
+  localparam int WORD_BITS = 45;
+
+  // A beat accepted at edge e leaves on time when at most 15 earlier subcarriers are still
+  // outstanding after edge e. The count lags the acceptance by two edges, so the limit
+  // leaves room for one beat that the count has not seen yet.
+  localparam logic [4:0] ADMIT_LIMIT = 5'd15;
+
+  // transfer and load conditions
+  logic                 transfer;
+  logic                 load;
+  logic                 fifo_empty;
+  logic                 has_word;
+  logic                 fifo_read;
+  logic                 fifo_write;
+  logic [WORD_BITS-1:0] eq_word;
+  logic [WORD_BITS-1:0] head_word;
+  logic [WORD_BITS-1:0] next_word;
+  logic [WORD_BITS-1:0] fifo_word [DEPTH];
+  logic [4:0]           write_pointer;
+  logic [4:0]           read_pointer;
+  logic [4:0]           fifo_count;
+
+  assign eq_word    = {eq_sos, eq_beam, eq_sinr, eq_q, eq_i};
+  assign transfer   = out_valid & out_ready;
+  assign load       = out_ready | !out_valid;
+  assign fifo_empty = fifo_count == 5'd0;
+  assign has_word   = !fifo_empty | eq_valid;
+  assign fifo_read  = load & !fifo_empty;
+  assign fifo_write = eq_valid & !(load & fifo_empty);
+
+  // select the head entry by comparison, so that unused pointer values read zero
+  always_comb begin
+    head_word = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (read_pointer == 5'(entry)) begin
+        head_word = fifo_word[entry];
+      end
+    end
+  end
+
+  assign next_word = fifo_empty ? eq_word : head_word;
+
+  // storage, one clock gate per entry
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic                 entry_clk;
+    logic                 entry_write;
+    logic [WORD_BITS-1:0] word;
+
+    // write every arriving word at the write pointer, and advance the pointer only when the word stays
+    assign entry_write = eq_valid & (write_pointer == 5'(entry));
+
+    ondatra_clock_gate u_clock_gate_entry (
+      .clk       (clk),
+      .enable    (entry_write),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word <= eq_word;
+    end
+
+    assign fifo_word[entry] = word;
+  end
+
+  // pointers and fill
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_pointer <= 5'd0;
+      read_pointer  <= 5'd0;
+      fifo_count    <= 5'd0;
+    end else begin
+      if (fifo_write) begin
+        if (write_pointer == 5'(DEPTH - 1)) begin
+          write_pointer <= 5'd0;
+        end else begin
+          write_pointer <= write_pointer + 5'd1;
+        end
+      end
+
+      if (fifo_read) begin
+        if (read_pointer == 5'(DEPTH - 1)) begin
+          read_pointer <= 5'd0;
+        end else begin
+          read_pointer <= read_pointer + 5'd1;
+        end
+      end
+
+      if (fifo_write & !fifo_read) begin
+        fifo_count <= fifo_count + 5'd1;
+      end else if (fifo_read & !fifo_write) begin
+        fifo_count <= fifo_count - 5'd1;
+      end
+    end
+  end
+
+  // output register
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      out_valid <= 1'b0;
+    end else if (load) begin
+      out_valid <= has_word;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load & has_word) begin
+      {out_sos, out_beam, out_sinr, out_q, out_i} <= next_word;
+    end
+  end
+
+  // admission count
+  logic       admit_seen;
+  logic [4:0] outstanding;
+  logic [4:0] outstanding_held;
+  logic       held_ok;
+  logic       moved_ok;
+
+  assign outstanding_held = admit_seen ? outstanding + 5'd2 : outstanding;
+  assign held_ok          = outstanding_held <= ADMIT_LIMIT;
+  assign moved_ok         = outstanding_held <= ADMIT_LIMIT + 5'd1;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      admit_seen  <= 1'b0;
+      outstanding <= 5'd0;
+      admit_ok    <= 1'b0;
+    end else begin
+      admit_seen <= admit;
+      if (transfer) begin
+        outstanding <= outstanding_held - 5'd1;
+        admit_ok    <= moved_ok;
+      end else begin
+        outstanding <= outstanding_held;
+        admit_ok    <= held_ok;
+      end
+    end
+  end
+
+endmodule
