@@ -1,0 +1,22 @@
+# Tool commands for the Makefile
+
+# Synthesis
+SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
+SYNTH_RUN = gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl
+
+# Layout
+PNR_VERSION := $(shell laypnr -version 2>/dev/null)
+PNR_RUN = laypnr -exit
+
+# Equivalence
+EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
+EQUIV_SCRIPT := tools/eqcheck.sh
+EQUIV_RUN = $(EQUIV_SCRIPT)
+
+# Check that every tool is installed, so that no step passes without its tool
+tools-present:
+	@test -n "$(SYNTH_VERSION)" || { echo "synthesis tool missing"; exit 1; }
+	@test -n "$(PNR_VERSION)" || { echo "layout tool missing"; exit 1; }
+	@test -n "$(EQUIV_VERSION)" || { echo "equivalence tool missing"; exit 1; }
+
+.PHONY: tools-present
