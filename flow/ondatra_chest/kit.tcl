@@ -1,0 +1,83 @@
+# ondatra_chest kit views and checks for every layout step
+
+source $::env(FLOW_DIR)/setup.tcl
+
+# Apply a known fault to the settings, to show that the flow stops on it
+if {[info exists ::env(FLOW_FAULT_SETTINGS)]} {
+    puts "flow: applying the fault of $::env(FLOW_FAULT_SETTINGS)"
+    source $::env(FLOW_FAULT_SETTINGS)
+}
+
+# Threads
+set_thread_count $::env(THREADS)
+
+# Technology, cells and SRAM
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+}
+foreach liberty $::env(PNR_LIBS) {
+    read_liberty $liberty
+}
+
+# Make a query that matches nothing an error, so that no constraint is dropped in silence
+foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+    rename ::$query ::flow_unchecked_$query
+    proc ::$query {args} [string map [list QUERY $query] {
+        set found [::flow_unchecked_QUERY {*}$args]
+        if {![llength $found] && "-quiet" ni $args} {
+            error "QUERY $args matches nothing"
+        }
+        return $found
+    }]
+}
+
+# Read the layout's dont-use list: every barred cell of the libraries read, but the scan twins,
+# which the swap brings in
+proc read_dont_use {path} {
+    set barred {}
+    set channel [open $path r]
+    foreach line [split [read $channel] \n] {
+        lassign [split $line \t] cell classes
+        if {$cell ne "" && $classes ne "platform:SDF*" && [llength [get_lib_cells -quiet */$cell]]} {
+            lappend barred $cell
+        }
+    }
+    close $channel
+    return $barred
+}
+
+# Stop on unconstrained endpoints, unclocked registers and loops
+proc check_constraints {report} {
+    check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $report
+    set channel [open $report r]
+    set text [string trim [read $channel]]
+    close $channel
+    if {$text ne ""} {
+        puts $text
+        error "constraints leave gaps, see $report"
+    }
+    puts "constraints: every endpoint constrained"
+}
+
+# Stop on a supply pin off its net, or a supply net whose shapes are not all joined;
+# give -floorplanning before the cells are placed
+proc check_supplies {args} {
+    global_connect
+    set unconnected 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type in {POWER GROUND} && ([$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne $type)} {
+                puts "supplies: [$inst getName]/[[$iterm getMTerm] getName] is not on a $type net"
+                incr unconnected
+            }
+        }
+    }
+    if {$unconnected} {
+        error "$unconnected supply pins are unconnected"
+    }
+    check_power_grid -net VDD {*}$args
+    check_power_grid -net VSS {*}$args
+    puts "supplies: every supply pin connected"
+}

@@ -1,0 +1,51 @@
+# ondatra_chest power grid
+
+# Supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Cell rails on M1 and M2; the M9 straps are the block's supply pins
+lassign $flow_rail_layers rail_low rail_high
+lassign $flow_strap_layers strap_low strap_high
+define_pdn_grid -name core -voltage_domains CORE -pins $strap_high
+add_pdn_stripe -grid core -layer $rail_low -width $flow_rail_width -followpins
+add_pdn_stripe -grid core -layer $rail_high -width $flow_rail_width -followpins
+
+# Put a VDD and VSS pair of M9 straps in each SRAM channel, over each SRAM and behind each
+# pair, because the short rows in the channels reach no other strap
+set pair_pitch [expr {$pair_width + $pair_gap}]
+set strap_pitch [expr {$pair_pitch / 4}]
+set strap_offset [expr {fmod([lindex $channel_centres 0] - $margin - $strap_set / 2, $strap_pitch)}]
+add_pdn_stripe -grid core -layer $strap_high -width $flow_strap_width -spacing $flow_strap_spacing \
+    -pitch $strap_pitch -offset $strap_offset
+
+# Give each end of the SRAM row that keeps its rows a strap pair of its own
+foreach centre $end_straps {
+    add_pdn_stripe -grid core -layer $strap_high -width $flow_strap_width -spacing $flow_strap_spacing \
+        -pitch $core_width -offset [expr {$centre - $margin - $strap_set / 2}] -number_of_straps 1
+}
+
+# Join the rails, and stack vias from the M2 rails to the M9 straps. Two cut columns keep
+# each stack to a few tracks of M3 to M7.
+add_pdn_connect -grid core -layers [list $rail_low $rail_high]
+add_pdn_connect -grid core -layers [list $rail_high $strap_high] -max_columns 2
+
+# Straps over each SRAM on M5 and M8, joined to its M4 supply pins and to the M9 straps.
+# M8 stays over the SRAMs, because an M8 strap over the rows would cut the other net's
+# rails beneath it off their via stacks.
+define_pdn_grid -macro -name sram -cells $flow_macro_master -voltage_domains CORE \
+    -halo [list $flow_macro_halo $flow_macro_halo $flow_macro_halo $flow_macro_halo]
+add_pdn_stripe -grid sram -layer $flow_macro_strap_layer -width $flow_macro_strap_width \
+    -pitch $flow_macro_strap_pitch -offset [expr {$flow_macro_strap_pitch / 4}]
+add_pdn_stripe -grid sram -layer $strap_low -width $flow_strap_width -pitch $flow_strap_pitch \
+    -offset [expr {$flow_strap_pitch / 4}]
+add_pdn_connect -grid sram -layers [list M4 $flow_macro_strap_layer]
+add_pdn_connect -grid sram -layers [list $flow_macro_strap_layer $strap_low]
+
+# Space the M8 to M9 cuts as the rule deck asks, wider than the via rule would
+add_pdn_connect -grid sram -layers [list $strap_low $strap_high] -cut_pitch 0.114
+
+# Build the grid
+pdngen

@@ -1,0 +1,51 @@
+# ondatra_chest placement
+
+source $::env(FLOW_DIR)/kit.tcl
+
+# Floorplan and constraints
+read_db $::env(FLOORPLAN_DIR)/$::env(TOP).odb
+set flow_scan_en_free 1
+read_sdc $::env(FUNC_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use [read_dont_use $::env(SYNTH_DIR)/dont_use.txt]
+set_routing_layers -signal [join $flow_signal_layers -] -clock [join $flow_clock_layers -]
+
+# Global placement
+global_placement -timing_driven -density $flow_place_density
+
+# Scan chains by location
+source $::env(FLOW_DIR)/scan_stitch.tcl
+check_constraints $::env(PLACE_DIR)/constraints.rpt
+
+# Buffer the scan enable and other wide nets, and repair slew and load
+estimate_parasitics -placement
+repair_design
+
+# Detailed placement
+detailed_placement
+check_placement -verbose
+
+# Stop on a new cell off the supplies
+check_supplies
+
+# Timing at the slow corner, with ideal clocks
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 10 -format summary > $::env(PLACE_DIR)/setup_summary.rpt
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} > $::env(PLACE_DIR)/setup_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(PLACE_DIR)/electrical.rpt
+puts [format "place: setup WNS %.1f ps, TNS %.1f ps" [sta::worst_slack -max] [sta::total_negative_slack -max]]
+
+# Layout for sign-off and pictures, and the netlist
+write_db $::env(PLACE_DIR)/$::env(TOP).odb
+write_def $::env(PLACE_DIR)/$::env(TOP).def
+write_verilog -remove_cells $flow_tap_master $::env(PLACE_DIR)/$::env(TOP).v
+
+# Functional netlist for comparison with the RTL, without the scan outputs that the RTL ties low
+set block [ord::get_db_block]
+for {set index 0} {$index < $flow_scan_chains} {incr index} {
+    set bterm [$block findBTerm "scan_out\[$index\]"]
+    $bterm disconnect
+    odb::dbBTerm_destroy $bterm
+}
+write_verilog -remove_cells $flow_tap_master $::env(PLACE_DIR)/$::env(TOP)_functional.v
+puts "place: done"

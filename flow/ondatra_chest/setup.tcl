@@ -1,0 +1,50 @@
+# ondatra_chest layout settings
+
+# Floorplan
+set flow_utilization 0.52
+set flow_aspect_ratio 1.45
+set flow_core_margin 4.32
+set flow_row_height 0.27
+set flow_site asap7sc7p5t
+set flow_site_width 0.054
+
+# SRAM row, west to east along the south core edge, in pin-facing pairs
+set flow_macro_master fakeram_256x128
+set flow_macro_order {pilot 0 pilot 1 pilot 2 pilot 3 pilot 4 pilot 5 pilot 6 pilot 7 grid 0 grid 1}
+set flow_macro_channel 10.0
+set flow_macro_halo 1.08
+
+# Well taps
+set flow_tap_master TAPCELL_ASAP7_75t_L
+set flow_tap_distance 20
+set flow_tap_rule 30
+
+# Pins by name prefix and die edge
+set flow_pin_edges {in_ left out_ right trk_ top reg_ bottom scan_ bottom clk_ bottom rst_ bottom}
+set flow_pin_layer_horizontal M4
+set flow_pin_layer_vertical M5
+set flow_clock_pin clk_core
+
+# Power grid
+set flow_rail_layers {M1 M2}
+set flow_rail_width 0.018
+set flow_strap_layers {M8 M9}
+set flow_strap_width 1.2
+set flow_strap_spacing 1.0
+set flow_strap_pitch 10.8
+set flow_macro_strap_layer M5
+set flow_macro_strap_width 0.12
+set flow_macro_strap_pitch 3.36
+
+# Routing
+set flow_signal_layers {M2 M7}
+set flow_clock_layers {M4 M7}
+set flow_supply_layers {M8 M9}
+
+# Placement
+set flow_place_density 0.62
+
+# Scan
+set flow_scan_chains 16
+set flow_scan_reg_chain 15
+set flow_scan_sync_pattern {sync_first|sync_second|u_sync}
