@@ -219,8 +219,10 @@ Latency. A data beat accepted at edge e has its two subcarriers transferred at e
 whenever ``out_ready`` is high at every edge from e - 1 to e + 17. The window starts before the
 acceptance because ``in_ready`` is a register: admission is decided one edge ahead, so a stall at edge
 e - 1 or e is not yet seen when the beat is accepted. ``out_ready`` low delays the
-subcarriers behind the stall by the stall's length. Admission then pauses for one cycle per subcarrier
-that the stall left in the FIFO, so the next beat admitted again leaves with the fixed latency. No
+subcarriers behind the stall by the stall's length. Admission then pauses for about one cycle per
+subcarrier that the stall left in the FIFO, so the next beat admitted again leaves with the fixed
+latency. Because the admission count sees a transfer two edges late, each stall can cost at most one
+cycle more than its length. No
 subcarrier is lost or repeated, whatever ``out_ready`` does.
 
 Tracker
@@ -272,7 +274,8 @@ is high while the register port is in reset is answered after the reset ends.
    * - 0x03
      - CORE_STATUS
      - R
-     - [15:0] beams accepted (wraps); [23:16] sideband errors (saturates at 255); [31:24] discarded beats
+     - [15:0] beams accepted, counted when a beam's last data beat is accepted (wraps); [23:16] sideband
+       errors (saturates at 255); [31:24] discarded beats
        (saturates at 255); all cleared by a core reset
      - 0
    * - 0x04
@@ -346,7 +349,10 @@ that carries on mid-beam resynchronizes at its next beam.
 set to the core. The core keeps running on its active set and applies the reset set at its next beam
 boundary. Beats, subcarriers and reports in flight are not affected.
 
-Both together do both. No port accepts a transfer while the logic behind it is in reset.
+Both together do both. No port accepts a transfer while the logic behind it is in reset: from the
+third edge of its own clock after a reset reaches the pin until the reset ends, ``in_ready``,
+``out_valid``, ``trk_report_valid`` and ``reg_ack`` are low, and ``trk_prior_valid`` and ``reg_req`` are
+ignored.
 
 Shared resources
 ----------------

@@ -1,0 +1,1658 @@
+// Channel estimator top-level testbench
+
+`timescale 1ns / 1ps
+
+module ondatra_chest_tb;
+
+  import ondatra_chest_model::*;
+
+  localparam real REG_PERIOD_NS = 10.0;
+  localparam real PI = 3.14159265358979;
+  localparam int READY_HIGH = 0;
+  localparam int READY_TOGGLE = 1;
+  localparam int READY_RANDOM = 2;
+  localparam int READY_LOW = 3;
+  localparam int MAX_REPORTED = 20;
+  localparam int PHASE_SLACK = 40;
+  localparam int SETTLED_DRAIN = 48;
+  localparam real CHANGE_GUARD_NS = 200.0;
+
+  typedef struct packed {
+    logic [191:0] data;
+    logic [5:0] phase;
+    logic sob;
+    logic dmrs;
+    logic [3:0] beam;
+  } ingress_beat;
+
+  typedef struct {
+    int value_i;
+    int value_q;
+    int sinr;
+    int beam;
+    bit sos;
+    longint accept_edge;
+    int half;
+    int beam_number;
+    int symbol;
+    int beat;
+    int comb;
+    bit last;
+  } egress_entry;
+
+  typedef struct {
+    int beam;
+    int slope;
+    int noise;
+    int beam_number;
+  } report_entry;
+
+  typedef struct {
+    real amplitude [4];
+    real phase [4];
+    real delay [4];
+    int drift;
+    real noise;
+  } channel_model;
+
+  typedef struct {
+    longint sample_edge;
+    int index;
+    int slope;
+  } prior_event;
+
+  typedef struct {
+    int beam_number;
+    int offset;
+    int index;
+    int slope;
+  } prior_trigger;
+
+  // connect the design
+  logic clk_core;
+  logic clk_reg;
+  logic rst_core_n;
+  logic rst_reg_n;
+  logic in_valid;
+  logic in_ready;
+  logic [191:0] in_data;
+  logic [5:0] in_phase;
+  logic in_sob;
+  logic in_dmrs;
+  logic [3:0] in_beam;
+  logic out_valid;
+  logic out_ready;
+  logic [15:0] out_i;
+  logic [15:0] out_q;
+  logic [7:0] out_sinr;
+  logic [3:0] out_beam;
+  logic out_sos;
+  logic trk_prior_valid;
+  logic [3:0] trk_prior_beam;
+  logic [15:0] trk_prior_slope;
+  logic trk_report_valid;
+  logic [3:0] trk_report_beam;
+  logic [15:0] trk_report_slope;
+  logic [15:0] trk_report_noise;
+  logic reg_req;
+  logic reg_write;
+  logic [7:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic scan_en;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  ondatra_chest dut (
+    .clk_core         (clk_core),
+    .clk_reg          (clk_reg),
+    .rst_core_n       (rst_core_n),
+    .rst_reg_n        (rst_reg_n),
+    .in_valid         (in_valid),
+    .in_ready         (in_ready),
+    .in_data          (in_data),
+    .in_phase         (in_phase),
+    .in_sob           (in_sob),
+    .in_dmrs          (in_dmrs),
+    .in_beam          (in_beam),
+    .out_valid        (out_valid),
+    .out_ready        (out_ready),
+    .out_i            (out_i),
+    .out_q            (out_q),
+    .out_sinr         (out_sinr),
+    .out_beam         (out_beam),
+    .out_sos          (out_sos),
+    .trk_prior_valid  (trk_prior_valid),
+    .trk_prior_beam   (trk_prior_beam),
+    .trk_prior_slope  (trk_prior_slope),
+    .trk_report_valid (trk_report_valid),
+    .trk_report_beam  (trk_report_beam),
+    .trk_report_slope (trk_report_slope),
+    .trk_report_noise (trk_report_noise),
+    .reg_req          (reg_req),
+    .reg_write        (reg_write),
+    .reg_addr         (reg_addr),
+    .reg_wdata        (reg_wdata),
+    .reg_ack          (reg_ack),
+    .reg_rdata        (reg_rdata),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out)
+  );
+
+  // hold run options
+  string test_name;
+  int seed;
+  real period_ns;
+  real core_high_ns;
+  real core_low_ns;
+  real reset_length_ns;
+  real watchdog_ns;
+  int errors;
+  bit finished;
+  int unsigned ready_state;
+
+  // track the core side
+  longint core_edge;
+  int core_reset_edges;
+  longint last_ready_low_edge;
+  longint last_valid_low_edge;
+  longint first_accept_edge;
+  longint last_transfer_edge;
+  int max_fit_latency;
+  int max_eq_latency;
+  int band_edge_matches [2];
+  int ready_mode;
+  int ready_percent;
+  ingress_beat ingress_queue [$];
+  egress_entry expected_egress [$];
+  report_entry expected_reports [$];
+  prior_event prior_plan [$];
+  prior_trigger prior_triggers [$];
+  int late_flagged_serial;
+  int head_serial;
+  bit hold_pending;
+  logic [15:0] held_i;
+  logic [15:0] held_q;
+  logic [7:0] held_sinr;
+  logic [3:0] held_beam;
+  logic held_sos;
+
+  // model the core state
+  bit reference_in_beam;
+  int reference_position;
+  beam_settings next_settings;
+  beam_settings current_settings;
+  int current_beam_index;
+  int current_beam_number;
+  beam_samples current_samples;
+  beam_fit current_fit;
+  int slot_of_symbol [SYMBOLS];
+  int prior_table [PRIOR_ENTRIES];
+  int beams_accepted;
+  int sideband_errors;
+  int discarded_beats;
+  longint last_dmrs_edge;
+  bit fit_waiting;
+  int last_report_number;
+  bit data_phase_active;
+  longint first_data_edge;
+  longint previous_data_edge;
+  int data_beats_seen;
+  int phase_stalls;
+  int phase_stall_starts;
+  int phase_gaps;
+  int matched_by_beam [int];
+  int fit_latency_by_beam [int];
+  real settings_change_time;
+
+  // model the register state
+  config_words working_words;
+  config_words committed_words;
+  bit refused_sticky;
+  int reg_reset_count;
+  real reg_release_time;
+  real core_release_time;
+  int reg_reset_edges;
+  int reg_idle_edges;
+
+  // draw out_ready patterns
+  function automatic int unsigned next_ready_random();
+    ready_state = ready_state ^ (ready_state << 13);
+    ready_state = ready_state ^ (ready_state >> 17);
+    ready_state = ready_state ^ (ready_state << 5);
+    return ready_state;
+  endfunction
+
+  // Stimulus source: REs from a random channel per beam and port, with drift and noise.
+  class beam_source;
+    int unsigned state;
+    ingress_beat beats [$];
+
+    function new(int unsigned seed_value);
+      state = 32'h9E37_79B9 ^ (seed_value * 32'h0100_0193);
+      if (state == 0) begin
+        state = 1;
+      end
+    endfunction
+
+    function int unsigned next();
+      state = state ^ (state << 13);
+      state = state ^ (state >> 17);
+      state = state ^ (state << 5);
+      return state;
+    endfunction
+
+    function int below(int limit);
+      return int'(next() % limit);
+    endfunction
+
+    function int between(int low, int high);
+      return low + below(high - low + 1);
+    endfunction
+
+    function real fraction();
+      return real'(next()) / 4294967296.0;
+    endfunction
+
+    function channel_model channel(real strength, int drift_limit);
+      channel_model made;
+      for (int p = 0; p < PORTS; p++) begin
+        made.amplitude[p] = strength * (0.5 + 0.5 * fraction());
+        made.phase[p] = 2.0 * PI * fraction();
+        made.delay[p] = (fraction() - 0.5) * 0.02;
+      end
+      made.drift = between(-drift_limit, drift_limit);
+      made.noise = strength * (0.01 + 0.06 * fraction());
+      return made;
+    endfunction
+
+    function int clip12(real value);
+      int rounded;
+      rounded = int'($floor(value + 0.5));
+      return (rounded > 2047) ? 2047 : (rounded < -2048) ? -2048 : rounded;
+    endfunction
+
+    // receive one RE
+    function logic [23:0] received(channel_model made, int port, int subcarrier, real drift_angle, real symbol_i, real symbol_q);
+      real angle;
+      real channel_i;
+      real channel_q;
+      int value_i;
+      int value_q;
+      angle = made.phase[port] + made.delay[port] * subcarrier + drift_angle;
+      channel_i = made.amplitude[port] * $cos(angle);
+      channel_q = made.amplitude[port] * $sin(angle);
+      value_i = clip12(channel_i * symbol_i - channel_q * symbol_q + made.noise * (2.0 * fraction() - 1.0));
+      value_q = clip12(channel_i * symbol_q + channel_q * symbol_i + made.noise * (2.0 * fraction() - 1.0));
+      return {12'(value_q), 12'(value_i)};
+    endfunction
+
+    function void add_beam(beam_settings settings, int beam_index, channel_model made);
+      int slot [SYMBOLS];
+      for (int a = 0; a < SYMBOLS; a++) begin
+        slot[a] = (a < settings.dmrs_count) ? settings.position[a] : data_position(settings, a);
+      end
+      for (int a = 0; a < SYMBOLS; a++) begin
+        real drift_angle;
+        drift_angle = 2.0 * PI * made.drift * slot[a] / 65536.0;
+        for (int m = 0; m < PILOTS; m++) begin
+          ingress_beat beat;
+          beat.sob = (a == 0 && m == 0);
+          beat.dmrs = (a < settings.dmrs_count);
+          beat.beam = 4'(beam_index);
+          beat.phase = 6'(next());
+          for (int e = 0; e < 8; e++) begin
+            real symbol_i;
+            real symbol_q;
+            if (beat.dmrs) begin
+              symbol_i = $cos(PI / 4.0 * beat.phase[3 * (e / 4) +: 3]);
+              symbol_q = $sin(PI / 4.0 * beat.phase[3 * (e / 4) +: 3]);
+            end else begin
+              symbol_i = next() % 2 ? 0.70710678 : -0.70710678;
+              symbol_q = next() % 2 ? 0.70710678 : -0.70710678;
+            end
+            beat.data[24 * e +: 24] = received(made, e % 4, 2 * m + e / 4, drift_angle, symbol_i, symbol_q);
+          end
+          beats.push_back(beat);
+        end
+      end
+    endfunction
+
+    // add beats that are discarded
+    function void add_discarded(int count, bit as_dmrs, int beam_index);
+      for (int i = 0; i < count; i++) begin
+        ingress_beat beat;
+        beat.data = {6{next()}};
+        beat.phase = 6'(next());
+        beat.sob = 1'b0;
+        beat.dmrs = as_dmrs;
+        beat.beam = 4'(beam_index);
+        beats.push_back(beat);
+      end
+    endfunction
+
+    function beam_settings settings(int count, int ref_index, int comb, int p0, int p1, int p2, int p3, int group_prbs,
+                                    int beam_count, int noise_one, int noise_min);
+      beam_settings made;
+      made.dmrs_count = count;
+      made.ref_index = ref_index;
+      made.comb = comb;
+      made.position[0] = p0;
+      made.position[1] = p1;
+      made.position[2] = p2;
+      made.position[3] = p3;
+      made.group_prbs = group_prbs;
+      made.beam_count = beam_count;
+      made.noise_one = noise_one;
+      made.noise_min = noise_min;
+      return with_line_weights(made);
+    endfunction
+  endclass
+
+  beam_source source;
+
+  // report failures
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= MAX_REPORTED) begin
+      $display("[%0.3f ns] MISMATCH: %s", $realtime, message);
+    end
+  endfunction
+
+  task automatic finish_bench();
+    if (finished) begin
+      return;
+    end
+    finished = 1'b1;
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d mismatches", errors);
+      $error("test %s failed", test_name);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // run the clocks
+  task automatic run_core_clock();
+    forever begin
+      #(core_low_ns) clk_core = 1'b1;
+      #(core_high_ns) clk_core = 1'b0;
+    end
+  endtask
+
+  task automatic run_reg_clock();
+    #(2.3);
+    forever begin
+      #(REG_PERIOD_NS / 2.0) clk_reg = 1'b1;
+      #(REG_PERIOD_NS / 2.0) clk_reg = 1'b0;
+    end
+  endtask
+
+  task automatic wait_core_edges(int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  task automatic wait_reg_edges(int count);
+    repeat (count) @(posedge clk_reg);
+  endtask
+
+  // pulse the resets
+  task automatic pulse_core_reset(real length_ns);
+    rst_core_n = 1'b0;
+    #(length_ns);
+    rst_core_n = 1'b1;
+    core_release_time = $realtime;
+  endtask
+
+  task automatic pulse_reg_reset(real length_ns);
+    rst_reg_n = 1'b0;
+    #(length_ns);
+    rst_reg_n = 1'b1;
+    reg_release_time = $realtime;
+    settings_change_time = $realtime;
+  endtask
+
+  task automatic pulse_both_resets(real length_ns);
+    rst_core_n = 1'b0;
+    rst_reg_n = 1'b0;
+    #(length_ns);
+    rst_core_n = 1'b1;
+    rst_reg_n = 1'b1;
+    core_release_time = $realtime;
+    reg_release_time = $realtime;
+    settings_change_time = $realtime;
+  endtask
+
+  // apply resets to the reference
+  function automatic void core_reset_asserted();
+    if (reference_in_beam) begin
+      $display("beam %0d (index %0d): stopped by the core reset after %0d beats, %0d subcarriers matched",
+               current_beam_number, current_beam_index, reference_position, matched_by_beam[current_beam_number]);
+    end
+    reference_in_beam = 1'b0;
+    reference_position = 0;
+    expected_egress.delete();
+    expected_reports.delete();
+    prior_plan.delete();
+    for (int i = 0; i < PRIOR_ENTRIES; i++) begin
+      prior_table[i] = 0;
+    end
+    beams_accepted = 0;
+    sideband_errors = 0;
+    discarded_beats = 0;
+    fit_waiting = 1'b0;
+    data_phase_active = 1'b0;
+    hold_pending = 1'b0;
+    next_settings = decode_settings(committed_words);
+  endfunction
+
+  function automatic void reg_reset_asserted();
+    working_words = RESET_WORDS;
+    committed_words = RESET_WORDS;
+    refused_sticky = 1'b0;
+    next_settings = decode_settings(RESET_WORDS);
+    settings_change_time = $realtime;
+    reg_reset_count++;
+  endfunction
+
+  always @(negedge rst_core_n) begin
+    core_reset_asserted();
+  end
+
+  always @(negedge rst_reg_n) begin
+    reg_reset_asserted();
+  end
+
+  // follow the beams
+  function automatic void count_sideband();
+    if (sideband_errors < 255) begin
+      sideband_errors++;
+    end
+  endfunction
+
+  function automatic void start_beam(ingress_beat beat);
+    if ($realtime - settings_change_time < CHANGE_GUARD_NS && settings_change_time > core_release_time) begin
+      fail($sformatf("bench: beam %0d starts %0.1f ns after a configuration change", current_beam_number + 1,
+                     $realtime - settings_change_time));
+    end
+    current_settings = next_settings;
+    current_beam_index = int'(beat.beam);
+    current_beam_number++;
+    matched_by_beam[current_beam_number] = 0;
+    if (current_beam_index >= current_settings.beam_count) begin
+      count_sideband();
+    end
+    current_samples = new();
+    for (int a = 0; a < SYMBOLS; a++) begin
+      slot_of_symbol[a] = (a < current_settings.dmrs_count) ? current_settings.position[a] : data_position(current_settings, a);
+    end
+    reference_in_beam = 1'b1;
+    reference_position = 0;
+    fit_waiting = 1'b0;
+    data_phase_active = 1'b0;
+    data_beats_seen = 0;
+
+    // plan priors around the last DMRS beat
+    for (int i = 0; i < prior_triggers.size(); i++) begin
+      if (prior_triggers[i].beam_number == current_beam_number) begin
+        prior_event planned;
+        planned.sample_edge = core_edge + current_settings.dmrs_count * PILOTS - 1 + prior_triggers[i].offset;
+        planned.index = prior_triggers[i].index;
+        planned.slope = prior_triggers[i].slope;
+        prior_plan.push_back(planned);
+      end
+    end
+  endfunction
+
+  function automatic void finish_dmrs();
+    int prior;
+    report_entry report;
+    prior = (current_beam_index < current_settings.beam_count) ? prior_table[current_beam_index] : 0;
+    current_fit = fit_beam(current_settings, current_samples, current_beam_index, prior);
+    report.beam = current_beam_index;
+    report.slope = current_fit.report_slope;
+    report.noise = current_fit.report_noise;
+    report.beam_number = current_beam_number;
+    expected_reports.push_back(report);
+    last_dmrs_edge = core_edge;
+    fit_waiting = 1'b1;
+  endfunction
+
+  function automatic void data_beat(ingress_beat beat, int symbol, int beat_number);
+    int data_beats;
+    data_beats = (SYMBOLS - current_settings.dmrs_count) * PILOTS;
+    if (!data_phase_active && data_beats_seen == 0) begin
+      first_data_edge = core_edge;
+      data_phase_active = 1'b1;
+      phase_stalls = 0;
+      phase_stall_starts = 0;
+      phase_gaps = 0;
+    end else begin
+      longint gap;
+      gap = core_edge - previous_data_edge;
+      if (gap < 2) begin
+        fail($sformatf("beam %0d: data beats accepted %0d cycle apart", current_beam_number, gap));
+      end else if (gap != 2 && last_ready_low_edge < previous_data_edge - SETTLED_DRAIN && last_valid_low_edge < previous_data_edge) begin
+        fail($sformatf("beam %0d symbol %0d beat %0d: data beat accepted %0d cycles after the previous one with out_ready high",
+                       current_beam_number, slot_of_symbol[symbol], beat_number, gap));
+      end
+    end
+    previous_data_edge = core_edge;
+    data_beats_seen++;
+
+    // expect the beat's subcarriers
+    for (int half = 0; half < 2; half++) begin
+      egress_entry entry;
+      equalize(current_fit, slot_of_symbol[symbol], beat_number, half, beat.data, entry.value_i, entry.value_q, entry.sinr);
+      entry.beam = current_beam_index;
+      entry.sos = (beat_number == 0 && half == 0);
+      entry.accept_edge = core_edge;
+      entry.half = half;
+      entry.beam_number = current_beam_number;
+      entry.symbol = slot_of_symbol[symbol];
+      entry.beat = beat_number;
+      entry.comb = current_settings.comb;
+      entry.last = (data_beats_seen == data_beats && half == 1);
+      expected_egress.push_back(entry);
+    end
+
+    // bound the data phase
+    if (data_beats_seen == data_beats) begin
+      longint length;
+      longint bound;
+      beams_accepted = (beams_accepted + 1) & 16'hFFFF;
+      data_phase_active = 1'b0;
+      length = core_edge - first_data_edge;
+      bound = 2 * (data_beats - 1) + phase_stalls + phase_stall_starts + phase_gaps + PHASE_SLACK;
+      if (length > bound) begin
+        fail($sformatf("beam %0d: data phase took %0d cycles with %0d stalled and %0d idle cycles, bound %0d",
+                       current_beam_number, length, phase_stalls, phase_gaps, bound));
+      end else if (phase_stalls > 0) begin
+        $display("beam %0d: data phase %0d cycles, %0d of them with out_ready low, bound %0d", current_beam_number,
+                 length, phase_stalls, bound);
+      end
+    end
+  endfunction
+
+  function automatic void accept_beat(ingress_beat beat);
+    int symbol;
+    int beat_number;
+    int dmrs_beats;
+    if (first_accept_edge < 0) begin
+      first_accept_edge = core_edge;
+    end
+    if (!reference_in_beam) begin
+      if (!beat.sob) begin
+        if (discarded_beats < 255) begin
+          discarded_beats++;
+        end
+        return;
+      end
+      start_beam(beat);
+    end
+    symbol = reference_position / PILOTS;
+    beat_number = reference_position % PILOTS;
+    dmrs_beats = current_settings.dmrs_count * PILOTS;
+    if (reference_position > 0) begin
+      if (beat.sob || beat.dmrs != (reference_position < dmrs_beats) || int'(beat.beam) != current_beam_index) begin
+        count_sideband();
+      end
+    end
+    if (reference_position < dmrs_beats) begin
+      current_samples.data[symbol][beat_number] = beat.data;
+      current_samples.phase[symbol][beat_number] = beat.phase;
+      if (reference_position == dmrs_beats - 1) begin
+        finish_dmrs();
+      end
+    end else begin
+      data_beat(beat, symbol, beat_number);
+    end
+    reference_position++;
+    if (reference_position == BEATS_PER_BEAM) begin
+      reference_in_beam = 1'b0;
+    end
+  endfunction
+
+  // check tracker reports
+  function automatic void check_report();
+    report_entry expected;
+    if (expected_reports.size() == 0) begin
+      fail($sformatf("unexpected report: beam %0d slope %0d noise %0d", trk_report_beam, $signed(trk_report_slope),
+                     trk_report_noise));
+      return;
+    end
+    expected = expected_reports.pop_front();
+    if (trk_report_beam !== 4'(expected.beam) || trk_report_slope !== 16'(expected.slope) || trk_report_noise !== 16'(expected.noise)) begin
+      fail($sformatf("beam %0d report: expected (beam %0d, slope %0d, noise %0d), got (beam %0d, slope %0d, noise %0d)",
+                     expected.beam_number, expected.beam, expected.slope, expected.noise, trk_report_beam,
+                     $signed(trk_report_slope), trk_report_noise));
+    end
+    last_report_number = expected.beam_number;
+  endfunction
+
+  // check egress transfers
+  function automatic void check_egress();
+    longint due;
+    if (hold_pending) begin
+      if (out_valid !== 1'b1 || out_i !== held_i || out_q !== held_q || out_sinr !== held_sinr || out_beam !== held_beam || out_sos !== held_sos) begin
+        fail("out_valid fell or the subcarrier changed before its transfer");
+      end
+    end
+    hold_pending = (out_valid === 1'b1 && out_ready === 1'b0);
+    held_i = out_i;
+    held_q = out_q;
+    held_sinr = out_sinr;
+    held_beam = out_beam;
+    held_sos = out_sos;
+    if (out_valid !== 1'b0 && out_valid !== 1'b1) begin
+      fail("out_valid is unknown");
+    end
+
+    // check the fixed latency
+    // A stall at the accepting edge or the one before delays the beat, because in_ready was set before that out_ready was seen.
+    if (expected_egress.size() > 0) begin
+      due = expected_egress[0].accept_edge + 16 + expected_egress[0].half;
+      if (core_edge >= due && last_ready_low_edge < expected_egress[0].accept_edge - 1 && late_flagged_serial != head_serial &&
+          !(out_valid === 1'b1 && out_ready === 1'b1 && core_edge == due)) begin
+        late_flagged_serial = head_serial;
+        fail($sformatf("beam %0d symbol %0d subcarrier %0d: accepted at edge %0d, out_ready high since edge %0d, not transferred at e+%0d",
+                       expected_egress[0].beam_number, expected_egress[0].symbol,
+                       2 * expected_egress[0].beat + expected_egress[0].half, expected_egress[0].accept_edge,
+                       last_ready_low_edge + 1, 16 + expected_egress[0].half));
+      end
+    end
+
+    if (out_valid === 1'b1 && out_ready === 1'b1) begin
+      egress_entry expected;
+      last_transfer_edge = core_edge;
+      if (expected_egress.size() == 0) begin
+        fail($sformatf("extra subcarrier: (%0d, %0d) sinr %0d beam %0d sos %0d", $signed(out_i), $signed(out_q), out_sinr,
+                       out_beam, out_sos));
+        return;
+      end
+      expected = expected_egress.pop_front();
+      head_serial++;
+      if (out_i !== 16'(expected.value_i) || out_q !== 16'(expected.value_q) || out_sinr !== 8'(expected.sinr) ||
+          out_beam !== 4'(expected.beam) || out_sos !== expected.sos) begin
+        fail($sformatf("beam %0d (index %0d) symbol %0d subcarrier %0d: expected (%0d, %0d) sinr %0d beam %0d sos %0d, got (%0d, %0d) sinr %0d beam %0d sos %0d",
+                       expected.beam_number, expected.beam, expected.symbol, 2 * expected.beat + expected.half,
+                       expected.value_i, expected.value_q, expected.sinr, expected.beam, expected.sos,
+                       $signed(out_i), $signed(out_q), out_sinr, out_beam, out_sos));
+      end else begin
+        matched_by_beam[expected.beam_number]++;
+        if ((expected.beat == 0 || expected.beat == PILOTS - 1)) begin
+          band_edge_matches[expected.comb]++;
+        end
+      end
+      if (core_edge < expected.accept_edge + 16 + expected.half) begin
+        fail($sformatf("beam %0d symbol %0d subcarrier %0d: transferred %0d cycles after its beat", expected.beam_number,
+                       expected.symbol, 2 * expected.beat + expected.half, core_edge - expected.accept_edge));
+      end
+      if (expected.half == 1 && last_ready_low_edge < expected.accept_edge) begin
+        if (core_edge - expected.accept_edge > max_eq_latency) begin
+          max_eq_latency = int'(core_edge - expected.accept_edge);
+        end
+      end
+      if (expected.last) begin
+        $display("beam %0d (index %0d): %0d subcarriers match the model, fit latency %0d cycles", expected.beam_number,
+                 expected.beam, matched_by_beam[expected.beam_number], fit_latency_by_beam[expected.beam_number]);
+      end
+    end
+  endfunction
+
+  // drive the inputs
+  task automatic drive_inputs();
+    if (ingress_queue.size() > 0) begin
+      in_valid <= 1'b1;
+      in_data <= ingress_queue[0].data;
+      in_phase <= ingress_queue[0].phase;
+      in_sob <= ingress_queue[0].sob;
+      in_dmrs <= ingress_queue[0].dmrs;
+      in_beam <= ingress_queue[0].beam;
+    end else begin
+      in_valid <= 1'b0;
+    end
+    case (ready_mode)
+      READY_HIGH: out_ready <= 1'b1;
+      READY_TOGGLE: out_ready <= !out_ready;
+      READY_RANDOM: out_ready <= (next_ready_random() % 100) < ready_percent;
+      default: out_ready <= 1'b0;
+    endcase
+    trk_prior_valid <= 1'b0;
+    for (int i = 0; i < prior_plan.size(); i++) begin
+      if (prior_plan[i].sample_edge == core_edge + 1) begin
+        trk_prior_valid <= 1'b1;
+        trk_prior_beam <= 4'(prior_plan[i].index);
+        trk_prior_slope <= 16'(prior_plan[i].slope);
+        prior_plan.delete(i);
+        break;
+      end
+    end
+  endtask
+
+  // step one core edge
+  task automatic core_edge_step();
+    ingress_beat beat;
+    core_edge++;
+    if (!rst_core_n) begin
+      core_reset_edges++;
+      if (core_reset_edges >= 4 && (in_ready !== 1'b0 || out_valid !== 1'b0 || trk_report_valid !== 1'b0)) begin
+        fail($sformatf("in_ready %b, out_valid %b, trk_report_valid %b during the core reset", in_ready, out_valid,
+                       trk_report_valid));
+      end
+      if (in_valid && in_ready === 1'b1) begin
+        void'(ingress_queue.pop_front());
+      end
+      drive_inputs();
+      return;
+    end
+    core_reset_edges = 0;
+    if (data_phase_active) begin
+      if (out_ready !== 1'b1) begin
+        phase_stalls++;
+        if (last_ready_low_edge != core_edge - 1) begin
+          phase_stall_starts++;
+        end
+      end
+      if (in_valid !== 1'b1) begin
+        phase_gaps++;
+      end
+    end
+    if (out_ready !== 1'b1) begin
+      last_ready_low_edge = core_edge;
+    end
+    if (in_valid !== 1'b1) begin
+      last_valid_low_edge = core_edge;
+    end
+
+    // watch the tracker ports
+    if (trk_prior_valid === 1'b1 && trk_prior_beam < PRIOR_ENTRIES) begin
+      prior_table[trk_prior_beam] = int'($signed(trk_prior_slope));
+    end
+    if (trk_report_valid === 1'b1) begin
+      check_report();
+    end else if (trk_report_valid !== 1'b0) begin
+      fail("trk_report_valid is unknown");
+    end
+
+    check_egress();
+
+    // measure the fit latency
+    if (fit_waiting && in_ready === 1'b1) begin
+      int latency;
+      latency = int'(core_edge - last_dmrs_edge);
+      fit_waiting = 1'b0;
+      fit_latency_by_beam[current_beam_number] = latency;
+      if (latency > max_fit_latency) begin
+        max_fit_latency = latency;
+      end
+      if (latency > 3600) begin
+        fail($sformatf("beam %0d: grid ready %0d cycles after the last DMRS beat", current_beam_number, latency));
+      end
+      if (last_report_number != current_beam_number) begin
+        fail($sformatf("beam %0d: in_ready rose %0d cycles after the last DMRS beat, before the beam's report",
+                       current_beam_number, latency));
+      end
+    end
+
+    // accept ingress beats
+    if (in_ready !== 1'b0 && in_ready !== 1'b1) begin
+      fail("in_ready is unknown");
+    end
+    if (in_valid && in_ready === 1'b1) begin
+      beat = ingress_queue.pop_front();
+      accept_beat(beat);
+    end else if (in_valid && reference_in_beam && reference_position > 0 &&
+                 reference_position < current_settings.dmrs_count * PILOTS) begin
+      fail($sformatf("beam %0d: DMRS beat %0d not accepted at once", current_beam_number, reference_position));
+    end
+    drive_inputs();
+  endtask
+
+  always @(posedge clk_core) begin
+    core_edge_step();
+    if (errors >= MAX_REPORTED) begin
+      finish_bench();
+    end
+  end
+
+  // watch the register port
+  always @(posedge clk_reg) begin
+    if (!rst_reg_n) begin
+      reg_reset_edges++;
+      if (reg_reset_edges >= 4 && reg_ack !== 1'b0) begin
+        fail("reg_ack high during the register reset");
+      end
+    end else begin
+      reg_reset_edges = 0;
+      reg_idle_edges = reg_req ? 0 : reg_idle_edges + 1;
+      if (reg_idle_edges >= 4 && reg_ack !== 1'b0) begin
+        fail("reg_ack high with no request");
+      end
+    end
+  end
+
+  // access a register
+  // The port is sampled at falling edges, where every simulator sees the values that the rising edge left.
+  task automatic register_access(input bit write, input int address, input logic [31:0] value, output logic [31:0] data);
+    int edges;
+    int resets_before;
+    bit near_reset;
+    @(posedge clk_reg);
+    reg_req <= 1'b1;
+    reg_write <= write;
+    reg_addr <= 8'(address);
+    reg_wdata <= value;
+    resets_before = reg_reset_count;
+    edges = 0;
+    do begin
+      @(negedge clk_reg);
+      edges++;
+    end while (reg_ack !== 1'b1 && edges < 400);
+    data = reg_rdata;
+    near_reset = (reg_reset_count != resets_before) || !rst_reg_n || ($realtime - reg_release_time < 10 * REG_PERIOD_NS);
+    if (reg_ack !== 1'b1) begin
+      fail($sformatf("register %s of address %0h: no acknowledge", write ? "write" : "read", address));
+    end else if (!near_reset && (edges < 2 || edges > 3)) begin
+      fail($sformatf("register access to %0h: reg_ack rose %0d cycles after reg_req", address, edges));
+    end else if (near_reset && edges > 12) begin
+      fail($sformatf("register access to %0h after a register reset: acknowledged after %0d cycles", address, edges));
+    end
+    if (write && reg_ack === 1'b1) begin
+      if (address >= ADDRESS_DMRS && address <= ADDRESS_NOISE) begin
+        working_words[address - ADDRESS_DMRS] = value;
+      end
+      if (address == ADDRESS_STATUS && value[1]) begin
+        refused_sticky = 1'b0;
+      end
+    end
+    reg_req <= 1'b0;
+    edges = 0;
+    do begin
+      @(negedge clk_reg);
+      edges++;
+    end while (reg_ack !== 1'b0 && edges < 400);
+    if (reg_ack !== 1'b0) begin
+      fail($sformatf("register access to %0h: reg_ack stays high after reg_req fell", address));
+    end
+  endtask
+
+  task automatic register_write(int address, logic [31:0] value);
+    logic [31:0] unused;
+    register_access(1'b1, address, value, unused);
+  endtask
+
+  task automatic register_read(int address, output logic [31:0] value);
+    register_access(1'b0, address, '0, value);
+  endtask
+
+  task automatic register_check(int address, logic [31:0] expected, logic [31:0] mask, string where);
+    logic [31:0] value;
+    register_read(address, value);
+    if ((value & mask) !== (expected & mask)) begin
+      fail($sformatf("%s: register %0h reads %h, expected %h (mask %h)", where, address, value, expected, mask));
+    end
+  endtask
+
+  task automatic check_working_set(string where);
+    for (int i = 0; i < 7; i++) begin
+      register_check(ADDRESS_DMRS + i, working_words[i], FIELD_MASKS[i], where);
+    end
+  endtask
+
+  task automatic write_working_set(config_words words);
+    for (int i = 0; i < 7; i++) begin
+      register_write(ADDRESS_DMRS + i, words[i]);
+    end
+  endtask
+
+  // commit and learn the outcome
+  task automatic commit(output bit refused);
+    logic [31:0] status;
+    real commit_time;
+    register_write(ADDRESS_CONTROL, 32'h1);
+    commit_time = $realtime;
+    register_read(ADDRESS_STATUS, status);
+    refused = status[1];
+    refused_sticky = status[1];
+    if (!refused) begin
+      committed_words = working_words;
+      next_settings = decode_settings(committed_words);
+      settings_change_time = commit_time;
+    end
+  endtask
+
+  task automatic commit_expect_taken(string where);
+    bit refused;
+    commit(refused);
+    if (refused) begin
+      fail($sformatf("%s: commit refused with no offer in progress", where));
+    end
+  endtask
+
+  task automatic check_status(int busy, int configured, string where);
+    logic [31:0] status;
+    register_read(ADDRESS_STATUS, status);
+    if ((busy >= 0 && status[0] !== 1'(busy)) || status[1] !== refused_sticky || (configured >= 0 && status[2] !== 1'(configured))) begin
+      fail($sformatf("%s: STATUS reads %h, expected busy %0d refused %0d configured %0d", where, status, busy,
+                     refused_sticky, configured));
+    end
+  endtask
+
+  task automatic check_core_status(string where, logic [31:0] mask = '1);
+    logic [31:0] value;
+    logic [31:0] expected;
+    wait_reg_edges(20);
+    expected = {8'(discarded_beats), 8'(sideband_errors), 16'(beams_accepted)};
+    register_read(ADDRESS_CORE_STATUS, value);
+    if ((value & mask) !== (expected & mask)) begin
+      fail($sformatf("%s: CORE_STATUS reads %h, expected %h", where, value, expected));
+    end else if (mask == '1) begin
+      $display("%s: CORE_STATUS %h (beams %0d, sideband errors %0d, discarded beats %0d)", where, value, beams_accepted,
+               sideband_errors, discarded_beats);
+    end
+  endtask
+
+  // send tracker priors
+  task automatic send_prior(int index, int slope);
+    prior_event planned;
+    planned.sample_edge = core_edge + 2;
+    planned.index = index;
+    planned.slope = slope;
+    prior_plan.push_back(planned);
+    wait_core_edges(3);
+  endtask
+
+  function automatic void plan_prior(int beam_number, int offset, int index, int slope);
+    prior_trigger trigger;
+    trigger.beam_number = beam_number;
+    trigger.offset = offset;
+    trigger.index = index;
+    trigger.slope = slope;
+    prior_triggers.push_back(trigger);
+  endfunction
+
+  // queue the stimulus
+  function automatic void release_staged();
+    foreach (source.beats[i]) begin
+      ingress_queue.push_back(source.beats[i]);
+    end
+    source.beats.delete();
+  endfunction
+
+  task automatic queue_beam(beam_settings settings, int beam_index, channel_model channel);
+    source.add_beam(settings, beam_index, channel);
+    release_staged();
+  endtask
+
+  // wait for progress
+  task automatic wait_ingress_empty(string where);
+    longint start;
+    start = core_edge;
+    while (ingress_queue.size() > 0 && core_edge - start < 200000) begin
+      @(posedge clk_core);
+    end
+    if (ingress_queue.size() > 0) begin
+      fail($sformatf("%s: %0d beats never accepted", where, ingress_queue.size()));
+      ingress_queue.delete();
+    end
+  endtask
+
+  task automatic wait_drained(string where);
+    longint start;
+    wait_ingress_empty(where);
+    start = core_edge;
+    while ((expected_egress.size() > 0 || expected_reports.size() > 0) && core_edge - start < 20000) begin
+      @(posedge clk_core);
+    end
+    if (expected_egress.size() > 0 || expected_reports.size() > 0) begin
+      fail($sformatf("%s: %0d subcarriers and %0d reports never came out", where, expected_egress.size(),
+                     expected_reports.size()));
+      expected_egress.delete();
+      expected_reports.delete();
+    end
+    wait_core_edges(4);
+  endtask
+
+  task automatic wait_beam_position(int beam_number, int position);
+    wait (current_beam_number > beam_number || (current_beam_number == beam_number && reference_position >= position));
+  endtask
+
+  task automatic wait_fit(int beam_number);
+    wait ((current_beam_number == beam_number && fit_waiting) || current_beam_number > beam_number);
+  endtask
+
+  // apply a set while idle
+  task automatic apply_settings(beam_settings settings, int beam_count_field, string where);
+    write_working_set(encode_settings(settings, beam_count_field));
+    commit_expect_taken(where);
+    wait_reg_edges(25);
+  endtask
+
+  task automatic report_edges();
+    $display("band edges matched: %0d subcarriers at beats 0 and 395 with comb 0, %0d with comb 1", band_edge_matches[0],
+             band_edge_matches[1]);
+  endtask
+
+  // run a full slot
+  task automatic test_workload();
+    beam_settings settings;
+    channel_model channels [8];
+    settings = decode_settings(RESET_WORDS);
+    check_status(0, 1, "after reset");
+    for (int b = 0; b < 8; b++) begin
+      channels[b] = source.channel(600.0, 7000);
+      send_prior(b, channels[b].drift + source.between(-400, 400));
+    end
+    for (int b = 0; b < 8; b++) begin
+      source.add_beam(settings, b, channels[b]);
+    end
+    first_accept_edge = -1;
+    release_staged();
+    wait_drained("workload");
+    $display("FIGURE slot_cycles %0d", last_transfer_edge - first_accept_edge);
+    $display("FIGURE fit_latency_cycles %0d", max_fit_latency);
+    $display("FIGURE eq_latency_cycles %0d", max_eq_latency);
+    check_core_status("after the slot");
+  endtask
+
+  // stall the egress
+  task automatic test_backpressure();
+    beam_settings settings;
+    channel_model channel;
+    settings = source.settings(3, 1, 1, 3, 6, 10, 0, 2, 8, 1, 20);
+    apply_settings(settings, 8, "backpressure set");
+    for (int b = 0; b < 2; b++) begin
+      channel = source.channel(500.0, 3000);
+      send_prior(b + 2, channel.drift);
+      queue_beam(settings, b + 2, channel);
+    end
+
+    // toggle, randomize and hold out_ready
+    wait_beam_position(1, 3 * PILOTS + 10);
+    $display("beam 1: out_ready toggles every cycle");
+    ready_mode = READY_TOGGLE;
+    wait_beam_position(1, 3 * PILOTS + 1200);
+    $display("beam 1: out_ready random, 50%% high");
+    ready_mode = READY_RANDOM;
+    ready_percent = 50;
+    wait_beam_position(1, 3 * PILOTS + 2200);
+    $display("beam 1: out_ready low for 300 and 700 cycles");
+    ready_mode = READY_LOW;
+    wait_core_edges(300);
+    ready_mode = READY_HIGH;
+    wait_core_edges(150);
+    ready_mode = READY_LOW;
+    wait_core_edges(700);
+    ready_mode = READY_HIGH;
+    wait_beam_position(1, 3 * PILOTS + 3000);
+    $display("beam 1: out_ready random, 85%% high");
+    ready_mode = READY_RANDOM;
+    ready_percent = 85;
+
+    // stall for random stretches
+    wait_beam_position(2, 0);
+    $display("beam 2: out_ready held low for random stretches");
+    while (current_beam_number == 2 && reference_in_beam) begin
+      ready_mode = READY_LOW;
+      wait_core_edges(source.between(1, 60));
+      ready_mode = (source.below(2) == 0) ? READY_HIGH : READY_RANDOM;
+      ready_percent = 70;
+      wait_core_edges(source.between(1, 120));
+    end
+    ready_mode = READY_TOGGLE;
+    wait_drained("backpressure");
+    ready_mode = READY_HIGH;
+    check_core_status("after backpressure");
+  endtask
+
+  // hand configurations over
+  task automatic test_config();
+    beam_settings set_c;
+    beam_settings set_d;
+    beam_settings set_e;
+    config_words words;
+    bit refused;
+    channel_model channel;
+
+    // read reset values
+    $display("phase 1: register reset values and accesses with no traffic");
+    register_check(ADDRESS_ID, ID_VALUE, '1, "ID");
+    register_check(ADDRESS_CONTROL, 32'h0, '1, "CONTROL");
+    check_status(0, 1, "after reset");
+    check_core_status("after reset");
+    check_working_set("reset values");
+    for (int address = 'h0B; address < 'h100; address = address + 'h35) begin
+      register_write(address, 32'hFFFF_FFFF);
+      register_check(address, 32'h0, '1, "unused address");
+    end
+    register_write('hFF, 32'hA5A5_A5A5);
+    register_check('hFF, 32'h0, '1, "unused address");
+    register_write(ADDRESS_ID, 32'h0);
+    register_check(ADDRESS_ID, ID_VALUE, '1, "ID after a write");
+    for (int i = 0; i < 7; i++) begin
+      register_write(ADDRESS_DMRS + i, source.next());
+    end
+    check_working_set("written values");
+
+    // commit twice back to back
+    $display("phase 2: commit, a second commit at once, and a commit during a core reset");
+    set_c = source.settings(3, 1, 1, 2, 7, 11, 0, 1, 6, 50, 100);
+    words = encode_settings(set_c, 6);
+    words[0] = words[0] | 32'h0000_00CC;
+    words[1] = words[1] | 32'hFFFF_F0F0;
+    write_working_set(words);
+    check_working_set("set C");
+    register_write(ADDRESS_CONTROL, 32'h1);
+    committed_words = working_words;
+    next_settings = decode_settings(committed_words);
+    settings_change_time = $realtime;
+    commit(refused);
+    $display("second commit %s", refused ? "refused while the offer was in progress" : "taken after the offer completed");
+    if (refused) begin
+      wait_reg_edges(10);
+      commit_expect_taken("repeated commit");
+    end
+    check_status(0, 1, "after the commits");
+    register_check(ADDRESS_CONTROL, 32'h0, '1, "CONTROL after a commit");
+
+    // commit during a core reset
+    set_d = source.settings(2, 0, 0, 4, 9, 0, 0, 2, 8, 10, 30);
+    write_working_set(encode_settings(set_d, 8));
+    fork
+      pulse_core_reset(40 * REG_PERIOD_NS);
+    join_none
+    wait_reg_edges(8);
+    commit(refused);
+    if (!refused) begin
+      fail("commit taken during a core reset");
+    end
+    check_status(-1, 0, "during the core reset");
+    wait (rst_core_n);
+    wait_reg_edges(25);
+    check_status(0, 1, "after the core reset");
+    register_write(ADDRESS_STATUS, 32'h2);
+    check_status(0, 1, "after clearing the refusal");
+    commit(refused);
+    if (refused) begin
+      fail("commit refused after the core reset");
+    end
+    wait_reg_edges(25);
+
+    // commit during a beam
+    $display("phase 3: commit during a beam");
+    channel = source.channel(650.0, 4000);
+    send_prior(3, channel.drift);
+    queue_beam(set_d, 3, channel);
+    channel = source.channel(400.0, 4000);
+    send_prior(5, channel.drift);
+    queue_beam(set_c, 5, channel);
+    wait_beam_position(1, 2 * PILOTS + 1000);
+    write_working_set(encode_settings(set_c, 6));
+    commit_expect_taken("commit during a beam");
+    wait_drained("commit during a beam");
+    check_core_status("after the commit during a beam");
+
+    // reset the core mid-traffic
+    $display("phase 4: core resets in mid-traffic, one with a half-written working set");
+    channel = source.channel(500.0, 2000);
+    queue_beam(set_c, 1, channel);
+    channel = source.channel(500.0, 2000);
+    queue_beam(set_c, 2, channel);
+    channel = source.channel(500.0, 2000);
+    queue_beam(set_c, 4, channel);
+    wait_beam_position(3, 700);
+    @(posedge clk_core);
+    #(0.2);
+    pulse_core_reset(reset_length_ns);
+    wait_beam_position(4, 3 * PILOTS + 2000);
+    set_e = source.settings(1, 0, 1, 6, 0, 0, 0, 1, 2, 300, 1);
+    words = encode_settings(set_e, 2);
+    register_write(ADDRESS_DMRS, words[0]);
+    register_write(ADDRESS_FRAME, words[1]);
+    @(posedge clk_core);
+    #(0.2);
+    pulse_core_reset(reset_length_ns);
+    wait_drained("core resets");
+    check_core_status("after the core resets");
+    check_status(0, 1, "after the core resets");
+
+    // reset the registers mid-beam
+    $display("phase 5: register reset during a beam");
+    channel = source.channel(700.0, 5000);
+    queue_beam(set_c, 0, channel);
+    channel = source.channel(700.0, 5000);
+    queue_beam(decode_settings(RESET_WORDS), 0, channel);
+    wait_beam_position(6, 3 * PILOTS + 1500);
+    @(posedge clk_reg);
+    #(0.3);
+    pulse_reg_reset(reset_length_ns);
+    check_working_set("after the register reset");
+    check_status(-1, 1, "after the register reset");
+    wait_drained("register reset");
+    check_core_status("at the end");
+  endtask
+
+  // run shapes in sequence
+  task automatic run_shapes(beam_settings shapes [], int beam_counts [], int indices [], real strengths []);
+    channel_model channel;
+    apply_settings(shapes[0], beam_counts[0], "first shape");
+    for (int s = 0; s < shapes.size(); s++) begin
+      $display("shape %0d: N %0d, ref %0d, comb %0d, positions %0d %0d %0d %0d, group %0d PRB, beam count %0d, beam %0d",
+               s + 1, shapes[s].dmrs_count, shapes[s].ref_index, shapes[s].comb, shapes[s].position[0],
+               shapes[s].position[1], shapes[s].position[2], shapes[s].position[3], shapes[s].group_prbs,
+               shapes[s].beam_count, indices[s]);
+      channel = source.channel(strengths[s], 3000);
+      send_prior(indices[s], channel.drift + source.between(-200, 200));
+      queue_beam(shapes[s], indices[s], channel);
+      if (s + 1 < shapes.size()) begin
+        wait_beam_position(current_beam_number + 1, shapes[s].dmrs_count * PILOTS + 1500);
+        write_working_set(encode_settings(shapes[s + 1], beam_counts[s + 1]));
+        commit_expect_taken("next shape");
+      end
+    end
+    wait_drained("shapes");
+    report_edges();
+    check_core_status("after the shapes");
+  endtask
+
+  task automatic test_shapes_a();
+    beam_settings shapes [] = new[3];
+    int beam_counts [] = new[3];
+    int indices [] = new[3];
+    real strengths [] = new[3];
+    shapes[0] = source.settings(1, 0, 1, 7, 0, 0, 0, 1, 10, 777, 1);
+    beam_counts[0] = 10;
+    indices[0] = 9;
+    strengths[0] = 600.0;
+    shapes[1] = source.settings(2, 1, 0, 12, 3, 0, 0, 2, 10, 1, 40);
+    beam_counts[1] = 15;
+    indices[1] = 4;
+    strengths[1] = 500.0;
+    shapes[2] = source.settings(3, 2, 1, 0, 6, 13, 0, 1, 10, 1, 1);
+    beam_counts[2] = 10;
+    indices[2] = 0;
+    strengths[2] = 2300.0;
+    run_shapes(shapes, beam_counts, indices, strengths);
+  endtask
+
+  task automatic test_shapes_b();
+    beam_settings shapes [] = new[3];
+    int beam_counts [] = new[3];
+    int indices [] = new[3];
+    real strengths [] = new[3];
+    shapes[0] = source.settings(4, 3, 0, 1, 4, 9, 12, 1, 8, 1, 64);
+    beam_counts[0] = 8;
+    indices[0] = 7;
+    strengths[0] = 600.0;
+    shapes[1] = source.settings(2, 0, 1, 13, 0, 0, 0, 1, 3, 1, 5);
+    beam_counts[1] = 3;
+    indices[1] = 2;
+    strengths[1] = 25.0;
+    shapes[2] = source.settings(3, 1, 0, 4, 7, 10, 0, 2, 6, 1, 3000);
+    beam_counts[2] = 6;
+    indices[2] = 5;
+    strengths[2] = 700.0;
+    run_shapes(shapes, beam_counts, indices, strengths);
+  endtask
+
+  // break the sideband
+  // Priors that must not be used are 4,700 away from the drift, so that they move the unwrap by a whole turn.
+  task automatic test_sideband();
+    beam_settings settings;
+    channel_model first;
+    channel_model second;
+    channel_model third;
+    int base;
+    settings = source.settings(2, 0, 0, 3, 10, 0, 0, 2, 3, 1, 20);
+    apply_settings(settings, 3, "sideband set");
+    for (int i = 0; i < PRIOR_ENTRIES; i++) begin
+      send_prior(i, source.between(-3000, 3000));
+    end
+    first = source.channel(600.0, 4000);
+    second = source.channel(600.0, 3000);
+    third = source.channel(600.0, 4000);
+
+    // inject sideband faults
+    $display("beam 1: 5 beats before in_sob, in_sob, in_dmrs and in_beam faults, priors before and during the fit");
+    source.add_discarded(5, 1'b0, 0);
+    source.add_beam(settings, 1, first);
+    base = 5;
+    source.beats[base + 100].sob = 1'b1;
+    source.beats[base + 500].dmrs = 1'b0;
+    source.beats[base + 3000].dmrs = 1'b1;
+    source.beats[base + 2000].beam = 4'd2;
+    source.beats[base + 4000].beam = 4'd0;
+    release_staged();
+    plan_prior(1, -20, 1, first.drift + 4700);
+    plan_prior(1, 0, 1, first.drift);
+    plan_prior(1, 4, 1, first.drift - 4700);
+    plan_prior(1, 30, 1, third.drift);
+    plan_prior(1, 40, 12, 1234);
+    plan_prior(1, 50, 15, -1234);
+    wait_beam_position(1, 2300);
+    check_core_status("during beam 1");
+    wait_drained("beam 1");
+    check_core_status("after beam 1");
+
+    // exceed the beam count
+    $display("beam 2: index 5 with beam count 3");
+    send_prior(5, second.drift - 4700);
+    queue_beam(settings, 5, second);
+    wait_drained("beam 2");
+    check_core_status("after beam 2");
+
+    // saturate the counts
+    $display("beam 3: 300 discarded beats and 300 in_beam faults, prior from the earlier fit");
+    source.add_discarded(300, 1'b1, 7);
+    source.add_beam(settings, 1, third);
+    for (int i = 0; i < 300; i++) begin
+      source.beats[300 + 2 * PILOTS + 7 * i].beam = 4'd3;
+    end
+    release_staged();
+    wait_drained("beam 3");
+    check_core_status("after beam 3");
+  endtask
+
+  // reset during traffic
+  task automatic test_resets();
+    beam_settings set_c;
+    beam_settings reset_set;
+    channel_model channel;
+    channel_model second;
+    reset_set = decode_settings(RESET_WORDS);
+    set_c = source.settings(3, 0, 1, 1, 6, 12, 0, 1, 8, 1, 16);
+
+    // offer a beam during reset
+    $display("beam 1: both resets with the beam offered, a read and its first beat in the first cycle after them");
+    channel = source.channel(600.0, 4000);
+    #(0.2);
+    fork
+      pulse_both_resets(reset_length_ns);
+    join_none
+    wait_core_edges(6);
+    source.add_beam(reset_set, 0, channel);
+    release_staged();
+    wait (rst_core_n && rst_reg_n);
+    register_check(ADDRESS_ID, ID_VALUE, '1, "read in the first cycle after both resets");
+    send_prior(0, channel.drift);
+    second = source.channel(600.0, 2000);
+    queue_beam(set_c, 1, second);
+
+    // reset the core alone
+    wait_beam_position(1, 100);
+    write_working_set(encode_settings(set_c, 8));
+    commit_expect_taken("set C during beam 1");
+    wait_beam_position(1, 4 * PILOTS + 1200);
+    $display("beam 1: core reset during its data phase, upstream carries on, a prior sent during the reset");
+    @(posedge clk_core);
+    #(0.2);
+    fork
+      pulse_core_reset(reset_length_ns);
+    join_none
+    wait_core_edges(8);
+    send_prior(1, second.drift - 4700);
+    wait (rst_core_n);
+    register_check(ADDRESS_ID, ID_VALUE, '1, "read in the first cycle after the core reset");
+
+    // reset the registers alone
+    wait_fit(2);
+    $display("beam 2: register reset during its fit, a write in the first cycle after it");
+    wait_core_edges(100);
+    #(0.3);
+    pulse_reg_reset(reset_length_ns);
+    register_write(ADDRESS_NOISE, 32'h0123_4567);
+    register_check(ADDRESS_NOISE, 32'h0123_4567, '1, "write in the first cycle after the register reset");
+    check_working_set("after the register reset");
+    wait_beam_position(2, 3 * PILOTS + 2500);
+    $display("beam 2: register reset during its data phase, a request held through it");
+    fork
+      pulse_reg_reset(reset_length_ns);
+    join_none
+    #(REG_PERIOD_NS);
+    register_check(ADDRESS_ID, ID_VALUE, '1, "read held through the register reset");
+    wait_drained("register resets");
+    check_working_set("after the second register reset");
+    check_core_status("after beam 2");
+
+    // reset both together
+    $display("beam 3: both resets together during its data phase, beam 4 on the reset set");
+    channel = source.channel(600.0, 4000);
+    queue_beam(reset_set, 3, channel);
+    channel = source.channel(600.0, 4000);
+    queue_beam(reset_set, 4, channel);
+    wait_beam_position(3, 4 * PILOTS + 800);
+    @(posedge clk_core);
+    #(0.2);
+    pulse_both_resets(reset_length_ns);
+    register_check(ADDRESS_ID, ID_VALUE, '1, "read in the first cycle after both resets");
+    wait_drained("both resets");
+    check_working_set("after both resets");
+    check_core_status("after both resets");
+    check_status(0, 1, "at the end");
+  endtask
+
+  // Probe the set that the core holds: sets A, B and the reset set differ in N and beam count.
+  // The beam field of CORE_STATUS is left out here, because the sideband test checks it during a beam.
+  task automatic probe_settings(string where);
+    ingress_beat beat;
+    wait_reg_edges(22);
+    for (int i = 0; i < PILOTS + 2; i++) begin
+      beat.data = {6{source.next()}};
+      beat.phase = 6'(source.next());
+      beat.sob = (i == 0);
+      beat.dmrs = 1'b1;
+      beat.beam = 4'd6;
+      ingress_queue.push_back(beat);
+    end
+    wait_drained(where);
+    check_core_status(where, 32'hFFFF_0000);
+  endtask
+
+  // sweep resets over a copy
+  task automatic test_sweep_copy();
+    config_words set_a;
+    config_words set_b;
+    bit refused;
+    int kind;
+    set_a = RESET_WORDS;
+    set_a[0] = 32'h0005_0000;
+    set_a[1] = 32'h0000_0A00;
+    set_b = RESET_WORDS;
+    set_b[0] = 32'h0029_0111;
+    set_b[1] = 32'h0000_0401;
+    for (int offset = 0; offset < 100; offset++) begin
+      for (kind = 0; kind < 3; kind++) begin
+        config_words target;
+        target = ((offset + kind) % 2 == 0) ? set_a : set_b;
+        register_write(ADDRESS_DMRS, target[0]);
+        register_write(ADDRESS_FRAME, target[1]);
+        fork
+          commit(refused);
+          begin
+            @(posedge clk_reg);
+            #(offset * period_ns + 0.2);
+            if (kind == 0) begin
+              pulse_core_reset(reset_length_ns);
+            end else if (kind == 1) begin
+              pulse_reg_reset(reset_length_ns);
+            end else begin
+              pulse_both_resets(reset_length_ns);
+            end
+          end
+        join
+        wait (rst_core_n && rst_reg_n);
+        wait_reg_edges(10);
+        check_status(0, 1, $sformatf("offset %0d kind %0d", offset, kind));
+        probe_settings($sformatf("copy sweep offset %0d, %s reset", offset, kind == 0 ? "core" : kind == 1 ? "register" : "both"));
+        @(posedge clk_core);
+        #(0.2);
+        pulse_core_reset(reset_length_ns);
+        wait_reg_edges(5);
+      end
+      if (offset % 10 == 9) begin
+        $display("copy sweep: offsets up to %0d cycles done", offset);
+      end
+    end
+  endtask
+
+  // sweep resets over a status transfer
+  task automatic test_sweep_status();
+    ingress_beat beat;
+    for (int offset = 0; offset < 70; offset++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        beat.data = {6{source.next()}};
+        beat.phase = '0;
+        beat.sob = 1'b0;
+        beat.dmrs = 1'b0;
+        beat.beam = 4'd0;
+        ingress_queue.push_back(beat);
+        wait_ingress_empty("status sweep");
+        #(offset * period_ns + 0.2);
+        if (kind == 0) begin
+          pulse_core_reset(reset_length_ns);
+        end else if (kind == 1) begin
+          pulse_reg_reset(reset_length_ns);
+        end else begin
+          pulse_both_resets(reset_length_ns);
+        end
+        wait_reg_edges(12);
+        check_status(0, 1, $sformatf("status sweep offset %0d kind %0d", offset, kind));
+        check_core_status($sformatf("status sweep offset %0d, %s reset", offset, kind == 0 ? "core" : kind == 1 ? "register" : "both"));
+      end
+      if (offset % 10 == 9) begin
+        $display("status sweep: offsets up to %0d cycles done", offset);
+      end
+    end
+  endtask
+
+  // stop a hung run
+  initial begin
+    wait (watchdog_ns > 0.0);
+    #(watchdog_ns);
+    fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, watchdog_ns));
+    finish_bench();
+  end
+
+  // run the selected test
+  initial begin
+    int self_failures;
+    clk_core = 1'b0;
+    clk_reg = 1'b0;
+    rst_core_n = 1'b0;
+    rst_reg_n = 1'b0;
+    in_valid = 1'b0;
+    in_data = '0;
+    in_phase = '0;
+    in_sob = 1'b0;
+    in_dmrs = 1'b0;
+    in_beam = '0;
+    out_ready = 1'b1;
+    trk_prior_valid = 1'b0;
+    trk_prior_beam = '0;
+    trk_prior_slope = '0;
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    errors = 0;
+    finished = 1'b0;
+    watchdog_ns = 0.0;
+    core_edge = 0;
+    core_reset_edges = 0;
+    reg_reset_edges = 0;
+    reg_idle_edges = 0;
+    last_ready_low_edge = 0;
+    last_valid_low_edge = 0;
+    first_accept_edge = -1;
+    last_transfer_edge = 0;
+    max_fit_latency = 0;
+    max_eq_latency = 0;
+    band_edge_matches[0] = 0;
+    band_edge_matches[1] = 0;
+    ready_mode = READY_HIGH;
+    ready_percent = 100;
+    late_flagged_serial = -1;
+    head_serial = 0;
+    hold_pending = 1'b0;
+    current_beam_number = 0;
+    current_beam_index = 0;
+    last_report_number = 0;
+    data_phase_active = 1'b0;
+    fit_waiting = 1'b0;
+    reg_reset_count = 0;
+    reg_release_time = 0.0;
+    core_release_time = 0.0;
+    working_words = RESET_WORDS;
+    committed_words = RESET_WORDS;
+    refused_sticky = 1'b0;
+    core_reset_asserted();
+    reg_reset_asserted();
+
+    // read the run options
+    test_name = "workload";
+    period_ns = 0.909;
+    void'($value$plusargs("test=%s", test_name));
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = int'($urandom % 1000) + 1;
+    end
+    void'($value$plusargs("period_ns=%f", period_ns));
+    source = new(seed);
+    ready_state = 32'h85EB_CA6B ^ (seed * 32'h0002_7D4E);
+    core_high_ns = $floor(period_ns * 1000.0 / 2.0) / 1000.0;
+    core_low_ns = period_ns - core_high_ns;
+    reset_length_ns = 4.0 * REG_PERIOD_NS + 4.0 * period_ns;
+    $display("test %s, seed %0d, clk_core period %0.3f ns, reset length %0.3f ns", test_name, seed, period_ns, reset_length_ns);
+    fork
+      run_core_clock();
+      run_reg_clock();
+    join_none
+
+    // check the model
+    self_failures = self_check();
+    if (self_failures != 0) begin
+      fail($sformatf("model self-check: %0d failures", self_failures));
+    end else begin
+      $display("model self-check passed");
+    end
+
+    // release both resets
+    case (test_name)
+      "workload": watchdog_ns = 150000.0;
+      "backpressure": watchdog_ns = 80000.0;
+      "config": watchdog_ns = 150000.0;
+      "shapes_a", "shapes_b", "sideband": watchdog_ns = 80000.0;
+      "resets": watchdog_ns = 80000.0;
+      default: watchdog_ns = 800000.0;
+    endcase
+    #(reset_length_ns);
+    rst_core_n = 1'b1;
+    rst_reg_n = 1'b1;
+    core_release_time = $realtime;
+    reg_release_time = $realtime;
+    settings_change_time = $realtime;
+    wait_reg_edges(25);
+
+    case (test_name)
+      "workload": test_workload();
+      "backpressure": test_backpressure();
+      "config": test_config();
+      "shapes_a": test_shapes_a();
+      "shapes_b": test_shapes_b();
+      "sideband": test_sideband();
+      "resets": test_resets();
+      "sweep_copy": test_sweep_copy();
+      "sweep_status": test_sweep_status();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_drained("end of test");
+    finish_bench();
+  end
+
+endmodule
