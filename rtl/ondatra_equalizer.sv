@@ -87,25 +87,31 @@ module ondatra_equalizer (
     end
   endfunction
 
-  // mark the DMRS symbols
+  // The configuration only changes while the equalizer is idle, long before the next grid is
+  // done, so its decoded values are taken through a register.
+  logic [15:0] dmrs_decoded;
   logic [15:0] dmrs_mask;
+  logic [3:0]  reference_position;
+  logic [3:0]  group_beats_last;
+  logic [6:0]  groups_last;
+  logic        comb;
 
   always_comb begin
-    dmrs_mask = '0;
+    dmrs_decoded = '0;
     for (int k = 0; k < 4; k++) begin
       if (active_config.dmrs_count > 3'(k)) begin
-        dmrs_mask[active_config.dmrs_pos[4*k +: 4]] = 1'b1;
+        dmrs_decoded[active_config.dmrs_pos[4*k +: 4]] = 1'b1;
       end
     end
   end
 
-  logic [3:0] reference_position;
-  logic [3:0] group_beats_last;
-  logic [6:0] groups_last;
-
-  assign reference_position = active_config.dmrs_pos[4*active_config.ref_index +: 4];
-  assign group_beats_last   = active_config.group_two ? 4'd11 : 4'd5;
-  assign groups_last        = active_config.group_two ? 7'd32 : 7'd65;
+  always_ff @(posedge clk) begin
+    dmrs_mask          <= dmrs_decoded;
+    reference_position <= active_config.dmrs_pos[4*active_config.ref_index +: 4];
+    group_beats_last   <= active_config.group_two ? 4'd11 : 4'd5;
+    groups_last        <= active_config.group_two ? 7'd32 : 7'd65;
+    comb               <= active_config.comb;
+  end
 
   // prefetch the group phasors
   logic       prefetch_active;
@@ -118,15 +124,16 @@ module ondatra_equalizer (
   logic       prefetch_issue;
   logic       phasor_pop;
   logic       phasor_write;
+  logic       symbol_advance;
 
-  assign symbol_skip    = dmrs_mask[prefetch_symbol];
   assign symbol_end     = symbol_skip | (prefetch_issue & (prefetch_group == groups_last));
+  assign symbol_advance = prefetch_active & symbol_end & (prefetch_symbol != 4'(SLOT_SYMBOLS - 1));
   assign prefetch_issue = prefetch_active & !symbol_skip & (outstanding != 3'(QUEUE_DEPTH)) & !eq_valid;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       prefetch_active <= 1'b0;
-      open_pending         <= 1'b0;
+      open_pending    <= 1'b0;
       data_open       <= 1'b0;
       prefetch_symbol <= '0;
       prefetch_group  <= '0;
@@ -142,20 +149,34 @@ module ondatra_equalizer (
 
       if (grid_done) begin
         prefetch_active <= 1'b1;
-        prefetch_symbol <= '0;
         prefetch_group  <= '0;
       end else if (prefetch_active & symbol_end) begin
         prefetch_group <= '0;
         if (prefetch_symbol == 4'(SLOT_SYMBOLS - 1)) begin
           prefetch_active <= 1'b0;
-        end else begin
-          prefetch_symbol <= prefetch_symbol + 4'd1;
         end
       end else if (prefetch_issue) begin
         prefetch_group <= prefetch_group + 7'd1;
       end
 
+      if (grid_done) begin
+        prefetch_symbol <= '0;
+      end else if (symbol_advance) begin
+        prefetch_symbol <= prefetch_symbol + 4'd1;
+      end
+
       outstanding <= outstanding + 3'(prefetch_issue) - 3'(phasor_pop);
+    end
+  end
+
+  // Look up the DMRS mask for the next symbol, so that the grid reads start from registers.
+  always_ff @(posedge clk) begin
+    if (reset | grid_done) begin
+      symbol_skip <= dmrs_mask[0];
+    end else if (symbol_advance) begin
+      symbol_skip <= dmrs_mask[prefetch_symbol + 4'd1];
+    end else begin
+      symbol_skip <= dmrs_mask[prefetch_symbol];
     end
   end
 
@@ -319,7 +340,7 @@ module ondatra_equalizer (
   logic [9:0] pair_high;
   logic [7:0] line_address;
 
-  assign pair_low     = {1'b0, eq_beat} - {9'd0, active_config.comb};
+  assign pair_low     = {1'b0, eq_beat} - {9'd0, comb};
   assign pair_high    = pair_low + 10'd1;
   assign line_address = LINE_BASE + {2'd0, prefetch_group[6:1]};
 
@@ -332,8 +353,8 @@ module ondatra_equalizer (
   beat_t beat_in;
 
   assign beat_in.odd         = eq_beat[0];
-  assign beat_in.pair_first  = active_config.comb & !eq_sos;
-  assign beat_in.pair_second = !active_config.comb & (eq_beat != LAST_BEAT);
+  assign beat_in.pair_first  = comb & !eq_sos;
+  assign beat_in.pair_second = !comb & (eq_beat != LAST_BEAT);
   assign beat_in.group_first = group_first;
   assign beat_in.sos         = eq_sos;
   assign beat_in.beam        = eq_beam;
@@ -418,30 +439,47 @@ module ondatra_equalizer (
     end
   end
 
-  // interpolate the channel
-  beat_t              beat;
-  logic               pair;
-  logic [15:0]        even_code;
-  logic [15:0]        odd_code;
-  logic [15:0]        channel_code;
-  logic signed [13:0] channel_i [LANES];
-  logic signed [13:0] channel_q [LANES];
-  logic [11:0]        sample_i [LANES];
-  logic [11:0]        sample_q [LANES];
-  logic               channel_clk;
+  // Select the pilots and the subcarrier one cycle ahead. Each lane and part has its own copy of
+  // the selects, and the last copy serves the reciprocal code.
+  logic               select_odd;
+  logic               select_pair;
+  logic               select_clk;
+  logic [2*LANES:0]   addend_a_odd;
+  logic [2*LANES:0]   addend_b_odd;
+  logic [2*LANES-1:0] sample_second;
 
-  assign beat         = transport_second_beat;
-  assign pair         = subcarrier ? beat.pair_second : beat.pair_first;
-  assign even_code    = anchor_word[127:112];
-  assign odd_code     = anchor_word[255:240];
+  assign select_odd  = transport_valid[0] ? transport_first_beat.odd : transport_second_beat.odd;
+  assign select_pair = transport_valid[0] ? transport_first_beat.pair_first : transport_second_beat.pair_second;
+
+  ondatra_clock_gate u_clock_gate_select (
+    .clk       (clk),
+    .enable    (|transport_valid),
+    .scan_en   (scan_en),
+    .gated_clk (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
+    addend_a_odd  <= {(2*LANES+1){!select_pair & select_odd}};
+    addend_b_odd  <= {(2*LANES+1){select_pair | select_odd}};
+    sample_second <= {(2*LANES){!transport_valid[0]}};
+  end
+
+  // interpolate the channel
+  logic [15:0] even_code;
+  logic [15:0] odd_code;
+  logic [15:0] channel_code;
+  logic        channel_clk;
+
+  assign even_code = anchor_word[127:112];
+  assign odd_code  = anchor_word[255:240];
 
   always_comb begin
-    if (pair) begin
-      channel_code = (even_code > odd_code) ? even_code : odd_code;
-    end else if (beat.odd) begin
+    if (!addend_b_odd[2*LANES]) begin
+      channel_code = even_code;
+    end else if (addend_a_odd[2*LANES]) begin
       channel_code = odd_code;
     end else begin
-      channel_code = even_code;
+      channel_code = (even_code > odd_code) ? even_code : odd_code;
     end
   end
 
@@ -452,33 +490,78 @@ module ondatra_equalizer (
     .gated_clk (channel_clk)
   );
 
-  for (genvar port = 0; port < LANES; port++) begin : g_interpolate
+  // multiply per port
+  logic [26:0] product_i [LANES];
+  logic [26:0] product_q [LANES];
+  logic        lane_enable;
+
+  assign lane_enable = |stage_valid[2:0];
+
+  for (genvar port = 0; port < LANES; port++) begin : g_lane
     logic signed [13:0] even_i;
     logic signed [13:0] even_q;
     logic signed [13:0] odd_i;
     logic signed [13:0] odd_q;
-    logic signed [13:0] single_i;
-    logic signed [13:0] single_q;
+    logic signed [13:0] addend_a_i;
+    logic signed [13:0] addend_a_q;
+    logic signed [13:0] addend_b_i;
+    logic signed [13:0] addend_b_q;
     logic signed [14:0] sum_i;
     logic signed [14:0] sum_q;
+    logic [11:0]        select_i;
+    logic [11:0]        select_q;
+    logic [13:0]        channel_i_high;
+    logic [13:0]        channel_q_high;
+    logic [13:0]        channel_i_low;
+    logic [13:0]        channel_q_low;
+    logic [11:0]        sample_i_real;
+    logic [11:0]        sample_q_real;
+    logic [11:0]        sample_i_imag;
+    logic [11:0]        sample_q_imag;
 
-    assign even_i   = signed'(anchor_word[28*port +: 14]);
-    assign even_q   = signed'(anchor_word[28*port+14 +: 14]);
-    assign odd_i    = signed'(anchor_word[128+28*port +: 14]);
-    assign odd_q    = signed'(anchor_word[128+28*port+14 +: 14]);
-    assign single_i = beat.odd ? odd_i : even_i;
-    assign single_q = beat.odd ? odd_q : even_q;
+    assign even_i     = signed'(anchor_word[28*port +: 14]);
+    assign even_q     = signed'(anchor_word[28*port+14 +: 14]);
+    assign odd_i      = signed'(anchor_word[128+28*port +: 14]);
+    assign odd_q      = signed'(anchor_word[128+28*port+14 +: 14]);
+    assign addend_a_i = addend_a_odd[2*port] ? odd_i : even_i;
+    assign addend_a_q = addend_a_odd[2*port+1] ? odd_q : even_q;
+    assign addend_b_i = addend_b_odd[2*port] ? odd_i : even_i;
+    assign addend_b_q = addend_b_odd[2*port+1] ? odd_q : even_q;
 
     // A single pilot is added to itself, so the halving returns it unchanged.
-    assign sum_i = 15'(pair ? even_i : single_i) + 15'(pair ? odd_i : single_i);
-    assign sum_q = 15'(pair ? even_q : single_q) + 15'(pair ? odd_q : single_q);
+    assign sum_i = 15'(addend_a_i) + 15'(addend_b_i);
+    assign sum_q = 15'(addend_a_q) + 15'(addend_b_q);
 
+    assign select_i = transport_second_re[24*(4*sample_second[2*port]+port) +: 12];
+    assign select_q = transport_second_re[24*(4*sample_second[2*port+1]+port)+12 +: 12];
+
+    // copy the operands for the half products
     always_ff @(posedge channel_clk) begin
-      channel_i[port] <= sum_i[14:1];
-      channel_q[port] <= sum_q[14:1];
-      sample_i[port]  <= transport_second_re[24*(4*subcarrier+port) +: 12];
-      sample_q[port]  <= transport_second_re[24*(4*subcarrier+port)+12 +: 12];
+      channel_i_high <= sum_i[14:1];
+      channel_q_high <= sum_q[14:1];
+      channel_i_low  <= sum_i[14:1];
+      channel_q_low  <= sum_q[14:1];
+      sample_i_real  <= select_i;
+      sample_q_real  <= select_q;
+      sample_i_imag  <= select_i;
+      sample_q_imag  <= select_q;
     end
+
+    ondatra_lane u_lane (
+      .clk            (clk),
+      .scan_en        (scan_en),
+      .enable         (lane_enable),
+      .channel_i_high (channel_i_high),
+      .channel_q_high (channel_q_high),
+      .channel_i_low  (channel_i_low),
+      .channel_q_low  (channel_q_low),
+      .sample_i_real  (sample_i_real),
+      .sample_q_real  (sample_q_real),
+      .sample_i_imag  (sample_i_imag),
+      .sample_q_imag  (sample_q_imag),
+      .product_i      (product_i[port]),
+      .product_q      (product_q[port])
+    );
   end
 
   logic [15:0] interpolated_code;
@@ -488,30 +571,9 @@ module ondatra_equalizer (
 
   always_ff @(posedge channel_clk) begin
     interpolated_code  <= channel_code;
-    interpolated_beam  <= beat.beam;
-    interpolated_sos   <= beat.sos & !subcarrier;
-    interpolated_first <= beat.group_first & !subcarrier;
-  end
-
-  // multiply per port
-  logic [26:0] product_i [LANES];
-  logic [26:0] product_q [LANES];
-  logic        lane_enable;
-
-  assign lane_enable = |stage_valid[2:0];
-
-  for (genvar port = 0; port < LANES; port++) begin : g_lane
-    ondatra_lane u_lane (
-      .clk       (clk),
-      .scan_en   (scan_en),
-      .enable    (lane_enable),
-      .channel_i (channel_i[port]),
-      .channel_q (channel_q[port]),
-      .sample_i  (sample_i[port]),
-      .sample_q  (sample_q[port]),
-      .product_i (product_i[port]),
-      .product_q (product_q[port])
-    );
+    interpolated_beam  <= transport_second_beat.beam;
+    interpolated_sos   <= transport_second_beat.sos & !subcarrier;
+    interpolated_first <= transport_second_beat.group_first & !subcarrier;
   end
 
   // carry the sideband
@@ -524,8 +586,11 @@ module ondatra_equalizer (
     .gated_clk (pipeline_clk)
   );
 
-  logic [15:0] code_pipe [1:OUTPUT_STAGE-3];
-  logic [4:0]  shift_pipe [OUTPUT_STAGE-2:OUTPUT_STAGE-1];
+  logic [15:0] code_pipe [1:OUTPUT_STAGE-4];
+  logic [4:0]  shift_pipe [OUTPUT_STAGE-3:OUTPUT_STAGE-2];
+  logic [4:0]  output_shift [2];
+  logic [4:0]  mantissa_high [2];
+  logic [5:0]  mantissa_low [2];
   logic [3:0]  beam_pipe [1:OUTPUT_STAGE];
   logic        sos_pipe [1:OUTPUT_STAGE];
   logic        first_pipe [1:POP_STAGE];
@@ -540,36 +605,57 @@ module ondatra_equalizer (
       beam_pipe[stage] <= beam_pipe[stage-1];
       sos_pipe[stage]  <= sos_pipe[stage-1];
     end
-    for (int stage = 2; stage <= OUTPUT_STAGE - 3; stage++) begin
+    for (int stage = 2; stage <= OUTPUT_STAGE - 4; stage++) begin
       code_pipe[stage] <= code_pipe[stage-1];
     end
     for (int stage = 2; stage <= POP_STAGE; stage++) begin
       first_pipe[stage] <= first_pipe[stage-1];
     end
-    shift_pipe[OUTPUT_STAGE-2] <= code_pipe[OUTPUT_STAGE-3][15:11];
-    shift_pipe[OUTPUT_STAGE-1] <= shift_pipe[OUTPUT_STAGE-2];
+    shift_pipe[OUTPUT_STAGE-3] <= code_pipe[OUTPUT_STAGE-4][15:11];
+    shift_pipe[OUTPUT_STAGE-2] <= shift_pipe[OUTPUT_STAGE-3];
   end
 
-  // sum the ports
+  // copy the scaling fields per part
+  always_ff @(posedge pipeline_clk) begin
+    for (int part = 0; part < 2; part++) begin
+      mantissa_high[part] <= code_pipe[OUTPUT_STAGE-4][10:6];
+      mantissa_low[part]  <= code_pipe[OUTPUT_STAGE-4][5:0];
+      output_shift[part]  <= shift_pipe[OUTPUT_STAGE-2];
+    end
+  end
+
+  // sum the ports, with a copy of the sum per phasor byte
   logic signed [27:0] pair_sum_i [2];
   logic signed [27:0] pair_sum_q [2];
-  logic signed [28:0] combined_i;
-  logic signed [28:0] combined_q;
+  logic signed [28:0] combined_i [2];
+  logic signed [28:0] combined_q [2];
 
   always_ff @(posedge pipeline_clk) begin
     for (int half = 0; half < 2; half++) begin
       pair_sum_i[half] <= 28'(signed'(product_i[2*half])) + 28'(signed'(product_i[2*half+1]));
       pair_sum_q[half] <= 28'(signed'(product_q[2*half])) + 28'(signed'(product_q[2*half+1]));
     end
-    combined_i <= 29'(pair_sum_i[0]) + 29'(pair_sum_i[1]);
-    combined_q <= 29'(pair_sum_q[0]) + 29'(pair_sum_q[1]);
+    for (int byte_index = 0; byte_index < 2; byte_index++) begin
+      combined_i[byte_index] <= 29'(pair_sum_i[0]) + 29'(pair_sum_i[1]);
+      combined_q[byte_index] <= 29'(pair_sum_q[0]) + 29'(pair_sum_q[1]);
+    end
   end
 
-  // take the phasor at each group start
-  logic    group_phasor_clk;
-  phasor_t group_phasor;
+  // take the phasor at each group start, with a copy of each byte per product
+  logic        group_phasor_clk;
+  phasor_t     popped;
+  logic [7:0]  phasor_ii_high;
+  logic [7:0]  phasor_ii_low;
+  logic [7:0]  phasor_qq_high;
+  logic [7:0]  phasor_qq_low;
+  logic [7:0]  phasor_iq_high;
+  logic [7:0]  phasor_iq_low;
+  logic [7:0]  phasor_qi_high;
+  logic [7:0]  phasor_qi_low;
+  logic [6:0]  group_noise_log;
 
   assign phasor_pop = stage_valid[POP_STAGE] & first_pipe[POP_STAGE];
+  assign popped     = queue[read_pointer];
 
   ondatra_clock_gate u_clock_gate_group_phasor (
     .clk       (clk),
@@ -579,14 +665,18 @@ module ondatra_equalizer (
   );
 
   always_ff @(posedge group_phasor_clk) begin
-    group_phasor <= queue[read_pointer];
+    phasor_ii_high  <= popped.phasor_i[15:8];
+    phasor_ii_low   <= popped.phasor_i[7:0];
+    phasor_qq_high  <= popped.phasor_q[15:8];
+    phasor_qq_low   <= popped.phasor_q[7:0];
+    phasor_iq_high  <= popped.phasor_q[15:8];
+    phasor_iq_low   <= popped.phasor_q[7:0];
+    phasor_qi_high  <= popped.phasor_i[15:8];
+    phasor_qi_low   <= popped.phasor_i[7:0];
+    group_noise_log <= popped.noise_log;
   end
 
-  // split the phasor into bytes
-  logic signed [7:0]  phasor_i_high;
-  logic signed [7:0]  phasor_q_high;
-  logic signed [8:0]  phasor_i_low;
-  logic signed [8:0]  phasor_q_low;
+  // rotate in byte parts
   logic signed [36:0] ii_high;
   logic signed [36:0] ii_low;
   logic signed [36:0] qq_high;
@@ -596,21 +686,15 @@ module ondatra_equalizer (
   logic signed [36:0] qi_high;
   logic signed [36:0] qi_low;
 
-  assign phasor_i_high = signed'(group_phasor.phasor_i[15:8]);
-  assign phasor_q_high = signed'(group_phasor.phasor_q[15:8]);
-  assign phasor_i_low  = signed'({1'b0, group_phasor.phasor_i[7:0]});
-  assign phasor_q_low  = signed'({1'b0, group_phasor.phasor_q[7:0]});
-
-  // rotate in byte parts
   always_ff @(posedge pipeline_clk) begin
-    ii_high <= combined_i * phasor_i_high;
-    ii_low  <= combined_i * phasor_i_low;
-    qq_high <= combined_q * phasor_q_high;
-    qq_low  <= combined_q * phasor_q_low;
-    iq_high <= combined_i * phasor_q_high;
-    iq_low  <= combined_i * phasor_q_low;
-    qi_high <= combined_q * phasor_i_high;
-    qi_low  <= combined_q * phasor_i_low;
+    ii_high <= combined_i[1] * signed'(phasor_ii_high);
+    ii_low  <= combined_i[0] * signed'({1'b0, phasor_ii_low});
+    qq_high <= combined_q[1] * signed'(phasor_qq_high);
+    qq_low  <= combined_q[0] * signed'({1'b0, phasor_qq_low});
+    iq_high <= combined_i[1] * signed'(phasor_iq_high);
+    iq_low  <= combined_i[0] * signed'({1'b0, phasor_iq_low});
+    qi_high <= combined_q[1] * signed'(phasor_qi_high);
+    qi_low  <= combined_q[0] * signed'({1'b0, phasor_qi_low});
   end
 
   // estimate the SINR
@@ -621,7 +705,7 @@ module ondatra_equalizer (
   assign sinr_shift    = code_pipe[SINR_STAGE-1][15:11];
   assign sinr_mantissa = code_pipe[SINR_STAGE-1][10:8];
   assign sinr_value    = 10'sd239 - signed'({2'd0, sinr_shift, 3'd0}) - signed'({7'd0, sinr_mantissa})
-                         - signed'({3'd0, group_phasor.noise_log});
+                         - signed'({3'd0, group_noise_log});
 
   always_ff @(posedge pipeline_clk) begin
     if (sinr_value < 0) begin
@@ -643,8 +727,8 @@ module ondatra_equalizer (
   logic signed [37:0] rotated_q_low_full;
   logic signed [38:0] rotated_i_sum;
   logic signed [38:0] rotated_q_sum;
-  logic signed [29:0] rotated_i;
-  logic signed [29:0] rotated_q;
+  logic signed [29:0] rotated_i [2];
+  logic signed [29:0] rotated_q [2];
 
   assign rotated_i_low_full = 38'(ii_low) - 38'(qq_low);
   assign rotated_q_low_full = 38'(iq_low) + 38'(qi_low);
@@ -656,18 +740,18 @@ module ondatra_equalizer (
     rotated_q_low  <= rotated_q_low_full[37:8];
   end
 
-  // join the byte parts
+  // join the byte parts, with a copy per scaling part
   assign rotated_i_sum = 39'(rotated_i_high) + 39'(rotated_i_low);
   assign rotated_q_sum = 39'(rotated_q_high) + 39'(rotated_q_low);
 
   always_ff @(posedge pipeline_clk) begin
-    rotated_i <= rotated_i_sum[35:6];
-    rotated_q <= rotated_q_sum[35:6];
+    for (int half = 0; half < 2; half++) begin
+      rotated_i[half] <= rotated_i_sum[35:6];
+      rotated_q[half] <= rotated_q_sum[35:6];
+    end
   end
 
   // scale by 2048 + mant in two parts
-  logic signed [6:0]  scale_high;
-  logic signed [6:0]  scale_low;
   logic signed [35:0] scaled_i_high;
   logic signed [35:0] scaled_i_low;
   logic signed [35:0] scaled_q_high;
@@ -675,14 +759,11 @@ module ondatra_equalizer (
   logic [41:0]        scaled_i;
   logic [41:0]        scaled_q;
 
-  assign scale_high = signed'({2'b01, code_pipe[OUTPUT_STAGE-3][10:6]});
-  assign scale_low  = signed'({1'b0, code_pipe[OUTPUT_STAGE-3][5:0]});
-
   always_ff @(posedge pipeline_clk) begin
-    scaled_i_high <= rotated_i * scale_high;
-    scaled_i_low  <= rotated_i * scale_low;
-    scaled_q_high <= rotated_q * scale_high;
-    scaled_q_low  <= rotated_q * scale_low;
+    scaled_i_high <= rotated_i[1] * signed'({2'b01, mantissa_high[0]});
+    scaled_i_low  <= rotated_i[0] * signed'({1'b0, mantissa_low[0]});
+    scaled_q_high <= rotated_q[1] * signed'({2'b01, mantissa_high[1]});
+    scaled_q_low  <= rotated_q[0] * signed'({1'b0, mantissa_low[1]});
   end
 
   // join the scaling parts
@@ -693,8 +774,8 @@ module ondatra_equalizer (
 
   // shift and saturate
   always_ff @(posedge pipeline_clk) begin
-    out_i <= scale(scaled_i, shift_pipe[OUTPUT_STAGE-1]);
-    out_q <= scale(scaled_q, shift_pipe[OUTPUT_STAGE-1]);
+    out_i <= scale(scaled_i, output_shift[0]);
+    out_q <= scale(scaled_q, output_shift[1]);
   end
 
   assign out_valid = stage_valid[OUTPUT_STAGE];

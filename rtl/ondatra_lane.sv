@@ -4,10 +4,14 @@ module ondatra_lane (
   input  logic        clk,
   input  logic        scan_en,
   input  logic        enable,
-  input  logic [13:0] channel_i,
-  input  logic [13:0] channel_q,
-  input  logic [11:0] sample_i,
-  input  logic [11:0] sample_q,
+  input  logic [13:0] channel_i_high,
+  input  logic [13:0] channel_q_high,
+  input  logic [13:0] channel_i_low,
+  input  logic [13:0] channel_q_low,
+  input  logic [11:0] sample_i_real,
+  input  logic [11:0] sample_q_real,
+  input  logic [11:0] sample_i_imag,
+  input  logic [11:0] sample_q_imag,
   output logic [26:0] product_i,
   output logic [26:0] product_q
 );
@@ -21,20 +25,32 @@ module ondatra_lane (
     .gated_clk (lane_clk)
   );
 
-  // split the samples
-  logic signed [13:0] channel_i_signed;
-  logic signed [13:0] channel_q_signed;
-  logic signed [5:0]  sample_i_high;
-  logic signed [5:0]  sample_q_high;
-  logic signed [6:0]  sample_i_low;
-  logic signed [6:0]  sample_q_low;
+  // The operands come in copies, so that no register bit drives more than two half products.
+  logic signed [13:0] channel_i_high_signed;
+  logic signed [13:0] channel_q_high_signed;
+  logic signed [13:0] channel_i_low_signed;
+  logic signed [13:0] channel_q_low_signed;
+  logic signed [5:0]  sample_real_i_high;
+  logic signed [5:0]  sample_real_q_high;
+  logic signed [6:0]  sample_real_i_low;
+  logic signed [6:0]  sample_real_q_low;
+  logic signed [5:0]  sample_imag_i_high;
+  logic signed [5:0]  sample_imag_q_high;
+  logic signed [6:0]  sample_imag_i_low;
+  logic signed [6:0]  sample_imag_q_low;
 
-  assign channel_i_signed = signed'(channel_i);
-  assign channel_q_signed = signed'(channel_q);
-  assign sample_i_high    = signed'(sample_i[11:6]);
-  assign sample_q_high    = signed'(sample_q[11:6]);
-  assign sample_i_low     = signed'({1'b0, sample_i[5:0]});
-  assign sample_q_low     = signed'({1'b0, sample_q[5:0]});
+  assign channel_i_high_signed = signed'(channel_i_high);
+  assign channel_q_high_signed = signed'(channel_q_high);
+  assign channel_i_low_signed  = signed'(channel_i_low);
+  assign channel_q_low_signed  = signed'(channel_q_low);
+  assign sample_real_i_high    = signed'(sample_i_real[11:6]);
+  assign sample_real_q_high    = signed'(sample_q_real[11:6]);
+  assign sample_real_i_low     = signed'({1'b0, sample_i_real[5:0]});
+  assign sample_real_q_low     = signed'({1'b0, sample_q_real[5:0]});
+  assign sample_imag_i_high    = signed'(sample_i_imag[11:6]);
+  assign sample_imag_q_high    = signed'(sample_q_imag[11:6]);
+  assign sample_imag_i_low     = signed'({1'b0, sample_i_imag[5:0]});
+  assign sample_imag_q_low     = signed'({1'b0, sample_q_imag[5:0]});
 
   // multiply the parts
   logic signed [19:0] ii_high;
@@ -47,14 +63,14 @@ module ondatra_lane (
   logic signed [19:0] qi_low;
 
   always_ff @(posedge lane_clk) begin
-    ii_high <= channel_i_signed * sample_i_high;
-    ii_low  <= channel_i_signed * sample_i_low;
-    qq_high <= channel_q_signed * sample_q_high;
-    qq_low  <= channel_q_signed * sample_q_low;
-    iq_high <= channel_i_signed * sample_q_high;
-    iq_low  <= channel_i_signed * sample_q_low;
-    qi_high <= channel_q_signed * sample_i_high;
-    qi_low  <= channel_q_signed * sample_i_low;
+    ii_high <= channel_i_high_signed * sample_real_i_high;
+    ii_low  <= channel_i_low_signed * sample_real_i_low;
+    qq_high <= channel_q_high_signed * sample_real_q_high;
+    qq_low  <= channel_q_low_signed * sample_real_q_low;
+    iq_high <= channel_i_high_signed * sample_imag_q_high;
+    iq_low  <= channel_i_low_signed * sample_imag_q_low;
+    qi_high <= channel_q_high_signed * sample_imag_i_high;
+    qi_low  <= channel_q_low_signed * sample_imag_i_low;
   end
 
   // sum the parts of conj(H) y
