@@ -68,6 +68,20 @@ module ondatra_chest_tb;
     int slope;
   } prior_trigger;
 
+  // A beam whose fit puts phases on the quadrant boundaries of ROT.
+  // The masks follow BOUNDARIES: bit i set means that phase must occur.
+  typedef struct {
+    beam_settings settings;
+    int index;
+    int prior;
+    int icpt;
+    int slope;
+    bit [3:0] fit_phases;
+    bit [3:0] data_phases;
+  } boundary_plan;
+
+  localparam int BOUNDARIES [4] = '{-16384, 16384, -32768, 0};
+
   // connect the design
   logic clk_core;
   logic clk_reg;
@@ -1260,6 +1274,198 @@ module ondatra_chest_tb;
     check_core_status("after the shapes");
   endtask
 
+  // plan a boundary beam
+  // The intercept and slope are given unwrapped. The weights of the other DMRS symbol are set so that the line
+  // through the prior's whole turns gives them, and are then tuned against the model.
+  function automatic boundary_plan boundary_beam(int count, int ref_index, int comb, int p0, int p1, int group_prbs,
+                                                 int index, int prior, int icpt, int slope, bit [3:0] fit_phases,
+                                                 bit [3:0] data_phases);
+    boundary_plan plan;
+    plan.settings = source.settings(count, ref_index, comb, p0, p1, 0, 0, group_prbs, 10, 1, 30);
+    plan.index = index;
+    plan.prior = prior;
+    plan.icpt = icpt;
+    plan.slope = slope;
+    plan.fit_phases = fit_phases;
+    plan.data_phases = data_phases;
+    if (count == 2) begin
+      int other;
+      longint turns;
+      other = 1 - ref_index;
+      turns = longint'(prior) * distance(plan.settings, plan.settings.position[other]);
+      plan.settings.icpt_weight[other] = int'(longint'(icpt) * 16384 / turns);
+      plan.settings.slope_weight[other] = int'(longint'(slope) * 16384 / turns);
+    end
+    return plan;
+  endfunction
+
+  // count the groups whose line agrees with the plan
+  function automatic int line_agreement(boundary_plan plan, beam_samples samples);
+    beam_fit fit;
+    int agreeing;
+    fit = fit_beam(plan.settings, samples, plan.index, plan.prior);
+    agreeing = 0;
+    for (int j = 0; j < fit.group_count; j++) begin
+      if (fit.icpt[j] == wrap16(plan.icpt) && fit.slope[j] == plan.slope) begin
+        agreeing++;
+      end
+    end
+    return agreeing;
+  endfunction
+
+  // Stage a boundary beam and tune its weights.
+  // Both DMRS symbols carry the same pilots, so each group's correlation is a positive real number and VEC gives
+  // a phase within a few units of 0. The unwrap then adds the prior's whole turns, and the weights scale them.
+  task automatic stage_boundary_beam(inout boundary_plan plan);
+    channel_model channel;
+    beam_samples samples;
+    int other;
+    int best;
+    int best_icpt_weight;
+    int best_slope_weight;
+    int groups;
+    int steps [9] = '{0, 1, -1, 2, -2, 3, -3, 4, -4};
+    channel = source.channel(600.0, 0);
+    channel.drift = plan.slope;
+    source.add_beam(plan.settings, plan.index, channel);
+    if (plan.settings.dmrs_count == 1) begin
+      return;
+    end
+
+    // repeat the first DMRS symbol
+    for (int m = 0; m < PILOTS; m++) begin
+      source.beats[PILOTS + m].data = source.beats[m].data;
+      source.beats[PILOTS + m].phase = source.beats[m].phase;
+    end
+    samples = new();
+    for (int a = 0; a < 2; a++) begin
+      for (int m = 0; m < PILOTS; m++) begin
+        samples.data[a][m] = source.beats[a * PILOTS + m].data;
+        samples.phase[a][m] = source.beats[a * PILOTS + m].phase;
+      end
+    end
+
+    // tune the weights of the other symbol
+    other = 1 - plan.settings.ref_index;
+    groups = PILOTS / (6 * plan.settings.group_prbs);
+    best = -1;
+    best_icpt_weight = plan.settings.icpt_weight[other];
+    best_slope_weight = plan.settings.slope_weight[other];
+    foreach (steps[a]) begin
+      foreach (steps[b]) begin
+        boundary_plan trial;
+        int agreeing;
+        trial = plan;
+        trial.settings.icpt_weight[other] = plan.settings.icpt_weight[other] + steps[a];
+        trial.settings.slope_weight[other] = plan.settings.slope_weight[other] + steps[b];
+        agreeing = line_agreement(trial, samples);
+        if (agreeing > best) begin
+          best = agreeing;
+          best_icpt_weight = trial.settings.icpt_weight[other];
+          best_slope_weight = trial.settings.slope_weight[other];
+        end
+        if (best == groups) begin
+          break;
+        end
+      end
+      if (best == groups) begin
+        break;
+      end
+    end
+    plan.settings.icpt_weight[other] = best_icpt_weight;
+    plan.settings.slope_weight[other] = best_slope_weight;
+    $display("boundary beam: weights ws_%0d %0d, wi_%0d %0d give slope %0d and intercept %0d in %0d of %0d groups",
+             other, best_slope_weight, other, best_icpt_weight, plan.slope, wrap16(plan.icpt), best, groups);
+    if (best == 0) begin
+      fail($sformatf("boundary beam index %0d: no weights give slope %0d and intercept %0d", plan.index, plan.slope,
+                     wrap16(plan.icpt)));
+    end
+  endtask
+
+  // report the boundary phases of a beam's fit
+  function automatic void check_boundary_beam(boundary_plan plan, int beam_number);
+    if (current_beam_number != beam_number || current_fit.prior != plan.prior || current_fit.beam_index != plan.index) begin
+      fail($sformatf("bench: beam %0d is not the planned boundary beam", beam_number));
+      return;
+    end
+    foreach (BOUNDARIES[b]) begin
+      string fit_slots;
+      string data_slots;
+      int fit_count;
+      int data_count;
+      fit_slots = "";
+      data_slots = "";
+      fit_count = 0;
+      data_count = 0;
+      for (int l = 0; l < SYMBOLS; l++) begin
+        int count;
+        count = 0;
+        for (int j = 0; j < current_fit.group_count; j++) begin
+          if (wrap16(longint'(current_fit.icpt[j]) + longint'(current_fit.slope[j]) * distance(current_fit.settings, l)) ==
+              BOUNDARIES[b]) begin
+            count++;
+          end
+        end
+        if (count == 0) begin
+          continue;
+        end
+        if (is_dmrs_position(current_fit.settings, l)) begin
+          fit_slots = {fit_slots, $sformatf(" %0d", l)};
+          fit_count += count;
+        end else begin
+          data_slots = {data_slots, $sformatf(" %0d", l)};
+          data_count += count;
+        end
+      end
+      if (fit_count > 0 || data_count > 0) begin
+        $display("beam %0d (index %0d): phase %0d on DMRS slots%s (%0d phasors), data slots%s (%0d group phasors)",
+                 beam_number, plan.index, BOUNDARIES[b], fit_count > 0 ? fit_slots : " none", fit_count,
+                 data_count > 0 ? data_slots : " none", data_count);
+      end
+      if (plan.fit_phases[b] && fit_count == 0) begin
+        fail($sformatf("beam %0d: no fit phase on the boundary %0d", beam_number, BOUNDARIES[b]));
+      end
+      if (plan.data_phases[b] && data_count == 0) begin
+        fail($sformatf("beam %0d: no group phase on the boundary %0d", beam_number, BOUNDARIES[b]));
+      end
+    end
+  endfunction
+
+  // Run beams whose fit and group phases sit on the boundaries -16,384, 16,384, -32,768 and 0,
+  // where ROT's quadrant tests decide. Masks are in the order of BOUNDARIES.
+  task automatic run_boundary_beams();
+    boundary_plan plans [] = new[5];
+    int first_number;
+    plans[0] = boundary_beam(2, 0, 0, 2, 10, 1, 3, 16384, -16384, 8192, 4'b0001, 4'b1110);
+    plans[1] = boundary_beam(2, 1, 1, 12, 4, 2, 8, -16384, 16384, -8192, 4'b0010, 4'b1101);
+    plans[2] = boundary_beam(2, 0, 1, 5, 13, 1, 1, 16384, -32768, 16384, 4'b0100, 4'b1111);
+    plans[3] = boundary_beam(2, 0, 0, 0, 8, 2, 6, 8192, 65536, -16384, 4'b1000, 4'b1111);
+    plans[4] = boundary_beam(1, 0, 1, 9, 0, 1, 2, -16384, 0, -16384, 4'b1000, 4'b1111);
+    first_number = current_beam_number + 1;
+    for (int b = 0; b < plans.size(); b++) begin
+      if (b > 0) begin
+        wait_beam_position(first_number + b - 1, plans[b - 1].settings.dmrs_count * PILOTS + 1500);
+        check_boundary_beam(plans[b - 1], first_number + b - 1);
+      end
+      $display("boundary beam %0d: N %0d, ref %0d, comb %0d, positions %0d %0d, group %0d PRB, index %0d, prior %0d",
+               first_number + b, plans[b].settings.dmrs_count, plans[b].settings.ref_index, plans[b].settings.comb,
+               plans[b].settings.position[0], plans[b].settings.position[1], plans[b].settings.group_prbs,
+               plans[b].index, plans[b].prior);
+      stage_boundary_beam(plans[b]);
+      if (b == 0) begin
+        apply_settings(plans[b].settings, 10, "first boundary beam");
+      end else begin
+        write_working_set(encode_settings(plans[b].settings, 10));
+        commit_expect_taken("next boundary beam");
+      end
+      send_prior(plans[b].index, plans[b].prior);
+      release_staged();
+    end
+    wait_drained("boundary beams");
+    check_boundary_beam(plans[plans.size() - 1], first_number + plans.size() - 1);
+    check_core_status("after the boundary beams");
+  endtask
+
   task automatic test_shapes_a();
     beam_settings shapes [] = new[3];
     int beam_counts [] = new[3];
@@ -1278,6 +1484,7 @@ module ondatra_chest_tb;
     indices[2] = 0;
     strengths[2] = 2300.0;
     run_shapes(shapes, beam_counts, indices, strengths);
+    run_boundary_beams();
   endtask
 
   task automatic test_shapes_b();
@@ -1627,7 +1834,8 @@ module ondatra_chest_tb;
       "workload": watchdog_ns = 150000.0;
       "backpressure": watchdog_ns = 80000.0;
       "config": watchdog_ns = 150000.0;
-      "shapes_a", "shapes_b", "sideband": watchdog_ns = 80000.0;
+      "shapes_a": watchdog_ns = 150000.0;
+      "shapes_b", "sideband": watchdog_ns = 80000.0;
       "resets": watchdog_ns = 80000.0;
       default: watchdog_ns = 800000.0;
     endcase
