@@ -139,6 +139,7 @@ module ondatra_fit
   logic [2:0]              symbols;
   logic                    multiple;
   logic                    third;
+  logic [8:0]              third_copy;
   logic [1:0]              reference;
   logic [1:0]              symbol_last;
   logic [1:0]              other_first;
@@ -154,6 +155,7 @@ module ondatra_fit
       symbols          <= active_config.dmrs_count;
       multiple         <= active_config.dmrs_count > 3'd1;
       third            <= active_config.dmrs_count == 3'd3;
+      third_copy       <= {9{active_config.dmrs_count == 3'd3}};
       reference        <= active_config.ref_index;
       symbol_last      <= 2'(active_config.dmrs_count - 3'd1);
       other_first      <= (active_config.ref_index == 2'd0) ? 2'd1 : 2'd0;
@@ -320,20 +322,22 @@ module ondatra_fit
   assign pilot_address = {8{issue_address}};
 
   // operation tags along the pipeline
-  logic [6:1] tag_valid;
-  operation_t tag [1:6];
+  localparam int DEPTH = 9;
+
+  logic [DEPTH:1] tag_valid;
+  operation_t     tag [1:DEPTH];
 
   always_ff @(posedge clk) begin
     if (reset) begin
       tag_valid <= '0;
     end else begin
-      tag_valid <= {tag_valid[5:1], issue_valid};
+      tag_valid <= {tag_valid[DEPTH-1:1], issue_valid};
     end
   end
 
   always_ff @(posedge gated_clk) begin
     tag[1] <= issue;
-    for (int s = 2; s <= 6; s++) begin
+    for (int s = 2; s <= DEPTH; s++) begin
       tag[s] <= tag[s-1];
     end
   end
@@ -342,132 +346,199 @@ module ondatra_fit
   logic [31:0] phasor_store [SLOTS][4];
   logic [31:0] line_store [SLOTS];
 
-  // capture the read data in the cycle after the read
-  logic [127:0] operand_symbol;
-  logic [127:0] operand_other;
+  // Decode the read selects a cycle early, one set per port, so that no select drives all four ports.
+  logic [7:0]  symbol_select [4];
+  logic [7:0]  reference_select [4];
+  logic        phasor_select [4];
+  logic [31:0] phasor_operand;
 
   always_ff @(posedge gated_clk) begin
-    operand_symbol <= pilot_rdata[128*{tag[1].symbol, tag[1].parity} +: 128];
-    if (tag[1].derotate) begin
-      operand_other <= {4{phasor_store[tag[1].slot][tag[1].symbol]}};
-    end else begin
-      operand_other <= pilot_rdata[128*{reference, tag[1].parity} +: 128];
+    for (int p = 0; p < 4; p++) begin
+      symbol_select[p]    <= 8'd1 << {issue.symbol, issue.parity};
+      reference_select[p] <= issue.derotate ? 8'd0 : 8'd1 << {reference, issue.parity};
+      phasor_select[p]    <= issue.derotate;
+    end
+    phasor_operand <= phasor_store[issue.slot][issue.symbol];
+  end
+
+  // capture the read data in the cycle after the read
+  logic [31:0] operand_symbol [4];
+  logic [31:0] operand_other [4];
+  logic [31:0] symbol_word [4];
+  logic [31:0] reference_word [4];
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      symbol_word[p]    = '0;
+      reference_word[p] = '0;
+      for (int bank = 0; bank < 8; bank++) begin
+        if (symbol_select[p][bank]) begin
+          symbol_word[p] = symbol_word[p] | pilot_rdata[128*bank+32*p +: 32];
+        end
+        if (reference_select[p][bank]) begin
+          reference_word[p] = reference_word[p] | pilot_rdata[128*bank+32*p +: 32];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    for (int p = 0; p < 4; p++) begin
+      operand_symbol[p] <= symbol_word[p];
+      operand_other[p]  <= phasor_select[p] ? phasor_operand : reference_word[p];
     end
   end
 
   // complex products and pilot power
   logic signed [33:0] product_i [4];
   logic signed [33:0] product_q [4];
-  logic        [32:0] power_pair [2];
   logic        [30:0] square_i [4];
   logic        [30:0] square_q [4];
+  logic        [31:0] port_power [4];
 
   for (genvar p = 0; p < 4; p++) begin : g_port
     logic signed [15:0] a;
     logic signed [15:0] b;
     logic signed [15:0] c;
-    logic signed [15:0] d;
-    logic signed [24:0] ac_low;
-    logic signed [24:0] ac_high;
-    logic signed [24:0] bd_low;
-    logic signed [24:0] bd_high;
-    logic signed [24:0] bc_low;
-    logic signed [24:0] bc_high;
-    logic signed [24:0] ad_low;
-    logic signed [24:0] ad_high;
-    logic signed [33:0] ac;
-    logic signed [33:0] bd;
-    logic signed [33:0] bc;
-    logic signed [33:0] ad;
+    logic signed [16:0] d;
+    logic               derotating;
+    logic signed [15:0] left [4];
+    logic signed [15:0] right_c [2];
+    logic signed [16:0] right_d [2];
+    logic signed [16:0] right [4];
+    logic signed [15:0] root [2];
+    logic signed [24:0] low [4];
+    logic signed [24:0] high [4];
+    logic signed [33:0] full [4];
 
-    assign a = operand_symbol[32*p +: 16];
-    assign b = operand_symbol[32*p+16 +: 16];
-    assign c = operand_other[32*p +: 16];
-    assign d = operand_other[32*p+16 +: 16];
+    assign a = operand_symbol[p][15:0];
+    assign b = operand_symbol[p][31:16];
+    assign c = operand_other[p][15:0];
+    assign d = 17'(signed'(operand_other[p][31:16]));
+
+    always_ff @(posedge gated_clk) begin
+      derotating <= phasor_select[p];
+    end
+
+    // Each of the four real products and the two squares gets its own copy of its operands, so that
+    // one register drives one multiplier. The sign of d is applied here, because the phase pass takes
+    // the conjugate of the reference symbol.
+    always_ff @(posedge gated_clk) begin
+      left[0]    <= a;
+      right_c[0] <= c;
+      left[1]    <= b;
+      right_d[0] <= derotating ? -d : d;
+      left[2]    <= b;
+      right_c[1] <= c;
+      left[3]    <= a;
+      right_d[1] <= derotating ? d : -d;
+      root[0]    <= a;
+      root[1]    <= b;
+    end
+
+    assign right[0] = 17'(right_c[0]);
+    assign right[1] = right_d[0];
+    assign right[2] = 17'(right_c[1]);
+    assign right[3] = right_d[1];
 
     // split each product at the middle of the second operand
     always_ff @(posedge gated_clk) begin
-      ac_low      <= 25'(a * signed'({1'b0, c[7:0]}));
-      ac_high     <= 25'(a * signed'(c[15:8]));
-      bd_low      <= 25'(b * signed'({1'b0, d[7:0]}));
-      bd_high     <= 25'(b * signed'(d[15:8]));
-      bc_low      <= 25'(b * signed'({1'b0, c[7:0]}));
-      bc_high     <= 25'(b * signed'(c[15:8]));
-      ad_low      <= 25'(a * signed'({1'b0, d[7:0]}));
-      ad_high     <= 25'(a * signed'(d[15:8]));
-      square_i[p] <= 31'(a * a);
-      square_q[p] <= 31'(b * b);
+      for (int j = 0; j < 4; j++) begin
+        low[j]  <= 25'(left[j] * signed'({1'b0, right[j][7:0]}));
+        high[j] <= 25'(left[j] * signed'(right[j][16:8]));
+      end
+      square_i[p] <= 31'(root[0] * root[0]);
+      square_q[p] <= 31'(root[1] * root[1]);
     end
 
-    assign ac = (34'(ac_high) <<< 8) + 34'(ac_low);
-    assign bd = (34'(bd_high) <<< 8) + 34'(bd_low);
-    assign bc = (34'(bc_high) <<< 8) + 34'(bc_low);
-    assign ad = (34'(ad_high) <<< 8) + 34'(ad_low);
+    for (genvar j = 0; j < 4; j++) begin : g_full
+      assign full[j] = (34'(high[j]) <<< 8) + 34'(low[j]);
+    end
 
-    // the phase pass takes the conjugate of the reference symbol
     always_ff @(posedge gated_clk) begin
-      if (tag[3].derotate) begin
-        product_i[p] <= ac - bd;
-        product_q[p] <= bc + ad;
+      product_i[p]  <= full[0] + full[1];
+      product_q[p]  <= full[2] + full[3];
+      port_power[p] <= 32'(square_i[p]) + 32'(square_q[p]);
+    end
+  end
+
+  // derotated sums and port power
+  logic signed [33:0] rotated_i [4];
+  logic signed [33:0] rotated_q [4];
+  logic        [33:0] power_port [4];
+
+  // The phase pass only loads the products, which then go on to the port sum.
+  for (genvar p = 0; p < 4; p++) begin : g_rotated
+    logic accumulate;
+    logic first;
+
+    always_ff @(posedge gated_clk) begin
+      accumulate <= tag[4].derotate && !tag[4].pilot_first;
+      first      <= tag[4].pilot_first;
+    end
+
+    always_ff @(posedge gated_clk) begin
+      if (accumulate) begin
+        rotated_i[p] <= rotated_i[p] + product_i[p];
+        rotated_q[p] <= rotated_q[p] + product_q[p];
       end else begin
-        product_i[p] <= ac + bd;
-        product_q[p] <= bc - ad;
+        rotated_i[p] <= product_i[p];
+        rotated_q[p] <= product_q[p];
+      end
+      if (first) begin
+        power_port[p] <= 34'(port_power[p]);
+      end else begin
+        power_port[p] <= power_port[p] + 34'(port_power[p]);
       end
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    power_pair[0] <= 33'(square_i[0]) + 33'(square_q[0]) + 33'(square_i[1]) + 33'(square_q[1]);
-    power_pair[1] <= 33'(square_i[2]) + 33'(square_q[2]) + 33'(square_i[3]) + 33'(square_q[3]);
-  end
-
   // port sum of the correlation
-  logic signed [24:0] correlation_i;
-  logic signed [24:0] correlation_q;
+  logic signed [34:0] pair_i [2];
+  logic signed [34:0] pair_q [2];
   logic signed [34:0] port_sum_i;
   logic signed [34:0] port_sum_q;
+  logic signed [24:0] correlation_i;
+  logic signed [24:0] correlation_q;
 
-  assign port_sum_i = 35'(product_i[0]) + 35'(product_i[1]) + 35'(product_i[2]) + 35'(product_i[3]);
-  assign port_sum_q = 35'(product_q[0]) + 35'(product_q[1]) + 35'(product_q[2]) + 35'(product_q[3]);
+  always_ff @(posedge gated_clk) begin
+    pair_i[0] <= 35'(rotated_i[0]) + 35'(rotated_i[1]);
+    pair_i[1] <= 35'(rotated_i[2]) + 35'(rotated_i[3]);
+    pair_q[0] <= 35'(rotated_q[0]) + 35'(rotated_q[1]);
+    pair_q[1] <= 35'(rotated_q[2]) + 35'(rotated_q[3]);
+  end
+
+  assign port_sum_i = pair_i[0] + pair_i[1];
+  assign port_sum_q = pair_q[0] + pair_q[1];
 
   always_ff @(posedge gated_clk) begin
     correlation_i <= 25'(port_sum_i >>> 10);
     correlation_q <= 25'(port_sum_q >>> 10);
   end
 
-  // derotated sums and pilot power
-  logic signed [33:0] rotated_i [4];
-  logic signed [33:0] rotated_q [4];
-  logic        [35:0] power;
-
-  for (genvar p = 0; p < 4; p++) begin : g_rotated
-    always_ff @(posedge gated_clk) begin
-      if (tag[4].pilot_first) begin
-        rotated_i[p] <= product_i[p];
-        rotated_q[p] <= product_q[p];
-      end else begin
-        rotated_i[p] <= rotated_i[p] + product_i[p];
-        rotated_q[p] <= rotated_q[p] + product_q[p];
-      end
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    if (tag[4].pilot_first) begin
-      power <= 36'(power_pair[0]) + 36'(power_pair[1]);
-    end else begin
-      power <= power + 36'(power_pair[0]) + 36'(power_pair[1]);
-    end
-  end
-
-  // group correlations
+  // group correlations, with the load of each group decoded a cycle early
   logic signed [28:0] group_i [3];
   logic signed [28:0] group_q [3];
 
   for (genvar o = 0; o < 3; o++) begin : g_group
+    logic load;
+    logic restart;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        load <= 1'b0;
+      end else begin
+        load <= tag_valid[7] && !tag[7].derotate && tag[7].other == 2'(o);
+      end
+    end
+
     always_ff @(posedge gated_clk) begin
-      if (tag_valid[5] && !tag[5].derotate && tag[5].other == 2'(o)) begin
-        if (tag[5].group_first) begin
+      restart <= tag[7].group_first;
+    end
+
+    always_ff @(posedge gated_clk) begin
+      if (load) begin
+        if (restart) begin
           group_i[o] <= 29'(correlation_i);
           group_q[o] <= 29'(correlation_q);
         end else begin
@@ -478,10 +549,15 @@ module ondatra_fit
     end
   end
 
-  // anchors of one, two and four symbols
-  logic signed [17:0] sum_part [8];
-  logic [13:0]        shifted_part [8];
+  // completed pilots
   logic               anchor_now;
+  logic               anchor_next;
+  logic signed [17:0] sum_part [8];
+  logic signed [17:0] held_part [8];
+  logic        [34:0] power_pair [2];
+  logic        [35:0] power;
+
+  assign anchor_now = tag_valid[6] && tag[6].derotate && tag[6].pilot_last;
 
   for (genvar p = 0; p < 4; p++) begin : g_part
     // Parts beyond 18 bits saturate the anchor whatever the scale, so they are clamped first.
@@ -503,77 +579,97 @@ module ondatra_fit
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      anchor_next <= 1'b0;
+    end else begin
+      anchor_next <= anchor_now;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (anchor_now) begin
+      held_part <= sum_part;
+    end
+    power_pair[0] <= 35'(power_port[0]) + 35'(power_port[1]);
+    power_pair[1] <= 35'(power_port[2]) + 35'(power_port[3]);
+  end
+
+  assign power = 36'(power_pair[0]) + 36'(power_pair[1]);
+
+  // anchors of one, two and four symbols
+  logic [13:0] shifted_part [8];
+
   for (genvar part = 0; part < 8; part++) begin : g_shift
     logic signed [18:0] rounded;
 
     always_comb begin
       case (symbols)
-        3'd1:    rounded = (19'(sum_part[part]) + 19'sd2) >>> 2;
-        3'd2:    rounded = (19'(sum_part[part]) + 19'sd4) >>> 3;
-        default: rounded = (19'(sum_part[part]) + 19'sd8) >>> 4;
+        3'd1:    rounded = (19'(held_part[part]) + 19'sd2) >>> 2;
+        3'd2:    rounded = (19'(held_part[part]) + 19'sd4) >>> 3;
+        default: rounded = (19'(held_part[part]) + 19'sd8) >>> 4;
       endcase
       shifted_part[part] = saturate14(18'(rounded));
     end
   end
 
-  assign anchor_now = tag_valid[5] && tag[5].derotate && tag[5].pilot_last;
-
-  // Three-symbol anchors share four lanes that scale by 5461, ports 0 and 1 first.
-  logic               third_first;
-  logic               third_second;
-  logic               third_third;
-  logic               third_out;
-  logic signed [17:0] held_part [4];
-  logic [35:0]        held_power;
-  operation_t         held_tag;
-  logic signed [22:0] lane_scaled [4];
-  logic signed [17:0] lane_sum [4];
-  logic signed [31:0] lane_product [4];
-  logic [55:0]        staged_anchor;
-  logic [13:0]        lane_anchor [4];
-
-  assign third_first = anchor_now && third;
+  // Three-symbol anchors share four lanes that scale by 5461 = 21 x 260 + 1, ports 0 and 1 first.
+  logic        third_second;
+  logic        third_third;
+  logic        third_fourth;
+  logic        third_out;
+  logic [35:0] held_power;
+  operation_t  held_tag;
+  logic [13:0] lane_anchor [4];
+  logic [55:0] staged_anchor;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       third_second <= 1'b0;
       third_third  <= 1'b0;
+      third_fourth <= 1'b0;
       third_out    <= 1'b0;
     end else begin
-      third_second <= third_first;
+      third_second <= anchor_now && third;
       third_third  <= third_second;
-      third_out    <= third_third;
+      third_fourth <= third_third;
+      third_out    <= third_fourth;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    if (third_first) begin
-      held_part[0] <= sum_part[4];
-      held_part[1] <= sum_part[5];
-      held_part[2] <= sum_part[6];
-      held_part[3] <= sum_part[7];
-      held_power   <= power;
-      held_tag     <= tag[5];
+    if (third_second) begin
+      held_power <= power;
+      held_tag   <= tag[7];
     end
   end
 
   for (genvar l = 0; l < 4; l++) begin : g_lane
+    logic               upper;
     logic signed [17:0] lane_in;
+    logic signed [22:0] scaled;
+    logic signed [18:0] offset;
+    logic signed [31:0] product;
+    logic signed [15:0] result;
 
-    assign lane_in = third_second ? held_part[l] : sum_part[l];
-
-    // 5461 = 21 x 256 + 21 x 4 + 1
     always_ff @(posedge gated_clk) begin
-      lane_scaled[l]  <= (23'(lane_in) <<< 4) + (23'(lane_in) <<< 2) + 23'(lane_in);
-      lane_sum[l]     <= lane_in;
-      lane_product[l] <= (32'(lane_scaled[l]) <<< 8) + (32'(lane_scaled[l]) <<< 2) + 32'(lane_sum[l]) + 32'sd32768;
+      upper <= third_second;
     end
 
-    assign lane_anchor[l] = saturate14(18'(lane_product[l] >>> 16));
+    assign lane_in = upper ? held_part[l+4] : held_part[l];
+    assign product = (32'(scaled) <<< 8) + (32'(scaled) <<< 2) + 32'(offset);
+
+    always_ff @(posedge gated_clk) begin
+      scaled <= (23'(lane_in) <<< 4) + (23'(lane_in) <<< 2) + 23'(lane_in);
+      offset <= 19'(lane_in) + 19'sd32768;
+      result <= 16'(product >>> 16);
+    end
+
+    assign lane_anchor[l] = saturate14(18'(result));
   end
 
   always_ff @(posedge gated_clk) begin
-    if (third_third) begin
+    if (third_fourth) begin
       staged_anchor <= {lane_anchor[3], lane_anchor[2], lane_anchor[1], lane_anchor[0]};
     end
   end
@@ -582,8 +678,8 @@ module ondatra_fit
   operation_t out_tag;
   logic       out_valid;
 
-  assign out_valid = (anchor_now && !third) || third_out;
-  assign out_tag = third_out ? held_tag : tag[5];
+  assign out_valid = (anchor_next && !third) || third_out;
+  assign out_tag = third ? held_tag : tag[7];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -597,15 +693,12 @@ module ondatra_fit
 
   always_ff @(posedge gated_clk) begin
     if (out_valid) begin
-      if (third_out) begin
-        anchor_data  <= {lane_anchor[3], lane_anchor[2], lane_anchor[1], lane_anchor[0], staged_anchor};
-        anchor_power <= 30'(held_power >> 4);
-      end else begin
-        for (int part = 0; part < 8; part++) begin
-          anchor_data[14*part +: 14] <= shifted_part[part];
-        end
-        anchor_power <= 30'(power >> 4);
+      // Each part selects its source by its own copy of the three-symbol flag.
+      for (int part = 0; part < 4; part++) begin
+        anchor_data[14*part +: 14]    <= third_copy[part] ? staged_anchor[14*part +: 14] : shifted_part[part];
+        anchor_data[14*part+56 +: 14] <= third_copy[part+4] ? lane_anchor[part] : shifted_part[part+4];
       end
+      anchor_power       <= 30'((third_copy[8] ? held_power : power) >> 4);
       anchor_group_first <= out_tag.group_first;
       anchor_group_last  <= out_tag.group_last;
       anchor_beam_last   <= out_tag.beam_last;
@@ -623,7 +716,6 @@ module ondatra_fit
       fit_active <= 1'b0;
     end
   end
-
   // normalize the group correlation
   logic               normalize_valid;
   logic               normalize_last;
@@ -639,8 +731,8 @@ module ondatra_fit
   always_comb begin
     shift_needed = 4'd12;
     for (int s = 12; s >= 0; s--) begin
-      if ((group_i[tag[6].other] >>> s) >= -29'sd65536 && (group_i[tag[6].other] >>> s) <= 29'sd65535
-          && (group_q[tag[6].other] >>> s) >= -29'sd65536 && (group_q[tag[6].other] >>> s) <= 29'sd65535) begin
+      if ((group_i[tag[9].other] >>> s) >= -29'sd65536 && (group_i[tag[9].other] >>> s) <= 29'sd65535
+          && (group_q[tag[9].other] >>> s) >= -29'sd65536 && (group_q[tag[9].other] >>> s) <= 29'sd65535) begin
         shift_needed = 4'(s);
       end
     end
@@ -651,15 +743,15 @@ module ondatra_fit
       normalize_valid <= 1'b0;
       vector_in_valid <= 1'b0;
     end else begin
-      normalize_valid <= tag_valid[6] && !tag[6].derotate && tag[6].group_last;
+      normalize_valid <= tag_valid[9] && !tag[9].derotate && tag[9].group_last;
       vector_in_valid <= normalize_valid;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    normalize_last  <= tag[6].other == other_count_last;
-    normalize_i     <= group_i[tag[6].other];
-    normalize_q     <= group_q[tag[6].other];
+    normalize_last  <= tag[9].other == other_count_last;
+    normalize_i     <= group_i[tag[9].other];
+    normalize_q     <= group_q[tag[9].other];
     normalize_shift <= shift_needed;
     vector_in_last  <= normalize_last;
     vector_x        <= 17'(normalize_i >>> normalize_shift);
@@ -849,6 +941,10 @@ module ondatra_fit
   // phasors of the group
   logic              rotate_busy;
   logic [1:0]        rotate_symbol;
+  logic              rotate_step_valid;
+  logic              rotate_step_last;
+  logic [15:0]       rotate_offset;
+  logic [15:0]       rotate_base;
   logic [15:0]       rotate_angle;
   logic              rotate_in_valid;
   logic              rotate_in_last;
@@ -864,14 +960,16 @@ module ondatra_fit
   always_ff @(posedge clk) begin
     if (reset || start_delay[0]) begin
       line_slot       <= '0;
-      rotate_busy     <= 1'b0;
-      rotate_symbol   <= '0;
-      rotate_in_valid <= 1'b0;
+      rotate_busy       <= 1'b0;
+      rotate_symbol     <= '0;
+      rotate_step_valid <= 1'b0;
+      rotate_in_valid   <= 1'b0;
     end else begin
       if (line_write) begin
         line_slot <= next_slot(line_slot);
       end
-      rotate_in_valid <= rotate_busy;
+      rotate_step_valid <= rotate_busy;
+      rotate_in_valid   <= rotate_step_valid;
       if (line_write) begin
         rotate_busy   <= 1'b1;
         rotate_symbol <= '0;
@@ -900,9 +998,13 @@ module ondatra_fit
     assign line_store[s] = line_entry;
   end
 
+  // phase of each symbol
   always_ff @(posedge gated_clk) begin
-    rotate_angle   <= line_intercept + 16'(line_slope * distance[rotate_symbol]);
-    rotate_in_last <= rotate_symbol == symbol_last;
+    rotate_offset    <= 16'(line_slope * distance[rotate_symbol]);
+    rotate_base      <= line_intercept;
+    rotate_step_last <= rotate_symbol == symbol_last;
+    rotate_angle     <= rotate_base + rotate_offset;
+    rotate_in_last   <= rotate_step_last;
   end
 
   ondatra_cordic_rotate u_rotate (
