@@ -34,3 +34,23 @@ scheme = "reset"
 from = ["rst_core_n", "rst_reg_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each synchronized into both clock domains"
+
+# handshake bits between the register port and the core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.config_taken", "u_control.core_configured", "u_control.status_toggle", "u_regs.config_offer", "u_regs.status_ack"]
+reason = "single handshake and status bits, each into a two-stage synchronizer"
+
+# configuration set, held while it is offered
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.committed_config"]
+to = ["u_control.pending_config"]
+reason = "the committed set does not change while offered; the core loads it on the synchronized offer"
+
+# status word, held until acknowledged
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.status_hold"]
+to = ["u_regs.core_status"]
+reason = "the core changes the status word only after the acknowledge; the register port loads it on the synchronized toggle"
