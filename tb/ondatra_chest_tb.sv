@@ -17,6 +17,10 @@ module ondatra_chest_tb;
   localparam int SETTLED_DRAIN = 48;
   localparam real CHANGE_GUARD_NS = 200.0;
 
+  // A set that waits at the end of a beam is applied once the equalizer has drained. The second
+  // subcarrier of the last beat leaves the scaling stage at e+16, so in_ready stays low until e+17.
+  localparam int DRAIN_EDGES = 17;
+
   typedef struct packed {
     logic [191:0] data;
     logic [5:0] phase;
@@ -220,6 +224,10 @@ module ondatra_chest_tb;
   int matched_by_beam [int];
   int fit_latency_by_beam [int];
   real settings_change_time;
+  bit set_waiting;
+  bit boundary_waiting;
+  longint boundary_edge;
+  int boundary_number;
 
   // model the register state
   config_words working_words;
@@ -461,6 +469,7 @@ module ondatra_chest_tb;
     fit_waiting = 1'b0;
     data_phase_active = 1'b0;
     hold_pending = 1'b0;
+    boundary_waiting = 1'b0;
     next_settings = decode_settings(committed_words);
   endfunction
 
@@ -470,6 +479,7 @@ module ondatra_chest_tb;
     refused_sticky = 1'b0;
     next_settings = decode_settings(RESET_WORDS);
     settings_change_time = $realtime;
+    set_waiting = 1'b1;
     reg_reset_count++;
   endfunction
 
@@ -494,6 +504,7 @@ module ondatra_chest_tb;
                      $realtime - settings_change_time));
     end
     current_settings = next_settings;
+    set_waiting = 1'b0;
     current_beam_index = int'(beat.beam);
     current_beam_number++;
     matched_by_beam[current_beam_number] = 0;
@@ -580,6 +591,9 @@ module ondatra_chest_tb;
       longint bound;
       beams_accepted = (beams_accepted + 1) & 16'hFFFF;
       data_phase_active = 1'b0;
+      boundary_waiting = set_waiting && ($realtime - settings_change_time >= CHANGE_GUARD_NS);
+      boundary_edge = core_edge;
+      boundary_number = current_beam_number;
       length = core_edge - first_data_edge;
       bound = 2 * (data_beats - 1) + phase_stalls + phase_stall_starts + phase_gaps + PHASE_SLACK;
       if (length > bound) begin
@@ -813,6 +827,18 @@ module ondatra_chest_tb;
       end
     end
 
+    // hold the boundary while a set waits
+    if (boundary_waiting && in_ready === 1'b1) begin
+      boundary_waiting = 1'b0;
+      if (core_edge - boundary_edge < DRAIN_EDGES) begin
+        fail($sformatf("beam %0d: in_ready high %0d cycles after the last data beat, with a new set waiting",
+                       boundary_number, core_edge - boundary_edge));
+      end else begin
+        $display("beam %0d: new set applied at its end, in_ready high %0d cycles after the last data beat",
+                 boundary_number, core_edge - boundary_edge);
+      end
+    end
+
     // accept ingress beats
     if (in_ready !== 1'b0 && in_ready !== 1'b1) begin
       fail("in_ready is unknown");
@@ -937,6 +963,7 @@ module ondatra_chest_tb;
       committed_words = working_words;
       next_settings = decode_settings(committed_words);
       settings_change_time = commit_time;
+      set_waiting = 1'b1;
     end
   endtask
 
@@ -1165,6 +1192,7 @@ module ondatra_chest_tb;
     committed_words = working_words;
     next_settings = decode_settings(committed_words);
     settings_change_time = $realtime;
+    set_waiting = 1'b1;
     commit(refused);
     $display("second commit %s", refused ? "refused while the offer was in progress" : "taken after the offer completed");
     if (refused) begin
