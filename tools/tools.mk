@@ -7,6 +7,7 @@ SYNTH_RUN = gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl
 # Layout
 PNR_VERSION := $(shell laypnr -version 2>/dev/null)
 PNR_RUN = laypnr -exit
+export PNR_HOOKS := tools/hooks
 
 # Equivalence
 EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
