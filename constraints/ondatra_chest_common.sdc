@@ -14,6 +14,10 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 
+# Clock slew
+# Hold every clock pin and clock buffer to the 60 ps clock-pin slew limit, at every corner
+set_max_transition 60 -clock_path [all_clocks]
+
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
