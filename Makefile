@@ -26,6 +26,10 @@ logic_libs = $(foreach vt,LVT RVT SLVT,$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm
 SLOW_LIBS := $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(call logic_libs,SS) $(MACRO_LIBS)
 ALL_SLOW_LIBS := $(call logic_libs,SS) $(foreach vt,LVT RVT SLVT,$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 
+# Fast and typical corner libraries, alike
+FAST_LIBS := $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib $(call logic_libs,FF) $(MACRO_LIBS)
+TYPICAL_LIBS := $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib $(call logic_libs,TT) $(MACRO_LIBS)
+
 # Design
 RTL_FILES ?= $(shell tclsh scripts/rtl_files.tcl)
 FUNC_SDC := constraints/$(TOP)_func.sdc
@@ -33,18 +37,23 @@ SHIFT_SDC := constraints/$(TOP)_shift.sdc
 SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/$(TOP)_common.sdc
 FLOW_DIR := flow/$(TOP)
 FLOW_SETTINGS := $(FLOW_DIR)/setup.tcl
+FLOW_COMMON := $(FLOW_SETTINGS) $(FLOW_DIR)/kit.tcl
 
 # Build folders
 SYNTH_DIR := build/synth
 FLOORPLAN_DIR := build/floorplan
 PLACE_DIR := build/place
+CTS_DIR := build/cts
+ROUTE_DIR := build/route
+FINAL_DIR := build/final
 EQUIV_DIR := build/equivalence
 STAMP_DIR := build/stamps
 
 export TOP THREADS PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS RTL_FILES FUNC_SDC SHIFT_SDC
-export SYNTH_DIR FLOORPLAN_DIR PLACE_DIR EQUIV_DIR FLOW_DIR
+export SYNTH_DIR FLOORPLAN_DIR PLACE_DIR CTS_DIR ROUTE_DIR FINAL_DIR EQUIV_DIR FLOW_DIR
 export SYNTH_LIBS := $(SLOW_LIBS)
 export PNR_LIBS := $(SLOW_LIBS)
+export PNR_FAST_LIBS := $(FAST_LIBS)
 export SYNTH_SDC := $(FUNC_SDC)
 export DONT_USE_FILE := $(SYNTH_DIR)/dont_use.txt
 
@@ -55,7 +64,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) inputs changed"; fi
 endef
 
-.PHONY: all synth floorplan place picture equivalence equivalence-bad early check-floorplan check-floorplan-bad check-flow-bad clean FORCE
+.PHONY: all synth floorplan place cts route final clock-report clock-report-bad picture equivalence equivalence-bad early check-floorplan check-floorplan-bad check-flow-bad clean FORCE
 all: place
 
 # Synthesis
@@ -76,8 +85,9 @@ $(SYNTH_DIR)/$(TOP).v: $(STAMP_DIR)/synth
 synth: $(SYNTH_DIR)/$(TOP).v
 
 # Floorplan, power grid, pins and scan swap
-FLOORPLAN_INPUTS := $(SYNTH_DIR)/$(TOP).v $(SYNTH_DIR)/dont_use.txt $(SDC_FILES) $(wildcard $(FLOW_DIR)/*.tcl) \
-  tools/tools.mk $(PNR_LIBS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+FLOORPLAN_INPUTS := $(SYNTH_DIR)/$(TOP).v $(SYNTH_DIR)/dont_use.txt $(SDC_FILES) $(FLOW_COMMON) \
+  $(addprefix $(FLOW_DIR)/,floorplan.tcl pdn.tcl scan_swap.tcl) \
+  tools/tools.mk $(PNR_LIBS) $(PNR_FAST_LIBS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
 $(STAMP_DIR)/floorplan: $(SYNTH_DIR)/$(TOP).v FORCE | tools-present
 	$(call stamp,$(FLOORPLAN_INPUTS),$(PNR_VERSION) $(THREADS))
@@ -91,8 +101,9 @@ $(FLOORPLAN_DIR)/$(TOP).odb: $(STAMP_DIR)/floorplan
 floorplan: $(FLOORPLAN_DIR)/$(TOP).odb
 
 # Global placement, scan stitch and detailed placement
-PLACE_INPUTS := $(FLOORPLAN_DIR)/$(TOP).odb $(SYNTH_DIR)/dont_use.txt $(SDC_FILES) $(wildcard $(FLOW_DIR)/*.tcl) \
-  tools/tools.mk $(PNR_LIBS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+PLACE_INPUTS := $(FLOORPLAN_DIR)/$(TOP).odb $(SYNTH_DIR)/dont_use.txt $(SDC_FILES) $(FLOW_COMMON) \
+  $(addprefix $(FLOW_DIR)/,place.tcl scan_stitch.tcl) \
+  tools/tools.mk $(PNR_LIBS) $(PNR_FAST_LIBS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
 $(STAMP_DIR)/place: $(FLOORPLAN_DIR)/$(TOP).odb FORCE | tools-present
 	$(call stamp,$(PLACE_INPUTS),$(PNR_VERSION) $(THREADS))
@@ -104,6 +115,93 @@ $(PLACE_DIR)/$(TOP).def: $(STAMP_DIR)/place
 	@grep "^place:" $(PLACE_DIR)/place.log
 
 place: $(PLACE_DIR)/$(TOP).def
+
+# Clock tree, early branches and repair at both corners
+CTS_INPUTS := $(PLACE_DIR)/$(TOP).odb $(SYNTH_DIR)/dont_use.txt $(SDC_FILES) $(FLOW_COMMON) \
+  $(addprefix $(FLOW_DIR)/,cts.tcl cts_setup.tcl clock_branches.tcl) $(PNR_HOOKS)/clock_tree.tcl \
+  tools/tools.mk $(PNR_LIBS) $(PNR_FAST_LIBS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+$(STAMP_DIR)/cts: $(PLACE_DIR)/$(TOP).def FORCE | tools-present
+	$(call stamp,$(CTS_INPUTS),$(PNR_VERSION) $(THREADS))
+
+$(CTS_DIR)/$(TOP).def: $(STAMP_DIR)/cts
+	@rm -rf $(CTS_DIR) && mkdir -p $(CTS_DIR)
+	@echo "cts: $(TOP) at $(THREADS) threads"
+	@time $(PNR_RUN) $(FLOW_DIR)/cts.tcl > $(CTS_DIR)/cts.log 2>&1 || { tail -30 $(CTS_DIR)/cts.log; exit 1; }
+	@grep "^cts:" $(CTS_DIR)/cts.log
+
+cts: $(CTS_DIR)/$(TOP).def
+
+# Global route, repair, detailed route and fill
+ROUTE_INPUTS := $(CTS_DIR)/$(TOP).odb $(SYNTH_DIR)/dont_use.txt $(SDC_FILES) $(FLOW_COMMON) \
+  $(addprefix $(FLOW_DIR)/,route.tcl route_setup.tcl cts_setup.tcl clock_branches.tcl) \
+  tools/tools.mk $(PNR_LIBS) $(PNR_FAST_LIBS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(PLATFORM_DIR)/rcx_patterns.rules
+
+$(STAMP_DIR)/route: $(CTS_DIR)/$(TOP).def FORCE | tools-present
+	$(call stamp,$(ROUTE_INPUTS),$(PNR_VERSION) $(THREADS))
+
+$(ROUTE_DIR)/$(TOP).def: $(STAMP_DIR)/route
+	@rm -rf $(ROUTE_DIR) && mkdir -p $(ROUTE_DIR)
+	@echo "route: $(TOP) at $(THREADS) threads"
+	@time $(PNR_RUN) $(FLOW_DIR)/route.tcl > $(ROUTE_DIR)/route.log 2>&1 || { tail -30 $(ROUTE_DIR)/route.log; exit 1; }
+	@grep "^route:\|^global_route:\|^Total wire length =" $(ROUTE_DIR)/route.log
+
+route: $(ROUTE_DIR)/$(TOP).def
+
+# Sign-off views: the routed DEF, and a GDS merged from the cells' own layouts. The kit has no
+# layout of the SRAM, which stays an empty cell. A run-time copy of the kit's layer map names the
+# LEF files by full path, since the kit's own names them from the DEF's folder.
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+FINAL_INPUTS := $(ROUTE_DIR)/$(TOP).def $(FLOW_DIR)/merge_gds.py $(KLAYOUT_TECH) $(CELL_GDS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+$(STAMP_DIR)/final: $(ROUTE_DIR)/$(TOP).def FORCE
+	$(call stamp,$(FINAL_INPUTS),$(shell klayout -v))
+
+$(FINAL_DIR)/$(TOP).gds: $(STAMP_DIR)/final
+	@rm -rf $(FINAL_DIR) && mkdir -p $(FINAL_DIR)
+	@cp $(ROUTE_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).def
+	@sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),<lef-files>$(lef)</lef-files>)|' \
+	  $(KLAYOUT_TECH) > $(FINAL_DIR)/asap7.lyt
+	@klayout -zz -rd lyt=$(FINAL_DIR)/asap7.lyt -rd design_def=$(FINAL_DIR)/$(TOP).def -rd "cell_gds=$(CELL_GDS)" \
+	  -rd "empty_cells=fakeram_.*" -rd output=$@ -r $(FLOW_DIR)/merge_gds.py > $(FINAL_DIR)/merge_gds.log 2>&1 || \
+	  { tail -20 $(FINAL_DIR)/merge_gds.log; exit 1; }
+	@grep "^merge_gds:" $(FINAL_DIR)/merge_gds.log
+
+final: $(FINAL_DIR)/$(TOP).gds
+
+# Clock tree report on the routed layout, in each mode at each corner
+CLOCK_REPORT_DIR := build/clock_report
+CLOCK_REPORT = CLOCK_REPORT_DEF=$(FINAL_DIR)/$(TOP).def CLOCK_REPORT_SPEF=$(ROUTE_DIR)/$(TOP).spef \
+  CLOCK_REPORT_LIBS_SS="$(SLOW_LIBS)" CLOCK_REPORT_LIBS_TT="$(TYPICAL_LIBS)" CLOCK_REPORT_LIBS_FF="$(FAST_LIBS)" \
+  openroad -no_init -exit scripts/clock_report.tcl
+
+clock-report: $(FINAL_DIR)/$(TOP).gds
+	@rm -rf $(CLOCK_REPORT_DIR) && mkdir -p $(CLOCK_REPORT_DIR)
+	@echo "clock-report: func and shift modes at SS, TT and FF"
+	@for mode in func shift; do \
+	  { CLOCK_REPORT_MODE=$$mode CLOCK_REPORT_SDC=constraints/$(TOP)_$$mode.sdc CLOCK_REPORT_DIR=$(CLOCK_REPORT_DIR) \
+	    $(CLOCK_REPORT) > $(CLOCK_REPORT_DIR)/$$mode.log 2>&1; echo $$? > $(CLOCK_REPORT_DIR)/$$mode.status; } & \
+	done; wait
+	@status=0; for mode in func shift; do \
+	  grep "^clock_report:" $(CLOCK_REPORT_DIR)/$$mode.log || tail -5 $(CLOCK_REPORT_DIR)/$$mode.log; \
+	  test "$$(cat $(CLOCK_REPORT_DIR)/$$mode.status)" = 0 || status=1; \
+	done; exit $$status
+
+# Show the clock report failing on each known fault, at the section that the fault names
+clock-report-bad: $(FINAL_DIR)/$(TOP).gds
+	@for fault in tests/cases/clock_report_*.tcl; do \
+	  expected=$$(sed -n 's/^set expected_failure //p' $$fault); \
+	  folder=build/clock_report_bad/$$(basename $$fault .tcl); \
+	  rm -rf $$folder && mkdir -p $$folder; \
+	  if CLOCK_REPORT_MODE=func CLOCK_REPORT_SDC=$(FUNC_SDC) CLOCK_REPORT_DIR=$$folder CLOCK_REPORT_FAULT=$$fault \
+	      $(CLOCK_REPORT) > $$folder/report.log 2>&1; then \
+	    echo "clock-report-bad: $$fault passed, but it must fail"; exit 1; \
+	  fi; \
+	  grep -q "^clock_report: func .* $$expected FAIL" $$folder/report.log || \
+	    { echo "clock-report-bad: $$fault did not fail at $$expected"; tail -5 $$folder/report.log; exit 1; }; \
+	  echo "clock-report-bad: $$fault fails: $$(grep -m1 "^clock_report: func .* $$expected FAIL" $$folder/report.log)"; \
+	done
 
 # Layout picture
 $(STAMP_DIR)/picture: $(PLACE_DIR)/$(TOP).def FORCE
@@ -184,6 +282,6 @@ check-flow-bad: $(SYNTH_DIR)/$(TOP).v
 	done
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(EQUIV_DIR) $(STAMP_DIR) build/flow_bad build/equivalence_bad build/signoff_early
+	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(CLOCK_REPORT_DIR) build/clock_report_bad $(EQUIV_DIR) $(STAMP_DIR) build/flow_bad build/equivalence_bad build/signoff_early
 
 FORCE:

@@ -16,8 +16,24 @@ read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
     read_lef $lef
 }
+
+# Slow and fast corners, each with the SRAM's typical view
+define_corners SS FF
 foreach liberty $::env(PNR_LIBS) {
-    read_liberty $liberty
+    read_liberty -corner SS $liberty
+}
+foreach liberty $::env(PNR_FAST_LIBS) {
+    read_liberty -corner FF $liberty
+}
+
+# Read the functional constraints with scan_en left free, for its buffer tree and hold repair
+proc read_flow_constraints {} {
+    set ::flow_scan_en_free 1
+    read_sdc $::env(FUNC_SDC)
+
+    # Cut the setup paths from scan_en into clk_reg. The enable is free here only so that it gets a
+    # buffer tree and hold repair, and these paths exist in no mode, as sign-off holds it constant.
+    set_false_path -setup -from [get_ports scan_en] -to [get_clocks clk_reg]
 }
 
 # Make a query that matches nothing an error, so that no constraint is dropped in silence
@@ -49,6 +65,8 @@ proc read_dont_use {path} {
 
 # Stop on unconstrained endpoints, unclocked registers and loops
 proc check_constraints {report} {
+    # Time the design once first, so that warnings on the fast libraries' arcs stay out of the report
+    report_tns
     check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $report
     set channel [open $report r]
     set text [string trim [read $channel]]
@@ -80,4 +98,14 @@ proc check_supplies {args} {
     check_power_grid -net VDD {*}$args
     check_power_grid -net VSS {*}$args
     puts "supplies: every supply pin connected"
+}
+
+# Print the worst and total setup and hold slack of each corner
+proc report_corner_slack {stage} {
+    foreach corner {SS FF} {
+        set scene [sta::find_scene $corner]
+        puts [format "%s: %s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $stage $corner \
+            [expr {1e12 * [sta::worst_slack_scene $scene max]}] [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+            [expr {1e12 * [sta::worst_slack_scene $scene min]}] [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene min]}]]
+    }
 }

@@ -17,23 +17,34 @@ global_placement -timing_driven -density $flow_place_density
 source $::env(FLOW_DIR)/scan_stitch.tcl
 check_constraints $::env(PLACE_DIR)/constraints.rpt
 
+# Put a buffer on every port, so that no port meets logic straight
+buffer_ports
+
 # Buffer the scan enable and other wide nets, and repair slew and load
 estimate_parasitics -placement
 repair_design
 
 # Detailed placement
 detailed_placement
+estimate_parasitics -placement
+puts "place: before timing repair"
+report_corner_slack place
+
+# Repair setup with the margin that the kit update needs, and legalize the new cells
+repair_timing -setup -setup_margin $flow_place_setup_margin
+detailed_placement
 check_placement -verbose
 
 # Stop on a new cell off the supplies
 check_supplies
 
-# Timing at the slow corner, with ideal clocks
+# Timing at both corners, with ideal clocks
 estimate_parasitics -placement
-report_checks -path_delay max -group_path_count 10 -format summary > $::env(PLACE_DIR)/setup_summary.rpt
-report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} > $::env(PLACE_DIR)/setup_paths.rpt
+report_checks -path_delay max -scenes SS -group_path_count 10 -format summary > $::env(PLACE_DIR)/setup_summary.rpt
+report_checks -path_delay max -scenes SS -group_path_count 10 -fields {slew cap fanout} > $::env(PLACE_DIR)/setup_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(PLACE_DIR)/electrical.rpt
-puts [format "place: setup WNS %.1f ps, TNS %.1f ps" [sta::worst_slack -max] [sta::total_negative_slack -max]]
+report_design_area
+report_corner_slack place
 
 # Layout for sign-off and pictures, and the netlist
 write_db $::env(PLACE_DIR)/$::env(TOP).odb

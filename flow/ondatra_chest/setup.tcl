@@ -38,11 +38,12 @@ set flow_macro_strap_pitch 3.36
 
 # Routing
 set flow_signal_layers {M2 M7}
-set flow_clock_layers {M4 M7}
+set flow_clock_layers {M5 M7}
 set flow_supply_layers {M8 M9}
 
 # Placement
 set flow_place_density 0.62
+set flow_place_setup_margin 25
 
 # Scan
 set flow_scan_chains 16

@@ -1,0 +1,151 @@
+# ondatra_chest clock tree
+
+source $::env(FLOW_DIR)/kit.tcl
+source $::env(FLOW_DIR)/cts_setup.tcl
+source $::env(FLOW_DIR)/clock_branches.tcl
+
+# Placed layout and constraints
+read_db $::env(PLACE_DIR)/$::env(TOP).odb
+read_flow_constraints
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use [read_dont_use $::env(SYNTH_DIR)/dont_use.txt]
+set_routing_layers -signal [join $flow_signal_layers -] -clock [join $flow_clock_layers -]
+
+# Estimate clock wires as M5, where the trunk runs, in place of the platform's average
+set_wire_rc -clock -layer $flow_clock_estimate_layer
+
+# Take the SRAM clock pins and the tracker port registers off the clock net. They are hung on
+# early branches once the tree stands, since the tree builder would balance them with the rest.
+set block [ord::get_db_block]
+set clock_net [[$block findBTerm clk_core] getNet]
+set sram_insts {}
+foreach iterm [$clock_net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend sram_insts [$iterm getInst]
+    }
+}
+set tracker_insts [registers_of_ports {trk_}]
+foreach inst $tracker_insts {
+    if {[[$inst findITerm CLK] getNet] ne $clock_net} {
+        error "tracker port register [$inst getName] is not clocked straight from clk_core"
+    }
+}
+foreach inst $sram_insts {
+    [$inst findITerm clk] disconnect
+}
+foreach inst $tracker_insts {
+    [$inst findITerm CLK] disconnect
+}
+set sram_names [lmap inst $sram_insts {$inst getName}]
+puts "cts: [llength $sram_insts] SRAM clock pins and [llength $tracker_insts] tracker port registers set aside"
+
+# Build both trees, balanced, with LVT buffers
+source $::env(PNR_HOOKS)/clock_tree.tcl
+report_cts -out_file $::env(CTS_DIR)/cts.rpt
+
+# Find the trunk: the nets from the port through the tree's buffers that reach no register,
+# up to the clock gates and the leaf buffers
+set trunk_nets {}
+set trunk_drivers {}
+set nets [list $clock_net]
+while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set buffers {}
+    set leaf 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[$inst findITerm GCLK] ne "NULL"} {
+            continue
+        }
+        if {[$inst findITerm CLK] ne "NULL" || [[$inst getMaster] isBlock]} {
+            set leaf 1
+        } else {
+            lappend buffers $inst
+        }
+    }
+    if {$leaf} {
+        continue
+    }
+    lappend trunk_nets $net
+    foreach inst $buffers {
+        lappend trunk_drivers $inst
+        lappend nets [[$inst findITerm Y] getNet]
+    }
+}
+
+# Give the trunk wide wires at double spacing on its layers
+create_ndr -name clock_trunk -width $flow_trunk_widths -spacing [list [join $flow_clock_layers :] $flow_trunk_spacing]
+foreach net $trunk_nets {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+}
+puts "cts: [llength $trunk_nets] trunk nets on [join $flow_clock_layers -], widths $flow_trunk_widths, spacing $flow_trunk_spacing"
+
+# Time the tree against the mean register arrival
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set register_mean [mean_clock_arrival clk_core SS]
+
+# Build the SRAM and tracker branches, measure their own delay, and move each to the tap that
+# then comes nearest to its target
+set branches [dict create \
+    sram_clock [list [lmap inst $sram_insts {$inst findITerm clk}] $flow_sram_groups clk $sram_insts] \
+    tracker_clock [list [lmap inst $tracker_insts {$inst findITerm CLK}] $flow_tracker_groups CLK $tracker_insts]]
+set target [expr {$register_mean - $flow_early_offset}]
+dict for {name branch} $branches {
+    lassign $branch iterms group_sizes pin insts
+    lassign [build_branch $name $iterms $group_sizes] driver buffers
+    set tap [hang_branch $driver $trunk_drivers $target $flow_branch_delay]
+    estimate_parasitics -placement
+    set tap_arrival [clock_arrival [$tap getName]/Y SS]
+    set branch_delay [expr {[lindex [arrival_spread $insts $pin SS] 0] - $tap_arrival}]
+    set tap [hang_branch $driver $trunk_drivers $target $branch_delay]
+    lassign [size_branch $driver $buffers $insts $pin $target -placement] driver_master buffer_master
+    puts [format "cts: %s hung on %s, branch %.1f ps, %s driving %d %s, sinks at %.1f ps against a target of %.1f ps" \
+        $name [$tap getName] $branch_delay $driver_master [llength $buffers] $buffer_master \
+        [lindex [arrival_spread $insts $pin SS] 0] $target]
+}
+
+# Legalize the branch buffers
+detailed_placement
+check_placement -verbose
+
+# Port budgets against the built tree
+read_flow_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+puts "cts: before timing repair"
+report_corner_slack cts
+report_clock_figures cts $sram_insts $tracker_insts
+
+# Repair slew and load, setup, and then hold at both corners with a margin, and legalize
+repair_design
+repair_timing -setup -setup_margin $flow_cts_setup_margin
+repair_design
+repair_timing -hold -hold_margin $flow_hold_margin
+detailed_placement
+check_placement -verbose
+
+# Stop on a new cell off the supplies
+check_supplies
+
+# Timing at both corners
+estimate_parasitics -placement
+report_checks -path_delay max -scenes SS -group_path_count 10 -format summary > $::env(CTS_DIR)/setup_summary.rpt
+report_checks -path_delay min -scenes FF -group_path_count 10 -format summary > $::env(CTS_DIR)/hold_summary.rpt
+report_checks -path_delay max -scenes SS -group_path_count 5 -format full_clock_expanded > $::env(CTS_DIR)/setup_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(CTS_DIR)/electrical.rpt
+report_checks -path_delay min -scenes FF -to [get_pins -of_objects [get_cells $sram_names] -filter "direction == input"] \
+    -group_path_count 5 -format end > $::env(CTS_DIR)/sram_hold.rpt
+report_design_area
+report_corner_slack cts
+report_clock_figures cts $sram_insts $tracker_insts
+
+# Layout
+write_db $::env(CTS_DIR)/$::env(TOP).odb
+write_def $::env(CTS_DIR)/$::env(TOP).def
+puts "cts: done"

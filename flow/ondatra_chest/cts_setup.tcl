@@ -1,0 +1,32 @@
+# ondatra_chest clock tree settings
+
+# Clock tree: LVT buffers and 80% of the 60 ps clock slew limit
+set flow_clock_estimate_layer M5
+set flow_cts_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set flow_cts_root_buffer BUFx24_ASAP7_75t_L
+set flow_cts_cluster_size 24
+set flow_cts_cluster_diameter 40
+set flow_cts_slew_aim 48
+set flow_cts_max_skew 20
+
+# Trunk rule: twice the spacing, and the first width above the least in each layer's width table,
+# since the tables of M5 to M7 hold no double width
+set flow_trunk_widths {M5 0.12 M7 0.16}
+set flow_trunk_spacing *2
+
+# Early branches for the SRAM clock pins and the tracker port registers, about 100 ps ahead of
+# the mean register arrival at SS. The SRAMs get a buffer each under two buffers that split the
+# 190 um row, and the tracker registers three buffers of 20 at most.
+set flow_early_offset 100
+set flow_branch_driver BUFx16f_ASAP7_75t_L
+set flow_branch_buffer BUFx12f_ASAP7_75t_L
+set flow_branch_drivers {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set flow_branch_buffers {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set flow_sram_groups {1 5}
+set flow_tracker_groups {20}
+set flow_branch_delay 60
+set flow_branch_wire_delay 0.2
+
+# Repair after the tree
+set flow_cts_setup_margin 25
+set flow_hold_margin 5
