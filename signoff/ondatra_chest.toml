@@ -54,3 +54,8 @@ scheme = "qualified"
 from = ["u_control.status_hold"]
 to = ["u_regs.core_status"]
 reason = "the core changes the status word only after the acknowledge; the register port loads it on the synchronized toggle"
+
+# tracker port registers on the early clock branch
+[[timing.offset]]
+name = ["u_fit.trk_report_*", "u_fit.prior_port_*"]
+reason = "the tracker budget counts from the clock pin, so these port registers hang on a branch about 100 ps ahead of the common level (specification, Design sizes and margins)"
