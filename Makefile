@@ -64,7 +64,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) inputs changed"; fi
 endef
 
-.PHONY: all synth floorplan place cts route final clock-report clock-report-bad picture equivalence equivalence-bad early check-floorplan check-floorplan-bad check-flow-bad clean FORCE
+.PHONY: all synth floorplan place cts route final clock-report clock-report-bad picture picture-final equivalence equivalence-bad early check-floorplan check-floorplan-bad check-flow-bad clean FORCE
 all: place
 
 # Synthesis
@@ -208,10 +208,19 @@ $(STAMP_DIR)/picture: $(PLACE_DIR)/$(TOP).def FORCE
 	$(call stamp,$(PLACE_DIR)/$(TOP).def $(FLOW_DIR)/picture.tcl $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),)
 
 $(PLACE_DIR)/$(TOP).png: $(STAMP_DIR)/picture
-	@QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(FLOW_DIR)/picture.tcl > $(PLACE_DIR)/picture.log 2>&1 || { tail -20 $(PLACE_DIR)/picture.log; exit 1; }
+	@PICTURE_DEF=$(PLACE_DIR)/$(TOP).def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit $(FLOW_DIR)/picture.tcl > $(PLACE_DIR)/picture.log 2>&1 || { tail -20 $(PLACE_DIR)/picture.log; exit 1; }
 	@test -s $@ && echo "picture: $@"
 
 picture: $(PLACE_DIR)/$(TOP).png
+
+# Small picture of the routed layout for the README
+$(FINAL_DIR)/$(TOP)_small.png: $(FINAL_DIR)/$(TOP).gds $(FLOW_DIR)/picture.tcl
+	@PICTURE_DEF=$(FINAL_DIR)/$(TOP).def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.6 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit $(FLOW_DIR)/picture.tcl > $(FINAL_DIR)/picture.log 2>&1 || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
+	@test -s $@ && echo "picture: $@"
+
+picture-final: $(FINAL_DIR)/$(TOP)_small.png
 
 # Equivalence of the placed netlist with the RTL
 EQUIV_INPUTS := $(PLACE_DIR)/$(TOP)_functional.v $(SYNTH_DIR)/$(TOP).v $(RTL_FILES) $(EQUIV_SCRIPT) tools/tools.mk $(SYNTH_LIBS)
