@@ -1,0 +1,50 @@
+Runs
+====
+
+Each run that decided something has a record beside this file. The table gives the figures of every run
+of the layout flow, in the order they were made. Slack is in picoseconds at the slow corner (SS) with the
+constraints of the functional mode; the area is the standard-cell area in square micrometres.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - place-1
+     - 5ede0b0
+     - placement
+     - -102.6
+     - -5,710
+     -
+     -
+     -
+     - 11,421
+     - place-1.rst
+   * - signoff-1
+     - a798314
+     - routed, whole sign-off
+     - +39.4
+     - 0
+     - +4.1
+     -
+     - GDS mismatch
+     - 14,183
+     - signoff-1.rst
+   * - route-2
+     - 2bcd35a
+     - routed, timing sign-off
+     - +40.5
+     - 0
+     - +5.5
+     - 107
+     - 0 (router)
+     - 12,021 at floorplan
+     - route-2.rst
