@@ -411,8 +411,11 @@ Clock tree and power
 --------------------
 
 ``clk_core`` enters on the south edge near the centre and is distributed by a balanced trunk on M5 to M7
-with double width and spacing, then by clock gates placed after the trunk. The targets at SS are about
-250 ps of insertion, 30 ps of skew at the port registers, and 60 ps of slew at every sink at TT. The port
+with double spacing, then by clock gates placed after the trunk. ASAP7 allows no double width there
+(the legal widths jump from 0.024 to 0.12 um on M5 and from 0.032 to 0.16 um on M6 and M7), so the
+trunk is 0.12 um wide on M5, 0.16 um on M7 and of minimum width on M6. The targets at SS are about
+250 ps of insertion (the routed tree of run route-2 reaches 337 ps, since the fit's datapath gate alone
+drives about 5,000 flip-flops), 30 ps of skew at the port registers, and 60 ps of slew at every sink at TT. The port
 registers stay on the tree's common level, except the tracker's, which hang on an early branch as the
 budgets above require.
 

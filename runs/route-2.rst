@@ -37,7 +37,7 @@ the other checks were not run on this layout.
    * - global route, after repair
      - +28.5 ps
      - +22.5 / +6.7 ps
-     - overflow 107 tracks on 107 gcell edges
+     - 107 tracks over the adjusted capacity on 107 gcell edges, none short of raw tracks
    * - detailed route
      -
      -
@@ -51,9 +51,19 @@ The clock tree meets the plan: port registers within a few picoseconds of the me
 clock pins on their own branch about 100 ps ahead at SS (58 to 60 ps at FF), and the tracker port
 registers on an early branch about 100 ps ahead, which the configuration lists as clocked apart.
 
-What is not met. Global routing ended with 107 tracks of overflow, which the detailed router then
-cleared, so detailed routing started before the global route was clean. The first entries of the
-congestion report lie along the south edge (y below 3 um, x from 99 to 133 um), beside the SRAM row;
-the report was not analysed further. The
+What is not met. Global routing ended with 107 tracks over the capacity that the layer adjustments
+leave, on 107 gcell edges, with no edge short of its raw tracks; the detailed router then finished
+with no violation. The tightest spot is 109% at (133, 20) um, the mouth of the channel between pilot
+banks 4 and 5, where clk_core and the south pins enter. The
 setup margin of 40.5 ps at SS is above the 25 ps that the plan keeps for the kit update, but the
 update's extra wire capacitance has not been tried.
+
+The insertion delay is 337 ps at SS, not the plan's 250 ps: some clock gates drive very large register
+sets (about 5,000 flip-flops behind the fit's datapath gate, 1,000 to 1,300 behind the equalizer's and
+grid's pipeline gates), so the tree is seven to nine levels deep. Port budgets count from the mean
+arrival, so no budget is lost. Hold repair added 7,425 buffers, about 7% of the cells; most sit on
+scan-chain links between flip-flops on different clock leaves.
+
+The clock trunk cannot take double width on ASAP7 M5 to M7, whose legal widths jump from 0.024 to
+0.12 um on M5 and from 0.032 to 0.16 um on M6 and M7; the trunk uses 0.12 um on M5, 0.16 um on M7,
+minimum width on M6, and double spacing on all three.

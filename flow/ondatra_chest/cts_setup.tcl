@@ -9,8 +9,9 @@ set flow_cts_cluster_diameter 40
 set flow_cts_slew_aim 48
 set flow_cts_max_skew 20
 
-# Trunk rule: twice the spacing, and the first width above the least in each layer's width table,
-# since the tables of M5 to M7 hold no double width
+# Trunk rule: twice the spacing on M5 to M7, and on M5 and M7 the first width above the least in
+# the layer's width table, since the tables hold no double width. M6 keeps its least width, because
+# wide M6 jogs at the root broke the layer's on-grid and rectangle rules.
 set flow_trunk_widths {M5 0.12 M7 0.16}
 set flow_trunk_spacing *2
 
