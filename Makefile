@@ -64,7 +64,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) inputs changed"; fi
 endef
 
-.PHONY: all synth floorplan place cts route final clock-report clock-report-bad picture picture-final equivalence equivalence-bad early check-floorplan check-floorplan-bad check-flow-bad clean FORCE
+.PHONY: all synth floorplan place cts route final census census-bad clock-report clock-report-bad picture picture-final equivalence equivalence-bad early check-floorplan check-floorplan-bad check-flow-bad clean FORCE
 all: place
 
 # Synthesis
@@ -294,3 +294,16 @@ clean:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(CLOCK_REPORT_DIR) build/clock_report_bad $(EQUIV_DIR) $(STAMP_DIR) build/flow_bad build/equivalence_bad build/signoff_early
 
 FORCE:
+
+# Banned cells of the kit update and SLVT share of the routed netlist
+census: $(ROUTE_DIR)/$(TOP).def
+	@tclsh scripts/cell_census.tcl $(SYNTH_DIR)/dont_use.txt $(ROUTE_DIR)/$(TOP).v
+
+# Show the census failing on a netlist with one banned cell
+census-bad: $(ROUTE_DIR)/$(TOP).def
+	@mkdir -p build/census_bad
+	@sed -f tests/cases/census_banned_cell.sed $(ROUTE_DIR)/$(TOP).v > build/census_bad/netlist.v
+	@if tclsh scripts/cell_census.tcl $(SYNTH_DIR)/dont_use.txt build/census_bad/netlist.v > build/census_bad/census.log; then \
+	  cat build/census_bad/census.log; echo "census-bad: the banned cell was not found"; exit 1; fi
+	@grep "banned NAND2xp33" build/census_bad/census.log
+	@echo "census-bad: tests/cases/census_banned_cell.sed found"
