@@ -100,8 +100,9 @@ and the test or run that covers it. The bench runs are named as in ``design.json
      - high
      - The tracker port registers are clocked from a short early branch, and their budgets are checked
        from the clock pin as well as from the mean arrival.
-     - open: needs the clock tree; a timing check of the tracker ports from the clock pin on the routed
-       layout
+     - open: the routed tree of run route-2 puts the branch about 100 ps ahead of the mean arrival,
+       but at about 229 ps of insertion, so the check from the clock pin is still to be made and
+       the branch to be shortened
    * - S5
      - With one DMRS symbol the residual is always zero and there is no phase to fit.
      - medium

@@ -60,3 +60,8 @@ The number of cells is about 70% above the requirement's estimate of 51,000, mos
 (about 37,000 cells against 15,000), which holds four complex multipliers, four squarers, two CORDIC
 pipelines and three groups of phasors. It stays within the size that the specification's limit
 allows (102,000 cells), and the die follows from it at 52% utilization.
+
+``LANES`` stays 4. The rule of the plan review (R7) takes three lanes only if that brings the first
+synthesis nearer the planned size. Three lanes would remove about one lane's four small multipliers
+(an estimate of about 3,000 cells, not synthesized), against an overshoot of about 36,000 cells that
+sits in the fit, and would leave only about 6,000 spare cycles a slot at one beat every three cycles.
