@@ -14,10 +14,20 @@ EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
 EQUIV_SCRIPT := tools/eqcheck.sh
 EQUIV_RUN = $(EQUIV_SCRIPT)
 
+# Simulation
+SIM_VERSION := $(shell poppy --version 2>/dev/null)
+SIM_THREADS := 4
+SIM_GATE_OPTIONS := -nospecify
+sim_run = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --top $(1) $(2)
+
 # Check that every tool is installed, so that no step passes without its tool
 tools-present:
 	@test -n "$(SYNTH_VERSION)" || { echo "synthesis tool missing"; exit 1; }
 	@test -n "$(PNR_VERSION)" || { echo "layout tool missing"; exit 1; }
 	@test -n "$(EQUIV_VERSION)" || { echo "equivalence tool missing"; exit 1; }
 
-.PHONY: tools-present
+# Check that the simulator is installed, for the simulation checks alone
+simulator-present:
+	@test -n "$(SIM_VERSION)" || { echo "simulator missing"; exit 1; }
+
+.PHONY: tools-present simulator-present
