@@ -64,7 +64,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) inputs changed"; fi
 endef
 
-.PHONY: all synth floorplan place cts route final census census-bad clock-report clock-report-bad picture picture-final equivalence equivalence-bad early check-floorplan check-floorplan-bad check-flow-bad clean FORCE
+.PHONY: all synth floorplan place cts route final census census-bad clock-report clock-report-bad picture picture-final equivalence equivalence-bad early check-floorplan check-floorplan-bad check-flow-bad scan-shift scan-shift-bad reset-four-state reset-four-state-bad clean FORCE
 all: place
 
 # Synthesis
@@ -290,8 +290,87 @@ check-flow-bad: $(SYNTH_DIR)/$(TOP).v
 	  echo "check-flow-bad: $$fault stops the flow: $$(grep -m1 "$$expected" $$folder/floorplan.log)"; \
 	done
 
+# Scan shift through every chain of the routed netlist, or of the placed one where no routing
+# has followed the last placement. The check builds nothing and fails on a missing input.
+SCAN_DIR := build/scan_shift
+SCAN_NETLIST = $(if $(shell test $(ROUTE_DIR)/$(TOP).v -nt $(PLACE_DIR)/scan_chains.txt && echo routed),$(ROUTE_DIR)/$(TOP).v,$(PLACE_DIR)/$(TOP).v)
+SCAN_CHAINS := 16
+KIT_CELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+SCAN_MODELS := model/ICGx2_ASAP7_75t_L.sv model/fakeram_256x128.sv
+
+# Run the scan shift bench on netlist $(1) in folder $(2), leaving the exit status last in its log
+define scan_shift_run
+	@test -s $(1) || { echo "scan-shift: $(1) missing"; exit 1; }
+	@test -s $(PLACE_DIR)/scan_chains.txt || { echo "scan-shift: $(PLACE_DIR)/scan_chains.txt missing"; exit 1; }
+	@tclsh scripts/scan_chain_args.tcl $(PLACE_DIR)/scan_chains.txt $(2)/chains.args $(SCAN_CHAINS)
+	@tclsh scripts/cell_models.tcl $(2)/cells.v ICGx2_ASAP7_75t_L $(KIT_CELL_MODELS)
+	@echo "scan-shift: simulating $(1)"
+	@{ timeout 600 $(call sim_run,ondatra_scan_shift_tb,$(SIM_GATE_OPTIONS) $$(cat $(2)/chains.args) \
+	    $(2)/cells.v $(SCAN_MODELS) $(1) tb/ondatra_scan_shift_tb.sv) 2>&1; echo "exit $$?"; } | \
+	  tee $(2)/run.log | grep --line-buffered "^scan-shift:" || true
+endef
+
+scan-shift: | simulator-present
+	@rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
+	$(call scan_shift_run,$(SCAN_NETLIST),$(SCAN_DIR))
+	@test "$$(tail -1 $(SCAN_DIR)/run.log)" = "exit 0" && grep -q "^scan-shift: PASS" $(SCAN_DIR)/run.log || \
+	  { grep -v "warning" $(SCAN_DIR)/run.log | tail -10; echo "scan-shift: FAIL"; exit 1; }
+
+# Show the scan shift failing on a netlist with one chain cut
+scan-shift-bad: | simulator-present
+	@rm -rf build/scan_shift_bad && mkdir -p build/scan_shift_bad
+	@test -s $(SCAN_NETLIST) || { echo "scan-shift-bad: $(SCAN_NETLIST) missing"; exit 1; }
+	@sed -f tests/cases/scan_shift_cut_link.sed $(SCAN_NETLIST) > build/scan_shift_bad/$(TOP).v
+	@! cmp -s $(SCAN_NETLIST) build/scan_shift_bad/$(TOP).v || { echo "scan-shift-bad: the fault changed nothing"; exit 1; }
+	$(call scan_shift_run,build/scan_shift_bad/$(TOP).v,build/scan_shift_bad)
+	@test "$$(tail -1 build/scan_shift_bad/run.log)" != "exit 0" || { echo "scan-shift-bad: the cut chain passed, but it must fail"; exit 1; }
+	@grep -q "scan-shift: FAIL, 1 of $(SCAN_CHAINS) chains" build/scan_shift_bad/run.log || \
+	  { grep -v "warning" build/scan_shift_bad/run.log | tail -10; echo "scan-shift-bad: failed, but not on exactly one chain"; exit 1; }
+	@echo "scan-shift-bad: tests/cases/scan_shift_cut_link.sed fails on one chain"
+
+# Four-state RTL run from unknown registers through both resets, idle and with traffic
+RESET_DIR := build/reset_four_state
+RESET_MODELS := model/fakeram_256x128.sv model/ICGx2_ASAP7_75t_L.sv
+RESET_RUNS := idle:1:400 traffic:2:800
+
+# Run the reset bench on RTL files $(1) in folder $(2), leaving each run's exit status last in its log
+define reset_four_state_run
+	@for run in $(RESET_RUNS); do \
+	  IFS=: read test seed cycles <<< "$$run"; \
+	  echo "reset-four-state: run $$test"; \
+	  { timeout 300 $(call sim_run,ondatra_reset_tb,$(1) $(RESET_MODELS) tb/ondatra_reset_tb.sv \
+	      +test=$$test +seed=$$seed +cycles=$$cycles) 2>&1; echo "exit $$?"; } | \
+	    tee $(2)/$$test.log | grep --line-buffered "^reset-four-state:" || true; \
+	done
+endef
+
+reset-four-state: | simulator-present
+	@rm -rf $(RESET_DIR) && mkdir -p $(RESET_DIR)
+	$(call reset_four_state_run,$(RTL_FILES),$(RESET_DIR))
+	@for run in $(RESET_RUNS); do \
+	  log=$(RESET_DIR)/$${run%%:*}.log; \
+	  test "$$(tail -1 $$log)" = "exit 0" && grep -q "^reset-four-state: PASS" $$log || \
+	    { grep -v "warning" $$log | tail -10; echo "reset-four-state: FAIL in $$log"; exit 1; }; \
+	done
+
+# Show the reset run failing on RTL with the ingress state reset removed
+reset-four-state-bad: | simulator-present
+	@rm -rf build/reset_four_state_bad && mkdir -p build/reset_four_state_bad
+	@sed -f tests/cases/reset_four_state_no_state_reset.sed rtl/ondatra_ingress.sv > build/reset_four_state_bad/ondatra_ingress.sv
+	@! cmp -s rtl/ondatra_ingress.sv build/reset_four_state_bad/ondatra_ingress.sv || \
+	  { echo "reset-four-state-bad: the fault changed nothing"; exit 1; }
+	$(call reset_four_state_run,$(subst rtl/ondatra_ingress.sv,build/reset_four_state_bad/ondatra_ingress.sv,$(RTL_FILES)),build/reset_four_state_bad)
+	@for run in $(RESET_RUNS); do \
+	  log=build/reset_four_state_bad/$${run%%:*}.log; \
+	  test "$$(tail -1 $$log)" != "exit 0" || { echo "reset-four-state-bad: $$log passed, but it must fail"; exit 1; }; \
+	  grep -q "reset-four-state: FAIL, [0-9]* errors" $$log || \
+	    { grep -v "warning" $$log | tail -10; echo "reset-four-state-bad: $$log failed without a bench error"; exit 1; }; \
+	  echo "reset-four-state-bad: $$log fails: $$(grep -m1 -o "reset-four-state: FAIL, [0-9]* errors" $$log)"; \
+	done
+
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(CLOCK_REPORT_DIR) build/clock_report_bad $(EQUIV_DIR) $(STAMP_DIR) build/flow_bad build/equivalence_bad build/signoff_early
+	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(CLOCK_REPORT_DIR) build/clock_report_bad $(EQUIV_DIR) $(STAMP_DIR) build/flow_bad build/equivalence_bad build/signoff_early \
+  $(SCAN_DIR) build/scan_shift_bad $(RESET_DIR) build/reset_four_state_bad
 
 FORCE:
 
