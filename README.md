@@ -73,5 +73,10 @@ Open, with their figures in [signoff/pending](signoff/pending):
   Liberty, SPEF) are not written yet.
 - The design has about 90,000 cells against the requirement's estimate of 51,000; the fit alone has
   about 40,000 (runs/place-1.rst).
-- The scan shift simulation through every chain and the four-state reset simulation are not
-  written yet.
+- The tracker ports' budget is not yet checked from the clock pin (review case S4).
+- Global routing ends with 107 tracks over the adjusted capacity before detailed routing (route-2).
+
+The project's own checks: `make scan-shift` (all 16 chains of the placed netlist), `make
+reset-four-state` (no control output unknown after reset), `make census` (no banned cell, SLVT 9.1%),
+`make clock-report` (insertion, port skew, branch offsets and clock slew at each corner and mode) and
+`make check-floorplan`; each has a `-bad` target that shows it failing on an input from tests/cases.
