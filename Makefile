@@ -386,3 +386,30 @@ census-bad: $(ROUTE_DIR)/$(TOP).def
 	  cat build/census_bad/census.log; echo "census-bad: the banned cell was not found"; exit 1; fi
 	@grep "banned NAND2xp33" build/census_bad/census.log
 	@echo "census-bad: tests/cases/census_banned_cell.sed found"
+
+# Kit update ECO on the routed layout: banned cells swapped, timing repaired on the update's
+# wire parasitics within 5% of the standard cells, changed nets routed again
+ECO_DIR := build/eco
+KIT_UPDATE_DIR := $(ECO_DIR)/kit_update
+ECO_INPUTS := $(ROUTE_DIR)/$(TOP).odb $(SYNTH_DIR)/dont_use.txt $(SDC_FILES) $(FLOW_COMMON) \
+  $(addprefix $(FLOW_DIR)/,eco.tcl route_setup.tcl cts_setup.tcl) $(PNR_HOOKS)/eco_setup_repair.tcl scripts/dont_use.tcl scripts/kit_update.tcl scripts/cell_census.tcl \
+  tools/tools.mk $(PNR_LIBS) $(PNR_FAST_LIBS) $(ALL_SLOW_LIBS) $(PLATFORM_DIR)/config.mk $(PLATFORM_DIR)/setRC.tcl \
+  $(PLATFORM_DIR)/rcx_patterns.rules $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+export ECO_DIR
+
+$(STAMP_DIR)/eco: $(ROUTE_DIR)/$(TOP).def FORCE | tools-present
+	$(call stamp,$(ECO_INPUTS),$(PNR_VERSION) $(THREADS))
+
+$(ECO_DIR)/$(TOP).def: $(STAMP_DIR)/eco
+	@rm -rf $(ECO_DIR) && mkdir -p $(KIT_UPDATE_DIR)
+	@echo "eco: deriving the kit update from $(PLATFORM_DIR)"
+	@tclsh scripts/dont_use.tcl $(PLATFORM_DIR)/config.mk $(KIT_UPDATE_DIR)/dont_use.txt $(ALL_SLOW_LIBS) > $(KIT_UPDATE_DIR)/dont_use.log
+	@tclsh scripts/kit_update.tcl $(KIT_UPDATE_DIR)/dont_use.txt $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules $(KIT_UPDATE_DIR)
+	@echo "eco: $(TOP) at $(THREADS) threads"
+	@time $(PNR_RUN) $(FLOW_DIR)/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || { tail -30 $(ECO_DIR)/eco.log; exit 1; }
+	@grep "^eco" $(ECO_DIR)/eco.log
+	@tclsh scripts/cell_census.tcl $(KIT_UPDATE_DIR)/banned_cells.txt $(ECO_DIR)/$(TOP).v | tee $(ECO_DIR)/census.log
+
+eco: $(ECO_DIR)/$(TOP).def
+
+.PHONY: eco
