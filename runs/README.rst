@@ -48,3 +48,13 @@ constraints of the functional mode; the area is the standard-cell area in square
      - 0 (router)
      - 12,021 at floorplan
      - route-2.rst
+   * - eco-1
+     - be1ac4c
+     - kit update ECO on route-2
+     - +28.4
+     - 0
+     - +6.9
+     -
+     - 0 (router)
+     - 1,632 instances changed
+     - eco-1.rst

@@ -37,7 +37,7 @@ electrical and record, and the open items are listed in [signoff/pending](signof
 | SLVT share | 28% of cells | 12.2% after synthesis | route-2 synthesis |
 | static IR drop | 3% a rail | within the limit (pass) | signoff-1 |
 | DRC, LVS | clean | fail: GDS merge does not match the DEF | signoff-1 |
-| kit update ECO | every target met | not started | |
+| kit update ECO | 0 banned, <= 5% changed, targets met | 0 banned, 1.53% changed, +28.4 ps at SS (flow estimate, no sign-off yet) | eco-1 |
 
 ## Test command
 
@@ -69,8 +69,8 @@ with setup, hold, clock and port checks of sign-off passing on the routed layout
 Open, with their figures in [signoff/pending](signoff/pending):
 
 - The merged GDS does not match the routed DEF, so DRC and LVS fail (signoff-1).
-- The RTL is not frozen yet, the kit update ECO is not started, and the hand-off views (LEF,
-  Liberty, SPEF) are not written yet.
+- The RTL is not frozen yet, the kit update ECO has no sign-off configuration or run yet, and the
+  hand-off views (LEF, Liberty, SPEF) are not written yet.
 - The design has about 90,000 cells against the requirement's estimate of 51,000; the fit alone has
   about 40,000 (runs/place-1.rst).
 - The tracker ports' budget is not yet checked from the clock pin (review case S4).
