@@ -2,7 +2,7 @@ ondatra_chest interface
 =======================
 
 This is what you see at the ports and registers of ``ondatra_chest``. The arithmetic behind the output
-values is given in the specification (``doc/plan.rst``). All ports are registered on the block side, with
+values is given in the specification. All ports are registered on the block side, with
 one exception, ``out_ready`` (see Egress).
 
 Ports

@@ -10,7 +10,7 @@ subcarriers with a SINR figure. The die carries four instances, and each instanc
 125 us slot at 1.1 GHz on ASAP7.
 
 The block is hardened as one flat level, ``ondatra_chest``. The ports, registers and the rules at every
-shared resource are given in the interface description (``doc/interface.rst``). This document gives the
+shared resource are given in the interface description. This document gives the
 function, the arithmetic to the bit, the pipeline and the physical plan.
 
 Configuration and terms

@@ -11,9 +11,9 @@ implemented flat on ASAP7 at 1.1 GHz, with ten `fakeram_256x128` macros.
 
 The routed layout of run route-2 (280 x 193 um), drawn by `make picture-final`.
 
-The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
-[doc/interface.rst](doc/interface.rst), the plan's review is in
-[doc/design_review.rst](doc/design_review.rst), and the runs are recorded in [runs/](runs/).
+The design is described in the [specification](doc/plan.rst), its ports and registers in the
+[interface description](doc/interface.rst), and the review of the plan in the
+[design review](doc/design_review.rst). The runs are recorded in [runs/](runs/README.rst).
 
 ## Targets and results
 
@@ -55,8 +55,8 @@ input.
 
 The project needs `signoff`, the installed sign-off command, which is the only judge of sign-off; a
 design is signed off only when it prints SIGNOFF PASS. Synthesis, layout, simulation and the
-equivalence check are done by installed tools named in [tools/README.rst](tools/README.rst), which
-also gives their versions. The flow uses OpenROAD for pictures and checks, KLayout for the GDS,
+equivalence check are done by installed tools named in the notes of [tools/](tools/README.rst), which
+also gives their versions. The tool notes there say which tool runs each step. The flow uses OpenROAD for pictures and checks, KLayout for the GDS,
 Verilator for the testbench, and `make`, `tclsh` and `python3`. Nothing is downloaded.
 
 ## Status
@@ -72,7 +72,7 @@ Open, with their figures in [signoff/pending](signoff/pending):
 - The RTL is not frozen yet, the kit update ECO has no sign-off configuration or run yet, and the
   hand-off views (LEF, Liberty, SPEF) are not written yet.
 - The design has about 90,000 cells against the requirement's estimate of 51,000; the fit alone has
-  about 40,000 (runs/place-1.rst).
+  about 40,000 (run place-1).
 - The tracker ports' budget is not yet checked from the clock pin (review case S4).
 - Global routing ends with 107 tracks over the adjusted capacity before detailed routing (route-2).
 
