@@ -50,8 +50,9 @@ if missing:
 empty = sorted(layout.cell(index).name for index in used if layout.cell(index).is_empty())
 print(f"merge_gds: left empty: {' '.join(empty) if empty else 'none'}")
 
-# Write the top cell and the cells that it places
+# Write the top cell and every cell below it. Note that select_this_cell would write the top
+# cell without its instances, so the GDS would lose every placed cell and via.
 save = pya.SaveLayoutOptions()
-save.select_this_cell(top.cell_index())
+save.select_cell(top.cell_index())
 layout.write(out_path, save)
 print(f"merge_gds: wrote {out_path}")

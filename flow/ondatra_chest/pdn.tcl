@@ -28,9 +28,10 @@ foreach centre $end_straps {
 }
 
 # Join the rails, and stack vias from the M2 rails to the M9 straps. Two cut columns keep
-# each stack to a few tracks of M3 to M7.
+# each stack to a few tracks of M3 to M7. The pitch of the cut columns must meet the wider
+# V6 and V8 spacing rules of the deck, which the via rules do not.
 add_pdn_connect -grid core -layers [list $rail_low $rail_high]
-add_pdn_connect -grid core -layers [list $rail_high $strap_high] -max_columns 2
+add_pdn_connect -grid core -layers [list $rail_high $strap_high] -max_columns 2 -cut_pitch 0.098
 
 # Straps over each SRAM on M5 and M8, joined to its M4 supply pins and to the M9 straps.
 # M8 stays over the SRAMs, because an M8 strap over the rows would cut the other net's
@@ -42,7 +43,10 @@ add_pdn_stripe -grid sram -layer $flow_macro_strap_layer -width $flow_macro_stra
 add_pdn_stripe -grid sram -layer $strap_low -width $flow_strap_width -pitch $flow_strap_pitch \
     -offset [expr {$flow_strap_pitch / 4}]
 add_pdn_connect -grid sram -layers [list M4 $flow_macro_strap_layer]
-add_pdn_connect -grid sram -layers [list $flow_macro_strap_layer $strap_low]
+
+# Keep the M6 pads of the M5 to M8 stacks under the deck's 640 nm limit on M6 width across
+# the layer, and space their cuts for the V6 rule
+add_pdn_connect -grid sram -layers [list $flow_macro_strap_layer $strap_low] -cut_pitch 0.078 -max_rows 8
 
 # Space the M8 to M9 cuts as the rule deck asks, wider than the via rule would
 add_pdn_connect -grid sram -layers [list $strap_low $strap_high] -cut_pitch 0.114
