@@ -58,3 +58,13 @@ constraints of the functional mode; the area is the standard-cell area in square
      - 0 (router)
      - 1,632 instances changed
      - eco-1.rst
+   * - signoff-2
+     - 5e3d100
+     - routed, whole sign-off
+     - +36.0
+     - 0
+     - +6.1
+     -
+     - 0 (deck, sampled)
+     - 14,772
+     - signoff-2.rst
