@@ -68,3 +68,13 @@ constraints of the functional mode; the area is the standard-cell area in square
      - 0 (deck, sampled)
      - 14,772
      - signoff-2.rst
+   * - signoff-3
+     - 3c13a94
+     - routed, whole sign-off, SIGNOFF PASS
+     - +36.0
+     - 0
+     - +6.1
+     -
+     - 0 (deck, sampled)
+     - 14,772
+     - signoff-3.rst

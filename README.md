@@ -18,10 +18,10 @@ The design is described in the [specification](doc/plan.rst), its ports and regi
 ## Targets and results
 
 Each figure names the run that made it; the runs are described in [runs/](runs/README.rst). The
-block is not signed off. The last whole sign-off run, signoff-2 (commit 5e3d100), passed 28 checks
-and failed only the pending list's own check, which asked for a row to be removed; the row is
-removed, but the run has not been repeated. The project's own open items are listed in
-[signoff/pending](signoff/pending), and the kit update ECO has no sign-off yet.
+sign-off command prints SIGNOFF PASS for the routed block (run signoff-3, a repeat of signoff-2 on
+the same layout). The block is still not signed off as a whole: the kit update ECO has no sign-off
+configuration or run yet, and the project's own open items stand in
+[signoff/pending](signoff/pending).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -67,8 +67,7 @@ downloaded.
 Closed: the specification, the reference model, the whole RTL, the nine-run testbench (all pass,
 coverage over 90% of lines and branches, mutants 27 of 30 overall and 19 of 20 in control logic), the
 constraints of both modes, and the flow from synthesis through the clock tree, routing and GDS merge;
-every check of the sign-off command but the pending list's own passes on the routed layout
-(signoff-2).
+the sign-off command prints SIGNOFF PASS for the routed block (signoff-3).
 
 Open, with their figures in [signoff/pending](signoff/pending):
 
