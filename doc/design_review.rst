@@ -98,11 +98,9 @@ and the test or run that covers it. The bench runs are named as in ``design.json
      - The tracker output budget counted from the mean clock arrival leaves out the insertion delay,
        which the requirement counts in: from the ``clk_core`` pin only about 42 ps remain at SS.
      - high
-     - The tracker port registers are clocked from a short early branch, and their budgets are checked
-       from the clock pin as well as from the mean arrival.
-     - open: the routed tree of run route-2 puts the branch about 100 ps ahead of the mean arrival,
-       but at about 229 ps of insertion, so the check from the clock pin is still to be made and
-       the branch to be shortened
+     - ``clk_core`` enters on the north edge beside the tracker pins, the tracker port registers hang on
+       a branch at the clock port, and the tracker's delays in both SDCs refer to the clock pin.
+     - the sign-off timing of run signoff-4, which reads the tracker's delays from the clock pin
    * - S5
      - With one DMRS symbol the residual is always zero and there is no phase to fit.
      - medium

@@ -380,9 +380,16 @@ Port budgets inside the block, at 909 ps with 27 ps of uncertainty and 5% derate
 
 The tracker's registers sit within 20 um of their pins on the north edge and reach the fit through a
 second register. The requirement counts the tracker's inside share of about 320 ps from the clock pin,
-insertion included, so the tracker port registers are clocked from a short early branch of about 100 ps:
-from the pin an output then has 909 - 590 - 27 - 100 = 192 ps for clock to output and the wire to the
-pin. The second register stage absorbs the skew between that branch and the common level.
+insertion included, so the tracker's delays in both SDCs refer to the clock at the port and not to the
+mean arrival, and the tracker port registers are clocked from a short branch that hangs on the
+``clk_core`` port itself, at about 75 ps of insertion at SS. From the pin an output then has
+909 - 590 - 27 - 75 = 217 ps for clock to output and the wire to the pin. An input register needs about
+75 ps of hold delay from its pin, which hold repair adds. The second register stage absorbs the skew of
+about 250 ps between that branch and the common level.
+
+The locked limits state the tracker's budgets from the mean register arrival, as for the other ports.
+The SDCs refer them to the clock pin instead, which is the stricter reference for setup, and the
+sign-off timing reads the SDCs as they stand.
 
 Macro clock offset. The macros' clock pins are driven from a branch that arrives about 100 ps ahead of
 the mean register arrival at SS (about 60 ps at FF). The macros need 50 ps of input hold plus 10% derate;
@@ -404,20 +411,20 @@ channels. Signals leave the channels on M4 and cross the macros on M5 to M7.
 
 Ingress and LS take the west end of the band above the row. The fit sits above the pilot banks, with its
 tracker registers at the north edge. The grid build sits above the grid banks, and the equalizer and
-egress fill the east end. The register block and the scan ports use the south pins in the channels and at
-the row's ends.
+egress fill the east end. The register block, ``clk_reg``, the resets and the scan ports use the south
+pins in the channels and at the row's ends, and ``clk_core`` enters in the middle of the north edge.
 
 Clock tree and power
 --------------------
 
-``clk_core`` enters on the south edge near the centre and is distributed by a balanced trunk on M5 to M7
-with double spacing, then by clock gates placed after the trunk. ASAP7 allows no double width there
-(the legal widths jump from 0.024 to 0.12 um on M5 and from 0.032 to 0.16 um on M6 and M7), so the
-trunk is 0.12 um wide on M5, 0.16 um on M7 and of minimum width on M6. The targets at SS are about
-250 ps of insertion (the routed tree of run route-2 reaches 337 ps, since the fit's datapath gate alone
-drives about 5,000 flip-flops), 30 ps of skew at the port registers, and 60 ps of slew at every sink at TT. The port
-registers stay on the tree's common level, except the tracker's, which hang on an early branch as the
-budgets above require.
+``clk_core`` enters in the middle of the north edge, beside the tracker pins, and is distributed by a
+balanced trunk on M5 to M7 with double spacing, then by clock gates placed after the trunk. ASAP7 allows
+no double width there (the legal widths jump from 0.024 to 0.12 um on M5 and from 0.032 to 0.16 um on
+M6 and M7), so the trunk is 0.12 um wide on M5, 0.16 um on M7 and of minimum width on M6. The targets at
+SS are about 250 ps of insertion (the routed tree reaches about 320 ps, since the fit's datapath gate
+alone drives about 5,000 flip-flops), 30 ps of skew at the port registers, and 60 ps of slew at every
+sink at TT. The port registers stay on the tree's common level, except the tracker's, which hang on
+their own branch at the clock port as the budgets above require.
 
 Signals route on M1 to M7. The grid has the cells' rails on M1 and M2, straps on M8 and M9, and via stacks
 to the rails and to the macros' M4 supply stripes. The block's supply pins are its M9 straps. Static IR

@@ -10,7 +10,7 @@ set target_macro_order {pilot 0 pilot 1 pilot 2 pilot 3 pilot 4 pilot 5 pilot 6 
 set target_channel 10.0
 set target_channel_tolerance 1.0
 set target_least_keepout 1.0
-set target_pin_edges {in_ left out_ right trk_ top reg_ bottom scan_ bottom clk_ bottom rst_ bottom}
+set target_pin_edges {in_ left out_ right trk_ top clk_core top reg_ bottom scan_ bottom clk_reg bottom rst_ bottom}
 set target_clock_pin clk_core
 set target_clock_offcentre 0.15
 set target_signal_top M7
@@ -162,7 +162,7 @@ foreach inst [$block getInsts] {
 result keepout [expr {$intruders == 0 && $flow_macro_halo >= $target_least_keepout}] \
     "$intruders cells inside a $flow_macro_halo um halo, least $target_least_keepout um"
 
-# Pins on the edge of their prefix, and the core clock near the middle of the south edge
+# Pins on the edge of their prefix, and the core clock near the middle of the north edge
 set wrong {}
 set checked 0
 foreach bterm [$block getBTerms] {
@@ -200,8 +200,8 @@ foreach bterm [$block getBTerms] {
 result pin_edges [expr {[llength $wrong] == 0}] "$checked pins; [lrange $wrong 0 4]"
 set clock_box [[$block findBTerm $target_clock_pin] getBBox]
 set offcentre [expr {abs(([$clock_box xMin] + [$clock_box xMax]) / 2.0 - ([$die xMin] + [$die xMax]) / 2.0) / [$die dx]}]
-result clock_pin [expr {$offcentre <= $target_clock_offcentre && [$clock_box yMin] == [$die yMin]}] \
-    [format "%s %.1f%% of the die width from the middle of the south edge" $target_clock_pin [expr {100 * $offcentre}]]
+result clock_pin [expr {$offcentre <= $target_clock_offcentre && [$clock_box yMax] == [$die yMax]}] \
+    [format "%s %.1f%% of the die width from the middle of the north edge" $target_clock_pin [expr {100 * $offcentre}]]
 
 # Routing and supply layers of the flow
 set signal_top [lindex $flow_signal_layers end]

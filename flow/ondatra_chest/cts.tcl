@@ -90,25 +90,27 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set register_mean [mean_clock_arrival clk_core SS]
 
-# Build the SRAM and tracker branches, measure their own delay, and move each to the tap that
-# then comes nearest to its target
-set branches [dict create \
-    sram_clock [list [lmap inst $sram_insts {$inst findITerm clk}] $flow_sram_groups clk $sram_insts] \
-    tracker_clock [list [lmap inst $tracker_insts {$inst findITerm CLK}] $flow_tracker_groups CLK $tracker_insts]]
+# Build the SRAM branch, measure its own delay, and move it to the tap that then comes nearest to
+# its target ahead of the mean register arrival
 set target [expr {$register_mean - $flow_early_offset}]
-dict for {name branch} $branches {
-    lassign $branch iterms group_sizes pin insts
-    lassign [build_branch $name $iterms $group_sizes] driver buffers
-    set tap [hang_branch $driver $trunk_drivers $target $flow_branch_delay]
-    estimate_parasitics -placement
-    set tap_arrival [clock_arrival [$tap getName]/Y SS]
-    set branch_delay [expr {[lindex [arrival_spread $insts $pin SS] 0] - $tap_arrival}]
-    set tap [hang_branch $driver $trunk_drivers $target $branch_delay]
-    lassign [size_branch $driver $buffers $insts $pin $target -placement] driver_master buffer_master
-    puts [format "cts: %s hung on %s, branch %.1f ps, %s driving %d %s, sinks at %.1f ps against a target of %.1f ps" \
-        $name [$tap getName] $branch_delay $driver_master [llength $buffers] $buffer_master \
-        [lindex [arrival_spread $insts $pin SS] 0] $target]
-}
+lassign [build_branch sram_clock [lmap inst $sram_insts {$inst findITerm clk}] $flow_sram_groups] driver buffers
+set tap [hang_branch $driver $trunk_drivers $target $flow_branch_delay]
+estimate_parasitics -placement
+set tap_arrival [clock_arrival [$tap getName]/Y SS]
+set branch_delay [expr {[lindex [arrival_spread $sram_insts clk SS] 0] - $tap_arrival}]
+set tap [hang_branch $driver $trunk_drivers $target $branch_delay]
+lassign [size_branch $driver $buffers $sram_insts clk $target -placement] driver_master buffer_master
+puts [format "cts: sram_clock hung on %s, branch %.1f ps, %s driving %d %s, sinks at %.1f ps against a target of %.1f ps" \
+    [$tap getName] $branch_delay $driver_master [llength $buffers] $buffer_master \
+    [lindex [arrival_spread $sram_insts clk SS] 0] $target]
+
+# Hang the tracker branch on the clock port itself and size it for the earliest arrival, because
+# the tracker's budgets count from the pin
+lassign [build_branch tracker_clock [lmap inst $tracker_insts {$inst findITerm CLK}] $flow_tracker_groups] driver buffers
+[$driver findITerm A] connect $clock_net
+lassign [size_branch $driver $buffers $tracker_insts CLK 0 -placement] driver_master buffer_master
+puts [format "cts: tracker_clock hung on the clk_core port, %s driving %d %s, sinks at %.1f ps" \
+    $driver_master [llength $buffers] $buffer_master [lindex [arrival_spread $tracker_insts CLK SS] 0]]
 
 # Legalize the branch buffers
 detailed_placement

@@ -15,9 +15,9 @@ set flow_cts_max_skew 20
 set flow_trunk_widths {M5 0.12 M7 0.16}
 set flow_trunk_spacing *2
 
-# Early branches for the SRAM clock pins and the tracker port registers, about 100 ps ahead of
-# the mean register arrival at SS. The SRAMs get a buffer each under two buffers that split the
-# 190 um row, and the tracker registers three buffers of 20 at most.
+# Early branches. The SRAM clock pins arrive about 100 ps ahead of the mean register arrival at SS,
+# with a buffer each under two buffers that split the 190 um row. The tracker port registers hang
+# on the clock port under three buffers of 20 at most.
 set flow_early_offset 100
 set flow_branch_driver BUFx16f_ASAP7_75t_L
 set flow_branch_buffer BUFx12f_ASAP7_75t_L

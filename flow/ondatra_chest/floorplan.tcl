@@ -187,14 +187,10 @@ foreach {prefix edge} $flow_pin_edges {
     set_io_pin_constraint -pin_names $names -region $edge:*
 }
 
-# Put the core clock in the channel nearest the middle of the south edge
-set clock_x [lindex $channel_centres 0]
-foreach centre $channel_centres {
-    if {abs($centre - $die_width / 2) < abs($clock_x - $die_width / 2)} {
-        set clock_x $centre
-    }
-}
-place_pin -pin_name $flow_clock_pin -layer $flow_pin_layer_vertical -location [list $clock_x 0] -force_to_die_boundary
+# Put the core clock in the middle of the north edge, beside the tracker pins, so that the
+# tracker port registers can be clocked from a short branch at the pin
+place_pin -pin_name $flow_clock_pin -layer $flow_pin_layer_vertical -location [list [expr {$die_width / 2}] $die_height] \
+    -force_to_die_boundary
 
 # Keep south pins off the stretches under the SRAMs
 set excluded {}

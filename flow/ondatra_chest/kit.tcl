@@ -31,9 +31,10 @@ proc read_flow_constraints {} {
     set ::flow_scan_en_free 1
     read_sdc $::env(FUNC_SDC)
 
-    # Cut the setup paths from scan_en into clk_reg. The enable is free here only so that it gets a
-    # buffer tree and hold repair, and these paths exist in no mode, as sign-off holds it constant.
-    set_false_path -setup -from [get_ports scan_en] -to [get_clocks clk_reg]
+    # Cut the setup paths from scan_en. The enable is free here only so that it gets a buffer tree
+    # and hold repair. Sign-off holds it at 0 in the functional mode, and it switches only at the
+    # 100 MHz of the shift mode, so no path from it has to meet the core period.
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 # Make a query that matches nothing an error, so that no constraint is dropped in silence

@@ -66,9 +66,10 @@ foreach inst [$block getInsts] {
 puts "global_route: $upsized clock buffer sizes stepped up for the clock slew aim of $flow_route_clock_slew_aim ps"
 
 # Size the early branches again on the global routes, which lengthen the tree more than the
-# branches, to keep them on their target ahead of the mean register arrival
-set target [expr {[mean_clock_arrival clk_core SS] - $flow_early_offset}]
-foreach {kind insts pin} [list sram $sram_insts clk tracker $tracker_insts CLK] {
+# branches: the SRAM branch to its target ahead of the mean register arrival, and the tracker
+# branch for the earliest arrival
+set sram_target [expr {[mean_clock_arrival clk_core SS] - $flow_early_offset}]
+foreach {kind insts pin target} [list sram $sram_insts clk $sram_target tracker $tracker_insts CLK 0] {
     set driver [$block findInst ${kind}_clock_driver]
     lassign [size_branch $driver [dict get $branch_buffers $kind] $insts $pin $target -global_routing] driver_master buffer_master
     puts [format "global_route: %s branch resized to %s driving %s, sinks at %.1f ps against a target of %.1f ps" \

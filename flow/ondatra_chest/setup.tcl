@@ -20,7 +20,7 @@ set flow_tap_distance 20
 set flow_tap_rule 30
 
 # Pins by name prefix and die edge
-set flow_pin_edges {in_ left out_ right trk_ top reg_ bottom scan_ bottom clk_ bottom rst_ bottom}
+set flow_pin_edges {in_ left out_ right trk_ top clk_core top reg_ bottom scan_ bottom clk_reg bottom rst_ bottom}
 set flow_pin_layer_horizontal M4
 set flow_pin_layer_vertical M5
 set flow_clock_pin clk_core
