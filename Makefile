@@ -158,21 +158,27 @@ FINAL_INPUTS := $(ROUTE_DIR)/$(TOP).def $(FLOW_DIR)/merge_gds.py $(KLAYOUT_TECH)
 $(STAMP_DIR)/final: $(ROUTE_DIR)/$(TOP).def FORCE
 	$(call stamp,$(FINAL_INPUTS),$(shell klayout -v))
 
-$(FINAL_DIR)/$(TOP).gds: $(STAMP_DIR)/final
-	@rm -rf $(FINAL_DIR) && mkdir -p $(FINAL_DIR)
-	@cp $(ROUTE_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).def
+# Merge the GDS of DEF $(1) into folder $(2)
+define merge_gds
+	@rm -rf $(2) && mkdir -p $(2)
+	@cp $(1) $(2)/$(TOP).def
 	@sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),<lef-files>$(lef)</lef-files>)|' \
-	  $(KLAYOUT_TECH) > $(FINAL_DIR)/asap7.lyt
-	@klayout -zz -rd lyt=$(FINAL_DIR)/asap7.lyt -rd design_def=$(FINAL_DIR)/$(TOP).def -rd "cell_gds=$(CELL_GDS)" \
-	  -rd "empty_cells=fakeram_.*" -rd output=$@ -r $(FLOW_DIR)/merge_gds.py > $(FINAL_DIR)/merge_gds.log 2>&1 || \
-	  { tail -20 $(FINAL_DIR)/merge_gds.log; exit 1; }
-	@grep "^merge_gds:" $(FINAL_DIR)/merge_gds.log
+	  $(KLAYOUT_TECH) > $(2)/asap7.lyt
+	@klayout -zz -rd lyt=$(2)/asap7.lyt -rd design_def=$(2)/$(TOP).def -rd "cell_gds=$(CELL_GDS)" \
+	  -rd "empty_cells=fakeram_.*" -rd output=$(2)/$(TOP).gds -r $(FLOW_DIR)/merge_gds.py > $(2)/merge_gds.log 2>&1 || \
+	  { tail -20 $(2)/merge_gds.log; exit 1; }
+	@grep "^merge_gds:" $(2)/merge_gds.log
+endef
+
+$(FINAL_DIR)/$(TOP).gds: $(STAMP_DIR)/final
+	$(call merge_gds,$(ROUTE_DIR)/$(TOP).def,$(FINAL_DIR))
 
 final: $(FINAL_DIR)/$(TOP).gds
 
 # Clock tree report on the routed layout, in each mode at each corner
 CLOCK_REPORT_DIR := build/clock_report
-CLOCK_REPORT = CLOCK_REPORT_DEF=$(FINAL_DIR)/$(TOP).def CLOCK_REPORT_SPEF=$(ROUTE_DIR)/$(TOP).spef \
+CLOCK_REPORT_SOURCE ?= $(FINAL_DIR)/$(TOP).def $(ROUTE_DIR)/$(TOP).spef
+CLOCK_REPORT = CLOCK_REPORT_DEF=$(word 1,$(CLOCK_REPORT_SOURCE)) CLOCK_REPORT_SPEF=$(word 2,$(CLOCK_REPORT_SOURCE)) \
   CLOCK_REPORT_LIBS_SS="$(SLOW_LIBS)" CLOCK_REPORT_LIBS_TT="$(TYPICAL_LIBS)" CLOCK_REPORT_LIBS_FF="$(FAST_LIBS)" \
   openroad -no_init -exit scripts/clock_report.tcl
 
@@ -370,13 +376,16 @@ reset-four-state-bad: | simulator-present
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(CLOCK_REPORT_DIR) build/clock_report_bad $(EQUIV_DIR) $(STAMP_DIR) build/flow_bad build/equivalence_bad build/signoff_early \
-  $(SCAN_DIR) build/scan_shift_bad $(RESET_DIR) build/reset_four_state_bad
+  $(SCAN_DIR) build/scan_shift_bad $(RESET_DIR) build/reset_four_state_bad build/eco build/eco_final build/clock_report_eco build/scan_shift_eco build/signoff build/views
 
 FORCE:
 
-# Banned cells of the kit update and SLVT share of the routed netlist
-census: $(ROUTE_DIR)/$(TOP).def
-	@tclsh scripts/cell_census.tcl $(SYNTH_DIR)/dont_use.txt $(ROUTE_DIR)/$(TOP).v
+# Banned cells of the kit update and SLVT share of the synthesized, routed and ECO netlists
+census: $(ECO_DIR)/$(TOP).def
+	@for netlist in $(SYNTH_DIR)/$(TOP).v $(ROUTE_DIR)/$(TOP).v $(ECO_DIR)/$(TOP).v; do \
+	  echo "census: $$netlist"; \
+	  tclsh scripts/cell_census.tcl $(KIT_UPDATE_DIR)/banned_cells.txt $$netlist || exit 1; \
+	done
 
 # Show the census failing on a netlist with one banned cell
 census-bad: $(ROUTE_DIR)/$(TOP).def
@@ -413,3 +422,126 @@ $(ECO_DIR)/$(TOP).def: $(STAMP_DIR)/eco
 eco: $(ECO_DIR)/$(TOP).def
 
 .PHONY: eco
+
+# Sign-off views of the ECO: its DEF, and the GDS merged as for the frozen block
+ECO_FINAL_DIR := build/eco_final
+
+$(STAMP_DIR)/eco_final: $(ECO_DIR)/$(TOP).def FORCE
+	$(call stamp,$(subst $(ROUTE_DIR)/$(TOP).def,$(ECO_DIR)/$(TOP).def,$(FINAL_INPUTS)),$(shell klayout -v))
+
+$(ECO_FINAL_DIR)/$(TOP).gds: $(STAMP_DIR)/eco_final
+	$(call merge_gds,$(ECO_DIR)/$(TOP).def,$(ECO_FINAL_DIR))
+
+eco-final: $(ECO_FINAL_DIR)/$(TOP).gds
+
+# Clock tree report on the ECO, with its extraction on the update's rules
+clock-report-eco: $(ECO_FINAL_DIR)/$(TOP).gds
+	@$(MAKE) --no-print-directory clock-report CLOCK_REPORT_DIR=build/clock_report_eco \
+	  CLOCK_REPORT_SOURCE="$(ECO_FINAL_DIR)/$(TOP).def $(ECO_DIR)/$(TOP).spef"
+
+# Scan shift through every chain of the ECO netlist
+scan-shift-eco: $(ECO_DIR)/$(TOP).def
+	@$(MAKE) --no-print-directory scan-shift SCAN_DIR=build/scan_shift_eco SCAN_NETLIST=$(ECO_DIR)/$(TOP).v
+
+# Hand-off views of a routed database. Each corner's timing view is written in a session of its
+# own with only that corner's libraries, since a session with several gives the fast view the slow
+# clock-to-output. The ECO is extracted with the kit update's rules, any other database with the
+# kit's own.
+VIEWS_SOURCE ?= $(ECO_DIR)
+VIEWS_RULES ?= $(if $(filter $(abspath $(ECO_DIR)),$(abspath $(VIEWS_SOURCE))),$(KIT_UPDATE_DIR),$(PLATFORM_DIR))/rcx_patterns.rules
+VIEWS_DIR ?= build/views
+VIEWS_WORK = $(VIEWS_DIR)/work
+VIEWS_SS_LIBS ?= $(SLOW_LIBS)
+VIEWS_TT_LIBS ?= $(TYPICAL_LIBS)
+VIEWS_FF_LIBS ?= $(FAST_LIBS)
+VIEWS_CORNERS := SS TT FF
+VIEWS_RUN = VIEWS_SOURCE=$(VIEWS_SOURCE) VIEWS_RULES=$(VIEWS_RULES) VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) \
+  $(PNR_RUN) $(FLOW_DIR)/views.tcl
+
+VIEWS_LAYOUT := $(addprefix $(VIEWS_DIR)/$(TOP),.lef .v _pins.txt)
+VIEWS_TIMING := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef)
+VIEWS_SDC := $(addprefix $(VIEWS_DIR)/,$(notdir $(SDC_FILES)))
+
+VIEWS_INPUTS := $(VIEWS_SOURCE)/$(TOP).odb $(VIEWS_RULES) $(SDC_FILES) tools/tools.mk \
+  $(addprefix $(FLOW_DIR)/,views.tcl setup.tcl route_setup.tcl) $(VIEWS_SS_LIBS) $(VIEWS_TT_LIBS) $(VIEWS_FF_LIBS)
+
+$(VIEWS_WORK)/inputs.stamp: $(VIEWS_SOURCE)/$(TOP).def FORCE | tools-present
+	$(call stamp,$(VIEWS_INPUTS),$(PNR_VERSION) $(THREADS) $(VIEWS_SOURCE) $(VIEWS_RULES))
+
+# Write the abstract, netlist and pin order
+$(VIEWS_LAYOUT) &: $(VIEWS_WORK)/inputs.stamp
+	@rm -f $(VIEWS_LAYOUT)
+	@echo "views: layout views of $(VIEWS_SOURCE)/$(TOP).odb"
+	@time VIEWS_STEP=layout $(VIEWS_RUN) > $(VIEWS_WORK)/layout.log 2>&1 || { tail -30 $(VIEWS_WORK)/layout.log; exit 1; }
+	@grep "^views:" $(VIEWS_WORK)/layout.log
+
+# Write the timing view and parasitics of one corner
+$(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef &: $(VIEWS_WORK)/inputs.stamp
+	@rm -f $(VIEWS_DIR)/$(TOP)_$*.lib $(VIEWS_DIR)/$(TOP)_$*.spef
+	@test -n "$(VIEWS_$*_LIBS)" || { echo "views: no libraries for corner $*"; exit 1; }
+	@echo "views: $* timing view with $(VIEWS_RULES)"
+	@time VIEWS_STEP=corner VIEWS_CORNER=$* VIEWS_LIBS="$(VIEWS_$*_LIBS)" $(VIEWS_RUN) > $(VIEWS_WORK)/$*.log 2>&1 || \
+	  { tail -30 $(VIEWS_WORK)/$*.log; exit 1; }
+	@grep "^views:" $(VIEWS_WORK)/$*.log
+
+# Run the corners one after another, so that at most two sessions run side by side under make -j
+$(VIEWS_DIR)/$(TOP)_TT.lib $(VIEWS_DIR)/$(TOP)_TT.spef: | $(VIEWS_DIR)/$(TOP)_SS.lib
+$(VIEWS_DIR)/$(TOP)_FF.lib $(VIEWS_DIR)/$(TOP)_FF.spef: | $(VIEWS_DIR)/$(TOP)_TT.lib
+
+# Copy the constraints of each mode
+$(VIEWS_DIR)/%.sdc: constraints/%.sdc $(VIEWS_WORK)/inputs.stamp
+	@cp $< $@
+	@echo "views: copied $<"
+
+# Check every view for content, and read each timing view back in a session of its own: the
+# clock-to-output must fall from SS to TT to FF, or a corner took another's libraries
+$(VIEWS_WORK)/check.pass: $(VIEWS_LAYOUT) $(VIEWS_TIMING) $(VIEWS_SDC)
+	@rm -f $@
+	@for view in $^; do test -s $$view || { echo "views: $$view missing or empty"; exit 1; }; done
+	@for corner in $(VIEWS_CORNERS); do \
+	  echo "views: reading back the $$corner timing view"; \
+	  VIEWS_STEP=check VIEWS_CORNER=$$corner $(VIEWS_RUN) > $(VIEWS_WORK)/check_$$corner.log 2>&1 || \
+	    { tail -20 $(VIEWS_WORK)/check_$$corner.log; echo "views: FAIL, the $$corner timing view could not be read back"; exit 1; }; \
+	  grep "^views: $$corner clock-to-output" $(VIEWS_WORK)/check_$$corner.log || \
+	    { grep "^views:" $(VIEWS_WORK)/check_$$corner.log; echo "views: FAIL, no clock-to-output at $$corner"; exit 1; }; \
+	done
+	@cat $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/check_$(corner).log) | awk ' \
+	  /^views: (SS|TT|FF) clock-to-output / { delay[$$2] = $$(NF - 1) + 0 } \
+	  END { \
+	    if (!("SS" in delay && "TT" in delay && "FF" in delay)) { print "views: FAIL, a clock-to-output figure is missing"; exit 1 } \
+	    if (!(delay["SS"] > delay["TT"] && delay["TT"] > delay["FF"])) { print "views: FAIL, the clock-to-output must fall from SS to TT to FF"; exit 1 } \
+	    print "views: clock-to-output falls from SS to TT to FF" \
+	  }'
+	@touch $@
+
+views: $(VIEWS_WORK)/check.pass
+
+.PHONY: views
+
+# Whole sign-off: the layout of the frozen block and of the ECO from the committed files, the
+# sign-off command on each, one at a time, and the project's own checks. Every check runs, and
+# the target fails if one of them fails or a sign-off run does not print SIGNOFF PASS.
+SIGNOFF_DIR := build/signoff
+SIGNOFF_JOBS ?= 8
+OWN_CHECKS := check-floorplan census clock-report clock-report-eco scan-shift scan-shift-eco reset-four-state views
+SIGNOFF_RUNS := frozen:$(SIGNOFF_CONFIG) eco:signoff/$(TOP)_eco.toml
+
+signoff: $(FINAL_DIR)/$(TOP).gds $(ECO_FINAL_DIR)/$(TOP).gds
+	@mkdir -p $(SIGNOFF_DIR)
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  echo "signoff: make $$check"; \
+	  $(MAKE) --no-print-directory $$check > $(SIGNOFF_DIR)/$$check.log 2>&1 || failed="$$failed $$check"; \
+	  tail -3 $(SIGNOFF_DIR)/$$check.log; \
+	done; \
+	for run in $(SIGNOFF_RUNS); do \
+	  name=$${run%%:*}; config=$${run#*:}; \
+	  echo "signoff: signoff run $$config"; \
+	  signoff run $$config --out $(SIGNOFF_DIR)/$$name -j $(SIGNOFF_JOBS) > $(SIGNOFF_DIR)/$$name.log 2>&1 || true; \
+	  grep -E "^(PASS|FAIL|OPEN|N/A) |^SIGNOFF" $(SIGNOFF_DIR)/$$name.log || tail -5 $(SIGNOFF_DIR)/$$name.log; \
+	  tail -1 $(SIGNOFF_DIR)/$$name.log | grep -q "^SIGNOFF PASS" || failed="$$failed $$name"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
+	echo "signoff: PASS, both sign-off runs and every own check"
+
+.PHONY: eco-final clock-report-eco scan-shift-eco signoff

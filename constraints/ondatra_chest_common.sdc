@@ -19,7 +19,11 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 set_max_transition 60 -clock_path [all_clocks]
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off timing views set ::views_without_driver, because a top adds its own driver and
+# a driver here would be counted into every arc of the views
+if {![info exists ::views_without_driver]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # Port budgets count from the mean clock arrival at the registers
