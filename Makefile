@@ -520,9 +520,11 @@ views: $(VIEWS_WORK)/check.pass
 
 # Whole sign-off: the layout of the frozen block and of the ECO from the committed files, the
 # sign-off command on each, one at a time, and the project's own checks. Every check runs, and
-# the target fails if one of them fails or a sign-off run does not print SIGNOFF PASS.
+# the target fails if one of them fails or a sign-off run does not print SIGNOFF PASS. After a
+# change that moves the recorded figures, give SIGNOFF_FLAGS=--record and commit runs/signoff.csv.
 SIGNOFF_DIR := build/signoff
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-floorplan census clock-report clock-report-eco scan-shift scan-shift-eco reset-four-state views
 SIGNOFF_RUNS := frozen:$(SIGNOFF_CONFIG) eco:signoff/$(TOP)_eco.toml
 
@@ -537,7 +539,7 @@ signoff: $(FINAL_DIR)/$(TOP).gds $(ECO_FINAL_DIR)/$(TOP).gds
 	for run in $(SIGNOFF_RUNS); do \
 	  name=$${run%%:*}; config=$${run#*:}; \
 	  echo "signoff: signoff run $$config"; \
-	  signoff run $$config --out $(SIGNOFF_DIR)/$$name -j $(SIGNOFF_JOBS) > $(SIGNOFF_DIR)/$$name.log 2>&1 || true; \
+	  signoff run $$config --out $(SIGNOFF_DIR)/$$name -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_DIR)/$$name.log 2>&1 || true; \
 	  grep -E "^(PASS|FAIL|OPEN|N/A) |^SIGNOFF" $(SIGNOFF_DIR)/$$name.log || tail -5 $(SIGNOFF_DIR)/$$name.log; \
 	  tail -1 $(SIGNOFF_DIR)/$$name.log | grep -q "^SIGNOFF PASS" || failed="$$failed $$name"; \
 	done; \

@@ -1,0 +1,56 @@
+# ondatra_chest sign-off settings of the frozen block and the ECO
+
+include = "signoff/ondatra_chest.limits.toml"
+design = "design.json"
+patience = 3
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ondatra_chest_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ondatra_chest_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["model/fakeram_256x128.sv"]
+
+# scan chains and their enable are added in the layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flip-flops are swapped for scan twins after the floorplan and stitched after placement"
+
+# raw resets reach only their synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each synchronized into both clock domains"
+
+# handshake bits between the register port and the core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.config_taken", "u_control.core_configured", "u_control.status_toggle", "u_regs.config_offer", "u_regs.status_ack"]
+reason = "single handshake and status bits, each into a two-stage synchronizer"
+
+# configuration set, held while it is offered
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.committed_config"]
+to = ["u_control.pending_config"]
+reason = "the committed set does not change while offered; the core loads it on the synchronized offer"
+
+# status word, held until acknowledged
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.status_hold"]
+to = ["u_regs.core_status"]
+reason = "the core changes the status word only after the acknowledge; the register port loads it on the synchronized toggle"
+
+# tracker port registers on their own branch at the clock port
+[[timing.offset]]
+name = ["u_fit.trk_report_*", "u_fit.prior_port_*"]
+reason = "the tracker budget counts from the clock pin, so these port registers hang on their own branch at the clock port, about 250 ps ahead of the common level (specification, Design sizes and margins)"
