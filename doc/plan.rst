@@ -400,6 +400,13 @@ the same 100 ps at SS.
 Outline. The die is 1.45 wide to 1 high, sized from the synthesized area at 52% utilization (cells and
 macros over the core), and is fixed at RTL freeze. The ten macros cover 10 x 1,404 = 14,045 um^2.
 
+RTL freeze. The RTL is frozen at commit 9a3931b, the last change to rtl/. Its synthesis gives 90,397
+cells (90,387 standard cells and the ten macros) and 25,780 um^2 by the libraries' areas. The floorplan
+sizes the core from the cells' footprints in the layout views, 12,020 um^2, and the macros' 14,045 um^2.
+At 52% utilization and a 1.45:1 die that fixes the core at 271.40 x 184.68 um and the die at
+280.04 x 193.32 um, with a 4.32 um margin. A later RTL change needs a reason from a report, a review
+finding or a failing test, and goes through the kit update's ECO rules once the block is closed.
+
 Floorplan
 ---------
 
