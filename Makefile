@@ -10,7 +10,8 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 
-# Kit
+# Kit, from the flow scripts' installation unless the environment names another
+FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
