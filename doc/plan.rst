@@ -413,8 +413,16 @@ Floorplan
 The ten macros stand in one row along the south edge of the core, flush with it, in pin-facing pairs. In
 each pair the west macro is mirrored (MY), so that its pins face east, and the east macro is not, so that
 the two pin edges face one channel of about 10 um. From west to east the order follows the data: pilot
-banks 0 to 7, then grid banks 0 and 1. The registers for read data, write data and addresses sit in the
-channels. Signals leave the channels on M4 and cross the macros on M5 to M7.
+banks 0 to 7, then grid banks 0 and 1. Signals leave the channels on M4 and cross the macros on M5 to
+M7.
+
+Global placement keeps logic out of the channels and out of the stretches beside the row's ends, up to
+the top of the row. Left free, it filled the bottom of the middle channels with the logic that combines
+the banks' read data, whose wires from the other banks then crossed under and over the row there, and
+global routing ended 136 tracks over its capacity at the pin edges of pilot banks 3 and 4 (run
+signoff-4). With the channels free that logic sits just above the row, and the repair of the later
+steps may still put buffers into the channels. A placement density of 0.55 spreads the logic above the
+row enough that the first global route has no overflow.
 
 Ingress and LS take the west end of the band above the row. The fit sits above the pilot banks, with its
 tracker registers at the north edge. The grid build sits above the grid banks, and the equalizer and

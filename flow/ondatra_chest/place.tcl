@@ -10,6 +10,36 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use [read_dont_use $::env(SYNTH_DIR)/dont_use.txt]
 set_routing_layers -signal [join $flow_signal_layers -] -clock [join $flow_clock_layers -]
 
+# Keep global placement out of the channels between the SRAM pairs and beside the row's ends. The
+# logic that combines the banks' read data would otherwise gather at the bottom of the channels, and
+# its wires from the other banks would cross the row there.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set spans {}
+set row_top [$core yMin]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend spans [list [$box xMin] [$box xMax]]
+        set row_top [expr {max($row_top, [$box yMax])}]
+    }
+}
+set edges [list [$core xMin]]
+foreach span [lsort -integer -index 0 $spans] {
+    lappend edges {*}$span
+}
+lappend edges [$core xMax]
+set channels 0
+foreach {west_x east_x} $edges {
+    if {$east_x - $west_x < [ord::microns_to_dbu [expr {$flow_macro_channel / 2}]]} {
+        continue
+    }
+    set blockage [odb::dbBlockage_create $block $west_x [$core yMin] $east_x $row_top]
+    $blockage setSoft
+    incr channels
+}
+puts "place: $channels stretches beside the SRAMs kept free in global placement"
+
 # Global placement
 global_placement -timing_driven -density $flow_place_density
 

@@ -41,8 +41,8 @@ set flow_signal_layers {M2 M7}
 set flow_clock_layers {M5 M7}
 set flow_supply_layers {M8 M9}
 
-# Placement
-set flow_place_density 0.62
+# Placement, spread enough that the logic above the SRAM row leaves room for its wires
+set flow_place_density 0.55
 set flow_place_setup_margin 25
 
 # Scan
