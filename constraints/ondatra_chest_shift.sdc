@@ -13,20 +13,17 @@ set_case_analysis 1 [get_ports scan_en]
 # Clock margins, ports, scan and crossings
 source [file join [file dirname [info script]] ondatra_chest_common.sdc]
 
-# Ingress and egress ports on clk_core
-set functional_inputs [get_ports -filter "direction == input" {in_* out_*}]
+# Functional inputs and the ingress and egress outputs on clk_core
+set functional_inputs [get_ports -filter "direction == input" {in_* out_* trk_*}]
 set functional_outputs [get_ports -filter "direction == output" {in_* out_*}]
 set_input_delay {*}$core_outside -max [expr {0.4 * $core_period}] $functional_inputs
 set_input_delay {*}$core_outside -min 0 $functional_inputs
 set_output_delay {*}$core_outside -max [expr {0.4 * $core_period}] $functional_outputs
 set_output_delay {*}$core_outside -min 0 $functional_outputs
 
-# Tracker ports on clk_core
-# Refer these delays to the clock at the port, as in the functional mode, because the tracker
-# port registers hang on an early branch that the mean arrival does not describe
-set tracker_inputs [get_ports -filter "direction == input" trk_*]
+# Tracker outputs on clk_core
+# Refer these delays to the clock at the port, as in the functional mode, because the tracker's
+# output registers hang on a branch at the clock port that the mean arrival does not describe
 set tracker_outputs [get_ports -filter "direction == output" trk_*]
-set_input_delay -clock clk_core -max [expr {0.4 * $core_period}] $tracker_inputs
-set_input_delay -clock clk_core -min 0 $tracker_inputs
 set_output_delay -clock clk_core -max [expr {0.4 * $core_period}] $tracker_outputs
 set_output_delay -clock clk_core -min 0 $tracker_outputs

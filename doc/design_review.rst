@@ -98,9 +98,11 @@ and the test or run that covers it. The bench runs are named as in ``design.json
      - The tracker output budget counted from the mean clock arrival leaves out the insertion delay,
        which the requirement counts in: from the ``clk_core`` pin only about 42 ps remain at SS.
      - high
-     - ``clk_core`` enters on the north edge beside the tracker pins, the tracker port registers hang on
-       a branch at the clock port, and the tracker's delays in both SDCs refer to the clock pin.
-     - the sign-off timing of run signoff-4, which reads the tracker's delays from the clock pin
+     - ``clk_core`` enters on the north edge beside the tracker pins, the registers of the tracker
+       outputs hang on a branch at the clock port, and both SDCs refer the tracker outputs to the
+       clock pin.
+     - the sign-off timing of run signoff-5, which reads the tracker outputs' delays from the clock
+       pin; the locked limits' least output delay from the mean arrival stays open
    * - S5
      - With one DMRS symbol the residual is always zero and there is no phase to fit.
      - medium

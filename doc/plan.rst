@@ -380,16 +380,20 @@ Port budgets inside the block, at 909 ps with 27 ps of uncertainty and 5% derate
 
 The tracker's registers sit within 20 um of their pins on the north edge and reach the fit through a
 second register. The requirement counts the tracker's inside share of about 320 ps from the clock pin,
-insertion included, so the tracker's delays in both SDCs refer to the clock at the port and not to the
-mean arrival, and the tracker port registers are clocked from a short branch that hangs on the
-``clk_core`` port itself, at about 75 ps of insertion at SS. From the pin an output then has
-909 - 590 - 27 - 75 = 217 ps for clock to output and the wire to the pin. An input register needs about
-75 ps of hold delay from its pin, which hold repair adds. The second register stage absorbs the skew of
-about 250 ps between that branch and the common level.
+insertion included. For an output that share has to hold clock to output and the wire, so the
+registers of the tracker outputs are clocked from a short branch that hangs on the ``clk_core`` port
+itself, at about 70 to 90 ps of insertion at SS, and the SDCs refer the tracker outputs to the clock
+pin. From the pin an output then has 909 - 590 - 27 - 90 = 202 ps for clock to output and the wire. The
+second register stage absorbs the skew of about 200 to 250 ps between that branch and the common level.
+The registers of the tracker inputs stay on the common level, and the inputs keep the mean arrival as
+their reference: an input captured at the mean arrival has 292 ps from the pin's 590 ps, and more when
+counted from the pin, so that reference is the stricter one for them.
 
-The locked limits state the tracker's budgets from the mean register arrival, as for the other ports.
-The SDCs refer them to the clock pin instead, which is the stricter reference for setup, and the
-sign-off timing reads the SDCs as they stand.
+The locked limits state the tracker's budgets from the mean register arrival, as for the other ports,
+with a least delay of 0 ps. For the outputs that cannot hold together with the pin's budget: data that
+must arrive after the mean arrival of about 300 ps cannot also arrive before the 292 ps that the pin
+leaves. The sign-off command's check of the SDC therefore fails on the tracker outputs' least delay,
+and that item stays on the pending list.
 
 Macro clock offset. The macros' clock pins are driven from a branch that arrives about 100 ps ahead of
 the mean register arrival at SS (about 60 ps at FF). The macros need 50 ps of input hold plus 10% derate;

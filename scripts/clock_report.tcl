@@ -66,9 +66,9 @@ if {$clock_slew_limit eq ""} {
 
 # Find the port registers of each clock, the tracker port registers and the SRAMs
 source $::env(FLOW_DIR)/clock_branches.tcl
-set core_ports [registers_of_ports {in_ out_}]
+set core_ports [concat [registers_of_ports {in_ out_}] [registers_of_ports {trk_} INPUT]]
 set reg_ports [registers_of_ports {reg_}]
-set tracker_insts [registers_of_ports {trk_}]
+set tracker_insts [registers_of_ports {trk_} OUTPUT]
 set sram_insts {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {

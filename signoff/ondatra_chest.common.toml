@@ -50,7 +50,7 @@ from = ["u_control.status_hold"]
 to = ["u_regs.core_status"]
 reason = "the core changes the status word only after the acknowledge; the register port loads it on the synchronized toggle"
 
-# tracker port registers on their own branch at the clock port
+# tracker output registers on their own branch at the clock port
 [[timing.offset]]
-name = ["u_fit.trk_report_*", "u_fit.prior_port_*"]
-reason = "the tracker budget counts from the clock pin, so these port registers hang on their own branch at the clock port, about 250 ps ahead of the common level (specification, Design sizes and margins)"
+name = ["u_fit.trk_report_*"]
+reason = "the tracker's output budget counts from the clock pin, so the registers of the tracker outputs hang on their own branch at the clock port, about 250 ps ahead of the common level (specification, Design sizes and margins)"

@@ -49,10 +49,14 @@ proc port_registers {bterm} {
     return [lsort -unique $registers]
 }
 
-# Collect the port registers of the ports whose names begin with one of the prefixes
-proc registers_of_ports {prefixes} {
+# Collect the port registers of the ports whose names begin with one of the prefixes, of either
+# direction or of the one given (INPUT or OUTPUT)
+proc registers_of_ports {prefixes {direction ""}} {
     set registers {}
     foreach bterm [[ord::get_db_block] getBTerms] {
+        if {$direction ne "" && [$bterm getIoType] ne $direction} {
+            continue
+        }
         foreach prefix $prefixes {
             if {[string match $prefix* [$bterm getName]]} {
                 lappend registers {*}[port_registers $bterm]
@@ -189,7 +193,7 @@ proc size_branch {driver buffers insts pin target estimate} {
 
 # Print insertion, port register skew and the offsets of the early branches at each corner
 proc report_clock_figures {stage sram_insts tracker_insts} {
-    set core_ports [registers_of_ports {in_ out_}]
+    set core_ports [concat [registers_of_ports {in_ out_}] [registers_of_ports {trk_} INPUT]]
     set reg_ports [registers_of_ports {reg_}]
     foreach corner {SS FF} {
         set core_mean [mean_clock_arrival clk_core $corner]

@@ -24,7 +24,7 @@ foreach iterm [$clock_net getITerms] {
         lappend sram_insts [$iterm getInst]
     }
 }
-set tracker_insts [registers_of_ports {trk_}]
+set tracker_insts [registers_of_ports {trk_} OUTPUT]
 foreach inst $tracker_insts {
     if {[[$inst findITerm CLK] getNet] ne $clock_net} {
         error "tracker port register [$inst getName] is not clocked straight from clk_core"

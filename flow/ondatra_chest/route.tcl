@@ -23,7 +23,7 @@ foreach inst [$block getInsts] {
         lappend sram_insts $inst
     }
 }
-set tracker_insts [registers_of_ports {trk_}]
+set tracker_insts [registers_of_ports {trk_} OUTPUT]
 set branch_buffers {}
 foreach inst [$block getInsts] {
     if {[regexp {^(sram|tracker)_clock_buffer_} [$inst getName] -> kind]} {
@@ -84,7 +84,7 @@ repair_timing -hold -hold_margin $flow_route_hold_margin
 detailed_placement
 check_placement -verbose
 global_route -congestion_iterations $flow_congestion_iterations \
-    -congestion_report_file $::env(ROUTE_DIR)/congestion_repaired.rpt
+    -congestion_report_file $::env(ROUTE_DIR)/congestion_repaired.rpt -verbose
 estimate_parasitics -global_routing
 report_corner_slack global_route
 report_clock_figures global_route $sram_insts $tracker_insts
