@@ -187,8 +187,8 @@ clock-report: $(FINAL_DIR)/$(TOP).gds
 	@rm -rf $(CLOCK_REPORT_DIR) && mkdir -p $(CLOCK_REPORT_DIR)
 	@echo "clock-report: func and shift modes at SS, TT and FF"
 	@for mode in func shift; do \
-	  { CLOCK_REPORT_MODE=$$mode CLOCK_REPORT_SDC=constraints/$(TOP)_$$mode.sdc CLOCK_REPORT_DIR=$(CLOCK_REPORT_DIR) \
-	    $(CLOCK_REPORT) > $(CLOCK_REPORT_DIR)/$$mode.log 2>&1; echo $$? > $(CLOCK_REPORT_DIR)/$$mode.status; } & \
+	  { status=0; CLOCK_REPORT_MODE=$$mode CLOCK_REPORT_SDC=constraints/$(TOP)_$$mode.sdc CLOCK_REPORT_DIR=$(CLOCK_REPORT_DIR) \
+	    $(CLOCK_REPORT) > $(CLOCK_REPORT_DIR)/$$mode.log 2>&1 || status=$$?; echo $$status > $(CLOCK_REPORT_DIR)/$$mode.status; } & \
 	done; wait
 	@status=0; for mode in func shift; do \
 	  grep "^clock_report:" $(CLOCK_REPORT_DIR)/$$mode.log || tail -5 $(CLOCK_REPORT_DIR)/$$mode.log; \

@@ -381,10 +381,10 @@ Port budgets inside the block, at 909 ps with 27 ps of uncertainty and 5% derate
 The tracker's registers sit within 20 um of their pins on the north edge and reach the fit through a
 second register. The requirement counts the tracker's inside share of about 320 ps from the clock pin,
 insertion included. For an output that share has to hold clock to output and the wire, so the
-registers of the tracker outputs are clocked from a short branch that hangs on the ``clk_core`` port
-itself, at about 70 to 90 ps of insertion at SS, and the SDCs refer the tracker outputs to the clock
-pin. From the pin an output then has 909 - 590 - 27 - 90 = 202 ps for clock to output and the wire. The
-second register stage absorbs the skew of about 200 to 250 ps between that branch and the common level.
+registers of the tracker outputs are clocked from a short branch under the buffer at the ``clk_core``
+pin, at about 90 ps of insertion at SS, and the SDCs refer the tracker outputs to the clock pin. From
+the pin an output then has 909 - 590 - 27 - 90 = 202 ps for clock to output and the wire. The second
+register stage absorbs the skew of about 190 ps between that branch and the common level.
 The registers of the tracker inputs stay on the common level, and the inputs keep the mean arrival as
 their reference: an input captured at the mean arrival has 292 ps from the pin's 590 ps, and more when
 counted from the pin, so that reference is the stricter one for them.
@@ -436,11 +436,14 @@ pins in the channels and at the row's ends, and ``clk_core`` enters in the middl
 Clock tree and power
 --------------------
 
-``clk_core`` enters in the middle of the north edge, beside the tracker pins, and is distributed by a
-balanced trunk on M5 to M7 with double spacing, then by clock gates placed after the trunk. ASAP7 allows
+``clk_core`` enters in the middle of the north edge, beside the tracker pins. A buffer at the pin drives
+the branch of the tracker outputs' registers and the root buffer, which stands halfway from the pin to
+the trunk, so that neither the port's driver nor the root drives the whole way at the 60 ps slew
+limit. The clock is distributed by a balanced trunk on M5 to M7 with double spacing, then by clock gates
+placed after the trunk. ASAP7 allows
 no double width there (the legal widths jump from 0.024 to 0.12 um on M5 and from 0.032 to 0.16 um on
 M6 and M7), so the trunk is 0.12 um wide on M5, 0.16 um on M7 and of minimum width on M6. The targets at
-SS are about 250 ps of insertion (the routed tree reaches about 320 ps, since the fit's datapath gate
+SS are about 250 ps of insertion (the routed tree reaches about 280 ps, since the fit's datapath gate
 alone drives about 5,000 flip-flops), 30 ps of skew at the port registers, and 60 ps of slew at every
 sink at TT. The port registers stay on the tree's common level, except the tracker's, which hang on
 their own branch at the clock port as the budgets above require.

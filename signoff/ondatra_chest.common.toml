@@ -53,4 +53,4 @@ reason = "the core changes the status word only after the acknowledge; the regis
 # tracker output registers on their own branch at the clock port
 [[timing.offset]]
 name = ["u_fit.trk_report_*"]
-reason = "the tracker's output budget counts from the clock pin, so the registers of the tracker outputs hang on their own branch at the clock port, about 250 ps ahead of the common level (specification, Design sizes and margins)"
+reason = "the tracker's output budget counts from the clock pin, so the registers of the tracker outputs hang on their own branch at the clock pin's buffer, about 190 ps ahead of the common level (specification, Design sizes and margins)"

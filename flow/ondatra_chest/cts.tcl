@@ -43,6 +43,50 @@ puts "cts: [llength $sram_insts] SRAM clock pins and [llength $tracker_insts] tr
 source $::env(PNR_HOOKS)/clock_tree.tcl
 report_cts -out_file $::env(CTS_DIR)/cts.rpt
 
+# Move the root buffer of clk_core halfway from its pin to the cells that it drives. The tree
+# builder puts it among its loads, which leaves the port's driver a wire across half the die and
+# slows the edge at the tracker branch; halfway, neither the port nor the root drives more than
+# half of that wire.
+set roots [lmap iterm [$clock_net getITerms] {$iterm getInst}]
+if {[llength $roots] != 1} {
+    error "clk_core drives [llength $roots] cells after the tree is built, not one root buffer"
+}
+set root [lindex $roots 0]
+set load_x 0
+set load_y 0
+set loads 0
+foreach iterm [[[$root findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        incr load_x $x
+        incr load_y $y
+        incr loads
+    }
+}
+set pin_box [[$block findBTerm clk_core] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set root_x [expr {($pin_x + $load_x / $loads) / 2}]
+set root_y [expr {min(($pin_y + $load_y / $loads) / 2, [[$block getCoreArea] yMax] - [[$root getMaster] getHeight])}]
+$root setLocation $root_x $root_y
+$root setPlacementStatus PLACED
+puts [format "cts: root buffer %s moved to %.1f %.1f um, halfway from the clk_core pin to its %d loads" \
+    [$root getName] [ord::dbu_to_microns $root_x] [ord::dbu_to_microns $root_y] $loads]
+
+# Buffer the clock port beside its pin. The port's driver then sees one small input on a short wire,
+# and the buffer drives the root and the tracker branch.
+set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $flow_clock_port_buffer] clock_port_buffer]
+set port_net [odb::dbNet_create $block clock_port_net]
+$port_net setSigType CLOCK
+[$root findITerm A] disconnect
+[$root findITerm A] connect $port_net
+[$port_buffer findITerm A] connect $clock_net
+[$port_buffer findITerm Y] connect $port_net
+$port_buffer setLocation [expr {$pin_x - [[$port_buffer getMaster] getWidth] / 2}] \
+    [expr {[[$block getCoreArea] yMax] - [[$port_buffer getMaster] getHeight]}]
+$port_buffer setPlacementStatus PLACED
+puts "cts: $flow_clock_port_buffer at the clk_core pin drives the root buffer"
+
 # Find the trunk: the nets from the port through the tree's buffers that reach no register,
 # up to the clock gates and the leaf buffers
 set trunk_nets {}
@@ -104,12 +148,12 @@ puts [format "cts: sram_clock hung on %s, branch %.1f ps, %s driving %d %s, sink
     [$tap getName] $branch_delay $driver_master [llength $buffers] $buffer_master \
     [lindex [arrival_spread $sram_insts clk SS] 0] $target]
 
-# Hang the tracker branch on the clock port itself and size it for the earliest arrival, because
+# Hang the tracker branch on the clock port's buffer and size it for the earliest arrival, because
 # the tracker's budgets count from the pin
 lassign [build_branch tracker_clock [lmap inst $tracker_insts {$inst findITerm CLK}] $flow_tracker_groups] driver buffers
-[$driver findITerm A] connect $clock_net
+[$driver findITerm A] connect $port_net
 lassign [size_branch $driver $buffers $tracker_insts CLK 0 -placement] driver_master buffer_master
-puts [format "cts: tracker_clock hung on the clk_core port, %s driving %d %s, sinks at %.1f ps" \
+puts [format "cts: tracker_clock hung on the clk_core port buffer, %s driving %d %s, sinks at %.1f ps" \
     $driver_master [llength $buffers] $buffer_master [lindex [arrival_spread $tracker_insts CLK SS] 0]]
 
 # Legalize the branch buffers

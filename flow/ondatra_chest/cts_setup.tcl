@@ -4,6 +4,7 @@
 set flow_clock_estimate_layer M5
 set flow_cts_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set flow_cts_root_buffer BUFx24_ASAP7_75t_L
+set flow_clock_port_buffer BUFx12f_ASAP7_75t_L
 set flow_cts_cluster_size 24
 set flow_cts_cluster_diameter 40
 set flow_cts_slew_aim 48
@@ -16,8 +17,8 @@ set flow_trunk_widths {M5 0.12 M7 0.16}
 set flow_trunk_spacing *2
 
 # Early branches. The SRAM clock pins arrive about 100 ps ahead of the mean register arrival at SS,
-# with a buffer each under two buffers that split the 190 um row. The tracker port registers hang
-# on the clock port under three buffers of 20 at most.
+# with a buffer each under two buffers that split the 190 um row. The registers of the tracker
+# outputs hang on the clock port's buffer under buffers of 20 at most.
 set flow_early_offset 100
 set flow_branch_driver BUFx16f_ASAP7_75t_L
 set flow_branch_buffer BUFx12f_ASAP7_75t_L
