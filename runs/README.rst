@@ -78,3 +78,13 @@ constraints of the functional mode; the area is the standard-cell area in square
      - 0 (deck, sampled)
      - 14,772
      - signoff-3.rst
+   * - signoff-4
+     - fa8f120
+     - make signoff: frozen block and ECO, whole sign-off of each
+     - +48.4 (ECO +44.6)
+     - 0
+     - +3.8 (ECO +6.4)
+     - 136
+     - 0 (deck, sampled)
+     - 14,661
+     - signoff-4.rst
