@@ -88,3 +88,13 @@ constraints of the functional mode; the area is the standard-cell area in square
      - 0 (deck, sampled)
      - 14,661
      - signoff-4.rst
+   * - signoff-5
+     - cc80db5
+     - make signoff: frozen block and ECO, SIGNOFF OPEN for each (tracker output SDC item)
+     - +25.0 (ECO +24.2)
+     - 0
+     - +3.6 (ECO +8.2)
+     - 10
+     - 0 (deck, sampled)
+     - 15,026
+     - signoff-5.rst

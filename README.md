@@ -5,53 +5,89 @@ intra-slot Doppler-drift tracking. For each beam it turns up to four DMRS symbol
 least-squares estimates, fits the phase drift of every fit group against the beam tracker's prior,
 builds a channel grid in two SRAMs, and equalizes the beam's data symbols into one stream of
 subcarriers with a SINR figure. One instance serves eight beams per 125 us slot. The block is
-implemented flat on ASAP7 at 1.1 GHz, with ten `fakeram_256x128` macros.
+implemented flat on ASAP7 at 1.1 GHz, with ten `fakeram_256x128` macros, and delivered as the
+routed frozen block and its kit update ECO.
 
-![routed layout](runs/signoff-2.png)
+![routed layout](runs/signoff-5.png)
 
-The routed layout of run signoff-2 (280 x 193 um), drawn by `make picture-final`.
+The routed layout of run signoff-5 (280 x 193 um), drawn by `make picture-final`. The SRAM row lies
+along the south edge; `clk_core` enters in the middle of the north edge.
 
 The design is described in the [specification](doc/plan.rst), its ports and registers in the
-[interface description](doc/interface.rst), and the review of the plan in the
+[interface description](doc/interface.rst), what a top level needs in the
+[integration notes](doc/integration.rst), and the review of the plan in the
 [design review](doc/design_review.rst). The runs are recorded in [runs/](runs/README.rst).
 
 ## Targets and results
 
-Each figure names the run that made it; the runs are described in [runs/](runs/README.rst). The
-sign-off command prints SIGNOFF PASS for the routed block (run signoff-3, a repeat of signoff-2 on
-the same layout). The block is still not signed off as a whole: the kit update ECO has no sign-off
-configuration or run yet, and the project's own open items stand in
-[signoff/pending](signoff/pending).
+`make signoff` (run signoff-5) rebuilt the frozen block and the kit update ECO from a clean checkout
+of commit cc80db5 and ran the sign-off command on each. Both runs end in SIGNOFF OPEN, not PASS:
+every check passes except one item of the SDC check, the least output delay of the tracker ports.
+The locked limits count the tracker budgets from the mean register arrival, while the requirement
+counts the tracker's inside share from the clock pin, insertion included. The SDCs follow the
+requirement for the tracker outputs, which no layout can do while also meeting the limit's least
+delay from the mean arrival (specification, Design sizes and margins). The item stands in
+[signoff/pending](signoff/pending) as a locked limit that misstates the requirement, so **the block
+is not signed off**. Every check of the project's own passed in the same run.
 
-| target | limit | measured | run |
+| target | limit | frozen block | kit update ECO |
 |---|---|---|---|
-| clk_core setup at SS | 909 ps, slack >= 0 | +36.0 ps (func), +726.2 ps (shift) | signoff-2 |
-| hold at FF and SS | slack >= 0 | +6.1 ps (FF), +23.2 ps (SS) | signoff-2 |
-| uncertainty, derates | 27 / 8 ps, 5% (10% on the SRAMs) | in both mode SDCs, sdc check passes | signoff-2 |
-| port budgets | 410 / 455 / 590 ps, 40% | met from the mean arrival; tracker registers about 100 ps early, not yet checked from the clock pin | signoff-2, route-2 |
-| clock-pin slew at TT | 60 ps | 25.8 ps | signoff-2 |
-| port-register skew | 45 ps (plan: 30 ps) | 13.3 ps (58 tracker registers listed apart) | signoff-2 |
-| slot of eight beams | 137,500 cycles | 99,351 | signoff-2, bench `workload` |
-| fit latency | 3,600 cycles | 2,914 | signoff-2, bench `workload` |
-| equalizer latency | 17 cycles | 17 | signoff-2, bench `workload` |
-| size | about 51,000 instances | 90,387 cells after synthesis | signoff-2 |
-| outline | 1.45:1 at 52% | 280.04 x 193.32 um (1.449:1), 52% at the floorplan, 57.9% routed | signoff-2 |
-| SLVT share | 28% of cells | 9.1% of the routed cells | route-2, `make census` |
-| static IR drop | 3% a rail, 5 mW a macro | 0.98% (fed over all M9 straps) | signoff-2 |
-| DRC, LVS | clean | pass (DRC on a sample of windows) | signoff-2 |
-| kit update ECO | 0 banned, <= 5% changed, targets met | 0 banned, 1.53% changed, +28.4 ps at SS by the flow's scaled extraction, no sign-off yet | eco-1 |
+| clk_core setup at SS | 909 ps, slack >= 0 | +25.0 ps (func), +738.7 ps (shift) | +24.2 ps, with the update's wire capacitance |
+| hold at FF and SS | slack >= 0 | +3.6 ps (FF), +23.1 ps (SS) | +8.2 ps (FF), +27.2 ps (SS) |
+| uncertainty, derates | 27 / 8 ps, 5% (10% on the SRAMs) | in both mode SDCs | same SDCs |
+| ingress, egress, register port budgets | 410 / 455 ps, 40% | met from the mean arrival | met |
+| tracker budgets | 590 ps each way | inputs met from the mean arrival; outputs met from the clock pin (+57.6 ps by the flow's extraction); the SDC item against the mean is open | same |
+| clock slew | 60 ps at every clock pin | 22.9 ps at the clock pins at TT; 49.0 ps worst over all pins, corners and modes (own report) | 23.1 ps; 50.5 ps |
+| port-register skew | 45 ps (plan: 30 ps) | 11.2 ps (37 tracker output registers listed apart) | 11.0 ps |
+| slot of eight beams | 137,500 cycles | 99,351 | 99,351 |
+| fit latency | 3,600 cycles | 2,914 | 2,914 |
+| equalizer latency | 17 cycles | 17 | 17 |
+| size | about 51,000 instances (lock: 102,000 planned) | 90,387 cells after synthesis, 109,070 placed | 110,036 placed |
+| outline | 1.45:1 at 52% | 280.04 x 193.32 um (1.449:1), 52% at the floorplan, 58.5% routed | unchanged |
+| pin edges, layers | as specified, signals M1-M7, power M8-M9 | met (own floorplan check, sign-off routing check) | pins and pin order unchanged (frozen check) |
+| SLVT share | 28% of cells | 9.9% of the routed cells (own census) | 9.8% |
+| static IR drop | 3% a rail, 5 mW a macro | 1.04% (fed over all M9 straps) | 1.06% |
+| DRC, LVS | clean | pass (DRC on a sample of windows) | pass |
+| global route overflow | none before detailed routing | 6 tracks after the first global route, 10 after repair (open) | incremental |
+| kit update ECO | 0 banned, <= 5% changed, targets met | | 0 banned, 1.71% changed, every target met but the tracker SDC item |
+
+Figures are from run signoff-5 unless the row says otherwise. Timing and power through the SRAMs
+rest on the kit's typical-only SRAM view, derated by 10%, and are estimates in that part.
+
+## RTL freeze
+
+The RTL is frozen at commit 9a3931b. Its synthesis gives 90,397 cells (90,387 standard cells and the
+ten macros) and 25,780 um^2, and the floorplan's 52% utilization and 1.45:1 outline fix the die at
+280.04 x 193.32 um. Later RTL changes need a reason from a report, a review finding or a failing
+test. CI runs the coverage check from the freeze on.
 
 ## Test command
 
 ```
-signoff run signoff/ondatra_chest.toml --only lock,design,bench,mutants
+signoff run signoff/ondatra_chest.toml --only lock,design,bench,mutants,coverage
 ```
 
-This runs the nine testbench runs against the reference model and the mutation check. CI (`.ci/run`)
-runs it, then the layout flow through placement (`make place`), the equivalence check of the placed
-netlist against the RTL (`make equivalence`), `signoff run --early` on the placed layout
-(`make early`), and the floorplan and scan check (`make check-floorplan`), each also on a known bad
-input.
+This runs the nine testbench runs against the reference model, the mutation check and coverage. CI
+(`.ci/run`, 11 to 15 minutes) runs it, then the layout flow through placement (`make place`), the
+equivalence check of the placed netlist against the RTL (`make equivalence`), `signoff run --early` on
+the placed layout (`make early`), and the floorplan and scan check (`make check-floorplan`), each
+also on a known bad input.
+
+## Building and hand-off
+
+| target | what it does |
+|---|---|
+| `make signoff` | rebuilds both layouts from the committed files and runs the sign-off command on each (configurations `signoff/ondatra_chest.toml` and `signoff/ondatra_chest_eco.toml`) and every own check below; about 70 minutes on 8 threads. It fails unless both runs print SIGNOFF PASS. Give `SIGNOFF_FLAGS=--record` after a change that moves the recorded figures. |
+| `make final`, `make eco-final` | the frozen block's and the ECO's DEF and merged GDS |
+| `make views` | the hand-off views of the ECO (`VIEWS_SOURCE=build/route` for the frozen block): LEF, Liberty and SPEF for SS, TT and FF, netlist, SDCs and the pin order |
+| `make check-floorplan` | utilization, outline, macro row and orientation, keep-outs, pin edges, clock pin, layers and scan chains |
+| `make census` | banned cells of the kit update and the SLVT share of the synthesized, routed and ECO netlists |
+| `make clock-report`, `make clock-report-eco` | insertion, port-register skew, branch offsets and the slew at every clock pin, in both modes at SS, TT and FF |
+| `make scan-shift`, `make scan-shift-eco` | a shift through all 16 scan chains of the routed and the ECO netlist |
+| `make reset-four-state` | a four-state run in which no control output may be unknown after reset |
+
+Each own check has a `-bad` target that shows it failing on an input from tests/cases (the views
+check fails with `'VIEWS_FF_LIBS=$(SLOW_LIBS)'`). `build/` holds every result and is not committed.
 
 ## Tools
 
@@ -64,23 +100,20 @@ downloaded.
 
 ## Status
 
-Closed: the specification, the reference model, the whole RTL, the nine-run testbench (all pass,
-coverage over 90% of lines and branches, mutants 27 of 30 overall and 19 of 20 in control logic), the
-constraints of both modes, and the flow from synthesis through the clock tree, routing and GDS merge;
-the sign-off command prints SIGNOFF PASS for the routed block (signoff-3).
+Closed: the specification, the reference model, the whole RTL (frozen), the nine-run testbench (all
+pass, coverage 98.1% of lines and 97.7% of branches, mutants 27 of 30 overall and 19 of 20 in control logic), the constraints of both modes, the layout flow to GDS, the kit
+update ECO with its own sign-off configuration, `make signoff`, the hand-off views and the
+integration notes.
 
 Open, with their figures in [signoff/pending](signoff/pending):
 
-- The kit update ECO runs (eco-1) but has no sign-off configuration or run yet.
-- The tracker ports' budget is not yet checked from the clock pin (review case S4): the early
-  branch sits at about 229 ps of insertion.
-- Global routing ends with 107 tracks over the adjusted capacity before detailed routing (route-2).
-- The RTL is not frozen yet, `make signoff` does not exist yet, and the hand-off views (LEF,
-  Liberty, SPEF) are not written.
+- The locked limits count the tracker outputs' budget from the mean register arrival; the SDCs count
+  it from the clock pin, as the requirement does, and the SDC check fails on that item in both
+  sign-off runs.
+- The global route after timing repair ends 10 tracks over the adjusted capacity on M2 and M6,
+  just above the middle of the SRAM row; the first global route has none, and the detailed router
+  finishes with no violation.
 - The design has about 90,000 cells against the requirement's estimate of 51,000; the fit alone has
   about 40,000 (run place-1).
-
-The project's own checks: `make scan-shift` (all 16 chains of the placed netlist), `make
-reset-four-state` (no control output unknown after reset), `make census` (no banned cell, SLVT 9.1%),
-`make clock-report` (insertion, port skew, branch offsets and clock slew at each corner and mode) and
-`make check-floorplan`; each has a `-bad` target that shows it failing on an input from tests/cases.
+- The clock insertion is about 280 ps at SS against the plan's 250 ps, since single clock gates drive
+  up to about 5,000 flip-flops.
