@@ -1,7 +1,9 @@
 # ondatra_chest routing settings
 
-# Global route: share of the tracks held back on each layer, heaviest where the cells' pins are
-set flow_route_adjustments {M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.2 M7 0.2}
+# Global route: share of the tracks held back on each layer, heaviest where the cells' pins are. M2
+# and M4 hold back 0.45 and 0.2, because detailed routing filled up to 105% of the capacity that 0.5
+# and 0.25 left there without a violation (run signoff-5).
+set flow_route_adjustments {M2 0.45 M3 0.3 M4 0.2 M5 0.25 M6 0.2 M7 0.2}
 set flow_congestion_iterations 100
 
 # Clock buffers from the weakest to the strongest, upsized where a clock net on the global routes
