@@ -101,7 +101,7 @@ and the test or run that covers it. The bench runs are named as in ``design.json
      - ``clk_core`` enters on the north edge beside the tracker pins, the registers of the tracker
        outputs hang on a branch at the clock port, and both SDCs refer the tracker outputs to the
        clock pin.
-     - the sign-off timing of run signoff-5, which reads the tracker outputs' delays from the clock
+     - the sign-off timing of run signoff-6, which reads the tracker outputs' delays from the clock
        pin; the locked limits' least output delay from the mean arrival stays open
    * - S5
      - With one DMRS symbol the residual is always zero and there is no phase to fit.

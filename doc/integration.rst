@@ -78,14 +78,14 @@ The die is 280.04 x 193.32 um, and every pin lies on its edge.
 Signals use M1 to M7 inside the block, so you can route over it on M8 and M9 only where its straps
 leave room. The supplies ``VDD`` and ``VSS`` are straps on M9 that run the full core height, 1.2 um
 wide; connect your grid to them from above. The block's own static IR drop is about 1% with every M9
-strap fed at once (run signoff-5). The requirement's 3% is shared between the levels, since their drops
+strap fed at once (run signoff-6). The requirement's 3% is shared between the levels, since their drops
 add, so keep your grid's drop to the straps within the rest.
 
 Clocks and port budgets
 -----------------------
 
 ``clk_core`` runs at 909 ps and ``clk_reg`` at 10 ns, asynchronous to each other. The tree puts about
-290 ps of insertion between the ``clk_core`` pin and the registers at SS (run signoff-5). The block's
+290 ps of insertion between the ``clk_core`` pin and the registers at SS (run signoff-6). The block's
 port registers sit within a few picoseconds of that mean arrival, and the budgets of the ingress,
 egress and register ports count from it, as the limits set them:
 

@@ -426,7 +426,8 @@ the banks' read data, whose wires from the other banks then crossed under and ov
 global routing ended 136 tracks over its capacity at the pin edges of pilot banks 3 and 4 (run
 signoff-4). With the channels free that logic sits just above the row, and the repair of the later
 steps may still put buffers into the channels. A placement density of 0.55 spreads the logic above the
-row enough that the first global route has no overflow.
+row, and global routing holds back 0.45 of the M2 tracks and 0.2 of the M4 tracks, which detailed
+routing showed to be enough, so that neither global route has overflow.
 
 Ingress and LS take the west end of the band above the row. The fit sits above the pilot banks, with its
 tracker registers at the north edge. The grid build sits above the grid banks, and the equalizer and

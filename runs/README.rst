@@ -98,3 +98,13 @@ constraints of the functional mode; the area is the standard-cell area in square
      - 0 (deck, sampled)
      - 15,026
      - signoff-5.rst
+   * - signoff-6
+     - 0aa40c4
+     - make signoff: frozen block and ECO, SIGNOFF OPEN for each (tracker output SDC item)
+     - +26.5 (ECO +34.3)
+     - 0
+     - +0.8 (ECO +6.5)
+     - 0
+     - 0 (deck, sampled)
+     - 14,977
+     - signoff-6.rst

@@ -8,9 +8,9 @@ subcarriers with a SINR figure. One instance serves eight beams per 125 us slot.
 implemented flat on ASAP7 at 1.1 GHz, with ten `fakeram_256x128` macros, and delivered as the
 routed frozen block and its kit update ECO.
 
-![routed layout](runs/signoff-5.png)
+![routed layout](runs/signoff-6.png)
 
-The routed layout of run signoff-5 (280 x 193 um), drawn by `make picture-final`. The SRAM row lies
+The routed layout of run signoff-6 (280 x 193 um), drawn by `make picture-final`. The SRAM row lies
 along the south edge; `clk_core` enters in the middle of the north edge.
 
 The design is described in the [specification](doc/plan.rst), its ports and registers in the
@@ -20,8 +20,8 @@ The design is described in the [specification](doc/plan.rst), its ports and regi
 
 ## Targets and results
 
-`make signoff` (run signoff-5) rebuilt the frozen block and the kit update ECO from a clean checkout
-of commit cc80db5 and ran the sign-off command on each. Both runs end in SIGNOFF OPEN, not PASS:
+`make signoff` (run signoff-6) rebuilt the frozen block and the kit update ECO from a clean checkout
+of commit 0aa40c4 and ran the sign-off command on each. Both runs end in SIGNOFF OPEN, not PASS:
 every check passes except one item of the SDC check, the least output delay of the tracker ports.
 The locked limits count the tracker budgets from the mean register arrival, while the requirement
 counts the tracker's inside share from the clock pin, insertion included. The SDCs follow the
@@ -32,26 +32,26 @@ is not signed off**. Every check of the project's own passed in the same run.
 
 | target | limit | frozen block | kit update ECO |
 |---|---|---|---|
-| clk_core setup at SS | 909 ps, slack >= 0 | +25.0 ps (func), +738.7 ps (shift) | +24.2 ps, with the update's wire capacitance |
-| hold at FF and SS | slack >= 0 | +3.6 ps (FF), +23.1 ps (SS) | +8.2 ps (FF), +27.2 ps (SS) |
+| clk_core setup at SS | 909 ps, slack >= 0 | +26.5 ps (func), +740.3 ps (shift) | +34.3 ps, with the update's wire capacitance |
+| hold at FF and SS | slack >= 0 | +0.8 ps (FF), +16.3 ps (SS) | +6.5 ps (FF), +25.9 ps (SS) |
 | uncertainty, derates | 27 / 8 ps, 5% (10% on the SRAMs) | in both mode SDCs | same SDCs |
 | ingress, egress, register port budgets | 410 / 455 ps, 40% | met from the mean arrival | met |
-| tracker budgets | 590 ps each way | inputs met from the mean arrival; outputs met from the clock pin (+57.6 ps by the flow's extraction); the SDC item against the mean is open | same |
-| clock slew | 60 ps at every clock pin | 22.9 ps at the clock pins at TT; 49.0 ps worst over all pins, corners and modes (own report) | 23.1 ps; 50.5 ps |
-| port-register skew | 45 ps (plan: 30 ps) | 11.2 ps (37 tracker output registers listed apart) | 11.0 ps |
+| tracker budgets | 590 ps each way | inputs met from the mean arrival; outputs met from the clock pin (+49.7 ps at SS by the flow's extraction, in a separate timing session); the SDC item against the mean is open | same |
+| clock slew | 60 ps at every clock pin | 22.9 ps at the clock pins at TT; 49.1 ps worst over all pins, corners and modes (own report) | 23.1 ps; 50.5 ps |
+| port-register skew | 45 ps (plan: 30 ps) | 10.6 ps (37 tracker output registers listed apart) | 10.4 ps |
 | slot of eight beams | 137,500 cycles | 99,351 | 99,351 |
 | fit latency | 3,600 cycles | 2,914 | 2,914 |
 | equalizer latency | 17 cycles | 17 | 17 |
-| size | about 51,000 instances (lock: 102,000 planned) | 90,387 cells after synthesis, 109,070 placed | 110,036 placed |
-| outline | 1.45:1 at 52% | 280.04 x 193.32 um (1.449:1), 52% at the floorplan, 58.5% routed | unchanged |
+| size | about 51,000 instances (lock: 102,000 planned) | 90,387 cells after synthesis, 108,533 placed | 109,991 placed |
+| outline | 1.45:1 at 52% | 280.04 x 193.32 um (1.449:1), 52% at the floorplan, 58.4% routed | unchanged |
 | pin edges, layers | as specified, signals M1-M7, power M8-M9 | met (own floorplan check, sign-off routing check) | pins and pin order unchanged (frozen check) |
-| SLVT share | 28% of cells | 9.9% of the routed cells (own census) | 9.8% |
-| static IR drop | 3% a rail, 5 mW a macro | 1.04% (fed over all M9 straps) | 1.06% |
+| SLVT share | 28% of cells | 10.3% of the routed cells (own census) | 10.2% |
+| static IR drop | 3% a rail, 5 mW a macro | 0.91% (fed over all M9 straps) | 0.94% |
 | DRC, LVS | clean | pass (DRC on a sample of windows) | pass |
-| global route overflow | none before detailed routing | 6 tracks after the first global route, 10 after repair (open) | incremental |
-| kit update ECO | 0 banned, <= 5% changed, targets met | | 0 banned, 1.71% changed, every target met but the tracker SDC item |
+| global route overflow | none before detailed routing | none after the first global route or after repair | incremental |
+| kit update ECO | 0 banned, <= 5% changed, targets met | | 0 banned, 2.35% changed, every target met but the tracker SDC item |
 
-Figures are from run signoff-5 unless the row says otherwise. Timing and power through the SRAMs
+Figures are from run signoff-6 unless the row says otherwise. Timing and power through the SRAMs
 rest on the kit's typical-only SRAM view, derated by 10%, and are estimates in that part.
 
 ## RTL freeze
@@ -101,8 +101,9 @@ downloaded.
 ## Status
 
 Closed: the specification, the reference model, the whole RTL (frozen), the nine-run testbench (all
-pass, coverage 98.1% of lines and 97.7% of branches, mutants 27 of 30 overall and 19 of 20 in control logic), the constraints of both modes, the layout flow to GDS, the kit
-update ECO with its own sign-off configuration, `make signoff`, the hand-off views and the
+pass, coverage 98.1% of lines and 97.7% of branches, mutants 27 of 30 overall and 19 of 20 in control
+logic), the constraints of both modes, the layout flow to GDS with global routing free of overflow,
+the kit update ECO with its own sign-off configuration, `make signoff`, the hand-off views and the
 integration notes.
 
 Open, with their figures in [signoff/pending](signoff/pending):
@@ -110,9 +111,6 @@ Open, with their figures in [signoff/pending](signoff/pending):
 - The locked limits count the tracker outputs' budget from the mean register arrival; the SDCs count
   it from the clock pin, as the requirement does, and the SDC check fails on that item in both
   sign-off runs.
-- The global route after timing repair ends 10 tracks over the adjusted capacity on M2 and M6,
-  just above the middle of the SRAM row; the first global route has none, and the detailed router
-  finishes with no violation.
 - The design has about 90,000 cells against the requirement's estimate of 51,000; the fit alone has
   about 40,000 (run place-1).
 - The clock insertion is about 280 ps at SS against the plan's 250 ps, since single clock gates drive
