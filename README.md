@@ -106,12 +106,16 @@ logic), the constraints of both modes, the layout flow to GDS with global routin
 the kit update ECO with its own sign-off configuration, `make signoff`, the hand-off views and the
 integration notes.
 
-Open, with their figures in [signoff/pending](signoff/pending):
+Open, in [signoff/pending](signoff/pending): the locked limits count the tracker outputs' budget
+from the mean register arrival; the SDCs count it from the clock pin, as the requirement does, and
+the SDC check stays open on that item in both sign-off runs.
 
-- The locked limits count the tracker outputs' budget from the mean register arrival; the SDCs count
-  it from the clock pin, as the requirement does, and the SDC check fails on that item in both
-  sign-off runs.
+Noticed and not changed:
+
+- The frozen block meets hold at FF by only 0.8 ps (the ECO by 6.5 ps).
+- The worst setup paths are the tracker inputs, which carry hold buffers that the repair added
+  before their registers joined the common clock level; the core's own paths have more slack.
 - The design has about 90,000 cells against the requirement's estimate of 51,000; the fit alone has
   about 40,000 (run place-1).
-- The clock insertion is about 280 ps at SS against the plan's 250 ps, since single clock gates drive
+- The clock insertion is about 290 ps at SS against the plan's 250 ps, since single clock gates drive
   up to about 5,000 flip-flops.
