@@ -74,8 +74,8 @@ while a run is not SIGNOFF PASS.
      - 9.8%, 0
 
 The worst setup path of both runs is a tracker input (``trk_prior_slope[8]`` into its port register),
-which carries five hold buffers that the repair added before the input registers joined the common
-level; the core's own paths have more slack. The tracker outputs, timed from the clock pin, met setup
+which carries five hold buffers where its hold at FF needs one or two (the hold repair pads endpoints
+that meet hold narrowly); the core's own paths have more slack. The tracker outputs, timed from the clock pin, met setup
 by 57.6 ps at SS in a separate timing session on the routed layout with the flow's extraction (not
 part of ``make signoff``); sign-off's setup check covers them too, as the SDC refers them to the pin.
 

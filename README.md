@@ -113,8 +113,9 @@ the SDC check stays open on that item in both sign-off runs.
 Noticed and not changed:
 
 - The frozen block meets hold at FF by only 0.8 ps (the ECO by 6.5 ps).
-- The worst setup paths are the tracker inputs, which carry hold buffers that the repair added
-  before their registers joined the common clock level; the core's own paths have more slack.
+- The worst setup paths are the tracker inputs, which carry about five hold buffers each where their
+  hold needs one or two (the hold repair pads endpoints that meet hold narrowly); the core's own
+  paths have more slack.
 - The design has about 90,000 cells against the requirement's estimate of 51,000; the fit alone has
   about 40,000 (run place-1).
 - The clock insertion is about 290 ps at SS against the plan's 250 ps, since single clock gates drive
