@@ -114,8 +114,7 @@ max = 3600
 figure = "bench_max_eq_latency_cycles"
 max = 17
 
-# outline fixed at RTL freeze: 280.04 x 193.32 um
+# outline: at most release 1.0's 280.04 x 193.32 um; a new RTL freeze fixes a smaller one
 [[goal]]
 figure = "die_area_um2"
-min = 54100
 max = 54180
