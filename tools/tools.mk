@@ -3,6 +3,7 @@
 # Synthesis
 SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
 SYNTH_RUN = gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl
+UNIT_CENSUS_RUN = gatesyn tools/unit_census.tcl
 
 # Layout
 PNR_VERSION := $(shell laypnr -version 2>/dev/null)
