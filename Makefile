@@ -67,7 +67,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) inputs changed"; fi
 endef
 
-.PHONY: all synth floorplan place cts route final census census-bad clock-report clock-report-bad picture picture-final equivalence equivalence-bad early check-floorplan check-floorplan-bad check-flow-bad scan-shift scan-shift-bad reset-four-state reset-four-state-bad clean FORCE
+.PHONY: all synth unit-census floorplan place cts route final census census-bad clock-report clock-report-bad picture picture-final equivalence equivalence-bad early check-floorplan check-floorplan-bad check-flow-bad scan-shift scan-shift-bad reset-four-state reset-four-state-bad clean FORCE
 all: place
 
 # Synthesis
@@ -86,6 +86,18 @@ $(SYNTH_DIR)/$(TOP).v: $(STAMP_DIR)/synth
 	@cat $(SYNTH_DIR)/area.rpt
 
 synth: $(SYNTH_DIR)/$(TOP).v
+
+# Cell census by unit, from a synthesis that keeps each unit in place
+UNIT_CENSUS_DIR := build/unit_census
+
+$(UNIT_CENSUS_DIR)/census.txt: $(SYNTH_DIR)/$(TOP).v tools/unit_census.tcl scripts/unit_census_table.tcl
+	@mkdir -p $(@D)
+	@echo "unit-census: synthesizing $(TOP) with each unit kept"
+	@CENSUS_DIR=$(@D) $(UNIT_CENSUS_RUN) > $(@D)/census.log 2>&1 || { tail -30 $(@D)/census.log; exit 1; }
+	@tclsh scripts/unit_census_table.tcl $(@D)/usage.rpt > $@
+	@cat $@
+
+unit-census: $(UNIT_CENSUS_DIR)/census.txt
 
 # Floorplan, power grid, pins and scan swap
 FLOORPLAN_INPUTS := $(SYNTH_DIR)/$(TOP).v $(SYNTH_DIR)/dont_use.txt $(SDC_FILES) $(FLOW_COMMON) \
