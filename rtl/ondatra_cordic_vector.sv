@@ -2,106 +2,137 @@
 
 module ondatra_cordic_vector (
   input  logic        clk,
+  input  logic        reset,
+  input  logic        scan_en,
+  input  logic        start,
   input  logic [16:0] x,
   input  logic [16:0] y,
+  output logic        ready,
+  output logic        done,
   output logic [15:0] phase
 );
 
-  localparam int STEPS = 15;
   localparam logic signed [17:0] HALF = 18'sd32768;
+  localparam logic [2:0] ROUND_LAST = 3'd7;
 
-  function automatic logic signed [17:0] angle(input int step);
+  function automatic logic signed [17:0] angle(input logic [3:0] step);
     case (step)
-      0:       angle = 18'sd8192;
-      1:       angle = 18'sd4836;
-      2:       angle = 18'sd2555;
-      3:       angle = 18'sd1297;
-      4:       angle = 18'sd651;
-      5:       angle = 18'sd326;
-      6:       angle = 18'sd163;
-      7:       angle = 18'sd81;
-      8:       angle = 18'sd41;
-      9:       angle = 18'sd20;
-      10:      angle = 18'sd10;
-      11:      angle = 18'sd5;
-      12:      angle = 18'sd3;
+      4'd0:    angle = 18'sd8192;
+      4'd1:    angle = 18'sd4836;
+      4'd2:    angle = 18'sd2555;
+      4'd3:    angle = 18'sd1297;
+      4'd4:    angle = 18'sd651;
+      4'd5:    angle = 18'sd326;
+      4'd6:    angle = 18'sd163;
+      4'd7:    angle = 18'sd81;
+      4'd8:    angle = 18'sd41;
+      4'd9:    angle = 18'sd20;
+      4'd10:   angle = 18'sd10;
+      4'd11:   angle = 18'sd5;
+      4'd12:   angle = 18'sd3;
       default: angle = 18'sd1;
     endcase
   endfunction
 
+  // round control
+  logic       busy;
+  logic [2:0] round;
+  logic       load;
+  logic       finish;
+
+  assign finish = busy && round == ROUND_LAST;
+  assign ready = !busy || finish;
+  assign load = start && ready;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      busy  <= 1'b0;
+      round <= '0;
+      done  <= 1'b0;
+    end else begin
+      done <= finish;
+      if (load) begin
+        busy  <= 1'b1;
+        round <= '0;
+      end else if (finish) begin
+        busy <= 1'b0;
+      end else if (busy) begin
+        round <= round + 3'd1;
+      end
+    end
+  end
+
+  // fold the vector into the right half plane
   logic signed [19:0] x_start;
   logic signed [19:0] y_start;
 
   assign x_start = 20'(signed'(x));
   assign y_start = 20'(signed'(y));
 
-  logic signed [19:0] vx [0:STEPS-2];
-  logic signed [19:0] vy [0:STEPS-2];
-  logic signed [17:0] vz [0:STEPS];
-  logic signed [19:0] y_next [0:STEPS-1];
+  // two micro-rotations a round, steps 2r and 2r + 1, each turning towards y = 0
+  logic signed [19:0] vx;
+  logic signed [19:0] vy;
+  logic signed [17:0] vz;
+  logic [3:0]         step_even;
+  logic [3:0]         step_odd;
+  logic signed [19:0] x_even;
+  logic signed [19:0] y_even;
+  logic signed [17:0] z_even;
+  logic signed [19:0] x_odd;
+  logic signed [19:0] y_odd;
+  logic signed [17:0] z_odd;
 
-  // Each of x, y and z has its own copy of the sign of y, so that no sign drives all three adders.
-  logic clockwise_x [0:STEPS-3];
-  logic clockwise_y [0:STEPS-2];
-  logic clockwise_z [0:STEPS-1];
+  assign step_even = {round, 1'b0};
+  assign step_odd = {round, 1'b1};
 
-  // fold the vector into the right half plane
-  assign y_next[0] = (x_start < 0) ? -y_start : y_start;
-
-  always_ff @(posedge clk) begin
-    if (x_start < 0) begin
-      vx[0] <= -x_start;
-      vz[0] <= HALF;
+  always_comb begin
+    if (vy >= 0) begin
+      x_even = vx + (vy >>> step_even);
+      y_even = vy - (vx >>> step_even);
+      z_even = vz + angle(step_even);
     end else begin
-      vx[0] <= x_start;
-      vz[0] <= '0;
+      x_even = vx - (vy >>> step_even);
+      y_even = vy + (vx >>> step_even);
+      z_even = vz - angle(step_even);
+    end
+    if (y_even >= 0) begin
+      x_odd = x_even + (y_even >>> step_odd);
+      y_odd = y_even - (x_even >>> step_odd);
+      z_odd = z_even + angle(step_odd);
+    end else begin
+      x_odd = x_even - (y_even >>> step_odd);
+      y_odd = y_even + (x_even >>> step_odd);
+      z_odd = z_even - angle(step_odd);
     end
   end
 
-  // one iteration per stage
-  for (genvar i = 0; i < STEPS - 1; i++) begin : g_vector
-    assign y_next[i+1] = clockwise_y[i] ? vy[i] - (vx[i] >>> i) : vy[i] + (vx[i] >>> i);
-  end
+  // The data registers run only while an operation is in flight.
+  logic gated_clk;
 
-  for (genvar i = 0; i < STEPS; i++) begin : g_sign
-    if (i < STEPS - 2) begin : g_x
-      always_ff @(posedge clk) begin
-        clockwise_x[i] <= y_next[i] >= 0;
-      end
-    end
+  ondatra_clock_gate u_clock_gate_datapath (
+    .clk       (clk),
+    .enable    (load || busy),
+    .scan_en   (scan_en),
+    .gated_clk (gated_clk)
+  );
 
-    if (i < STEPS - 1) begin : g_y
-      always_ff @(posedge clk) begin
-        vy[i]          <= y_next[i];
-        clockwise_y[i] <= y_next[i] >= 0;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      clockwise_z[i] <= y_next[i] >= 0;
+  always_ff @(posedge gated_clk) begin
+    if (load) begin
+      vx <= (x_start < 0) ? -x_start : x_start;
+      vy <= (x_start < 0) ? -y_start : y_start;
+      vz <= (x_start < 0) ? HALF : '0;
+    end else begin
+      vx <= x_odd;
+      vy <= y_odd;
+      vz <= z_odd;
     end
   end
 
-  for (genvar i = 0; i < STEPS; i++) begin : g_step
-    always_ff @(posedge clk) begin
-      if (clockwise_z[i]) begin
-        vz[i+1] <= vz[i] + angle(i);
-      end else begin
-        vz[i+1] <= vz[i] - angle(i);
-      end
+  // The last round takes step 14 alone.
+  always_ff @(posedge gated_clk) begin
+    if (finish) begin
+      phase <= z_even[15:0];
     end
   end
-
-  for (genvar i = 0; i < STEPS - 2; i++) begin : g_length
-    always_ff @(posedge clk) begin
-      if (clockwise_x[i]) begin
-        vx[i+1] <= vx[i] + (vy[i] >>> i);
-      end else begin
-        vx[i+1] <= vx[i] - (vy[i] >>> i);
-      end
-    end
-  end
-
-  assign phase = vz[STEPS][15:0];
 
 endmodule
