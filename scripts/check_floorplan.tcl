@@ -10,6 +10,7 @@ set target_macro_order {pilot 0 pilot 1 pilot 2 pilot 3 pilot 4 pilot 5 pilot 6 
 set target_channel 10.0
 set target_channel_tolerance 1.0
 set target_least_keepout 1.0
+set target_least_row_end 5.0
 set target_pin_edges {in_ left out_ right trk_ top clk_core top reg_ bottom scan_ bottom clk_reg bottom rst_ bottom}
 set target_clock_pin clk_core
 set target_clock_offcentre 0.15
@@ -141,6 +142,18 @@ for {set i 1} {$i < [llength $row]} {incr i} {
     }
 }
 result macro_channels $channel_ok "[join $widths { }] um"
+
+# Room for the south pins between each end of the row and the core edge
+set row_ends_ok $order_ok
+set ends {}
+if {$order_ok} {
+    set west_end [expr {[um [[[lindex $row 0 1] getBBox] xMin]] - [um [$core xMin]]}]
+    set east_end [expr {[um [$core xMax]] - [um [[[lindex $row end 1] getBBox] xMax]]}]
+    set ends [list $west_end $east_end]
+    set row_ends_ok [expr {min($west_end, $east_end) >= $target_least_row_end}]
+}
+result row_ends $row_ends_ok [format "core %.2f um wide, row ends %s um, least %.1f um" \
+    [um [$core dx]] [join [lmap end $ends {format %.2f $end}] " and "] $target_least_row_end]
 
 # Keep-out: no cell within the halo of an SRAM
 set halo [ord::microns_to_dbu $flow_macro_halo]
