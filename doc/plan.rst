@@ -234,6 +234,69 @@ Units
 beat every three cycles and a shorter pipeline, and two lanes cannot serve eight beams in a slot
 (160,192 cycles).
 
+Cell census by unit
+~~~~~~~~~~~~~~~~~~~
+
+The requirement estimates about 51,000 instances. ``make unit-census`` synthesizes the block with each
+unit kept in place and counts its standard cells, so the units add up to the whole (the flat synthesis
+of the same RTL has about 650 cells fewer, since logic is then shared across unit borders). Release 1.0
+(commit 5c3772d, census taken at commit 4813a66 with the same RTL) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - estimate
+     - release 1.0 cells
+     - flip-flops
+     - other cells
+     - area (um^2)
+   * - ingress and LS
+     - 4,000
+     - 3,954
+     - 764
+     - 3,190
+     - 502.0
+   * - drift fit
+     - 15,000
+     - 44,071
+     - 7,171
+     - 36,900
+     - 5,561.2
+   * - grid build
+     - 4,000
+     - 11,071
+     - 3,031
+     - 8,040
+     - 1,587.7
+   * - equalizer lanes
+     - 24,000
+     - 26,690
+     - 4,792
+     - 21,898
+     - 3,539.2
+   * - egress and control
+     - 4,000
+     - 5,032
+     - 2,083
+     - 2,949
+     - 836.4
+   * - top and wrappers
+     -
+     - 209
+     - 8
+     - 201
+     - 22.2
+   * - total
+     - 51,000
+     - 91,027
+     - 17,849
+     - 73,178
+     - 12,048.7
+
+Release 1.1 recovers area in the order of the overshoot: the fit (29,071 over), the grid build (7,071),
+the equalizer (2,690) and egress and control (1,032). Ingress and LS are within their estimate.
+
 Memories
 --------
 
