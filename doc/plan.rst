@@ -63,7 +63,7 @@ and by 8:
 2. For even m: X = (8 zI, 8 zQ).
 3. For odd m: X = ((181 (zI + zQ) + 16) >>> 5, (181 (zQ - zI) + 16) >>> 5).
 
-X is 16 bits wide (|X| stays below 23,200). The pilot store word of pilot n of DMRS symbol k holds the four
+X is 16 bits wide (the magnitude of each part of X stays below 23,200). The pilot store word of pilot n of DMRS symbol k holds the four
 ports, port p in bits [32p+15:32p] (I) and [32p+31:32p+16] (Q). It is written to pilot bank 2k + (n mod 2)
 at address n >>> 1.
 
