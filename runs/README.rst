@@ -138,3 +138,13 @@ constraints of the functional mode; the area is the standard-cell area in square
      - 0 (deck, sampled)
      - 14,229
      - signoff-8.rst
+   * - tracker-input-1
+     - 4813a66
+     - hold repaired on the extracted wires, three variants of an uncommitted clock branch
+     - +28.3 to +33.6
+     - 0
+     - +4.3 to +9.7
+     -
+     -
+     -
+     - tracker-input-1.rst
