@@ -517,9 +517,11 @@ VIEWS_CORNERS := SS TT FF
 VIEWS_RUN = VIEWS_SOURCE=$(VIEWS_SOURCE) VIEWS_RULES=$(VIEWS_RULES) VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) \
   $(PNR_RUN) $(FLOW_DIR)/views.tcl
 
+VIEWS_MODES := func shift
+
 VIEWS_LAYOUT := $(addprefix $(VIEWS_DIR)/$(TOP),.lef .v _pins.txt)
 VIEWS_TIMING := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef)
-VIEWS_SDC := $(addprefix $(VIEWS_DIR)/,$(notdir $(SDC_FILES)))
+VIEWS_SDC := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(mode)_$(corner).sdc))
 
 VIEWS_INPUTS := $(VIEWS_SOURCE)/$(TOP).odb $(VIEWS_RULES) $(SDC_FILES) tools/tools.mk \
   $(addprefix $(FLOW_DIR)/,views.tcl setup.tcl route_setup.tcl) $(VIEWS_SS_LIBS) $(VIEWS_TT_LIBS) $(VIEWS_FF_LIBS)
@@ -547,10 +549,23 @@ $(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef &: $(VIEWS_WORK)/inputs.sta
 $(VIEWS_DIR)/$(TOP)_TT.lib $(VIEWS_DIR)/$(TOP)_TT.spef: | $(VIEWS_DIR)/$(TOP)_SS.lib
 $(VIEWS_DIR)/$(TOP)_FF.lib $(VIEWS_DIR)/$(TOP)_FF.spef: | $(VIEWS_DIR)/$(TOP)_TT.lib
 
-# Copy the constraints of each mode
-$(VIEWS_DIR)/%.sdc: constraints/%.sdc $(VIEWS_WORK)/inputs.stamp
-	@cp $< $@
-	@echo "views: copied $<"
+# Write the hand-off constraints of mode $(1) at corner $(2): measure the reference arrivals that
+# the mode's budgets count from on the corner's extraction, then write them into a copy of the
+# mode's constraints, so that a top can read it without the sign-off command's helper
+define views_sdc
+	@rm -f $@ $(VIEWS_WORK)/arrivals_$(1)_$(2).tsv $(VIEWS_WORK)/arrivals_$(1)_$(2).log
+	@echo "views: $(1) constraints at $(2)"
+	@VIEWS_STEP=arrivals VIEWS_CORNER=$(2) VIEWS_LIBS="$(VIEWS_$(2)_LIBS)" VIEWS_MODE_SDC=constraints/$(TOP)_$(1).sdc \
+	  VIEWS_ARRIVALS=$(VIEWS_WORK)/arrivals_$(1)_$(2).tsv $(VIEWS_RUN) > $(VIEWS_WORK)/arrivals_$(1)_$(2).log 2>&1 || \
+	  { tail -30 $(VIEWS_WORK)/arrivals_$(1)_$(2).log; exit 1; }
+	@tclsh scripts/views_sdc.tcl constraints/$(TOP)_$(1).sdc $(2) $(VIEWS_WORK)/arrivals_$(1)_$(2).tsv $(VIEWS_SOURCE)/$(TOP).odb $@
+endef
+
+$(VIEWS_DIR)/$(TOP)_func_%.sdc: $(VIEWS_DIR)/$(TOP)_%.spef scripts/views_sdc.tcl
+	$(call views_sdc,func,$*)
+
+$(VIEWS_DIR)/$(TOP)_shift_%.sdc: $(VIEWS_DIR)/$(TOP)_%.spef scripts/views_sdc.tcl
+	$(call views_sdc,shift,$*)
 
 # Check every view for content, and read each timing view back in a session of its own: the
 # clock-to-output must fall from SS to TT to FF, or a corner took another's libraries

@@ -7,7 +7,7 @@ set_thread_count $::env(THREADS)
 set top $::env(TOP)
 set views_dir $::env(VIEWS_DIR)
 set step $::env(VIEWS_STEP)
-if {$step ni {layout corner check}} {
+if {$step ni {layout corner arrivals check}} {
     error "unknown step $step"
 }
 puts "views: $step step"
@@ -97,6 +97,46 @@ if {$step eq "corner"} {
     # Write the timing view
     write_timing_model -library_name ${top}_$corner $views_dir/${top}_$corner.lib
     puts "views: wrote $views_dir/${top}_$corner.lib"
+}
+
+# Measure the reference arrivals of one mode at one corner, with only that corner's libraries
+if {$step eq "arrivals"} {
+    set corner $::env(VIEWS_CORNER)
+    define_corners $corner
+    foreach liberty $::env(VIEWS_LIBS) {
+        read_liberty -corner $corner $liberty
+    }
+    read_db $::env(VIEWS_SOURCE)/$top.odb
+    read_spef $views_dir/${top}_$corner.spef
+    puts "views: read $::env(VIEWS_SOURCE)/$top.odb and $views_dir/${top}_$corner.spef at $corner"
+
+    # Read the mode's constraints as the sign-off does, with their input driver, which adds its
+    # delay to every clock arrival
+    set ::clock_tree_built 1
+    read_sdc $::env(VIEWS_MODE_SDC)
+    set_propagated_clock [all_clocks]
+
+    # Write the early and late arrival at the register that each clock's budgets count from
+    set arrivals $::env(VIEWS_ARRIVALS)
+    set channel [open $arrivals w]
+    puts $channel "# clock\treference register\tearly_ps\tlate_ps"
+    foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+        set words [at_mean_arrival $clock]
+        if {[llength $words] != 4} {
+            error "no reference register of $clock: $words"
+        }
+        set pin [lindex $words 3]
+        if {[llength [get_property $pin clocks]] != 1} {
+            error "[get_full_name $pin] is clocked by more than $clock"
+        }
+        set early [get_property $pin arrival_min_rise]
+        set late [get_property $pin arrival_max_rise]
+        puts $channel [format "%s\t%s\t%.3f\t%.3f" $clock [get_full_name $pin] $early $late]
+        puts [format "views: %s %s %s reference arrival early %.1f ps, late %.1f ps, at %s" $corner \
+            [file tail $::env(VIEWS_MODE_SDC)] $clock $early $late [get_full_name $pin]]
+    }
+    close $channel
+    puts "views: wrote $arrivals"
 }
 
 # Read one timing view back, alone in a session of its own
