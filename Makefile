@@ -593,9 +593,9 @@ views: $(VIEWS_WORK)/check.pass
 .PHONY: views
 
 # Check the views against the layout that they came from: the abstract's pins, supply straps and
-# obstructions against its DEF and the pin order, and the SS and FF timing views against the flat
-# layout with its parasitics, port by port. The flat timing and the view's are each read in a
-# session of their own.
+# obstructions against its DEF and the pin order, and the SS and FF timing views, each read with
+# the hand-off constraints of its corner, against the flat layout with its parasitics, port by port
+# in both modes. The flat timing and the view's are each read in a session of their own.
 VIEWS_CHECK_DIR ?= $(VIEWS_DIR)/check
 VIEWS_CHECK_CORNERS := SS FF
 VIEWS_CHECK_LIBS_SS := $(SLOW_LIBS)
@@ -610,43 +610,62 @@ VIEWS_SLACK_TOLERANCE ?= 10
 VIEWS_TRACKER_GAP_SS ?= 100
 VIEWS_TRACKER_GAP_FF ?= 60
 
+# The view is driven by the constraints' input driver, which stands in for the top's
+VIEWS_DRIVER_CELL := BUFx4_ASAP7_75t_R
+
+# Accept port paths that the view alone times in scan shift. The views are written in the
+# functional mode, and with scan_en held at 1 the layout's timing passes only the falling edge
+# through the clock gates, so the registers behind them have no check in that mode.
+VIEWS_VIEW_ONLY_MODES := shift
+
 VIEWS_LEF_CHECK = VIEWS_LEF=$(VIEWS_DIR)/$(TOP).lef VIEWS_PINS=$(VIEWS_DIR)/$(TOP)_pins.txt \
   VIEWS_DEF=$(VIEWS_SOURCE)/$(TOP).def openroad -no_init -exit scripts/views_lef_check.tcl
 VIEWS_FLAT_CHECK = VIEWS_SIDE=flat VIEWS_DEF=$(VIEWS_SOURCE)/$(TOP).def VIEWS_SPEF=$(VIEWS_SOURCE)/$(TOP).spef \
   openroad -no_init -exit scripts/views_timing_check.tcl
-VIEWS_ABSTRACT_CHECK = VIEWS_SIDE=abstract sta -no_init -exit scripts/views_timing_check.tcl
-VIEWS_FLAT_TABLES := $(foreach corner,$(VIEWS_CHECK_CORNERS),$(VIEWS_CHECK_DIR)/flat_$(corner)_ports.tsv)
+VIEWS_ABSTRACT_CHECK = VIEWS_SIDE=abstract VIEWS_DRIVER_CELL=$(VIEWS_DRIVER_CELL) sta -no_init -exit scripts/views_timing_check.tcl
+VIEWS_FLAT_TABLES := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CHECK_CORNERS),$(VIEWS_CHECK_DIR)/flat_$(mode)_$(corner)_ports.tsv))
 
-# Time the flat layout at both corners, side by side. The views' stamp holds the source, its
-# constraints and libraries.
+# Time the flat layout of each mode at both corners, side by side. The views' stamp holds the
+# source, its constraints and libraries.
 $(VIEWS_FLAT_TABLES) &: $(VIEWS_WORK)/inputs.stamp scripts/views_timing_check.tcl
 	@rm -rf $(VIEWS_CHECK_DIR) && mkdir -p $(VIEWS_CHECK_DIR)
 	@test -s $(VIEWS_SOURCE)/$(TOP).spef || { echo "views-check: $(VIEWS_SOURCE)/$(TOP).spef missing"; exit 1; }
-	@echo "views-check: timing the flat layout of $(VIEWS_SOURCE) at $(VIEWS_CHECK_CORNERS)"
-	@for corner in $(VIEWS_CHECK_CORNERS); do \
-	  libs="$(VIEWS_CHECK_LIBS_SS)"; test $$corner = SS || libs="$(VIEWS_CHECK_LIBS_FF)"; \
-	  { status=0; VIEWS_CORNER=$$corner VIEWS_LIBS="$$libs" VIEWS_WORK=$(VIEWS_CHECK_DIR) THREADS=$(VIEWS_CHECK_THREADS) \
-	      $(VIEWS_FLAT_CHECK) > $(VIEWS_CHECK_DIR)/flat_$$corner.log 2>&1 || status=$$?; \
-	    echo $$status > $(VIEWS_CHECK_DIR)/flat_$$corner.status; } & \
-	done; wait
-	@status=0; for corner in $(VIEWS_CHECK_CORNERS); do \
-	  grep "^views_timing:" $(VIEWS_CHECK_DIR)/flat_$$corner.log || tail -5 $(VIEWS_CHECK_DIR)/flat_$$corner.log; \
-	  test "$$(cat $(VIEWS_CHECK_DIR)/flat_$$corner.status)" = 0 || status=1; \
+	@status=0; for mode in $(VIEWS_MODES); do \
+	  echo "views-check: timing the flat layout of $(VIEWS_SOURCE) in $$mode mode at $(VIEWS_CHECK_CORNERS)"; \
+	  for corner in $(VIEWS_CHECK_CORNERS); do \
+	    libs="$(VIEWS_CHECK_LIBS_SS)"; test $$corner = SS || libs="$(VIEWS_CHECK_LIBS_FF)"; \
+	    log=$(VIEWS_CHECK_DIR)/flat_$${mode}_$$corner.log; \
+	    { code=0; VIEWS_CORNER=$$corner VIEWS_MODE=$$mode VIEWS_MODE_SDC=constraints/$(TOP)_$$mode.sdc VIEWS_LIBS="$$libs" \
+	        VIEWS_WORK=$(VIEWS_CHECK_DIR) THREADS=$(VIEWS_CHECK_THREADS) $(VIEWS_FLAT_CHECK) > $$log 2>&1 || code=$$?; \
+	      echo $$code > $${log%.log}.status; } & \
+	  done; wait; \
+	  for corner in $(VIEWS_CHECK_CORNERS); do \
+	    log=$(VIEWS_CHECK_DIR)/flat_$${mode}_$$corner.log; \
+	    grep "^views_timing:" $$log || tail -5 $$log; \
+	    test "$$(cat $${log%.log}.status)" = 0 || status=1; \
+	  done; \
 	done; \
 	if [ $$status != 0 ]; then rm -f $(VIEWS_FLAT_TABLES); echo "views-check: FAIL, the flat timing did not run"; exit 1; fi
 
-# Time the view of each corner alone and compare it with the flat timing, in folder $(1), with
-# fault $(2) applied to the view
+# Time the view of each corner alone and compare it with the flat timing of that corner, in folder
+# $(1), with fault $(2) applied to the view. Each word of $(3) pairs a view's corner with the
+# corner of the hand-off constraints that it is read with.
 define views_timing_check
-	@for corner in $(VIEWS_CHECK_CORNERS); do \
-	  test -s $(1)/flat_$${corner}_ports.tsv || { echo "views-check: $(1)/flat_$${corner}_ports.tsv missing"; exit 1; }; \
-	  VIEWS_CORNER=$$corner VIEWS_LIB=$(VIEWS_DIR)/$(TOP)_$$corner.lib VIEWS_WORK=$(1) VIEWS_FAULT=$(2) \
-	    VIEWS_DRIVER_LIBS="$$(echo $(VIEWS_CHECK_LIBS_SS) $(VIEWS_CHECK_LIBS_FF) | tr ' ' '\n' | grep "_INVBUF_RVT_$${corner}_")" \
-	    $(VIEWS_ABSTRACT_CHECK) > $(1)/abstract_$$corner.log 2>&1 || \
-	    { tail -5 $(1)/abstract_$$corner.log; echo "views_timing: $$corner abstract FAIL, the view could not be timed"; exit 1; }; \
-	  grep "^views_timing:" $(1)/abstract_$$corner.log; \
-	  gap=$(VIEWS_TRACKER_GAP_SS); test $$corner = SS || gap=$(VIEWS_TRACKER_GAP_FF); \
-	  tclsh scripts/views_timing_compare.tcl $$corner $(1) $(VIEWS_SLACK_TOLERANCE) $$gap || exit 1; \
+	@for mode in $(VIEWS_MODES); do \
+	  for pair in $(3); do \
+	    corner=$${pair%:*}; constraints=$${pair#*:}; \
+	    test -s $(1)/flat_$${mode}_$${corner}_ports.tsv || { echo "views-check: $(1)/flat_$${mode}_$${corner}_ports.tsv missing"; exit 1; }; \
+	    log=$(1)/abstract_$${mode}_$$corner.log; \
+	    VIEWS_CORNER=$$corner VIEWS_MODE=$$mode VIEWS_LIB=$(VIEWS_DIR)/$(TOP)_$$corner.lib \
+	      VIEWS_SDC=$(VIEWS_DIR)/$(TOP)_$${mode}_$$constraints.sdc VIEWS_WORK=$(1) VIEWS_FAULT=$(2) \
+	      VIEWS_DRIVER_LIBS="$$(echo $(VIEWS_CHECK_LIBS_SS) $(VIEWS_CHECK_LIBS_FF) | tr ' ' '\n' | grep "_INVBUF_RVT_$${corner}_")" \
+	      $(VIEWS_ABSTRACT_CHECK) > $$log 2>&1 || \
+	      { tail -5 $$log; echo "views_timing: $$corner $$mode abstract FAIL, the view could not be timed"; exit 1; }; \
+	    grep "^views_timing:" $$log; \
+	    gap=$(VIEWS_TRACKER_GAP_SS); test $$corner = SS || gap=$(VIEWS_TRACKER_GAP_FF); \
+	    view_only=fail; case " $(VIEWS_VIEW_ONLY_MODES) " in *" $$mode "*) view_only=allow;; esac; \
+	    tclsh scripts/views_timing_compare.tcl $$corner $$mode $(1) $(VIEWS_SLACK_TOLERANCE) $$gap $$view_only || exit 1; \
+	  done; \
 	done
 endef
 
@@ -656,12 +675,12 @@ views-check: $(VIEWS_WORK)/check.pass $(VIEWS_FLAT_TABLES)
 	@VIEWS_WORK=$(VIEWS_CHECK_DIR) $(VIEWS_LEF_CHECK) > $(VIEWS_CHECK_DIR)/lef.log 2>&1 || status=$$?; \
 	  grep "^views_lef:" $(VIEWS_CHECK_DIR)/lef.log || tail -5 $(VIEWS_CHECK_DIR)/lef.log; \
 	  test "$${status:-0}" = 0 && grep -q "^views_lef: PASS" $(VIEWS_CHECK_DIR)/lef.log
-	$(call views_timing_check,$(VIEWS_CHECK_DIR),)
+	$(call views_timing_check,$(VIEWS_CHECK_DIR),,$(foreach corner,$(VIEWS_CHECK_CORNERS),$(corner):$(corner)))
 	@touch $(VIEWS_CHECK_DIR)/pass
 	@echo "views-check: PASS"
 
 # Show each views check failing on a known fault of a view, at the item that the fault names
-views-check-bad: $(VIEWS_FLAT_TABLES)
+views-check-bad: $(VIEWS_WORK)/check.pass $(VIEWS_FLAT_TABLES)
 	@for fault in tests/cases/views_lef_*.sed; do \
 	  expected=$$(sed -n 's/^# Expected failure: //p' $$fault); \
 	  folder=$(VIEWS_DIR)/check_bad/$$(basename $$fault .sed); \
@@ -686,11 +705,29 @@ views-check-bad: $(VIEWS_FLAT_TABLES)
 	  echo "views-check-bad: $$fault fails: $$(grep -m1 "^views_timing: $$expected.* FAIL" $$folder/check.log)"; \
 	done
 
-# Time the views of one folder against the flat tables in it
-views-check-timing:
-	$(call views_timing_check,$(VIEWS_TIMING_FOLDER),$(VIEWS_TIMING_FAULT))
+# Show the timing check failing where a view is read with the other corner's hand-off constraints
+views-check-corner-bad: $(VIEWS_WORK)/check.pass $(VIEWS_FLAT_TABLES)
+	@for case in tests/cases/views_sdc_*.txt; do \
+	  expected=$$(sed -n 's/^# Expected failure: //p' $$case); \
+	  pair=$$(sed -n 's/^view \(.*\) constraints \(.*\)$$/\1:\2/p' $$case); \
+	  folder=$(VIEWS_DIR)/check_bad/$$(basename $$case .txt); \
+	  rm -rf $$folder && mkdir -p $$folder; \
+	  cp $(VIEWS_CHECK_DIR)/flat_* $$folder/; \
+	  if $(MAKE) --no-print-directory views-check-timing VIEWS_TIMING_FOLDER=$$folder VIEWS_TIMING_PAIRS=$$pair > $$folder/check.log 2>&1; then \
+	    echo "views-check-corner-bad: $$case passed, but it must fail"; exit 1; \
+	  fi; \
+	  grep -q "^views_timing: $$expected.* FAIL" $$folder/check.log || \
+	    { echo "views-check-corner-bad: $$case did not fail at $$expected"; tail -5 $$folder/check.log; exit 1; }; \
+	  echo "views-check-corner-bad: $$case fails: $$(grep -m1 "^views_timing: $$expected.* FAIL" $$folder/check.log)"; \
+	done
 
-.PHONY: views-check views-check-bad views-check-timing
+# Time the views of one folder against the flat tables in it
+VIEWS_TIMING_PAIRS ?= $(foreach corner,$(VIEWS_CHECK_CORNERS),$(corner):$(corner))
+
+views-check-timing:
+	$(call views_timing_check,$(VIEWS_TIMING_FOLDER),$(VIEWS_TIMING_FAULT),$(VIEWS_TIMING_PAIRS))
+
+.PHONY: views-check views-check-bad views-check-corner-bad views-check-timing
 
 # Whole sign-off: the layout of the frozen block and of the ECO from the committed files, the
 # sign-off command on each, one at a time, and the project's own checks. Every check runs, and

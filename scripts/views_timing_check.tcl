@@ -1,13 +1,16 @@
 # Timing view check
 
 set corner $::env(VIEWS_CORNER)
+set mode $::env(VIEWS_MODE)
 set side $::env(VIEWS_SIDE)
 set work $::env(VIEWS_WORK)
 set top $::env(TOP)
 if {$side ni {flat abstract}} {
     error "unknown side $side"
 }
-puts "views_timing: $corner $side session"
+set label "$corner $mode"
+set tables $work/${side}_${mode}_$corner
+puts "views_timing: $label $side session"
 
 # Name the interface of a port
 proc interface {name} {
@@ -74,31 +77,31 @@ if {$side eq "flat"} {
     }
     read_def $::env(VIEWS_DEF)
     read_spef $::env(VIEWS_SPEF)
-    puts "views_timing: $corner flat read $::env(VIEWS_DEF) and $::env(VIEWS_SPEF)"
+    puts "views_timing: $label flat read $::env(VIEWS_DEF) and $::env(VIEWS_SPEF)"
 
-    # Read the functional constraints with the port budgets on the built tree
+    # Read the mode's own constraints with the port budgets on the built tree
     set ::clock_tree_built 1
-    read_sdc $::env(FUNC_SDC)
+    read_sdc $::env(VIEWS_MODE_SDC)
     set_propagated_clock [all_clocks]
-    write_sdc $work/flat_$corner.sdc
+    puts "views_timing: $label flat read $::env(VIEWS_MODE_SDC)"
 
-    # Record the early and late clock arrival at each reference register, which the abstract needs
+    # Record the early and late clock arrival at each reference register
     sta::worst_slack_cmd max
     sta::worst_slack_cmd min
-    set channel [open $work/flat_${corner}_references.txt w]
+    set channel [open ${tables}_references.txt w]
     foreach {key pin} [array get ::clock_arrival::chosen] {
-        lassign [split $key ,] clock label
+        lassign [split $key ,] clock name
         set arrivals {}
         foreach edge_side {min max} {
             set found [::clock_arrival::edges [lindex [$pin vertices] 0] rise $edge_side]
             set times [lmap {edge time} $found {expr {[lindex $edge 0] eq $clock && [lindex $edge 2] eq "rise" ? $time : [continue]}}]
             if {[llength $times] != 1} {
-                error "no single $edge_side arrival of $clock at $label: $found"
+                error "no single $edge_side arrival of $clock at $name: $found"
             }
             lappend arrivals [format "%.3f" [expr {1e12 * [lindex $times 0]}]]
         }
-        puts $channel [join [list $clock $label {*}$arrivals] "\t"]
-        puts [format "views_timing: %s flat %s mean register arrival at %s, early %.1f ps, late %.1f ps" $corner $clock $label {*}$arrivals]
+        puts $channel [join [list $clock $name {*}$arrivals] "\t"]
+        puts [format "views_timing: %s flat %s mean register arrival at %s, early %.1f ps, late %.1f ps" $label $clock $name {*}$arrivals]
     }
     close $channel
 }
@@ -111,11 +114,11 @@ if {$side eq "abstract"} {
         file mkdir [file dirname $faulty]
         exec sed -f $::env(VIEWS_FAULT) $liberty > $faulty
         set liberty $faulty
-        puts "views_timing: $corner applied the fault of $::env(VIEWS_FAULT)"
+        puts "views_timing: $label applied the fault of $::env(VIEWS_FAULT)"
     }
     read_liberty $liberty
 
-    # Read the driver cell that the constraints name, since the top will drive the pins
+    # Read the driver cell, which stands in for the top's own
     foreach driver $::env(VIEWS_DRIVER_LIBS) {
         read_liberty $driver
     }
@@ -143,7 +146,7 @@ if {$side eq "abstract"} {
     }
 
     # Write and link the wrapper
-    set wrapper $work/abstract_${corner}_top.v
+    set wrapper $work/abstract_${mode}_${corner}_top.v
     set channel [open $wrapper w]
     puts $channel "module views_top ([join [dict keys $directions] {, }]);"
     dict for {name kind} $directions {
@@ -155,63 +158,38 @@ if {$side eq "abstract"} {
     close $channel
     read_verilog $wrapper
     link_design views_top
-    puts "views_timing: $corner abstract linked [file tail $liberty] with [dict size $directions] pins and buses"
+    puts "views_timing: $label abstract linked [file tail $liberty] with [dict size $directions] pins and buses"
 
-    # Read the functional constraints as before the tree. The view holds no registers, so the
-    # mean register arrival can't be found in it, and the budgets first count from the clock pin.
-    read_sdc $::env(FUNC_SDC)
-    puts "views_timing: $corner abstract budgets read as '[at_mean_arrival clk_core]' and '[at_mean_arrival clk_reg]'"
+    # Read the hand-off constraints as a top would, without the sign-off command's helper
+    read_sdc $::env(VIEWS_SDC)
+    if {[info commands at_mean_arrival] ne ""} {
+        error "$::env(VIEWS_SDC) loaded the sign-off command's helper"
+    }
+    puts "views_timing: $label abstract read [file tail $::env(VIEWS_SDC)]"
+
+    # Drive every input as the constraints' driver did in the flat timing
+    set_driving_cell -lib_cell $::env(VIEWS_DRIVER_CELL) -pin Y [all_inputs]
     set_propagated_clock [all_clocks]
 
-    # Show what the budgets would refer to on the propagated clocks: the view's own clock pin,
-    # since its clock-to-output arcs make it the only register that can be found
-    foreach clock {clk_core clk_reg} {
-        set words [at_mean_arrival $clock]
-        set reference [expr {[llength $words] == 4 ? [get_full_name [lindex $words 3]] : "none"}]
-        puts "views_timing: $corner abstract at_mean_arrival $clock on the propagated clock names $reference"
-    }
-
-    # Restate each budget that the flat timing counted from a reference register, from the clock
-    # pin with that register's arrival added: late for the -max delays, early for the -min ones
+    # Show the hand-off's reference arrivals beside those of the flat timing
     set references {}
-    set channel [open $work/flat_${corner}_references.txt]
+    set channel [open $work/flat_${mode}_${corner}_references.txt]
     while {[gets $channel line] >= 0} {
-        lassign [split $line "\t"] clock label early late
-        dict set references $label [list $clock $early $late]
+        lassign [split $line "\t"] clock name early late
+        dict set references $clock [list $early $late]
     }
     close $channel
-    set restated 0
-    set channel [open $work/flat_$corner.sdc]
-    while {[gets $channel line] >= 0} {
-        if {![string match "set_*_delay*-reference_pin*" $line]} {
-            continue
+    foreach clock [lsort [dict keys $references]] {
+        if {![info exists ::${clock}_early] || ![info exists ::${clock}_late]} {
+            error "$::env(VIEWS_SDC) gives no reference arrival of $clock"
         }
-        if {![regexp {^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\S+)\}\] -(min|max) -add_delay -reference_pin \[get_pins \{(.+)\}\] \[get_ports \{(.+)\}\]$} \
-                $line -> kind delay clock limit label port]} {
-            error "unparsed line in $work/flat_$corner.sdc: $line"
-        }
-        if {![dict exists $references $label]} {
-            error "no arrival recorded for the reference register $label"
-        }
-        lassign [dict get $references $label] reference_clock early late
-        set arrival [expr {$limit eq "max" ? $late : $early}]
-        set shifted [expr {$kind eq "input" ? $delay + $arrival : $delay - $arrival}]
-        set_${kind}_delay -clock $clock -$limit $shifted [get_ports $port]
-        incr restated
+        puts [format "views_timing: %s abstract %s arrivals early %.1f ps, late %.1f ps (flat layout %.1f ps, %.1f ps)" $label \
+            $clock [set ::${clock}_early] [set ::${clock}_late] {*}[dict get $references $clock]]
     }
-    close $channel
-    if {!$restated} {
-        error "no budget counted from a reference register in $work/flat_$corner.sdc"
-    }
-    dict for {label reference} $references {
-        lassign $reference clock early late
-        puts [format "views_timing: %s abstract %s budgets counted from the clock pin plus %.1f ps late, %.1f ps early" $corner $clock $late $early]
-    }
-    puts "views_timing: $corner abstract restated $restated port delays"
 }
 
 # Write every port's slack
-puts [format "views_timing: %s %s setup WNS %.2f ps, hold WNS %.2f ps" $corner $side \
+puts [format "views_timing: %s %s setup WNS %.2f ps, hold WNS %.2f ps" $label $side \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-set count [write_ports $work/${side}_${corner}_ports.tsv]
-puts "views_timing: $corner $side wrote $count ports to $work/${side}_${corner}_ports.tsv"
+set count [write_ports ${tables}_ports.tsv]
+puts "views_timing: $label $side wrote $count ports to ${tables}_ports.tsv"

@@ -1,6 +1,7 @@
 # Timing view against the flat layout
 
-lassign $argv corner work tolerance tracker_gap
+lassign $argv corner mode work tolerance tracker_gap view_only
+set label "$corner $mode"
 set failures 0
 
 # Read the port table of one side
@@ -30,13 +31,14 @@ proc read_ports {path} {
     return $ports
 }
 
-set flat [read_ports $work/flat_${corner}_ports.tsv]
-set abstract [read_ports $work/abstract_${corner}_ports.tsv]
+set flat [read_ports $work/flat_${mode}_${corner}_ports.tsv]
+set abstract [read_ports $work/abstract_${mode}_${corner}_ports.tsv]
 
 # Compare each port's setup and hold slack, and keep the largest difference of each interface
 set missing {}
 set largest {}
 set untimed 0
+set view_alone 0
 set compared 0
 foreach name [lsort -dictionary [lsort -unique [concat [dict keys $flat] [dict keys $abstract]]]] {
     if {![dict exists $flat $name] || ![dict exists $abstract $name]} {
@@ -49,6 +51,10 @@ foreach name [lsort -dictionary [lsort -unique [concat [dict keys $flat] [dict k
         set view_slack [lindex [dict get $abstract $name] $index]
         if {$flat_slack eq "none" && $view_slack eq "none"} {
             incr untimed
+            continue
+        }
+        if {$flat_slack eq "none" && $view_only eq "allow"} {
+            incr view_alone
             continue
         }
         if {$flat_slack eq "none" || $view_slack eq "none"} {
@@ -65,7 +71,7 @@ foreach name [lsort -dictionary [lsort -unique [concat [dict keys $flat] [dict k
 
 # Find the latest register arrival of the flat timing
 set insertion 0.0
-set channel [open $work/flat_${corner}_references.txt]
+set channel [open $work/flat_${mode}_${corner}_references.txt]
 while {[gets $channel line] >= 0} {
     set insertion [expr {max($insertion, [lindex [split $line "\t"] 3])}]
 }
@@ -84,7 +90,7 @@ foreach kind {ingress egress tracker_in tracker_out register scan reset other} {
         if {$kind eq "reset"} {
             set ok [expr {$difference >= -$tolerance && $difference <= $insertion + $tolerance}]
             puts [format "views_timing: %s %s %s largest difference %+.1f ps at %s, layout %.1f ps, view %.1f ps, the view's credit of clock insertion (at most %.1f ps)%s" \
-                $corner $kind $check $difference $name $flat_slack $view_slack $insertion [expr {$ok ? "" : " FAIL"}]]
+                $label $kind $check $difference $name $flat_slack $view_slack $insertion [expr {$ok ? "" : " FAIL"}]]
             if {!$ok} {
                 incr failures
             }
@@ -92,7 +98,7 @@ foreach kind {ingress egress tracker_in tracker_out register scan reset other} {
         }
         set ok [expr {abs($difference) <= $tolerance}]
         puts [format "views_timing: %s %s %s largest difference %+.1f ps at %s, layout %.1f ps, view %.1f ps%s" \
-            $corner $kind $check $difference $name $flat_slack $view_slack [expr {$ok ? "" : ", over $tolerance ps FAIL"}]]
+            $label $kind $check $difference $name $flat_slack $view_slack [expr {$ok ? "" : ", over $tolerance ps FAIL"}]]
         if {!$ok} {
             incr failures
         }
@@ -104,17 +110,20 @@ foreach {kind checks} {ingress {setup hold} egress {setup hold} tracker_in {setu
     register {setup hold} scan {setup hold} reset setup} {
     foreach check $checks {
         if {![dict exists $largest $kind $check]} {
-            puts "views_timing: $corner $kind $check FAIL (no port path timed on both sides)"
+            puts "views_timing: $label $kind $check FAIL (no port path timed on both sides)"
             incr failures
         }
     }
 }
 foreach entry $missing {
-    puts "views_timing: $corner missing $entry FAIL"
+    puts "views_timing: $label missing $entry FAIL"
     incr failures
 }
+if {$view_alone} {
+    puts "views_timing: $label $view_alone port paths timed by the view alone, left out in this mode"
+}
 puts [format "views_timing: %s compare %s (%d slacks compared, largest difference %.1f ps against %s ps, %d untimed on both sides, %d port paths missing)" \
-    $corner [expr {$failures ? "FAIL" : "ok"}] $compared $worst $tolerance $untimed [llength $missing]]
+    $label [expr {$failures ? "FAIL" : "ok"}] $compared $worst $tolerance $untimed [llength $missing]]
 
 # Check that the tracker outputs leave on the early branch, well ahead of the egress outputs
 foreach {side ports} [list layout $flat view $abstract] {
@@ -132,7 +141,7 @@ foreach {side ports} [list layout $flat view $abstract] {
         }
     }
     if {![llength $tracker] || ![llength $egress]} {
-        puts "views_timing: $corner $side tracker FAIL (no clock-to-output of trk_report_* or out_*)"
+        puts "views_timing: $label $side tracker FAIL (no clock-to-output of trk_report_* or out_*)"
         incr failures
         continue
     }
@@ -140,7 +149,7 @@ foreach {side ports} [list layout $flat view $abstract] {
     set egress_early [tcl::mathfunc::min {*}$egress]
     set ok [expr {$egress_early - $tracker_late >= $tracker_gap}]
     puts [format "views_timing: %s %s tracker %s (clock-to-output of trk_report_* %.1f to %.1f ps, out_* %.1f to %.1f ps, %.1f ps apart, at least %s ps needed)" \
-        $corner $side [expr {$ok ? "ok" : "FAIL"}] [tcl::mathfunc::min {*}$tracker] $tracker_late $egress_early \
+        $label $side [expr {$ok ? "ok" : "FAIL"}] [tcl::mathfunc::min {*}$tracker] $tracker_late $egress_early \
         [tcl::mathfunc::max {*}$egress] [expr {$egress_early - $tracker_late}] $tracker_gap]
     if {!$ok} {
         incr failures
@@ -148,7 +157,7 @@ foreach {side ports} [list layout $flat view $abstract] {
 }
 
 if {$failures} {
-    puts "views_timing: $corner FAIL, $failures items"
+    puts "views_timing: $label FAIL, $failures items"
     exit 1
 }
-puts "views_timing: $corner PASS"
+puts "views_timing: $label PASS"
