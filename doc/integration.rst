@@ -9,8 +9,10 @@ resets are described in the interface description.
 
 Every measured figure in these notes comes from the ECO layout of run signoff-8, the release run of
 commit 5c3772d. ``make views-check`` prints each of them again on a line that begins with
-``views_lef:`` or ``views_timing:``, except the clock figures, which ``make clock-report-eco`` prints on
-lines that begin with ``clock_report:``, and the IR drop, which the sign-off command reports.
+``views_lef:`` or ``views_timing:``, except the reference arrivals of the hand-off constraints, which
+``make views`` prints on lines that begin with ``views_sdc:``, the clock figures, which ``make
+clock-report-eco`` prints on lines that begin with ``clock_report:``, and the IR drop, which the
+sign-off command reports.
 
 Outline and pins
 ----------------
@@ -128,34 +130,66 @@ clock insertion.
      - 40% of the port's clock period
      - mean arrival of the chain's clock
 
-The timing views contain no registers, so the mean register arrival cannot be found in them: the
-constraints' ``at_mean_arrival`` falls back to the clock pin, which is off by the insertion. When you
-time the block from its views, count each budget from the ``clk_core`` or ``clk_reg`` pin and add the
-reference register's arrival: the late arrival to a maximum delay at an input, the early arrival to a
-minimum delay at an input, and subtract them at an output. The views check does exactly this.
+The tracker outputs' clock-to-output is 224.7 to 241.6 ps at SS and 124.3 to 136.1 ps at FF, from the
+edge at the ``clk_core`` pin, against 464.6 to 532.2 ps and 268.4 to 292.5 ps for the egress outputs, as
+the views give them.
+
+Constraints
+-----------
+
+``make views`` writes the budgets above into one constraints file for each mode and corner. Read the
+file of the mode and corner that you time, with the timing view of the same corner:
 
 .. list-table::
    :header-rows: 1
 
-   * - reference arrival
-     - SS early
-     - SS late
-     - FF early
-     - FF late
-   * - ``clk_core``
-     - 263.7 ps
-     - 307.1 ps
-     - 163.7 ps
-     - 189.2 ps
-   * - ``clk_reg``
-     - 145.4 ps
-     - 170.6 ps
-     - 91.9 ps
-     - 106.5 ps
+   * - mode
+     - SS
+     - TT
+     - FF
+   * - functional
+     - ``ondatra_chest_func_SS.sdc``
+     - ``ondatra_chest_func_TT.sdc``
+     - ``ondatra_chest_func_FF.sdc``
+   * - scan shift
+     - ``ondatra_chest_shift_SS.sdc``
+     - ``ondatra_chest_shift_TT.sdc``
+     - ``ondatra_chest_shift_FF.sdc``
 
-The tracker outputs need no such correction. Their clock-to-output is 224.7 to 241.6 ps at SS and
-124.3 to 136.1 ps at FF, from the edge at the ``clk_core`` pin, against 464.6 to 532.2 ps and 268.4 to
-292.5 ps for the egress outputs, as the views give them.
+Each file stands alone, so your timer needs no installation of the sign-off command to read it. The
+block's own constraints find the mean register arrival on the layout with a procedure of the sign-off
+command, which can't work on a timing view, since the view contains no registers. ``make views``
+therefore measures, on the routed layout at each corner, the arrival at the register nearest the mean,
+and writes it into the files as numbers. Each budget that counts from the mean arrival is written from
+the clock pin instead: the late arrival is added to a maximum input delay and the early arrival to a
+minimum one, and both are subtracted at an output. The arrivals include the delay of the block's input
+driver (``BUFx4_ASAP7_75t_R``) at the clock pin, as in sign-off. Both modes give the same arrivals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reference arrival, early / late
+     - SS
+     - TT
+     - FF
+   * - ``clk_core``
+     - 262.7 / 307.9 ps
+     - 199.8 / 231.7 ps
+     - 163.7 / 189.2 ps
+   * - ``clk_reg``
+     - 145.5 / 170.6 ps
+     - 111.3 / 129.4 ps
+     - 91.9 / 106.5 ps
+
+Note that a file is valid at its own corner only. The ``clk_core`` arrivals move by about 100 ps from SS
+to FF, which is more than the tracker inputs' slack. Read with the FF view, the SS file gives the
+tracker inputs 98.9 ps of hold slack that they don't have, and read with the SS view, the FF file gives
+them 118.0 ps of setup slack that they don't have (``make views-check-corner-bad``).
+
+The tracker outputs count from the ``clk_core`` pin in every file, so their budgets carry no arrival.
+The files leave the inputs undriven, since your own cells drive them, and they keep every timing
+exception of the block's constraints with its written reason. Each file begins with a note of the
+constraints and the layout that it was written from.
 
 Resets
 ------
@@ -195,9 +229,10 @@ chain's length and polarity, is written to ``build/cts/scan_chains.txt`` by the 
 inverting output, so a chain of odd length inverts.
 
 In scan shift both clocks run at 100 MHz and ``scan_en`` is held at 1, which opens every clock gate.
-The shift mode's constraints are ``constraints/ondatra_chest_shift.sdc``: every port's budget is 40% of
-the 10 ns period, from the mean register arrival, except the tracker outputs, which count from the
-``clk_core`` pin as in functional operation.
+The shift mode's constraints are ``constraints/ondatra_chest_shift.sdc``, handed off as
+``ondatra_chest_shift_SS.sdc`` and its TT and FF files. Every port's budget is 40% of the 10 ns period,
+from the mean register arrival, except the tracker outputs, which count from the ``clk_core`` pin as in
+functional operation.
 
 Views
 -----
@@ -229,9 +264,9 @@ Views
      - none
      - not checked
    * - constraints
-     - ``ondatra_chest_func.sdc``, ``_shift.sdc``, ``_common.sdc``
-     - all
-     - read by the views check
+     - ``ondatra_chest_func_SS.sdc`` and the five other files above
+     - SS, TT, FF
+     - ``make views-check`` at SS and FF in both modes, each with the view of its corner
    * - pin order
      - ``ondatra_chest_pins.txt``
      - none
@@ -253,10 +288,12 @@ centre equal, 23 ``VDD`` and 24 ``VSS`` straps equal to the DEF's M9 special wir
 over the whole outline on every layer that the DEF routes on (M1 to M9).
 
 The timing check times each corner's view alone, in a wrapper that brings every pin out, with the
-functional constraints and the driver that they name (``BUFx4_ASAP7_75t_R``), and compares the worst
-setup and hold slack of every port with the flat ECO layout timed with its SPEF at the same corner. It
-allows 10 ps of difference at a port, about 1% of the core period, because a view holds each input as
-one pin capacitance behind your driver and gives no common clock path credit. The largest differences
+constraints file of the same corner and ``BUFx4_ASAP7_75t_R`` on every input as your driver. It compares
+the worst setup and hold slack of every port with the flat ECO layout, timed with its SPEF and the
+block's own constraints at the same corner, in both modes. It allows 10 ps of difference at a port,
+about 1% of the core period, because a view holds each input as one pin capacitance behind your driver
+and gives no common clock path credit. The hand-off arrivals are measured by the layout tool, and they
+are within 2.4 ps of those that the flat timing finds. The largest differences in the functional mode
 (view minus layout) are:
 
 .. list-table::
@@ -268,19 +305,19 @@ one pin capacitance behind your driver and gives no common clock path credit. Th
      - FF setup
      - FF hold
    * - ingress
-     - -1.1 ps
-     - +1.0 ps
-     - -0.6 ps
+     - -1.9 ps
+     - +1.2 ps
+     - -0.7 ps
      - +0.4 ps
    * - egress
-     - -0.8 ps
-     - -0.7 ps
-     - -0.5 ps
+     - -1.1 ps
+     - -1.7 ps
+     - -0.6 ps
      - +0.2 ps
    * - tracker inputs
+     - -0.8 ps
+     - -1.2 ps
      - +0.1 ps
-     - -0.2 ps
-     - +0.0 ps
      - -0.1 ps
    * - tracker outputs
      - -0.6 ps
@@ -289,18 +326,26 @@ one pin capacitance behind your driver and gives no common clock path credit. Th
      - +0.1 ps
    * - register port
      - -5.5 ps
-     - +5.3 ps
+     - +5.4 ps
      - -4.5 ps
-     - +4.3 ps
+     - +4.2 ps
    * - scan
-     - -2.1 ps
-     - +1.4 ps
+     - -2.3 ps
+     - +2.3 ps
      - -1.2 ps
-     - +0.7 ps
+     - +0.8 ps
 
-The TT view is read back by ``make views`` but not compared with the layout. ``make views-check`` takes
-about 4 minutes, most of it in the flat timing, which it keeps for later runs, and ``make
-views-check-bad`` shows each item of both checks failing on a faulty copy of a view.
+In scan shift the check compares 380 slacks at each corner, and the largest difference is again 5.5 ps
+at SS and 4.5 ps at FF, at the register port. It leaves out 458 port paths that the view times and the
+layout does not. With ``scan_en`` held at 1, the flat timing passes no rising clock edge through any of
+the 88 clock gates, so the registers behind them have no setup or hold check in that mode. The views are
+written in the functional mode and keep those paths.
+
+The TT view is read back by ``make views``, and the TT constraints are written as the others, but
+neither is compared with the layout. ``make views-check`` takes about 4 minutes, most of it in the flat
+timing, which it keeps for later runs. ``make views-check-bad`` shows each item of both checks failing
+on a faulty copy of a view, and ``make views-check-corner-bad`` shows the timing check failing where a
+view is read with the other corner's constraints.
 
 What the views leave out
 ------------------------
@@ -310,9 +355,10 @@ The timing views hold no timing exceptions. The layout tool drops those that nam
 paths that such exceptions touch are the resets, whose bound is discussed above. The crossings between
 the two clocks stay inside the block, and the sign-off command checks their bounds on the layout.
 
-The views hold no input driver either. Their input arcs are tables of the transition at the pin, so
-your own driver is timed at the top against the pin capacitance in the view, as the check does. The
-layout tool gave the same view with and without the constraints' driver, which is what a top expects.
+The views and the constraints files hold no input driver either. The views' input arcs are tables of
+the transition at the pin, so your own driver is timed at the top against the pin capacitance in the
+view, as the check does. The layout tool gave the same view with and without the constraints' driver,
+which is what a top expects.
 
 Kit update
 ----------

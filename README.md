@@ -68,12 +68,13 @@ Hand-off to the payload top:
 | timing abstract | `build/views/ondatra_chest_SS.lib`, `_TT.lib`, `_FF.lib` | `make views` |
 | parasitics | `build/views/ondatra_chest_SS.spef`, `_TT.spef`, `_FF.spef` | `make views` |
 | netlist | `build/views/ondatra_chest.v` | `make views` |
-| constraints | `build/views/ondatra_chest_func.sdc`, `_shift.sdc`, `_common.sdc` | `make views` |
+| constraints, one file a mode and corner | `build/views/ondatra_chest_func_SS.sdc`, `_func_TT.sdc`, `_func_FF.sdc`, `_shift_SS.sdc`, `_shift_TT.sdc`, `_shift_FF.sdc` | `make views` |
 | pin order | `build/views/ondatra_chest_pins.txt` | `make views` |
 
 `make views-check` checks the abstract against the DEF and the pin order, and the SS and FF timing
-views against the flat routed ECO, port by port; the integration notes give its figures and what the
-views leave out.
+views, each read with the constraints of its corner, against the flat routed ECO, port by port; the
+integration notes give its figures, which constraints file a top reads at which corner and mode, and
+what the views leave out.
 
 Open: nothing is listed in signoff/pending. Noticed and not changed:
 
@@ -126,7 +127,9 @@ also on a known bad input.
 | `make reset-four-state` | a four-state run in which no control output may be unknown after reset |
 
 Each own check has a `-bad` target that shows it failing on an input from tests/cases (the views
-read-back fails with `'VIEWS_FF_LIBS=$(SLOW_LIBS)'`). `build/` holds every result and is not committed.
+read-back fails with `'VIEWS_FF_LIBS=$(SLOW_LIBS)'`), and `make views-check-corner-bad` shows the views
+check failing where a timing view is read with the other corner's constraints. `build/` holds every
+result and is not committed.
 
 ## Tools
 
