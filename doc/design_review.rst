@@ -109,3 +109,61 @@ and the test or run that covers it. The bench runs are named as in ``design.json
      - A one-symbol beam takes the tracker prior as its slope and the noise_one register as its noise;
        every other beam's noise is at least noise_min.
      - bench ``shapes``: N = 1 beams
+
+Release 1.1 plan review
+-----------------------
+
+The plan for release 1.1 (area recovery with the function unchanged) was reviewed against the
+requirements, the plan and the release 1.0 specification by a reader who had no part in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - One folded CORDIC shared by vectoring and rotation must finish seven 15-step operations a group
+       in 42 cycles. At two micro-rotations a cycle a group takes 56 to 63 cycles, and the fit at N = 4,
+       g = 1 takes about 3,838 cycles, over the 3,600 bound.
+     - high
+     - Two iterating CORDICs, one for vectoring and one for rotation, at two micro-rotations a cycle
+       (eight cycles an operation). Unwrap and line fit count as latency, and the phase pass runs
+       ahead of the derotation pass.
+     - figure ``fit_latency_cycles`` at most 3,600 over the locked runs (the N = 4, g = 1 beams of the
+       ``shapes_a`` and ``shapes_b`` runs); the specification's fit schedule tables for N = 4 at g = 1 and g = 2
+   * - A2
+     - One hand-off SDC with the reference arrivals written as numbers is read at SS and FF, which
+       differ by about 100 ps: with SS numbers the tracker inputs' hold at FF is about 100 ps
+       optimistic, with FF numbers their setup at SS is 118 ps optimistic.
+     - medium
+     - One hand-off SDC for each mode and corner, with that corner's arrivals, and the views check
+       reads each with the timing view of the same corner.
+     - ``make views-check`` at SS and FF in both modes; ``make views-check-corner-bad`` pairs each
+       corner's SDC with the other corner's view and must fail (118.0 ps and 98.9 ps of difference
+       on the release 1.0 layout)
+   * - A3
+     - Asking for release 1.0's spare slot cycles would fail a fit that is slower but well inside its
+       bound, since the workload keeps only 149 cycles above that figure.
+     - medium
+     - The workload's eight beams stay within 137,500 cycles and grow by at most eight times the
+       cycles that the fit adds to a beam.
+     - figure ``slot_cycles`` of ``workload`` against release 1.0's 99,351, with the fit's figure
+       beside it, in the release 1.1 run record
+   * - A4
+     - The smallest outline that keeps the SRAM row was computed with a 1.45:1 core, while the
+       floorplan makes the die 1.45:1 with 4.32 um margins, so the stated cell area was 5% high.
+     - low
+     - The smallest outline for the present row is a die of about 244.6 x 168.7 um (a core of about
+       37,800 um^2 and 5,600 um^2 of cells at 52%).
+     - ``make check-floorplan``, whose row_ends item prints the core width and the room at both ends
+       of the row (``make check-floorplan-bad`` moves the row to the west edge)
+   * - A5
+     - The plan counted three configuration copies where the design has four (working, committed,
+       pending and active). Removing the pending set would keep STATUS[0] busy until a beam boundary.
+     - low
+     - The four copies stay.
+     - bench ``config`` and ``resets``
