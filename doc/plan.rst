@@ -315,6 +315,57 @@ after it was accepted unless ``out_ready`` falls during its flight, and a stall 
 admission by s cycles rather than by a whole pipeline drain. ``out_ready`` reaches neither the lanes nor
 ingress except through that count.
 
+Lane products
+~~~~~~~~~~~~~
+
+Each lane forms conj(H_p) y_p of its port from three products instead of four. With the 14-bit channel
+(HI, HQ) and the 12-bit sample (yI, yQ):
+
+- c = yI (HI - HQ), from a 15-bit channel difference;
+- the real part is c + HQ (yI + yQ);
+- the imaginary part is c + HI (yQ - yI).
+
+Every product and sum is exact in 27 bits, so the lane gives the same bits as the four-product form.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - registers beside each lane
+   * - e+3
+     - HI, HQ, yI, and the sample sums yI + yQ and yQ - yI (13 bits each)
+   * - e+4
+     - HI - HQ, yI, and the whole products HI (yQ - yI) and HQ (yI + yQ)
+   * - e+5
+     - the whole product c, and the other two products again
+   * - e+6
+     - the real and imaginary parts
+
+The sample sums are formed in the interpolation stage, where the samples only pass a select. The
+channel difference takes the first lane stage instead, since the interpolation add before e+3 had only
++53 ps of placed slack in release 1.0. The stages and the latency are those of release 1.0. Each product
+is whole in its stage, without release 1.0's byte halves and operand copies. After ``make place`` the
+worst equalizer path at SS is a lane's product c, with +42.9 ps of setup slack against the 25 ps that the
+kit update needs.
+
+The equalizer's census (``make unit-census``) at each step of release 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cells
+     - flip-flops
+     - estimate
+   * - release 1.0
+     - 26,690
+     - 4,792
+     - 24,000
+   * - lane products with three multipliers
+     - 25,042
+     - 4,308
+     - 24,000
+
 Clocks, resets and modes
 ------------------------
 

@@ -439,14 +439,14 @@ module ondatra_equalizer (
     end
   end
 
-  // Select the pilots and the subcarrier one cycle ahead. Each lane and part has its own copy of
-  // the selects, and the last copy serves the reciprocal code.
+  // Select the pilots and the subcarrier one cycle ahead. Each lane has its own copy of the selects,
+  // with a pilot select per part, and the last pilot select serves the reciprocal code.
   logic               select_odd;
   logic               select_pair;
   logic               select_clk;
   logic [2*LANES:0]   addend_a_odd;
   logic [2*LANES:0]   addend_b_odd;
-  logic [2*LANES-1:0] sample_second;
+  logic [LANES-1:0]   sample_second;
 
   assign select_odd  = transport_valid[0] ? transport_first_beat.odd : transport_second_beat.odd;
   assign select_pair = transport_valid[0] ? transport_first_beat.pair_first : transport_second_beat.pair_second;
@@ -461,7 +461,7 @@ module ondatra_equalizer (
   always_ff @(posedge select_clk) begin
     addend_a_odd  <= {(2*LANES+1){!select_pair & select_odd}};
     addend_b_odd  <= {(2*LANES+1){select_pair | select_odd}};
-    sample_second <= {(2*LANES){!transport_valid[0]}};
+    sample_second <= {LANES{!transport_valid[0]}};
   end
 
   // interpolate the channel
@@ -508,16 +508,13 @@ module ondatra_equalizer (
     logic signed [13:0] addend_b_q;
     logic signed [14:0] sum_i;
     logic signed [14:0] sum_q;
-    logic [11:0]        select_i;
-    logic [11:0]        select_q;
-    logic [13:0]        channel_i_high;
-    logic [13:0]        channel_q_high;
-    logic [13:0]        channel_i_low;
-    logic [13:0]        channel_q_low;
-    logic [11:0]        sample_i_real;
-    logic [11:0]        sample_q_real;
-    logic [11:0]        sample_i_imag;
-    logic [11:0]        sample_q_imag;
+    logic signed [11:0] select_i;
+    logic signed [11:0] select_q;
+    logic [13:0]        channel_i;
+    logic [13:0]        channel_q;
+    logic [11:0]        sample_i;
+    logic [12:0]        sample_sum;
+    logic [12:0]        sample_difference;
 
     assign even_i     = signed'(anchor_word[28*port +: 14]);
     assign even_q     = signed'(anchor_word[28*port+14 +: 14]);
@@ -532,35 +529,29 @@ module ondatra_equalizer (
     assign sum_i = 15'(addend_a_i) + 15'(addend_b_i);
     assign sum_q = 15'(addend_a_q) + 15'(addend_b_q);
 
-    assign select_i = transport_second_re[24*(4*sample_second[2*port]+port) +: 12];
-    assign select_q = transport_second_re[24*(4*sample_second[2*port+1]+port)+12 +: 12];
+    assign select_i = signed'(transport_second_re[24*(4*sample_second[port]+port) +: 12]);
+    assign select_q = signed'(transport_second_re[24*(4*sample_second[port]+port)+12 +: 12]);
 
-    // copy the operands for the half products
+    // pre-add the samples
     always_ff @(posedge channel_clk) begin
-      channel_i_high <= sum_i[14:1];
-      channel_q_high <= sum_q[14:1];
-      channel_i_low  <= sum_i[14:1];
-      channel_q_low  <= sum_q[14:1];
-      sample_i_real  <= select_i;
-      sample_q_real  <= select_q;
-      sample_i_imag  <= select_i;
-      sample_q_imag  <= select_q;
+      channel_i         <= sum_i[14:1];
+      channel_q         <= sum_q[14:1];
+      sample_i          <= select_i;
+      sample_sum        <= 13'(select_i) + 13'(select_q);
+      sample_difference <= 13'(select_q) - 13'(select_i);
     end
 
     ondatra_lane u_lane (
-      .clk            (clk),
-      .scan_en        (scan_en),
-      .enable         (lane_enable),
-      .channel_i_high (channel_i_high),
-      .channel_q_high (channel_q_high),
-      .channel_i_low  (channel_i_low),
-      .channel_q_low  (channel_q_low),
-      .sample_i_real  (sample_i_real),
-      .sample_q_real  (sample_q_real),
-      .sample_i_imag  (sample_i_imag),
-      .sample_q_imag  (sample_q_imag),
-      .product_i      (product_i[port]),
-      .product_q      (product_q[port])
+      .clk               (clk),
+      .scan_en           (scan_en),
+      .enable            (lane_enable),
+      .channel_i         (channel_i),
+      .channel_q         (channel_q),
+      .sample_i          (sample_i),
+      .sample_sum        (sample_sum),
+      .sample_difference (sample_difference),
+      .product_i         (product_i[port]),
+      .product_q         (product_q[port])
     );
   end
 
