@@ -348,6 +348,38 @@ is whole in its stage, without release 1.0's byte halves and operand copies. Aft
 worst equalizer path at SS is a lane's product c, with +42.9 ps of setup slack against the 25 ps that the
 kit update needs.
 
+Drift rotation
+~~~~~~~~~~~~~~
+
+The port sum v (29 bits a part) is rotated by the group's phasor R = (RI, RQ) with three products:
+
+- c = RI (vI + vQ), from the 30-bit sum vI + vQ;
+- the real part of v R is c - vQ (RI + RQ);
+- the imaginary part is c + vI (RQ - RI).
+
+The phasor sums RI + RQ and RQ - RI (17 bits) are formed once a group, as the phasor is taken from the
+queue. The sum vI + vQ is added from the two pair sums in the second port sum stage, beside vI and vQ.
+The rotation keeps bits 43 to 14 of v R, so each product is kept to 44 bits, and the result is the same
+as with four products.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - registers
+   * - e+8
+     - vI, vQ and vI + vQ
+   * - e+9
+     - the three products, 44 bits each
+   * - e+10
+     - bits 43 to 14 of each part of v R (30 bits)
+   * - e+11
+     - the same, with a copy for each part of the scaling
+
+Each product is whole in its stage, without release 1.0's byte halves and the copies of the port sum and
+of the phasor bytes. After ``make place`` the worst rotation path at SS (the phasor difference into its
+product) has +41.9 ps of setup slack, and the worst equalizer path +41.3 ps.
+
 The equalizer's census (``make unit-census``) at each step of release 1.1:
 
 .. list-table::
@@ -364,6 +396,10 @@ The equalizer's census (``make unit-census``) at each step of release 1.1:
    * - lane products with three multipliers
      - 25,042
      - 4,308
+     - 24,000
+   * - drift rotation with three multipliers
+     - 23,682
+     - 4,034
      - 24,000
 
 Clocks, resets and modes

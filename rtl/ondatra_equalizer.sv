@@ -615,35 +615,30 @@ module ondatra_equalizer (
     end
   end
 
-  // sum the ports, with a copy of the sum per phasor byte
+  // Sum the ports, and pre-add the two parts for the rotation.
   logic signed [27:0] pair_sum_i [2];
   logic signed [27:0] pair_sum_q [2];
-  logic signed [28:0] combined_i [2];
-  logic signed [28:0] combined_q [2];
+  logic signed [28:0] combined_i;
+  logic signed [28:0] combined_q;
+  logic signed [29:0] combined_sum;
 
   always_ff @(posedge pipeline_clk) begin
     for (int half = 0; half < 2; half++) begin
       pair_sum_i[half] <= 28'(signed'(product_i[2*half])) + 28'(signed'(product_i[2*half+1]));
       pair_sum_q[half] <= 28'(signed'(product_q[2*half])) + 28'(signed'(product_q[2*half+1]));
     end
-    for (int byte_index = 0; byte_index < 2; byte_index++) begin
-      combined_i[byte_index] <= 29'(pair_sum_i[0]) + 29'(pair_sum_i[1]);
-      combined_q[byte_index] <= 29'(pair_sum_q[0]) + 29'(pair_sum_q[1]);
-    end
+    combined_i   <= 29'(pair_sum_i[0]) + 29'(pair_sum_i[1]);
+    combined_q   <= 29'(pair_sum_q[0]) + 29'(pair_sum_q[1]);
+    combined_sum <= 30'(pair_sum_i[0]) + 30'(pair_sum_i[1]) + 30'(pair_sum_q[0]) + 30'(pair_sum_q[1]);
   end
 
-  // take the phasor at each group start, with a copy of each byte per product
-  logic        group_phasor_clk;
-  phasor_t     popped;
-  logic [7:0]  phasor_ii_high;
-  logic [7:0]  phasor_ii_low;
-  logic [7:0]  phasor_qq_high;
-  logic [7:0]  phasor_qq_low;
-  logic [7:0]  phasor_iq_high;
-  logic [7:0]  phasor_iq_low;
-  logic [7:0]  phasor_qi_high;
-  logic [7:0]  phasor_qi_low;
-  logic [6:0]  group_noise_log;
+  // Take the phasor at each group start, with its sums for the three products.
+  logic               group_phasor_clk;
+  phasor_t            popped;
+  logic signed [15:0] phasor_i;
+  logic signed [16:0] phasor_difference;
+  logic signed [16:0] phasor_sum;
+  logic [6:0]         group_noise_log;
 
   assign phasor_pop = stage_valid[POP_STAGE] & first_pipe[POP_STAGE];
   assign popped     = queue[read_pointer];
@@ -656,36 +651,22 @@ module ondatra_equalizer (
   );
 
   always_ff @(posedge group_phasor_clk) begin
-    phasor_ii_high  <= popped.phasor_i[15:8];
-    phasor_ii_low   <= popped.phasor_i[7:0];
-    phasor_qq_high  <= popped.phasor_q[15:8];
-    phasor_qq_low   <= popped.phasor_q[7:0];
-    phasor_iq_high  <= popped.phasor_q[15:8];
-    phasor_iq_low   <= popped.phasor_q[7:0];
-    phasor_qi_high  <= popped.phasor_i[15:8];
-    phasor_qi_low   <= popped.phasor_i[7:0];
-    group_noise_log <= popped.noise_log;
+    phasor_i          <= signed'(popped.phasor_i);
+    phasor_difference <= 17'(signed'(popped.phasor_q)) - 17'(signed'(popped.phasor_i));
+    phasor_sum        <= 17'(signed'(popped.phasor_i)) + 17'(signed'(popped.phasor_q));
+    group_noise_log   <= popped.noise_log;
   end
 
-  // rotate in byte parts
-  logic signed [36:0] ii_high;
-  logic signed [36:0] ii_low;
-  logic signed [36:0] qq_high;
-  logic signed [36:0] qq_low;
-  logic signed [36:0] iq_high;
-  logic signed [36:0] iq_low;
-  logic signed [36:0] qi_high;
-  logic signed [36:0] qi_low;
+  // Rotate with three products: RI (vI + vQ), vI (RQ - RI) and vQ (RI + RQ). The result keeps bits
+  // 43 to 14 of v R, so the products are kept to 44 bits.
+  logic [43:0] common;
+  logic [43:0] imag_term;
+  logic [43:0] real_term;
 
   always_ff @(posedge pipeline_clk) begin
-    ii_high <= combined_i[1] * signed'(phasor_ii_high);
-    ii_low  <= combined_i[0] * signed'({1'b0, phasor_ii_low});
-    qq_high <= combined_q[1] * signed'(phasor_qq_high);
-    qq_low  <= combined_q[0] * signed'({1'b0, phasor_qq_low});
-    iq_high <= combined_i[1] * signed'(phasor_iq_high);
-    iq_low  <= combined_i[0] * signed'({1'b0, phasor_iq_low});
-    qi_high <= combined_q[1] * signed'(phasor_qi_high);
-    qi_low  <= combined_q[0] * signed'({1'b0, phasor_qi_low});
+    common    <= 44'(combined_sum * phasor_i);
+    imag_term <= 44'(combined_i * phasor_difference);
+    real_term <= 44'(combined_q * phasor_sum);
   end
 
   // estimate the SINR
@@ -709,36 +690,27 @@ module ondatra_equalizer (
     end
   end
 
-  // Drop the low byte of the low sums here, because the high sums have zeros below bit 8.
-  logic signed [37:0] rotated_i_high;
-  logic signed [29:0] rotated_i_low;
-  logic signed [37:0] rotated_q_high;
-  logic signed [29:0] rotated_q_low;
-  logic signed [37:0] rotated_i_low_full;
-  logic signed [37:0] rotated_q_low_full;
-  logic signed [38:0] rotated_i_sum;
-  logic signed [38:0] rotated_q_sum;
+  // take bits 43 to 14 of each part
+  logic [43:0]        rotated_i_full;
+  logic [43:0]        rotated_q_full;
+  logic signed [29:0] rotated_i_part;
+  logic signed [29:0] rotated_q_part;
   logic signed [29:0] rotated_i [2];
   logic signed [29:0] rotated_q [2];
 
-  assign rotated_i_low_full = 38'(ii_low) - 38'(qq_low);
-  assign rotated_q_low_full = 38'(iq_low) + 38'(qi_low);
+  assign rotated_i_full = common - real_term;
+  assign rotated_q_full = common + imag_term;
 
   always_ff @(posedge pipeline_clk) begin
-    rotated_i_high <= 38'(ii_high) - 38'(qq_high);
-    rotated_q_high <= 38'(iq_high) + 38'(qi_high);
-    rotated_i_low  <= rotated_i_low_full[37:8];
-    rotated_q_low  <= rotated_q_low_full[37:8];
+    rotated_i_part <= signed'(rotated_i_full[43:14]);
+    rotated_q_part <= signed'(rotated_q_full[43:14]);
   end
 
-  // join the byte parts, with a copy per scaling part
-  assign rotated_i_sum = 39'(rotated_i_high) + 39'(rotated_i_low);
-  assign rotated_q_sum = 39'(rotated_q_high) + 39'(rotated_q_low);
-
+  // hold, with a copy per scaling part
   always_ff @(posedge pipeline_clk) begin
     for (int half = 0; half < 2; half++) begin
-      rotated_i[half] <= rotated_i_sum[35:6];
-      rotated_q[half] <= rotated_q_sum[35:6];
+      rotated_i[half] <= rotated_i_part;
+      rotated_q[half] <= rotated_q_part;
     end
   end
 
