@@ -292,11 +292,17 @@ clock edge e moves through these registers:
      - 2
      - e+7, e+8
    * - drift rotation
-     - 3
-     - e+9 to e+11
-   * - scaling and SINR
-     - 3
-     - e+12 to e+14
+     - 2
+     - e+9, e+10
+   * - scaling
+     - 1
+     - e+11
+   * - shift and saturation
+     - 1
+     - e+12
+   * - hold
+     - 2
+     - e+13, e+14
    * - output register
      - 1
      - e+15
@@ -305,7 +311,9 @@ clock edge e moves through these registers:
      -
 
 The first subcarrier of the beat is transferred at edge e+16 and the second at e+17, so the latency is
-17 cycles. The line words of the coming groups are read in the cycles that carry no anchor read (a data
+17 cycles. The result is held for two stages because the demapper aligns to exactly 17 cycles, and the
+32-bit result is the narrowest point of the pipeline. The SINR is formed at e+9 and travels beside the
+data. The line words of the coming groups are read in the cycles that carry no anchor read (a data
 beat needs one anchor read per bank every two cycles), and their phasors are computed ahead of the group.
 
 The pipeline never stalls. The egress FIFO holds 24 subcarriers. Ingress admits a data beat only if the
@@ -373,12 +381,19 @@ as with four products.
      - the three products, 44 bits each
    * - e+10
      - bits 43 to 14 of each part of v R (30 bits)
-   * - e+11
-     - the same, with a copy for each part of the scaling
 
 Each product is whole in its stage, without release 1.0's byte halves and the copies of the port sum and
 of the phasor bytes. After ``make place`` the worst rotation path at SS (the phasor difference into its
 product) has +41.9 ps of setup slack, and the worst equalizer path +41.3 ps.
+
+Scaling
+~~~~~~~
+
+Each part of the rotated sum (30 bits) is multiplied by 2,048 + mant into 42 bits at e+11, in one whole
+product instead of release 1.0's two parts and their copies, and shifted and saturated at e+12. The
+reciprocal code's fields are taken from the sideband pipeline at e+10, one stage earlier than in release
+1.0, so the sideband carries the code for one stage less. After ``make place`` the scaling product has
++48.3 ps of setup slack at SS, the shift and saturation +174.7 ps, and the worst equalizer path +42.6 ps.
 
 The equalizer's census (``make unit-census``) at each step of release 1.1:
 
@@ -400,6 +415,10 @@ The equalizer's census (``make unit-census``) at each step of release 1.1:
    * - drift rotation with three multipliers
      - 23,682
      - 4,034
+     - 24,000
+   * - scaling in one product
+     - 22,609
+     - 3,797
      - 24,000
 
 Clocks, resets and modes

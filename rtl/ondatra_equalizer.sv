@@ -33,10 +33,12 @@ module ondatra_equalizer (
   localparam int CORDIC_LATENCY = 16;
 
   // Stages after the transport registers carry one subcarrier each. Stage 0 interpolates, 1 to 3
-  // are the lanes, 4 and 5 sum the ports, 6 to 8 rotate, 9 and 10 scale, and 11 is the output.
+  // are the lanes, 4 and 5 sum the ports, 6 and 7 rotate, 8 scales, 9 shifts and saturates, 10
+  // holds the result, and 11 is the output.
   localparam int STAGES = 12;
   localparam int POP_STAGE = 4;
   localparam int SINR_STAGE = 6;
+  localparam int MANTISSA_STAGE = 7;
   localparam int OUTPUT_STAGE = STAGES - 1;
 
   typedef struct packed {
@@ -577,11 +579,9 @@ module ondatra_equalizer (
     .gated_clk (pipeline_clk)
   );
 
-  logic [15:0] code_pipe [1:OUTPUT_STAGE-4];
-  logic [4:0]  shift_pipe [OUTPUT_STAGE-3:OUTPUT_STAGE-2];
-  logic [4:0]  output_shift [2];
-  logic [4:0]  mantissa_high [2];
-  logic [5:0]  mantissa_low [2];
+  logic [15:0] code_pipe [1:MANTISSA_STAGE-1];
+  logic [10:0] mantissa;
+  logic [4:0]  shift_pipe [MANTISSA_STAGE:MANTISSA_STAGE+1];
   logic [3:0]  beam_pipe [1:OUTPUT_STAGE];
   logic        sos_pipe [1:OUTPUT_STAGE];
   logic        first_pipe [1:POP_STAGE];
@@ -596,23 +596,15 @@ module ondatra_equalizer (
       beam_pipe[stage] <= beam_pipe[stage-1];
       sos_pipe[stage]  <= sos_pipe[stage-1];
     end
-    for (int stage = 2; stage <= OUTPUT_STAGE - 4; stage++) begin
+    for (int stage = 2; stage < MANTISSA_STAGE; stage++) begin
       code_pipe[stage] <= code_pipe[stage-1];
     end
     for (int stage = 2; stage <= POP_STAGE; stage++) begin
       first_pipe[stage] <= first_pipe[stage-1];
     end
-    shift_pipe[OUTPUT_STAGE-3] <= code_pipe[OUTPUT_STAGE-4][15:11];
-    shift_pipe[OUTPUT_STAGE-2] <= shift_pipe[OUTPUT_STAGE-3];
-  end
-
-  // copy the scaling fields per part
-  always_ff @(posedge pipeline_clk) begin
-    for (int part = 0; part < 2; part++) begin
-      mantissa_high[part] <= code_pipe[OUTPUT_STAGE-4][10:6];
-      mantissa_low[part]  <= code_pipe[OUTPUT_STAGE-4][5:0];
-      output_shift[part]  <= shift_pipe[OUTPUT_STAGE-2];
-    end
+    mantissa                     <= code_pipe[MANTISSA_STAGE-1][10:0];
+    shift_pipe[MANTISSA_STAGE]   <= code_pipe[MANTISSA_STAGE-1][15:11];
+    shift_pipe[MANTISSA_STAGE+1] <= shift_pipe[MANTISSA_STAGE];
   end
 
   // Sum the ports, and pre-add the two parts for the rotation.
@@ -693,52 +685,39 @@ module ondatra_equalizer (
   // take bits 43 to 14 of each part
   logic [43:0]        rotated_i_full;
   logic [43:0]        rotated_q_full;
-  logic signed [29:0] rotated_i_part;
-  logic signed [29:0] rotated_q_part;
-  logic signed [29:0] rotated_i [2];
-  logic signed [29:0] rotated_q [2];
+  logic signed [29:0] rotated_i;
+  logic signed [29:0] rotated_q;
 
   assign rotated_i_full = common - real_term;
   assign rotated_q_full = common + imag_term;
 
   always_ff @(posedge pipeline_clk) begin
-    rotated_i_part <= signed'(rotated_i_full[43:14]);
-    rotated_q_part <= signed'(rotated_q_full[43:14]);
+    rotated_i <= signed'(rotated_i_full[43:14]);
+    rotated_q <= signed'(rotated_q_full[43:14]);
   end
 
-  // hold, with a copy per scaling part
+  // scale by 2048 + mant
+  logic [41:0] scaled_i;
+  logic [41:0] scaled_q;
+
   always_ff @(posedge pipeline_clk) begin
-    for (int half = 0; half < 2; half++) begin
-      rotated_i[half] <= rotated_i_part;
-      rotated_q[half] <= rotated_q_part;
-    end
+    scaled_i <= rotated_i * signed'({2'b01, mantissa});
+    scaled_q <= rotated_q * signed'({2'b01, mantissa});
   end
 
-  // scale by 2048 + mant in two parts
-  logic signed [35:0] scaled_i_high;
-  logic signed [35:0] scaled_i_low;
-  logic signed [35:0] scaled_q_high;
-  logic signed [35:0] scaled_q_low;
-  logic [41:0]        scaled_i;
-  logic [41:0]        scaled_q;
+  // shift and saturate, then hold for the fixed latency
+  logic [15:0] saturated_i;
+  logic [15:0] saturated_q;
+  logic [15:0] held_i;
+  logic [15:0] held_q;
 
   always_ff @(posedge pipeline_clk) begin
-    scaled_i_high <= rotated_i[1] * signed'({2'b01, mantissa_high[0]});
-    scaled_i_low  <= rotated_i[0] * signed'({1'b0, mantissa_low[0]});
-    scaled_q_high <= rotated_q[1] * signed'({2'b01, mantissa_high[1]});
-    scaled_q_low  <= rotated_q[0] * signed'({1'b0, mantissa_low[1]});
-  end
-
-  // join the scaling parts
-  always_ff @(posedge pipeline_clk) begin
-    scaled_i <= {scaled_i_high, 6'd0} + 42'(scaled_i_low);
-    scaled_q <= {scaled_q_high, 6'd0} + 42'(scaled_q_low);
-  end
-
-  // shift and saturate
-  always_ff @(posedge pipeline_clk) begin
-    out_i <= scale(scaled_i, output_shift[0]);
-    out_q <= scale(scaled_q, output_shift[1]);
+    saturated_i <= scale(scaled_i, shift_pipe[MANTISSA_STAGE+1]);
+    saturated_q <= scale(scaled_q, shift_pipe[MANTISSA_STAGE+1]);
+    held_i      <= saturated_i;
+    held_q      <= saturated_q;
+    out_i       <= held_i;
+    out_q       <= held_q;
   end
 
   assign out_valid = stage_valid[OUTPUT_STAGE];
