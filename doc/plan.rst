@@ -63,7 +63,7 @@ and by 8:
 2. For even m: X = (8 zI, 8 zQ).
 3. For odd m: X = ((181 (zI + zQ) + 16) >>> 5, (181 (zQ - zI) + 16) >>> 5).
 
-X is 16 bits wide (|X| stays below 23,200). The pilot store word of pilot n of DMRS symbol k holds the four
+X is 16 bits wide (the magnitude of each part of X stays below 23,200). The pilot store word of pilot n of DMRS symbol k holds the four
 ports, port p in bits [32p+15:32p] (I) and [32p+31:32p+16] (Q). It is written to pilot bank 2k + (n mod 2)
 at address n >>> 1.
 
@@ -233,6 +233,69 @@ Units
 ``LANES`` is 4: one lane per port, so one subcarrier is equalized per cycle. Three lanes would need a
 beat every three cycles and a shorter pipeline, and two lanes cannot serve eight beams in a slot
 (160,192 cycles).
+
+Cell census by unit
+~~~~~~~~~~~~~~~~~~~
+
+The requirement estimates about 51,000 instances. ``make unit-census`` synthesizes the block with each
+unit kept in place and counts its standard cells, so the units add up to the whole (the flat synthesis
+of the same RTL has about 650 cells fewer, since logic is then shared across unit borders). Release 1.0
+(commit 5c3772d, census taken at commit 4813a66 with the same RTL) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - estimate
+     - release 1.0 cells
+     - flip-flops
+     - other cells
+     - area (um^2)
+   * - ingress and LS
+     - 4,000
+     - 3,954
+     - 764
+     - 3,190
+     - 502.0
+   * - drift fit
+     - 15,000
+     - 44,071
+     - 7,171
+     - 36,900
+     - 5,561.2
+   * - grid build
+     - 4,000
+     - 11,071
+     - 3,031
+     - 8,040
+     - 1,587.7
+   * - equalizer lanes
+     - 24,000
+     - 26,690
+     - 4,792
+     - 21,898
+     - 3,539.2
+   * - egress and control
+     - 4,000
+     - 5,032
+     - 2,083
+     - 2,949
+     - 836.4
+   * - top and wrappers
+     -
+     - 209
+     - 8
+     - 201
+     - 22.2
+   * - total
+     - 51,000
+     - 91,027
+     - 17,849
+     - 73,178
+     - 12,048.7
+
+Release 1.1 recovers area in the order of the overshoot: the fit (29,071 over), the grid build (7,071),
+the equalizer (2,690) and egress and control (1,032). Ingress and LS are within their estimate.
 
 Memories
 --------
