@@ -376,8 +376,7 @@ clock edge e moves through these registers:
 The first subcarrier of the beat is transferred at edge e+16 and the second at e+17, so the latency is
 17 cycles. The result is held for two stages because the demapper aligns to exactly 17 cycles, and the
 32-bit result is the narrowest point of the pipeline. The SINR is formed at e+9 and travels beside the
-data. The line words of the coming groups are read in the cycles that carry no anchor read (a data
-beat needs one anchor read per bank every two cycles), and their phasors are computed ahead of the group.
+data.
 
 The pipeline never stalls. The egress FIFO holds 24 subcarriers. Ingress admits a data beat only if the
 subcarriers in the FIFO and in flight, together with the beat, will have left the FIFO by the time the beat
@@ -385,6 +384,60 @@ arrives while ``out_ready`` stays high. So the FIFO cannot overflow, every beat 
 after it was accepted unless ``out_ready`` falls during its flight, and a stall of s cycles delays
 admission by s cycles rather than by a whole pipeline drain. ``out_ready`` reaches neither the lanes nor
 ingress except through that count.
+
+Phasor prefetch
+~~~~~~~~~~~~~~~
+
+Every group of every data symbol needs its phasor R = ROT(wrap16(icpt_j + slope_j x d(l))) when its
+first subcarrier reaches the rotation. The phasors are computed ahead of the data. The prefetch reads the
+group's line word in a cycle that carries no anchor read (a data beat needs one anchor read per bank
+every two cycles), registers it in the next cycle, and forms the phase in the cycle after. The phase then
+waits for the phasor CORDIC, which iterates two micro-rotations a cycle: a start in cycle t gives the
+phasor in cycle t + 9, and the CORDIC takes its next start in cycle t + 8. The phasor and the group's
+noise log go into a queue of four entries, which the group's first subcarrier reads at e+8. A line word
+is read only when all of these hold:
+
+- the queue has room for the group, counting the groups still on their way to it;
+- no anchor read is issued in the same cycle;
+- no other line word or phase is on its way to the CORDIC, so a waiting phase is never overwritten.
+
+A group lasts at least 12g cycles (6g beats at one beat every two cycles), and the CORDIC needs 8 cycles
+a phasor, so it keeps up with the data at g = 1 with 4 cycles a group to spare. After ``grid_done`` the
+data beats are admitted once the first phasor is written, which now happens 9 cycles after its start
+instead of release 1.0's 16. The first group's subcarrier reads it 10 cycles later, as in release 1.0.
+The phasor of group k of that symbol is written 8 x k cycles after the first, while the group arrives at
+least 12g x k cycles after the first, so it is written at least 10 + (12g - 8) x k cycles ahead. In later
+symbols the line word of group k + 4 is read as group k leaves the queue, and its phasor is written about
+14 cycles later, 48g - 14 cycles ahead of its group. The nine locked runs were also simulated with a
+monitor on the queue, which is not kept in the repository, and every group found its phasor written in
+time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - fewest cycles from write to read, g = 1
+     - g = 2
+     - release 1.0, g = 1
+   * - group 0 of the first data symbol
+     - 10
+     - 10
+     - 10
+   * - groups 1, 2 and 3 of the first data symbol
+     - 14, 18, 22
+     - 26, 42, 58
+     - 21, 32, 43
+   * - every group of later symbols
+     - 34
+     - 82
+     - 27
+
+Since the first phasor comes 7 cycles sooner, the grid is ready for data 7 cycles sooner after the last
+DMRS beat, and the workload takes 56 cycles less: bench_fit_latency_cycles 2,907 and bench_slot_cycles
+99,295 (``signoff run --only design,bench``). The CORDIC and the queue meet placed timing at SS with
++46.2 ps and +222.9 ps of setup slack (``make place``). Both figures were taken with release 1.0's fit
+and its pipelined CORDICs under other names, because the fit does not yet use the iterating ones, so the
+block does not build from this step alone.
 
 Lane products
 ~~~~~~~~~~~~~
@@ -482,6 +535,10 @@ The equalizer's census (``make unit-census``) at each step of release 1.1:
    * - scaling in one product
      - 22,609
      - 3,797
+     - 24,000
+   * - iterating phasor CORDIC
+     - 20,355
+     - 3,084
      - 24,000
 
 Clocks, resets and modes

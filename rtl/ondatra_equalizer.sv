@@ -30,7 +30,6 @@ module ondatra_equalizer (
   localparam logic [8:0] LAST_BEAT = 9'(ondatra_pkg::BEATS_PER_SYMBOL - 1);
   localparam logic [7:0] LINE_BASE = 8'd198;
   localparam int QUEUE_DEPTH = 4;
-  localparam int CORDIC_LATENCY = 16;
 
   // Stages after the transport registers carry one subcarrier each. Stage 0 interpolates, 1 to 3
   // are the lanes, 4 and 5 sum the ports, 6 and 7 rotate, 8 scales, 9 shifts and saturates, 10
@@ -130,7 +129,8 @@ module ondatra_equalizer (
 
   assign symbol_end     = symbol_skip | (prefetch_issue & (prefetch_group == groups_last));
   assign symbol_advance = prefetch_active & symbol_end & (prefetch_symbol != 4'(SLOT_SYMBOLS - 1));
-  assign prefetch_issue = prefetch_active & !symbol_skip & (outstanding != 3'(QUEUE_DEPTH)) & !eq_valid;
+  assign prefetch_issue = prefetch_active & !symbol_skip & (outstanding != 3'(QUEUE_DEPTH)) & !eq_valid
+                          & !line_pending & !line_valid & !phase_valid;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -228,15 +228,18 @@ module ondatra_equalizer (
   end
 
   // compute the group phase
-  logic                      phase_valid;
-  logic                      phase_clk;
-  logic signed [20:0]        phase_offset;
-  logic [15:0]               phase;
-  logic [CORDIC_LATENCY-1:0] cordic_valid;
-  logic [15:0]               cordic_i;
-  logic [15:0]               cordic_q;
+  logic               phase_valid;
+  logic               phase_clk;
+  logic signed [20:0] phase_offset;
+  logic [15:0]        phase;
+  logic               rotate_start;
+  logic               rotate_ready;
+  logic [1:0]         rotate_count;
+  logic [15:0]        cordic_i;
+  logic [15:0]        cordic_q;
 
   assign phase_offset = line_slope * line_distance_held;
+  assign rotate_start = phase_valid & rotate_ready;
 
   ondatra_clock_gate u_clock_gate_phase (
     .clk       (clk),
@@ -249,24 +252,33 @@ module ondatra_equalizer (
     phase <= line_intercept + phase_offset[15:0];
   end
 
+  // The phase waits for the CORDIC. A line word is read only while no other one is on its way to
+  // the CORDIC, so the waiting phase is never overwritten.
   always_ff @(posedge clk) begin
     if (reset) begin
       phase_valid  <= 1'b0;
-      cordic_valid <= '0;
+      rotate_count <= '0;
     end else begin
-      phase_valid  <= line_valid;
-      cordic_valid <= {cordic_valid[CORDIC_LATENCY-2:0], phase_valid};
+      if (line_valid) begin
+        phase_valid <= 1'b1;
+      end else if (rotate_start) begin
+        phase_valid <= 1'b0;
+      end
+      rotate_count <= rotate_count + 2'(rotate_start) - 2'(phasor_write);
     end
   end
 
   ondatra_cordic_rotate u_cordic (
     .clk      (clk),
+    .reset    (reset),
+    .scan_en  (scan_en),
+    .start    (rotate_start),
     .phase    (phase),
+    .ready    (rotate_ready),
+    .done     (phasor_write),
     .phasor_i (cordic_i),
     .phasor_q (cordic_q)
   );
-
-  assign phasor_write = cordic_valid[CORDIC_LATENCY-1];
 
   // An entry takes its noise log when the line word arrives and its phasor when the CORDIC ends.
   logic [1:0] log_pointer;
@@ -726,6 +738,6 @@ module ondatra_equalizer (
   assign out_sos   = sos_pipe[OUTPUT_STAGE];
 
   assign eq_idle = !eq_valid & !(|transport_valid) & !subcarrier & !(|stage_valid) & !prefetch_active
-                   & !open_pending & !line_pending & !line_valid & !phase_valid & !(|cordic_valid);
+                   & !open_pending & !line_pending & !line_valid & !phase_valid & (rotate_count == '0);
 
 endmodule
