@@ -348,24 +348,24 @@ clock edge e moves through these registers:
    * - interpolation
      - 1
      - e+3
-   * - complex product
-     - 3
-     - e+4 to e+6
-   * - port sum
+   * - lane products
      - 2
-     - e+7, e+8
+     - e+4, e+5
+   * - port sum
+     - 1
+     - e+6
    * - drift rotation
      - 2
-     - e+9, e+10
+     - e+7, e+8
    * - scaling
      - 1
-     - e+11
+     - e+9
    * - shift and saturation
      - 1
-     - e+12
+     - e+10
    * - hold
-     - 2
-     - e+13, e+14
+     - 4
+     - e+11 to e+14
    * - output register
      - 1
      - e+15
@@ -374,9 +374,10 @@ clock edge e moves through these registers:
      -
 
 The first subcarrier of the beat is transferred at edge e+16 and the second at e+17, so the latency is
-17 cycles. The result is held for two stages because the demapper aligns to exactly 17 cycles, and the
-32-bit result is the narrowest point of the pipeline. The SINR is formed at e+9 and travels beside the
-data.
+17 cycles. The arithmetic takes seven stages after the interpolation, and the result is held for the
+other four, because the demapper aligns to exactly 17 cycles and the 32-bit result is the narrowest
+point of the pipeline. The SINR is formed at e+7 from the reciprocal code and the group's noise log, and
+travels beside the data.
 
 The pipeline never stalls. The egress FIFO holds 24 subcarriers. Ingress admits a data beat only if the
 subcarriers in the FIFO and in flight, together with the beat, will have left the FIFO by the time the beat
@@ -384,6 +385,12 @@ arrives while ``out_ready`` stays high. So the FIFO cannot overflow, every beat 
 after it was accepted unless ``out_ready`` falls during its flight, and a stall of s cycles delays
 admission by s cycles rather than by a whole pipeline drain. ``out_ready`` reaches neither the lanes nor
 ingress except through that count.
+
+Every multiplier of the equalizer is a whole product in one stage. Release 1.0 split each multiplier into
+byte parts and copied their operands after its first placement, which failed setup by up to 103 ps
+without timing repair (run place-1). The placement has repaired timing to a margin of 25 ps since then,
+and after ``make place`` every equalizer path of release 1.1 meets setup at SS with more than that margin
+(Equalizer area below gives the worst path of each step).
 
 Phasor prefetch
 ~~~~~~~~~~~~~~~
@@ -394,8 +401,9 @@ group's line word in a cycle that carries no anchor read (a data beat needs one 
 every two cycles), registers it in the next cycle, and forms the phase in the cycle after. The phase then
 waits for the phasor CORDIC, which iterates two micro-rotations a cycle: a start in cycle t gives the
 phasor in cycle t + 9, and the CORDIC takes its next start in cycle t + 8. The phasor and the group's
-noise log go into a queue of four entries, which the group's first subcarrier reads at e+8. A line word
-is read only when all of these hold:
+noise log go into a queue of four entries. The group's first subcarrier takes them from the queue at
+e+6, and forms the phasor sums for the rotation on the way. A line word is read only when all of these
+hold:
 
 - the queue has room for the group, counting the groups still on their way to it;
 - no anchor read is issued in the same cycle;
@@ -403,14 +411,13 @@ is read only when all of these hold:
 
 A group lasts at least 12g cycles (6g beats at one beat every two cycles), and the CORDIC needs 8 cycles
 a phasor, so it keeps up with the data at g = 1 with 4 cycles a group to spare. After ``grid_done`` the
-data beats are admitted once the first phasor is written, which now happens 9 cycles after its start
-instead of release 1.0's 16. The first group's subcarrier reads it 10 cycles later, as in release 1.0.
-The phasor of group k of that symbol is written 8 x k cycles after the first, while the group arrives at
-least 12g x k cycles after the first, so it is written at least 10 + (12g - 8) x k cycles ahead. In later
-symbols the line word of group k + 4 is read as group k leaves the queue, and its phasor is written about
-14 cycles later, 48g - 14 cycles ahead of its group. The nine locked runs were also simulated with a
-monitor on the queue, which is not kept in the repository, and every group found its phasor written in
-time:
+data beats are admitted once the first phasor is written, 9 cycles after its start (16 in release 1.0),
+and the first group takes it 8 cycles later. The phasor of group k of that symbol is written 8 x k cycles
+after the first, while the group arrives at least 12g x k cycles after the first, so it is written at
+least 8 + (12g - 8) x k cycles ahead. In later symbols the line word of group k + 4 is read as group k
+leaves the queue, and its phasor is written about 14 cycles later, 48g - 14 cycles ahead of its group.
+The nine locked runs were also simulated with a monitor on the queue, which is not kept in the
+repository, and every group found its phasor written in time:
 
 .. list-table::
    :header-rows: 1
@@ -420,12 +427,12 @@ time:
      - g = 2
      - release 1.0, g = 1
    * - group 0 of the first data symbol
-     - 10
-     - 10
+     - 8
+     - 8
      - 10
    * - groups 1, 2 and 3 of the first data symbol
-     - 14, 18, 22
-     - 26, 42, 58
+     - 12, 16, 20
+     - 24, 40, 56
      - 21, 32, 43
    * - every group of later symbols
      - 34
@@ -433,85 +440,76 @@ time:
      - 27
 
 Since the first phasor comes 7 cycles sooner, the grid is ready for data 7 cycles sooner after the last
-DMRS beat, and the workload takes 56 cycles less: bench_fit_latency_cycles 2,907 and bench_slot_cycles
-99,295 (``signoff run --only design,bench``). The CORDIC and the queue meet placed timing at SS with
-+46.2 ps and +222.9 ps of setup slack (``make place``). Both figures were taken with release 1.0's fit
-and its pipelined CORDICs under other names, because the fit does not yet use the iterating ones, so the
-block does not build from this step alone.
+DMRS beat, and the workload takes 56 cycles less: bench_fit_latency_cycles 2,907 against 2,914, and
+bench_slot_cycles 99,295 against 99,351 (``signoff run --only design,bench``). These figures and the
+placed timing below were taken with release 1.0's fit and its pipelined CORDICs under other names, since
+the fit does not yet use the iterating CORDICs and the block does not build without them.
 
-Lane products
-~~~~~~~~~~~~~
+Lane products and port sum
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each lane forms conj(H_p) y_p of its port from three products instead of four. With the 14-bit channel
-(HI, HQ) and the 12-bit sample (yI, yQ):
+(HI, HQ) and the 12-bit sample (yI, yQ) of port p:
 
-- c = yI (HI - HQ), from a 15-bit channel difference;
-- the real part is c + HQ (yI + yQ);
-- the imaginary part is c + HI (yQ - yI).
+- c_p = yI (HI - HQ), from a 15-bit channel difference;
+- the real part is c_p + HQ (yI + yQ);
+- the imaginary part is c_p + HI (yQ - yI).
 
-Every product and sum is exact in 27 bits, so the lane gives the same bits as the four-product form.
+The port sum adds the three kinds of product over the ports separately, so v = (vI, vQ) and the
+rotation's pre-sum vI + vQ come out of one stage:
 
-.. list-table::
-   :header-rows: 1
+- vI = C + SR and vQ = C + SI, with C the sum of the c_p, SR the sum of the HQ (yI + yQ) and SI the sum
+  of the HI (yQ - yI);
+- vI + vQ = 2C + SR + SI.
 
-   * - edge
-     - registers beside each lane
-   * - e+3
-     - HI, HQ, yI, and the sample sums yI + yQ and yQ - yI (13 bits each)
-   * - e+4
-     - HI - HQ, yI, and the whole products HI (yQ - yI) and HQ (yI + yQ)
-   * - e+5
-     - the whole product c, and the other two products again
-   * - e+6
-     - the real and imaginary parts
-
-The sample sums are formed in the interpolation stage, where the samples only pass a select. The
-channel difference takes the first lane stage instead, since the interpolation add before e+3 had only
-+53 ps of placed slack in release 1.0. The stages and the latency are those of release 1.0. Each product
-is whole in its stage, without release 1.0's byte halves and operand copies. After ``make place`` the
-worst equalizer path at SS is a lane's product c, with +42.9 ps of setup slack against the 25 ps that the
-kit update needs.
-
-Drift rotation
-~~~~~~~~~~~~~~
-
-The port sum v (29 bits a part) is rotated by the group's phasor R = (RI, RQ) with three products:
-
-- c = RI (vI + vQ), from the 30-bit sum vI + vQ;
-- the real part of v R is c - vQ (RI + RQ);
-- the imaginary part is c + vI (RQ - RI).
-
-The phasor sums RI + RQ and RQ - RI (17 bits) are formed once a group, as the phasor is taken from the
-queue. The sum vI + vQ is added from the two pair sums in the second port sum stage, beside vI and vQ.
-The rotation keeps bits 43 to 14 of v R, so each product is kept to 44 bits, and the result is the same
-as with four products.
+Every product is exact in 27 bits, every sum over the ports in 29 bits and vI + vQ in 30 bits, so the
+results are the same bits as release 1.0's four products and pair sums.
 
 .. list-table::
    :header-rows: 1
 
    * - edge
      - registers
-   * - e+8
+   * - e+3
+     - beside each lane: HI, HQ, yI, and the sample sums yI + yQ and yQ - yI (13 bits)
+   * - e+4
+     - in each lane: HI - HQ, yI, HQ (yI + yQ) and HI (yQ - yI)
+   * - e+5
+     - in each lane: c_p. Beside the lanes: SR and SI
+   * - e+6
      - vI, vQ and vI + vQ
-   * - e+9
-     - the three products, 44 bits each
-   * - e+10
-     - bits 43 to 14 of each part of v R (30 bits)
 
-Each product is whole in its stage, without release 1.0's byte halves and the copies of the port sum and
-of the phasor bytes. After ``make place`` the worst rotation path at SS (the phasor difference into its
-product) has +41.9 ps of setup slack, and the worst equalizer path +41.3 ps.
+The sample sums are formed in the interpolation stage, where the samples only pass a select. The
+channel difference takes the first lane stage instead, since the interpolation add before e+3 had only
++53 ps of placed slack in release 1.0.
+
+Drift rotation
+~~~~~~~~~~~~~~
+
+The port sum v is rotated by the group's phasor R = (RI, RQ) with three products:
+
+- c = RI (vI + vQ);
+- the real part of v R is c - vQ (RI + RQ);
+- the imaginary part is c + vI (RQ - RI).
+
+The phasor sums RI + RQ and RQ - RI (17 bits) are formed once a group, as the phasor is taken from the
+queue. The rotation keeps bits 43 to 14 of v R, so each product is kept to 44 bits at e+7, and the two
+parts of bits 43 to 14 (30 bits) are registered at e+8. The result is the same as with four products.
 
 Scaling
 ~~~~~~~
 
-Each part of the rotated sum (30 bits) is multiplied by 2,048 + mant into 42 bits at e+11, in one whole
-product instead of release 1.0's two parts and their copies, and shifted and saturated at e+12. The
-reciprocal code's fields are taken from the sideband pipeline at e+10, one stage earlier than in release
-1.0, so the sideband carries the code for one stage less. After ``make place`` the scaling product has
-+48.3 ps of setup slack at SS, the shift and saturation +174.7 ps, and the worst equalizer path +42.6 ps.
+Each part of the rotated sum is multiplied by 2,048 + mant into 42 bits at e+9, and shifted and
+saturated at e+10. The reciprocal code's fields leave the sideband pipeline at e+8, so the sideband
+carries the 16-bit code for five stages after the interpolation, and the shift field for two more.
 
-The equalizer's census (``make unit-census``) at each step of release 1.1:
+Equalizer area
+~~~~~~~~~~~~~~
+
+Release 1.1 took the equalizer's area down in the steps below. The cells and flip-flops are from
+``make unit-census`` and the slack is the worst setup slack of an equalizer path at SS after ``make
+place``, both at the step's commit. The nine locked runs pass at every step, with bench_eq_latency_cycles
+17.
 
 .. list-table::
    :header-rows: 1
@@ -519,27 +517,35 @@ The equalizer's census (``make unit-census``) at each step of release 1.1:
    * - step
      - cells
      - flip-flops
-     - estimate
+     - worst slack (ps)
    * - release 1.0
      - 26,690
      - 4,792
-     - 24,000
+     - +36.2
    * - lane products with three multipliers
      - 25,042
      - 4,308
-     - 24,000
+     - +42.9
    * - drift rotation with three multipliers
      - 23,682
      - 4,034
-     - 24,000
+     - +41.3
    * - scaling in one product
      - 22,609
      - 3,797
-     - 24,000
+     - +42.6
    * - iterating phasor CORDIC
      - 20,355
      - 3,084
-     - 24,000
+     - +42.8
+   * - port sum by kind of product
+     - 19,265
+     - 2,644
+     - +43.7
+
+The requirement estimates 24,000 cells for the equalizer at four lanes. The worst equalizer paths after
+the last step are the CORDIC's round counter into its micro-rotations (+43.7 ps), the port sum
+(+48.1 ps), the rotation products (+46.8 ps) and the scaling product (+54.3 ps).
 
 Clocks, resets and modes
 ------------------------

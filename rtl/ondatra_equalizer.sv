@@ -31,13 +31,14 @@ module ondatra_equalizer (
   localparam logic [7:0] LINE_BASE = 8'd198;
   localparam int QUEUE_DEPTH = 4;
 
-  // Stages after the transport registers carry one subcarrier each. Stage 0 interpolates, 1 to 3
-  // are the lanes, 4 and 5 sum the ports, 6 and 7 rotate, 8 scales, 9 shifts and saturates, 10
-  // holds the result, and 11 is the output.
+  // Stages after the transport registers carry one subcarrier each. Stage 0 interpolates, 1 and 2
+  // are the lanes and the first port sums, 3 ends the port sum, 4 and 5 rotate, 6 scales, 7 shifts
+  // and saturates, 8 to 10 hold the result, and 11 is the output.
   localparam int STAGES = 12;
-  localparam int POP_STAGE = 4;
-  localparam int SINR_STAGE = 6;
-  localparam int MANTISSA_STAGE = 7;
+  localparam int POP_STAGE = 2;
+  localparam int SINR_STAGE = 4;
+  localparam int MANTISSA_STAGE = 5;
+  localparam int SATURATE_STAGE = MANTISSA_STAGE + 2;
   localparam int OUTPUT_STAGE = STAGES - 1;
 
   typedef struct packed {
@@ -505,11 +506,12 @@ module ondatra_equalizer (
   );
 
   // multiply per port
-  logic [26:0] product_i [LANES];
-  logic [26:0] product_q [LANES];
+  logic [26:0] lane_common [LANES];
+  logic [26:0] lane_real_term [LANES];
+  logic [26:0] lane_imag_term [LANES];
   logic        lane_enable;
 
-  assign lane_enable = |stage_valid[2:0];
+  assign lane_enable = |stage_valid[1:0];
 
   for (genvar port = 0; port < LANES; port++) begin : g_lane
     logic signed [13:0] even_i;
@@ -564,8 +566,9 @@ module ondatra_equalizer (
       .sample_i          (sample_i),
       .sample_sum        (sample_sum),
       .sample_difference (sample_difference),
-      .product_i         (product_i[port]),
-      .product_q         (product_q[port])
+      .common            (lane_common[port]),
+      .real_term         (lane_real_term[port]),
+      .imag_term         (lane_imag_term[port])
     );
   end
 
@@ -619,21 +622,29 @@ module ondatra_equalizer (
     shift_pipe[MANTISSA_STAGE+1] <= shift_pipe[MANTISSA_STAGE];
   end
 
-  // Sum the ports, and pre-add the two parts for the rotation.
-  logic signed [27:0] pair_sum_i [2];
-  logic signed [27:0] pair_sum_q [2];
+  // Sum the ports. Each part of v is the sum of the common products and of one of the other
+  // terms, and vI + vQ takes both of those and the common products twice.
+  logic signed [28:0] real_term_sum;
+  logic signed [28:0] imag_term_sum;
   logic signed [28:0] combined_i;
   logic signed [28:0] combined_q;
   logic signed [29:0] combined_sum;
+  logic signed [28:0] common_sum;
 
   always_ff @(posedge pipeline_clk) begin
-    for (int half = 0; half < 2; half++) begin
-      pair_sum_i[half] <= 28'(signed'(product_i[2*half])) + 28'(signed'(product_i[2*half+1]));
-      pair_sum_q[half] <= 28'(signed'(product_q[2*half])) + 28'(signed'(product_q[2*half+1]));
-    end
-    combined_i   <= 29'(pair_sum_i[0]) + 29'(pair_sum_i[1]);
-    combined_q   <= 29'(pair_sum_q[0]) + 29'(pair_sum_q[1]);
-    combined_sum <= 30'(pair_sum_i[0]) + 30'(pair_sum_i[1]) + 30'(pair_sum_q[0]) + 30'(pair_sum_q[1]);
+    real_term_sum <= 29'(signed'(lane_real_term[0])) + 29'(signed'(lane_real_term[1]))
+                     + 29'(signed'(lane_real_term[2])) + 29'(signed'(lane_real_term[3]));
+    imag_term_sum <= 29'(signed'(lane_imag_term[0])) + 29'(signed'(lane_imag_term[1]))
+                     + 29'(signed'(lane_imag_term[2])) + 29'(signed'(lane_imag_term[3]));
+  end
+
+  assign common_sum = 29'(signed'(lane_common[0])) + 29'(signed'(lane_common[1]))
+                      + 29'(signed'(lane_common[2])) + 29'(signed'(lane_common[3]));
+
+  always_ff @(posedge pipeline_clk) begin
+    combined_i   <= common_sum + real_term_sum;
+    combined_q   <= common_sum + imag_term_sum;
+    combined_sum <= {common_sum, 1'b0} + 30'(real_term_sum) + 30'(imag_term_sum);
   end
 
   // Take the phasor at each group start, with its sums for the three products.
@@ -718,18 +729,18 @@ module ondatra_equalizer (
   end
 
   // shift and saturate, then hold for the fixed latency
-  logic [15:0] saturated_i;
-  logic [15:0] saturated_q;
-  logic [15:0] held_i;
-  logic [15:0] held_q;
+  logic [15:0] result_i [SATURATE_STAGE:OUTPUT_STAGE-1];
+  logic [15:0] result_q [SATURATE_STAGE:OUTPUT_STAGE-1];
 
   always_ff @(posedge pipeline_clk) begin
-    saturated_i <= scale(scaled_i, shift_pipe[MANTISSA_STAGE+1]);
-    saturated_q <= scale(scaled_q, shift_pipe[MANTISSA_STAGE+1]);
-    held_i      <= saturated_i;
-    held_q      <= saturated_q;
-    out_i       <= held_i;
-    out_q       <= held_q;
+    result_i[SATURATE_STAGE] <= scale(scaled_i, shift_pipe[MANTISSA_STAGE+1]);
+    result_q[SATURATE_STAGE] <= scale(scaled_q, shift_pipe[MANTISSA_STAGE+1]);
+    for (int stage = SATURATE_STAGE + 1; stage < OUTPUT_STAGE; stage++) begin
+      result_i[stage] <= result_i[stage-1];
+      result_q[stage] <= result_q[stage-1];
+    end
+    out_i <= result_i[OUTPUT_STAGE-1];
+    out_q <= result_q[OUTPUT_STAGE-1];
   end
 
   assign out_valid = stage_valid[OUTPUT_STAGE];

@@ -9,8 +9,9 @@ module ondatra_lane (
   input  logic [11:0] sample_i,
   input  logic [12:0] sample_sum,
   input  logic [12:0] sample_difference,
-  output logic [26:0] product_i,
-  output logic [26:0] product_q
+  output logic [26:0] common,
+  output logic [26:0] real_term,
+  output logic [26:0] imag_term
 );
 
   logic lane_clk;
@@ -36,8 +37,6 @@ module ondatra_lane (
   // pre-add the channel and multiply the sample sums
   logic signed [14:0] channel_difference;
   logic signed [11:0] sample_i_held;
-  logic signed [26:0] imag_term;
-  logic signed [26:0] real_term;
 
   always_ff @(posedge lane_clk) begin
     channel_difference <= 15'(channel_i_signed) - 15'(channel_q_signed);
@@ -47,20 +46,8 @@ module ondatra_lane (
   end
 
   // multiply the channel difference
-  logic signed [26:0] common;
-  logic signed [26:0] imag_term_held;
-  logic signed [26:0] real_term_held;
-
   always_ff @(posedge lane_clk) begin
-    common         <= channel_difference * sample_i_held;
-    imag_term_held <= imag_term;
-    real_term_held <= real_term;
-  end
-
-  // add the common term
-  always_ff @(posedge lane_clk) begin
-    product_i <= common + real_term_held;
-    product_q <= common + imag_term_held;
+    common <= channel_difference * sample_i_held;
   end
 
 endmodule
