@@ -373,11 +373,14 @@ clock edge e moves through these registers:
      - 1
      -
 
-The first subcarrier of the beat is transferred at edge e+16 and the second at e+17, so the latency is
-17 cycles. The arithmetic takes seven stages after the interpolation, and the result is held for the
-other four, because the demapper aligns to exactly 17 cycles and the 32-bit result is the narrowest
-point of the pipeline. The SINR is formed at e+7 from the reciprocal code and the group's noise log, and
-travels beside the data.
+The first subcarrier of the beat is transferred at edge e+16 and the second at e+17, so the latency is 17
+cycles. The first subcarrier of a beat is taken from the first transport register into the lane at e+3,
+since that register holds the beat until the next beat arrives there at e+3 at the earliest. The second
+transport register keeps only the second subcarrier (96 bits), which goes into the lane at e+4. The
+arithmetic takes seven stages after the interpolation, and the result is held for the other four, because
+the demapper aligns to exactly 17 cycles and the 32-bit result is the narrowest point of the pipeline.
+The SINR is formed at e+7 from the reciprocal code and the group's noise log, and travels beside the
+data.
 
 The pipeline never stalls. The egress FIFO holds 24 subcarriers. Ingress admits a data beat only if the
 subcarriers in the FIFO and in flight, together with the beat, will have left the FIFO by the time the beat
@@ -542,10 +545,14 @@ place``, both at the step's commit. The nine locked runs pass at every step, wit
      - 19,265
      - 2,644
      - +43.7
+   * - second transport register for the second subcarrier only
+     - 19,057
+     - 2,548
+     - +43.1
 
 The requirement estimates 24,000 cells for the equalizer at four lanes. The worst equalizer paths after
-the last step are the CORDIC's round counter into its micro-rotations (+43.7 ps), the port sum
-(+48.1 ps), the rotation products (+46.8 ps) and the scaling product (+54.3 ps).
+the last step are a lane's product c (+43.1 ps), the rotation products (+43.8 ps), the scaling product
+(+49.2 ps), the port sum (+65.6 ps) and the samples from the transport registers (+104.2 ps).
 
 Clocks, resets and modes
 ------------------------

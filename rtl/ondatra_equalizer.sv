@@ -374,12 +374,14 @@ module ondatra_equalizer (
   assign beat_in.sos         = eq_sos;
   assign beat_in.beam        = eq_beam;
 
-  // carry the beat east
+  // Carry the beat east. The first subcarrier leaves from the first register, which holds the beat
+  // until the next one arrives at e+3 at the earliest, so the second register keeps only the second
+  // subcarrier.
   logic [1:0]   transport_valid;
   logic         transport_first_clk;
   logic         transport_second_clk;
   logic [191:0] transport_first_re;
-  logic [191:0] transport_second_re;
+  logic [95:0]  transport_second_re;
   beat_t        transport_first_beat;
   beat_t        transport_second_beat;
 
@@ -411,7 +413,7 @@ module ondatra_equalizer (
   end
 
   always_ff @(posedge transport_second_clk) begin
-    transport_second_re   <= transport_first_re;
+    transport_second_re   <= transport_first_re[191:96];
     transport_second_beat <= transport_first_beat;
   end
 
@@ -545,8 +547,10 @@ module ondatra_equalizer (
     assign sum_i = 15'(addend_a_i) + 15'(addend_b_i);
     assign sum_q = 15'(addend_a_q) + 15'(addend_b_q);
 
-    assign select_i = signed'(transport_second_re[24*(4*sample_second[port]+port) +: 12]);
-    assign select_q = signed'(transport_second_re[24*(4*sample_second[port]+port)+12 +: 12]);
+    assign select_i = sample_second[port] ? signed'(transport_second_re[24*port +: 12])
+                                          : signed'(transport_first_re[24*port +: 12]);
+    assign select_q = sample_second[port] ? signed'(transport_second_re[24*port+12 +: 12])
+                                          : signed'(transport_first_re[24*port+12 +: 12]);
 
     // pre-add the samples
     always_ff @(posedge channel_clk) begin
