@@ -503,8 +503,8 @@ Scaling
 ~~~~~~~
 
 Each part of the rotated sum is multiplied by 2,048 + mant into 42 bits at e+9, and shifted and
-saturated at e+10. The reciprocal code's fields leave the sideband pipeline at e+8, so the sideband
-carries the 16-bit code for five stages after the interpolation, and the shift field for two more.
+saturated at e+10. The reciprocal code travels beside the data, and its mantissa is taken for the
+product at e+8 and its shift field for the shift at e+9.
 
 Equalizer area
 ~~~~~~~~~~~~~~
@@ -512,7 +512,8 @@ Equalizer area
 Release 1.1 took the equalizer's area down in the steps below. The cells and flip-flops are from
 ``make unit-census`` and the slack is the worst setup slack of an equalizer path at SS after ``make
 place``, both at the step's commit. The nine locked runs pass at every step, with bench_eq_latency_cycles
-17.
+17. From the iterating CORDIC on, every figure was taken with release 1.0's fit, as described under
+Phasor prefetch.
 
 .. list-table::
    :header-rows: 1
@@ -550,9 +551,15 @@ place``, both at the step's commit. The nine locked runs pass at every step, wit
      - 2,548
      - +43.1
 
-The requirement estimates 24,000 cells for the equalizer at four lanes. The worst equalizer paths after
-the last step are a lane's product c (+43.1 ps), the rotation products (+43.8 ps), the scaling product
-(+49.2 ps), the port sum (+65.6 ps) and the samples from the transport registers (+104.2 ps).
+The requirement estimates 24,000 cells for the equalizer at four lanes, and the last step leaves it 4,943
+cells below that. The worst equalizer paths after the last step are a lane's product c (+43.1 ps), the
+rotation products (+43.8 ps), the scaling product (+49.2 ps), the port sum (+65.6 ps) and the samples
+from the transport registers (+104.2 ps).
+
+At the last step, ``signoff run --only mutants,coverage`` catches 27 of 30 mutants (19 of 20 in the
+control logic) with 97.9% of lines and 97.5% of branches covered, and ``make equivalence`` proves the
+placed netlist equal to the RTL, both with release 1.0's fit. No surviving mutant changes the equalizer's
+logic.
 
 Clocks, resets and modes
 ------------------------
