@@ -348,18 +348,24 @@ clock edge e moves through these registers:
    * - interpolation
      - 1
      - e+3
-   * - complex product
-     - 3
-     - e+4 to e+6
+   * - lane products
+     - 2
+     - e+4, e+5
    * - port sum
+     - 1
+     - e+6
+   * - drift rotation
      - 2
      - e+7, e+8
-   * - drift rotation
-     - 3
-     - e+9 to e+11
-   * - scaling and SINR
-     - 3
-     - e+12 to e+14
+   * - scaling
+     - 1
+     - e+9
+   * - shift and saturation
+     - 1
+     - e+10
+   * - hold
+     - 4
+     - e+11 to e+14
    * - output register
      - 1
      - e+15
@@ -367,9 +373,14 @@ clock edge e moves through these registers:
      - 1
      -
 
-The first subcarrier of the beat is transferred at edge e+16 and the second at e+17, so the latency is
-17 cycles. The line words of the coming groups are read in the cycles that carry no anchor read (a data
-beat needs one anchor read per bank every two cycles), and their phasors are computed ahead of the group.
+The first subcarrier of the beat is transferred at edge e+16 and the second at e+17, so the latency is 17
+cycles. The first subcarrier of a beat is taken from the first transport register into the lane at e+3,
+since that register holds the beat until the next beat arrives there at e+3 at the earliest. The second
+transport register keeps only the second subcarrier (96 bits), which goes into the lane at e+4. The
+arithmetic takes seven stages after the interpolation, and the result is held for the other four, because
+the demapper aligns to exactly 17 cycles and the 32-bit result is the narrowest point of the pipeline.
+The SINR is formed at e+7 from the reciprocal code and the group's noise log, and travels beside the
+data.
 
 The pipeline never stalls. The egress FIFO holds 24 subcarriers. Ingress admits a data beat only if the
 subcarriers in the FIFO and in flight, together with the beat, will have left the FIFO by the time the beat
@@ -377,6 +388,178 @@ arrives while ``out_ready`` stays high. So the FIFO cannot overflow, every beat 
 after it was accepted unless ``out_ready`` falls during its flight, and a stall of s cycles delays
 admission by s cycles rather than by a whole pipeline drain. ``out_ready`` reaches neither the lanes nor
 ingress except through that count.
+
+Every multiplier of the equalizer is a whole product in one stage. Release 1.0 split each multiplier into
+byte parts and copied their operands after its first placement, which failed setup by up to 103 ps
+without timing repair (run place-1). The placement has repaired timing to a margin of 25 ps since then,
+and after ``make place`` every equalizer path of release 1.1 meets setup at SS with more than that margin
+(Equalizer area below gives the worst path of each step).
+
+Phasor prefetch
+~~~~~~~~~~~~~~~
+
+Every group of every data symbol needs its phasor R = ROT(wrap16(icpt_j + slope_j x d(l))) when its
+first subcarrier reaches the rotation. The phasors are computed ahead of the data. The prefetch reads the
+group's line word in a cycle that carries no anchor read (a data beat needs one anchor read per bank
+every two cycles), registers it in the next cycle, and forms the phase in the cycle after. The phase then
+waits for the phasor CORDIC, which iterates two micro-rotations a cycle: a start in cycle t gives the
+phasor in cycle t + 9, and the CORDIC takes its next start in cycle t + 8. The phasor and the group's
+noise log go into a queue of four entries. The group's first subcarrier takes them from the queue at
+e+6, and forms the phasor sums for the rotation on the way. A line word is read only when all of these
+hold:
+
+- the queue has room for the group, counting the groups still on their way to it;
+- no anchor read is issued in the same cycle;
+- no other line word or phase is on its way to the CORDIC, so a waiting phase is never overwritten.
+
+A group lasts at least 12g cycles (6g beats at one beat every two cycles), and the CORDIC needs 8 cycles
+a phasor, so it keeps up with the data at g = 1 with 4 cycles a group to spare. After ``grid_done`` the
+data beats are admitted once the first phasor is written, 9 cycles after its start (16 in release 1.0),
+and the first group takes it 8 cycles later. The phasor of group k of that symbol is written 8 x k cycles
+after the first, while the group arrives at least 12g x k cycles after the first, so it is written at
+least 8 + (12g - 8) x k cycles ahead. In later symbols the line word of group k + 4 is read as group k
+leaves the queue, and its phasor is written about 14 cycles later, 48g - 14 cycles ahead of its group.
+The nine locked runs were also simulated with a monitor on the queue, which is not kept in the
+repository, and every group found its phasor written in time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - fewest cycles from write to read, g = 1
+     - g = 2
+     - release 1.0, g = 1
+   * - group 0 of the first data symbol
+     - 8
+     - 8
+     - 10
+   * - groups 1, 2 and 3 of the first data symbol
+     - 12, 16, 20
+     - 24, 40, 56
+     - 21, 32, 43
+   * - every group of later symbols
+     - 34
+     - 82
+     - 27
+
+Since the first phasor comes 7 cycles sooner, the grid is ready for data 7 cycles sooner after the last
+DMRS beat, and the workload takes 56 cycles less: bench_fit_latency_cycles 2,907 against 2,914, and
+bench_slot_cycles 99,295 against 99,351 (``signoff run --only design,bench``). These figures and the
+placed timing below were taken with release 1.0's fit and its pipelined CORDICs under other names, since
+the fit does not yet use the iterating CORDICs and the block does not build without them.
+
+Lane products and port sum
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane forms conj(H_p) y_p of its port from three products instead of four. With the 14-bit channel
+(HI, HQ) and the 12-bit sample (yI, yQ) of port p:
+
+- c_p = yI (HI - HQ), from a 15-bit channel difference;
+- the real part is c_p + HQ (yI + yQ);
+- the imaginary part is c_p + HI (yQ - yI).
+
+The port sum adds the three kinds of product over the ports separately, so v = (vI, vQ) and the
+rotation's pre-sum vI + vQ come out of one stage:
+
+- vI = C + SR and vQ = C + SI, with C the sum of the c_p, SR the sum of the HQ (yI + yQ) and SI the sum
+  of the HI (yQ - yI);
+- vI + vQ = 2C + SR + SI.
+
+Every product is exact in 27 bits, every sum over the ports in 29 bits and vI + vQ in 30 bits, so the
+results are the same bits as release 1.0's four products and pair sums.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - registers
+   * - e+3
+     - beside each lane: HI, HQ, yI, and the sample sums yI + yQ and yQ - yI (13 bits)
+   * - e+4
+     - in each lane: HI - HQ, yI, HQ (yI + yQ) and HI (yQ - yI)
+   * - e+5
+     - in each lane: c_p. Beside the lanes: SR and SI
+   * - e+6
+     - vI, vQ and vI + vQ
+
+The sample sums are formed in the interpolation stage, where the samples only pass a select. The
+channel difference takes the first lane stage instead, since the interpolation add before e+3 had only
++53 ps of placed slack in release 1.0.
+
+Drift rotation
+~~~~~~~~~~~~~~
+
+The port sum v is rotated by the group's phasor R = (RI, RQ) with three products:
+
+- c = RI (vI + vQ);
+- the real part of v R is c - vQ (RI + RQ);
+- the imaginary part is c + vI (RQ - RI).
+
+The phasor sums RI + RQ and RQ - RI (17 bits) are formed once a group, as the phasor is taken from the
+queue. The rotation keeps bits 43 to 14 of v R, so each product is kept to 44 bits at e+7, and the two
+parts of bits 43 to 14 (30 bits) are registered at e+8. The result is the same as with four products.
+
+Scaling
+~~~~~~~
+
+Each part of the rotated sum is multiplied by 2,048 + mant into 42 bits at e+9, and shifted and
+saturated at e+10. The reciprocal code travels beside the data, and its mantissa is taken for the
+product at e+8 and its shift field for the shift at e+9.
+
+Equalizer area
+~~~~~~~~~~~~~~
+
+Release 1.1 took the equalizer's area down in the steps below. The cells and flip-flops are from
+``make unit-census`` and the slack is the worst setup slack of an equalizer path at SS after ``make
+place``, both at the step's commit. The nine locked runs pass at every step, with bench_eq_latency_cycles
+17. From the iterating CORDIC on, every figure was taken with release 1.0's fit, as described under
+Phasor prefetch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cells
+     - flip-flops
+     - worst slack (ps)
+   * - release 1.0
+     - 26,690
+     - 4,792
+     - +36.2
+   * - lane products with three multipliers
+     - 25,042
+     - 4,308
+     - +42.9
+   * - drift rotation with three multipliers
+     - 23,682
+     - 4,034
+     - +41.3
+   * - scaling in one product
+     - 22,609
+     - 3,797
+     - +42.6
+   * - iterating phasor CORDIC
+     - 20,355
+     - 3,084
+     - +42.8
+   * - port sum by kind of product
+     - 19,265
+     - 2,644
+     - +43.7
+   * - second transport register for the second subcarrier only
+     - 19,057
+     - 2,548
+     - +43.1
+
+The requirement estimates 24,000 cells for the equalizer at four lanes, and the last step leaves it 4,943
+cells below that. The worst equalizer paths after the last step are a lane's product c (+43.1 ps), the
+rotation products (+43.8 ps), the scaling product (+49.2 ps), the port sum (+65.6 ps) and the samples
+from the transport registers (+104.2 ps).
+
+At the last step, ``signoff run --only mutants,coverage`` catches 27 of 30 mutants (19 of 20 in the
+control logic) with 97.9% of lines and 97.5% of branches covered, and ``make equivalence`` proves the
+placed netlist equal to the RTL, both with release 1.0's fit. No surviving mutant changes the equalizer's
+logic.
 
 Clocks, resets and modes
 ------------------------

@@ -30,13 +30,15 @@ module ondatra_equalizer (
   localparam logic [8:0] LAST_BEAT = 9'(ondatra_pkg::BEATS_PER_SYMBOL - 1);
   localparam logic [7:0] LINE_BASE = 8'd198;
   localparam int QUEUE_DEPTH = 4;
-  localparam int CORDIC_LATENCY = 16;
 
-  // Stages after the transport registers carry one subcarrier each. Stage 0 interpolates, 1 to 3
-  // are the lanes, 4 and 5 sum the ports, 6 to 8 rotate, 9 and 10 scale, and 11 is the output.
+  // Stages after the transport registers carry one subcarrier each. Stage 0 interpolates, 1 and 2
+  // are the lanes and the first port sums, 3 ends the port sum, 4 and 5 rotate, 6 scales, 7 shifts
+  // and saturates, 8 to 10 hold the result, and 11 is the output.
   localparam int STAGES = 12;
-  localparam int POP_STAGE = 4;
-  localparam int SINR_STAGE = 6;
+  localparam int POP_STAGE = 2;
+  localparam int SINR_STAGE = 4;
+  localparam int MANTISSA_STAGE = 5;
+  localparam int SATURATE_STAGE = MANTISSA_STAGE + 2;
   localparam int OUTPUT_STAGE = STAGES - 1;
 
   typedef struct packed {
@@ -128,7 +130,8 @@ module ondatra_equalizer (
 
   assign symbol_end     = symbol_skip | (prefetch_issue & (prefetch_group == groups_last));
   assign symbol_advance = prefetch_active & symbol_end & (prefetch_symbol != 4'(SLOT_SYMBOLS - 1));
-  assign prefetch_issue = prefetch_active & !symbol_skip & (outstanding != 3'(QUEUE_DEPTH)) & !eq_valid;
+  assign prefetch_issue = prefetch_active & !symbol_skip & (outstanding != 3'(QUEUE_DEPTH)) & !eq_valid
+                          & !line_pending & !line_valid & !phase_valid;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -226,15 +229,18 @@ module ondatra_equalizer (
   end
 
   // compute the group phase
-  logic                      phase_valid;
-  logic                      phase_clk;
-  logic signed [20:0]        phase_offset;
-  logic [15:0]               phase;
-  logic [CORDIC_LATENCY-1:0] cordic_valid;
-  logic [15:0]               cordic_i;
-  logic [15:0]               cordic_q;
+  logic               phase_valid;
+  logic               phase_clk;
+  logic signed [20:0] phase_offset;
+  logic [15:0]        phase;
+  logic               rotate_start;
+  logic               rotate_ready;
+  logic [1:0]         rotate_count;
+  logic [15:0]        cordic_i;
+  logic [15:0]        cordic_q;
 
   assign phase_offset = line_slope * line_distance_held;
+  assign rotate_start = phase_valid & rotate_ready;
 
   ondatra_clock_gate u_clock_gate_phase (
     .clk       (clk),
@@ -247,24 +253,33 @@ module ondatra_equalizer (
     phase <= line_intercept + phase_offset[15:0];
   end
 
+  // The phase waits for the CORDIC. A line word is read only while no other one is on its way to
+  // the CORDIC, so the waiting phase is never overwritten.
   always_ff @(posedge clk) begin
     if (reset) begin
       phase_valid  <= 1'b0;
-      cordic_valid <= '0;
+      rotate_count <= '0;
     end else begin
-      phase_valid  <= line_valid;
-      cordic_valid <= {cordic_valid[CORDIC_LATENCY-2:0], phase_valid};
+      if (line_valid) begin
+        phase_valid <= 1'b1;
+      end else if (rotate_start) begin
+        phase_valid <= 1'b0;
+      end
+      rotate_count <= rotate_count + 2'(rotate_start) - 2'(phasor_write);
     end
   end
 
   ondatra_cordic_rotate u_cordic (
     .clk      (clk),
+    .reset    (reset),
+    .scan_en  (scan_en),
+    .start    (rotate_start),
     .phase    (phase),
+    .ready    (rotate_ready),
+    .done     (phasor_write),
     .phasor_i (cordic_i),
     .phasor_q (cordic_q)
   );
-
-  assign phasor_write = cordic_valid[CORDIC_LATENCY-1];
 
   // An entry takes its noise log when the line word arrives and its phasor when the CORDIC ends.
   logic [1:0] log_pointer;
@@ -359,12 +374,14 @@ module ondatra_equalizer (
   assign beat_in.sos         = eq_sos;
   assign beat_in.beam        = eq_beam;
 
-  // carry the beat east
+  // Carry the beat east. The first subcarrier leaves from the first register, which holds the beat
+  // until the next one arrives at e+3 at the earliest, so the second register keeps only the second
+  // subcarrier.
   logic [1:0]   transport_valid;
   logic         transport_first_clk;
   logic         transport_second_clk;
   logic [191:0] transport_first_re;
-  logic [191:0] transport_second_re;
+  logic [95:0]  transport_second_re;
   beat_t        transport_first_beat;
   beat_t        transport_second_beat;
 
@@ -396,7 +413,7 @@ module ondatra_equalizer (
   end
 
   always_ff @(posedge transport_second_clk) begin
-    transport_second_re   <= transport_first_re;
+    transport_second_re   <= transport_first_re[191:96];
     transport_second_beat <= transport_first_beat;
   end
 
@@ -439,14 +456,14 @@ module ondatra_equalizer (
     end
   end
 
-  // Select the pilots and the subcarrier one cycle ahead. Each lane and part has its own copy of
-  // the selects, and the last copy serves the reciprocal code.
+  // Select the pilots and the subcarrier one cycle ahead. Each lane has its own copy of the selects,
+  // with a pilot select per part, and the last pilot select serves the reciprocal code.
   logic               select_odd;
   logic               select_pair;
   logic               select_clk;
   logic [2*LANES:0]   addend_a_odd;
   logic [2*LANES:0]   addend_b_odd;
-  logic [2*LANES-1:0] sample_second;
+  logic [LANES-1:0]   sample_second;
 
   assign select_odd  = transport_valid[0] ? transport_first_beat.odd : transport_second_beat.odd;
   assign select_pair = transport_valid[0] ? transport_first_beat.pair_first : transport_second_beat.pair_second;
@@ -461,7 +478,7 @@ module ondatra_equalizer (
   always_ff @(posedge select_clk) begin
     addend_a_odd  <= {(2*LANES+1){!select_pair & select_odd}};
     addend_b_odd  <= {(2*LANES+1){select_pair | select_odd}};
-    sample_second <= {(2*LANES){!transport_valid[0]}};
+    sample_second <= {LANES{!transport_valid[0]}};
   end
 
   // interpolate the channel
@@ -491,11 +508,12 @@ module ondatra_equalizer (
   );
 
   // multiply per port
-  logic [26:0] product_i [LANES];
-  logic [26:0] product_q [LANES];
+  logic [26:0] lane_common [LANES];
+  logic [26:0] lane_real_term [LANES];
+  logic [26:0] lane_imag_term [LANES];
   logic        lane_enable;
 
-  assign lane_enable = |stage_valid[2:0];
+  assign lane_enable = |stage_valid[1:0];
 
   for (genvar port = 0; port < LANES; port++) begin : g_lane
     logic signed [13:0] even_i;
@@ -508,16 +526,13 @@ module ondatra_equalizer (
     logic signed [13:0] addend_b_q;
     logic signed [14:0] sum_i;
     logic signed [14:0] sum_q;
-    logic [11:0]        select_i;
-    logic [11:0]        select_q;
-    logic [13:0]        channel_i_high;
-    logic [13:0]        channel_q_high;
-    logic [13:0]        channel_i_low;
-    logic [13:0]        channel_q_low;
-    logic [11:0]        sample_i_real;
-    logic [11:0]        sample_q_real;
-    logic [11:0]        sample_i_imag;
-    logic [11:0]        sample_q_imag;
+    logic signed [11:0] select_i;
+    logic signed [11:0] select_q;
+    logic [13:0]        channel_i;
+    logic [13:0]        channel_q;
+    logic [11:0]        sample_i;
+    logic [12:0]        sample_sum;
+    logic [12:0]        sample_difference;
 
     assign even_i     = signed'(anchor_word[28*port +: 14]);
     assign even_q     = signed'(anchor_word[28*port+14 +: 14]);
@@ -532,35 +547,32 @@ module ondatra_equalizer (
     assign sum_i = 15'(addend_a_i) + 15'(addend_b_i);
     assign sum_q = 15'(addend_a_q) + 15'(addend_b_q);
 
-    assign select_i = transport_second_re[24*(4*sample_second[2*port]+port) +: 12];
-    assign select_q = transport_second_re[24*(4*sample_second[2*port+1]+port)+12 +: 12];
+    assign select_i = sample_second[port] ? signed'(transport_second_re[24*port +: 12])
+                                          : signed'(transport_first_re[24*port +: 12]);
+    assign select_q = sample_second[port] ? signed'(transport_second_re[24*port+12 +: 12])
+                                          : signed'(transport_first_re[24*port+12 +: 12]);
 
-    // copy the operands for the half products
+    // pre-add the samples
     always_ff @(posedge channel_clk) begin
-      channel_i_high <= sum_i[14:1];
-      channel_q_high <= sum_q[14:1];
-      channel_i_low  <= sum_i[14:1];
-      channel_q_low  <= sum_q[14:1];
-      sample_i_real  <= select_i;
-      sample_q_real  <= select_q;
-      sample_i_imag  <= select_i;
-      sample_q_imag  <= select_q;
+      channel_i         <= sum_i[14:1];
+      channel_q         <= sum_q[14:1];
+      sample_i          <= select_i;
+      sample_sum        <= 13'(select_i) + 13'(select_q);
+      sample_difference <= 13'(select_q) - 13'(select_i);
     end
 
     ondatra_lane u_lane (
-      .clk            (clk),
-      .scan_en        (scan_en),
-      .enable         (lane_enable),
-      .channel_i_high (channel_i_high),
-      .channel_q_high (channel_q_high),
-      .channel_i_low  (channel_i_low),
-      .channel_q_low  (channel_q_low),
-      .sample_i_real  (sample_i_real),
-      .sample_q_real  (sample_q_real),
-      .sample_i_imag  (sample_i_imag),
-      .sample_q_imag  (sample_q_imag),
-      .product_i      (product_i[port]),
-      .product_q      (product_q[port])
+      .clk               (clk),
+      .scan_en           (scan_en),
+      .enable            (lane_enable),
+      .channel_i         (channel_i),
+      .channel_q         (channel_q),
+      .sample_i          (sample_i),
+      .sample_sum        (sample_sum),
+      .sample_difference (sample_difference),
+      .common            (lane_common[port]),
+      .real_term         (lane_real_term[port]),
+      .imag_term         (lane_imag_term[port])
     );
   end
 
@@ -586,11 +598,9 @@ module ondatra_equalizer (
     .gated_clk (pipeline_clk)
   );
 
-  logic [15:0] code_pipe [1:OUTPUT_STAGE-4];
-  logic [4:0]  shift_pipe [OUTPUT_STAGE-3:OUTPUT_STAGE-2];
-  logic [4:0]  output_shift [2];
-  logic [4:0]  mantissa_high [2];
-  logic [5:0]  mantissa_low [2];
+  logic [15:0] code_pipe [1:MANTISSA_STAGE-1];
+  logic [10:0] mantissa;
+  logic [4:0]  shift_pipe [MANTISSA_STAGE:MANTISSA_STAGE+1];
   logic [3:0]  beam_pipe [1:OUTPUT_STAGE];
   logic        sos_pipe [1:OUTPUT_STAGE];
   logic        first_pipe [1:POP_STAGE];
@@ -605,54 +615,49 @@ module ondatra_equalizer (
       beam_pipe[stage] <= beam_pipe[stage-1];
       sos_pipe[stage]  <= sos_pipe[stage-1];
     end
-    for (int stage = 2; stage <= OUTPUT_STAGE - 4; stage++) begin
+    for (int stage = 2; stage < MANTISSA_STAGE; stage++) begin
       code_pipe[stage] <= code_pipe[stage-1];
     end
     for (int stage = 2; stage <= POP_STAGE; stage++) begin
       first_pipe[stage] <= first_pipe[stage-1];
     end
-    shift_pipe[OUTPUT_STAGE-3] <= code_pipe[OUTPUT_STAGE-4][15:11];
-    shift_pipe[OUTPUT_STAGE-2] <= shift_pipe[OUTPUT_STAGE-3];
+    mantissa                     <= code_pipe[MANTISSA_STAGE-1][10:0];
+    shift_pipe[MANTISSA_STAGE]   <= code_pipe[MANTISSA_STAGE-1][15:11];
+    shift_pipe[MANTISSA_STAGE+1] <= shift_pipe[MANTISSA_STAGE];
   end
 
-  // copy the scaling fields per part
-  always_ff @(posedge pipeline_clk) begin
-    for (int part = 0; part < 2; part++) begin
-      mantissa_high[part] <= code_pipe[OUTPUT_STAGE-4][10:6];
-      mantissa_low[part]  <= code_pipe[OUTPUT_STAGE-4][5:0];
-      output_shift[part]  <= shift_pipe[OUTPUT_STAGE-2];
-    end
-  end
-
-  // sum the ports, with a copy of the sum per phasor byte
-  logic signed [27:0] pair_sum_i [2];
-  logic signed [27:0] pair_sum_q [2];
-  logic signed [28:0] combined_i [2];
-  logic signed [28:0] combined_q [2];
+  // Sum the ports. Each part of v is the sum of the common products and of one of the other
+  // terms, and vI + vQ takes both of those and the common products twice.
+  logic signed [28:0] real_term_sum;
+  logic signed [28:0] imag_term_sum;
+  logic signed [28:0] combined_i;
+  logic signed [28:0] combined_q;
+  logic signed [29:0] combined_sum;
+  logic signed [28:0] common_sum;
 
   always_ff @(posedge pipeline_clk) begin
-    for (int half = 0; half < 2; half++) begin
-      pair_sum_i[half] <= 28'(signed'(product_i[2*half])) + 28'(signed'(product_i[2*half+1]));
-      pair_sum_q[half] <= 28'(signed'(product_q[2*half])) + 28'(signed'(product_q[2*half+1]));
-    end
-    for (int byte_index = 0; byte_index < 2; byte_index++) begin
-      combined_i[byte_index] <= 29'(pair_sum_i[0]) + 29'(pair_sum_i[1]);
-      combined_q[byte_index] <= 29'(pair_sum_q[0]) + 29'(pair_sum_q[1]);
-    end
+    real_term_sum <= 29'(signed'(lane_real_term[0])) + 29'(signed'(lane_real_term[1]))
+                     + 29'(signed'(lane_real_term[2])) + 29'(signed'(lane_real_term[3]));
+    imag_term_sum <= 29'(signed'(lane_imag_term[0])) + 29'(signed'(lane_imag_term[1]))
+                     + 29'(signed'(lane_imag_term[2])) + 29'(signed'(lane_imag_term[3]));
   end
 
-  // take the phasor at each group start, with a copy of each byte per product
-  logic        group_phasor_clk;
-  phasor_t     popped;
-  logic [7:0]  phasor_ii_high;
-  logic [7:0]  phasor_ii_low;
-  logic [7:0]  phasor_qq_high;
-  logic [7:0]  phasor_qq_low;
-  logic [7:0]  phasor_iq_high;
-  logic [7:0]  phasor_iq_low;
-  logic [7:0]  phasor_qi_high;
-  logic [7:0]  phasor_qi_low;
-  logic [6:0]  group_noise_log;
+  assign common_sum = 29'(signed'(lane_common[0])) + 29'(signed'(lane_common[1]))
+                      + 29'(signed'(lane_common[2])) + 29'(signed'(lane_common[3]));
+
+  always_ff @(posedge pipeline_clk) begin
+    combined_i   <= common_sum + real_term_sum;
+    combined_q   <= common_sum + imag_term_sum;
+    combined_sum <= {common_sum, 1'b0} + 30'(real_term_sum) + 30'(imag_term_sum);
+  end
+
+  // Take the phasor at each group start, with its sums for the three products.
+  logic               group_phasor_clk;
+  phasor_t            popped;
+  logic signed [15:0] phasor_i;
+  logic signed [16:0] phasor_difference;
+  logic signed [16:0] phasor_sum;
+  logic [6:0]         group_noise_log;
 
   assign phasor_pop = stage_valid[POP_STAGE] & first_pipe[POP_STAGE];
   assign popped     = queue[read_pointer];
@@ -665,36 +670,22 @@ module ondatra_equalizer (
   );
 
   always_ff @(posedge group_phasor_clk) begin
-    phasor_ii_high  <= popped.phasor_i[15:8];
-    phasor_ii_low   <= popped.phasor_i[7:0];
-    phasor_qq_high  <= popped.phasor_q[15:8];
-    phasor_qq_low   <= popped.phasor_q[7:0];
-    phasor_iq_high  <= popped.phasor_q[15:8];
-    phasor_iq_low   <= popped.phasor_q[7:0];
-    phasor_qi_high  <= popped.phasor_i[15:8];
-    phasor_qi_low   <= popped.phasor_i[7:0];
-    group_noise_log <= popped.noise_log;
+    phasor_i          <= signed'(popped.phasor_i);
+    phasor_difference <= 17'(signed'(popped.phasor_q)) - 17'(signed'(popped.phasor_i));
+    phasor_sum        <= 17'(signed'(popped.phasor_i)) + 17'(signed'(popped.phasor_q));
+    group_noise_log   <= popped.noise_log;
   end
 
-  // rotate in byte parts
-  logic signed [36:0] ii_high;
-  logic signed [36:0] ii_low;
-  logic signed [36:0] qq_high;
-  logic signed [36:0] qq_low;
-  logic signed [36:0] iq_high;
-  logic signed [36:0] iq_low;
-  logic signed [36:0] qi_high;
-  logic signed [36:0] qi_low;
+  // Rotate with three products: RI (vI + vQ), vI (RQ - RI) and vQ (RI + RQ). The result keeps bits
+  // 43 to 14 of v R, so the products are kept to 44 bits.
+  logic [43:0] common;
+  logic [43:0] imag_term;
+  logic [43:0] real_term;
 
   always_ff @(posedge pipeline_clk) begin
-    ii_high <= combined_i[1] * signed'(phasor_ii_high);
-    ii_low  <= combined_i[0] * signed'({1'b0, phasor_ii_low});
-    qq_high <= combined_q[1] * signed'(phasor_qq_high);
-    qq_low  <= combined_q[0] * signed'({1'b0, phasor_qq_low});
-    iq_high <= combined_i[1] * signed'(phasor_iq_high);
-    iq_low  <= combined_i[0] * signed'({1'b0, phasor_iq_low});
-    qi_high <= combined_q[1] * signed'(phasor_qi_high);
-    qi_low  <= combined_q[0] * signed'({1'b0, phasor_qi_low});
+    common    <= 44'(combined_sum * phasor_i);
+    imag_term <= 44'(combined_i * phasor_difference);
+    real_term <= 44'(combined_q * phasor_sum);
   end
 
   // estimate the SINR
@@ -718,64 +709,42 @@ module ondatra_equalizer (
     end
   end
 
-  // Drop the low byte of the low sums here, because the high sums have zeros below bit 8.
-  logic signed [37:0] rotated_i_high;
-  logic signed [29:0] rotated_i_low;
-  logic signed [37:0] rotated_q_high;
-  logic signed [29:0] rotated_q_low;
-  logic signed [37:0] rotated_i_low_full;
-  logic signed [37:0] rotated_q_low_full;
-  logic signed [38:0] rotated_i_sum;
-  logic signed [38:0] rotated_q_sum;
-  logic signed [29:0] rotated_i [2];
-  logic signed [29:0] rotated_q [2];
+  // take bits 43 to 14 of each part
+  logic [43:0]        rotated_i_full;
+  logic [43:0]        rotated_q_full;
+  logic signed [29:0] rotated_i;
+  logic signed [29:0] rotated_q;
 
-  assign rotated_i_low_full = 38'(ii_low) - 38'(qq_low);
-  assign rotated_q_low_full = 38'(iq_low) + 38'(qi_low);
+  assign rotated_i_full = common - real_term;
+  assign rotated_q_full = common + imag_term;
 
   always_ff @(posedge pipeline_clk) begin
-    rotated_i_high <= 38'(ii_high) - 38'(qq_high);
-    rotated_q_high <= 38'(iq_high) + 38'(qi_high);
-    rotated_i_low  <= rotated_i_low_full[37:8];
-    rotated_q_low  <= rotated_q_low_full[37:8];
+    rotated_i <= signed'(rotated_i_full[43:14]);
+    rotated_q <= signed'(rotated_q_full[43:14]);
   end
 
-  // join the byte parts, with a copy per scaling part
-  assign rotated_i_sum = 39'(rotated_i_high) + 39'(rotated_i_low);
-  assign rotated_q_sum = 39'(rotated_q_high) + 39'(rotated_q_low);
+  // scale by 2048 + mant
+  logic [41:0] scaled_i;
+  logic [41:0] scaled_q;
 
   always_ff @(posedge pipeline_clk) begin
-    for (int half = 0; half < 2; half++) begin
-      rotated_i[half] <= rotated_i_sum[35:6];
-      rotated_q[half] <= rotated_q_sum[35:6];
+    scaled_i <= rotated_i * signed'({2'b01, mantissa});
+    scaled_q <= rotated_q * signed'({2'b01, mantissa});
+  end
+
+  // shift and saturate, then hold for the fixed latency
+  logic [15:0] result_i [SATURATE_STAGE:OUTPUT_STAGE-1];
+  logic [15:0] result_q [SATURATE_STAGE:OUTPUT_STAGE-1];
+
+  always_ff @(posedge pipeline_clk) begin
+    result_i[SATURATE_STAGE] <= scale(scaled_i, shift_pipe[MANTISSA_STAGE+1]);
+    result_q[SATURATE_STAGE] <= scale(scaled_q, shift_pipe[MANTISSA_STAGE+1]);
+    for (int stage = SATURATE_STAGE + 1; stage < OUTPUT_STAGE; stage++) begin
+      result_i[stage] <= result_i[stage-1];
+      result_q[stage] <= result_q[stage-1];
     end
-  end
-
-  // scale by 2048 + mant in two parts
-  logic signed [35:0] scaled_i_high;
-  logic signed [35:0] scaled_i_low;
-  logic signed [35:0] scaled_q_high;
-  logic signed [35:0] scaled_q_low;
-  logic [41:0]        scaled_i;
-  logic [41:0]        scaled_q;
-
-  always_ff @(posedge pipeline_clk) begin
-    scaled_i_high <= rotated_i[1] * signed'({2'b01, mantissa_high[0]});
-    scaled_i_low  <= rotated_i[0] * signed'({1'b0, mantissa_low[0]});
-    scaled_q_high <= rotated_q[1] * signed'({2'b01, mantissa_high[1]});
-    scaled_q_low  <= rotated_q[0] * signed'({1'b0, mantissa_low[1]});
-  end
-
-  // join the scaling parts
-  always_ff @(posedge pipeline_clk) begin
-    scaled_i <= {scaled_i_high, 6'd0} + 42'(scaled_i_low);
-    scaled_q <= {scaled_q_high, 6'd0} + 42'(scaled_q_low);
-  end
-
-  // shift and saturate
-  always_ff @(posedge pipeline_clk) begin
-    out_i <= scale(scaled_i, output_shift[0]);
-    out_q <= scale(scaled_q, output_shift[1]);
+    out_i <= result_i[OUTPUT_STAGE-1];
+    out_q <= result_q[OUTPUT_STAGE-1];
   end
 
   assign out_valid = stage_valid[OUTPUT_STAGE];
@@ -784,6 +753,6 @@ module ondatra_equalizer (
   assign out_sos   = sos_pipe[OUTPUT_STAGE];
 
   assign eq_idle = !eq_valid & !(|transport_valid) & !subcarrier & !(|stage_valid) & !prefetch_active
-                   & !open_pending & !line_pending & !line_valid & !phase_valid & !(|cordic_valid);
+                   & !open_pending & !line_pending & !line_valid & !phase_valid & (rotate_count == '0);
 
 endmodule
