@@ -183,7 +183,7 @@ Data flow and rates
      - 1,584
    * - fit and grid
      - 396 pilots x (N - 1 + N) cycles on four complex multipliers, plus fill
-     - about 2,850 (bound 3,600)
+     - about 2,950 (bound 3,600)
    * - data
      - 10 x 396 beats at one beat every two cycles
      - 7,920
@@ -197,9 +197,10 @@ overlap is the equalizer draining beam b while beam b+1 loads, which is safe bec
 least 396 cycles and the equalizer drains in 17.
 
 The fit bound is met at its worst case, N = 4 and g = 1: the phase pass takes 3 cycles and the derotation
-pass 4 cycles for each of the 396 pilots (2,772 cycles), and the CORDIC latency of the first groups, the
-grid build's last group and the hand-over to ingress add about 100 cycles. The phase pass of later groups
-runs while the CORDIC works on earlier ones, so the multipliers wait only at the start.
+pass 4 cycles for each of the 396 pilots (2,772 cycles), and the chain of the first group, the grid
+build's last group and the hand-over to ingress add about 140 cycles. The phase pass of later groups runs
+while the CORDICs work on earlier ones, so the multipliers wait only at the start. The fit pipeline below
+gives the cycles of each step.
 
 Units
 -----
@@ -297,6 +298,27 @@ of the same RTL has about 650 cells fewer, since logic is then shared across uni
 Release 1.1 recovers area in the order of the overshoot: the fit (29,071 over), the grid build (7,071),
 the equalizer (2,690) and egress and control (1,032). Ingress and LS are within their estimate.
 
+The fit's census after each of its release 1.1 changes, from ``make unit-census``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fit
+     - cells
+     - flip-flops
+     - other cells
+     - area (um^2)
+   * - release 1.0
+     - 44,071
+     - 7,171
+     - 36,900
+     - 5,561.2
+   * - iterating CORDICs
+     - 37,765
+     - 5,500
+     - 32,265
+     - 4,592.1
+
 Memories
 --------
 
@@ -325,6 +347,74 @@ register and never read from the macro twice.
 The kit's simulation model ORs each write into the old word. The project's own model
 (``model/fakeram_256x128.sv``) overwrites and returns an unknown word after a cycle with chip enable low,
 and every simulation names it as the macro's model.
+
+Fit pipeline
+------------
+
+The fit has four complex multipliers, one for each port, and two iterating CORDICs, one for the phases
+(``ondatra_cordic_vector``) and one for the phasors (``ondatra_cordic_rotate``). A CORDIC takes two
+micro-rotations a cycle. An operation started in cycle t gives its result in cycle t + 9, held until the
+next result, and the next operation can start in cycle t + 8.
+
+The multipliers work on one group at a time, in two passes. The phase pass of a group reads the reference
+symbol and one other symbol of a pilot each cycle, and each other symbol's correlations are summed in their
+own accumulator. The derotation pass reads one symbol of a pilot each cycle, with the symbol's phasor. The
+phase pass has priority, and runs up to three groups ahead of the derotation pass, because the fit keeps
+the line and the phasors of three groups. Between the two passes a group goes through these steps:
+
+1. The group's sums are complete eight cycles after the last read of its phase pass. The vectoring CORDIC
+   takes them one every eight cycles, and each is normalized in the two cycles before its start.
+2. Each phase is unwrapped in the cycle in which it arrives, and its slope and intercept products are
+   summed in the next five cycles. The line is written six cycles after the group's last phase.
+3. The rotating CORDIC takes the N phases of each written line in turn, one every eight cycles. The
+   derotation pass of the group can start in the cycle after its last phasor is written.
+
+The accumulators also hold the sums while they wait for the vectoring CORDIC. A phase pass therefore
+starts only once every sum of the group before has been taken except the last, which is taken within
+seven cycles and so ahead of the first load of its accumulator, nine cycles after the pass starts. This
+holds back only the phase passes at the start of a beam, because later each phase pass follows a
+derotation pass.
+
+A beam of one symbol has no phase pass. Each group's line is written with the prior as its slope as soon
+as a slot is free, and the rotating CORDIC computes one phasor for it.
+
+.. list-table:: Fit cycles at N = 4
+   :header-rows: 1
+
+   * - step
+     - g = 1
+     - g = 2
+   * - phase pass of a group
+     - 18
+     - 36
+   * - vectoring, from the last read of the phase pass to the last phase
+     - 35
+     - 35
+   * - unwrap and line fit, from the last phase to the line
+     - 6
+     - 6
+   * - phasors, from the line to the last phasor
+     - 35
+     - 35
+   * - derotation pass of a group
+     - 24
+     - 48
+   * - one group, once the passes alternate
+     - 42
+     - 84
+   * - start of the first derotation pass
+     - 95
+     - 142
+   * - fit latency, bound 3,600 (release 1.0)
+     - 2,908 (2,874)
+     - 2,948 (2,914)
+
+The step cycles follow from the RTL and were checked against a trace of the testbench's ``shapes_b`` run
+(its first beam, N = 4, g = 1) and ``workload`` run (N = 4, g = 2). The fit latency is the testbench's,
+from the last DMRS beat until ingress takes data, in the same runs of ``signoff run --only design,bench``.
+At g = 2 the first derotation pass waits for the third phase pass, which the vectoring of the first two
+groups holds back. The workload's eight beams take 99,623 cycles against release 1.0's 99,351, eight times
+the 34 cycles that the fit adds to each beam.
 
 Equalizer pipeline
 ------------------

@@ -201,6 +201,11 @@ module ondatra_fit
   logic [6:0]        phase_group_next;
   logic [6:0]        derotate_group_next;
   logic [1:0]        derotate_slot_next;
+  logic              phase_flight;
+  logic              phase_clear;
+  logic              vector_pending;
+  logic [1:0]        vector_other;
+  logic              vector_landed;
   logic              start_phase;
   logic              start_derotate;
   logic              launch;
@@ -213,8 +218,11 @@ module ondatra_fit
   assign derotate_group_next = derotate_group + 7'((block == BLOCK_DEROTATE) && group_end);
   assign derotate_slot_next = ((block == BLOCK_DEROTATE) && group_end) ? next_slot(derotate_slot) : derotate_slot;
 
+  // A phase pass restarts the group sums, so it waits until the vectoring has taken all but the last sum
+  // of the group before. That sum is taken within seven cycles, ahead of its accumulator's first load.
+  assign phase_clear = !phase_flight && (!vector_pending || vector_other == other_count_last);
   assign start_phase = fit_active && block_free && multiple && phase_group_next <= group_last
-                       && phase_group_next < derotate_group_next + 7'(SLOTS);
+                       && phase_group_next < derotate_group_next + 7'(SLOTS) && phase_clear;
   assign start_derotate = fit_active && block_free && !start_phase && derotate_group_next <= group_last
                           && slot_ready[derotate_slot_next] && grid_ready && !grid_pending;
 
@@ -234,6 +242,7 @@ module ondatra_fit
       phase_pilot_number    <= '0;
       derotate_pilot_number <= '0;
       grid_pending          <= 1'b0;
+      phase_flight          <= 1'b0;
     end else begin
       phase_group    <= phase_group_next + 7'(launch);
       derotate_group <= derotate_group_next;
@@ -269,6 +278,12 @@ module ondatra_fit
         grid_pending <= 1'b1;
       end else if (anchor_first_seen) begin
         grid_pending <= 1'b0;
+      end
+
+      if (start_phase) begin
+        phase_flight <= 1'b1;
+      end else if (vector_landed) begin
+        phase_flight <= 1'b0;
       end
     end
   end
@@ -716,122 +731,108 @@ module ondatra_fit
       fit_active <= 1'b0;
     end
   end
-  // normalize the group correlation
-  logic               normalize_valid;
-  logic               normalize_last;
+
+  // take the group sums in turn, one every eight cycles
+  logic [2:0]         vector_wait;
+  logic               vector_prepare;
+  logic               vector_prepared;
+  logic               vector_in_valid;
   logic signed [28:0] normalize_i;
   logic signed [28:0] normalize_q;
   logic [3:0]         normalize_shift;
   logic [3:0]         shift_needed;
-  logic               vector_in_valid;
-  logic               vector_in_last;
   logic [16:0]        vector_x;
   logic [16:0]        vector_y;
 
+  assign vector_landed = tag_valid[9] && !tag[9].derotate && tag[9].group_last && tag[9].other == 2'd0;
+  assign vector_prepare = (vector_landed || vector_pending) && vector_wait == 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (reset || start_delay[0]) begin
+      vector_pending  <= 1'b0;
+      vector_other    <= '0;
+      vector_wait     <= '0;
+      vector_prepared <= 1'b0;
+      vector_in_valid <= 1'b0;
+    end else begin
+      vector_prepared <= vector_prepare;
+      vector_in_valid <= vector_prepared;
+      if (vector_prepare) begin
+        vector_wait <= 3'd7;
+      end else if (vector_wait != 3'd0) begin
+        vector_wait <= vector_wait - 3'd1;
+      end
+      if (vector_prepare && vector_other == other_count_last) begin
+        vector_pending <= 1'b0;
+        vector_other   <= '0;
+      end else begin
+        if (vector_landed) begin
+          vector_pending <= 1'b1;
+        end
+        if (vector_prepare) begin
+          vector_other <= vector_other + 2'd1;
+        end
+      end
+    end
+  end
+
+  // normalize the group correlation
   always_comb begin
     shift_needed = 4'd12;
     for (int s = 12; s >= 0; s--) begin
-      if ((group_i[tag[9].other] >>> s) >= -29'sd65536 && (group_i[tag[9].other] >>> s) <= 29'sd65535
-          && (group_q[tag[9].other] >>> s) >= -29'sd65536 && (group_q[tag[9].other] >>> s) <= 29'sd65535) begin
+      if ((group_i[vector_other] >>> s) >= -29'sd65536 && (group_i[vector_other] >>> s) <= 29'sd65535
+          && (group_q[vector_other] >>> s) >= -29'sd65536 && (group_q[vector_other] >>> s) <= 29'sd65535) begin
         shift_needed = 4'(s);
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      normalize_valid <= 1'b0;
-      vector_in_valid <= 1'b0;
-    end else begin
-      normalize_valid <= tag_valid[9] && !tag[9].derotate && tag[9].group_last;
-      vector_in_valid <= normalize_valid;
-    end
-  end
-
   always_ff @(posedge gated_clk) begin
-    normalize_last  <= tag[9].other == other_count_last;
-    normalize_i     <= group_i[tag[9].other];
-    normalize_q     <= group_q[tag[9].other];
+    normalize_i     <= group_i[vector_other];
+    normalize_q     <= group_q[vector_other];
     normalize_shift <= shift_needed;
-    vector_in_last  <= normalize_last;
     vector_x        <= 17'(normalize_i >>> normalize_shift);
     vector_y        <= 17'(normalize_q >>> normalize_shift);
   end
 
   // phase of the correlation
+  logic        vector_done;
   logic [15:0] vector_phase;
-  logic [15:0] vector_valid_delay;
-  logic [15:0] vector_last_delay;
 
   ondatra_cordic_vector u_vector (
-    .clk   (gated_clk),
-    .x     (vector_x),
-    .y     (vector_y),
-    .phase (vector_phase)
+    .clk     (clk),
+    .reset   (reset),
+    .scan_en (scan_en),
+    .start   (vector_in_valid),
+    .x       (vector_x),
+    .y       (vector_y),
+    .ready   (),
+    .done    (vector_done),
+    .phase   (vector_phase)
   );
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      vector_valid_delay <= '0;
-    end else begin
-      vector_valid_delay <= {vector_valid_delay[14:0], vector_in_valid};
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    vector_last_delay <= {vector_last_delay[14:0], vector_in_last};
-  end
 
   // unwrap against the prior
   logic [1:0]         unwrap_other;
-  logic               unwrap_valid;
   logic [1:0]         unwrap_symbol;
   logic signed [20:0] expected;
-  logic [15:0]        measured;
-  logic signed [21:0] unwrapped [3];
-  logic               fit_go;
 
   assign unwrap_symbol = (unwrap_other >= reference) ? unwrap_other + 2'd1 : unwrap_other;
 
   always_ff @(posedge clk) begin
     if (reset || start_delay[0]) begin
       unwrap_other <= '0;
-      unwrap_valid <= 1'b0;
-    end else begin
-      unwrap_valid <= vector_valid_delay[15];
-      if (vector_valid_delay[15]) begin
-        unwrap_other <= vector_last_delay[15] ? 2'd0 : unwrap_other + 2'd1;
-      end
+    end else if (vector_done) begin
+      unwrap_other <= (unwrap_other == other_count_last) ? 2'd0 : unwrap_other + 2'd1;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    expected    <= 21'(prior * distance[unwrap_symbol]);
-    measured    <= vector_phase;
+    expected <= 21'(prior * distance[unwrap_symbol]);
   end
 
-  logic [1:0] unwrap_index;
-
-  always_ff @(posedge gated_clk) begin
-    if (vector_valid_delay[15]) begin
-      unwrap_index <= unwrap_other;
-    end
-  end
-
-  for (genvar o = 0; o < 3; o++) begin : g_unwrap
-    always_ff @(posedge gated_clk) begin
-      if (unwrap_valid && unwrap_index == 2'(o)) begin
-        unwrapped[o] <= 22'(expected) + 22'(signed'(16'(measured - expected[15:0])));
-      end
-    end
-  end
-
-  assign fit_go = unwrap_valid && unwrap_index == 2'd0;
-
-  // line fit
+  // line fit, two weighted products for each phase
   logic               fit_busy;
-  logic [2:0]         fit_step;
-  logic [2:0]         fit_step_last;
+  logic               fit_step;
   logic [1:0]         fit_other;
   logic [1:0]         fit_symbol;
   logic signed [15:0] weight;
@@ -847,37 +848,39 @@ module ondatra_fit
   logic signed [39:0] slope_sum;
   logic signed [39:0] intercept_sum;
   logic               line_ready;
-  logic signed [15:0] line_slope;
-  logic [15:0]        line_intercept;
 
-  assign fit_step_last = 3'({other_count_last, 1'b1});
-  assign fit_other = fit_step[2:1];
   assign fit_symbol = (fit_other >= reference) ? fit_other + 2'd1 : fit_other;
-  assign weight = fit_step[0] ? active_config.icpt_weight[16*fit_symbol +: 16]
-                              : active_config.slope_weight[16*fit_symbol +: 16];
+  assign weight = fit_step ? active_config.icpt_weight[16*fit_symbol +: 16]
+                           : active_config.slope_weight[16*fit_symbol +: 16];
 
   always_ff @(posedge clk) begin
     if (reset || start_delay[0]) begin
       fit_busy <= 1'b0;
-      fit_step <= '0;
-    end else if (fit_go) begin
+      fit_step <= 1'b0;
+    end else if (vector_done) begin
       fit_busy <= 1'b1;
-      fit_step <= '0;
+      fit_step <= 1'b0;
     end else if (fit_busy) begin
-      fit_busy <= fit_step != fit_step_last;
-      fit_step <= fit_step + 3'd1;
+      fit_busy <= !fit_step;
+      fit_step <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (vector_done) begin
+      fit_other <= unwrap_other;
+      fit_phase <= 22'(expected) + 22'(signed'(16'(vector_phase - expected[15:0])));
     end
   end
 
   // Register the weight before the multiplier, because the configuration sits in another unit.
   always_ff @(posedge gated_clk) begin
     fit_weight          <= weight;
-    fit_phase           <= unwrapped[fit_other];
     weighted_low        <= 31'(fit_phase * signed'({1'b0, fit_weight[7:0]}));
     weighted_high       <= 30'(fit_phase * signed'(fit_weight[15:8]));
     weighted            <= (38'(weighted_high) <<< 8) + 38'(weighted_low);
-    weighted_intercept  <= {weighted_intercept[1:0], fit_step[0]};
-    weighted_first      <= {weighted_first[1:0], fit_step[2:1] == 2'd0};
+    weighted_intercept  <= {weighted_intercept[1:0], fit_step};
+    weighted_first      <= {weighted_first[1:0], fit_other == 2'd0};
     if (weighted_valid[2] && weighted_intercept[2]) begin
       intercept_sum <= weighted_first[2] ? 40'(weighted) : intercept_sum + 40'(weighted);
     end
@@ -892,7 +895,7 @@ module ondatra_fit
       weighted_last  <= '0;
     end else begin
       weighted_valid <= {weighted_valid[1:0], fit_busy};
-      weighted_last  <= {weighted_last[1:0], fit_busy && fit_step == fit_step_last};
+      weighted_last  <= {weighted_last[1:0], fit_busy && fit_step && fit_other == other_count_last};
     end
   end
 
@@ -931,54 +934,7 @@ module ondatra_fit
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (line_write) begin
-      line_slope     <= slope_next;
-      line_intercept <= intercept_next;
-    end
-  end
-
-  // phasors of the group
-  logic              rotate_busy;
-  logic [1:0]        rotate_symbol;
-  logic              rotate_step_valid;
-  logic              rotate_step_last;
-  logic [15:0]       rotate_offset;
-  logic [15:0]       rotate_base;
-  logic [15:0]       rotate_angle;
-  logic              rotate_in_valid;
-  logic              rotate_in_last;
-  logic [15:0]       rotate_valid_delay;
-  logic [15:0]       rotate_last_delay;
-  logic [15:0]       phasor_i;
-  logic [15:0]       phasor_q;
-  logic [1:0]        rotate_slot;
-  logic [1:0]        rotate_out_symbol;
-
   assign line_write = launch || line_ready;
-
-  always_ff @(posedge clk) begin
-    if (reset || start_delay[0]) begin
-      line_slot       <= '0;
-      rotate_busy       <= 1'b0;
-      rotate_symbol     <= '0;
-      rotate_step_valid <= 1'b0;
-      rotate_in_valid   <= 1'b0;
-    end else begin
-      if (line_write) begin
-        line_slot <= next_slot(line_slot);
-      end
-      rotate_step_valid <= rotate_busy;
-      rotate_in_valid   <= rotate_step_valid;
-      if (line_write) begin
-        rotate_busy   <= 1'b1;
-        rotate_symbol <= '0;
-      end else if (rotate_busy) begin
-        rotate_busy   <= rotate_symbol != symbol_last;
-        rotate_symbol <= rotate_symbol + 2'd1;
-      end
-    end
-  end
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_line
     logic        line_clk;
@@ -998,33 +954,74 @@ module ondatra_fit
     assign line_store[s] = line_entry;
   end
 
-  // phase of each symbol
-  always_ff @(posedge gated_clk) begin
-    rotate_offset    <= 16'(line_slope * distance[rotate_symbol]);
-    rotate_base      <= line_intercept;
-    rotate_step_last <= rotate_symbol == symbol_last;
-    rotate_angle     <= rotate_base + rotate_offset;
-    rotate_in_last   <= rotate_step_last;
-  end
+  // phasors of the lines in turn, one every eight cycles
+  logic [SLOTS-1:0]   line_waiting;
+  logic [1:0]         rotate_line;
+  logic [1:0]         rotate_symbol;
+  logic [2:0]         rotate_wait;
+  logic               rotate_prepare;
+  logic               rotate_in_valid;
+  logic signed [15:0] rotate_slope;
+  logic [15:0]        rotate_angle;
 
-  ondatra_cordic_rotate u_rotate (
-    .clk      (gated_clk),
-    .phase    (rotate_angle),
-    .phasor_i (phasor_i),
-    .phasor_q (phasor_q)
-  );
+  assign rotate_prepare = line_waiting[rotate_line] && rotate_wait == 3'd0;
+  assign rotate_slope = signed'(line_store[rotate_line][15:0]);
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      rotate_valid_delay <= '0;
+    if (reset || start_delay[0]) begin
+      line_slot       <= '0;
+      line_waiting    <= '0;
+      rotate_line     <= '0;
+      rotate_symbol   <= '0;
+      rotate_wait     <= '0;
+      rotate_in_valid <= 1'b0;
     end else begin
-      rotate_valid_delay <= {rotate_valid_delay[14:0], rotate_in_valid};
+      rotate_in_valid <= rotate_prepare;
+      if (line_write) begin
+        line_slot <= next_slot(line_slot);
+      end
+      if (rotate_prepare) begin
+        rotate_wait <= 3'd7;
+      end else if (rotate_wait != 3'd0) begin
+        rotate_wait <= rotate_wait - 3'd1;
+      end
+      if (rotate_prepare) begin
+        rotate_symbol <= (rotate_symbol == symbol_last) ? 2'd0 : rotate_symbol + 2'd1;
+        if (rotate_symbol == symbol_last) begin
+          rotate_line <= next_slot(rotate_line);
+        end
+      end
+      for (int s = 0; s < SLOTS; s++) begin
+        if (line_write && line_slot == 2'(s)) begin
+          line_waiting[s] <= 1'b1;
+        end else if (rotate_prepare && rotate_symbol == symbol_last && rotate_line == 2'(s)) begin
+          line_waiting[s] <= 1'b0;
+        end
+      end
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    rotate_last_delay <= {rotate_last_delay[14:0], rotate_in_last};
+    rotate_angle <= line_store[rotate_line][31:16] + 16'(rotate_slope * distance[rotate_symbol]);
   end
+
+  logic        rotate_done;
+  logic [15:0] phasor_i;
+  logic [15:0] phasor_q;
+  logic [1:0]  rotate_slot;
+  logic [1:0]  rotate_out_symbol;
+
+  ondatra_cordic_rotate u_rotate (
+    .clk      (clk),
+    .reset    (reset),
+    .scan_en  (scan_en),
+    .start    (rotate_in_valid),
+    .phase    (rotate_angle),
+    .ready    (),
+    .done     (rotate_done),
+    .phasor_i (phasor_i),
+    .phasor_q (phasor_q)
+  );
 
   always_ff @(posedge clk) begin
     if (reset || start_delay[0]) begin
@@ -1032,16 +1029,16 @@ module ondatra_fit
       rotate_out_symbol <= '0;
       slot_ready        <= '0;
     end else begin
-      if (rotate_valid_delay[15]) begin
-        rotate_out_symbol <= rotate_last_delay[15] ? 2'd0 : rotate_out_symbol + 2'd1;
-        if (rotate_last_delay[15]) begin
+      if (rotate_done) begin
+        rotate_out_symbol <= (rotate_out_symbol == symbol_last) ? 2'd0 : rotate_out_symbol + 2'd1;
+        if (rotate_out_symbol == symbol_last) begin
           rotate_slot <= next_slot(rotate_slot);
         end
       end
       for (int s = 0; s < SLOTS; s++) begin
         if (start_derotate && derotate_slot_next == 2'(s)) begin
           slot_ready[s] <= 1'b0;
-        end else if (rotate_valid_delay[15] && rotate_last_delay[15] && rotate_slot == 2'(s)) begin
+        end else if (rotate_done && rotate_out_symbol == symbol_last && rotate_slot == 2'(s)) begin
           slot_ready[s] <= 1'b1;
         end
       end
@@ -1055,7 +1052,7 @@ module ondatra_fit
 
       ondatra_clock_gate u_clock_gate_phasor (
         .clk       (clk),
-        .enable    (rotate_valid_delay[15] && rotate_slot == 2'(s) && rotate_out_symbol == 2'(k)),
+        .enable    (rotate_done && rotate_slot == 2'(s) && rotate_out_symbol == 2'(k)),
         .scan_en   (scan_en),
         .gated_clk (phasor_clk)
       );
