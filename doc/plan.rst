@@ -318,6 +318,11 @@ The fit's census after each of its release 1.1 changes, from ``make unit-census`
      - 5,500
      - 32,265
      - 4,592.1
+   * - three real products for each complex product
+     - 36,248
+     - 5,184
+     - 31,064
+     - 4,375.6
 
 Memories
 --------
@@ -374,6 +379,14 @@ starts only once every sum of the group before has been taken except the last, w
 seven cycles and so ahead of the first load of its accumulator, nine cycles after the pass starts. This
 holds back only the phase passes at the start of a beam, because later each phase pass follows a
 derotation pass.
+
+Each complex multiplier forms the product of the symbol X = a + jb and the other operand Y = c + jd with
+three real products, a (c + d), d (a + b) and c (b - a). The real part of X Y is the first less the second,
+and the imaginary part the first plus the third. The phase pass takes the conjugate of the reference
+symbol, so its first product is a (c - d) and the second is added. The sums and differences are 17 bits
+wide, so the products are exact. The operands are registered beside the multipliers, the products are
+registered split at bit 8 of their second operand, and the real and imaginary parts are registered before
+they are summed, so the pipeline keeps the depth of release 1.0.
 
 A beam of one symbol has no phase pass. Each group's line is written with the prior as its slope as soon
 as a slot is free, and the rotating CORDIC computes one phasor for it.

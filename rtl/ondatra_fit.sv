@@ -415,64 +415,59 @@ module ondatra_fit
     logic signed [15:0] a;
     logic signed [15:0] b;
     logic signed [15:0] c;
-    logic signed [16:0] d;
+    logic signed [15:0] d;
     logic               derotating;
-    logic signed [15:0] left [4];
-    logic signed [15:0] right_c [2];
-    logic signed [16:0] right_d [2];
-    logic signed [16:0] right [4];
+    logic               subtract;
+    logic               subtract_next;
+    logic signed [15:0] left [3];
+    logic signed [16:0] right [3];
     logic signed [15:0] root [2];
-    logic signed [24:0] low [4];
-    logic signed [24:0] high [4];
-    logic signed [33:0] full [4];
+    logic signed [24:0] low [3];
+    logic signed [24:0] high [3];
+    logic signed [32:0] full [3];
 
     assign a = operand_symbol[p][15:0];
     assign b = operand_symbol[p][31:16];
     assign c = operand_other[p][15:0];
-    assign d = 17'(signed'(operand_other[p][31:16]));
+    assign d = operand_other[p][31:16];
 
     always_ff @(posedge gated_clk) begin
       derotating <= phasor_select[p];
     end
 
-    // Each of the four real products and the two squares gets its own copy of its operands, so that
-    // one register drives one multiplier. The sign of d is applied here, because the phase pass takes
-    // the conjugate of the reference symbol.
+    // The three products are a (c + d), d (a + b) and c (b - a), so that the real part is the first less
+    // the second and the imaginary part the first plus the third. The phase pass takes the conjugate of the
+    // reference symbol, so it uses c - d in the first product and adds the second.
     always_ff @(posedge gated_clk) begin
-      left[0]    <= a;
-      right_c[0] <= c;
-      left[1]    <= b;
-      right_d[0] <= derotating ? -d : d;
-      left[2]    <= b;
-      right_c[1] <= c;
-      left[3]    <= a;
-      right_d[1] <= derotating ? d : -d;
-      root[0]    <= a;
-      root[1]    <= b;
+      left[0]  <= a;
+      right[0] <= derotating ? 17'(c) + 17'(d) : 17'(c) - 17'(d);
+      left[1]  <= d;
+      right[1] <= 17'(a) + 17'(b);
+      left[2]  <= c;
+      right[2] <= 17'(b) - 17'(a);
+      root[0]  <= a;
+      root[1]  <= b;
+      subtract <= derotating;
     end
-
-    assign right[0] = 17'(right_c[0]);
-    assign right[1] = right_d[0];
-    assign right[2] = 17'(right_c[1]);
-    assign right[3] = right_d[1];
 
     // split each product at the middle of the second operand
     always_ff @(posedge gated_clk) begin
-      for (int j = 0; j < 4; j++) begin
+      for (int j = 0; j < 3; j++) begin
         low[j]  <= 25'(left[j] * signed'({1'b0, right[j][7:0]}));
         high[j] <= 25'(left[j] * signed'(right[j][16:8]));
       end
-      square_i[p] <= 31'(root[0] * root[0]);
-      square_q[p] <= 31'(root[1] * root[1]);
+      square_i[p]   <= 31'(root[0] * root[0]);
+      square_q[p]   <= 31'(root[1] * root[1]);
+      subtract_next <= subtract;
     end
 
-    for (genvar j = 0; j < 4; j++) begin : g_full
-      assign full[j] = (34'(high[j]) <<< 8) + 34'(low[j]);
+    for (genvar j = 0; j < 3; j++) begin : g_full
+      assign full[j] = (33'(high[j]) <<< 8) + 33'(low[j]);
     end
 
     always_ff @(posedge gated_clk) begin
-      product_i[p]  <= full[0] + full[1];
-      product_q[p]  <= full[2] + full[3];
+      product_i[p]  <= subtract_next ? 34'(full[0]) - 34'(full[1]) : 34'(full[0]) + 34'(full[1]);
+      product_q[p]  <= 34'(full[0]) + 34'(full[2]);
       port_power[p] <= 32'(square_i[p]) + 32'(square_q[p]);
     end
   end
