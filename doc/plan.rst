@@ -323,6 +323,11 @@ The fit's census after each of its release 1.1 changes, from ``make unit-census`
      - 5,184
      - 31,064
      - 4,375.6
+   * - products in one cycle, operands registered once
+     - 33,726
+     - 4,851
+     - 28,875
+     - 4,088.3
 
 Memories
 --------
@@ -370,7 +375,7 @@ the line and the phasors of three groups. Between the two passes a group goes th
 1. The group's sums are complete eight cycles after the last read of its phase pass. The vectoring CORDIC
    takes them one every eight cycles, and each is normalized in the two cycles before its start.
 2. Each phase is unwrapped in the cycle in which it arrives, and its slope and intercept products are
-   summed in the next five cycles. The line is written six cycles after the group's last phase.
+   summed in the next four cycles. The line is written five cycles after the group's last phase.
 3. The rotating CORDIC takes the N phases of each written line in turn, one every eight cycles. The
    derotation pass of the group can start in the cycle after its last phasor is written.
 
@@ -384,9 +389,12 @@ Each complex multiplier forms the product of the symbol X = a + jb and the other
 three real products, a (c + d), d (a + b) and c (b - a). The real part of X Y is the first less the second,
 and the imaginary part the first plus the third. The phase pass takes the conjugate of the reference
 symbol, so its first product is a (c - d) and the second is added. The sums and differences are 17 bits
-wide, so the products are exact. The operands are registered beside the multipliers, the products are
-registered split at bit 8 of their second operand, and the real and imaginary parts are registered before
-they are summed, so the pipeline keeps the depth of release 1.0.
+wide, so the products are exact. The operands and sums are registered beside the multipliers, each
+product is formed in one cycle, and the real and imaginary parts are registered before they are summed,
+so the pipeline keeps the depth of release 1.0. Release 1.0 split each product at bit 8 of its second
+operand and gave each multiplier its own copy of its operands. Neither is needed any more: ``make place``
+of the smaller fit gives a worst setup slack of +41.3 ps at SS, and +43.0 ps on the fit's own paths,
+against the 25 ps that the kit update needs (with the equalizer still on release 1.0's rotating CORDIC).
 
 A beam of one symbol has no phase pass. Each group's line is written with the prior as its slope as soon
 as a slot is free, and the rotating CORDIC computes one phasor for it.
@@ -404,8 +412,8 @@ as a slot is free, and the rotating CORDIC computes one phasor for it.
      - 35
      - 35
    * - unwrap and line fit, from the last phase to the line
-     - 6
-     - 6
+     - 5
+     - 5
    * - phasors, from the line to the last phasor
      - 35
      - 35
@@ -416,10 +424,10 @@ as a slot is free, and the rotating CORDIC computes one phasor for it.
      - 42
      - 84
    * - start of the first derotation pass
-     - 95
+     - 94
      - 142
    * - fit latency, bound 3,600 (release 1.0)
-     - 2,908 (2,874)
+     - 2,906 (2,874)
      - 2,948 (2,914)
 
 The step cycles follow from the RTL and were checked against a trace of the testbench's ``shapes_b`` run

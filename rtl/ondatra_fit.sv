@@ -421,9 +421,7 @@ module ondatra_fit
     logic               subtract_next;
     logic signed [15:0] left [3];
     logic signed [16:0] right [3];
-    logic signed [15:0] root [2];
-    logic signed [24:0] low [3];
-    logic signed [24:0] high [3];
+    logic signed [15:0] symbol_q;
     logic signed [32:0] full [3];
 
     assign a = operand_symbol[p][15:0];
@@ -445,24 +443,17 @@ module ondatra_fit
       right[1] <= 17'(a) + 17'(b);
       left[2]  <= c;
       right[2] <= 17'(b) - 17'(a);
-      root[0]  <= a;
-      root[1]  <= b;
+      symbol_q <= b;
       subtract <= derotating;
     end
 
-    // split each product at the middle of the second operand
     always_ff @(posedge gated_clk) begin
       for (int j = 0; j < 3; j++) begin
-        low[j]  <= 25'(left[j] * signed'({1'b0, right[j][7:0]}));
-        high[j] <= 25'(left[j] * signed'(right[j][16:8]));
+        full[j] <= 33'(left[j] * right[j]);
       end
-      square_i[p]   <= 31'(root[0] * root[0]);
-      square_q[p]   <= 31'(root[1] * root[1]);
+      square_i[p]   <= 31'(left[0] * left[0]);
+      square_q[p]   <= 31'(symbol_q * symbol_q);
       subtract_next <= subtract;
-    end
-
-    for (genvar j = 0; j < 3; j++) begin : g_full
-      assign full[j] = (33'(high[j]) <<< 8) + 33'(low[j]);
     end
 
     always_ff @(posedge gated_clk) begin
@@ -833,13 +824,11 @@ module ondatra_fit
   logic signed [15:0] weight;
   logic signed [15:0] fit_weight;
   logic signed [21:0] fit_phase;
-  logic signed [30:0] weighted_low;
-  logic signed [29:0] weighted_high;
   logic signed [37:0] weighted;
-  logic [2:0]         weighted_valid;
-  logic [2:0]         weighted_intercept;
-  logic [2:0]         weighted_first;
-  logic [2:0]         weighted_last;
+  logic [1:0]         weighted_valid;
+  logic [1:0]         weighted_intercept;
+  logic [1:0]         weighted_first;
+  logic [1:0]         weighted_last;
   logic signed [39:0] slope_sum;
   logic signed [39:0] intercept_sum;
   logic               line_ready;
@@ -871,16 +860,14 @@ module ondatra_fit
   // Register the weight before the multiplier, because the configuration sits in another unit.
   always_ff @(posedge gated_clk) begin
     fit_weight          <= weight;
-    weighted_low        <= 31'(fit_phase * signed'({1'b0, fit_weight[7:0]}));
-    weighted_high       <= 30'(fit_phase * signed'(fit_weight[15:8]));
-    weighted            <= (38'(weighted_high) <<< 8) + 38'(weighted_low);
-    weighted_intercept  <= {weighted_intercept[1:0], fit_step};
-    weighted_first      <= {weighted_first[1:0], fit_other == 2'd0};
-    if (weighted_valid[2] && weighted_intercept[2]) begin
-      intercept_sum <= weighted_first[2] ? 40'(weighted) : intercept_sum + 40'(weighted);
+    weighted            <= 38'(fit_phase * fit_weight);
+    weighted_intercept  <= {weighted_intercept[0], fit_step};
+    weighted_first      <= {weighted_first[0], fit_other == 2'd0};
+    if (weighted_valid[1] && weighted_intercept[1]) begin
+      intercept_sum <= weighted_first[1] ? 40'(weighted) : intercept_sum + 40'(weighted);
     end
-    if (weighted_valid[2] && !weighted_intercept[2]) begin
-      slope_sum <= weighted_first[2] ? 40'(weighted) : slope_sum + 40'(weighted);
+    if (weighted_valid[1] && !weighted_intercept[1]) begin
+      slope_sum <= weighted_first[1] ? 40'(weighted) : slope_sum + 40'(weighted);
     end
   end
 
@@ -889,8 +876,8 @@ module ondatra_fit
       weighted_valid <= '0;
       weighted_last  <= '0;
     end else begin
-      weighted_valid <= {weighted_valid[1:0], fit_busy};
-      weighted_last  <= {weighted_last[1:0], fit_busy && fit_step && fit_other == other_count_last};
+      weighted_valid <= {weighted_valid[0], fit_busy};
+      weighted_last  <= {weighted_last[0], fit_busy && fit_step && fit_other == other_count_last};
     end
   end
 
@@ -925,7 +912,7 @@ module ondatra_fit
     if (reset) begin
       line_ready <= 1'b0;
     end else begin
-      line_ready <= weighted_last[2];
+      line_ready <= weighted_last[1];
     end
   end
 
