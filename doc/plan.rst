@@ -328,6 +328,11 @@ The fit's census after each of its release 1.1 changes, from ``make unit-census`
      - 4,851
      - 28,875
      - 4,088.3
+   * - pilot power summed over the ports first, shorter tags
+     - 32,285
+     - 4,424
+     - 27,861
+     - 3,887.7
 
 Memories
 --------
@@ -395,6 +400,9 @@ so the pipeline keeps the depth of release 1.0. Release 1.0 split each product a
 operand and gave each multiplier its own copy of its operands. Neither is needed any more: ``make place``
 of the smaller fit gives a worst setup slack of +41.3 ps at SS, and +43.0 ps on the fit's own paths,
 against the 25 ps that the kit update needs (with the equalizer still on release 1.0's rotating CORDIC).
+
+The pilot power adds the squares of the four ports' parts in two halves in the multipliers' cycle, then
+the halves, and only then sums the symbols of the pilot, so one 36-bit sum serves all four ports.
 
 A beam of one symbol has no phase pass. Each group's line is written with the prior as its slope as soon
 as a slot is free, and the rotating CORDIC computes one phasor for it.

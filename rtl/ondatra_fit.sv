@@ -42,9 +42,7 @@ module ondatra_fit
 
   typedef struct packed {
     logic       derotate;
-    logic [1:0] symbol;
     logic [1:0] other;
-    logic       parity;
     logic [1:0] slot;
     logic       pilot_first;
     logic       pilot_last;
@@ -291,6 +289,8 @@ module ondatra_fit
   // pilot store reads
   logic        issue_valid;
   operation_t  issue;
+  logic [1:0]  issue_symbol;
+  logic        issue_parity;
   logic [8:0]  issue_pilot;
   logic [7:0]  issue_address;
   logic [7:0]  read_next;
@@ -322,10 +322,10 @@ module ondatra_fit
 
   always_ff @(posedge gated_clk) begin
     issue_address      <= issue_pilot[8:1];
+    issue_symbol       <= block_symbol;
+    issue_parity       <= issue_pilot[0];
     issue.derotate     <= block == BLOCK_DEROTATE;
-    issue.symbol       <= block_symbol;
     issue.other        <= (block_symbol > reference) ? block_symbol - 2'd1 : block_symbol;
-    issue.parity       <= issue_pilot[0];
     issue.slot         <= derotate_slot;
     issue.pilot_first  <= block_symbol == ((block == BLOCK_PHASE) ? other_first : 2'd0);
     issue.pilot_last   <= pilot_end;
@@ -336,17 +336,20 @@ module ondatra_fit
 
   assign pilot_address = {8{issue_address}};
 
-  // operation tags along the pipeline
-  localparam int DEPTH = 9;
+  // operation tags along the pipeline, and the end of each phase pass two stages beyond them
+  localparam int DEPTH = 7;
 
   logic [DEPTH:1] tag_valid;
   operation_t     tag [1:DEPTH];
+  logic [1:0]     landing;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       tag_valid <= '0;
+      landing   <= '0;
     end else begin
       tag_valid <= {tag_valid[DEPTH-1:1], issue_valid};
+      landing   <= {landing[0], tag_valid[7] && !tag[7].derotate && tag[7].group_last && tag[7].other == 2'd0};
     end
   end
 
@@ -369,11 +372,11 @@ module ondatra_fit
 
   always_ff @(posedge gated_clk) begin
     for (int p = 0; p < 4; p++) begin
-      symbol_select[p]    <= 8'd1 << {issue.symbol, issue.parity};
-      reference_select[p] <= issue.derotate ? 8'd0 : 8'd1 << {reference, issue.parity};
+      symbol_select[p]    <= 8'd1 << {issue_symbol, issue_parity};
+      reference_select[p] <= issue.derotate ? 8'd0 : 8'd1 << {reference, issue_parity};
       phasor_select[p]    <= issue.derotate;
     end
-    phasor_operand <= phasor_store[issue.slot][issue.symbol];
+    phasor_operand <= phasor_store[issue.slot][issue_symbol];
   end
 
   // capture the read data in the cycle after the read
@@ -404,12 +407,11 @@ module ondatra_fit
     end
   end
 
-  // complex products and pilot power
+  // complex products
   logic signed [33:0] product_i [4];
   logic signed [33:0] product_q [4];
-  logic        [30:0] square_i [4];
-  logic        [30:0] square_q [4];
-  logic        [31:0] port_power [4];
+  logic signed [15:0] root_i [4];
+  logic signed [15:0] root_q [4];
 
   for (genvar p = 0; p < 4; p++) begin : g_port
     logic signed [15:0] a;
@@ -451,31 +453,46 @@ module ondatra_fit
       for (int j = 0; j < 3; j++) begin
         full[j] <= 33'(left[j] * right[j]);
       end
-      square_i[p]   <= 31'(left[0] * left[0]);
-      square_q[p]   <= 31'(symbol_q * symbol_q);
       subtract_next <= subtract;
     end
+
+    assign root_i[p] = left[0];
+    assign root_q[p] = symbol_q;
 
     always_ff @(posedge gated_clk) begin
       product_i[p]  <= subtract_next ? 34'(full[0]) - 34'(full[1]) : 34'(full[0]) + 34'(full[1]);
       product_q[p]  <= 34'(full[0]) + 34'(full[2]);
-      port_power[p] <= 32'(square_i[p]) + 32'(square_q[p]);
     end
   end
 
-  // derotated sums and port power
+  // pilot power, summed over the ports before the symbols
+  logic [32:0] power_half [2];
+  logic [33:0] power_symbol;
+  logic        power_first;
+  logic [35:0] power_sum;
+  logic [35:0] power;
+
+  always_ff @(posedge gated_clk) begin
+    for (int h = 0; h < 2; h++) begin
+      power_half[h] <= 33'(root_i[2*h] * root_i[2*h]) + 33'(root_q[2*h] * root_q[2*h])
+                       + 33'(root_i[2*h+1] * root_i[2*h+1]) + 33'(root_q[2*h+1] * root_q[2*h+1]);
+    end
+    power_symbol <= 34'(power_half[0]) + 34'(power_half[1]);
+    power_first  <= tag[4].pilot_first;
+    power_sum    <= power_first ? 36'(power_symbol) : power_sum + 36'(power_symbol);
+    power        <= power_sum;
+  end
+
+  // derotated sums
   logic signed [33:0] rotated_i [4];
   logic signed [33:0] rotated_q [4];
-  logic        [33:0] power_port [4];
 
   // The phase pass only loads the products, which then go on to the port sum.
   for (genvar p = 0; p < 4; p++) begin : g_rotated
     logic accumulate;
-    logic first;
 
     always_ff @(posedge gated_clk) begin
       accumulate <= tag[4].derotate && !tag[4].pilot_first;
-      first      <= tag[4].pilot_first;
     end
 
     always_ff @(posedge gated_clk) begin
@@ -485,11 +502,6 @@ module ondatra_fit
       end else begin
         rotated_i[p] <= product_i[p];
         rotated_q[p] <= product_q[p];
-      end
-      if (first) begin
-        power_port[p] <= 34'(port_power[p]);
-      end else begin
-        power_port[p] <= power_port[p] + 34'(port_power[p]);
       end
     end
   end
@@ -555,8 +567,6 @@ module ondatra_fit
   logic               anchor_next;
   logic signed [17:0] sum_part [8];
   logic signed [17:0] held_part [8];
-  logic        [34:0] power_pair [2];
-  logic        [35:0] power;
 
   assign anchor_now = tag_valid[6] && tag[6].derotate && tag[6].pilot_last;
 
@@ -592,11 +602,7 @@ module ondatra_fit
     if (anchor_now) begin
       held_part <= sum_part;
     end
-    power_pair[0] <= 35'(power_port[0]) + 35'(power_port[1]);
-    power_pair[1] <= 35'(power_port[2]) + 35'(power_port[3]);
   end
-
-  assign power = 36'(power_pair[0]) + 36'(power_pair[1]);
 
   // anchors of one, two and four symbols
   logic [13:0] shifted_part [8];
@@ -730,7 +736,7 @@ module ondatra_fit
   logic [16:0]        vector_x;
   logic [16:0]        vector_y;
 
-  assign vector_landed = tag_valid[9] && !tag[9].derotate && tag[9].group_last && tag[9].other == 2'd0;
+  assign vector_landed = landing[1];
   assign vector_prepare = (vector_landed || vector_pending) && vector_wait == 3'd0;
 
   always_ff @(posedge clk) begin
