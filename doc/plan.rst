@@ -333,6 +333,11 @@ The fit's census after each of its release 1.1 changes, from ``make unit-census`
      - 4,424
      - 27,861
      - 3,887.7
+   * - one-cycle normalization, single read selects and flags
+     - 32,023
+     - 4,268
+     - 27,755
+     - 3,851.4
 
 Memories
 --------
@@ -378,7 +383,7 @@ phase pass has priority, and runs up to three groups ahead of the derotation pas
 the line and the phasors of three groups. Between the two passes a group goes through these steps:
 
 1. The group's sums are complete eight cycles after the last read of its phase pass. The vectoring CORDIC
-   takes them one every eight cycles, and each is normalized in the two cycles before its start.
+   takes them one every eight cycles, and each is normalized in the cycle before its start.
 2. Each phase is unwrapped in the cycle in which it arrives, and its slope and intercept products are
    summed in the next four cycles. The line is written five cycles after the group's last phase.
 3. The rotating CORDIC takes the N phases of each written line in turn, one every eight cycles. The
@@ -417,8 +422,8 @@ as a slot is free, and the rotating CORDIC computes one phasor for it.
      - 18
      - 36
    * - vectoring, from the last read of the phase pass to the last phase
-     - 35
-     - 35
+     - 34
+     - 34
    * - unwrap and line fit, from the last phase to the line
      - 5
      - 5
@@ -432,10 +437,10 @@ as a slot is free, and the rotating CORDIC computes one phasor for it.
      - 42
      - 84
    * - start of the first derotation pass
-     - 94
+     - 93
      - 142
    * - fit latency, bound 3,600 (release 1.0)
-     - 2,906 (2,874)
+     - 2,904 (2,874)
      - 2,948 (2,914)
 
 The step cycles follow from the RTL and were checked against a trace of the testbench's ``shapes_b`` run

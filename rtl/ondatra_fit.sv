@@ -137,7 +137,6 @@ module ondatra_fit
   logic [2:0]              symbols;
   logic                    multiple;
   logic                    third;
-  logic [8:0]              third_copy;
   logic [1:0]              reference;
   logic [1:0]              symbol_last;
   logic [1:0]              other_first;
@@ -153,7 +152,6 @@ module ondatra_fit
       symbols          <= active_config.dmrs_count;
       multiple         <= active_config.dmrs_count > 3'd1;
       third            <= active_config.dmrs_count == 3'd3;
-      third_copy       <= {9{active_config.dmrs_count == 3'd3}};
       reference        <= active_config.ref_index;
       symbol_last      <= 2'(active_config.dmrs_count - 3'd1);
       other_first      <= (active_config.ref_index == 2'd0) ? 2'd1 : 2'd0;
@@ -364,19 +362,17 @@ module ondatra_fit
   logic [31:0] phasor_store [SLOTS][4];
   logic [31:0] line_store [SLOTS];
 
-  // Decode the read selects a cycle early, one set per port, so that no select drives all four ports.
-  logic [7:0]  symbol_select [4];
-  logic [7:0]  reference_select [4];
-  logic        phasor_select [4];
+  // decode the read selects a cycle early
+  logic [7:0]  symbol_select;
+  logic [7:0]  reference_select;
+  logic        phasor_select;
   logic [31:0] phasor_operand;
 
   always_ff @(posedge gated_clk) begin
-    for (int p = 0; p < 4; p++) begin
-      symbol_select[p]    <= 8'd1 << {issue_symbol, issue_parity};
-      reference_select[p] <= issue.derotate ? 8'd0 : 8'd1 << {reference, issue_parity};
-      phasor_select[p]    <= issue.derotate;
-    end
-    phasor_operand <= phasor_store[issue.slot][issue_symbol];
+    symbol_select    <= 8'd1 << {issue_symbol, issue_parity};
+    reference_select <= issue.derotate ? 8'd0 : 8'd1 << {reference, issue_parity};
+    phasor_select    <= issue.derotate;
+    phasor_operand   <= phasor_store[issue.slot][issue_symbol];
   end
 
   // capture the read data in the cycle after the read
@@ -390,10 +386,10 @@ module ondatra_fit
       symbol_word[p]    = '0;
       reference_word[p] = '0;
       for (int bank = 0; bank < 8; bank++) begin
-        if (symbol_select[p][bank]) begin
+        if (symbol_select[bank]) begin
           symbol_word[p] = symbol_word[p] | pilot_rdata[128*bank+32*p +: 32];
         end
-        if (reference_select[p][bank]) begin
+        if (reference_select[bank]) begin
           reference_word[p] = reference_word[p] | pilot_rdata[128*bank+32*p +: 32];
         end
       end
@@ -403,24 +399,30 @@ module ondatra_fit
   always_ff @(posedge gated_clk) begin
     for (int p = 0; p < 4; p++) begin
       operand_symbol[p] <= symbol_word[p];
-      operand_other[p]  <= phasor_select[p] ? phasor_operand : reference_word[p];
+      operand_other[p]  <= phasor_select ? phasor_operand : reference_word[p];
     end
   end
 
   // complex products
+  logic               derotating;
+  logic               subtract;
+  logic               subtract_next;
   logic signed [33:0] product_i [4];
   logic signed [33:0] product_q [4];
   logic signed [15:0] root_i [4];
   logic signed [15:0] root_q [4];
+
+  always_ff @(posedge gated_clk) begin
+    derotating    <= phasor_select;
+    subtract      <= derotating;
+    subtract_next <= subtract;
+  end
 
   for (genvar p = 0; p < 4; p++) begin : g_port
     logic signed [15:0] a;
     logic signed [15:0] b;
     logic signed [15:0] c;
     logic signed [15:0] d;
-    logic               derotating;
-    logic               subtract;
-    logic               subtract_next;
     logic signed [15:0] left [3];
     logic signed [16:0] right [3];
     logic signed [15:0] symbol_q;
@@ -430,10 +432,6 @@ module ondatra_fit
     assign b = operand_symbol[p][31:16];
     assign c = operand_other[p][15:0];
     assign d = operand_other[p][31:16];
-
-    always_ff @(posedge gated_clk) begin
-      derotating <= phasor_select[p];
-    end
 
     // The three products are a (c + d), d (a + b) and c (b - a), so that the real part is the first less
     // the second and the imaginary part the first plus the third. The phase pass takes the conjugate of the
@@ -446,14 +444,12 @@ module ondatra_fit
       left[2]  <= c;
       right[2] <= 17'(b) - 17'(a);
       symbol_q <= b;
-      subtract <= derotating;
     end
 
     always_ff @(posedge gated_clk) begin
       for (int j = 0; j < 3; j++) begin
         full[j] <= 33'(left[j] * right[j]);
       end
-      subtract_next <= subtract;
     end
 
     assign root_i[p] = left[0];
@@ -488,13 +484,13 @@ module ondatra_fit
   logic signed [33:0] rotated_q [4];
 
   // The phase pass only loads the products, which then go on to the port sum.
+  logic accumulate;
+
+  always_ff @(posedge gated_clk) begin
+    accumulate <= tag[4].derotate && !tag[4].pilot_first;
+  end
+
   for (genvar p = 0; p < 4; p++) begin : g_rotated
-    logic accumulate;
-
-    always_ff @(posedge gated_clk) begin
-      accumulate <= tag[4].derotate && !tag[4].pilot_first;
-    end
-
     always_ff @(posedge gated_clk) begin
       if (accumulate) begin
         rotated_i[p] <= rotated_i[p] + product_i[p];
@@ -700,12 +696,11 @@ module ondatra_fit
 
   always_ff @(posedge gated_clk) begin
     if (out_valid) begin
-      // Each part selects its source by its own copy of the three-symbol flag.
       for (int part = 0; part < 4; part++) begin
-        anchor_data[14*part +: 14]    <= third_copy[part] ? staged_anchor[14*part +: 14] : shifted_part[part];
-        anchor_data[14*part+56 +: 14] <= third_copy[part+4] ? lane_anchor[part] : shifted_part[part+4];
+        anchor_data[14*part +: 14]    <= third ? staged_anchor[14*part +: 14] : shifted_part[part];
+        anchor_data[14*part+56 +: 14] <= third ? lane_anchor[part] : shifted_part[part+4];
       end
-      anchor_power       <= 30'((third_copy[8] ? held_power : power) >> 4);
+      anchor_power       <= 30'((third ? held_power : power) >> 4);
       anchor_group_first <= out_tag.group_first;
       anchor_group_last  <= out_tag.group_last;
       anchor_beam_last   <= out_tag.beam_last;
@@ -727,11 +722,7 @@ module ondatra_fit
   // take the group sums in turn, one every eight cycles
   logic [2:0]         vector_wait;
   logic               vector_prepare;
-  logic               vector_prepared;
   logic               vector_in_valid;
-  logic signed [28:0] normalize_i;
-  logic signed [28:0] normalize_q;
-  logic [3:0]         normalize_shift;
   logic [3:0]         shift_needed;
   logic [16:0]        vector_x;
   logic [16:0]        vector_y;
@@ -744,11 +735,9 @@ module ondatra_fit
       vector_pending  <= 1'b0;
       vector_other    <= '0;
       vector_wait     <= '0;
-      vector_prepared <= 1'b0;
       vector_in_valid <= 1'b0;
     end else begin
-      vector_prepared <= vector_prepare;
-      vector_in_valid <= vector_prepared;
+      vector_in_valid <= vector_prepare;
       if (vector_prepare) begin
         vector_wait <= 3'd7;
       end else if (vector_wait != 3'd0) begin
@@ -780,11 +769,8 @@ module ondatra_fit
   end
 
   always_ff @(posedge gated_clk) begin
-    normalize_i     <= group_i[vector_other];
-    normalize_q     <= group_q[vector_other];
-    normalize_shift <= shift_needed;
-    vector_x        <= 17'(normalize_i >>> normalize_shift);
-    vector_y        <= 17'(normalize_q >>> normalize_shift);
+    vector_x <= 17'(group_i[vector_other] >>> shift_needed);
+    vector_y <= 17'(group_q[vector_other] >>> shift_needed);
   end
 
   // phase of the correlation
@@ -818,9 +804,7 @@ module ondatra_fit
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    expected <= 21'(prior * distance[unwrap_symbol]);
-  end
+  assign expected = 21'(prior * distance[unwrap_symbol]);
 
   // line fit, two weighted products for each phase
   logic               fit_busy;
