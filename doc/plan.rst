@@ -338,6 +338,11 @@ The fit's census after each of its release 1.1 changes, from ``make unit-census`
      - 4,268
      - 27,755
      - 3,851.4
+   * - products added straight into the sums
+     - 30,944
+     - 3,815
+     - 27,129
+     - 3,654.0
 
 Memories
 --------
@@ -382,7 +387,7 @@ own accumulator. The derotation pass reads one symbol of a pilot each cycle, wit
 phase pass has priority, and runs up to three groups ahead of the derotation pass, because the fit keeps
 the line and the phasors of three groups. Between the two passes a group goes through these steps:
 
-1. The group's sums are complete eight cycles after the last read of its phase pass. The vectoring CORDIC
+1. The group's sums are complete six cycles after the last read of its phase pass. The vectoring CORDIC
    takes them one every eight cycles, and each is normalized in the cycle before its start.
 2. Each phase is unwrapped in the cycle in which it arrives, and its slope and intercept products are
    summed in the next four cycles. The line is written five cycles after the group's last phase.
@@ -391,7 +396,8 @@ the line and the phasors of three groups. Between the two passes a group goes th
 
 The accumulators also hold the sums while they wait for the vectoring CORDIC. A phase pass therefore
 starts only once every sum of the group before has been taken except the last, which is taken within
-seven cycles and so ahead of the first load of its accumulator, nine cycles after the pass starts. This
+seven cycles and so ahead of the first load of its accumulator, at least eight cycles after the pass
+starts. This
 holds back only the phase passes at the start of a beam, because later each phase pass follows a
 derotation pass.
 
@@ -399,15 +405,70 @@ Each complex multiplier forms the product of the symbol X = a + jb and the other
 three real products, a (c + d), d (a + b) and c (b - a). The real part of X Y is the first less the second,
 and the imaginary part the first plus the third. The phase pass takes the conjugate of the reference
 symbol, so its first product is a (c - d) and the second is added. The sums and differences are 17 bits
-wide, so the products are exact. The operands and sums are registered beside the multipliers, each
-product is formed in one cycle, and the real and imaginary parts are registered before they are summed,
-so the pipeline keeps the depth of release 1.0. Release 1.0 split each product at bit 8 of its second
-operand and gave each multiplier its own copy of its operands. Neither is needed any more: ``make place``
-of the smaller fit gives a worst setup slack of +41.3 ps at SS, and +43.0 ps on the fit's own paths,
-against the 25 ps that the kit update needs (with the equalizer still on release 1.0's rotating CORDIC).
+wide, so the products are exact. The pilot power adds the squares of the four ports' parts in two halves,
+then the halves, and only then the symbols of the pilot, so one 36-bit sum serves all four ports. A read
+issued at clock edge e moves through these registers:
 
-The pilot power adds the squares of the four ports' parts in two halves in the multipliers' cycle, then
-the halves, and only then sums the symbols of the pilot, so one 36-bit sum serves all four ports.
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - registers
+     - edge
+   * - read selects and the phasor
+     - one set
+     - e+1
+   * - read data
+     - 64 bits for each port
+     - e+2
+   * - operands and their sums
+     - 115 bits for each port
+     - e+3
+   * - real products, halves of the power
+     - three 33-bit products for each port, two 33-bit halves
+     - e+4
+   * - derotated sums, power of the symbol
+     - 34-bit I and Q for each port, 34 bits
+     - e+5
+   * - port sum of the correlation, power of the pilot, anchor parts
+     - two 25-bit parts, 36 bits, eight 18-bit parts
+     - e+6
+   * - group sums, anchors (N other than 3)
+     - three 29-bit I and Q sums, the anchor outputs
+     - e+7
+   * - anchors for N = 3
+     - the anchor outputs
+     - e+10
+
+Each product is formed in one cycle from a single register for each operand, and its real and imaginary
+parts are added straight into the port's derotated sums. Release 1.0 split each product at bit 8 of its
+second operand, gave each multiplier its own copy of its operands, and registered the products and the
+port pairs once more, so its pipeline was two cycles longer. Placement of the smaller fit keeps more than
+the 25 ps of setup margin at SS that the kit update needs without them. ``make place`` gave these worst
+setup slacks at SS after its repair, with the equalizer still on release 1.0's rotating CORDIC:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fit at
+     - whole block
+     - fit paths
+     - before repair
+   * - products in one cycle, operands registered once
+     - +41.3 ps
+     - +43.0 ps
+     - -73.2 ps
+   * - one-cycle normalization, single read selects and flags
+     - +42.0 ps
+     - +42.8 ps
+     - -126.7 ps
+   * - products added straight into the sums
+     - +44.2 ps
+     - +44.2 ps
+     - -107.6 ps
+
+The fit's worst path is now the sum of four squares for the pilot power, which placement repairs by
+sizing.
 
 A beam of one symbol has no phase pass. Each group's line is written with the prior as its slope as soon
 as a slot is free, and the rotating CORDIC computes one phasor for it.
@@ -422,8 +483,8 @@ as a slot is free, and the rotating CORDIC computes one phasor for it.
      - 18
      - 36
    * - vectoring, from the last read of the phase pass to the last phase
-     - 34
-     - 34
+     - 32
+     - 32
    * - unwrap and line fit, from the last phase to the line
      - 5
      - 5
@@ -437,18 +498,18 @@ as a slot is free, and the rotating CORDIC computes one phasor for it.
      - 42
      - 84
    * - start of the first derotation pass
-     - 93
-     - 142
+     - 91
+     - 138
    * - fit latency, bound 3,600 (release 1.0)
-     - 2,904 (2,874)
-     - 2,948 (2,914)
+     - 2,899 (2,874)
+     - 2,941 (2,914)
 
 The step cycles follow from the RTL and were checked against a trace of the testbench's ``shapes_b`` run
 (its first beam, N = 4, g = 1) and ``workload`` run (N = 4, g = 2). The fit latency is the testbench's,
 from the last DMRS beat until ingress takes data, in the same runs of ``signoff run --only design,bench``.
 At g = 2 the first derotation pass waits for the third phase pass, which the vectoring of the first two
-groups holds back. The workload's eight beams take 99,623 cycles against release 1.0's 99,351, eight times
-the 34 cycles that the fit adds to each beam.
+groups holds back. The workload's eight beams take 99,567 cycles against release 1.0's 99,351, eight times
+the 27 cycles that the fit adds to each beam.
 
 Equalizer pipeline
 ------------------

@@ -334,20 +334,20 @@ module ondatra_fit
 
   assign pilot_address = {8{issue_address}};
 
-  // operation tags along the pipeline, and the end of each phase pass two stages beyond them
-  localparam int DEPTH = 7;
+  // operation tags along the pipeline, and the end of each phase pass once its first sum is complete
+  localparam int DEPTH = 6;
 
   logic [DEPTH:1] tag_valid;
   operation_t     tag [1:DEPTH];
-  logic [1:0]     landing;
+  logic           landing;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       tag_valid <= '0;
-      landing   <= '0;
+      landing   <= 1'b0;
     end else begin
       tag_valid <= {tag_valid[DEPTH-1:1], issue_valid};
-      landing   <= {landing[0], tag_valid[7] && !tag[7].derotate && tag[7].group_last && tag[7].other == 2'd0};
+      landing   <= tag_valid[6] && !tag[6].derotate && tag[6].group_last && tag[6].other == 2'd0;
     end
   end
 
@@ -407,8 +407,7 @@ module ondatra_fit
   logic               derotating;
   logic               subtract;
   logic               subtract_next;
-  logic signed [33:0] product_i [4];
-  logic signed [33:0] product_q [4];
+  logic signed [32:0] product [4][3];
   logic signed [15:0] root_i [4];
   logic signed [15:0] root_q [4];
 
@@ -454,11 +453,7 @@ module ondatra_fit
 
     assign root_i[p] = left[0];
     assign root_q[p] = symbol_q;
-
-    always_ff @(posedge gated_clk) begin
-      product_i[p]  <= subtract_next ? 34'(full[0]) - 34'(full[1]) : 34'(full[0]) + 34'(full[1]);
-      product_q[p]  <= 34'(full[0]) + 34'(full[2]);
-    end
+    assign product[p] = full;
   end
 
   // pilot power, summed over the ports before the symbols
@@ -466,7 +461,6 @@ module ondatra_fit
   logic [33:0] power_symbol;
   logic        power_first;
   logic [35:0] power_sum;
-  logic [35:0] power;
 
   always_ff @(posedge gated_clk) begin
     for (int h = 0; h < 2; h++) begin
@@ -476,49 +470,40 @@ module ondatra_fit
     power_symbol <= 34'(power_half[0]) + 34'(power_half[1]);
     power_first  <= tag[4].pilot_first;
     power_sum    <= power_first ? 36'(power_symbol) : power_sum + 36'(power_symbol);
-    power        <= power_sum;
   end
 
-  // derotated sums
+  // derotated sums, in which the phase pass only loads each product
   logic signed [33:0] rotated_i [4];
   logic signed [33:0] rotated_q [4];
-
-  // The phase pass only loads the products, which then go on to the port sum.
-  logic accumulate;
+  logic               accumulate;
 
   always_ff @(posedge gated_clk) begin
-    accumulate <= tag[4].derotate && !tag[4].pilot_first;
+    accumulate <= tag[3].derotate && !tag[3].pilot_first;
   end
 
   for (genvar p = 0; p < 4; p++) begin : g_rotated
+    logic signed [33:0] base_i;
+    logic signed [33:0] base_q;
+    logic signed [33:0] second;
+
+    assign base_i = accumulate ? rotated_i[p] : '0;
+    assign base_q = accumulate ? rotated_q[p] : '0;
+    assign second = subtract_next ? -34'(product[p][1]) : 34'(product[p][1]);
+
     always_ff @(posedge gated_clk) begin
-      if (accumulate) begin
-        rotated_i[p] <= rotated_i[p] + product_i[p];
-        rotated_q[p] <= rotated_q[p] + product_q[p];
-      end else begin
-        rotated_i[p] <= product_i[p];
-        rotated_q[p] <= product_q[p];
-      end
+      rotated_i[p] <= base_i + 34'(product[p][0]) + second;
+      rotated_q[p] <= base_q + 34'(product[p][0]) + 34'(product[p][2]);
     end
   end
 
   // port sum of the correlation
-  logic signed [34:0] pair_i [2];
-  logic signed [34:0] pair_q [2];
-  logic signed [34:0] port_sum_i;
-  logic signed [34:0] port_sum_q;
+  logic signed [35:0] port_sum_i;
+  logic signed [35:0] port_sum_q;
   logic signed [24:0] correlation_i;
   logic signed [24:0] correlation_q;
 
-  always_ff @(posedge gated_clk) begin
-    pair_i[0] <= 35'(rotated_i[0]) + 35'(rotated_i[1]);
-    pair_i[1] <= 35'(rotated_i[2]) + 35'(rotated_i[3]);
-    pair_q[0] <= 35'(rotated_q[0]) + 35'(rotated_q[1]);
-    pair_q[1] <= 35'(rotated_q[2]) + 35'(rotated_q[3]);
-  end
-
-  assign port_sum_i = pair_i[0] + pair_i[1];
-  assign port_sum_q = pair_q[0] + pair_q[1];
+  assign port_sum_i = 36'(rotated_i[0]) + 36'(rotated_i[1]) + 36'(rotated_i[2]) + 36'(rotated_i[3]);
+  assign port_sum_q = 36'(rotated_q[0]) + 36'(rotated_q[1]) + 36'(rotated_q[2]) + 36'(rotated_q[3]);
 
   always_ff @(posedge gated_clk) begin
     correlation_i <= 25'(port_sum_i >>> 10);
@@ -537,12 +522,12 @@ module ondatra_fit
       if (reset) begin
         load <= 1'b0;
       end else begin
-        load <= tag_valid[7] && !tag[7].derotate && tag[7].other == 2'(o);
+        load <= tag_valid[5] && !tag[5].derotate && tag[5].other == 2'(o);
       end
     end
 
     always_ff @(posedge gated_clk) begin
-      restart <= tag[7].group_first;
+      restart <= tag[5].group_first;
     end
 
     always_ff @(posedge gated_clk) begin
@@ -564,7 +549,7 @@ module ondatra_fit
   logic signed [17:0] sum_part [8];
   logic signed [17:0] held_part [8];
 
-  assign anchor_now = tag_valid[6] && tag[6].derotate && tag[6].pilot_last;
+  assign anchor_now = tag_valid[5] && tag[5].derotate && tag[5].pilot_last;
 
   for (genvar p = 0; p < 4; p++) begin : g_part
     // Parts beyond 18 bits saturate the anchor whatever the scale, so they are clamped first.
@@ -642,8 +627,8 @@ module ondatra_fit
 
   always_ff @(posedge gated_clk) begin
     if (third_second) begin
-      held_power <= power;
-      held_tag   <= tag[7];
+      held_power <= power_sum;
+      held_tag   <= tag[6];
     end
   end
 
@@ -682,7 +667,7 @@ module ondatra_fit
   logic       out_valid;
 
   assign out_valid = (anchor_next && !third) || third_out;
-  assign out_tag = third ? held_tag : tag[7];
+  assign out_tag = third ? held_tag : tag[6];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -700,7 +685,7 @@ module ondatra_fit
         anchor_data[14*part +: 14]    <= third ? staged_anchor[14*part +: 14] : shifted_part[part];
         anchor_data[14*part+56 +: 14] <= third ? lane_anchor[part] : shifted_part[part+4];
       end
-      anchor_power       <= 30'((third ? held_power : power) >> 4);
+      anchor_power       <= 30'((third ? held_power : power_sum) >> 4);
       anchor_group_first <= out_tag.group_first;
       anchor_group_last  <= out_tag.group_last;
       anchor_beam_last   <= out_tag.beam_last;
@@ -727,7 +712,7 @@ module ondatra_fit
   logic [16:0]        vector_x;
   logic [16:0]        vector_y;
 
-  assign vector_landed = landing[1];
+  assign vector_landed = landing;
   assign vector_prepare = (vector_landed || vector_pending) && vector_wait == 3'd0;
 
   always_ff @(posedge clk) begin
