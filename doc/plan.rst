@@ -343,6 +343,11 @@ The fit's census after each of its release 1.1 changes, from ``make unit-census`
      - 3,815
      - 27,129
      - 3,654.0
+   * - phasors of two groups
+     - 30,765
+     - 3,690
+     - 27,075
+     - 3,619.4
 
 Memories
 --------
@@ -385,14 +390,16 @@ The multipliers work on one group at a time, in two passes. The phase pass of a 
 symbol and one other symbol of a pilot each cycle, and each other symbol's correlations are summed in their
 own accumulator. The derotation pass reads one symbol of a pilot each cycle, with the symbol's phasor. The
 phase pass has priority, and runs up to three groups ahead of the derotation pass, because the fit keeps
-the line and the phasors of three groups. Between the two passes a group goes through these steps:
+the lines of three groups. Between the two passes a group goes through these steps:
 
 1. The group's sums are complete six cycles after the last read of its phase pass. The vectoring CORDIC
    takes them one every eight cycles, and each is normalized in the cycle before its start.
 2. Each phase is unwrapped in the cycle in which it arrives, and its slope and intercept products are
    summed in the next four cycles. The line is written five cycles after the group's last phase.
 3. The rotating CORDIC takes the N phases of each written line in turn, one every eight cycles. The
-   derotation pass of the group can start in the cycle after its last phasor is written.
+   phasors of two groups are kept, so a group's first phasor waits until the derotation pass two groups
+   before it has ended. The derotation pass of the group can start in the cycle after its last phasor is
+   written.
 
 The accumulators also hold the sums while they wait for the vectoring CORDIC. A phase pass therefore
 starts only once every sum of the group before has been taken except the last, which is taken within

@@ -33,7 +33,8 @@ module ondatra_fit
   input  logic [15:0]   report_noise
 );
 
-  // Three groups of phasors keep the multipliers busy while the phase chain runs ahead.
+  // The lines of three groups keep the multipliers busy while the phase chain runs ahead, and the
+  // phasors of two groups are enough, since a group's phasors are written during the derotation before.
   localparam int SLOTS = 3;
 
   localparam logic [1:0] BLOCK_IDLE = 2'd0;
@@ -185,9 +186,11 @@ module ondatra_fit
   logic [6:0]        phase_group;
   logic [6:0]        derotate_group;
   logic [1:0]        derotate_slot;
+  logic              derotate_phasor;
   logic [8:0]        phase_pilot_number;
   logic [8:0]        derotate_pilot_number;
-  logic [SLOTS-1:0]  slot_ready;
+  logic [1:0]        phasor_ready;
+  logic [1:0]        phasor_held;
   logic              grid_pending;
   logic              anchor_group_first;
   logic              anchor_first_seen;
@@ -197,6 +200,7 @@ module ondatra_fit
   logic [6:0]        phase_group_next;
   logic [6:0]        derotate_group_next;
   logic [1:0]        derotate_slot_next;
+  logic              derotate_phasor_next;
   logic              phase_flight;
   logic              phase_clear;
   logic              vector_pending;
@@ -213,6 +217,7 @@ module ondatra_fit
   assign phase_group_next = phase_group + 7'((block == BLOCK_PHASE) && group_end);
   assign derotate_group_next = derotate_group + 7'((block == BLOCK_DEROTATE) && group_end);
   assign derotate_slot_next = ((block == BLOCK_DEROTATE) && group_end) ? next_slot(derotate_slot) : derotate_slot;
+  assign derotate_phasor_next = derotate_phasor ^ ((block == BLOCK_DEROTATE) && group_end);
 
   // A phase pass restarts the group sums, so it waits until the vectoring has taken all but the last sum
   // of the group before. That sum is taken within seven cycles, ahead of its accumulator's first load.
@@ -220,7 +225,7 @@ module ondatra_fit
   assign start_phase = fit_active && block_free && multiple && phase_group_next <= group_last
                        && phase_group_next < derotate_group_next + 7'(SLOTS) && phase_clear;
   assign start_derotate = fit_active && block_free && !start_phase && derotate_group_next <= group_last
-                          && slot_ready[derotate_slot_next] && grid_ready && !grid_pending;
+                          && phasor_ready[derotate_phasor_next] && grid_ready && !grid_pending;
 
   // One-symbol beams have no phase pass, so their groups go to the phasors once the prior is taken.
   // Every such group has the same line, so a launch may rewrite a slot whose last anchors are leaving.
@@ -235,14 +240,16 @@ module ondatra_fit
       phase_group           <= '0;
       derotate_group        <= '0;
       derotate_slot         <= '0;
+      derotate_phasor       <= 1'b0;
       phase_pilot_number    <= '0;
       derotate_pilot_number <= '0;
       grid_pending          <= 1'b0;
       phase_flight          <= 1'b0;
     end else begin
-      phase_group    <= phase_group_next + 7'(launch);
-      derotate_group <= derotate_group_next;
-      derotate_slot  <= derotate_slot_next;
+      phase_group     <= phase_group_next + 7'(launch);
+      derotate_group  <= derotate_group_next;
+      derotate_slot   <= derotate_slot_next;
+      derotate_phasor <= derotate_phasor_next;
       if (block == BLOCK_PHASE && pilot_end) begin
         phase_pilot_number <= phase_pilot_number + 9'd1;
       end
@@ -289,6 +296,7 @@ module ondatra_fit
   operation_t  issue;
   logic [1:0]  issue_symbol;
   logic        issue_parity;
+  logic        issue_phasor;
   logic [8:0]  issue_pilot;
   logic [7:0]  issue_address;
   logic [7:0]  read_next;
@@ -322,6 +330,7 @@ module ondatra_fit
     issue_address      <= issue_pilot[8:1];
     issue_symbol       <= block_symbol;
     issue_parity       <= issue_pilot[0];
+    issue_phasor       <= derotate_phasor;
     issue.derotate     <= block == BLOCK_DEROTATE;
     issue.other        <= (block_symbol > reference) ? block_symbol - 2'd1 : block_symbol;
     issue.slot         <= derotate_slot;
@@ -359,7 +368,7 @@ module ondatra_fit
   end
 
   // phasor and line storage
-  logic [31:0] phasor_store [SLOTS][4];
+  logic [31:0] phasor_store [2][4];
   logic [31:0] line_store [SLOTS];
 
   // decode the read selects a cycle early
@@ -372,7 +381,7 @@ module ondatra_fit
     symbol_select    <= 8'd1 << {issue_symbol, issue_parity};
     reference_select <= issue.derotate ? 8'd0 : 8'd1 << {reference, issue_parity};
     phasor_select    <= issue.derotate;
-    phasor_operand   <= phasor_store[issue.slot][issue_symbol];
+    phasor_operand   <= phasor_store[issue_phasor][issue_symbol];
   end
 
   // capture the read data in the cycle after the read
@@ -915,13 +924,16 @@ module ondatra_fit
   logic [SLOTS-1:0]   line_waiting;
   logic [1:0]         rotate_line;
   logic [1:0]         rotate_symbol;
+  logic               rotate_phasor;
   logic [2:0]         rotate_wait;
   logic               rotate_prepare;
   logic               rotate_in_valid;
   logic signed [15:0] rotate_slope;
   logic [15:0]        rotate_angle;
 
-  assign rotate_prepare = line_waiting[rotate_line] && rotate_wait == 3'd0;
+  // A group's first phasor waits until the derotation pass before it in the same slot has ended.
+  assign rotate_prepare = line_waiting[rotate_line] && rotate_wait == 3'd0
+                          && (rotate_symbol != 2'd0 || !phasor_held[rotate_phasor]);
   assign rotate_slope = signed'(line_store[rotate_line][15:0]);
 
   always_ff @(posedge clk) begin
@@ -930,6 +942,8 @@ module ondatra_fit
       line_waiting    <= '0;
       rotate_line     <= '0;
       rotate_symbol   <= '0;
+      rotate_phasor   <= 1'b0;
+      phasor_held     <= '0;
       rotate_wait     <= '0;
       rotate_in_valid <= 1'b0;
     end else begin
@@ -945,7 +959,15 @@ module ondatra_fit
       if (rotate_prepare) begin
         rotate_symbol <= (rotate_symbol == symbol_last) ? 2'd0 : rotate_symbol + 2'd1;
         if (rotate_symbol == symbol_last) begin
-          rotate_line <= next_slot(rotate_line);
+          rotate_line   <= next_slot(rotate_line);
+          rotate_phasor <= !rotate_phasor;
+        end
+      end
+      for (int s = 0; s < 2; s++) begin
+        if (rotate_prepare && rotate_symbol == 2'd0 && rotate_phasor == 1'(s)) begin
+          phasor_held[s] <= 1'b1;
+        end else if (block == BLOCK_DEROTATE && group_end && derotate_phasor == 1'(s)) begin
+          phasor_held[s] <= 1'b0;
         end
       end
       for (int s = 0; s < SLOTS; s++) begin
@@ -965,7 +987,7 @@ module ondatra_fit
   logic        rotate_done;
   logic [15:0] phasor_i;
   logic [15:0] phasor_q;
-  logic [1:0]  rotate_slot;
+  logic        phasor_slot;
   logic [1:0]  rotate_out_symbol;
 
   ondatra_cordic_rotate u_rotate (
@@ -982,34 +1004,34 @@ module ondatra_fit
 
   always_ff @(posedge clk) begin
     if (reset || start_delay[0]) begin
-      rotate_slot       <= '0;
+      phasor_slot       <= 1'b0;
       rotate_out_symbol <= '0;
-      slot_ready        <= '0;
+      phasor_ready      <= '0;
     end else begin
       if (rotate_done) begin
         rotate_out_symbol <= (rotate_out_symbol == symbol_last) ? 2'd0 : rotate_out_symbol + 2'd1;
         if (rotate_out_symbol == symbol_last) begin
-          rotate_slot <= next_slot(rotate_slot);
+          phasor_slot <= !phasor_slot;
         end
       end
-      for (int s = 0; s < SLOTS; s++) begin
-        if (start_derotate && derotate_slot_next == 2'(s)) begin
-          slot_ready[s] <= 1'b0;
-        end else if (rotate_done && rotate_out_symbol == symbol_last && rotate_slot == 2'(s)) begin
-          slot_ready[s] <= 1'b1;
+      for (int s = 0; s < 2; s++) begin
+        if (start_derotate && derotate_phasor_next == 1'(s)) begin
+          phasor_ready[s] <= 1'b0;
+        end else if (rotate_done && rotate_out_symbol == symbol_last && phasor_slot == 1'(s)) begin
+          phasor_ready[s] <= 1'b1;
         end
       end
     end
   end
 
-  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+  for (genvar s = 0; s < 2; s++) begin : g_slot
     for (genvar k = 0; k < 4; k++) begin : g_symbol
       logic        phasor_clk;
       logic [31:0] phasor_entry;
 
       ondatra_clock_gate u_clock_gate_phasor (
         .clk       (clk),
-        .enable    (rotate_done && rotate_slot == 2'(s) && rotate_out_symbol == 2'(k)),
+        .enable    (rotate_done && phasor_slot == 1'(s) && rotate_out_symbol == 2'(k)),
         .scan_en   (scan_en),
         .gated_clk (phasor_clk)
       );
