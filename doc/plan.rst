@@ -348,6 +348,11 @@ The fit's census after each of its release 1.1 changes, from ``make unit-census`
      - 3,690
      - 27,075
      - 3,619.4
+   * - one correlation sum, each other symbol in turn
+     - 29,554
+     - 3,554
+     - 26,000
+     - 3,482.0
 
 Memories
 --------
@@ -387,13 +392,15 @@ micro-rotations a cycle. An operation started in cycle t gives its result in cyc
 next result, and the next operation can start in cycle t + 8.
 
 The multipliers work on one group at a time, in two passes. The phase pass of a group reads the reference
-symbol and one other symbol of a pilot each cycle, and each other symbol's correlations are summed in their
-own accumulator. The derotation pass reads one symbol of a pilot each cycle, with the symbol's phasor. The
+symbol and one other symbol of a pilot each cycle. It takes each other symbol over all the group's pilots
+before the next, so one accumulator sums the correlations of each other symbol in turn. The derotation
+pass reads one symbol of a pilot each cycle, with the symbol's phasor, and takes each pilot over all its
+symbols. The
 phase pass has priority, and runs up to three groups ahead of the derotation pass, because the fit keeps
 the lines of three groups. Between the two passes a group goes through these steps:
 
-1. The group's sums are complete six cycles after the last read of its phase pass. The vectoring CORDIC
-   takes them one every eight cycles, and each is normalized in the cycle before its start.
+1. Each sum is complete eight cycles after its last read. It is normalized in that cycle and held until
+   the vectoring CORDIC starts on it, at most one sum every eight cycles.
 2. Each phase is unwrapped in the cycle in which it arrives, and its slope and intercept products are
    summed in the next four cycles. The line is written five cycles after the group's last phase.
 3. The rotating CORDIC takes the N phases of each written line in turn, one every eight cycles. The
@@ -401,12 +408,11 @@ the lines of three groups. Between the two passes a group goes through these ste
    before it has ended. The derotation pass of the group can start in the cycle after its last phasor is
    written.
 
-The accumulators also hold the sums while they wait for the vectoring CORDIC. A phase pass therefore
-starts only once every sum of the group before has been taken except the last, which is taken within
-seven cycles and so ahead of the first load of its accumulator, at least eight cycles after the pass
-starts. This
-holds back only the phase passes at the start of a beam, because later each phase pass follows a
-derotation pass.
+A sum waits for the vectoring CORDIC in the CORDIC's operand register, since the accumulator restarts
+with the next symbol's first pilot. At g = 1 a sum is complete every six cycles, so the waits grow, but
+within a group by no more than five cycles. A phase pass therefore starts only once the vectoring has
+started the last sum of the group before, so that every sum finds the register free. This holds back only
+the phase passes at the start of a beam, because later each phase pass follows a derotation pass.
 
 Each complex multiplier forms the product of the symbol X = a + jb and the other operand Y = c + jd with
 three real products, a (c + d), d (a + b) and c (b - a). The real part of X Y is the first less the second,
@@ -440,8 +446,8 @@ issued at clock edge e moves through these registers:
    * - port sum of the correlation, power of the pilot, anchor parts
      - two 25-bit parts, 36 bits, eight 18-bit parts
      - e+6
-   * - group sums, anchors (N other than 3)
-     - three 29-bit I and Q sums, the anchor outputs
+   * - correlation sum, anchors (N other than 3)
+     - 29-bit I and Q, the anchor outputs
      - e+7
    * - anchors for N = 3
      - the anchor outputs
@@ -473,9 +479,13 @@ setup slacks at SS after its repair, with the equalizer still on release 1.0's r
      - +44.2 ps
      - +44.2 ps
      - -107.6 ps
+   * - one correlation sum, each other symbol in turn
+     - +45.9 ps
+     - +45.9 ps
+     - -107.3 ps
 
-The fit's worst path is now the sum of four squares for the pilot power, which placement repairs by
-sizing.
+Before its repair the fit's worst path is the sum of four squares for the pilot power, which placement
+repairs by sizing.
 
 A beam of one symbol has no phase pass. Each group's line is written with the prior as its slope as soon
 as a slot is free, and the rotating CORDIC computes one phasor for it.
@@ -490,8 +500,8 @@ as a slot is free, and the rotating CORDIC computes one phasor for it.
      - 18
      - 36
    * - vectoring, from the last read of the phase pass to the last phase
-     - 32
-     - 32
+     - 22
+     - 18
    * - unwrap and line fit, from the last phase to the line
      - 5
      - 5
@@ -505,18 +515,18 @@ as a slot is free, and the rotating CORDIC computes one phasor for it.
      - 42
      - 84
    * - start of the first derotation pass
-     - 91
-     - 138
+     - 82
+     - 128
    * - fit latency, bound 3,600 (release 1.0)
-     - 2,899 (2,874)
-     - 2,941 (2,914)
+     - 2,880 (2,874)
+     - 2,931 (2,914)
 
 The step cycles follow from the RTL and were checked against a trace of the testbench's ``shapes_b`` run
 (its first beam, N = 4, g = 1) and ``workload`` run (N = 4, g = 2). The fit latency is the testbench's,
 from the last DMRS beat until ingress takes data, in the same runs of ``signoff run --only design,bench``.
 At g = 2 the first derotation pass waits for the third phase pass, which the vectoring of the first two
-groups holds back. The workload's eight beams take 99,567 cycles against release 1.0's 99,351, eight times
-the 27 cycles that the fit adds to each beam.
+groups holds back. The workload's eight beams take 99,487 cycles against release 1.0's 99,351, eight times
+the 17 cycles that the fit adds to each beam.
 
 Equalizer pipeline
 ------------------

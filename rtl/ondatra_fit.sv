@@ -43,7 +43,6 @@ module ondatra_fit
 
   typedef struct packed {
     logic       derotate;
-    logic [1:0] other;
     logic [1:0] slot;
     logic       pilot_first;
     logic       pilot_last;
@@ -187,7 +186,7 @@ module ondatra_fit
   logic [6:0]        derotate_group;
   logic [1:0]        derotate_slot;
   logic              derotate_phasor;
-  logic [8:0]        phase_pilot_number;
+  logic [8:0]        phase_base;
   logic [8:0]        derotate_pilot_number;
   logic [1:0]        phasor_ready;
   logic [1:0]        phasor_held;
@@ -195,6 +194,7 @@ module ondatra_fit
   logic              anchor_group_first;
   logic              anchor_first_seen;
   logic              pilot_end;
+  logic              row_end;
   logic              group_end;
   logic              block_free;
   logic [6:0]        phase_group_next;
@@ -203,15 +203,17 @@ module ondatra_fit
   logic              derotate_phasor_next;
   logic              phase_flight;
   logic              phase_clear;
-  logic              vector_pending;
+  logic              vector_start;
   logic [1:0]        vector_other;
-  logic              vector_landed;
   logic              start_phase;
   logic              start_derotate;
   logic              launch;
 
-  assign pilot_end = (block == BLOCK_PHASE) ? (block_symbol == other_last) : (block_symbol == symbol_last);
-  assign group_end = pilot_end && block_pilot == pilot_last;
+  // The phase pass takes each other symbol over all the group's pilots in turn, the derotation pass each
+  // pilot over all its symbols.
+  assign pilot_end = block_symbol == symbol_last;
+  assign row_end = block_pilot == pilot_last;
+  assign group_end = (block == BLOCK_PHASE) ? (row_end && block_symbol == other_last) : (row_end && pilot_end);
   assign block_free = block == BLOCK_IDLE || group_end;
 
   assign phase_group_next = phase_group + 7'((block == BLOCK_PHASE) && group_end);
@@ -219,9 +221,9 @@ module ondatra_fit
   assign derotate_slot_next = ((block == BLOCK_DEROTATE) && group_end) ? next_slot(derotate_slot) : derotate_slot;
   assign derotate_phasor_next = derotate_phasor ^ ((block == BLOCK_DEROTATE) && group_end);
 
-  // A phase pass restarts the group sums, so it waits until the vectoring has taken all but the last sum
-  // of the group before. That sum is taken within seven cycles, ahead of its accumulator's first load.
-  assign phase_clear = !phase_flight && (!vector_pending || vector_other == other_count_last);
+  // A phase pass waits until the vectoring has started the last sum of the group before, so that each
+  // sum finds the vectoring's operand register free when it is complete.
+  assign phase_clear = !phase_flight;
   assign start_phase = fit_active && block_free && multiple && phase_group_next <= group_last
                        && phase_group_next < derotate_group_next + 7'(SLOTS) && phase_clear;
   assign start_derotate = fit_active && block_free && !start_phase && derotate_group_next <= group_last
@@ -241,7 +243,7 @@ module ondatra_fit
       derotate_group        <= '0;
       derotate_slot         <= '0;
       derotate_phasor       <= 1'b0;
-      phase_pilot_number    <= '0;
+      phase_base            <= '0;
       derotate_pilot_number <= '0;
       grid_pending          <= 1'b0;
       phase_flight          <= 1'b0;
@@ -250,8 +252,8 @@ module ondatra_fit
       derotate_group  <= derotate_group_next;
       derotate_slot   <= derotate_slot_next;
       derotate_phasor <= derotate_phasor_next;
-      if (block == BLOCK_PHASE && pilot_end) begin
-        phase_pilot_number <= phase_pilot_number + 9'd1;
+      if (block == BLOCK_PHASE && group_end) begin
+        phase_base <= phase_base + 9'(pilot_last) + 9'd1;
       end
       if (block == BLOCK_DEROTATE && pilot_end) begin
         derotate_pilot_number <= derotate_pilot_number + 9'd1;
@@ -267,11 +269,16 @@ module ondatra_fit
         block_symbol <= '0;
       end else if (block_free) begin
         block <= BLOCK_IDLE;
+      end else if (block == BLOCK_PHASE) begin
+        if (row_end) begin
+          block_pilot  <= '0;
+          block_symbol <= (block_symbol + 2'd1 == reference) ? block_symbol + 2'd2 : block_symbol + 2'd1;
+        end else begin
+          block_pilot <= block_pilot + 4'd1;
+        end
       end else if (pilot_end) begin
         block_pilot  <= block_pilot + 4'd1;
-        block_symbol <= (block == BLOCK_PHASE) ? other_first : 2'd0;
-      end else if (block == BLOCK_PHASE && block_symbol + 2'd1 == reference) begin
-        block_symbol <= block_symbol + 2'd2;
+        block_symbol <= '0;
       end else begin
         block_symbol <= block_symbol + 2'd1;
       end
@@ -285,7 +292,7 @@ module ondatra_fit
 
       if (start_phase) begin
         phase_flight <= 1'b1;
-      end else if (vector_landed) begin
+      end else if (vector_start && vector_other == other_count_last) begin
         phase_flight <= 1'b0;
       end
     end
@@ -302,7 +309,7 @@ module ondatra_fit
   logic [7:0]  read_next;
   logic [7:0]  issue_banks;
 
-  assign issue_pilot = (block == BLOCK_PHASE) ? phase_pilot_number : derotate_pilot_number;
+  assign issue_pilot = (block == BLOCK_PHASE) ? phase_base + 9'(block_pilot) : derotate_pilot_number;
 
   always_comb begin
     issue_banks = '0;
@@ -332,9 +339,8 @@ module ondatra_fit
     issue_parity       <= issue_pilot[0];
     issue_phasor       <= derotate_phasor;
     issue.derotate     <= block == BLOCK_DEROTATE;
-    issue.other        <= (block_symbol > reference) ? block_symbol - 2'd1 : block_symbol;
     issue.slot         <= derotate_slot;
-    issue.pilot_first  <= block_symbol == ((block == BLOCK_PHASE) ? other_first : 2'd0);
+    issue.pilot_first  <= block_symbol == 2'd0;
     issue.pilot_last   <= pilot_end;
     issue.group_first  <= block_pilot == 4'd0;
     issue.group_last   <= block_pilot == pilot_last;
@@ -343,7 +349,7 @@ module ondatra_fit
 
   assign pilot_address = {8{issue_address}};
 
-  // operation tags along the pipeline, and the end of each phase pass once its first sum is complete
+  // operation tags along the pipeline, and the end of each correlation sum once it is complete
   localparam int DEPTH = 6;
 
   logic [DEPTH:1] tag_valid;
@@ -356,7 +362,7 @@ module ondatra_fit
       landing   <= 1'b0;
     end else begin
       tag_valid <= {tag_valid[DEPTH-1:1], issue_valid};
-      landing   <= tag_valid[6] && !tag[6].derotate && tag[6].group_last && tag[6].other == 2'd0;
+      landing   <= tag_valid[6] && !tag[6].derotate && tag[6].group_last;
     end
   end
 
@@ -519,36 +525,20 @@ module ondatra_fit
     correlation_q <= 25'(port_sum_q >>> 10);
   end
 
-  // group correlations, with the load of each group decoded a cycle early
-  logic signed [28:0] group_i [3];
-  logic signed [28:0] group_q [3];
+  // correlation sum of one other symbol over the group
+  logic               group_restart;
+  logic signed [28:0] group_i;
+  logic signed [28:0] group_q;
 
-  for (genvar o = 0; o < 3; o++) begin : g_group
-    logic load;
-    logic restart;
-
-    always_ff @(posedge clk) begin
-      if (reset) begin
-        load <= 1'b0;
-      end else begin
-        load <= tag_valid[5] && !tag[5].derotate && tag[5].other == 2'(o);
-      end
-    end
-
-    always_ff @(posedge gated_clk) begin
-      restart <= tag[5].group_first;
-    end
-
-    always_ff @(posedge gated_clk) begin
-      if (load) begin
-        if (restart) begin
-          group_i[o] <= 29'(correlation_i);
-          group_q[o] <= 29'(correlation_q);
-        end else begin
-          group_i[o] <= group_i[o] + 29'(correlation_i);
-          group_q[o] <= group_q[o] + 29'(correlation_q);
-        end
-      end
+  // The sum also runs over the derotation pass, whose values are never taken.
+  always_ff @(posedge gated_clk) begin
+    group_restart <= tag[5].group_first;
+    if (group_restart) begin
+      group_i <= 29'(correlation_i);
+      group_q <= 29'(correlation_q);
+    end else begin
+      group_i <= group_i + 29'(correlation_i);
+      group_q <= group_q + 29'(correlation_q);
     end
   end
 
@@ -713,58 +703,51 @@ module ondatra_fit
     end
   end
 
-  // take the group sums in turn, one every eight cycles
-  logic [2:0]         vector_wait;
-  logic               vector_prepare;
-  logic               vector_in_valid;
-  logic [3:0]         shift_needed;
-  logic [16:0]        vector_x;
-  logic [16:0]        vector_y;
+  // take each sum as it completes, one every eight cycles
+  logic        vector_held;
+  logic [2:0]  vector_wait;
+  logic [3:0]  shift_needed;
+  logic [16:0] vector_x;
+  logic [16:0] vector_y;
 
-  assign vector_landed = landing;
-  assign vector_prepare = (vector_landed || vector_pending) && vector_wait == 3'd0;
+  assign vector_start = vector_held && vector_wait == 3'd0;
 
   always_ff @(posedge clk) begin
     if (reset || start_delay[0]) begin
-      vector_pending  <= 1'b0;
-      vector_other    <= '0;
-      vector_wait     <= '0;
-      vector_in_valid <= 1'b0;
+      vector_held  <= 1'b0;
+      vector_other <= '0;
+      vector_wait  <= '0;
     end else begin
-      vector_in_valid <= vector_prepare;
-      if (vector_prepare) begin
-        vector_wait <= 3'd7;
+      if (landing) begin
+        vector_held <= 1'b1;
+      end else if (vector_start) begin
+        vector_held <= 1'b0;
+      end
+      if (vector_start) begin
+        vector_wait  <= 3'd7;
+        vector_other <= (vector_other == other_count_last) ? 2'd0 : vector_other + 2'd1;
       end else if (vector_wait != 3'd0) begin
         vector_wait <= vector_wait - 3'd1;
-      end
-      if (vector_prepare && vector_other == other_count_last) begin
-        vector_pending <= 1'b0;
-        vector_other   <= '0;
-      end else begin
-        if (vector_landed) begin
-          vector_pending <= 1'b1;
-        end
-        if (vector_prepare) begin
-          vector_other <= vector_other + 2'd1;
-        end
       end
     end
   end
 
-  // normalize the group correlation
+  // normalize the sum in the cycle in which it is complete
   always_comb begin
     shift_needed = 4'd12;
     for (int s = 12; s >= 0; s--) begin
-      if ((group_i[vector_other] >>> s) >= -29'sd65536 && (group_i[vector_other] >>> s) <= 29'sd65535
-          && (group_q[vector_other] >>> s) >= -29'sd65536 && (group_q[vector_other] >>> s) <= 29'sd65535) begin
+      if ((group_i >>> s) >= -29'sd65536 && (group_i >>> s) <= 29'sd65535
+          && (group_q >>> s) >= -29'sd65536 && (group_q >>> s) <= 29'sd65535) begin
         shift_needed = 4'(s);
       end
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    vector_x <= 17'(group_i[vector_other] >>> shift_needed);
-    vector_y <= 17'(group_q[vector_other] >>> shift_needed);
+    if (landing) begin
+      vector_x <= 17'(group_i >>> shift_needed);
+      vector_y <= 17'(group_q >>> shift_needed);
+    end
   end
 
   // phase of the correlation
@@ -775,7 +758,7 @@ module ondatra_fit
     .clk     (clk),
     .reset   (reset),
     .scan_en (scan_en),
-    .start   (vector_in_valid),
+    .start   (vector_start),
     .x       (vector_x),
     .y       (vector_y),
     .ready   (),
