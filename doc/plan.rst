@@ -183,7 +183,7 @@ Data flow and rates
      - 1,584
    * - fit and grid
      - 396 pilots x (N - 1 + N) cycles on four complex multipliers, plus fill
-     - about 2,950 (bound 3,600)
+     - about 2,930 (bound 3,600)
    * - data
      - 10 x 396 beats at one beat every two cycles
      - 7,920
@@ -354,6 +354,44 @@ The fit's census after each of its release 1.1 changes, from ``make unit-census`
      - 26,000
      - 3,482.0
 
+The fit stays at about twice its estimate of 15,000 cells. Its arithmetic alone comes close to the
+estimate, because the bound of 3,600 cycles needs four exact complex products and eight squares in every
+cycle of both passes. Three complex multipliers would already take 2,772 x 4 / 3 = 3,696 cycles for the
+passes at N = 4, g = 1. ``make unit-census`` on copies of the fit in which one part was replaced by a
+trivial function gave these shares (with the equalizer on release 1.0's rotating CORDIC, where the fit
+has 29,385 cells):
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - cells
+   * - twelve real products, three for each port
+     - 7,351
+   * - squares and sums of the pilot power
+     - 2,219
+   * - vectoring and rotating CORDICs (each synthesized alone)
+     - 2,421
+   * - selection of the read data from the eight pilot banks
+     - 1,152
+   * - scaling of the three-symbol anchors
+     - 1,136
+
+These parts come to 14,279 cells. The 3,554 flip-flops add about as many cells again, because the
+library's flip-flops have only an inverted output and the registers keep their polarity, so nearly every
+one has an inverter beside it. They hold the pipeline that 909 ps needs, the correlation and derotated
+sums, the anchors, three lines, two groups of phasors and the tracker's prior table.
+
+Three attempts brought the fit from 44,071 to 29,554 cells, with the same results and within the same
+cycle budget. The first made the changes of the plan: the iterating CORDICs, three real products for
+each complex product, and products formed in one cycle (33,726). The second removed registers that
+neither timing nor the schedule needs: the pilot power summed over the ports first, the normalization in
+one cycle, single read selects and flags, the products added straight into the sums, and two groups of
+phasors (30,765). The third changed the order of the phase pass, so one correlation sum serves every
+other symbol (29,554). Two smaller forms were tried and not kept: one rounding adder for each anchor part
+gave 178 cells fewer, less than the spread between syntheses, and a leading-sign form of the
+normalization was larger.
+
 Memories
 --------
 
@@ -395,9 +433,8 @@ The multipliers work on one group at a time, in two passes. The phase pass of a 
 symbol and one other symbol of a pilot each cycle. It takes each other symbol over all the group's pilots
 before the next, so one accumulator sums the correlations of each other symbol in turn. The derotation
 pass reads one symbol of a pilot each cycle, with the symbol's phasor, and takes each pilot over all its
-symbols. The
-phase pass has priority, and runs up to three groups ahead of the derotation pass, because the fit keeps
-the lines of three groups. Between the two passes a group goes through these steps:
+symbols. The phase pass has priority, and runs up to three groups ahead of the derotation pass, because
+the fit keeps the lines of three groups. Between the two passes a group goes through these steps:
 
 1. Each sum is complete eight cycles after its last read. It is normalized in that cycle and held until
    the vectoring CORDIC starts on it, at most one sum every eight cycles.
@@ -408,11 +445,53 @@ the lines of three groups. Between the two passes a group goes through these ste
    before it has ended. The derotation pass of the group can start in the cycle after its last phasor is
    written.
 
-A sum waits for the vectoring CORDIC in the CORDIC's operand register, since the accumulator restarts
-with the next symbol's first pilot. At g = 1 a sum is complete every six cycles, so the waits grow, but
-within a group by no more than five cycles. A phase pass therefore starts only once the vectoring has
-started the last sum of the group before, so that every sum finds the register free. This holds back only
-the phase passes at the start of a beam, because later each phase pass follows a derotation pass.
+A sum waits for the vectoring CORDIC in the register of the CORDIC's operands, since the accumulator
+restarts with the next symbol's first pilot. At g = 1 a sum is complete every six cycles, so the waits
+grow, but within a group by no more than five cycles. A phase pass therefore starts only once the
+vectoring has started the last sum of the group before, so that every sum finds the register free. This
+holds back only the phase passes at the start of a beam, because later each phase pass follows a
+derotation pass.
+
+A beam of one symbol has no phase pass. Each group's line is written with the prior as its slope as soon
+as a slot is free, and the rotating CORDIC computes one phasor for it.
+
+.. list-table:: Fit cycles at N = 4
+   :header-rows: 1
+
+   * - step
+     - g = 1
+     - g = 2
+   * - phase pass of a group
+     - 18
+     - 36
+   * - vectoring, from the last read of the phase pass to the last phase
+     - 22
+     - 18
+   * - unwrap and line fit, from the last phase to the line
+     - 5
+     - 5
+   * - phasors, from the line to the last phasor
+     - 35
+     - 35
+   * - derotation pass of a group
+     - 24
+     - 48
+   * - one group, once the passes alternate
+     - 42
+     - 84
+   * - start of the first derotation pass
+     - 82
+     - 128
+   * - fit latency, bound 3,600 (release 1.0)
+     - 2,880 (2,874)
+     - 2,931 (2,914)
+
+The step cycles follow from the RTL and were checked against a trace of the testbench's ``shapes_b`` run
+(its first beam, N = 4, g = 1) and ``workload`` run (N = 4, g = 2). The fit latency is the testbench's,
+from the last DMRS beat until ingress takes data, in the same runs of ``signoff run --only design,bench``.
+At g = 2 the first derotation pass waits for the third phase pass, which the vectoring of the first two
+groups holds back. The workload's eight beams take 99,487 cycles against release 1.0's 99,351, eight times
+the 17 cycles that the fit adds to each beam.
 
 Each complex multiplier forms the product of the symbol X = a + jb and the other operand Y = c + jd with
 three real products, a (c + d), d (a + b) and c (b - a). The real part of X Y is the first less the second,
@@ -466,7 +545,7 @@ setup slacks at SS after its repair, with the equalizer still on release 1.0's r
    * - fit at
      - whole block
      - fit paths
-     - before repair
+     - whole block before repair
    * - products in one cycle, operands registered once
      - +41.3 ps
      - +43.0 ps
@@ -484,49 +563,13 @@ setup slacks at SS after its repair, with the equalizer still on release 1.0's r
      - +45.9 ps
      - -107.3 ps
 
-Before its repair the fit's worst path is the sum of four squares for the pilot power, which placement
-repairs by sizing.
-
-A beam of one symbol has no phase pass. Each group's line is written with the prior as its slope as soon
-as a slot is free, and the rotating CORDIC computes one phasor for it.
-
-.. list-table:: Fit cycles at N = 4
-   :header-rows: 1
-
-   * - step
-     - g = 1
-     - g = 2
-   * - phase pass of a group
-     - 18
-     - 36
-   * - vectoring, from the last read of the phase pass to the last phase
-     - 22
-     - 18
-   * - unwrap and line fit, from the last phase to the line
-     - 5
-     - 5
-   * - phasors, from the line to the last phasor
-     - 35
-     - 35
-   * - derotation pass of a group
-     - 24
-     - 48
-   * - one group, once the passes alternate
-     - 42
-     - 84
-   * - start of the first derotation pass
-     - 82
-     - 128
-   * - fit latency, bound 3,600 (release 1.0)
-     - 2,880 (2,874)
-     - 2,931 (2,914)
-
-The step cycles follow from the RTL and were checked against a trace of the testbench's ``shapes_b`` run
-(its first beam, N = 4, g = 1) and ``workload`` run (N = 4, g = 2). The fit latency is the testbench's,
-from the last DMRS beat until ingress takes data, in the same runs of ``signoff run --only design,bench``.
-At g = 2 the first derotation pass waits for the third phase pass, which the vectoring of the first two
-groups holds back. The workload's eight beams take 99,487 cycles against release 1.0's 99,351, eight times
-the 17 cycles that the fit adds to each beam.
+At the last of these changes ``signoff run --only mutants,coverage`` caught 27 of 30 mutants (19 of 20 in
+control logic) and covered 97.9% of lines and 97.6% of branches. The fit's two survivors change only bit
+30 of a derotated sum in its clamp, which no testbench run reaches, and the value that the anchor output
+holds between anchors. The fit's uncovered lines are the saturation branches of the anchors, the anchor
+parts and the slope. ``make equivalence`` proved the placed netlist equal to the RTL. These runs, like
+the placements above, used the equalizer on release 1.0's rotating CORDIC. The clock tree, routing and
+the full sign-off of the smaller fit were not run.
 
 Equalizer pipeline
 ------------------
