@@ -183,7 +183,7 @@ Data flow and rates
      - 1,584
    * - fit and grid
      - 396 pilots x (N - 1 + N) cycles on four complex multipliers, plus fill
-     - about 2,850 (bound 3,600)
+     - about 2,930 (bound 3,600)
    * - data
      - 10 x 396 beats at one beat every two cycles
      - 7,920
@@ -197,9 +197,10 @@ overlap is the equalizer draining beam b while beam b+1 loads, which is safe bec
 least 396 cycles and the equalizer drains in 17.
 
 The fit bound is met at its worst case, N = 4 and g = 1: the phase pass takes 3 cycles and the derotation
-pass 4 cycles for each of the 396 pilots (2,772 cycles), and the CORDIC latency of the first groups, the
-grid build's last group and the hand-over to ingress add about 100 cycles. The phase pass of later groups
-runs while the CORDIC works on earlier ones, so the multipliers wait only at the start.
+pass 4 cycles for each of the 396 pilots (2,772 cycles), and the chain of the first group, the grid
+build's last group and the hand-over to ingress add about 140 cycles. The phase pass of later groups runs
+while the CORDICs work on earlier ones, so the multipliers wait only at the start. The fit pipeline below
+gives the cycles of each step.
 
 Units
 -----
@@ -297,6 +298,100 @@ of the same RTL has about 650 cells fewer, since logic is then shared across uni
 Release 1.1 recovers area in the order of the overshoot: the fit (29,071 over), the grid build (7,071),
 the equalizer (2,690) and egress and control (1,032). Ingress and LS are within their estimate.
 
+The fit's census after each of its release 1.1 changes, from ``make unit-census``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fit
+     - cells
+     - flip-flops
+     - other cells
+     - area (um^2)
+   * - release 1.0
+     - 44,071
+     - 7,171
+     - 36,900
+     - 5,561.2
+   * - iterating CORDICs
+     - 37,765
+     - 5,500
+     - 32,265
+     - 4,592.1
+   * - three real products for each complex product
+     - 36,248
+     - 5,184
+     - 31,064
+     - 4,375.6
+   * - products in one cycle, operands registered once
+     - 33,726
+     - 4,851
+     - 28,875
+     - 4,088.3
+   * - pilot power summed over the ports first, shorter tags
+     - 32,285
+     - 4,424
+     - 27,861
+     - 3,887.7
+   * - one-cycle normalization, single read selects and flags
+     - 32,023
+     - 4,268
+     - 27,755
+     - 3,851.4
+   * - products added straight into the sums
+     - 30,944
+     - 3,815
+     - 27,129
+     - 3,654.0
+   * - phasors of two groups
+     - 30,765
+     - 3,690
+     - 27,075
+     - 3,619.4
+   * - one correlation sum, each other symbol in turn
+     - 29,554
+     - 3,554
+     - 26,000
+     - 3,482.0
+
+The fit stays at about twice its estimate of 15,000 cells. Its arithmetic alone comes close to the
+estimate, because the bound of 3,600 cycles needs four exact complex products and eight squares in every
+cycle of both passes. Three complex multipliers would already take 2,772 x 4 / 3 = 3,696 cycles for the
+passes at N = 4, g = 1. ``make unit-census`` on copies of the fit in which one part was replaced by a
+trivial function gave these shares (with the equalizer on release 1.0's rotating CORDIC, where the fit
+has 29,385 cells):
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - cells
+   * - twelve real products, three for each port
+     - 7,351
+   * - squares and sums of the pilot power
+     - 2,219
+   * - vectoring and rotating CORDICs (each synthesized alone)
+     - 2,421
+   * - selection of the read data from the eight pilot banks
+     - 1,152
+   * - scaling of the three-symbol anchors
+     - 1,136
+
+These parts come to 14,279 cells. The 3,554 flip-flops add about as many cells again, because the
+library's flip-flops have only an inverted output and the registers keep their polarity, so nearly every
+one has an inverter beside it. They hold the pipeline that 909 ps needs, the correlation and derotated
+sums, the anchors, three lines, two groups of phasors and the tracker's prior table.
+
+Three attempts brought the fit from 44,071 to 29,554 cells, with the same results and within the same
+cycle budget. The first made the changes of the plan: the iterating CORDICs, three real products for
+each complex product, and products formed in one cycle (33,726). The second removed registers that
+neither timing nor the schedule needs: the pilot power summed over the ports first, the normalization in
+one cycle, single read selects and flags, the products added straight into the sums, and two groups of
+phasors (30,765). The third changed the order of the phase pass, so one correlation sum serves every
+other symbol (29,554). Two smaller forms were tried and not kept: one rounding adder for each anchor part
+gave 178 cells fewer, less than the spread between syntheses, and a leading-sign form of the
+normalization was larger.
+
 Memories
 --------
 
@@ -325,6 +420,156 @@ register and never read from the macro twice.
 The kit's simulation model ORs each write into the old word. The project's own model
 (``model/fakeram_256x128.sv``) overwrites and returns an unknown word after a cycle with chip enable low,
 and every simulation names it as the macro's model.
+
+Fit pipeline
+------------
+
+The fit has four complex multipliers, one for each port, and two iterating CORDICs, one for the phases
+(``ondatra_cordic_vector``) and one for the phasors (``ondatra_cordic_rotate``). A CORDIC takes two
+micro-rotations a cycle. An operation started in cycle t gives its result in cycle t + 9, held until the
+next result, and the next operation can start in cycle t + 8.
+
+The multipliers work on one group at a time, in two passes. The phase pass of a group reads the reference
+symbol and one other symbol of a pilot each cycle. It takes each other symbol over all the group's pilots
+before the next, so one accumulator sums the correlations of each other symbol in turn. The derotation
+pass reads one symbol of a pilot each cycle, with the symbol's phasor, and takes each pilot over all its
+symbols. The phase pass has priority, and runs up to three groups ahead of the derotation pass, because
+the fit keeps the lines of three groups. Between the two passes a group goes through these steps:
+
+1. Each sum is complete eight cycles after its last read. It is normalized in that cycle and held until
+   the vectoring CORDIC starts on it, at most one sum every eight cycles.
+2. Each phase is unwrapped in the cycle in which it arrives, and its slope and intercept products are
+   summed in the next four cycles. The line is written five cycles after the group's last phase.
+3. The rotating CORDIC takes the N phases of each written line in turn, one every eight cycles. The
+   phasors of two groups are kept, so a group's first phasor waits until the derotation pass two groups
+   before it has ended. The derotation pass of the group can start in the cycle after its last phasor is
+   written.
+
+A sum waits for the vectoring CORDIC in the register of the CORDIC's operands, since the accumulator
+restarts with the next symbol's first pilot. At g = 1 a sum is complete every six cycles, so the waits
+grow, but within a group by no more than five cycles. A phase pass therefore starts only once the
+vectoring has started the last sum of the group before, so that every sum finds the register free. This
+holds back only the phase passes at the start of a beam, because later each phase pass follows a
+derotation pass.
+
+A beam of one symbol has no phase pass. Each group's line is written with the prior as its slope as soon
+as a slot is free, and the rotating CORDIC computes one phasor for it.
+
+.. list-table:: Fit cycles at N = 4
+   :header-rows: 1
+
+   * - step
+     - g = 1
+     - g = 2
+   * - phase pass of a group
+     - 18
+     - 36
+   * - vectoring, from the last read of the phase pass to the last phase
+     - 22
+     - 18
+   * - unwrap and line fit, from the last phase to the line
+     - 5
+     - 5
+   * - phasors, from the line to the last phasor
+     - 35
+     - 35
+   * - derotation pass of a group
+     - 24
+     - 48
+   * - one group, once the passes alternate
+     - 42
+     - 84
+   * - start of the first derotation pass
+     - 82
+     - 128
+   * - fit latency, bound 3,600 (release 1.0)
+     - 2,880 (2,874)
+     - 2,931 (2,914)
+
+The step cycles follow from the RTL and were checked against a trace of the testbench's ``shapes_b`` run
+(its first beam, N = 4, g = 1) and ``workload`` run (N = 4, g = 2). The fit latency is the testbench's,
+from the last DMRS beat until ingress takes data, in the same runs of ``signoff run --only design,bench``.
+At g = 2 the first derotation pass waits for the third phase pass, which the vectoring of the first two
+groups holds back. The workload's eight beams take 99,487 cycles against release 1.0's 99,351, eight times
+the 17 cycles that the fit adds to each beam.
+
+Each complex multiplier forms the product of the symbol X = a + jb and the other operand Y = c + jd with
+three real products, a (c + d), d (a + b) and c (b - a). The real part of X Y is the first less the second,
+and the imaginary part the first plus the third. The phase pass takes the conjugate of the reference
+symbol, so its first product is a (c - d) and the second is added. The sums and differences are 17 bits
+wide, so the products are exact. The pilot power adds the squares of the four ports' parts in two halves,
+then the halves, and only then the symbols of the pilot, so one 36-bit sum serves all four ports. A read
+issued at clock edge e moves through these registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - registers
+     - edge
+   * - read selects and the phasor
+     - one set
+     - e+1
+   * - read data
+     - 64 bits for each port
+     - e+2
+   * - operands and their sums
+     - 115 bits for each port
+     - e+3
+   * - real products, halves of the power
+     - three 33-bit products for each port, two 33-bit halves
+     - e+4
+   * - derotated sums, power of the symbol
+     - 34-bit I and Q for each port, 34 bits
+     - e+5
+   * - port sum of the correlation, power of the pilot, anchor parts
+     - two 25-bit parts, 36 bits, eight 18-bit parts
+     - e+6
+   * - correlation sum, anchors (N other than 3)
+     - 29-bit I and Q, the anchor outputs
+     - e+7
+   * - anchors for N = 3
+     - the anchor outputs
+     - e+10
+
+Each product is formed in one cycle from a single register for each operand, and its real and imaginary
+parts are added straight into the port's derotated sums. Release 1.0 split each product at bit 8 of its
+second operand, gave each multiplier its own copy of its operands, and registered the products and the
+port pairs once more, so its pipeline was two cycles longer. Placement of the smaller fit keeps more than
+the 25 ps of setup margin at SS that the kit update needs without them. ``make place`` gave these worst
+setup slacks at SS after its repair, with the equalizer still on release 1.0's rotating CORDIC:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fit at
+     - whole block
+     - fit paths
+     - whole block before repair
+   * - products in one cycle, operands registered once
+     - +41.3 ps
+     - +43.0 ps
+     - -73.2 ps
+   * - one-cycle normalization, single read selects and flags
+     - +42.0 ps
+     - +42.8 ps
+     - -126.7 ps
+   * - products added straight into the sums
+     - +44.2 ps
+     - +44.2 ps
+     - -107.6 ps
+   * - one correlation sum, each other symbol in turn
+     - +45.9 ps
+     - +45.9 ps
+     - -107.3 ps
+
+At the last of these changes ``signoff run --only mutants,coverage`` caught 27 of 30 mutants (19 of 20 in
+control logic) and covered 97.9% of lines and 97.6% of branches. The fit's two survivors change only bit
+30 of a derotated sum in its clamp, which no testbench run reaches, and the value that the anchor output
+holds between anchors. The fit's uncovered lines are the saturation branches of the anchors, the anchor
+parts and the slope. ``make equivalence`` proved the placed netlist equal to the RTL. These runs, like
+the placements above, used the equalizer on release 1.0's rotating CORDIC. The clock tree, routing and
+the full sign-off of the smaller fit were not run.
 
 Equalizer pipeline
 ------------------

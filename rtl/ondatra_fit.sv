@@ -33,7 +33,8 @@ module ondatra_fit
   input  logic [15:0]   report_noise
 );
 
-  // Three groups of phasors keep the multipliers busy while the phase chain runs ahead.
+  // The lines of three groups keep the multipliers busy while the phase chain runs ahead, and the
+  // phasors of two groups are enough, since a group's phasors are written during the derotation before.
   localparam int SLOTS = 3;
 
   localparam logic [1:0] BLOCK_IDLE = 2'd0;
@@ -42,9 +43,6 @@ module ondatra_fit
 
   typedef struct packed {
     logic       derotate;
-    logic [1:0] symbol;
-    logic [1:0] other;
-    logic       parity;
     logic [1:0] slot;
     logic       pilot_first;
     logic       pilot_last;
@@ -139,7 +137,6 @@ module ondatra_fit
   logic [2:0]              symbols;
   logic                    multiple;
   logic                    third;
-  logic [8:0]              third_copy;
   logic [1:0]              reference;
   logic [1:0]              symbol_last;
   logic [1:0]              other_first;
@@ -155,7 +152,6 @@ module ondatra_fit
       symbols          <= active_config.dmrs_count;
       multiple         <= active_config.dmrs_count > 3'd1;
       third            <= active_config.dmrs_count == 3'd3;
-      third_copy       <= {9{active_config.dmrs_count == 3'd3}};
       reference        <= active_config.ref_index;
       symbol_last      <= 2'(active_config.dmrs_count - 3'd1);
       other_first      <= (active_config.ref_index == 2'd0) ? 2'd1 : 2'd0;
@@ -189,34 +185,49 @@ module ondatra_fit
   logic [6:0]        phase_group;
   logic [6:0]        derotate_group;
   logic [1:0]        derotate_slot;
-  logic [8:0]        phase_pilot_number;
+  logic              derotate_phasor;
+  logic [8:0]        phase_base;
   logic [8:0]        derotate_pilot_number;
-  logic [SLOTS-1:0]  slot_ready;
+  logic [1:0]        phasor_ready;
+  logic [1:0]        phasor_held;
   logic              grid_pending;
   logic              anchor_group_first;
   logic              anchor_first_seen;
   logic              pilot_end;
+  logic              row_end;
   logic              group_end;
   logic              block_free;
   logic [6:0]        phase_group_next;
   logic [6:0]        derotate_group_next;
   logic [1:0]        derotate_slot_next;
+  logic              derotate_phasor_next;
+  logic              phase_flight;
+  logic              phase_clear;
+  logic              vector_start;
+  logic [1:0]        vector_other;
   logic              start_phase;
   logic              start_derotate;
   logic              launch;
 
-  assign pilot_end = (block == BLOCK_PHASE) ? (block_symbol == other_last) : (block_symbol == symbol_last);
-  assign group_end = pilot_end && block_pilot == pilot_last;
+  // The phase pass takes each other symbol over all the group's pilots in turn, the derotation pass each
+  // pilot over all its symbols.
+  assign pilot_end = block_symbol == symbol_last;
+  assign row_end = block_pilot == pilot_last;
+  assign group_end = (block == BLOCK_PHASE) ? (row_end && block_symbol == other_last) : (row_end && pilot_end);
   assign block_free = block == BLOCK_IDLE || group_end;
 
   assign phase_group_next = phase_group + 7'((block == BLOCK_PHASE) && group_end);
   assign derotate_group_next = derotate_group + 7'((block == BLOCK_DEROTATE) && group_end);
   assign derotate_slot_next = ((block == BLOCK_DEROTATE) && group_end) ? next_slot(derotate_slot) : derotate_slot;
+  assign derotate_phasor_next = derotate_phasor ^ ((block == BLOCK_DEROTATE) && group_end);
 
+  // A phase pass waits until the vectoring has started the last sum of the group before, so that each
+  // sum finds the vectoring's operand register free when it is complete.
+  assign phase_clear = !phase_flight;
   assign start_phase = fit_active && block_free && multiple && phase_group_next <= group_last
-                       && phase_group_next < derotate_group_next + 7'(SLOTS);
+                       && phase_group_next < derotate_group_next + 7'(SLOTS) && phase_clear;
   assign start_derotate = fit_active && block_free && !start_phase && derotate_group_next <= group_last
-                          && slot_ready[derotate_slot_next] && grid_ready && !grid_pending;
+                          && phasor_ready[derotate_phasor_next] && grid_ready && !grid_pending;
 
   // One-symbol beams have no phase pass, so their groups go to the phasors once the prior is taken.
   // Every such group has the same line, so a launch may rewrite a slot whose last anchors are leaving.
@@ -231,15 +242,18 @@ module ondatra_fit
       phase_group           <= '0;
       derotate_group        <= '0;
       derotate_slot         <= '0;
-      phase_pilot_number    <= '0;
+      derotate_phasor       <= 1'b0;
+      phase_base            <= '0;
       derotate_pilot_number <= '0;
       grid_pending          <= 1'b0;
+      phase_flight          <= 1'b0;
     end else begin
-      phase_group    <= phase_group_next + 7'(launch);
-      derotate_group <= derotate_group_next;
-      derotate_slot  <= derotate_slot_next;
-      if (block == BLOCK_PHASE && pilot_end) begin
-        phase_pilot_number <= phase_pilot_number + 9'd1;
+      phase_group     <= phase_group_next + 7'(launch);
+      derotate_group  <= derotate_group_next;
+      derotate_slot   <= derotate_slot_next;
+      derotate_phasor <= derotate_phasor_next;
+      if (block == BLOCK_PHASE && group_end) begin
+        phase_base <= phase_base + 9'(pilot_last) + 9'd1;
       end
       if (block == BLOCK_DEROTATE && pilot_end) begin
         derotate_pilot_number <= derotate_pilot_number + 9'd1;
@@ -255,11 +269,16 @@ module ondatra_fit
         block_symbol <= '0;
       end else if (block_free) begin
         block <= BLOCK_IDLE;
+      end else if (block == BLOCK_PHASE) begin
+        if (row_end) begin
+          block_pilot  <= '0;
+          block_symbol <= (block_symbol + 2'd1 == reference) ? block_symbol + 2'd2 : block_symbol + 2'd1;
+        end else begin
+          block_pilot <= block_pilot + 4'd1;
+        end
       end else if (pilot_end) begin
         block_pilot  <= block_pilot + 4'd1;
-        block_symbol <= (block == BLOCK_PHASE) ? other_first : 2'd0;
-      end else if (block == BLOCK_PHASE && block_symbol + 2'd1 == reference) begin
-        block_symbol <= block_symbol + 2'd2;
+        block_symbol <= '0;
       end else begin
         block_symbol <= block_symbol + 2'd1;
       end
@@ -270,18 +289,27 @@ module ondatra_fit
       end else if (anchor_first_seen) begin
         grid_pending <= 1'b0;
       end
+
+      if (start_phase) begin
+        phase_flight <= 1'b1;
+      end else if (vector_start && vector_other == other_count_last) begin
+        phase_flight <= 1'b0;
+      end
     end
   end
 
   // pilot store reads
   logic        issue_valid;
   operation_t  issue;
+  logic [1:0]  issue_symbol;
+  logic        issue_parity;
+  logic        issue_phasor;
   logic [8:0]  issue_pilot;
   logic [7:0]  issue_address;
   logic [7:0]  read_next;
   logic [7:0]  issue_banks;
 
-  assign issue_pilot = (block == BLOCK_PHASE) ? phase_pilot_number : derotate_pilot_number;
+  assign issue_pilot = (block == BLOCK_PHASE) ? phase_base + 9'(block_pilot) : derotate_pilot_number;
 
   always_comb begin
     issue_banks = '0;
@@ -307,12 +335,12 @@ module ondatra_fit
 
   always_ff @(posedge gated_clk) begin
     issue_address      <= issue_pilot[8:1];
+    issue_symbol       <= block_symbol;
+    issue_parity       <= issue_pilot[0];
+    issue_phasor       <= derotate_phasor;
     issue.derotate     <= block == BLOCK_DEROTATE;
-    issue.symbol       <= block_symbol;
-    issue.other        <= (block_symbol > reference) ? block_symbol - 2'd1 : block_symbol;
-    issue.parity       <= issue_pilot[0];
     issue.slot         <= derotate_slot;
-    issue.pilot_first  <= block_symbol == ((block == BLOCK_PHASE) ? other_first : 2'd0);
+    issue.pilot_first  <= block_symbol == 2'd0;
     issue.pilot_last   <= pilot_end;
     issue.group_first  <= block_pilot == 4'd0;
     issue.group_last   <= block_pilot == pilot_last;
@@ -321,17 +349,20 @@ module ondatra_fit
 
   assign pilot_address = {8{issue_address}};
 
-  // operation tags along the pipeline
-  localparam int DEPTH = 9;
+  // operation tags along the pipeline, and the end of each correlation sum once it is complete
+  localparam int DEPTH = 6;
 
   logic [DEPTH:1] tag_valid;
   operation_t     tag [1:DEPTH];
+  logic           landing;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       tag_valid <= '0;
+      landing   <= 1'b0;
     end else begin
       tag_valid <= {tag_valid[DEPTH-1:1], issue_valid};
+      landing   <= tag_valid[6] && !tag[6].derotate && tag[6].group_last;
     end
   end
 
@@ -343,22 +374,20 @@ module ondatra_fit
   end
 
   // phasor and line storage
-  logic [31:0] phasor_store [SLOTS][4];
+  logic [31:0] phasor_store [2][4];
   logic [31:0] line_store [SLOTS];
 
-  // Decode the read selects a cycle early, one set per port, so that no select drives all four ports.
-  logic [7:0]  symbol_select [4];
-  logic [7:0]  reference_select [4];
-  logic        phasor_select [4];
+  // decode the read selects a cycle early
+  logic [7:0]  symbol_select;
+  logic [7:0]  reference_select;
+  logic        phasor_select;
   logic [31:0] phasor_operand;
 
   always_ff @(posedge gated_clk) begin
-    for (int p = 0; p < 4; p++) begin
-      symbol_select[p]    <= 8'd1 << {issue.symbol, issue.parity};
-      reference_select[p] <= issue.derotate ? 8'd0 : 8'd1 << {reference, issue.parity};
-      phasor_select[p]    <= issue.derotate;
-    end
-    phasor_operand <= phasor_store[issue.slot][issue.symbol];
+    symbol_select    <= 8'd1 << {issue_symbol, issue_parity};
+    reference_select <= issue.derotate ? 8'd0 : 8'd1 << {reference, issue_parity};
+    phasor_select    <= issue.derotate;
+    phasor_operand   <= phasor_store[issue_phasor][issue_symbol];
   end
 
   // capture the read data in the cycle after the read
@@ -372,10 +401,10 @@ module ondatra_fit
       symbol_word[p]    = '0;
       reference_word[p] = '0;
       for (int bank = 0; bank < 8; bank++) begin
-        if (symbol_select[p][bank]) begin
+        if (symbol_select[bank]) begin
           symbol_word[p] = symbol_word[p] | pilot_rdata[128*bank+32*p +: 32];
         end
-        if (reference_select[p][bank]) begin
+        if (reference_select[bank]) begin
           reference_word[p] = reference_word[p] | pilot_rdata[128*bank+32*p +: 32];
         end
       end
@@ -385,167 +414,131 @@ module ondatra_fit
   always_ff @(posedge gated_clk) begin
     for (int p = 0; p < 4; p++) begin
       operand_symbol[p] <= symbol_word[p];
-      operand_other[p]  <= phasor_select[p] ? phasor_operand : reference_word[p];
+      operand_other[p]  <= phasor_select ? phasor_operand : reference_word[p];
     end
   end
 
-  // complex products and pilot power
-  logic signed [33:0] product_i [4];
-  logic signed [33:0] product_q [4];
-  logic        [30:0] square_i [4];
-  logic        [30:0] square_q [4];
-  logic        [31:0] port_power [4];
+  // complex products
+  logic               derotating;
+  logic               subtract;
+  logic               subtract_next;
+  logic signed [32:0] product [4][3];
+  logic signed [15:0] root_i [4];
+  logic signed [15:0] root_q [4];
+
+  always_ff @(posedge gated_clk) begin
+    derotating    <= phasor_select;
+    subtract      <= derotating;
+    subtract_next <= subtract;
+  end
 
   for (genvar p = 0; p < 4; p++) begin : g_port
     logic signed [15:0] a;
     logic signed [15:0] b;
     logic signed [15:0] c;
-    logic signed [16:0] d;
-    logic               derotating;
-    logic signed [15:0] left [4];
-    logic signed [15:0] right_c [2];
-    logic signed [16:0] right_d [2];
-    logic signed [16:0] right [4];
-    logic signed [15:0] root [2];
-    logic signed [24:0] low [4];
-    logic signed [24:0] high [4];
-    logic signed [33:0] full [4];
+    logic signed [15:0] d;
+    logic signed [15:0] left [3];
+    logic signed [16:0] right [3];
+    logic signed [15:0] symbol_q;
+    logic signed [32:0] full [3];
 
     assign a = operand_symbol[p][15:0];
     assign b = operand_symbol[p][31:16];
     assign c = operand_other[p][15:0];
-    assign d = 17'(signed'(operand_other[p][31:16]));
+    assign d = operand_other[p][31:16];
 
+    // The three products are a (c + d), d (a + b) and c (b - a), so that the real part is the first less
+    // the second and the imaginary part the first plus the third. The phase pass takes the conjugate of the
+    // reference symbol, so it uses c - d in the first product and adds the second.
     always_ff @(posedge gated_clk) begin
-      derotating <= phasor_select[p];
+      left[0]  <= a;
+      right[0] <= derotating ? 17'(c) + 17'(d) : 17'(c) - 17'(d);
+      left[1]  <= d;
+      right[1] <= 17'(a) + 17'(b);
+      left[2]  <= c;
+      right[2] <= 17'(b) - 17'(a);
+      symbol_q <= b;
     end
 
-    // Each of the four real products and the two squares gets its own copy of its operands, so that
-    // one register drives one multiplier. The sign of d is applied here, because the phase pass takes
-    // the conjugate of the reference symbol.
     always_ff @(posedge gated_clk) begin
-      left[0]    <= a;
-      right_c[0] <= c;
-      left[1]    <= b;
-      right_d[0] <= derotating ? -d : d;
-      left[2]    <= b;
-      right_c[1] <= c;
-      left[3]    <= a;
-      right_d[1] <= derotating ? d : -d;
-      root[0]    <= a;
-      root[1]    <= b;
-    end
-
-    assign right[0] = 17'(right_c[0]);
-    assign right[1] = right_d[0];
-    assign right[2] = 17'(right_c[1]);
-    assign right[3] = right_d[1];
-
-    // split each product at the middle of the second operand
-    always_ff @(posedge gated_clk) begin
-      for (int j = 0; j < 4; j++) begin
-        low[j]  <= 25'(left[j] * signed'({1'b0, right[j][7:0]}));
-        high[j] <= 25'(left[j] * signed'(right[j][16:8]));
+      for (int j = 0; j < 3; j++) begin
+        full[j] <= 33'(left[j] * right[j]);
       end
-      square_i[p] <= 31'(root[0] * root[0]);
-      square_q[p] <= 31'(root[1] * root[1]);
     end
 
-    for (genvar j = 0; j < 4; j++) begin : g_full
-      assign full[j] = (34'(high[j]) <<< 8) + 34'(low[j]);
-    end
-
-    always_ff @(posedge gated_clk) begin
-      product_i[p]  <= full[0] + full[1];
-      product_q[p]  <= full[2] + full[3];
-      port_power[p] <= 32'(square_i[p]) + 32'(square_q[p]);
-    end
+    assign root_i[p] = left[0];
+    assign root_q[p] = symbol_q;
+    assign product[p] = full;
   end
 
-  // derotated sums and port power
+  // pilot power, summed over the ports before the symbols
+  logic [32:0] power_half [2];
+  logic [33:0] power_symbol;
+  logic        power_first;
+  logic [35:0] power_sum;
+
+  always_ff @(posedge gated_clk) begin
+    for (int h = 0; h < 2; h++) begin
+      power_half[h] <= 33'(root_i[2*h] * root_i[2*h]) + 33'(root_q[2*h] * root_q[2*h])
+                       + 33'(root_i[2*h+1] * root_i[2*h+1]) + 33'(root_q[2*h+1] * root_q[2*h+1]);
+    end
+    power_symbol <= 34'(power_half[0]) + 34'(power_half[1]);
+    power_first  <= tag[4].pilot_first;
+    power_sum    <= power_first ? 36'(power_symbol) : power_sum + 36'(power_symbol);
+  end
+
+  // derotated sums, in which the phase pass only loads each product
   logic signed [33:0] rotated_i [4];
   logic signed [33:0] rotated_q [4];
-  logic        [33:0] power_port [4];
+  logic               accumulate;
 
-  // The phase pass only loads the products, which then go on to the port sum.
+  always_ff @(posedge gated_clk) begin
+    accumulate <= tag[3].derotate && !tag[3].pilot_first;
+  end
+
   for (genvar p = 0; p < 4; p++) begin : g_rotated
-    logic accumulate;
-    logic first;
+    logic signed [33:0] base_i;
+    logic signed [33:0] base_q;
+    logic signed [33:0] second;
+
+    assign base_i = accumulate ? rotated_i[p] : '0;
+    assign base_q = accumulate ? rotated_q[p] : '0;
+    assign second = subtract_next ? -34'(product[p][1]) : 34'(product[p][1]);
 
     always_ff @(posedge gated_clk) begin
-      accumulate <= tag[4].derotate && !tag[4].pilot_first;
-      first      <= tag[4].pilot_first;
-    end
-
-    always_ff @(posedge gated_clk) begin
-      if (accumulate) begin
-        rotated_i[p] <= rotated_i[p] + product_i[p];
-        rotated_q[p] <= rotated_q[p] + product_q[p];
-      end else begin
-        rotated_i[p] <= product_i[p];
-        rotated_q[p] <= product_q[p];
-      end
-      if (first) begin
-        power_port[p] <= 34'(port_power[p]);
-      end else begin
-        power_port[p] <= power_port[p] + 34'(port_power[p]);
-      end
+      rotated_i[p] <= base_i + 34'(product[p][0]) + second;
+      rotated_q[p] <= base_q + 34'(product[p][0]) + 34'(product[p][2]);
     end
   end
 
   // port sum of the correlation
-  logic signed [34:0] pair_i [2];
-  logic signed [34:0] pair_q [2];
-  logic signed [34:0] port_sum_i;
-  logic signed [34:0] port_sum_q;
+  logic signed [35:0] port_sum_i;
+  logic signed [35:0] port_sum_q;
   logic signed [24:0] correlation_i;
   logic signed [24:0] correlation_q;
 
-  always_ff @(posedge gated_clk) begin
-    pair_i[0] <= 35'(rotated_i[0]) + 35'(rotated_i[1]);
-    pair_i[1] <= 35'(rotated_i[2]) + 35'(rotated_i[3]);
-    pair_q[0] <= 35'(rotated_q[0]) + 35'(rotated_q[1]);
-    pair_q[1] <= 35'(rotated_q[2]) + 35'(rotated_q[3]);
-  end
-
-  assign port_sum_i = pair_i[0] + pair_i[1];
-  assign port_sum_q = pair_q[0] + pair_q[1];
+  assign port_sum_i = 36'(rotated_i[0]) + 36'(rotated_i[1]) + 36'(rotated_i[2]) + 36'(rotated_i[3]);
+  assign port_sum_q = 36'(rotated_q[0]) + 36'(rotated_q[1]) + 36'(rotated_q[2]) + 36'(rotated_q[3]);
 
   always_ff @(posedge gated_clk) begin
     correlation_i <= 25'(port_sum_i >>> 10);
     correlation_q <= 25'(port_sum_q >>> 10);
   end
 
-  // group correlations, with the load of each group decoded a cycle early
-  logic signed [28:0] group_i [3];
-  logic signed [28:0] group_q [3];
+  // correlation sum of one other symbol over the group
+  logic               group_restart;
+  logic signed [28:0] group_i;
+  logic signed [28:0] group_q;
 
-  for (genvar o = 0; o < 3; o++) begin : g_group
-    logic load;
-    logic restart;
-
-    always_ff @(posedge clk) begin
-      if (reset) begin
-        load <= 1'b0;
-      end else begin
-        load <= tag_valid[7] && !tag[7].derotate && tag[7].other == 2'(o);
-      end
-    end
-
-    always_ff @(posedge gated_clk) begin
-      restart <= tag[7].group_first;
-    end
-
-    always_ff @(posedge gated_clk) begin
-      if (load) begin
-        if (restart) begin
-          group_i[o] <= 29'(correlation_i);
-          group_q[o] <= 29'(correlation_q);
-        end else begin
-          group_i[o] <= group_i[o] + 29'(correlation_i);
-          group_q[o] <= group_q[o] + 29'(correlation_q);
-        end
-      end
+  // The sum also runs over the derotation pass, whose values are never taken.
+  always_ff @(posedge gated_clk) begin
+    group_restart <= tag[5].group_first;
+    if (group_restart) begin
+      group_i <= 29'(correlation_i);
+      group_q <= 29'(correlation_q);
+    end else begin
+      group_i <= group_i + 29'(correlation_i);
+      group_q <= group_q + 29'(correlation_q);
     end
   end
 
@@ -554,10 +547,8 @@ module ondatra_fit
   logic               anchor_next;
   logic signed [17:0] sum_part [8];
   logic signed [17:0] held_part [8];
-  logic        [34:0] power_pair [2];
-  logic        [35:0] power;
 
-  assign anchor_now = tag_valid[6] && tag[6].derotate && tag[6].pilot_last;
+  assign anchor_now = tag_valid[5] && tag[5].derotate && tag[5].pilot_last;
 
   for (genvar p = 0; p < 4; p++) begin : g_part
     // Parts beyond 18 bits saturate the anchor whatever the scale, so they are clamped first.
@@ -591,11 +582,7 @@ module ondatra_fit
     if (anchor_now) begin
       held_part <= sum_part;
     end
-    power_pair[0] <= 35'(power_port[0]) + 35'(power_port[1]);
-    power_pair[1] <= 35'(power_port[2]) + 35'(power_port[3]);
   end
-
-  assign power = 36'(power_pair[0]) + 36'(power_pair[1]);
 
   // anchors of one, two and four symbols
   logic [13:0] shifted_part [8];
@@ -639,8 +626,8 @@ module ondatra_fit
 
   always_ff @(posedge gated_clk) begin
     if (third_second) begin
-      held_power <= power;
-      held_tag   <= tag[7];
+      held_power <= power_sum;
+      held_tag   <= tag[6];
     end
   end
 
@@ -679,7 +666,7 @@ module ondatra_fit
   logic       out_valid;
 
   assign out_valid = (anchor_next && !third) || third_out;
-  assign out_tag = third ? held_tag : tag[7];
+  assign out_tag = third ? held_tag : tag[6];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -693,12 +680,11 @@ module ondatra_fit
 
   always_ff @(posedge gated_clk) begin
     if (out_valid) begin
-      // Each part selects its source by its own copy of the three-symbol flag.
       for (int part = 0; part < 4; part++) begin
-        anchor_data[14*part +: 14]    <= third_copy[part] ? staged_anchor[14*part +: 14] : shifted_part[part];
-        anchor_data[14*part+56 +: 14] <= third_copy[part+4] ? lane_anchor[part] : shifted_part[part+4];
+        anchor_data[14*part +: 14]    <= third ? staged_anchor[14*part +: 14] : shifted_part[part];
+        anchor_data[14*part+56 +: 14] <= third ? lane_anchor[part] : shifted_part[part+4];
       end
-      anchor_power       <= 30'((third_copy[8] ? held_power : power) >> 4);
+      anchor_power       <= 30'((third ? held_power : power_sum) >> 4);
       anchor_group_first <= out_tag.group_first;
       anchor_group_last  <= out_tag.group_last;
       anchor_beam_last   <= out_tag.beam_last;
@@ -716,173 +702,139 @@ module ondatra_fit
       fit_active <= 1'b0;
     end
   end
-  // normalize the group correlation
-  logic               normalize_valid;
-  logic               normalize_last;
-  logic signed [28:0] normalize_i;
-  logic signed [28:0] normalize_q;
-  logic [3:0]         normalize_shift;
-  logic [3:0]         shift_needed;
-  logic               vector_in_valid;
-  logic               vector_in_last;
-  logic [16:0]        vector_x;
-  logic [16:0]        vector_y;
 
+  // take each sum as it completes, one every eight cycles
+  logic        vector_held;
+  logic [2:0]  vector_wait;
+  logic [3:0]  shift_needed;
+  logic [16:0] vector_x;
+  logic [16:0] vector_y;
+
+  assign vector_start = vector_held && vector_wait == 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (reset || start_delay[0]) begin
+      vector_held  <= 1'b0;
+      vector_other <= '0;
+      vector_wait  <= '0;
+    end else begin
+      if (landing) begin
+        vector_held <= 1'b1;
+      end else if (vector_start) begin
+        vector_held <= 1'b0;
+      end
+      if (vector_start) begin
+        vector_wait  <= 3'd7;
+        vector_other <= (vector_other == other_count_last) ? 2'd0 : vector_other + 2'd1;
+      end else if (vector_wait != 3'd0) begin
+        vector_wait <= vector_wait - 3'd1;
+      end
+    end
+  end
+
+  // normalize the sum in the cycle in which it is complete
   always_comb begin
     shift_needed = 4'd12;
     for (int s = 12; s >= 0; s--) begin
-      if ((group_i[tag[9].other] >>> s) >= -29'sd65536 && (group_i[tag[9].other] >>> s) <= 29'sd65535
-          && (group_q[tag[9].other] >>> s) >= -29'sd65536 && (group_q[tag[9].other] >>> s) <= 29'sd65535) begin
+      if ((group_i >>> s) >= -29'sd65536 && (group_i >>> s) <= 29'sd65535
+          && (group_q >>> s) >= -29'sd65536 && (group_q >>> s) <= 29'sd65535) begin
         shift_needed = 4'(s);
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      normalize_valid <= 1'b0;
-      vector_in_valid <= 1'b0;
-    end else begin
-      normalize_valid <= tag_valid[9] && !tag[9].derotate && tag[9].group_last;
-      vector_in_valid <= normalize_valid;
-    end
-  end
-
   always_ff @(posedge gated_clk) begin
-    normalize_last  <= tag[9].other == other_count_last;
-    normalize_i     <= group_i[tag[9].other];
-    normalize_q     <= group_q[tag[9].other];
-    normalize_shift <= shift_needed;
-    vector_in_last  <= normalize_last;
-    vector_x        <= 17'(normalize_i >>> normalize_shift);
-    vector_y        <= 17'(normalize_q >>> normalize_shift);
+    if (landing) begin
+      vector_x <= 17'(group_i >>> shift_needed);
+      vector_y <= 17'(group_q >>> shift_needed);
+    end
   end
 
   // phase of the correlation
+  logic        vector_done;
   logic [15:0] vector_phase;
-  logic [15:0] vector_valid_delay;
-  logic [15:0] vector_last_delay;
 
   ondatra_cordic_vector u_vector (
-    .clk   (gated_clk),
-    .x     (vector_x),
-    .y     (vector_y),
-    .phase (vector_phase)
+    .clk     (clk),
+    .reset   (reset),
+    .scan_en (scan_en),
+    .start   (vector_start),
+    .x       (vector_x),
+    .y       (vector_y),
+    .ready   (),
+    .done    (vector_done),
+    .phase   (vector_phase)
   );
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      vector_valid_delay <= '0;
-    end else begin
-      vector_valid_delay <= {vector_valid_delay[14:0], vector_in_valid};
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    vector_last_delay <= {vector_last_delay[14:0], vector_in_last};
-  end
 
   // unwrap against the prior
   logic [1:0]         unwrap_other;
-  logic               unwrap_valid;
   logic [1:0]         unwrap_symbol;
   logic signed [20:0] expected;
-  logic [15:0]        measured;
-  logic signed [21:0] unwrapped [3];
-  logic               fit_go;
 
   assign unwrap_symbol = (unwrap_other >= reference) ? unwrap_other + 2'd1 : unwrap_other;
 
   always_ff @(posedge clk) begin
     if (reset || start_delay[0]) begin
       unwrap_other <= '0;
-      unwrap_valid <= 1'b0;
-    end else begin
-      unwrap_valid <= vector_valid_delay[15];
-      if (vector_valid_delay[15]) begin
-        unwrap_other <= vector_last_delay[15] ? 2'd0 : unwrap_other + 2'd1;
-      end
+    end else if (vector_done) begin
+      unwrap_other <= (unwrap_other == other_count_last) ? 2'd0 : unwrap_other + 2'd1;
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    expected    <= 21'(prior * distance[unwrap_symbol]);
-    measured    <= vector_phase;
-  end
+  assign expected = 21'(prior * distance[unwrap_symbol]);
 
-  logic [1:0] unwrap_index;
-
-  always_ff @(posedge gated_clk) begin
-    if (vector_valid_delay[15]) begin
-      unwrap_index <= unwrap_other;
-    end
-  end
-
-  for (genvar o = 0; o < 3; o++) begin : g_unwrap
-    always_ff @(posedge gated_clk) begin
-      if (unwrap_valid && unwrap_index == 2'(o)) begin
-        unwrapped[o] <= 22'(expected) + 22'(signed'(16'(measured - expected[15:0])));
-      end
-    end
-  end
-
-  assign fit_go = unwrap_valid && unwrap_index == 2'd0;
-
-  // line fit
+  // line fit, two weighted products for each phase
   logic               fit_busy;
-  logic [2:0]         fit_step;
-  logic [2:0]         fit_step_last;
+  logic               fit_step;
   logic [1:0]         fit_other;
   logic [1:0]         fit_symbol;
   logic signed [15:0] weight;
   logic signed [15:0] fit_weight;
   logic signed [21:0] fit_phase;
-  logic signed [30:0] weighted_low;
-  logic signed [29:0] weighted_high;
   logic signed [37:0] weighted;
-  logic [2:0]         weighted_valid;
-  logic [2:0]         weighted_intercept;
-  logic [2:0]         weighted_first;
-  logic [2:0]         weighted_last;
+  logic [1:0]         weighted_valid;
+  logic [1:0]         weighted_intercept;
+  logic [1:0]         weighted_first;
+  logic [1:0]         weighted_last;
   logic signed [39:0] slope_sum;
   logic signed [39:0] intercept_sum;
   logic               line_ready;
-  logic signed [15:0] line_slope;
-  logic [15:0]        line_intercept;
 
-  assign fit_step_last = 3'({other_count_last, 1'b1});
-  assign fit_other = fit_step[2:1];
   assign fit_symbol = (fit_other >= reference) ? fit_other + 2'd1 : fit_other;
-  assign weight = fit_step[0] ? active_config.icpt_weight[16*fit_symbol +: 16]
-                              : active_config.slope_weight[16*fit_symbol +: 16];
+  assign weight = fit_step ? active_config.icpt_weight[16*fit_symbol +: 16]
+                           : active_config.slope_weight[16*fit_symbol +: 16];
 
   always_ff @(posedge clk) begin
     if (reset || start_delay[0]) begin
       fit_busy <= 1'b0;
-      fit_step <= '0;
-    end else if (fit_go) begin
+      fit_step <= 1'b0;
+    end else if (vector_done) begin
       fit_busy <= 1'b1;
-      fit_step <= '0;
+      fit_step <= 1'b0;
     end else if (fit_busy) begin
-      fit_busy <= fit_step != fit_step_last;
-      fit_step <= fit_step + 3'd1;
+      fit_busy <= !fit_step;
+      fit_step <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (vector_done) begin
+      fit_other <= unwrap_other;
+      fit_phase <= 22'(expected) + 22'(signed'(16'(vector_phase - expected[15:0])));
     end
   end
 
   // Register the weight before the multiplier, because the configuration sits in another unit.
   always_ff @(posedge gated_clk) begin
     fit_weight          <= weight;
-    fit_phase           <= unwrapped[fit_other];
-    weighted_low        <= 31'(fit_phase * signed'({1'b0, fit_weight[7:0]}));
-    weighted_high       <= 30'(fit_phase * signed'(fit_weight[15:8]));
-    weighted            <= (38'(weighted_high) <<< 8) + 38'(weighted_low);
-    weighted_intercept  <= {weighted_intercept[1:0], fit_step[0]};
-    weighted_first      <= {weighted_first[1:0], fit_step[2:1] == 2'd0};
-    if (weighted_valid[2] && weighted_intercept[2]) begin
-      intercept_sum <= weighted_first[2] ? 40'(weighted) : intercept_sum + 40'(weighted);
+    weighted            <= 38'(fit_phase * fit_weight);
+    weighted_intercept  <= {weighted_intercept[0], fit_step};
+    weighted_first      <= {weighted_first[0], fit_other == 2'd0};
+    if (weighted_valid[1] && weighted_intercept[1]) begin
+      intercept_sum <= weighted_first[1] ? 40'(weighted) : intercept_sum + 40'(weighted);
     end
-    if (weighted_valid[2] && !weighted_intercept[2]) begin
-      slope_sum <= weighted_first[2] ? 40'(weighted) : slope_sum + 40'(weighted);
+    if (weighted_valid[1] && !weighted_intercept[1]) begin
+      slope_sum <= weighted_first[1] ? 40'(weighted) : slope_sum + 40'(weighted);
     end
   end
 
@@ -891,8 +843,8 @@ module ondatra_fit
       weighted_valid <= '0;
       weighted_last  <= '0;
     end else begin
-      weighted_valid <= {weighted_valid[1:0], fit_busy};
-      weighted_last  <= {weighted_last[1:0], fit_busy && fit_step == fit_step_last};
+      weighted_valid <= {weighted_valid[0], fit_busy};
+      weighted_last  <= {weighted_last[0], fit_busy && fit_step && fit_other == other_count_last};
     end
   end
 
@@ -927,58 +879,11 @@ module ondatra_fit
     if (reset) begin
       line_ready <= 1'b0;
     end else begin
-      line_ready <= weighted_last[2];
+      line_ready <= weighted_last[1];
     end
   end
-
-  always_ff @(posedge gated_clk) begin
-    if (line_write) begin
-      line_slope     <= slope_next;
-      line_intercept <= intercept_next;
-    end
-  end
-
-  // phasors of the group
-  logic              rotate_busy;
-  logic [1:0]        rotate_symbol;
-  logic              rotate_step_valid;
-  logic              rotate_step_last;
-  logic [15:0]       rotate_offset;
-  logic [15:0]       rotate_base;
-  logic [15:0]       rotate_angle;
-  logic              rotate_in_valid;
-  logic              rotate_in_last;
-  logic [15:0]       rotate_valid_delay;
-  logic [15:0]       rotate_last_delay;
-  logic [15:0]       phasor_i;
-  logic [15:0]       phasor_q;
-  logic [1:0]        rotate_slot;
-  logic [1:0]        rotate_out_symbol;
 
   assign line_write = launch || line_ready;
-
-  always_ff @(posedge clk) begin
-    if (reset || start_delay[0]) begin
-      line_slot       <= '0;
-      rotate_busy       <= 1'b0;
-      rotate_symbol     <= '0;
-      rotate_step_valid <= 1'b0;
-      rotate_in_valid   <= 1'b0;
-    end else begin
-      if (line_write) begin
-        line_slot <= next_slot(line_slot);
-      end
-      rotate_step_valid <= rotate_busy;
-      rotate_in_valid   <= rotate_step_valid;
-      if (line_write) begin
-        rotate_busy   <= 1'b1;
-        rotate_symbol <= '0;
-      end else if (rotate_busy) begin
-        rotate_busy   <= rotate_symbol != symbol_last;
-        rotate_symbol <= rotate_symbol + 2'd1;
-      end
-    end
-  end
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_line
     logic        line_clk;
@@ -998,64 +903,118 @@ module ondatra_fit
     assign line_store[s] = line_entry;
   end
 
-  // phase of each symbol
-  always_ff @(posedge gated_clk) begin
-    rotate_offset    <= 16'(line_slope * distance[rotate_symbol]);
-    rotate_base      <= line_intercept;
-    rotate_step_last <= rotate_symbol == symbol_last;
-    rotate_angle     <= rotate_base + rotate_offset;
-    rotate_in_last   <= rotate_step_last;
+  // phasors of the lines in turn, one every eight cycles
+  logic [SLOTS-1:0]   line_waiting;
+  logic [1:0]         rotate_line;
+  logic [1:0]         rotate_symbol;
+  logic               rotate_phasor;
+  logic [2:0]         rotate_wait;
+  logic               rotate_prepare;
+  logic               rotate_in_valid;
+  logic signed [15:0] rotate_slope;
+  logic [15:0]        rotate_angle;
+
+  // A group's first phasor waits until the derotation pass before it in the same slot has ended.
+  assign rotate_prepare = line_waiting[rotate_line] && rotate_wait == 3'd0
+                          && (rotate_symbol != 2'd0 || !phasor_held[rotate_phasor]);
+  assign rotate_slope = signed'(line_store[rotate_line][15:0]);
+
+  always_ff @(posedge clk) begin
+    if (reset || start_delay[0]) begin
+      line_slot       <= '0;
+      line_waiting    <= '0;
+      rotate_line     <= '0;
+      rotate_symbol   <= '0;
+      rotate_phasor   <= 1'b0;
+      phasor_held     <= '0;
+      rotate_wait     <= '0;
+      rotate_in_valid <= 1'b0;
+    end else begin
+      rotate_in_valid <= rotate_prepare;
+      if (line_write) begin
+        line_slot <= next_slot(line_slot);
+      end
+      if (rotate_prepare) begin
+        rotate_wait <= 3'd7;
+      end else if (rotate_wait != 3'd0) begin
+        rotate_wait <= rotate_wait - 3'd1;
+      end
+      if (rotate_prepare) begin
+        rotate_symbol <= (rotate_symbol == symbol_last) ? 2'd0 : rotate_symbol + 2'd1;
+        if (rotate_symbol == symbol_last) begin
+          rotate_line   <= next_slot(rotate_line);
+          rotate_phasor <= !rotate_phasor;
+        end
+      end
+      for (int s = 0; s < 2; s++) begin
+        if (rotate_prepare && rotate_symbol == 2'd0 && rotate_phasor == 1'(s)) begin
+          phasor_held[s] <= 1'b1;
+        end else if (block == BLOCK_DEROTATE && group_end && derotate_phasor == 1'(s)) begin
+          phasor_held[s] <= 1'b0;
+        end
+      end
+      for (int s = 0; s < SLOTS; s++) begin
+        if (line_write && line_slot == 2'(s)) begin
+          line_waiting[s] <= 1'b1;
+        end else if (rotate_prepare && rotate_symbol == symbol_last && rotate_line == 2'(s)) begin
+          line_waiting[s] <= 1'b0;
+        end
+      end
+    end
   end
 
+  always_ff @(posedge gated_clk) begin
+    rotate_angle <= line_store[rotate_line][31:16] + 16'(rotate_slope * distance[rotate_symbol]);
+  end
+
+  logic        rotate_done;
+  logic [15:0] phasor_i;
+  logic [15:0] phasor_q;
+  logic        phasor_slot;
+  logic [1:0]  rotate_out_symbol;
+
   ondatra_cordic_rotate u_rotate (
-    .clk      (gated_clk),
+    .clk      (clk),
+    .reset    (reset),
+    .scan_en  (scan_en),
+    .start    (rotate_in_valid),
     .phase    (rotate_angle),
+    .ready    (),
+    .done     (rotate_done),
     .phasor_i (phasor_i),
     .phasor_q (phasor_q)
   );
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      rotate_valid_delay <= '0;
-    end else begin
-      rotate_valid_delay <= {rotate_valid_delay[14:0], rotate_in_valid};
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    rotate_last_delay <= {rotate_last_delay[14:0], rotate_in_last};
-  end
-
-  always_ff @(posedge clk) begin
     if (reset || start_delay[0]) begin
-      rotate_slot       <= '0;
+      phasor_slot       <= 1'b0;
       rotate_out_symbol <= '0;
-      slot_ready        <= '0;
+      phasor_ready      <= '0;
     end else begin
-      if (rotate_valid_delay[15]) begin
-        rotate_out_symbol <= rotate_last_delay[15] ? 2'd0 : rotate_out_symbol + 2'd1;
-        if (rotate_last_delay[15]) begin
-          rotate_slot <= next_slot(rotate_slot);
+      if (rotate_done) begin
+        rotate_out_symbol <= (rotate_out_symbol == symbol_last) ? 2'd0 : rotate_out_symbol + 2'd1;
+        if (rotate_out_symbol == symbol_last) begin
+          phasor_slot <= !phasor_slot;
         end
       end
-      for (int s = 0; s < SLOTS; s++) begin
-        if (start_derotate && derotate_slot_next == 2'(s)) begin
-          slot_ready[s] <= 1'b0;
-        end else if (rotate_valid_delay[15] && rotate_last_delay[15] && rotate_slot == 2'(s)) begin
-          slot_ready[s] <= 1'b1;
+      for (int s = 0; s < 2; s++) begin
+        if (start_derotate && derotate_phasor_next == 1'(s)) begin
+          phasor_ready[s] <= 1'b0;
+        end else if (rotate_done && rotate_out_symbol == symbol_last && phasor_slot == 1'(s)) begin
+          phasor_ready[s] <= 1'b1;
         end
       end
     end
   end
 
-  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+  for (genvar s = 0; s < 2; s++) begin : g_slot
     for (genvar k = 0; k < 4; k++) begin : g_symbol
       logic        phasor_clk;
       logic [31:0] phasor_entry;
 
       ondatra_clock_gate u_clock_gate_phasor (
         .clk       (clk),
-        .enable    (rotate_valid_delay[15] && rotate_slot == 2'(s) && rotate_out_symbol == 2'(k)),
+        .enable    (rotate_done && phasor_slot == 1'(s) && rotate_out_symbol == 2'(k)),
         .scan_en   (scan_en),
         .gated_clk (phasor_clk)
       );
