@@ -145,6 +145,137 @@ When the beam's last grid word is written, the tracker report is sent: the beam 
 sat16((sum_j slope_j x M_G) >>> 16) and the mean noise min((sum_j noise_j x M_G) >> 16, 65,535), with
 M_G = 993 for 66 groups and 1,986 for 33.
 
+Grid build schedule
+~~~~~~~~~~~~~~~~~~~
+
+The grid build keeps no anchor of its own. Each anchor is written to its grid word in the cycle it
+arrives, with a reciprocal code of zero, and the word is read back and written again with its code once
+the group's noise is known. The channel grid is free for this during the fit, because the equalizer
+reads it only after ``grid_done``.
+
+The unit works on two groups at once, the one that arrives and the one whose words are written back. Two
+slots hold each group's slope, intercept, noise and last-of-beam flag, and ``grid_ready`` tells the fit
+whether the slot of the next group is free.
+
+- Arrival. The anchor is written to its word, and four squarers take its lower four parts in that cycle
+  and its upper four parts, held in a register, in the next. Both sums and the pilot power go into the
+  residual. At N = 1 no residual is needed, and the squarers are left to the write-back.
+- Noise. A radix-4 Booth multiplier forms (Res_c x Q) >> 20 in nine cycles. It clamps the residual to
+  2^24 - 1 rather than 2^32 - 1, which gives the same noise, because every Q is at least 7,282, so a
+  residual of 2^24 already gives 65,535.
+- Write-back. Each word of the group is read, and its halves are squared in two cycles that the arrivals
+  leave free. The noise is added, the sum is normalized, and the reciprocal takes four cycles at three
+  quotient bits a cycle. The word is then read again and written back in the next cycle with its code,
+  straight from the bank's read data. The group's line word follows its last word.
+- Report. The slopes and noises of the beam are summed as each noise is taken. After the beam's last
+  noise the multiplier forms both means, eight digits each, while the last group's words are still being
+  written, so ``report_valid`` rises two cycles after ``grid_done`` as in release 1.0.
+
+An arriving anchor always gets its bank and the write data lines. The write-back reads only a bank that
+no anchor is written to in that cycle, and writes only in a cycle without an arrival. When an arrival
+takes the cycle after a read, the word is read again.
+
+.. list-table:: Grid build operations and their rates
+   :header-rows: 1
+
+   * - operation
+     - needed
+     - takes
+   * - anchor write
+     - once per anchor, at most every cycle (N = 1)
+     - the anchor's own cycle
+   * - energy of an arriving anchor
+     - once per anchor at N >= 2, at most every second cycle (N = 2)
+     - two cycles of the four squarers
+   * - noise
+     - once per group, and groups end at least 12 cycles apart
+     - a load and nine digit cycles
+   * - word write-back
+     - once per anchor; at N = 4 the fit delivers 6 anchors in 42 cycles (g = 1) or 12 in 84 (g = 2)
+     - four cycles a word in the reciprocal, and about 12 from the noise to the first write
+   * - means
+     - once per beam, after its last noise
+     - two loads and 16 digit cycles, while the last group's 6 or 12 words take at least 24 cycles
+
+At N = 4 the write-back of a group of six words takes about 36 cycles from its noise, within the fit's
+42, so the fit still sets the pace. At N = 1 to 3 the write-back sets it, because the arrivals take the
+squarers for two cycles in every N and the words wait for them. Every beam stays within the bound of
+3,600 cycles.
+
+.. list-table:: Fit latency in cycles, from the runs of ``signoff run --only design,bench``
+   :header-rows: 1
+
+   * - beam
+     - release 1.0
+     - release 1.1
+   * - N = 4, g = 2 (workload)
+     - 2,914
+     - 2,912
+   * - N = 4, g = 1 (shapes_b)
+     - 2,874
+     - 2,911
+   * - N = 3, g = 1 (shapes_a)
+     - 2,106
+     - 2,923
+   * - N = 3, g = 2 (shapes_b)
+     - 2,561
+     - 2,385
+   * - N = 2, g = 2 (shapes_a)
+     - 2,052
+     - 2,468
+   * - N = 2, g = 1 (shapes_a)
+     - 1,741
+     - 2,776
+   * - N = 1, g = 1 (shapes_a)
+     - 1,087
+     - 2,042
+
+The eight beams of the workload take 99,335 cycles, against 99,351 in release 1.0.
+
+After ``make place`` the unit's worst setup slack at SS is +46.7 ps, on the reciprocal's remainder, read
+from the placed database with the setup paths through the unit's registers. The write-back path from a
+bank's read data to the write data inputs has +260.2 ps there, because the macro gives its data 239.8 ps
+after its clock and both banks' pins face the same channel.
+
+.. list-table:: Grid build cells, ``make unit-census``
+   :header-rows: 1
+
+   * - design
+     - cells
+     - flip-flops
+   * - release 1.0
+     - 11,071
+     - 3,031
+   * - release 1.1
+     - 4,702
+     - 706
+   * - estimate of the requirements
+     - 4,000
+     -
+
+The unit stays 702 cells above the estimate. The four squarers and their sum are 1,025 of its cells (the
+census gives 3,677 with each square replaced by its input). Fewer squarers cannot keep up, because at
+N = 2 an anchor arrives every second cycle and its energy must be in the residual before the group's
+noise, and at N = 4 the write-back needs two more squarer cycles per word within the fit's seven cycles
+per pilot. The noise multiplier and the reciprocal are already iterative at the rates above. The unit
+census at each of the three steps:
+
+.. list-table:: Steps on the grid build, ``make unit-census``
+   :header-rows: 1
+
+   * - step
+     - cells
+   * - anchors in the grid banks instead of twelve 112-bit entries, four shared squarers instead of
+       eight, the reciprocal in one stage at three quotient bits a cycle instead of six pipelined
+       stages, the noise on a Booth multiplier
+     - 5,961
+   * - write-back straight from the bank's read data instead of a 128-bit write register, one write
+       bus for both banks, clock gates instead of load enables, a 24-bit noise multiplicand
+     - 4,828
+   * - the means on the noise multiplier instead of two constant multipliers, one read data selection
+       for both reads
+     - 4,702
+
 Equalizer
 ---------
 
@@ -240,8 +371,9 @@ Memories
 All ten memories are ``fakeram_256x128``: 16.72 x 84.0 um, one read or write port, one cycle of read
 latency, no write mask, signal pins on the west edge on M4, and a typical timing view only (218 ps clock to
 output, 50 ps setup and hold), derated by 10%. Every figure that rests on that view is an estimate. Read
-data is undefined in the cycle after a cycle with chip enable low, so it is always captured into a
-register and never read from the macro twice.
+data is undefined in the cycle after a cycle with chip enable low, so it is always used in the cycle
+after its read, captured into a register or, in the grid build, written straight back, and never read from
+the macro twice.
 
 .. list-table::
    :header-rows: 1

@@ -136,8 +136,9 @@ module ondatra_chest (
   // channel grid
   logic         grid_done;
   logic [1:0]   grid_write;
+  logic [1:0]   grid_read;
   logic [15:0]  grid_write_address;
-  logic [255:0] grid_wdata;
+  logic [127:0] grid_wdata;
   logic [1:0]   eq_read;
   logic [15:0]  eq_read_address;
   logic [255:0] grid_rdata;
@@ -303,8 +304,10 @@ module ondatra_chest (
     .group_icpt         (group_icpt),
     .grid_ready         (grid_ready),
     .grid_write         (grid_write),
+    .grid_read          (grid_read),
     .grid_address       (grid_write_address),
     .grid_wdata         (grid_wdata),
+    .grid_rdata         (grid_rdata),
     .grid_done          (grid_done),
     .report_valid       (report_valid),
     .report_slope       (report_slope),
@@ -316,15 +319,15 @@ module ondatra_chest (
     logic       enable;
     logic [7:0] address;
 
-    assign enable  = grid_write[bank] | eq_read[bank];
-    assign address = grid_write[bank] ? grid_write_address[8*bank +: 8] : eq_read_address[8*bank +: 8];
+    assign enable  = grid_write[bank] | grid_read[bank] | eq_read[bank];
+    assign address = (grid_write[bank] | grid_read[bank]) ? grid_write_address[8*bank +: 8] : eq_read_address[8*bank +: 8];
 
     ondatra_sram u_grid_bank (
       .clk      (clk_core),
       .enable   (enable),
       .write    (grid_write[bank]),
       .address  (address),
-      .wdata    (grid_wdata[128*bank +: 128]),
+      .wdata    (grid_wdata),
       .rdata    (grid_rdata[128*bank +: 128])
     );
   end

@@ -16,23 +16,19 @@ module ondatra_grid
   input  logic [15:0]   group_icpt,
   output logic          grid_ready,
   output logic [1:0]    grid_write,
+  output logic [1:0]    grid_read,
   output logic [15:0]   grid_address,
-  output logic [255:0]  grid_wdata,
+  output logic [127:0]  grid_wdata,
+  input  logic [255:0]  grid_rdata,
   output logic          grid_done,
   output logic          report_valid,
   output logic [15:0]   report_slope,
   output logic [15:0]   report_noise
 );
 
-  // Twelve entries hold one group of two PRBs or two groups of one PRB.
-  localparam int ENTRIES = 12;
-
-  function automatic logic [3:0] next_entry(input logic [3:0] entry);
-    next_entry = (entry == 4'(ENTRIES - 1)) ? 4'd0 : entry + 4'd1;
-  endfunction
-
   // beam configuration
   logic [2:0]  symbols;
+  logic        multiple;
   logic        two;
   logic [3:0]  pilot_last;
   logic [15:0] noise_factor;
@@ -40,307 +36,389 @@ module ondatra_grid
   logic [15:0] noise_floor;
 
   always_ff @(posedge clk) begin
-    symbols      <= active_config.dmrs_count;
-    two          <= active_config.group_two;
-    pilot_last   <= active_config.group_two ? 4'd11 : 4'd5;
-    noise_single <= (active_config.noise_one == 16'd0) ? 16'd1 : active_config.noise_one;
-    noise_floor  <= (active_config.noise_min == 16'd0) ? 16'd1 : active_config.noise_min;
+    symbols    <= active_config.dmrs_count;
+    multiple   <= active_config.dmrs_count != 3'd1;
+    two        <= active_config.group_two;
+    pilot_last <= active_config.group_two ? 4'd11 : 4'd5;
+  end
+
+  // The set changes only between beams, so these are taken from it directly.
+  always_comb begin
+    noise_single = (active_config.noise_one == 16'd0) ? 16'd1 : active_config.noise_one;
+    noise_floor  = (active_config.noise_min == 16'd0) ? 16'd1 : active_config.noise_min;
     case ({active_config.group_two, active_config.dmrs_count})
-      4'b0_010: noise_factor <= 16'd43691;
-      4'b0_011: noise_factor <= 16'd21845;
-      4'b0_100: noise_factor <= 16'd14564;
-      4'b1_010: noise_factor <= 16'd21845;
-      4'b1_011: noise_factor <= 16'd10923;
-      default:  noise_factor <= 16'd7282;
+      4'b0_010: noise_factor = 16'd43691;
+      4'b0_011: noise_factor = 16'd21845;
+      4'b0_100: noise_factor = 16'd14564;
+      4'b1_010: noise_factor = 16'd21845;
+      4'b1_011: noise_factor = 16'd10923;
+      default:  noise_factor = 16'd7282;
     endcase
   end
 
-  // pipeline clock
-  logic grid_active;
-  logic pipeline_clk;
-
-  ondatra_clock_gate u_clock_gate_pipeline (
-    .clk       (clk),
-    .enable    (grid_active | anchor_valid),
-    .scan_en   (scan_en),
-    .gated_clk (pipeline_clk)
-  );
-
   // arrival of anchors
-  logic [3:0]  arrival_entry;
-  logic        arrival_half;
-  logic        arrival_first;
-  logic [1:0]  region_busy;
-  logic [1:0]  region_release;
+  logic [8:0] arrival_pilot;
+  logic       arrival_bank;
+  logic       arrival_first;
+  logic       arrival_slot;
+  logic [1:0] slot_busy;
+  logic       group_written;
+  logic       written_slot;
+
+  assign arrival_bank = arrival_pilot[0];
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      arrival_entry <= '0;
-      arrival_half  <= 1'b0;
+      arrival_pilot <= '0;
       arrival_first <= 1'b1;
-      region_busy   <= '0;
+      arrival_slot  <= 1'b0;
+      slot_busy     <= '0;
       grid_ready    <= 1'b0;
     end else begin
       if (anchor_valid) begin
-        arrival_entry <= next_entry(arrival_entry);
+        arrival_pilot <= anchor_beam_last ? 9'd0 : arrival_pilot + 9'd1;
         arrival_first <= anchor_group_last;
-        if (anchor_group_last && !two) begin
-          arrival_half <= !arrival_half;
+        if (anchor_group_last) begin
+          arrival_slot <= !arrival_slot;
         end
       end
-      for (int h = 0; h < 2; h++) begin
-        if (anchor_valid && arrival_first && arrival_half == 1'(h)) begin
-          region_busy[h] <= 1'b1;
-        end else if (region_release[h]) begin
-          region_busy[h] <= 1'b0;
+      for (int s = 0; s < 2; s++) begin
+        if (anchor_valid && arrival_first && arrival_slot == 1'(s)) begin
+          slot_busy[s] <= 1'b1;
+        end else if (group_written && written_slot == 1'(s)) begin
+          slot_busy[s] <= 1'b0;
         end
       end
-      // The next group of one PRB goes to the other half. The flag follows a first anchor two cycles
-      // later, and the fit waits that long before it starts another group.
+      // The next group takes the other slot. The flag follows a first anchor two cycles later, and
+      // the fit waits that long before it starts another group.
       if (!arrival_first) begin
-        grid_ready <= !two && !region_busy[!arrival_half];
+        grid_ready <= !slot_busy[!arrival_slot];
       end else begin
-        grid_ready <= !region_busy[arrival_half];
+        grid_ready <= !slot_busy[arrival_slot];
       end
     end
   end
 
-  // check the region is free
+  // check the slot is free
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert (!(anchor_valid && arrival_first && region_busy[arrival_half]));
+      assert (!(anchor_valid && arrival_first && slot_busy[arrival_slot]));
     end
   end
 
-  // anchor storage
-  logic [111:0] anchor_store [ENTRIES];
-  logic [29:0]  energy_store [ENTRIES];
-  logic         energy_write;
-  logic [3:0]   energy_entry;
-  logic [29:0]  energy;
+  // group descriptors, one per slot
+  logic [15:0] slot_slope [2];
+  logic [15:0] slot_icpt [2];
+  logic [1:0]  slot_beam_last;
 
-  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
-    logic         anchor_clk;
-    logic         energy_clk;
-    logic [111:0] anchor_entry;
-    logic [29:0]  energy_value;
+  for (genvar s = 0; s < 2; s++) begin : g_slot
+    logic descriptor_clk;
 
-    ondatra_clock_gate u_clock_gate_anchor (
+    ondatra_clock_gate u_clock_gate_descriptor (
       .clk       (clk),
-      .enable    (anchor_valid && arrival_entry == 4'(e)),
+      .enable    (anchor_valid && anchor_group_last && arrival_slot == 1'(s)),
       .scan_en   (scan_en),
-      .gated_clk (anchor_clk)
+      .gated_clk (descriptor_clk)
     );
 
-    ondatra_clock_gate u_clock_gate_energy (
-      .clk       (clk),
-      .enable    (energy_write && energy_entry == 4'(e)),
-      .scan_en   (scan_en),
-      .gated_clk (energy_clk)
-    );
-
-    always_ff @(posedge anchor_clk) begin
-      anchor_entry <= anchor_data;
+    always_ff @(posedge descriptor_clk) begin
+      slot_slope[s]     <= group_slope;
+      slot_icpt[s]      <= group_icpt;
+      slot_beam_last[s] <= anchor_beam_last;
     end
-
-    always_ff @(posedge energy_clk) begin
-      energy_value <= energy;
-    end
-
-    assign anchor_store[e] = anchor_entry;
-    assign energy_store[e] = energy_value;
   end
 
-  // anchor energy
-  logic [26:0] square [8];
-  logic [28:0] square_sum [2];
-  logic [2:0]  arrival_valid;
-  logic [2:0]  arrival_last;
-  logic [2:0]  arrival_group_first;
-  logic [3:0]  arrival_index [3];
-  logic [29:0] power_delay [3];
+  // Hold the upper four anchors for the second squaring cycle, and the power for the first sum.
+  logic        arrival_low;
+  logic        arrival_high;
+  logic        arrival_clk;
+  logic [55:0] upper_hold;
+  logic [29:0] power_hold;
 
-  for (genvar part = 0; part < 8; part++) begin : g_square
-    logic signed [13:0] value;
+  assign arrival_low = anchor_valid && multiple;
 
-    assign value = anchor_data[14*part +: 14];
+  ondatra_clock_gate u_clock_gate_arrival (
+    .clk       (clk),
+    .enable    (anchor_valid),
+    .scan_en   (scan_en),
+    .gated_clk (arrival_clk)
+  );
 
-    always_ff @(posedge pipeline_clk) begin
-      square[part] <= 27'(value * value);
+  always_ff @(posedge arrival_clk) begin
+    upper_hold <= anchor_data[111:56];
+    power_hold <= anchor_power;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      arrival_high <= 1'b0;
+    end else begin
+      arrival_high <= arrival_low;
+    end
+  end
+
+  // four squarers, for the arriving anchors first and then for the words read back
+  localparam logic [1:0] READ_EMPTY = 2'd0;
+  localparam logic [1:0] READ_LOADING = 2'd1;
+  localparam logic [1:0] READ_LOW = 2'd2;
+  localparam logic [1:0] READ_HIGH = 2'd3;
+
+  logic [111:0] read_word;
+  logic         read_slot;
+  logic [1:0]   read_state;
+  logic         word_square;
+  logic [55:0]  operand;
+  logic [28:0]  square_total;
+  logic [28:0]  square_sum;
+  logic         square_arrival;
+  logic         square_word;
+  logic         square_high;
+  logic         square_first;
+  logic         square_slot;
+
+  always_comb begin
+    if (arrival_low) begin
+      operand = anchor_data[55:0];
+    end else if (arrival_high) begin
+      operand = upper_hold;
+    end else if (read_state == READ_HIGH) begin
+      operand = read_word[111:56];
+    end else begin
+      operand = read_word[55:0];
+    end
+    square_total = '0;
+    for (int part = 0; part < 4; part++) begin
+      square_total = square_total + 29'($signed(operand[14*part +: 14]) * $signed(operand[14*part +: 14]));
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      arrival_valid <= '0;
+      square_arrival <= 1'b0;
+      square_word    <= 1'b0;
     end else begin
-      arrival_valid <= {arrival_valid[1:0], anchor_valid};
+      square_arrival <= arrival_low || arrival_high;
+      square_word    <= word_square;
     end
   end
 
-  always_ff @(posedge pipeline_clk) begin
-    arrival_last        <= {arrival_last[1:0], anchor_group_last};
-    arrival_group_first <= {arrival_group_first[1:0], arrival_first};
-    arrival_index[0]    <= arrival_entry;
-    arrival_index[1]    <= arrival_index[0];
-    arrival_index[2]    <= arrival_index[1];
-    power_delay[0]      <= anchor_power;
-    power_delay[1]      <= power_delay[0];
-    power_delay[2]      <= power_delay[1];
-    square_sum[0]       <= 29'(square[0]) + 29'(square[1]) + 29'(square[2]) + 29'(square[3]);
-    square_sum[1]       <= 29'(square[4]) + 29'(square[5]) + 29'(square[6]) + 29'(square[7]);
-    energy              <= 30'(square_sum[0]) + 30'(square_sum[1]);
+  always_ff @(posedge clk) begin
+    square_sum   <= square_total;
+    square_high  <= arrival_high || (!arrival_low && read_state == READ_HIGH);
+    square_first <= arrival_first;
+    square_slot  <= read_slot;
   end
-
-  assign energy_write = arrival_valid[2];
-  assign energy_entry = arrival_index[2];
 
   // group residual
   logic signed [36:0] residual;
   logic signed [36:0] energy_first;
   logic signed [36:0] energy_second;
+  logic signed [36:0] power_term;
+  logic signed [36:0] residual_base;
+  logic               residual_clk;
+  logic [2:0]         group_end;
   logic               residual_ready;
+  logic               ending_slot;
 
   always_comb begin
-    energy_first  = 37'(energy);
+    energy_first  = 37'(square_sum);
     energy_second = '0;
     case (symbols)
-      3'd2: energy_first = 37'(energy) <<< 1;
+      3'd2: energy_first = 37'(square_sum) <<< 1;
       3'd3: begin
-        energy_first  = 37'(energy) <<< 1;
-        energy_second = 37'(energy);
+        energy_first  = 37'(square_sum) <<< 1;
+        energy_second = 37'(square_sum);
       end
-      3'd4: energy_first = 37'(energy) <<< 2;
+      3'd4: energy_first = 37'(square_sum) <<< 2;
       default: ;
     endcase
-  end
-
-  always_ff @(posedge pipeline_clk) begin
-    if (arrival_valid[2]) begin
-      residual <= (arrival_group_first[2] ? 37'sd0 : residual) + 37'(power_delay[2]) - energy_first - energy_second;
+    if (!square_high) begin
+      power_term    = 37'(power_hold);
+      residual_base = square_first ? 37'sd0 : residual;
+    end else begin
+      power_term    = '0;
+      residual_base = residual;
     end
   end
 
+  ondatra_clock_gate u_clock_gate_residual (
+    .clk       (clk),
+    .enable    (square_arrival),
+    .scan_en   (scan_en),
+    .gated_clk (residual_clk)
+  );
+
+  always_ff @(posedge residual_clk) begin
+    residual <= residual_base + power_term - energy_first - energy_second;
+  end
+
+  // The last sum lands two cycles after the group's last anchor, so the residual is ready after three.
   always_ff @(posedge clk) begin
     if (reset) begin
-      residual_ready <= 1'b0;
+      group_end <= '0;
     end else begin
-      residual_ready <= arrival_valid[2] && arrival_last[2];
+      group_end <= {group_end[1:0], anchor_valid && anchor_group_last};
     end
   end
 
-  logic        writeout_busy;
-  logic        writeout_half;
-  logic        writeout_start;
-  logic [3:0]  writeout_item;
-  logic [3:0]  writeout_entry;
-  logic        writeout_line;
+  assign residual_ready = group_end[2];
 
-  // group descriptors, one per half
-  logic [15:0] group_slope_held [2];
-  logic [15:0] group_icpt_held [2];
-  logic [15:0] group_noise [2];
-  logic        group_beam_last [2];
-  logic [1:0]  noise_ready;
-  logic        residual_half;
-  logic        noise_done;
-  logic        noise_half;
-  logic [15:0] noise_value;
-
-  always_ff @(posedge pipeline_clk) begin
+  always_ff @(posedge clk) begin
     if (anchor_valid && anchor_group_last) begin
-      group_slope_held[arrival_half] <= group_slope;
-      group_icpt_held[arrival_half]  <= group_icpt;
-      group_beam_last[arrival_half]  <= anchor_beam_last;
-    end
-    if (residual_ready && symbols == 3'd1) begin
-      group_noise[residual_half] <= noise_single;
-    end else if (noise_done) begin
-      group_noise[noise_half] <= noise_value;
+      ending_slot <= arrival_slot;
     end
   end
 
-  // take the half of the residual
-  always_ff @(posedge pipeline_clk) begin
-    if (arrival_valid[2] && arrival_last[2]) begin
-      residual_half <= two ? 1'b0 : !arrival_half;
-    end
-  end
+  // multiplier, a radix-4 Booth digit per cycle: the noise of each group, then the means of the beam
+  localparam logic [1:0] JOB_NOISE = 2'd0;
+  localparam logic [1:0] JOB_MEAN_NOISE = 2'd1;
+  localparam logic [1:0] JOB_MEAN_SLOPE = 2'd2;
 
-  // noise, two multiplier bits per cycle
-  logic        noise_busy;
-  logic [3:0]  noise_step;
-  logic [31:0] multiplicand;
-  logic [33:0] multiplicand_three;
-  logic [15:0] multiplier;
-  logic [32:0] product_high;
-  logic [33:0] partial;
-  logic [34:0] partial_sum;
+  logic               multiply_busy;
+  logic [1:0]         multiply_job;
+  logic [3:0]         multiply_step;
+  logic               multiply_last;
+  logic               load_noise;
+  logic               load_mean_noise;
+  logic               load_mean_slope;
+  logic               multiply_load;
+  logic               multiply_clk;
+  logic               noise_done;
+  logic               noise_slot;
+  logic signed [24:0] multiplicand;
+  logic [18:0]        multiplier;
+  logic signed [27:0] product;
+  logic signed [26:0] partial;
+  logic signed [28:0] partial_sum;
+  logic [15:0]        noise_value;
+  logic [15:0]        mean_noise;
+  logic signed [22:0] slope_total;
+  logic [22:0]        noise_total;
+
+  assign load_noise    = residual_ready && multiple;
+  assign multiply_load = load_noise || load_mean_noise || load_mean_slope;
+  assign multiply_last = multiply_step == ((multiply_job == JOB_NOISE) ? 4'd8 : 4'd7);
 
   always_comb begin
-    case (multiplier[1:0])
-      2'd0:    partial = '0;
-      2'd1:    partial = 34'(multiplicand);
-      2'd2:    partial = 34'(multiplicand) << 1;
-      default: partial = multiplicand_three;
+    case (multiplier[2:0])
+      3'b001, 3'b010, 3'b101, 3'b110: partial = 27'(multiplicand);
+      3'b011, 3'b100:                 partial = 27'(multiplicand) <<< 1;
+      default:                        partial = '0;
     endcase
-    partial_sum = 35'(product_high) + 35'(partial);
+    if (multiplier[2]) begin
+      partial_sum = 29'(product) - 29'(partial);
+    end else begin
+      partial_sum = 29'(product) + 29'(partial);
+    end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      noise_busy <= 1'b0;
-      noise_step <= '0;
-      noise_done <= 1'b0;
+      multiply_busy   <= 1'b0;
+      multiply_job    <= JOB_NOISE;
+      multiply_step   <= '0;
+      noise_done      <= 1'b0;
+      load_mean_slope <= 1'b0;
     end else begin
-      noise_done <= noise_busy && noise_step == 4'd8;
-      if (residual_ready && symbols != 3'd1) begin
-        noise_busy <= 1'b1;
-        noise_step <= '0;
-      end else if (noise_busy) begin
-        noise_busy <= noise_step != 4'd8;
-        noise_step <= noise_step + 4'd1;
+      noise_done      <= multiply_busy && multiply_last && multiply_job == JOB_NOISE;
+      load_mean_slope <= multiply_busy && multiply_last && multiply_job == JOB_MEAN_NOISE;
+      if (multiply_load) begin
+        multiply_busy <= 1'b1;
+        multiply_step <= '0;
+        if (load_noise) begin
+          multiply_job <= JOB_NOISE;
+        end else if (load_mean_noise) begin
+          multiply_job <= JOB_MEAN_NOISE;
+        end else begin
+          multiply_job <= JOB_MEAN_SLOPE;
+        end
+      end else if (multiply_busy) begin
+        multiply_busy <= !multiply_last;
+        multiply_step <= multiply_step + 4'd1;
       end
     end
   end
 
-  // Groups end at least twelve cycles apart, which is longer than the multiplication.
+  // Groups end at least twelve cycles apart, and the means start after the beam's last noise.
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert (!(residual_ready && noise_busy));
+      assert (!(multiply_load && multiply_busy));
     end
   end
 
-  always_ff @(posedge pipeline_clk) begin
-    if (residual_ready) begin
-      noise_half <= residual_half;
-      multiplier <= noise_factor;
-      if (residual < 0) begin
-        multiplicand <= '0;
-      end else if (residual > 37'sh0_ffff_ffff) begin
-        multiplicand <= 32'hffff_ffff;
+  ondatra_clock_gate u_clock_gate_multiply (
+    .clk       (clk),
+    .enable    (multiply_load || multiply_busy),
+    .scan_en   (scan_en),
+    .gated_clk (multiply_clk)
+  );
+
+  // Every factor is at least 7,282, so a residual of 2^24 or more already gives the largest noise.
+  always_ff @(posedge multiply_clk) begin
+    if (multiply_load) begin
+      product <= '0;
+      if (load_noise) begin
+        noise_slot <= ending_slot;
+        multiplier <= {2'd0, noise_factor, 1'b0};
+        if (residual < 0) begin
+          multiplicand <= '0;
+        end else if (residual > 37'sh0_00ff_ffff) begin
+          multiplicand <= 25'h0ff_ffff;
+        end else begin
+          multiplicand <= 25'(residual);
+        end
       end else begin
-        multiplicand <= 32'(residual);
+        // M_G, 993 for 66 groups and 1,986 for 33
+        multiplier <= two ? 19'(1986 << 1) : 19'(993 << 1);
+        if (load_mean_noise) begin
+          multiplicand <= 25'(noise_total);
+        end else begin
+          multiplicand <= 25'(slope_total);
+          mean_noise   <= (product > 28'sd65535) ? 16'hffff : 16'(product);
+        end
       end
-    end else if (noise_busy) begin
-      if (noise_step == 4'd0) begin
-        multiplicand_three <= 34'(multiplicand) + (34'(multiplicand) << 1);
-        product_high       <= '0;
-      end else begin
-        product_high <= 33'(partial_sum >> 2);
-        multiplier   <= multiplier >> 2;
-      end
+    end else begin
+      multiplier <= multiplier >> 2;
+      product    <= 28'(partial_sum >>> 2);
     end
   end
 
-  // The low sixteen bits of the product are dropped, as they cannot reach bit 20 of the result.
+  // Nine digits leave the product shifted right by 18, so bit 20 of the product is bit 2 here. The
+  // means take eight digits, which leaves the product shifted right by 16.
   always_comb begin
-    if (product_high[32:4] > 29'd65535) begin
+    if (product[27:2] > 26'd65535) begin
       noise_value = 16'hffff;
-    end else if (16'(product_high[32:4]) < noise_floor) begin
+    end else if (16'(product[27:2]) < noise_floor) begin
       noise_value = noise_floor;
     end else begin
-      noise_value = 16'(product_high[32:4]);
+      noise_value = 16'(product[27:2]);
+    end
+  end
+
+  // noise of each slot
+  logic [15:0] slot_noise [2];
+  logic [1:0]  noise_ready;
+  logic [1:0]  noise_take;
+  logic        take_slot;
+  logic [15:0] noise_in;
+
+  assign take_slot = multiple ? noise_slot : ending_slot;
+  assign noise_in  = multiple ? noise_value : noise_single;
+
+  for (genvar s = 0; s < 2; s++) begin : g_noise
+    logic noise_clk;
+
+    assign noise_take[s] = ((residual_ready && !multiple) || noise_done) && take_slot == 1'(s);
+
+    ondatra_clock_gate u_clock_gate_noise (
+      .clk       (clk),
+      .enable    (noise_take[s]),
+      .scan_en   (scan_en),
+      .gated_clk (noise_clk)
+    );
+
+    always_ff @(posedge noise_clk) begin
+      slot_noise[s] <= noise_in;
     end
   end
 
@@ -348,229 +426,351 @@ module ondatra_grid
     if (reset) begin
       noise_ready <= '0;
     end else begin
-      for (int h = 0; h < 2; h++) begin
-        if ((residual_ready && symbols == 3'd1 && residual_half == 1'(h)) || (noise_done && noise_half == 1'(h))) begin
-          noise_ready[h] <= 1'b1;
-        end else if (writeout_start && writeout_half == 1'(h)) begin
-          noise_ready[h] <= 1'b0;
+      for (int s = 0; s < 2; s++) begin
+        if (noise_take[s]) begin
+          noise_ready[s] <= 1'b1;
+        end else if (group_written && written_slot == 1'(s)) begin
+          noise_ready[s] <= 1'b0;
         end
       end
     end
   end
 
-  // write out the grid and line words
-  assign writeout_start = !writeout_busy && noise_ready[writeout_half];
-  assign writeout_line = writeout_item == pilot_last + 4'd1;
+  // sum the slopes and noises of the beam as each noise is taken
+  logic totals_fresh;
+  logic total_clk;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      writeout_busy  <= 1'b0;
-      writeout_half  <= 1'b0;
-      writeout_item  <= '0;
-      writeout_entry <= '0;
-    end else if (writeout_start) begin
-      writeout_busy <= 1'b1;
-      writeout_item <= '0;
-    end else if (writeout_busy) begin
-      writeout_item <= writeout_item + 4'd1;
-      if (writeout_line) begin
-        writeout_busy <= 1'b0;
-        writeout_half <= two ? 1'b0 : !writeout_half;
-      end else begin
-        writeout_entry <= next_entry(writeout_entry);
+      totals_fresh    <= 1'b1;
+      load_mean_noise <= 1'b0;
+    end else begin
+      load_mean_noise <= |noise_take && slot_beam_last[take_slot];
+      if (|noise_take) begin
+        totals_fresh <= slot_beam_last[take_slot];
       end
     end
   end
 
-  // reciprocal, two quotient bits per stage
-  localparam int DIVIDE_STAGES = 6;
+  ondatra_clock_gate u_clock_gate_total (
+    .clk       (clk),
+    .enable    (|noise_take),
+    .scan_en   (scan_en),
+    .gated_clk (total_clk)
+  );
 
-  logic        word_valid [DIVIDE_STAGES+2];
-  logic        word_line [DIVIDE_STAGES+2];
-  logic        word_first [DIVIDE_STAGES+2];
-  logic        word_half [DIVIDE_STAGES+2];
-  logic [3:0]  word_entry [DIVIDE_STAGES+2];
-  logic [4:0]  word_shift [DIVIDE_STAGES+1];
-  logic [10:0] divisor [DIVIDE_STAGES+1];
-  logic [11:0] remainder [DIVIDE_STAGES+1];
-  logic [11:0] quotient [DIVIDE_STAGES+1];
-  logic [29:0] total;
+  always_ff @(posedge total_clk) begin
+    if (totals_fresh) begin
+      slope_total <= 23'(signed'(slot_slope[take_slot]));
+      noise_total <= 23'(noise_in);
+    end else begin
+      slope_total <= slope_total + 23'(signed'(slot_slope[take_slot]));
+      noise_total <= noise_total + 23'(noise_in);
+    end
+  end
+
+  // memory ports, with the arriving anchor first
+  logic       fetch_request;
+  logic       fetch_go;
+  logic       fetch_bank;
+  logic [8:0] fetch_pilot;
+  logic       reread_request;
+  logic       reread_go;
+  logic       reread_bank;
+  logic [8:0] reread_pilot;
+  logic       store_pending;
+  logic       store_go;
+  logic       line_due;
+  logic       line_go;
+  logic       line_bank;
+  logic [6:0] line_group;
+  logic [15:0] result;
+
+  assign fetch_bank  = fetch_pilot[0];
+  assign reread_bank = reread_pilot[0];
+  assign line_bank   = line_group[0];
+
+  // A word read again is written back in the next cycle, straight from the memory's output. An
+  // arriving anchor takes the write in that cycle, and the word is then read once more.
+  assign store_go  = store_pending && !anchor_valid;
+  assign line_go   = line_due && !store_pending && !anchor_valid;
+  assign reread_go = reread_request && !store_go && !(anchor_valid && arrival_bank == reread_bank);
+  assign fetch_go  = fetch_request && !reread_go && !(anchor_valid && arrival_bank == fetch_bank)
+                     && !(store_pending && reread_bank == fetch_bank) && !(line_go && line_bank == fetch_bank);
+
+  // Reads never start together, so one selection serves the word read back and the word written back.
+  logic         read_bank;
+  logic [111:0] read_data;
+
+  assign read_data = grid_rdata[128*(store_pending ? reread_bank : read_bank) +: 112];
+
+  for (genvar b = 0; b < 2; b++) begin : g_port
+    logic arriving;
+    logic rewriting;
+    logic lining;
+
+    assign arriving  = anchor_valid && arrival_bank == 1'(b);
+    assign rewriting = (store_go || reread_go) && reread_bank == 1'(b);
+    assign lining    = line_go && line_bank == 1'(b);
+
+    assign grid_write[b] = arriving || (store_go && reread_bank == 1'(b)) || lining;
+    assign grid_read[b]  = (reread_go && reread_bank == 1'(b)) || (fetch_go && fetch_bank == 1'(b));
+
+    always_comb begin
+      if (arriving) begin
+        grid_address[8*b +: 8] = arrival_pilot[8:1];
+      end else if (rewriting) begin
+        grid_address[8*b +: 8] = reread_pilot[8:1];
+      end else if (lining) begin
+        grid_address[8*b +: 8] = 8'd198 + 8'(line_group[6:1]);
+      end else begin
+        grid_address[8*b +: 8] = fetch_pilot[8:1];
+      end
+    end
+  end
+
+  // An anchor is written as it arrives and written again with its reciprocal once the noise is known.
+  always_comb begin
+    if (anchor_valid) begin
+      grid_wdata = {16'd0, anchor_data};
+    end else if (line_go) begin
+      grid_wdata = {80'd0, slot_noise[written_slot], slot_icpt[written_slot], slot_slope[written_slot]};
+    end else begin
+      grid_wdata = {result, read_data};
+    end
+  end
+
+  // fetch the grid words of a group for their energy
+  logic [3:0] fetch_index;
+  logic       fetch_slot;
+  logic       read_clk;
+  logic [1:0] divide_state;
+  logic       divide_take;
+
+  assign fetch_request = noise_ready[fetch_slot] && (read_state == READ_EMPTY || (read_state == READ_HIGH && word_square));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fetch_index <= '0;
+      fetch_slot  <= 1'b0;
+      fetch_pilot <= '0;
+    end else if (fetch_go) begin
+      if (fetch_index == pilot_last) begin
+        fetch_index <= '0;
+        fetch_slot  <= !fetch_slot;
+      end else begin
+        fetch_index <= fetch_index + 4'd1;
+      end
+      fetch_pilot <= (fetch_pilot == 9'(PILOTS - 1)) ? 9'd0 : fetch_pilot + 9'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_state <= READ_EMPTY;
+    end else if (fetch_go) begin
+      read_state <= READ_LOADING;
+    end else if (read_state == READ_LOADING) begin
+      read_state <= READ_LOW;
+    end else if (word_square) begin
+      read_state <= (read_state == READ_HIGH) ? READ_EMPTY : READ_HIGH;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch_go) begin
+      read_bank <= fetch_bank;
+      read_slot <= fetch_slot;
+    end
+  end
+
+  ondatra_clock_gate u_clock_gate_read (
+    .clk       (clk),
+    .enable    (read_state == READ_LOADING),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_word <= read_data;
+  end
+
+  // The squarers serve the arriving anchors first. A word's low half waits for a free denominator.
+  assign word_square = !arrival_low && !arrival_high
+                       && (read_state == READ_HIGH
+                           || (read_state == READ_LOW && (divide_state == 2'd0 || (divide_state == 2'd2 && divide_take))));
+
+  // denominator of each word: energy and noise
+  logic [29:0] denominator;
+  logic        denominator_clk;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      divide_state <= 2'd0;
+    end else if (square_word) begin
+      divide_state <= square_high ? 2'd2 : 2'd1;
+    end else if (divide_take) begin
+      divide_state <= 2'd0;
+    end
+  end
+
+  ondatra_clock_gate u_clock_gate_denominator (
+    .clk       (clk),
+    .enable    (square_word),
+    .scan_en   (scan_en),
+    .gated_clk (denominator_clk)
+  );
+
+  always_ff @(posedge denominator_clk) begin
+    if (square_high) begin
+      denominator <= denominator + 30'(square_sum);
+    end else begin
+      denominator <= 30'(square_sum) + 30'(slot_noise[square_slot]);
+    end
+  end
+
+  // reciprocal, three quotient bits per cycle
   logic [4:0]  leading;
   logic [29:0] normalized;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      for (int s = 0; s < DIVIDE_STAGES + 2; s++) begin
-        word_valid[s] <= 1'b0;
-      end
-    end else begin
-      word_valid[0] <= writeout_busy;
-      for (int s = 1; s < DIVIDE_STAGES + 2; s++) begin
-        word_valid[s] <= word_valid[s-1];
-      end
-    end
-  end
-
-  always_ff @(posedge pipeline_clk) begin
-    word_line[0]  <= writeout_line;
-    word_first[0] <= writeout_item == 4'd0;
-    word_half[0]  <= writeout_half;
-    word_entry[0] <= writeout_entry;
-    total         <= energy_store[writeout_entry] + 30'(group_noise[writeout_half]);
-    for (int s = 1; s < DIVIDE_STAGES + 2; s++) begin
-      word_line[s]  <= word_line[s-1];
-      word_first[s] <= word_first[s-1];
-      word_half[s]  <= word_half[s-1];
-      word_entry[s] <= word_entry[s-1];
-    end
-  end
+  logic        divide_busy;
+  logic [1:0]  divide_step;
+  logic        divide_advance;
+  logic        divide_last;
+  logic        divisor_clk;
+  logic        quotient_clk;
+  logic        result_clk;
+  logic [4:0]  divide_shift;
+  logic [10:0] divisor;
+  logic [11:0] remainder;
+  logic [7:0]  quotient;
+  logic [11:0] partial_remainder [4];
+  logic [2:0]  quotient_bits;
+  logic        result_valid;
 
   always_comb begin
     leading = 5'd29;
     for (int b = 0; b < 30; b++) begin
-      if (total[b]) begin
+      if (denominator[b]) begin
         leading = 5'(29 - b);
       end
     end
-    normalized = total << leading;
+    normalized = denominator << leading;
   end
-
-  always_ff @(posedge pipeline_clk) begin
-    word_shift[0] <= leading;
-    divisor[0]    <= normalized[29:19];
-    remainder[0]  <= 12'd1024;
-    quotient[0]   <= '0;
-  end
-
-  for (genvar s = 0; s < DIVIDE_STAGES; s++) begin : g_divide
-    logic [12:0] trial_first;
-    logic [11:0] remainder_first;
-    logic        bit_first;
-    logic [12:0] trial_second;
-    logic [11:0] remainder_second;
-    logic        bit_second;
-
-    always_comb begin
-      trial_first      = {remainder[s], 1'b0} - 13'(divisor[s]);
-      bit_first        = !trial_first[12];
-      remainder_first  = bit_first ? trial_first[11:0] : {remainder[s][10:0], 1'b0};
-      trial_second     = {remainder_first, 1'b0} - 13'(divisor[s]);
-      bit_second       = !trial_second[12];
-      remainder_second = bit_second ? trial_second[11:0] : {remainder_first[10:0], 1'b0};
-    end
-
-    always_ff @(posedge pipeline_clk) begin
-      word_shift[s+1] <= word_shift[s];
-      divisor[s+1]    <= divisor[s];
-      remainder[s+1]  <= remainder_second;
-      quotient[s+1]   <= {quotient[s][9:0], bit_first, bit_second};
-    end
-  end
-
-  // grid and line words
-  localparam int LAST = DIVIDE_STAGES + 1;
-
-  logic [8:0]   write_pilot;
-  logic [6:0]   write_group;
-  logic [127:0] word;
-  logic [7:0]   word_address;
-  logic         word_bank;
-  logic         word_clk;
-  logic         beam_end;
-  logic         beam_written;
-  logic [127:0] write_word;
-  logic [7:0]   write_address;
 
   always_comb begin
-    if (word_line[LAST]) begin
-      word         = {80'd0, group_noise[word_half[LAST]], group_icpt_held[word_half[LAST]],
-                      group_slope_held[word_half[LAST]]};
-      word_bank    = write_group[0];
-      word_address = 8'd198 + 8'(write_group[6:1]);
-    end else begin
-      word         = {word_shift[LAST-1], quotient[LAST-1][10:0], anchor_store[word_entry[LAST]]};
-      word_bank    = write_pilot[0];
-      word_address = write_pilot[8:1];
+    partial_remainder[0] = (divide_step == 2'd0) ? 12'd1024 : remainder;
+    for (int k = 0; k < 3; k++) begin
+      logic [12:0] trial;
+      trial = {partial_remainder[k], 1'b0} - 13'(divisor);
+      quotient_bits[2-k] = !trial[12];
+      partial_remainder[k+1] = quotient_bits[2-k] ? trial[11:0] : {partial_remainder[k][10:0], 1'b0};
     end
   end
 
-  assign beam_end = word_valid[LAST] && word_line[LAST] && group_beam_last[word_half[LAST]];
-
-  for (genvar h = 0; h < 2; h++) begin : g_release
-    assign region_release[h] = word_valid[LAST] && !word_line[LAST] && word_first[LAST] && word_half[LAST] == 1'(h);
-  end
-
-  ondatra_clock_gate u_clock_gate_word (
-    .clk       (clk),
-    .enable    (word_valid[LAST]),
-    .scan_en   (scan_en),
-    .gated_clk (word_clk)
-  );
-
-  always_ff @(posedge word_clk) begin
-    write_word    <= word;
-    write_address <= word_address;
-  end
-
-  assign grid_wdata = {2{write_word}};
-  assign grid_address = {2{write_address}};
+  assign divide_last    = divide_advance && divide_step == 2'd3;
+  assign divide_advance = divide_busy && (divide_step != 2'd3 || !result_valid || store_go);
+  assign divide_take    = divide_state == 2'd2 && (!divide_busy || divide_last);
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      grid_write   <= '0;
-      beam_written <= 1'b0;
-      grid_done    <= 1'b0;
-      grid_active <= 1'b0;
-      write_pilot <= '0;
-      write_group <= '0;
+      divide_busy <= 1'b0;
+      divide_step <= '0;
+    end else if (divide_take) begin
+      divide_busy <= 1'b1;
+      divide_step <= '0;
+    end else if (divide_advance) begin
+      divide_busy <= divide_step != 2'd3;
+      divide_step <= divide_step + 2'd1;
+    end
+  end
+
+  ondatra_clock_gate u_clock_gate_divisor (
+    .clk       (clk),
+    .enable    (divide_take),
+    .scan_en   (scan_en),
+    .gated_clk (divisor_clk)
+  );
+
+  ondatra_clock_gate u_clock_gate_quotient (
+    .clk       (clk),
+    .enable    (divide_advance),
+    .scan_en   (scan_en),
+    .gated_clk (quotient_clk)
+  );
+
+  ondatra_clock_gate u_clock_gate_result (
+    .clk       (clk),
+    .enable    (divide_last),
+    .scan_en   (scan_en),
+    .gated_clk (result_clk)
+  );
+
+  always_ff @(posedge divisor_clk) begin
+    divide_shift <= leading;
+    divisor      <= normalized[29:19];
+  end
+
+  always_ff @(posedge quotient_clk) begin
+    remainder <= partial_remainder[3];
+    quotient  <= {quotient[4:0], quotient_bits};
+  end
+
+  always_ff @(posedge result_clk) begin
+    result <= {divide_shift, quotient[7:0], quotient_bits};
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      result_valid <= 1'b0;
+    end else if (divide_last) begin
+      result_valid <= 1'b1;
+    end else if (store_go) begin
+      result_valid <= 1'b0;
+    end
+  end
+
+  // read each word again and write it with its reciprocal, then the group's line word
+  logic [3:0] reread_index;
+  logic       beam_end;
+
+  assign line_due       = noise_ready[written_slot] && reread_index == pilot_last + 4'd1;
+  assign reread_request = result_valid && !line_due;
+  assign group_written  = line_go;
+  assign beam_end       = line_go && slot_beam_last[written_slot];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      store_pending <= 1'b0;
+      reread_index  <= '0;
+      reread_pilot  <= '0;
+      written_slot  <= 1'b0;
+      line_group    <= '0;
     end else begin
-      grid_write <= '0;
-      if (word_valid[LAST]) begin
-        grid_write[word_bank] <= 1'b1;
+      store_pending <= reread_go;
+      if (store_go) begin
+        reread_index <= reread_index + 4'd1;
+        reread_pilot <= (reread_pilot == 9'(PILOTS - 1)) ? 9'd0 : reread_pilot + 9'd1;
       end
-      // The last word is written at the end of the cycle after beam_end.
-      beam_written <= beam_end;
-      grid_done    <= beam_written;
-      if (anchor_valid) begin
-        grid_active <= 1'b1;
-      end else if (grid_done) begin
-        grid_active <= 1'b0;
-      end
-      if (beam_end) begin
-        write_pilot <= '0;
-        write_group <= '0;
-      end else if (word_valid[LAST] && word_line[LAST]) begin
-        write_group <= write_group + 7'd1;
-      end else if (word_valid[LAST]) begin
-        write_pilot <= write_pilot + 9'd1;
+      if (line_go) begin
+        reread_index <= '0;
+        written_slot <= !written_slot;
+        line_group   <= beam_end ? 7'd0 : line_group + 7'd1;
       end
     end
   end
 
-  // report means
-  logic signed [22:0] slope_total;
-  logic [22:0]        noise_total;
-  logic               report_sum;
-  logic signed [33:0] slope_mean;
-  logic [33:0]        noise_mean;
-  logic signed [33:0] slope_scaled;
-  logic [33:0]        noise_scaled;
-
-  always_ff @(posedge pipeline_clk) begin
-    if (word_valid[LAST] && word_line[LAST]) begin
-      if (write_group == 7'd0) begin
-        slope_total <= 23'(signed'(group_slope_held[word_half[LAST]]));
-        noise_total <= 23'(group_noise[word_half[LAST]]);
-      end else begin
-        slope_total <= slope_total + 23'(signed'(group_slope_held[word_half[LAST]]));
-        noise_total <= noise_total + 23'(group_noise[word_half[LAST]]);
-      end
+  // The last line word is written in the cycle before grid_done.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      grid_done <= 1'b0;
+    end else begin
+      grid_done <= beam_end;
     end
   end
 
-  // 993 = 1024 - 32 + 1, and 1986 for groups of two PRBs
-  assign slope_scaled = (34'(slope_total) <<< 10) - (34'(slope_total) <<< 5) + 34'(slope_total);
-  assign noise_scaled = (34'(noise_total) << 10) - (34'(noise_total) << 5) + 34'(noise_total);
+  // report
+  logic report_sum;
+  logic report_clk;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -582,24 +782,29 @@ module ondatra_grid
     end
   end
 
-  always_ff @(posedge pipeline_clk) begin
-    if (grid_done) begin
-      slope_mean <= two ? slope_scaled <<< 1 : slope_scaled;
-      noise_mean <= two ? noise_scaled << 1 : noise_scaled;
+  // The means are ready long before the report, since the beam's last group still has its words to write.
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(report_sum && (multiply_busy || load_mean_slope)));
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (report_sum) begin
-      if ((slope_mean >>> 16) > 34'sd32767) begin
-        report_slope <= 16'h7fff;
-      end else if ((slope_mean >>> 16) < -34'sd32768) begin
-        report_slope <= 16'h8000;
-      end else begin
-        report_slope <= 16'(slope_mean >>> 16);
-      end
-      report_noise <= ((noise_mean >> 16) > 34'd65535) ? 16'hffff : 16'(noise_mean >> 16);
+  ondatra_clock_gate u_clock_gate_report (
+    .clk       (clk),
+    .enable    (report_sum),
+    .scan_en   (scan_en),
+    .gated_clk (report_clk)
+  );
+
+  always_ff @(posedge report_clk) begin
+    if (product > 28'sd32767) begin
+      report_slope <= 16'h7fff;
+    end else if (product < -28'sd32768) begin
+      report_slope <= 16'h8000;
+    end else begin
+      report_slope <= 16'(product);
     end
+    report_noise <= mean_noise;
   end
 
 endmodule
