@@ -365,6 +365,74 @@ Units
 beat every three cycles and a shorter pipeline, and two lanes cannot serve eight beams in a slot
 (160,192 cycles).
 
+Egress and control
+~~~~~~~~~~~~~~~~~~
+
+Most of this unit is storage that the behaviour needs: the egress FIFO of 24 subcarriers, the four
+configuration copies of 187 bits (working, committed, pending and active), and the two status words that
+cross between the clocks. Each held register of the unit loads through a clock gate
+(``ondatra_clock_gate``) instead of a load enable: the pending and active sets, the core's status word and
+its copy on the register port, each register word of the working set, the committed set and the read
+data. A gate whose register has a reset also opens in the reset. Every register loads in the same cycle
+as before, so no cycle count changes, and each gated crossing keeps its scheme, because the gate's enable
+follows the same synchronized bits as the load enable did.
+
+The FIFO word is 42 bits instead of 45. A beam has at least 7,920 subcarriers, so the FIFO never holds
+words of more than two beams. Each word keeps one bit that changes with the beam index, and the index of
+each bit value is kept once beside the FIFO and joins the word at the output register.
+
+After ``make place`` the unit's worst setup slack at SS is +135.3 ps, from ``out_ready`` to the FIFO fill,
+read from the placed database with the setup paths through the unit's registers. The crossings check of
+the sign-off command, run on the placed netlist, finds every crossing with its listed scheme.
+
+.. list-table:: Egress and control cells, ``make unit-census``
+   :header-rows: 1
+
+   * - design
+     - egress
+     - control
+     - register block
+     - unit
+     - flip-flops
+   * - release 1.0
+     - 2,201
+     - 1,379
+     - 1,452
+     - 5,032
+     - 2,083
+   * - release 1.1
+     - 2,125
+     - 990
+     - 1,215
+     - 4,330
+     - 2,024
+   * - estimate of the requirements
+     -
+     -
+     -
+     - 4,000
+     -
+
+The unit stays 330 cells above the estimate. Its 2,024 flip-flops alone are half of the estimate, and
+1,800 of them are the FIFO, its output register and the four configuration copies. The kit's flip-flops
+give only an inverted output, so each flip-flop whose value leaves its module, or feeds another
+flip-flop straight, needs an inverter, about 750 cells here. The FIFO's read selection, 24 ways for each
+of the 42 bits, takes about 650 more. The unit census at each step:
+
+.. list-table:: Steps on egress and control, ``make unit-census``
+   :header-rows: 1
+
+   * - step
+     - cells
+   * - clock gates on the pending and active sets and the core's status word
+     - 4,631
+   * - clock gates on the register words, the committed set, the status copy and the read data
+     - 4,390
+   * - one beam bit per FIFO word
+     - 4,330
+   * - one-hot FIFO pointers instead of five-bit pointers and their comparisons, not kept
+     - 4,384
+
 Memories
 --------
 

@@ -4,6 +4,7 @@ module ondatra_control (
   input  logic                 clk,
   input  logic                 reset,
   input  logic                 reg_reset,
+  input  logic                 scan_en,
   input  ondatra_pkg::config_t committed_config,
   input  logic                 config_offer,
   output logic                 config_taken,
@@ -66,14 +67,30 @@ module ondatra_control (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      pending_config <= committed_config;
-    end
+  // pending and active sets
+  logic pending_clk;
+  logic active_clk;
 
-    if (apply) begin
-      active_config <= pending_config;
-    end
+  ondatra_clock_gate u_clock_gate_pending (
+    .clk       (clk),
+    .enable    (take),
+    .scan_en   (scan_en),
+    .gated_clk (pending_clk)
+  );
+
+  ondatra_clock_gate u_clock_gate_active (
+    .clk       (clk),
+    .enable    (apply),
+    .scan_en   (scan_en),
+    .gated_clk (active_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    pending_config <= committed_config;
+  end
+
+  always_ff @(posedge active_clk) begin
+    active_config <= pending_config;
   end
 
   assign config_hold = !core_configured | pending_valid;
@@ -125,10 +142,17 @@ module ondatra_control (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (refresh & !reset & !reg_reset) begin
-      status_hold <= {discarded_beats, sideband_errors, beams};
-    end
+  logic hold_clk;
+
+  ondatra_clock_gate u_clock_gate_hold (
+    .clk       (clk),
+    .enable    (refresh & !reset & !reg_reset),
+    .scan_en   (scan_en),
+    .gated_clk (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    status_hold <= {discarded_beats, sideband_errors, beams};
   end
 
 endmodule

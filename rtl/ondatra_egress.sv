@@ -22,7 +22,7 @@ module ondatra_egress (
 );
 
   localparam int DEPTH = ondatra_pkg::EGRESS_DEPTH;
-  localparam int WORD_BITS = 45;
+  localparam int WORD_BITS = 42;
 
   // A beat accepted at edge e leaves on time when at most 15 earlier subcarriers are still
   // outstanding after edge e. The count lags the acceptance by two edges, so the limit
@@ -44,7 +44,33 @@ module ondatra_egress (
   logic [4:0]           read_pointer;
   logic [4:0]           fifo_count;
 
-  assign eq_word    = {eq_sos, eq_beam, eq_sinr, eq_q, eq_i};
+  // A beam has thousands of subcarriers, so the FIFO holds words of two beams at most. Each word keeps
+  // one bit that tells the two apart, and the beam of each bit is kept once.
+  logic       beam_bit;
+  logic       written_bit;
+  logic [3:0] written_beam;
+  logic [3:0] bit_beam [2];
+  logic [3:0] head_beam;
+
+  assign beam_bit = (eq_beam == written_beam) ? written_bit : !written_bit;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      written_bit  <= 1'b0;
+      written_beam <= 4'd0;
+    end else if (eq_valid) begin
+      written_bit  <= beam_bit;
+      written_beam <= eq_beam;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (eq_valid) begin
+      bit_beam[beam_bit] <= eq_beam;
+    end
+  end
+
+  assign eq_word    = {eq_sos, beam_bit, eq_sinr, eq_q, eq_i};
   assign transfer   = out_valid & out_ready;
   assign load       = out_ready | !out_valid;
   assign fifo_empty = fifo_count == 5'd0;
@@ -63,6 +89,7 @@ module ondatra_egress (
   end
 
   assign next_word = fifo_empty ? eq_word : head_word;
+  assign head_beam = fifo_empty ? eq_beam : bit_beam[head_word[40]];
 
   // storage, one clock gate per entry
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
@@ -129,7 +156,8 @@ module ondatra_egress (
 
   always_ff @(posedge clk) begin
     if (load & has_word) begin
-      {out_sos, out_beam, out_sinr, out_q, out_i} <= next_word;
+      {out_sos, out_sinr, out_q, out_i} <= {next_word[41], next_word[39:0]};
+      out_beam <= head_beam;
     end
   end
 

@@ -4,6 +4,7 @@ module ondatra_regs (
   input  logic                 clk,
   input  logic                 reset,
   input  logic                 core_reset,
+  input  logic                 scan_en,
   input  logic                 reg_req,
   input  logic                 reg_write,
   input  logic [7:0]           reg_addr,
@@ -102,50 +103,106 @@ module ondatra_regs (
   logic [31:0] icpt_w23;
   logic [31:0] noise;
 
-  always_ff @(posedge clk) begin
+  // One clock gate per register word, which also opens for the reset
+  logic dmrs_clk;
+  logic frame_clk;
+  logic slope_w01_clk;
+  logic slope_w23_clk;
+  logic icpt_w01_clk;
+  logic icpt_w23_clk;
+  logic noise_clk;
+
+  ondatra_clock_gate u_clock_gate_dmrs (
+    .clk       (clk),
+    .enable    (reset | (write_access & (port_address == ADDRESS_DMRS))),
+    .scan_en   (scan_en),
+    .gated_clk (dmrs_clk)
+  );
+
+  ondatra_clock_gate u_clock_gate_frame (
+    .clk       (clk),
+    .enable    (reset | (write_access & (port_address == ADDRESS_FRAME))),
+    .scan_en   (scan_en),
+    .gated_clk (frame_clk)
+  );
+
+  ondatra_clock_gate u_clock_gate_slope_w01 (
+    .clk       (clk),
+    .enable    (reset | (write_access & (port_address == ADDRESS_SLOPE_W01))),
+    .scan_en   (scan_en),
+    .gated_clk (slope_w01_clk)
+  );
+
+  ondatra_clock_gate u_clock_gate_slope_w23 (
+    .clk       (clk),
+    .enable    (reset | (write_access & (port_address == ADDRESS_SLOPE_W23))),
+    .scan_en   (scan_en),
+    .gated_clk (slope_w23_clk)
+  );
+
+  ondatra_clock_gate u_clock_gate_icpt_w01 (
+    .clk       (clk),
+    .enable    (reset | (write_access & (port_address == ADDRESS_ICPT_W01))),
+    .scan_en   (scan_en),
+    .gated_clk (icpt_w01_clk)
+  );
+
+  ondatra_clock_gate u_clock_gate_icpt_w23 (
+    .clk       (clk),
+    .enable    (reset | (write_access & (port_address == ADDRESS_ICPT_W23))),
+    .scan_en   (scan_en),
+    .gated_clk (icpt_w23_clk)
+  );
+
+  ondatra_clock_gate u_clock_gate_noise (
+    .clk       (clk),
+    .enable    (reset | (write_access & (port_address == ADDRESS_NOISE))),
+    .scan_en   (scan_en),
+    .gated_clk (noise_clk)
+  );
+
+  always_ff @(posedge dmrs_clk) begin
     if (reset) begin
       dmrs_count_field <= RESET_DMRS_COUNT;
       ref_field        <= 2'd0;
       comb_field       <= 1'b0;
       dmrs_pos_field   <= RESET_DMRS_POS;
-      group_field      <= 1'b1;
-      beams_field      <= RESET_BEAMS;
-      slope_w01        <= RESET_SLOPE_W01;
-      slope_w23        <= RESET_SLOPE_W23;
-      icpt_w01         <= RESET_ICPT_W01;
-      icpt_w23         <= RESET_ICPT_W23;
-      noise            <= RESET_NOISE;
-    end else if (write_access) begin
-      case (port_address)
-        ADDRESS_DMRS: begin
-          dmrs_count_field <= port_wdata[1:0];
-          ref_field        <= port_wdata[5:4];
-          comb_field       <= port_wdata[8];
-          dmrs_pos_field   <= port_wdata[31:16];
-        end
-        ADDRESS_FRAME: begin
-          group_field <= port_wdata[0];
-          beams_field <= port_wdata[11:8];
-        end
-        ADDRESS_SLOPE_W01: begin
-          slope_w01 <= port_wdata;
-        end
-        ADDRESS_SLOPE_W23: begin
-          slope_w23 <= port_wdata;
-        end
-        ADDRESS_ICPT_W01: begin
-          icpt_w01 <= port_wdata;
-        end
-        ADDRESS_ICPT_W23: begin
-          icpt_w23 <= port_wdata;
-        end
-        ADDRESS_NOISE: begin
-          noise <= port_wdata;
-        end
-        default: begin
-        end
-      endcase
+    end else begin
+      dmrs_count_field <= port_wdata[1:0];
+      ref_field        <= port_wdata[5:4];
+      comb_field       <= port_wdata[8];
+      dmrs_pos_field   <= port_wdata[31:16];
     end
+  end
+
+  always_ff @(posedge frame_clk) begin
+    if (reset) begin
+      group_field <= 1'b1;
+      beams_field <= RESET_BEAMS;
+    end else begin
+      group_field <= port_wdata[0];
+      beams_field <= port_wdata[11:8];
+    end
+  end
+
+  always_ff @(posedge slope_w01_clk) begin
+    slope_w01 <= reset ? RESET_SLOPE_W01 : port_wdata;
+  end
+
+  always_ff @(posedge slope_w23_clk) begin
+    slope_w23 <= reset ? RESET_SLOPE_W23 : port_wdata;
+  end
+
+  always_ff @(posedge icpt_w01_clk) begin
+    icpt_w01 <= reset ? RESET_ICPT_W01 : port_wdata;
+  end
+
+  always_ff @(posedge icpt_w23_clk) begin
+    icpt_w23 <= reset ? RESET_ICPT_W23 : port_wdata;
+  end
+
+  always_ff @(posedge noise_clk) begin
+    noise <= reset ? RESET_NOISE : port_wdata;
   end
 
   // commit and refusal
@@ -190,10 +247,19 @@ module ondatra_regs (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic committed_clk;
+
+  ondatra_clock_gate u_clock_gate_committed (
+    .clk       (clk),
+    .enable    (reset | (commit & !busy)),
+    .scan_en   (scan_en),
+    .gated_clk (committed_clk)
+  );
+
+  always_ff @(posedge committed_clk) begin
     if (reset) begin
       committed_config <= RESET_CONFIG;
-    end else if (commit & !busy) begin
+    end else begin
       committed_config.dmrs_count   <= {1'b0, dmrs_count_field} + 3'd1;
       committed_config.ref_index    <= ref_field;
       committed_config.comb         <= comb_field;
@@ -240,14 +306,25 @@ module ondatra_regs (
   );
 
   // a core reset also clears the copy, so a count from before it never shows
+  logic status_clk;
+
   always_ff @(posedge clk) begin
     if (reset | core_reset) begin
-      status_ack  <= 1'b0;
-      core_status <= 32'd0;
+      status_ack <= 1'b0;
     end else if (toggle_seen != status_ack) begin
-      status_ack  <= toggle_seen;
-      core_status <= status_hold;
+      status_ack <= toggle_seen;
     end
+  end
+
+  ondatra_clock_gate u_clock_gate_status (
+    .clk       (clk),
+    .enable    (reset | core_reset | (toggle_seen != status_ack)),
+    .scan_en   (scan_en),
+    .gated_clk (status_clk)
+  );
+
+  always_ff @(posedge status_clk) begin
+    core_status <= (reset | core_reset) ? 32'd0 : status_hold;
   end
 
   // read data
@@ -291,10 +368,17 @@ module ondatra_regs (
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (read_access) begin
-      reg_rdata <= read_value;
-    end
+  logic rdata_clk;
+
+  ondatra_clock_gate u_clock_gate_rdata (
+    .clk       (clk),
+    .enable    (read_access),
+    .scan_en   (scan_en),
+    .gated_clk (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    reg_rdata <= read_value;
   end
 
 endmodule
