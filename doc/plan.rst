@@ -314,24 +314,26 @@ Data flow and rates
      - 1,584
    * - fit and grid
      - 396 pilots x (N - 1 + N) cycles on four complex multipliers, plus fill
-     - about 2,930 (bound 3,600)
+     - 2,923 (bound 3,600)
    * - data
      - 10 x 396 beats at one beat every two cycles
      - 7,920
    * - beam
      -
-     - about 12,350
+     - about 12,430
 
-Eight beams take about 99,000 of the slot's 137,500 cycles, which leaves 38,000 for backpressure. The
+Eight beams take 99,423 of the slot's 137,500 cycles in the testbench's workload run, which leaves about
+38,000 for backpressure. The
 phases of one beam run in sequence, because the pilot store and the grid each hold one beam. The only
 overlap is the equalizer draining beam b while beam b+1 loads, which is safe because a DMRS load takes at
 least 396 cycles and the equalizer drains in 17.
 
-The fit bound is met at its worst case, N = 4 and g = 1: the phase pass takes 3 cycles and the derotation
-pass 4 cycles for each of the 396 pilots (2,772 cycles), and the chain of the first group, the grid
-build's last group and the hand-over to ingress add about 140 cycles. The phase pass of later groups runs
-while the CORDICs work on earlier ones, so the multipliers wait only at the start. The fit pipeline below
-gives the cycles of each step.
+The requirement states the fit bound at N = 4 and g = 1. There the phase pass takes 3 cycles and the
+derotation pass 4 cycles for each of the 396 pilots (2,772 cycles), and the chain of the first group, the
+grid build's last group and the hand-over to ingress add 133 cycles, for 2,905. The slowest case of the
+locked runs is N = 4 and g = 2, at 2,923 cycles, since its first derotation pass starts later. The
+phase pass of later groups runs while the CORDICs work on earlier ones, so the multipliers wait mainly at
+the start and at the end of a beam. The fit pipeline below gives the cycles of each step.
 
 Units
 -----
@@ -683,15 +685,23 @@ as a slot is free, and the rotating CORDIC computes one phasor for it.
      - 82
      - 128
    * - fit latency, bound 3,600 (release 1.0)
-     - 2,880 (2,874)
-     - 2,931 (2,914)
+     - 2,905 (2,874)
+     - 2,923 (2,914)
 
 The step cycles follow from the RTL and were checked against a trace of the testbench's ``shapes_b`` run
-(its first beam, N = 4, g = 1) and ``workload`` run (N = 4, g = 2). The fit latency is the testbench's,
-from the last DMRS beat until ingress takes data, in the same runs of ``signoff run --only design,bench``.
-At g = 2 the first derotation pass waits for the third phase pass, which the vectoring of the first two
-groups holds back. The workload's eight beams take 99,487 cycles against release 1.0's 99,351, eight times
-the 17 cycles that the fit adds to each beam.
+(its first beam, N = 4, g = 1) and ``workload`` run (N = 4, g = 2), with the fit alone changed. The fit
+latency is the testbench's, from the last DMRS beat until ingress takes data, in the same runs of
+``signoff run --only design,bench`` on the release 1.1 RTL, in which the grid build's write-back (see
+Grid build schedule) also paces the fit. At g = 2 the first derotation pass waits for the third phase
+pass, which the vectoring of the first two groups holds back. The workload's eight beams take 99,423
+cycles against release 1.0's 99,351, eight times the 9 cycles that the fit adds to each of its beams.
+
+The derotation pass of a group also waits for the grid build. It starts only while ``grid_ready`` is
+high, and not before the grid build has counted the first anchor of the group before, two cycles after
+that anchor. The grid build therefore sets part of the fit latency, most at fewer DMRS symbols, whose
+passes are shorter. A change to the grid build must keep within what the bound leaves at N = 4:
+(3,600 - 2,923) / 33 = about 20 cycles a group at g = 2, and (3,600 - 2,905) / 66 = about 10 cycles a
+group at g = 1.
 
 Each complex multiplier forms the product of the symbol X = a + jb and the other operand Y = c + jd with
 three real products, a (c + d), d (a + b) and c (b - a). The real part of X Y is the first less the second,
@@ -860,12 +870,15 @@ hold:
 A group lasts at least 12g cycles (6g beats at one beat every two cycles), and the CORDIC needs 8 cycles
 a phasor, so it keeps up with the data at g = 1 with 4 cycles a group to spare. After ``grid_done`` the
 data beats are admitted once the first phasor is written, 9 cycles after its start (16 in release 1.0),
-and the first group takes it 8 cycles later. The phasor of group k of that symbol is written 8 x k cycles
-after the first, while the group arrives at least 12g x k cycles after the first, so it is written at
-least 8 + (12g - 8) x k cycles ahead. In later symbols the line word of group k + 4 is read as group k
-leaves the queue, and its phasor is written about 14 cycles later, 48g - 14 cycles ahead of its group.
-The nine locked runs were also simulated with a monitor on the queue, which is not kept in the
-repository, and every group found its phasor written in time:
+and the first group takes it about 10 cycles later. While the queue fills, the phasor of group k of that
+symbol is written 8k cycles after the first, and the group arrives 12g x k cycles after the first, so
+the phasor leads by about 10 + (12g - 8) x k cycles. Once the queue is full, from group 4 at g = 2 and
+group 6 at g = 1, the line word of group k is read as group k - 4 leaves the queue and its phasor is
+written about 14 cycles later, so the lead is the smaller of 10 + (12g - 8) x k and 48g - 14 cycles.
+The queue has no check of its own: a late phasor would be taken as the stale entry of four groups
+before. The nine locked runs compare every output subcarrier with the reference model, which such a
+phasor changes unless it equals the fresh one. The runs were also simulated with a monitor on the
+queue, which is not kept in the repository, on the merged RTL of release 1.1:
 
 .. list-table::
    :header-rows: 1
@@ -875,23 +888,24 @@ repository, and every group found its phasor written in time:
      - g = 2
      - release 1.0, g = 1
    * - group 0 of the first data symbol
-     - 8
-     - 8
+     - 10
+     - 10
      - 10
    * - groups 1, 2 and 3 of the first data symbol
-     - 12, 16, 20
-     - 24, 40, 56
+     - 14, 18, 22
+     - 26, 42, 58
      - 21, 32, 43
+   * - groups 4 and later of the first data symbol
+     - 26
+     - 74
+     -
    * - every group of later symbols
      - 34
      - 82
      - 27
 
-Since the first phasor comes 7 cycles sooner, the grid is ready for data 7 cycles sooner after the last
-DMRS beat, and the workload takes 56 cycles less: bench_fit_latency_cycles 2,907 against 2,914, and
-bench_slot_cycles 99,295 against 99,351 (``signoff run --only design,bench``). These figures and the
-placed timing below were taken with release 1.0's fit and its pipelined CORDICs under other names, since
-the fit does not yet use the iterating CORDICs and the block does not build without them.
+The backpressure run (g = 2) leaves at least 82 cycles. Since the first phasor comes 7 cycles sooner
+than in release 1.0, the grid is ready for data 7 cycles sooner after the last DMRS beat.
 
 Lane products and port sum
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1040,13 +1054,15 @@ committed set is offered to the core again, so traffic resumes without a new com
 Design sizes and margins
 ------------------------
 
-Cycle budget. A beam takes 1,584 + 2,850 + 7,920 = about 12,350 cycles at N = 4. Eight beams take about
-99,000 of 137,500 cycles, so the slot has 28% spare for backpressure and bubbles.
+Cycle budget. A beam takes 1,584 + 2,923 + 7,920 = 12,427 cycles at N = 4 and g = 2. Eight beams take
+99,423 of 137,500 cycles in the testbench's workload run, so the slot has 28% spare for backpressure and
+bubbles.
 
-Fit bound. 396 x (2N - 1) = 2,772 cycles at N = 4, plus about 100 cycles of CORDIC and grid fill, against
-3,600.
+Fit bound. 396 x (2N - 1) = 2,772 cycles at N = 4, plus 133 cycles at g = 1 and 151 at g = 2 for the
+chain of the first group, the grid build's last group and the hand-over, against 3,600.
 
-Egress latency. 1 + 2 + 1 + 3 + 2 + 3 + 3 + 1 + 1 = 17 cycles, as the table above gives.
+Egress latency. 1 + 2 + 1 + 2 + 1 + 2 + 1 + 1 + 4 + 1 + 1 = 17 cycles, as the equalizer pipeline table
+gives.
 
 Port budgets inside the block, at 909 ps with 27 ps of uncertainty and 5% derates:
 
