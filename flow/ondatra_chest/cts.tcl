@@ -25,8 +25,7 @@ foreach iterm [$clock_net getITerms] {
     }
 }
 set tracker_insts [registers_of_ports {trk_} OUTPUT]
-set tracker_input_insts [registers_of_ports {trk_} INPUT]
-foreach inst [concat $tracker_insts $tracker_input_insts] {
+foreach inst $tracker_insts {
     if {[[$inst findITerm CLK] getNet] ne $clock_net} {
         error "tracker port register [$inst getName] is not clocked straight from clk_core"
     }
@@ -34,12 +33,11 @@ foreach inst [concat $tracker_insts $tracker_input_insts] {
 foreach inst $sram_insts {
     [$inst findITerm clk] disconnect
 }
-foreach inst [concat $tracker_insts $tracker_input_insts] {
+foreach inst $tracker_insts {
     [$inst findITerm CLK] disconnect
 }
 set sram_names [lmap inst $sram_insts {$inst getName}]
-puts "cts: [llength $sram_insts] SRAM clock pins, [llength $tracker_insts] tracker output and\
-    [llength $tracker_input_insts] tracker input registers set aside"
+puts "cts: [llength $sram_insts] SRAM clock pins and [llength $tracker_insts] tracker port registers set aside"
 
 # Build both trees, balanced, with LVT buffers
 source $::env(PNR_HOOKS)/clock_tree.tcl
@@ -157,21 +155,6 @@ lassign [build_branch tracker_clock [lmap inst $tracker_insts {$inst findITerm C
 lassign [size_branch $driver $buffers $tracker_insts CLK 0 -placement] driver_master buffer_master
 puts [format "cts: tracker_clock hung on the clk_core port buffer, %s driving %d %s, sinks at %.1f ps" \
     $driver_master [llength $buffers] $buffer_master [lindex [arrival_spread $tracker_insts CLK SS] 0]]
-
-# Hang the tracker input registers on a branch of their own at the mean register arrival, which
-# their input delays refer to. The tree builder put them on a leaf at the north edge about 26 ps
-# later than the mean at FF (run signoff-8), and their hold repair then spent four buffers an input.
-lassign [build_branch tracker_input_clock [lmap inst $tracker_input_insts {$inst findITerm CLK}] $flow_tracker_input_groups] \
-    driver buffers
-set tap [hang_branch $driver $trunk_drivers $register_mean $flow_branch_delay]
-estimate_parasitics -placement
-set tap_arrival [clock_arrival [$tap getName]/Y SS]
-set branch_delay [expr {[lindex [arrival_spread $tracker_input_insts CLK SS] 0] - $tap_arrival}]
-set tap [hang_branch $driver $trunk_drivers $register_mean $branch_delay]
-lassign [size_branch $driver $buffers $tracker_input_insts CLK $register_mean -placement] driver_master buffer_master
-puts [format "cts: tracker_input_clock hung on %s, branch %.1f ps, %s driving %d %s, sinks at %.1f ps against a target of %.1f ps" \
-    [$tap getName] $branch_delay $driver_master [llength $buffers] $buffer_master \
-    [lindex [arrival_spread $tracker_input_insts CLK SS] 0] $register_mean]
 
 # Legalize the branch buffers
 detailed_placement

@@ -18,8 +18,7 @@ set flow_trunk_spacing *2
 
 # Early branches. The SRAM clock pins arrive about 100 ps ahead of the mean register arrival at SS,
 # with a buffer each under two buffers that split the 190 um row. The registers of the tracker
-# outputs hang on the clock port's buffer under buffers of 20 at most, and those of the tracker
-# inputs on a trunk tap at the mean arrival under one buffer.
+# outputs hang on the clock port's buffer under buffers of 20 at most.
 set flow_early_offset 100
 set flow_branch_driver BUFx16f_ASAP7_75t_L
 set flow_branch_buffer BUFx12f_ASAP7_75t_L
@@ -27,7 +26,6 @@ set flow_branch_drivers {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75
 set flow_branch_buffers {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set flow_sram_groups {1 5}
 set flow_tracker_groups {20}
-set flow_tracker_input_groups {24}
 set flow_branch_delay 60
 set flow_branch_wire_delay 0.2
 

@@ -24,10 +24,9 @@ foreach inst [$block getInsts] {
     }
 }
 set tracker_insts [registers_of_ports {trk_} OUTPUT]
-set tracker_input_insts [registers_of_ports {trk_} INPUT]
 set branch_buffers {}
 foreach inst [$block getInsts] {
-    if {[regexp {^(sram|tracker|tracker_input)_clock_buffer_} [$inst getName] -> kind]} {
+    if {[regexp {^(sram|tracker)_clock_buffer_} [$inst getName] -> kind]} {
         dict lappend branch_buffers $kind $inst
     }
 }
@@ -66,13 +65,11 @@ foreach inst [$block getInsts] {
 }
 puts "global_route: $upsized clock buffer sizes stepped up for the clock slew aim of $flow_route_clock_slew_aim ps"
 
-# Size the branches again on the global routes, which lengthen the tree more than the branches:
-# the SRAM branch to its target ahead of the mean register arrival, the tracker output branch for
-# the earliest arrival, and the tracker input branch to the mean
-set register_mean [mean_clock_arrival clk_core SS]
-set sram_target [expr {$register_mean - $flow_early_offset}]
-foreach {kind insts pin target} [list sram $sram_insts clk $sram_target tracker $tracker_insts CLK 0 \
-    tracker_input $tracker_input_insts CLK $register_mean] {
+# Size the early branches again on the global routes, which lengthen the tree more than the
+# branches: the SRAM branch to its target ahead of the mean register arrival, and the tracker
+# branch for the earliest arrival
+set sram_target [expr {[mean_clock_arrival clk_core SS] - $flow_early_offset}]
+foreach {kind insts pin target} [list sram $sram_insts clk $sram_target tracker $tracker_insts CLK 0] {
     set driver [$block findInst ${kind}_clock_driver]
     lassign [size_branch $driver [dict get $branch_buffers $kind] $insts $pin $target -global_routing] driver_master buffer_master
     puts [format "global_route: %s branch resized to %s driving %s, sinks at %.1f ps against a target of %.1f ps" \
