@@ -159,7 +159,9 @@ whether the slot of the next group is free.
 
 - Arrival. The anchor is written to its word, and four squarers take its lower four parts in that cycle
   and its upper four parts, held in a register, in the next. Both sums and the pilot power go into the
-  residual. At N = 1 no residual is needed, and the squarers are left to the write-back.
+  residual. This needs anchors at least two cycles apart at N >= 2, which the derotation pass gives, at
+  N cycles a pilot, and an assertion checks it. At N = 1 no residual is needed, and the squarers are left
+  to the write-back.
 - Noise. A radix-4 Booth multiplier forms (Res_c x Q) >> 20 in nine cycles. It clamps the residual to
   2^24 - 1 rather than 2^32 - 1, which gives the same noise, because every Q is at least 7,282, so a
   residual of 2^24 already gives 65,535.

@@ -157,6 +157,14 @@ module ondatra_grid
     end
   end
 
+  // The upper half takes the cycle after its anchor, so anchors of two or more symbols must come at
+  // least two cycles apart, as the derotation pass gives them.
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(arrival_low && arrival_high));
+    end
+  end
+
   // four squarers, for the arriving anchors first and then for the words read back
   localparam logic [1:0] READ_EMPTY = 2'd0;
   localparam logic [1:0] READ_LOADING = 2'd1;
