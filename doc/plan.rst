@@ -1112,13 +1112,72 @@ the same 100 ps at SS.
 Outline. The die is 1.45 wide to 1 high, sized from the synthesized area at 52% utilization (cells and
 macros over the core), and is fixed at RTL freeze. The ten macros cover 10 x 1,404 = 14,045 um^2.
 
-RTL freeze. The RTL is frozen at commit 9a3931b, the last change to rtl/. Its synthesis gives 90,397
-cells (90,387 standard cells and the ten macros) and 25,780 um^2 by the libraries' areas, in every run
-since signoff-4. The floorplan sizes the core from the cells' footprints in the layout views,
-12,020 um^2, and the macros' 14,045 um^2.
-At 52% utilization and a 1.45:1 die that fixes the core at 271.40 x 184.68 um and the die at
-280.04 x 193.32 um, with a 4.32 um margin. A later RTL change needs a reason from a report, a review
-finding or a failing test, and goes through the kit update's ECO rules once the block is closed.
+RTL freeze. The RTL of release 1.1 is frozen at commit ce5a073, the last change to rtl/. Its synthesis
+gives 61,237 cells (61,227 standard cells and the ten macros) and 21,412 um^2 by the libraries' areas.
+The floorplan sizes the core from the cells' footprints in the layout views, 7,653 um^2, and the macros'
+14,045 um^2. At 52% utilization and a 1.45:1 die that fixes the core at 248.08 x 168.21 um and the die at
+256.72 x 176.85 um (45,401 um^2), with a 4.32 um margin. The SRAM row of 225.84 um then leaves 11.07 and
+11.17 um at its ends (``make check-floorplan``). That is above the smallest die that the present row
+allows, about 244.6 x 168.7 um, so the floorplan of release 1.0 is kept. The sign-off configuration
+holds the die area between 45,360 and 45,440 um^2. A later RTL change needs a reason from a report, a
+review finding or a failing test, and goes through the kit update's ECO rules once the block is closed.
+
+Release 1.0 was frozen at commit 9a3931b, with 90,397 cells after synthesis and a die of
+280.04 x 193.32 um.
+
+The census by unit at the freeze, from ``make unit-census`` at commit ce5a073:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - estimate
+     - release 1.0
+     - release 1.1
+     - flip-flops, release 1.1
+   * - ingress and LS
+     - 4,000
+     - 3,954
+     - 3,938
+     - 764
+   * - drift fit
+     - 15,000
+     - 44,071
+     - 29,261
+     - 3,554
+   * - grid build
+     - 4,000
+     - 11,071
+     - 4,763
+     - 706
+   * - equalizer lanes
+     - 24,000
+     - 26,690
+     - 18,772
+     - 2,548
+   * - egress and control
+     - 4,000
+     - 5,032
+     - 4,324
+     - 2,024
+   * - top and wrappers
+     -
+     - 209
+     - 210
+     - 8
+   * - total
+     - 51,000
+     - 91,027
+     - 61,268
+     - 9,604
+
+Three units stay above their estimates after at least three attempts each. The fit's arithmetic alone
+(twelve real products, the squares of the pilot power, two CORDICs, the read selection and the
+three-symbol scaling) takes about 14,300 cells before any register, and fewer multipliers would break the
+3,600-cycle bound (Cell census by unit gives the steps). The grid build's four squarers, reciprocal and
+write-back, and egress and control's FIFO and four configuration copies, are storage and arithmetic that
+the function needs. The kit's flip-flops have only an inverted output, so most of the 9,604 flip-flops
+come with an inverter.
 
 Floorplan
 ---------

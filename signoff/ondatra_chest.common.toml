@@ -54,3 +54,9 @@ reason = "the core changes the status word only after the acknowledge; the regis
 [[timing.offset]]
 name = ["u_fit.trk_report_*"]
 reason = "the tracker's output budget counts from the clock pin, so the registers of the tracker outputs hang on their own branch at the clock pin's buffer, about 190 ps ahead of the common level (specification, Design sizes and margins)"
+
+# outline fixed at the RTL freeze of release 1.1: 256.72 x 176.85 um
+[[goal]]
+figure = "die_area_um2"
+min = 45360
+max = 45440

@@ -94,10 +94,25 @@ Open: nothing is listed in signoff/pending. Noticed and not changed:
 
 ## RTL freeze
 
-The RTL is frozen at commit 9a3931b. Its synthesis gives 90,397 cells (90,387 standard cells and the
-ten macros) and 25,780 um^2, and the floorplan's 52% utilization and 1.45:1 outline fix the die at
-280.04 x 193.32 um. Later RTL changes need a reason from a report, a review finding or a failing
-test. CI runs the coverage check from the freeze on.
+The RTL of release 1.1 is frozen at commit ce5a073. Its synthesis gives 61,237 cells (61,227 standard
+cells and the ten macros) and 21,412 um^2, and the floorplan's 52% utilization and 1.45:1 outline fix
+the die at 256.72 x 176.85 um. The cell census by unit (`make unit-census`) against the requirement's
+estimates:
+
+| unit | estimate | release 1.0 | release 1.1 |
+|---|---|---|---|
+| ingress and LS | 4,000 | 3,954 | 3,938 |
+| drift fit | 15,000 | 44,071 | 29,261 |
+| grid build | 4,000 | 11,071 | 4,763 |
+| equalizer lanes | 24,000 | 26,690 | 18,772 |
+| egress and control | 4,000 | 5,032 | 4,324 |
+| top and wrappers | | 209 | 210 |
+| total | 51,000 | 91,027 | 61,268 |
+
+The fit, the grid build and egress and control stay above their estimates after three attempts each;
+the specification (Design sizes and margins, and each unit's section) gives the reasons. Later RTL
+changes need a reason from a report, a review finding or a failing test. CI runs the coverage check
+from the freeze on. Release 1.0 was frozen at commit 9a3931b.
 
 ## Test command
 
