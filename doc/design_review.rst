@@ -167,3 +167,69 @@ requirements, the plan and the release 1.0 specification by a reader who had no 
      - low
      - The four copies stay.
      - bench ``config`` and ``resets``
+
+Release 1.1 design review
+-------------------------
+
+The changed specification of release 1.1 was reviewed against the requirements by a reader who had no
+part in the change. The reader worked the fit's schedule at every N and both group sizes, the
+equalizer's phasor prefetch, the exactness of each three-multiplier form and the resets of the new
+state through the specification, and checked them in simulation on the merged RTL; every locked run
+passed. The faults below were in the specification's text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - The specification gave one rule for starting a phase pass, which at N = 2 never holds a pass
+       back: at g = 1 the passes would start at cycles 0, 6 and 12, and group 2's pass would restart
+       the accumulator before the vectoring CORDIC took group 1's sum. The RTL held the pass by a rule
+       that the text did not state.
+     - medium
+     - The fit's last change made one rule serve every N: a phase pass starts only once the vectoring
+       has started the last sum of the group before, and the specification states it.
+     - locked runs ``shapes_b`` (N = 2, g = 1) and ``shapes_a`` (N = 2, g = 2), which fail with the
+       rule removed
+   * - B2
+     - The specification gave its fit latencies, slot cycles and placed slacks from designs that held
+       only one unit's change, so the merged block's figures and its margin for the kit update were
+       not shown.
+     - medium
+     - The budgets give the merged RTL's figures (fit latency 2,905 at N = 4, g = 1 and 2,923 at
+       g = 2, slot 99,423), and the release 1.1 run record gives the placed and routed slacks of the
+       merged block.
+     - ``signoff run --only design,bench`` on the merged RTL; the release 1.1 run
+   * - B3
+     - Several budgets still read as in release 1.0: the beam's cycle sum, the fill of about 100
+       cycles, the latency sum of the old pipeline, N = 4, g = 1 named as the slowest case although
+       g = 2 is slower, and the multipliers said to wait only at the start.
+     - low
+     - Recomputed from the merged figures: 12,427 cycles a beam, 133 and 151 cycles of fill, the
+       latency sum of the present pipeline, N = 4, g = 2 as the slowest case of the locked runs.
+     - ``workload`` and ``shapes_b``
+   * - B4
+     - The prefetch lead of 10 + (12g - 8) k cycles holds only while the queue fills; once it is full
+       (group 6 at g = 1, group 4 at g = 2) the lead is 48g - 14 cycles, and the table left out groups
+       4 and 5 of the first symbol, whose margins (26 and 74 cycles) are below the figures given for
+       later groups.
+     - low
+     - The lead is the smaller of the two, and the table lists the minima after group 3. No assertion
+       was added to the queue, since the RTL keeps no state for a check alone; a stale phasor changes
+       the output, which every run compares with the reference model.
+     - the nine locked runs (``workload`` for g = 2, ``shapes_a`` and ``shapes_b`` for g = 1,
+       ``backpressure``)
+   * - B5
+     - The fit latency includes waits for the grid build, which the specification did not state, and
+       it set no budget for a change to the grid build.
+     - low
+     - The specification states that a derotation pass waits for ``grid_ready`` and the grid build's
+       count of the group before, and gives the budget that the 3,600-cycle bound leaves: about 20
+       cycles a group at g = 2 and 10 at g = 1.
+     - figure ``fit_latency_cycles`` of ``workload`` and ``shapes_b`` after the grid build's change
+       (2,923 and 2,905)
