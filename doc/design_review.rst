@@ -194,8 +194,9 @@ passed. The faults below were in the specification's text.
      - medium
      - The fit's last change made one rule serve every N: a phase pass starts only once the vectoring
        has started the last sum of the group before, and the specification states it.
-     - locked runs ``shapes_b`` (N = 2, g = 1) and ``shapes_a`` (N = 2, g = 2), which fail with the
-       rule removed
+     - locked runs ``shapes_b`` (N = 2, g = 1) and ``shapes_a`` (N = 2, g = 2); in the review,
+       ``shapes_b`` failed on its N = 2 beam with the RTL's rule removed, on the RTL before the fit's
+       last change (that experiment was not repeated on the frozen RTL)
    * - B2
      - The specification gave its fit latencies, slot cycles and placed slacks from designs that held
        only one unit's change, so the merged block's figures and its margin for the kit update were
