@@ -111,8 +111,12 @@ module ondatra_grid
   logic [15:0] slot_icpt [2];
   logic [1:0]  slot_beam_last;
 
+  // Each slot keeps its own registers, since an array written under two clock gates reads as a
+  // memory with two write clocks.
   for (genvar s = 0; s < 2; s++) begin : g_slot
-    logic descriptor_clk;
+    logic        descriptor_clk;
+    logic [15:0] slope_entry;
+    logic [15:0] icpt_entry;
 
     ondatra_clock_gate u_clock_gate_descriptor (
       .clk       (clk),
@@ -122,10 +126,13 @@ module ondatra_grid
     );
 
     always_ff @(posedge descriptor_clk) begin
-      slot_slope[s]     <= group_slope;
-      slot_icpt[s]      <= group_icpt;
+      slope_entry       <= group_slope;
+      icpt_entry        <= group_icpt;
       slot_beam_last[s] <= anchor_beam_last;
     end
+
+    assign slot_slope[s] = slope_entry;
+    assign slot_icpt[s]  = icpt_entry;
   end
 
   // Hold the upper four anchors for the second squaring cycle, and the power for the first sum.
@@ -414,7 +421,8 @@ module ondatra_grid
   assign noise_in  = multiple ? noise_value : noise_single;
 
   for (genvar s = 0; s < 2; s++) begin : g_noise
-    logic noise_clk;
+    logic        noise_clk;
+    logic [15:0] noise_entry;
 
     assign noise_take[s] = ((residual_ready && !multiple) || noise_done) && take_slot == 1'(s);
 
@@ -426,8 +434,10 @@ module ondatra_grid
     );
 
     always_ff @(posedge noise_clk) begin
-      slot_noise[s] <= noise_in;
+      noise_entry <= noise_in;
     end
+
+    assign slot_noise[s] = noise_entry;
   end
 
   always_ff @(posedge clk) begin
