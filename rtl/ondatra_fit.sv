@@ -440,7 +440,9 @@ module ondatra_fit
     logic signed [15:0] left [3];
     logic signed [16:0] right [3];
     logic signed [15:0] symbol_q;
-    logic signed [32:0] full [3];
+    logic signed [32:0] first_product;
+    logic signed [32:0] second_product;
+    logic signed [32:0] third_product;
 
     assign a = operand_symbol[p][15:0];
     assign b = operand_symbol[p][31:16];
@@ -460,15 +462,18 @@ module ondatra_fit
       symbol_q <= b;
     end
 
+    // Keep one named register for each product, so that the RTL and the netlist name them alike.
     always_ff @(posedge gated_clk) begin
-      for (int j = 0; j < 3; j++) begin
-        full[j] <= 33'(left[j] * right[j]);
-      end
+      first_product  <= 33'(left[0] * right[0]);
+      second_product <= 33'(left[1] * right[1]);
+      third_product  <= 33'(left[2] * right[2]);
     end
 
     assign root_i[p] = left[0];
     assign root_q[p] = symbol_q;
-    assign product[p] = full;
+    assign product[p][0] = first_product;
+    assign product[p][1] = second_product;
+    assign product[p][2] = third_product;
   end
 
   // pilot power, summed over the ports before the symbols
