@@ -1112,7 +1112,7 @@ the same 100 ps at SS.
 Outline. The die is 1.45 wide to 1 high, sized from the synthesized area at 52% utilization (cells and
 macros over the core), and is fixed at RTL freeze. The ten macros cover 10 x 1,404 = 14,045 um^2.
 
-RTL freeze. The RTL of release 1.1 is frozen at commit ce5a073, the last change to rtl/. Its synthesis
+RTL freeze. The RTL of release 1.1 is frozen at commit f2adf27, the last change to rtl/. Its synthesis
 gives 61,237 cells (61,227 standard cells and the ten macros) and 21,412 um^2 by the libraries' areas.
 The floorplan sizes the core from the cells' footprints in the layout views, 7,653 um^2, and the macros'
 14,045 um^2. At 52% utilization and a 1.45:1 die that fixes the core at 248.08 x 168.21 um and the die at
@@ -1121,11 +1121,14 @@ The floorplan sizes the core from the cells' footprints in the layout views, 7,6
 allows, about 244.6 x 168.7 um, so the floorplan of release 1.0 is kept. The sign-off configuration
 holds the die area between 45,360 and 45,440 um^2. A later RTL change needs a reason from a report, a
 review finding or a failing test, and goes through the kit update's ECO rules once the block is closed.
+The freeze was first declared at commit ce5a073. The sign-off command's RTL check of run signoff-9
+then found registers that it could not pair with the netlist, and two commits renamed them (each grid
+slot's registers, and the fit's three products), with the same cells and figures.
 
 Release 1.0 was frozen at commit 9a3931b, with 90,397 cells after synthesis and a die of
 280.04 x 193.32 um.
 
-The census by unit at the freeze, from ``make unit-census`` at commit ce5a073:
+The census by unit at the freeze, from ``make unit-census`` at commit f2adf27:
 
 .. list-table::
    :header-rows: 1

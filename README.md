@@ -94,7 +94,7 @@ Open: nothing is listed in signoff/pending. Noticed and not changed:
 
 ## RTL freeze
 
-The RTL of release 1.1 is frozen at commit ce5a073. Its synthesis gives 61,237 cells (61,227 standard
+The RTL of release 1.1 is frozen at commit f2adf27. Its synthesis gives 61,237 cells (61,227 standard
 cells and the ten macros) and 21,412 um^2, and the floorplan's 52% utilization and 1.45:1 outline fix
 the die at 256.72 x 176.85 um. The cell census by unit (`make unit-census`) against the requirement's
 estimates:
@@ -111,8 +111,10 @@ estimates:
 
 The fit, the grid build and egress and control stay above their estimates after three attempts each;
 the specification (Design sizes and margins, and each unit's section) gives the reasons. Later RTL
-changes need a reason from a report, a review finding or a failing test. CI runs the coverage check
-from the freeze on. Release 1.0 was frozen at commit 9a3931b.
+changes need a reason from a report, a review finding or a failing test. The freeze was first
+declared at commit ce5a073; two later commits only gave registers the names that the sign-off RTL
+check pairs (run signoff-9), with the same cells. CI runs the coverage check from the freeze on.
+Release 1.0 was frozen at commit 9a3931b.
 
 ## Test command
 
