@@ -25,6 +25,19 @@ three memories were left unmapped. Synthesis had kept them as registers, so the 
 fault. Commit 0002385 gives each slot's entry registers of their own and assigns the arrays from them,
 with the same registers and loads, and the mapping then leaves no memory.
 
+A run of the RTL check alone (``signoff run --only rtl,equiv,structure``) on the layout rebuilt from
+commit 0002385 then failed on names: the fit's three products of each port stood in an array that was
+assigned whole, which the check read as one 99-bit register, while synthesis named its bits by product.
+
+.. code-block:: text
+
+   FAIL  rtl          5 of 6 items passed, 835 s
+   registers: 544 of 9060 registers' next states differ from the RTL: u_fit.anchor_data[0], ...
+   note: 540 registers of the RTL have no partner: u_fit.g_port[0].full[97], ...
+   note: 540 registers of the final netlist have no partner: u_fit.g_port[0].full[0][0], ...
+
+Commit f2adf27 gives each product a register of its own. Synthesis gives the same 61,237 cells.
+
 .. list-table:: Release 1.0 against this run, frozen block
    :header-rows: 1
 
