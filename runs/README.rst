@@ -148,3 +148,13 @@ constraints of the functional mode; the area is the standard-cell area in square
      -
      -
      - tracker-input-1.rst
+   * - signoff-9
+     - ce5a073
+     - release 1.1 freeze, routed, sign-off of the frozen block; rtl check failed
+     - +46.9
+     - 0
+     - +7.6
+     - not recorded
+     - 0 (deck, sampled)
+     - 9,022
+     - signoff-9.rst
