@@ -1,4 +1,4 @@
-ondatra_chest specification, release 1.0
+ondatra_chest specification, release 1.1
 ========================================
 
 ondatra_chest is the uplink channel estimator and combiner of the NTN payload's baseband die. It serves
@@ -1215,17 +1215,17 @@ limit. The clock is distributed by a balanced trunk on M5 to M7 with double spac
 placed after the trunk. ASAP7 allows
 no double width there (the legal widths jump from 0.024 to 0.12 um on M5 and from 0.032 to 0.16 um on
 M6 and M7), so the trunk is 0.12 um wide on M5, 0.16 um on M7 and of minimum width on M6. The targets at
-SS are about 250 ps of insertion (the routed tree of run signoff-7 reaches 281.5 ps, since the fit's
-datapath gate alone drives about 5,000 flip-flops), 30 ps of skew at the port registers, and 60 ps of slew at every
-sink at TT. The port registers stay on the tree's common level, except the tracker's, which hang on
+SS are about 250 ps of insertion, 30 ps of skew at the port registers, and 60 ps of slew at every sink
+at TT. The routed tree of run signoff-9 reaches 258.3 ps at SS (281.5 ps in release 1.0's run
+signoff-7), since the fit's datapath gate alone still drives most of the fit's 3,554 flip-flops. The port registers stay on the tree's common level, except the tracker's, which hang on
 their own branch at the clock port as the budgets above require.
 
 Signals route on M1 to M7. The grid has the cells' rails on M1 and M2, straps on M8 and M9, and via stacks
 to the rails and to the macros' M4 supply stripes. The block's supply pins are its M9 straps. Static IR
 drop is at most 3% on each rail, with 5 mW assumed for each macro.
 
-Flip-flops and clock buffers are LVT, and logic is LVT and RVT, with SLVT at most 22% of cells at
-freeze against the limit of 28%. The frozen design keeps 25 ps of setup margin at SS for the kit update.
+Flip-flops and clock buffers are LVT, and logic is LVT and RVT, with SLVT kept well under the limit of
+28%: 22.6% of the synthesized cells and 16.0% of the routed cells of run signoff-9. The frozen design keeps 25 ps of setup margin at SS for the kit update.
 
 Scan and the kit update
 -----------------------
