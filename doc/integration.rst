@@ -1,4 +1,4 @@
-ondatra_chest integration notes, release 1.0
+ondatra_chest integration notes, release 1.1
 =============================================
 
 ``ondatra_chest`` is the uplink channel estimator and combiner of the baseband die, with ten
@@ -7,17 +7,18 @@ kit update ECO, together with the routed frozen block that the ECO started from.
 what you need to place, power, clock and time the block at the top level. The ports, registers and
 resets are described in the interface description.
 
-Every measured figure in these notes comes from the ECO layout of run signoff-8, the release run of
-commit 5c3772d. ``make views-check`` prints each of them again on a line that begins with
-``views_lef:`` or ``views_timing:``, except the reference arrivals of the hand-off constraints, which
-``make views`` prints on lines that begin with ``views_sdc:``, the clock figures, which ``make
-clock-report-eco`` prints on lines that begin with ``clock_report:``, and the IR drop, which the
-sign-off command reports.
+Every measured figure in these notes comes from the ECO layout of run signoff-10, the release run of
+commit e541aa5, unless the text names another run. ``make views-check`` prints most of them again on a
+line that begins with ``views_lef:`` or ``views_timing:``. The reference arrivals of the hand-off
+constraints are printed by ``make views`` on lines that begin with ``views_sdc:``, the clock figures by
+``make clock-report-eco`` on lines that begin with ``clock_report:``, and the scan chain lengths by
+``make scan-shift-eco``. The positions of the supply straps are read from the ECO's DEF, and the IR drop
+is reported by the sign-off command.
 
 Outline and pins
 ----------------
 
-The block is a rectangle of 280.044 x 193.320 um with its origin at the lower left corner. Every signal
+The block is a rectangle of 256.716 x 176.850 um with its origin at the lower left corner. Every signal
 pin lies on the die edge, 0.024 um wide and 0.084 um deep.
 
 .. list-table::
@@ -44,8 +45,8 @@ pin lies on the die edge, 0.024 um wide and 0.084 um deep.
      - M5
      - 111
 
-``clk_core`` stands in the middle of the north edge, at x = 140.028 um (the edge's middle is at
-140.022 um), and ``clk_reg`` on the south edge at x = 183.372 um. The pin order file
+``clk_core`` stands in the middle of the north edge, at x = 128.364 um (the edge's middle is at
+128.358 um), and ``clk_reg`` on the south edge at x = 174.444 um. The pin order file
 (``build/views/ondatra_chest_pins.txt``) lists every signal pin with its edge, layer and centre, from south
 to north on the west and east edges and from west to east on the north and south edges. Take your pin
 order from it, since bits of a bus are not placed in index order.
@@ -57,12 +58,17 @@ M8 and M9.
 Supplies
 --------
 
-``VDD`` and ``VSS`` are the block's M9 straps, 1.2 um wide, running north to south over the core. There
-are 23 ``VDD`` straps and 24 ``VSS`` straps, and each supply's straps repeat every 11.4 um. The abstract
-lists each strap as a shape of its supply pin. Connect your grid to every strap from above. The block's
-static IR drop of 0.83% was computed with every M9 strap fed at once, and it will be
-higher where a strap is left unconnected. The IR-drop limit of the specification is shared between the
-levels, because their drops add, so keep your grid's drop to the straps within the rest of it.
+``VDD`` and ``VSS`` are the block's M9 straps, running north to south over the core. There are 23
+``VDD`` straps and 23 ``VSS`` straps. Most of them repeat every 11.4 um for each supply, from x = 14.810
+to 242.810 um for ``VDD`` and from x = 12.610 to 252.010 um for ``VSS`` (strap centres). Three more lie
+near the west and east edges, ``VDD`` at x = 5.156 and 247.853 um and ``VSS`` at x = 7.615 um. Every
+strap is 1.2 um wide and runs the height of the core, except the ``VDD`` strap at x = 5.156 um, which is
+0.6 um wide and ends at y = 89.950 um. The abstract lists each strap as a shape of its supply pin.
+Connect your grid to every strap from above. The block's static IR drop is 0.98% on ``VDD`` and 0.59% on
+``VSS``, computed with every M9 strap fed at once, and it will be higher where a strap is left
+unconnected. The worst ``VDD`` drop lies at (4.671, 107.73) um, near the west edge and above the end of
+the short ``VDD`` strap. The IR-drop limit of the specification is shared between the levels, because
+their drops add, so keep your grid's drop to the straps within the rest of it.
 
 Clocks
 ------
@@ -79,23 +85,23 @@ the pin, with the mean register arrival midway between its early and late values
      - SS
      - FF
    * - ``clk_core`` mean register arrival
-     - 285.4 ps
-     - 170.3 ps
+     - 283.4 ps
+     - 169.4 ps
    * - ``clk_core`` tracker output registers
-     - 89.4 to 91.2 ps
-     - 51.8 to 53.2 ps
+     - 94.0 to 99.1 ps
+     - 55.8 to 59.4 ps
    * - ``clk_core`` SRAM clock pins
-     - 181.2 to 187.5 ps
-     - 102.1 to 106.8 ps
+     - 181.7 to 187.9 ps
+     - 102.1 to 107.1 ps
    * - ``clk_reg`` mean register arrival
-     - 158.0 ps
-     - 95.0 ps
+     - 247.2 ps
+     - 146.9 ps
 
 Drive each clock pin with a transition of at most 60 ps, the block's limit on every clock pin. The
 insertion is inside the timing views, so give the block no clock latency of your own. Note that the
 tracker captures ``trk_report_*`` with a clock that must be balanced against the edge at the block's
-``clk_core`` pin, not against the block's mean arrival, because those outputs launch 195.4 ps ahead
-of the common level at SS (118.1 ps at FF).
+``clk_core`` pin, not against the block's mean arrival, because those outputs launch 187.0 ps ahead
+of the common level at SS (111.9 ps at FF).
 
 Port budgets
 ------------
@@ -130,8 +136,8 @@ clock insertion.
      - 40% of the port's clock period
      - mean arrival of the chain's clock
 
-The tracker outputs' clock-to-output is 224.7 to 241.6 ps at SS and 124.3 to 136.1 ps at FF, from the
-edge at the ``clk_core`` pin, against 464.6 to 532.2 ps and 268.4 to 292.5 ps for the egress outputs, as
+The tracker outputs' clock-to-output is 220.3 to 227.9 ps at SS and 125.1 to 129.3 ps at FF, from the
+edge at the ``clk_core`` pin, against 463.9 to 499.1 ps and 264.9 to 281.5 ps for the egress outputs, as
 the views give them.
 
 Constraints
@@ -173,18 +179,20 @@ driver (``BUFx4_ASAP7_75t_R``) at the clock pin, as in sign-off. Both modes give
      - TT
      - FF
    * - ``clk_core``
-     - 262.7 / 307.9 ps
-     - 199.8 / 231.7 ps
-     - 163.7 / 189.2 ps
+     - 261.4 / 305.2 ps
+     - 198.8 / 229.6 ps
+     - 163.4 / 187.2 ps
    * - ``clk_reg``
-     - 145.5 / 170.6 ps
-     - 111.3 / 129.4 ps
-     - 91.9 / 106.5 ps
+     - 227.7 / 266.7 ps
+     - 173.4 / 200.9 ps
+     - 141.9 / 165.1 ps
 
 Note that a file is valid at its own corner only. The ``clk_core`` arrivals move by about 100 ps from SS
-to FF, which is more than the tracker inputs' slack. Read with the FF view, the SS file gives the
-tracker inputs 98.9 ps of hold slack that they don't have, and read with the SS view, the FF file gives
-them 118.0 ps of setup slack that they don't have (``make views-check-corner-bad``).
+to FF, which is more than the tracker inputs' slack. In run signoff-8, on the layout of release 1.0,
+the SS file read with the FF view gave the tracker inputs 98.9 ps of hold slack that they don't have,
+and the FF file read with the SS view gave them 118.0 ps of setup slack that they don't have (``make
+views-check-corner-bad``). That check was not part of run signoff-10, so neither figure has been
+measured on the release 1.1 layout.
 
 The tracker outputs count from the ``clk_core`` pin in every file, so their budgets carry no arrival.
 The files leave the inputs undriven, since your own cells drive them, and they keep every timing
@@ -198,10 +206,10 @@ Both resets are active low and asynchronous at the pin. Each must be held for at
 cycles plus four ``clk_core`` cycles, 43.6 ns at the specified clocks, and ``clk_core`` must run at least
 four times as fast as ``clk_reg`` in functional operation. Inside the block each reset enters a
 two-stage synchronizer in both clock domains, and the raw reset is bounded to one core period from the
-pin. That bound is met on the layout with 786.7 ps to spare at SS. Time the resets to the pin
-as asynchronous inputs with a bound of your own. Note that the views' reset arcs take the capture
-register's clock insertion as credit, so they show 137.0 ps more slack than the layout at SS (86.5 ps
-at FF, both at ``rst_core_n``), and can't stand in for the block's own bound.
+pin. That bound is met on the layout with 787.3 ps to spare at SS (at ``rst_reg_n``). Time the
+resets to the pin as asynchronous inputs with a bound of your own. Note that the views' reset arcs take
+the capture register's clock insertion as credit, so they show 226.0 ps more slack than the layout at
+SS (143.6 ps at FF, both at ``rst_reg_n``), and can't stand in for the block's own bound.
 
 Scan and modes
 --------------
@@ -217,16 +225,16 @@ The block has 16 scan chains, ``scan_in[i]`` to ``scan_out[i]``, with ``scan_en`
      - length
    * - 0 to 14
      - ``clk_core``
-     - 1,156 or 1,157 flip-flops each
+     - 607 or 608 flip-flops each
    * - 15
      - ``clk_reg``
      - 493 flip-flops
 
 The chains are stitched by location at placement and ordered again by clock leaf once the clock tree
 is built, so that a chain passes through each leaf of the tree in one piece. The exact list, with each
-chain's length and polarity, is written to ``build/cts/scan_chains.txt`` by the layout flow, and
-``make scan-shift`` flushes every chain of the routed netlist. Scan flip-flops of the kit have an
-inverting output, so a chain of odd length inverts.
+chain's length and polarity, is written to ``build/cts/scan_chains.txt`` by the layout flow. ``make
+scan-shift`` and ``make scan-shift-eco`` flush every chain of the frozen and the ECO netlist. Scan
+flip-flops of the kit have an inverting output, so a chain of odd length inverts.
 
 In scan shift both clocks run at 100 MHz and ``scan_en`` is held at 1, which opens every clock gate.
 The shift mode's constraints are ``constraints/ondatra_chest_shift.sdc``, handed off as
@@ -284,7 +292,7 @@ arrivals above, and the IR drop with its assumed 5 mW per macro.
 
 The abstract check reads the LEF with the kit's technology LEF alone and compares it with the DEF of the
 ECO and with the pin order: the outline, 423 signal pins with every shape, edge, layer and
-centre equal, 23 ``VDD`` and 24 ``VSS`` straps equal to the DEF's M9 special wiring, and obstructions
+centre equal, 23 ``VDD`` and 23 ``VSS`` straps equal to the DEF's M9 special wiring, and obstructions
 over the whole outline on every layer that the DEF routes on (M1 to M9).
 
 The timing check times each corner's view alone, in a wrapper that brings every pin out, with the
@@ -293,7 +301,8 @@ the worst setup and hold slack of every port with the flat ECO layout, timed wit
 block's own constraints at the same corner, in both modes. It allows 10 ps of difference at a port,
 about 1% of the core period, because a view holds each input as one pin capacitance behind your driver
 and gives no common clock path credit. The hand-off arrivals are measured by the layout tool, and they
-are within 2.4 ps of those that the flat timing finds. The largest differences in the functional mode
+are within 0.7 ps of those that the flat timing finds in the functional mode, and within 4.0 ps in scan
+shift (the late ``clk_core`` arrival at SS). The largest differences in the functional mode
 (view minus layout) are:
 
 .. list-table::
@@ -305,40 +314,41 @@ are within 2.4 ps of those that the flat timing finds. The largest differences i
      - FF setup
      - FF hold
    * - ingress
-     - -1.9 ps
-     - +1.2 ps
      - -0.7 ps
-     - +0.4 ps
+     - +0.9 ps
+     - -1.3 ps
+     - +0.6 ps
    * - egress
-     - -1.1 ps
-     - -1.7 ps
-     - -0.6 ps
-     - +0.2 ps
-   * - tracker inputs
      - -0.8 ps
-     - -1.2 ps
-     - +0.1 ps
-     - -0.1 ps
+     - -0.7 ps
+     - -1.1 ps
+     - -0.6 ps
+   * - tracker inputs
+     - -0.3 ps
+     - -0.7 ps
+     - +0.7 ps
+     - +0.5 ps
    * - tracker outputs
      - -0.6 ps
      - +0.3 ps
      - -0.3 ps
-     - +0.1 ps
+     - +0.2 ps
    * - register port
-     - -5.5 ps
-     - +5.4 ps
-     - -4.5 ps
-     - +4.2 ps
+     - -3.4 ps
+     - +3.5 ps
+     - -3.5 ps
+     - +2.6 ps
    * - scan
-     - -2.3 ps
-     - +2.3 ps
-     - -1.2 ps
-     - +0.8 ps
+     - -1.9 ps
+     - +1.6 ps
+     - -1.6 ps
+     - +1.2 ps
 
-In scan shift the check compares 380 slacks at each corner, and the largest difference is again 5.5 ps
-at SS and 4.5 ps at FF, at the register port. It leaves out 458 port paths that the view times and the
-layout does not. With ``scan_en`` held at 1, the flat timing passes no rising clock edge through any of
-the 88 clock gates, so the registers behind them have no setup or hold check in that mode. The views are
+In the functional mode the check compares 838 slacks at each corner. In scan shift it compares 322, and
+the largest difference is 5.4 ps at SS, at ``scan_in[0]``, and 3.1 ps at FF, at ``reg_ack``. It leaves
+out 516 port paths that the view times and the layout does not. With ``scan_en`` held at 1, the flat
+timing passes no rising clock edge through any of the 88 clock gates, so the registers behind them have
+no setup or hold check in that mode. The views are
 written in the functional mode and keep those paths.
 
 The TT view is read back by ``make views``, and the TT constraints are written as the others, but
