@@ -158,3 +158,13 @@ constraints of the functional mode; the area is the standard-cell area in square
      - 0 (deck, sampled)
      - 9,022
      - signoff-9.rst
+   * - signoff-10
+     - e541aa5
+     - release 1.1: make signoff, make views and the release runs
+     - +43.3 (ECO +37.9)
+     - 0
+     - +9.1 (ECO +9.3)
+     - 0, then 2 edges 2 tracks over the adjusted capacity after repair
+     - 0 (deck, sampled)
+     - 9,037
+     - signoff-10.rst
