@@ -1,3 +1,3 @@
-# Fault: the abstract one micron taller than the layout
+# Fault: the abstract taller than the layout
 # Expected failure: outline
-s/^  SIZE 280.044 BY 193.32 ;$/  SIZE 280.044 BY 194.32 ;/
+s/^\(  SIZE [0-9.]* BY\) [0-9.]* ;$/\1 999.99 ;/

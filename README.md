@@ -156,7 +156,7 @@ signoff run signoff/ondatra_chest.toml --only lock,design,bench,mutants,coverage
 ```
 
 This runs the nine testbench runs against the reference model, the mutation check and coverage. CI
-(`.ci/run`, 13 to 16 minutes in a clean clone) runs it, then the layout flow through placement (`make place`), the
+(`.ci/run`, 10.5 minutes in a clean clone of commit 493cc5b with an empty environment) runs it, then the layout flow through placement (`make place`), the
 equivalence check of the placed netlist against the RTL (`make equivalence`), `signoff run --early` on
 the placed layout (`make early`), and the floorplan and scan check (`make check-floorplan`), each
 also on a known bad input.
