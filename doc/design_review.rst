@@ -143,8 +143,8 @@ requirements, the plan and the release 1.0 specification by a reader who had no 
      - One hand-off SDC for each mode and corner, with that corner's arrivals, and the views check
        reads each with the timing view of the same corner.
      - ``make views-check`` at SS and FF in both modes; ``make views-check-corner-bad`` pairs each
-       corner's SDC with the other corner's view and must fail (118.0 ps and 98.9 ps of difference
-       on the release 1.0 layout)
+       corner's SDC with the other corner's view and must fail (117.8 ps and 98.5 ps of difference
+       on the layout of run signoff-10)
    * - A3
      - Asking for release 1.0's spare slot cycles would fail a fit that is slower but well inside its
        bound, since the workload keeps only 149 cycles above that figure.

@@ -188,11 +188,10 @@ driver (``BUFx4_ASAP7_75t_R``) at the clock pin, as in sign-off. Both modes give
      - 141.9 / 165.1 ps
 
 Note that a file is valid at its own corner only. The ``clk_core`` arrivals move by about 100 ps from SS
-to FF, which is more than the tracker inputs' slack. In run signoff-8, on the layout of release 1.0,
-the SS file read with the FF view gave the tracker inputs 98.9 ps of hold slack that they don't have,
-and the FF file read with the SS view gave them 118.0 ps of setup slack that they don't have (``make
-views-check-corner-bad``). That check was not part of run signoff-10, so neither figure has been
-measured on the release 1.1 layout.
+to FF, which is more than the tracker inputs' slack. On the layout of run signoff-10, the SS file read
+with the FF view gives the tracker inputs 98.5 ps of hold slack that they don't have, and the FF file
+read with the SS view gives them 117.8 ps of setup slack that they don't have (``make
+views-check-corner-bad``, run on that build after the release run).
 
 The tracker outputs count from the ``clk_core`` pin in every file, so their budgets carry no arrival.
 The files leave the inputs undriven, since your own cells drive them, and they keep every timing
