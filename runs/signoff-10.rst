@@ -91,3 +91,12 @@ The hold buffers fall with the cells, but their share rises from 2.3% to 2.6%. T
 
 The release runs compared every recorded figure with runs/signoff.csv, which ``make signoff`` had
 just written. The pending list was empty, so no item was open.
+
+``make views-check-corner-bad``, ``make views-check-bad`` and ``make hold-census-bad`` are not part of
+``make signoff``. They were run afterwards on the same build folder. The corner pairing failed as it
+must, with 117.8 ps of false setup slack at SS and 98.5 ps of false hold slack at FF on the tracker
+inputs, and the hold buffer census failed on the cut buffer's output. The views check's bad case first
+reported its outline fault passing: that fault and the strap fault named release 1.0's outline and a
+strap's coordinates, which the smaller layout no longer has, so they changed nothing. Commit 69715ca
+makes both independent of the layout, and all seven views faults then failed at their items on this
+run's views.

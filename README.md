@@ -24,7 +24,11 @@ Release 1.1 is commit e541aa5. It recovers area with the function unchanged: eve
 result, latency and reset behaviour of release 1.0 stays, and the locked testbench and reference model
 judge it as they judged release 1.0. Run signoff-10 rebuilt the frozen block and the kit update ECO
 from a clean checkout of that commit with an empty build folder and environment. `make signoff` printed SIGNOFF PASS for `ondatra_chest` and `ondatra_chest-eco` and passed every own check, and **the block is signed off**.
-[signoff/pending](signoff/pending) is empty. Later commits change only documents and run records.
+[signoff/pending](signoff/pending) is empty. Later commits change only documents, run records and
+two faults of the views check's bad case (tests/cases). One aim of the release's closure is not met:
+the tracker inputs still carry about four hold buffers each where about two match their hold, after
+three attempts (run tracker-input-1, and the list below). It is no sign-off target, so it stands in
+this README and not in signoff/pending.
 
 | target | limit | frozen block | kit update ECO |
 |---|---|---|---|
