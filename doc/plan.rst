@@ -1066,6 +1066,12 @@ chain of the first group, the grid build's last group and the hand-over, against
 Egress latency. 1 + 2 + 1 + 2 + 1 + 2 + 1 + 1 + 4 + 1 + 1 = 17 cycles, as the equalizer pipeline table
 gives.
 
+Release 1.1 as a whole. The unit sections give each step's figures as measured with that unit alone
+changed. On the merged RTL of the freeze, run signoff-10 gives: placement at SS +43.6 ps of setup
+slack after its repair, the routed frozen block +43.3 ps and the kit update ECO +37.9 ps at sign-off,
+so the 25 ps margin for the kit update holds; 28 of 30 mutants caught (20 of 20 in control logic);
+98.3% of lines and 98.1% of branches covered.
+
 Port budgets inside the block, at 909 ps with 27 ps of uncertainty and 5% derates:
 
 .. list-table::
