@@ -23,8 +23,8 @@ through all 16 chains of both netlists, the four-state reset run and the views c
    signoff: PASS, both sign-off runs and every own check
    SIGNOFF PASS ondatra_chest: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS ondatra_chest-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-   RELEASE_FROZEN
-   RELEASE_ECO
+   SIGNOFF PASS ondatra_chest: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults     (--release)
+   SIGNOFF PASS ondatra_chest-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults       (--release)
 
 .. list-table:: Release 1.0 against release 1.1, frozen block (ECO in parentheses)
    :header-rows: 1

@@ -23,7 +23,10 @@ The design is described in the [specification](doc/plan.rst), its ports and regi
 Release 1.1 is commit e541aa5. It recovers area with the function unchanged: every port, register,
 result, latency and reset behaviour of release 1.0 stays, and the locked testbench and reference model
 judge it as they judged release 1.0. Run signoff-10 rebuilt the frozen block and the kit update ECO
-from a clean checkout of that commit with an empty build folder and environment. `make signoff` printed SIGNOFF PASS for `ondatra_chest` and `ondatra_chest-eco` and passed every own check, and **the block is signed off**.
+from a clean checkout of that commit with an empty build folder and environment. `make signoff`
+printed SIGNOFF PASS for `ondatra_chest` and `ondatra_chest-eco` and passed every own check, `make
+views` wrote the hand-off views, and `signoff run --release` printed SIGNOFF PASS for both again, with
+29 and 30 checks passed, so **the block is signed off**.
 [signoff/pending](signoff/pending) is empty. Later commits change only documents, run records and
 two faults of the views check's bad case (tests/cases). One aim of the release's closure is not met:
 the tracker inputs still carry about four hold buffers each where about two match their hold, after
