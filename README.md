@@ -98,7 +98,8 @@ Open: nothing is listed in signoff/pending. Noticed and not changed:
   could not meet the mean at both corners within the 45 ps port-register bound (run
   tracker-input-1), and the repair on the extracted wires pads ends that meet hold narrowly.
 - The workload's slot grows by exactly eight times the cycles that the fit adds to a beam, the most
-  that the plan allows, and the N = 3, g = 1 beam's fit leaves 677 cycles to its bound.
+  that the plan allows. Beams of fewer than four DMRS symbols are now paced by the grid build's
+  write-back: the N = 3, g = 1 beam of the shapes_a run takes 2,877 cycles, 723 below the bound.
 - The sign-off command builds the testbench without assertion checking, so the RTL's assertions (in
   the equalizer and the grid build) ran only in simulations made during the work, which are not kept,
   and the equalizer's phasor queue has no check of its own (design review B4).
