@@ -551,7 +551,7 @@ $(VIEWS_DIR)/$(TOP)_FF.lib $(VIEWS_DIR)/$(TOP)_FF.spef: | $(VIEWS_DIR)/$(TOP)_TT
 
 # Write the hand-off constraints of mode $(1) at corner $(2): measure the reference arrivals that
 # the mode's budgets count from on the corner's extraction, then write them into a copy of the
-# mode's constraints, so that a top can read it without the sign-off command's helper
+# mode's constraints, so that a top can read it without the sign-off command's procedure
 define views_sdc
 	@rm -f $@ $(VIEWS_WORK)/arrivals_$(1)_$(2).tsv $(VIEWS_WORK)/arrivals_$(1)_$(2).log
 	@echo "views: $(1) constraints at $(2)"

@@ -84,7 +84,7 @@ proc restate {kind variable limit value target} {
     return "set_${kind}_delay -clock $clock -$limit $delay $target"
 }
 
-# Write the arrivals that stand in for the helper
+# Write the arrivals that stand in for the sign-off procedure
 proc arrival_block {} {
     set block {}
     set names [lsort [dict keys $::arrivals]]
@@ -164,7 +164,7 @@ foreach line $lines {
     lappend result $line
 }
 
-# Refuse anything that still needs the helper or names a library
+# Refuse anything that still needs the sign-off procedure or names a library
 set text [join $result "\n"]
 foreach word {/opt/signoff at_mean_arrival mean_clock_arrival clock_tree_built set_driving_cell} {
     if {[string first $word $text] >= 0} {

@@ -160,10 +160,10 @@ if {$side eq "abstract"} {
     link_design views_top
     puts "views_timing: $label abstract linked [file tail $liberty] with [dict size $directions] pins and buses"
 
-    # Read the hand-off constraints as a top would, without the sign-off command's helper
+    # Read the hand-off constraints as a top would, without the sign-off command's procedure
     read_sdc $::env(VIEWS_SDC)
     if {[info commands at_mean_arrival] ne ""} {
-        error "$::env(VIEWS_SDC) loaded the sign-off command's helper"
+        error "$::env(VIEWS_SDC) loaded the sign-off command's procedure"
     }
     puts "views_timing: $label abstract read [file tail $::env(VIEWS_SDC)]"
 

@@ -27,8 +27,9 @@ from a clean checkout of that commit with an empty build folder and environment.
 printed SIGNOFF PASS for `ondatra_chest` and `ondatra_chest-eco` and passed every own check, `make
 views` wrote the hand-off views, and `signoff run --release` printed SIGNOFF PASS for both again, with
 29 and 30 checks passed, so **the block is signed off**.
-[signoff/pending](signoff/pending) is empty. Later commits change only documents, run records and
-two faults of the views check's bad case (tests/cases). One aim of the release's closure is not met:
+[signoff/pending](signoff/pending) is empty. Later commits change only documents, run records,
+two faults of the views check's bad case (tests/cases) and the wording of three comments and one
+error message of the views scripts. One aim of the release's closure is not met:
 the tracker inputs still carry about four hold buffers each where about two match their hold, after
 three attempts (run tracker-input-1, and the list below). It is no sign-off target, so it stands in
 this README and not in signoff/pending.
