@@ -114,7 +114,8 @@ max = 3600
 figure = "bench_max_eq_latency_cycles"
 max = 17
 
-# outline: at most release 1.0's 280.04 x 193.32 um; a new RTL freeze fixes a smaller one
+# outline fixed at the release 1.1 RTL freeze: 256.72 x 176.85 um (1.45:1 at 52%)
 [[goal]]
 figure = "die_area_um2"
-max = 54180
+min = 45360
+max = 45440
