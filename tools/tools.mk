@@ -21,6 +21,13 @@ SIM_THREADS := 4
 SIM_GATE_OPTIONS := -nospecify
 sim_run = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --top $(1) $(2)
 
+# Assertion runs
+# Assertions are compiled in unless --no-assert is given. An error ends the run with exit 1, and
+# every failed immediate or concurrent assertion is reported on an ERROR line with this tag.
+SIM_ASSERT_OPTIONS := --error-exit 1
+SIM_ASSERT_FAILED := [ProcAssertFail]
+SIM_ERROR_LINE := ERROR:
+
 # Check that every tool is installed, so that no step passes without its tool
 tools-present:
 	@test -n "$(SYNTH_VERSION)" || { echo "synthesis tool missing"; exit 1; }
