@@ -67,7 +67,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) inputs changed"; fi
 endef
 
-.PHONY: all synth unit-census floorplan place cts route final census census-bad clock-report clock-report-bad picture picture-final equivalence equivalence-bad early check-floorplan check-floorplan-bad check-flow-bad scan-shift scan-shift-bad reset-four-state reset-four-state-bad clean FORCE
+.PHONY: all synth unit-census floorplan place cts route final census census-bad clock-report clock-report-bad picture picture-final equivalence equivalence-bad early check-floorplan check-floorplan-bad check-flow-bad scan-shift scan-shift-bad reset-four-state reset-four-state-bad assertions assertions-bad clean FORCE
 all: place
 
 # Synthesis
@@ -434,9 +434,75 @@ reset-four-state-bad: | simulator-present
 	  echo "reset-four-state-bad: $$log fails: $$(grep -m1 -o "reset-four-state: FAIL, [0-9]* errors" $$log)"; \
 	done
 
+# RTL assertions checked in the simulator over the bench's locked runs, which the sign-off command
+# builds without them. Give ASSERT_RTL_FILES and ASSERT_DIR to run a patched copy of the design.
+ASSERT_DIR ?= build/assertions
+ASSERT_RTL_FILES ?= $(RTL_FILES)
+ASSERT_BENCH_FILES ?= $(RESET_MODELS) model/ondatra_chest_model.sv tb/ondatra_chest_tb.sv
+ASSERT_RUNS ?= workload:1 backpressure:2 config:3 shapes_a:4 shapes_b:5 sideband:6 resets:7 sweep_copy:8 sweep_status:9
+ASSERT_SECONDS ?= 60
+
+assertions: | simulator-present
+	@rm -rf $(ASSERT_DIR) && mkdir -p $(ASSERT_DIR)
+	@failed=""; \
+	for run in $(ASSERT_RUNS); do \
+	  IFS=: read test seed <<< "$$run"; \
+	  log=$(ASSERT_DIR)/$$test.log; \
+	  echo "assertions: run $$test, seed $$seed"; \
+	  start=$$EPOCHREALTIME; \
+	  status=0; \
+	  timeout $(ASSERT_SECONDS) $(call sim_run,ondatra_chest_tb,$(SIM_ASSERT_OPTIONS) $(ASSERT_RTL_FILES) $(ASSERT_BENCH_FILES) \
+	    +test=$$test +seed=$$seed) > $$log 2>&1 || status=$$?; \
+	  seconds=$$(awk "BEGIN { printf \"%.1f\", $$EPOCHREALTIME - $$start }"); \
+	  fired=$$(grep -c -F '$(SIM_ASSERT_FAILED)' $$log || true); \
+	  if [ $$status = 124 ]; then \
+	    result="did not finish within $(ASSERT_SECONDS) s"; \
+	  elif [ $$fired != 0 ]; then \
+	    result="$$fired assertion failures, the first at $$(grep -m1 -F '$(SIM_ASSERT_FAILED)' $$log | grep -o '[^ ]*\.sv:[0-9]*')"; \
+	  elif grep -q -e "^BENCH FAIL" -e "MISMATCH" -e "^$(SIM_ERROR_LINE)" $$log; then \
+	    result="bench error: $$(grep -m1 -e "^BENCH FAIL" -e "MISMATCH" -e "^$(SIM_ERROR_LINE)" $$log)"; \
+	  elif ! grep -q -x "BENCH PASS" $$log; then \
+	    result="no BENCH PASS line"; \
+	  elif [ $$status != 0 ]; then \
+	    result="exit status $$status"; \
+	  else \
+	    result=""; \
+	  fi; \
+	  if [ -n "$$result" ]; then \
+	    echo "assertions: $$test FAIL after $$seconds s, $$result ($$log)"; \
+	    failed="$$failed $$test"; \
+	  else \
+	    echo "assertions: $$test PASS in $$seconds s"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "assertions: FAIL in$$failed"; exit 1; fi; \
+	echo "assertions: PASS, $(words $(ASSERT_RUNS)) runs without a failed assertion"
+
+# Show the assertion run failing on the grid build's slot check where grid_ready no longer waits
+# for a free slot. The workload bench still passes with this fault, so only the assertion finds it.
+ASSERT_BAD_DIR := build/assertions_bad
+ASSERT_SLOT_CHECK := assert (!(anchor_valid && arrival_first && slot_busy[arrival_slot]));
+
+assertions-bad: | simulator-present
+	@rm -rf $(ASSERT_BAD_DIR) && mkdir -p $(ASSERT_BAD_DIR)/rtl
+	@sed -f tests/cases/assertions_grid_slot.sed rtl/ondatra_grid.sv > $(ASSERT_BAD_DIR)/rtl/ondatra_grid.sv
+	@! cmp -s rtl/ondatra_grid.sv $(ASSERT_BAD_DIR)/rtl/ondatra_grid.sv || \
+	  { echo "assertions-bad: the fault changed nothing"; exit 1; }
+	@line=$$(grep -n -F '$(ASSERT_SLOT_CHECK)' rtl/ondatra_grid.sv | cut -d: -f1); \
+	test -n "$$line" || { echo "assertions-bad: the slot check is missing from rtl/ondatra_grid.sv"; exit 1; }; \
+	if $(MAKE) --no-print-directory assertions ASSERT_DIR=$(ASSERT_BAD_DIR)/runs \
+	    ASSERT_RTL_FILES="$(subst rtl/ondatra_grid.sv,$(ASSERT_BAD_DIR)/rtl/ondatra_grid.sv,$(RTL_FILES))"; then \
+	  echo "assertions-bad: the faulty grid build passed, but it must fail"; exit 1; \
+	fi; \
+	log=$(ASSERT_BAD_DIR)/runs/workload.log; \
+	fired=$$(grep -F '$(SIM_ASSERT_FAILED)' $$log | grep -c -F "$(ASSERT_BAD_DIR)/rtl/ondatra_grid.sv:$$line:" || true); \
+	test "$$fired" != 0 || \
+	  { grep -v "warning" $$log | tail -10; echo "assertions-bad: workload failed, but not on the slot check at line $$line"; exit 1; }; \
+	echo "assertions-bad: workload fails on the slot check at line $$line of the grid build ($$fired times), and the bench prints $$(grep -m1 "^BENCH" $$log)"
+
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ROUTE_HOLD_DIR) build/hold_census_bad $(FINAL_DIR) $(CLOCK_REPORT_DIR) build/clock_report_bad $(EQUIV_DIR) $(STAMP_DIR) build/flow_bad build/equivalence_bad build/signoff_early \
-  $(SCAN_DIR) build/scan_shift_bad $(RESET_DIR) build/reset_four_state_bad build/eco build/eco_final build/clock_report_eco build/scan_shift_eco build/signoff build/views
+  $(SCAN_DIR) build/scan_shift_bad $(RESET_DIR) build/reset_four_state_bad build/assertions build/assertions_bad build/eco build/eco_final build/clock_report_eco build/scan_shift_eco build/signoff build/views
 
 FORCE:
 
@@ -736,7 +802,7 @@ views-check-timing:
 SIGNOFF_DIR := build/signoff
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := check-floorplan census hold-census clock-report clock-report-eco scan-shift scan-shift-eco reset-four-state views-check
+OWN_CHECKS := check-floorplan census hold-census clock-report clock-report-eco scan-shift scan-shift-eco reset-four-state assertions views-check
 SIGNOFF_RUNS := frozen:$(SIGNOFF_CONFIG) eco:signoff/$(TOP)_eco.toml
 
 signoff: $(FINAL_DIR)/$(TOP).gds $(ECO_FINAL_DIR)/$(TOP).gds

@@ -224,7 +224,8 @@ passed. The faults below were in the specification's text.
        was added to the queue, since the RTL keeps no state for a check alone; a stale phasor changes
        the output, which every run compares with the reference model.
      - the nine locked runs (``workload`` for g = 2, ``shapes_a`` and ``shapes_b`` for g = 1,
-       ``backpressure``)
+       ``backpressure``), and ``make assertions``, which runs them in the simulator with the
+       equalizer's and the grid build's assertions checked
    * - B5
      - The fit latency includes waits for the grid build, which the specification did not state, and
        it set no budget for a change to the grid build.

@@ -102,8 +102,8 @@ Open: nothing is listed in signoff/pending. Noticed and not changed:
   that the plan allows. Beams of fewer than four DMRS symbols are now paced by the grid build's
   write-back: the N = 3, g = 1 beam of the shapes_a run takes 2,877 cycles, 723 below the bound.
 - The sign-off command builds the testbench without assertion checking, so the RTL's assertions (in
-  the equalizer and the grid build) ran only in simulations made during the work, which are not kept,
-  and the equalizer's phasor queue has no check of its own (design review B4).
+  the equalizer and the grid build) are checked by `make assertions` alone. The equalizer's phasor
+  queue has no check of its own (design review B4).
 - The global routes' estimate puts the clock's insertion about a quarter above the extraction, so the
   routing stage repairs no hold (run route-3).
 - With `scan_en` held at 1, OpenSTA passes no rising edge through the clock gates, so the views
@@ -165,7 +165,7 @@ signoff run signoff/ondatra_chest.toml --only lock,design,bench,mutants,coverage
 ```
 
 This runs the nine testbench runs against the reference model, the mutation check and coverage. CI
-(`.ci/run`, 10.5 minutes in a clean clone of commit 493cc5b with an empty environment) runs it, then the layout flow through placement (`make place`), the
+(`.ci/run`, 10.5 minutes in a clean clone of commit 493cc5b with an empty environment) runs it, then the RTL's assertions over the same runs in the simulator (`make assertions`), the layout flow through placement (`make place`), the
 equivalence check of the placed netlist against the RTL (`make equivalence`), `signoff run --early` on
 the placed layout (`make early`), and the floorplan and scan check (`make check-floorplan`), each
 also on a known bad input.
@@ -185,6 +185,7 @@ also on a known bad input.
 | `make clock-report`, `make clock-report-eco` | insertion, port-register skew, branch offsets and the slew at every clock pin, in both modes at SS, TT and FF |
 | `make scan-shift`, `make scan-shift-eco` | a shift through all 16 scan chains of the routed and the ECO netlist |
 | `make reset-four-state` | a four-state run in which no control output may be unknown after reset |
+| `make assertions` | the bench's nine locked runs in the simulator with the RTL's assertions (equalizer and grid build) checked, which the sign-off command's bench build leaves out. A failed assertion, a bench error, a run that does not finish or a missing pass line fails it. |
 
 Each own check has a `-bad` target that shows it failing on an input from tests/cases (the views
 read-back fails with `'VIEWS_FF_LIBS=$(SLOW_LIBS)'`), and `make views-check-corner-bad` shows the views
