@@ -197,6 +197,9 @@ report_design_area
 report_corner_slack cts
 report_clock_figures cts $sram_insts $tracker_insts
 
+# Stop on a spare that was lost, moved or connected
+spare_census [ord::get_db_block] $::env(FLOORPLAN_DIR)/spares.txt cts
+
 # Layout
 write_db $::env(CTS_DIR)/$::env(TOP).odb
 write_def $::env(CTS_DIR)/$::env(TOP).def

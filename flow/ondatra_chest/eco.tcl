@@ -147,6 +147,9 @@ if {[pin_shapes $block] ne $pins_before} {
 }
 puts "eco: [dict size $macros_before] SRAMs, [dict size $pins_before] pins and the outline unchanged"
 
+# Stop on a spare that was lost, moved or connected
+spare_census [ord::get_db_block] $::env(FLOORPLAN_DIR)/spares.txt eco
+
 # Layout after the update
 write_db $eco_dir/$::env(TOP).odb
 write_def $eco_dir/$::env(TOP).def

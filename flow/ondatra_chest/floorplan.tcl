@@ -149,7 +149,7 @@ set end_straps {}
 foreach {end_west end_east} [list $margin [expr {$row_x - $flow_macro_halo}] \
         [expr {$row_end + $flow_macro_halo}] [expr {$margin + $core_width}]] {
     if {$end_east - $end_west >= $strap_set + 2 * $flow_strap_width} {
-        lappend end_straps [expr {($end_west + $end_east) / 2}]
+        lappend end_straps [list $end_west $end_east]
         continue
     }
     set removed 0
@@ -211,13 +211,51 @@ check_constraints $::env(FLOORPLAN_DIR)/constraints.rpt
 # Scan flip-flops in place of the plain ones
 source $::env(FLOW_DIR)/scan_swap.tcl
 
+# Spare clusters on a grid over the rows above the SRAM row, centred on the standard-cell area,
+# and one beside each unit that takes register-port changes. They are placed fixed before global
+# placement, so that the logic settles around them.
+set cell_west [$core xMin]
+set cell_east [$core xMax]
+set cell_south [ord::microns_to_dbu $macro_top]
+set cell_north [$core yMax]
+set pitch [ord::microns_to_dbu $flow_spare_pitch]
+set columns [expr {max(1, round(double($cell_east - $cell_west) / $pitch))}]
+set grid_rows [expr {max(1, round(double($cell_north - $cell_south) / $pitch))}]
+set first_x [expr {$cell_west + ($cell_east - $cell_west - ($columns - 1) * $pitch) / 2}]
+set first_y [expr {$cell_south + ($cell_north - $cell_south - ($grid_rows - 1) * $pitch) / 2}]
+set anchors {}
+for {set row 0} {$row < $grid_rows} {incr row} {
+    for {set column 0} {$column < $columns} {incr column} {
+        lappend anchors [format "r%dc%d" $row $column] [expr {$first_x + $column * $pitch}] [expr {$first_y + $row * $pitch}]
+    }
+}
+foreach {unit site} $flow_spare_unit_sites {
+    lappend anchors $unit [ord::microns_to_dbu [lindex $site 0]] [ord::microns_to_dbu [lindex $site 1]]
+}
+set spare_rows {}
+foreach row [$block getRows] {
+    if {[[$row getBBox] yMin] >= $cell_south} {
+        lappend spare_rows $row
+    }
+}
+set spare_count 0
+foreach {name x y} $anchors {
+    incr spare_count [llength [place_spare_cluster $block $name $x $y $spare_rows]]
+}
+global_connect
+write_spare_list $block $::env(FLOORPLAN_DIR)/spares.txt
+puts [format "floorplan: %d spare clusters of %d cells, %d spares on a %.0f um grid of %d x %d" \
+    [expr {[llength $anchors] / 3}] [llength [spare_cluster_masters]] $spare_count $flow_spare_pitch $columns $grid_rows]
+spare_census $block $::env(FLOORPLAN_DIR)/spares.txt floorplan
+
 # Apply a known fault to the layout, to show that the checks below stop on it
 if {[info exists ::env(FLOW_FAULT_LAYOUT)]} {
     puts "flow: applying the fault of $::env(FLOW_FAULT_LAYOUT)"
     source $::env(FLOW_FAULT_LAYOUT)
 }
 
-# Stop on an unconnected supply pin or grid
+# Stop on a supply strap cut short, an unconnected supply pin or grid
+check_supply_straps $block $strap_high $flow_strap_width $planned_straps
 check_supplies -floorplanning
 
 # Write the floorplan

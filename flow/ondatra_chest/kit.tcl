@@ -11,6 +11,9 @@ if {[info exists ::env(FLOW_FAULT_SETTINGS)]} {
 # Threads
 set_thread_count $::env(THREADS)
 
+# Spare cell placement and census
+source $::env(FLOW_DIR)/spares.tcl
+
 # Technology, cells and SRAM
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
@@ -70,8 +73,38 @@ proc check_constraints {report} {
     report_tns
     check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $report
     set channel [open $report r]
-    set text [string trim [read $channel]]
+    set lines [split [string trim [read $channel]] \n]
     close $channel
+
+    # Pass over the spare flip-flops, whose clock pins are tied low on purpose, and keep a
+    # heading only where a pin of the design stays under it
+    global flow_spare_prefix
+    set kept {}
+    set heading ""
+    set passed 0
+    set spares 0
+    foreach line [concat $lines [list ""]] {
+        if {![string match " *" $line]} {
+            if {$heading ne "" && !$passed} {
+                lappend kept $heading
+            }
+            set heading $line
+            set passed 0
+        } elseif {[string match $flow_spare_prefix* [string trim $line]]} {
+            incr spares
+            incr passed
+        } else {
+            if {$heading ne ""} {
+                lappend kept $heading
+                set heading ""
+            }
+            lappend kept $line
+        }
+    }
+    set text [join $kept \n]
+    if {$spares} {
+        puts "constraints: $spares unclocked pins of spare flip-flops passed over"
+    }
     if {$text ne ""} {
         puts $text
         error "constraints leave gaps, see $report"

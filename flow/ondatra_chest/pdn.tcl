@@ -21,10 +21,48 @@ set strap_offset [expr {fmod([lindex $channel_centres 0] - $margin - $strap_set 
 add_pdn_stripe -grid core -layer $strap_high -width $flow_strap_width -spacing $flow_strap_spacing \
     -pitch $strap_pitch -offset $strap_offset
 
-# Give each end of the SRAM row that keeps its rows a strap pair of its own
-foreach centre $end_straps {
+# Give each end of the SRAM row that keeps its rows a strap pair of its own, in the widest gap
+# that the channel straps leave there. The grid generator drops an M9 strap that stands within
+# about 2 um of a strap of the other net from another stripe command (1.6 um was dropped and 2.0
+# kept), and its offset places a strap's centre line, so the pair keeps that clearance from the
+# channel straps and is placed by its centre lines.
+set strap_step [expr {$flow_strap_width + $flow_strap_spacing}]
+set channel_straps {}
+for {set centre [expr {$margin + $strap_offset}]} {$centre < $margin + $core_width} {set centre [expr {$centre + $strap_pitch}]} {
+    foreach strap [list $centre [expr {$centre + $strap_step}]] {
+        if {$strap < $margin + $core_width} {
+            lappend channel_straps $strap
+        }
+    }
+}
+set end_offsets {}
+foreach end $end_straps {
+    lassign $end end_west end_east
+    set edges [list $end_west]
+    foreach centre [lsort -real $channel_straps] {
+        if {$centre + $flow_strap_width / 2 > $end_west && $centre - $flow_strap_width / 2 < $end_east} {
+            lappend edges [expr {$centre - $flow_strap_width / 2 - $flow_strap_clearance}] \
+                [expr {$centre + $flow_strap_width / 2 + $flow_strap_clearance}]
+        }
+    }
+    lappend edges $end_east
+    set best {}
+    foreach {gap_west gap_east} $edges {
+        if {![llength $best] || $gap_east - $gap_west > [lindex $best 1] - [lindex $best 0]} {
+            set best [list $gap_west $gap_east]
+        }
+    }
+    lassign $best gap_west gap_east
+    if {$gap_east - $gap_west < $strap_set} {
+        error [format "the row end %.2f to %.2f um leaves %.2f um between the channel straps for a strap pair" \
+            $end_west $end_east [expr {$gap_east - $gap_west}]]
+    }
+    set first [expr {($gap_west + $gap_east) / 2 - $strap_step / 2}]
+    lappend end_offsets [expr {$first - $margin}]
     add_pdn_stripe -grid core -layer $strap_high -width $flow_strap_width -spacing $flow_strap_spacing \
-        -pitch $core_width -offset [expr {$centre - $margin - $strap_set / 2}] -number_of_straps 1
+        -pitch $core_width -offset [expr {$first - $margin}] -number_of_straps 1
+    puts [format "floorplan: strap pair at %.3f and %.3f um for the row end %.2f to %.2f um" \
+        $first [expr {$first + $strap_step}] $end_west $end_east]
 }
 
 # Join the rails, and stack vias from the M2 rails to the M9 straps. Two cut columns keep
@@ -53,3 +91,31 @@ add_pdn_connect -grid sram -layers [list $strap_low $strap_high] -cut_pitch 0.11
 
 # Build the grid
 pdngen
+
+# Stop on an M9 strap that the grid generator cut short or narrowed, since the M9 straps are the
+# block's supply pins
+proc check_supply_straps {block layer width expected} {
+    set core [$block getCoreArea]
+    set straps 0
+    foreach net_name {VDD VSS} {
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne $layer} {
+                    continue
+                }
+                incr straps
+                set drawn [ord::dbu_to_microns [expr {[$box xMax] - [$box xMin]}]]
+                if {abs($drawn - $width) > 0.001 || [$box yMin] > [$core yMin] || [$box yMax] < [$core yMax]} {
+                    error [format "the %s strap on %s at %.3f um is %.3f um wide from %.3f to %.3f um, not %.3f um wide over the core" \
+                        $net_name $layer [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] $drawn \
+                        [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]] $width]
+                }
+            }
+        }
+    }
+    if {$straps != $expected} {
+        error "$straps straps on $layer, not the $expected planned"
+    }
+    puts "floorplan: $straps straps on $layer, each $width um wide over the whole core"
+}
+set planned_straps [expr {[llength $channel_straps] + 2 * [llength $end_straps]}]

@@ -76,6 +76,9 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(PL
 report_design_area
 report_corner_slack place
 
+# Stop on a spare that was lost, moved or connected
+spare_census [ord::get_db_block] $::env(FLOORPLAN_DIR)/spares.txt place
+
 # Layout for sign-off and pictures, and the netlist
 write_db $::env(PLACE_DIR)/$::env(TOP).odb
 write_def $::env(PLACE_DIR)/$::env(TOP).def

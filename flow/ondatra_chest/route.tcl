@@ -103,6 +103,9 @@ filler_placement $flow_fill_masters
 check_placement -verbose
 check_supplies
 
+# Stop on a spare that was lost, moved or connected
+spare_census [ord::get_db_block] $::env(FLOORPLAN_DIR)/spares.txt route
+
 # Routed layout, before extraction
 write_db $::env(ROUTE_DIR)/$::env(TOP).odb
 write_def $::env(ROUTE_DIR)/$::env(TOP).def

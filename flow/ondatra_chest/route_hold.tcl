@@ -57,6 +57,9 @@ if {[pin_shapes $block] ne $pins_before} {
     error "the pins changed"
 }
 
+# Stop on a spare that was lost, moved or connected
+spare_census [ord::get_db_block] $::env(FLOORPLAN_DIR)/spares.txt route_hold
+
 # Layout after the repair
 write_db $hold_dir/$::env(TOP).odb
 write_def $hold_dir/$::env(TOP).def

@@ -57,9 +57,12 @@ proc net_driver {net} {
     return NULL
 }
 
-# Collect the scan flip-flops by clock
+# Collect the scan flip-flops by clock, but the spares, whose clock pins are tied low
 set domain {}
 foreach inst [$block getInsts] {
+    if {[string match $flow_spare_prefix* [$inst getName]]} {
+        continue
+    }
     if {[[$inst getMaster] getName] ne "" && [$inst findITerm SI] ne "NULL" && [$inst findITerm SE] ne "NULL"} {
         set port [clock_port [$inst findITerm CLK]]
         if {$port ni {clk_core clk_reg}} {

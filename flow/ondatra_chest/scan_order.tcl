@@ -113,12 +113,16 @@ dict for {index flops} [lsort -integer -stride 2 -index 0 $chain_flops] {
         [dict get $domain [lindex $flops 0]] [llength $flops] [leaf_changes $flops] [[lindex $flops end] getName]]
 }
 
-# Remove the buffers of the old links, which now drive nothing
+# Remove the buffers of the old links, which now drive nothing. Spare buffers drive nothing
+# either, and stay.
 set removed 0
 set found 1
 while {$found} {
     set found 0
     foreach inst [$block getInsts] {
+        if {[string match $flow_spare_prefix* [$inst getName]]} {
+            continue
+        }
         set output [$inst findITerm Y]
         if {![string match BUF* [[$inst getMaster] getName]] || $output eq "NULL"} {
             continue

@@ -8,6 +8,9 @@ set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set swapped 0
 foreach inst [$block getInsts] {
+    if {[string match $flow_spare_prefix* [$inst getName]]} {
+        continue
+    }
     set master_name [[$inst getMaster] getName]
     if {![regexp {^DFF([HL])QNx(\d+)(_ASAP7_75t_\w+)$} $master_name -> edge drive flavor]} {
         if {[regexp {^(DFF|DHL|DLL)} $master_name]} {

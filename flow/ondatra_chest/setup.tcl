@@ -32,9 +32,22 @@ set flow_strap_layers {M8 M9}
 set flow_strap_width 1.2
 set flow_strap_spacing 1.0
 set flow_strap_pitch 10.8
+set flow_strap_clearance 2.0
 set flow_macro_strap_layer M5
 set flow_macro_strap_width 0.12
 set flow_macro_strap_pitch 3.36
+
+# Spare cells: clusters on a grid over the rows above the SRAMs, one more beside the register
+# block and one beside the control unit, at those units' centres in release 1.1's placement
+set flow_spare_prefix spare_
+set flow_spare_pitch 25.0
+set flow_spare_cluster_width 5.0
+set flow_spare_flop SDFHx1_ASAP7_75t_L
+set flow_spare_flops 2
+set flow_spare_tie TIELOx1_ASAP7_75t_L
+set flow_spare_gates {INVx1 3 BUFx2 2 NAND2x1 2 NOR2x1 2 AO22x1 2 AOI22x1 1 OAI22x1 1 XOR2x1 2}
+set flow_spare_flavors {L R}
+set flow_spare_unit_sites {regs {224.2 118.1} control {225.2 124.3}}
 
 # Routing
 set flow_signal_layers {M2 M7}
