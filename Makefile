@@ -38,7 +38,7 @@ SHIFT_SDC := constraints/$(TOP)_shift.sdc
 SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/$(TOP)_common.sdc
 FLOW_DIR := flow/$(TOP)
 FLOW_SETTINGS := $(FLOW_DIR)/setup.tcl
-FLOW_COMMON := $(FLOW_SETTINGS) $(FLOW_DIR)/kit.tcl
+FLOW_COMMON := $(FLOW_SETTINGS) $(FLOW_DIR)/kit.tcl $(FLOW_DIR)/spares.tcl
 
 # Build folders
 SYNTH_DIR := build/synth
@@ -332,6 +332,32 @@ check-floorplan-bad: $(PLACE_DIR)/$(TOP).def
 	  echo "check-floorplan-bad: $$fault fails at $$(grep "^check: $$expected FAIL" build/check_bad.log)"; \
 	done
 
+# Spare cells at each stage, counted apart from the design's cells
+SPARE_LIST := $(FLOORPLAN_DIR)/spares.txt
+SPARE_CENSUS = openroad -no_init -exit scripts/spare_census.tcl
+SPARE_STAGES := place:$(PLACE_DIR) cts:$(CTS_DIR) route_hold:$(ROUTE_HOLD_DIR) eco:$(ECO_DIR)
+
+spare-census: $(ECO_DIR)/$(TOP).def
+	@for entry in $(SPARE_STAGES); do \
+	  stage=$${entry%%:*}; folder=$${entry#*:}; \
+	  echo "spare-census: $$folder/$(TOP).def"; \
+	  SPARE_DEF=$$folder/$(TOP).def SPARE_LIST=$(SPARE_LIST) SPARE_STAGE=$$stage $(SPARE_CENSUS) > $$folder/spare_census.log 2>&1 || \
+	    { grep "^spare" $$folder/spare_census.log || tail -5 $$folder/spare_census.log; exit 1; }; \
+	  grep "^spare_census:" $$folder/spare_census.log; \
+	done
+
+# Show the census failing on a layout with one spare removed
+spare-census-bad: $(PLACE_DIR)/$(TOP).def
+	@mkdir -p build/spare_census_bad
+	@if SPARE_DEF=$(PLACE_DIR)/$(TOP).def SPARE_LIST=$(SPARE_LIST) SPARE_STAGE=place SPARE_FAULT=tests/cases/spare_census_removed.tcl \
+	    $(SPARE_CENSUS) > build/spare_census_bad/census.log 2>&1; then \
+	  tail -3 build/spare_census_bad/census.log; echo "spare-census-bad: the removed spare passed, but it must fail"; exit 1; fi
+	@grep -q "^spares: place: spare_.* is missing" build/spare_census_bad/census.log || \
+	  { tail -5 build/spare_census_bad/census.log; echo "spare-census-bad: failed, but not on the removed spare"; exit 1; }
+	@echo "spare-census-bad: tests/cases/spare_census_removed.tcl fails: $$(grep -m1 "is missing" build/spare_census_bad/census.log)"
+
+.PHONY: spare-census spare-census-bad
+
 # Show the flow stopping on each known fault of its inputs: a constraint that matches nothing,
 # an unconstrained endpoint, overlapping SRAMs and an unconnected supply
 check-flow-bad: $(SYNTH_DIR)/$(TOP).v
@@ -502,7 +528,7 @@ assertions-bad: | simulator-present
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ROUTE_HOLD_DIR) build/hold_census_bad $(FINAL_DIR) $(CLOCK_REPORT_DIR) build/clock_report_bad $(EQUIV_DIR) $(STAMP_DIR) build/flow_bad build/equivalence_bad build/signoff_early \
-  $(SCAN_DIR) build/scan_shift_bad $(RESET_DIR) build/reset_four_state_bad build/assertions build/assertions_bad build/eco build/eco_final build/clock_report_eco build/scan_shift_eco build/signoff build/views
+  $(SCAN_DIR) build/scan_shift_bad $(RESET_DIR) build/reset_four_state_bad build/assertions build/assertions_bad build/eco build/eco_final build/clock_report_eco build/scan_shift_eco build/signoff build/views build/spare_census_bad
 
 FORCE:
 
@@ -802,7 +828,7 @@ views-check-timing:
 SIGNOFF_DIR := build/signoff
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := check-floorplan census hold-census clock-report clock-report-eco scan-shift scan-shift-eco reset-four-state assertions views-check
+OWN_CHECKS := check-floorplan spare-census census hold-census clock-report clock-report-eco scan-shift scan-shift-eco reset-four-state assertions views-check
 SIGNOFF_RUNS := frozen:$(SIGNOFF_CONFIG) eco:signoff/$(TOP)_eco.toml
 
 signoff: $(FINAL_DIR)/$(TOP).gds $(ECO_FINAL_DIR)/$(TOP).gds

@@ -19,6 +19,8 @@ set target_supply_layers {M8 M9}
 set target_chains 16
 set target_reg_chain 15
 set target_sync_pattern {sync_first|sync_second|u_sync}
+set target_spare_prefix spare_
+set target_spare_share {1.2 1.8}
 
 # Report each result, and count the failures
 set failures 0
@@ -344,12 +346,33 @@ proc scan_port {net depth} {
     return ""
 }
 
+# Spare cells: fixed, and about 1.5% of the placed standard cells. Spare flip-flops stay out of
+# the chains.
 set scan_flops 0
+set spares 0
+set spares_loose 0
+set design_cells 0
 foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match $target_spare_prefix* [$inst getName]]} {
+        incr spares
+        if {[$inst getPlacementStatus] ni {FIRM FIXED}} {
+            incr spares_loose
+        }
+        continue
+    }
+    if {![$master isBlock] && [$master getType] ni {CORE_SPACER CORE_WELLTAP ENDCAP}} {
+        incr design_cells
+    }
     if {[$inst findITerm SI] ne "NULL"} {
         incr scan_flops
     }
 }
+set spare_share [expr {$design_cells ? 100.0 * $spares / $design_cells : 0.0}]
+lassign $target_spare_share share_low share_high
+result spares [expr {$spares > 0 && $spares_loose == 0 && $spare_share >= $share_low && $spare_share <= $share_high}] \
+    [format "%d spare cells, %.2f%% of %d placed standard cells (%.1f%% to %.1f%%), %d not fixed" \
+        $spares $spare_share $design_cells $share_low $share_high $spares_loose]
 set stitched 0
 set chain_faults {}
 for {set index 0} {$index < $target_chains} {incr index} {

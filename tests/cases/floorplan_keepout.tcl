@@ -7,7 +7,7 @@ foreach inst [$block getInsts] {
     }
 }
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock] && [$inst findITerm SI] ne "NULL"} {
+    if {![[$inst getMaster] isBlock] && [$inst findITerm SI] ne "NULL" && ![string match spare_* [$inst getName]]} {
         $inst setLocation [$macro_box xMax] [expr {[$macro_box yMin] + 2700}]
         break
     }
