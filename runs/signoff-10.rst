@@ -89,6 +89,67 @@ Supplies); why the grid draws that strap so was not diagnosed.
 The hold buffers fall with the cells, but their share rises from 2.3% to 2.6%. The tracker inputs keep
 79 buffers, about four an input, for the cause that run tracker-input-1 gives.
 
+The clock insertion at SS is 21.0 ps above the 258.3 ps of run signoff-9, whose netlist has the same
+cells under the register names from before the last two RTL commits. Both figures are the sign-off
+command's mean arrival at the same 9,107 ``clk_core`` register clock pins in the functional mode at
+SS, with the same constraints and command version, so they are measured alike. The two runs'
+sign-off reports and register arrival lists, their final layouts, the flow logs of both builds, both
+own clock reports and this run's tree build log were compared. For signoff-9 the layout, extraction
+and arrivals were read from its sign-off run's own copies, because the working build's tree, route
+and final folders had been rebuilt from the renamed netlist by then. Two builds of the renamed
+netlist, at 8 and at 4 threads, gave the identical tree database, so the tree does not vary from run
+to run for one netlist.
+
+The renamed netlist was placed differently. The 9,108 registers that kept their names lie a median
+13 um apart in the two layouts (90% within 42 um), and every signal pin except ``clk_core`` moved
+(``clk_reg`` from x = 222.06 to 174.44 um on the south edge). On that placement the tree builder made
+``clk_core`` one buffer deeper on average. The tree is balanced, so the step shows in every unit,
+from +16.2 ps (ingress) to +26.4 ps (egress) in the sign-off arrivals, and it is already in the
+flow's figure after the tree is built. A timing run of our own on both sign-off extractions, with the
+same libraries and derates, puts the root buffer's output 4.0 ps earlier here, the clock gates'
+outputs 17.9 ps later on average, and 4.4 ps more between the gates and their registers. That run
+gives 267.0 and 289.3 ps for all 9,107 registers, against the sign-off command's 258.3 and 279.3 ps.
+The clock buffers are LVT in both runs.
+
+.. list-table:: Clock trees of signoff-9 and signoff-10, frozen block
+   :header-rows: 1
+
+   * - figure
+     - signoff-9
+     - signoff-10
+   * - ``clk_core`` insertion at SS: sign-off report, own clock report
+     - 258.3, 260.2 ps
+     - 279.3, 279.8 ps
+   * - ``clk_core`` insertion at SS in the flow: after the tree, after routing
+     - 259.8, 260.0 ps
+     - 279.1, 279.7 ps
+   * - buffers from the port to a ``clk_core`` register (tracker branch aside), mean and range
+     - 6.7 (6 to 8)
+     - 7.8 (7 to 10)
+   * - buffers to an ungated register, below the fit's datapath gate
+     - 7.9, 3
+     - 9.1, 4
+   * - buffers in the ``clk_core`` tree, branches included
+     - 707
+     - 734
+   * - ``clk_reg`` insertion at SS (sign-off report), buffers to a register
+     - 205.9 ps, 6 to 7
+     - 248.5 ps, 8 to 9
+   * - placed cells, hold buffers
+     - 67,914, 1,647
+     - 68,162, 1,792
+
+Why the tree builder chose the deeper tree for this placement was not found. The tree build log of
+signoff-9 was not kept, so its stages were counted from its final layout and not from the tree
+builder's own report. The ``clk_reg`` tree grew more (+42.6 ps, about two more buffers on each path). Its
+pin now lies about 48 um west of the middle of the register block, where signoff-9 had it below the
+block.
+
+The SLVT share (16.0% in signoff-9, 20.2% here) moved for another reason. Synthesis gives 22.6% in
+both runs, and the setup repairs change threshold voltages at every stage. In this run the share is
+15.6% after placement, 12.8% after the tree and 20.4% after routing, so the routed share follows the
+last repair. The stage layouts of signoff-9 were not kept.
+
 The release runs compared every recorded figure with runs/signoff.csv, which ``make signoff`` had
 just written. The pending list was empty, so no item was open.
 
