@@ -1,6 +1,7 @@
 # ondatra_chest sign-off configuration
 
 include = "signoff/ondatra_chest.common.toml"
+design = "design.json"
 
 [files]
 synth = "build/synth/ondatra_chest.v"

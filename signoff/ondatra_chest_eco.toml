@@ -1,6 +1,7 @@
 # ondatra_chest kit update ECO sign-off configuration
 
 include = "signoff/ondatra_chest.common.toml"
+design = "design.json"
 name = "ondatra_chest-eco"
 
 [files]
