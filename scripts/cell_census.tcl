@@ -34,8 +34,16 @@ set channel [open $netlist_file r]
 set text [read $channel]
 close $channel
 set counts [dict create]
-foreach {match master} [regexp -all -inline -line {^\s*([A-Za-z0-9_]+_ASAP7_75t_(?:L|R|SL))\s+\S+\s*\(} $text] {
+set spares 0
+set spare_slvt 0
+foreach {match master name} [regexp -all -inline -line {^\s*([A-Za-z0-9_]+_ASAP7_75t_(?:L|R|SL))\s+(\S+)\s*\(} $text] {
     dict incr counts $master
+    if {[string match spare_* $name]} {
+        incr spares
+        if {[string match *_SL $master]} {
+            incr spare_slvt
+        }
+    }
 }
 set total 0
 set slvt 0
@@ -62,9 +70,12 @@ dict for {master count} $counts {
 }
 puts "census: $total standard cells, banned xp33/xp67 [dict get $found xp33_xp67], banned SLVT AND-OR/OR-AND [dict get $found slvt_and_or_5_inputs]"
 
-# Check the SLVT share
-set share [expr {100.0 * $slvt / $total}]
-puts [format "census: SLVT %d of %d cells, %.1f%% (at most 28%%)" $slvt $total $share]
+# Check the SLVT share of the design's cells, the spares aside, since they are LVT and RVT and
+# would lower it
+set design_cells [expr {$total - $spares}]
+set share [expr {100.0 * ($slvt - $spare_slvt) / $design_cells}]
+puts [format "census: SLVT %d of %d design cells, %.1f%% (at most 28%%); %d spare cells, %.1f%% with them" \
+    [expr {$slvt - $spare_slvt}] $design_cells $share $spares [expr {100.0 * $slvt / $total}]]
 if {$share > 28.0} {
     set failed 1
 }

@@ -140,7 +140,7 @@ foreach class $classes {
 set unclassified {}
 set total_cells 0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE"} {
+    if {[[$inst getMaster] getType] eq "CORE" && ![string match spare_* [$inst getName]]} {
         incr total_cells
     }
     if {![is_hold_buffer $inst]} {
@@ -198,7 +198,7 @@ foreach class $classes {
 dict for {key number} [lsort -stride 2 -index 0 $masters] {
     puts "hold_census:   $key x $number"
 }
-puts [format "hold_census: total %d hold buffers in %d standard cells (%.1f%%)" \
+puts [format "hold_census: total %d hold buffers in %d standard cells, the spares aside (%.1f%%)" \
     $hold_total $total_cells [expr {100.0 * $hold_total / $total_cells}]]
 if {[llength $unclassified]} {
     puts "hold_census: FAIL, [llength $unclassified] hold buffers without one input or any load: [lrange $unclassified 0 9]"
