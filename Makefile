@@ -50,6 +50,10 @@ ROUTE_HOLD_DIR := build/route_hold
 ECO_DIR := build/eco
 FINAL_DIR := build/final
 EQUIV_DIR := build/equivalence
+MECO_SOURCE_DIR := build/meco_source
+MECO_SYNTH_DIR := build/meco_synth
+MECO_DIR := build/meco
+MECO_FINAL_DIR := build/meco_final
 STAMP_DIR := build/stamps
 
 export TOP THREADS PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS RTL_FILES FUNC_SDC SHIFT_SDC
@@ -184,8 +188,8 @@ route-hold: $(ROUTE_HOLD_DIR)/$(TOP).def
 # Hold buffers by class: routed, after the hold repair on extracted wires, and after the ECO
 HOLD_CENSUS = openroad -no_init -exit scripts/hold_census.tcl
 
-hold-census: $(ROUTE_HOLD_DIR)/$(TOP).def $(ECO_DIR)/$(TOP).def
-	@for stage in $(ROUTE_DIR) $(ROUTE_HOLD_DIR) $(ECO_DIR); do \
+hold-census: $(ROUTE_HOLD_DIR)/$(TOP).def $(ECO_DIR)/$(TOP).def $(MECO_DIR)/$(TOP).def
+	@for stage in $(ROUTE_DIR) $(ROUTE_HOLD_DIR) $(ECO_DIR) $(MECO_DIR); do \
 	  echo "hold-census: $$stage/$(TOP).def"; \
 	  HOLD_CENSUS_DEF=$$stage/$(TOP).def $(HOLD_CENSUS) > $$stage/hold_census.log 2>&1 || \
 	    { tail -5 $$stage/hold_census.log; exit 1; }; \
@@ -335,13 +339,15 @@ check-floorplan-bad: $(PLACE_DIR)/$(TOP).def
 # Spare cells at each stage, counted apart from the design's cells
 SPARE_LIST := $(FLOORPLAN_DIR)/spares.txt
 SPARE_CENSUS = openroad -no_init -exit scripts/spare_census.tcl
-SPARE_STAGES := place:$(PLACE_DIR) cts:$(CTS_DIR) route_hold:$(ROUTE_HOLD_DIR) eco:$(ECO_DIR)
+SPARE_STAGES := place:$(PLACE_DIR) cts:$(CTS_DIR) route_hold:$(ROUTE_HOLD_DIR) eco:$(ECO_DIR) meco:$(MECO_DIR)
 
-spare-census: $(ECO_DIR)/$(TOP).def
+# The metal-only ECO may connect the spares that it lists, and no other
+spare-census: $(MECO_DIR)/$(TOP).def
 	@for entry in $(SPARE_STAGES); do \
 	  stage=$${entry%%:*}; folder=$${entry#*:}; \
+	  used=""; test $$stage != meco || used=$(MECO_DIR)/spares_used.txt; \
 	  echo "spare-census: $$folder/$(TOP).def"; \
-	  SPARE_DEF=$$folder/$(TOP).def SPARE_LIST=$(SPARE_LIST) SPARE_STAGE=$$stage $(SPARE_CENSUS) > $$folder/spare_census.log 2>&1 || \
+	  SPARE_DEF=$$folder/$(TOP).def SPARE_LIST=$(SPARE_LIST) SPARE_STAGE=$$stage SPARE_USED=$$used $(SPARE_CENSUS) > $$folder/spare_census.log 2>&1 || \
 	    { grep "^spare" $$folder/spare_census.log || tail -5 $$folder/spare_census.log; exit 1; }; \
 	  grep "^spare_census:" $$folder/spare_census.log; \
 	done
@@ -533,8 +539,8 @@ clean:
 FORCE:
 
 # Banned cells of the kit update and SLVT share of the synthesized, routed and ECO netlists
-census: $(ECO_DIR)/$(TOP).def
-	@for netlist in $(SYNTH_DIR)/$(TOP).v $(ROUTE_HOLD_DIR)/$(TOP).v $(ECO_DIR)/$(TOP).v; do \
+census: $(MECO_DIR)/$(TOP).def
+	@for netlist in $(SYNTH_DIR)/$(TOP).v $(ROUTE_HOLD_DIR)/$(TOP).v $(ECO_DIR)/$(TOP).v $(MECO_DIR)/$(TOP).v; do \
 	  echo "census: $$netlist"; \
 	  tclsh scripts/cell_census.tcl $(KIT_UPDATE_DIR)/banned_cells.txt $$netlist || exit 1; \
 	done
@@ -594,12 +600,12 @@ clock-report-eco: $(ECO_FINAL_DIR)/$(TOP).gds
 scan-shift-eco: $(ECO_DIR)/$(TOP).def
 	@$(MAKE) --no-print-directory scan-shift SCAN_DIR=build/scan_shift_eco SCAN_NETLIST=$(ECO_DIR)/$(TOP).v SCAN_CHAIN_FILE=$(CTS_DIR)/scan_chains.txt
 
-# Hand-off views of a routed database. Each corner's timing view is written in a session of its
-# own with only that corner's libraries, since a session with several gives the fast view the slow
-# clock-to-output. The ECO is extracted with the kit update's rules, any other database with the
-# kit's own.
-VIEWS_SOURCE ?= $(ECO_DIR)
-VIEWS_RULES ?= $(if $(filter $(abspath $(ECO_DIR)),$(abspath $(VIEWS_SOURCE))),$(KIT_UPDATE_DIR),$(PLATFORM_DIR))/rcx_patterns.rules
+# Hand-off views of a routed database, by default the metal-only ECO's, which is the last. Each
+# corner's timing view is written in a session of its own with only that corner's libraries, since a
+# session with several gives the fast view the slow clock-to-output. The frozen block is extracted
+# with the kit's own rules, the ECOs with the kit update's.
+VIEWS_SOURCE ?= $(MECO_DIR)
+VIEWS_RULES ?= $(if $(filter $(abspath $(ROUTE_HOLD_DIR)),$(abspath $(VIEWS_SOURCE))),$(PLATFORM_DIR),$(KIT_UPDATE_DIR))/rcx_patterns.rules
 VIEWS_DIR ?= build/views
 VIEWS_WORK = $(VIEWS_DIR)/work
 VIEWS_SS_LIBS ?= $(SLOW_LIBS)
@@ -824,7 +830,6 @@ views-check-timing:
 # Patched copy of the design for the metal-only ECO: RTL, testbench, reference model, documents and
 # design description, with every patch of eco/ applied in order. The copy's design description
 # names its files from the project's root.
-MECO_SOURCE_DIR := build/meco_source
 MECO_PATCHES := $(sort $(wildcard eco/*.patch))
 MECO_DESIGN := $(MECO_SOURCE_DIR)/design.json
 MECO_SOURCE_INPUTS := $(MECO_PATCHES) design.json $(wildcard rtl/*.sv tb/*.sv model/*.sv doc/*.rst)
@@ -846,7 +851,6 @@ $(MECO_DESIGN): $(STAMP_DIR)/meco_source
 meco-source: $(MECO_DESIGN)
 
 # Synthesis of the patched copy, which the metal-only ECO's equivalence is proved against
-MECO_SYNTH_DIR := build/meco_synth
 
 $(MECO_SYNTH_DIR)/$(TOP).v: $(MECO_DESIGN)
 	@$(MAKE) --no-print-directory synth SYNTH_DIR=$(MECO_SYNTH_DIR) STAMP_DIR=build/meco_stamps \
@@ -857,7 +861,6 @@ meco-synth: $(MECO_SYNTH_DIR)/$(TOP).v
 # Metal-only ECO on the tape-out database, the kit update ECO's: stop if its base layers differ from
 # the committed digest, connect spare cells for the patched RTL, route the touched nets alone
 # again and time the result on the update's extraction
-MECO_DIR := build/meco
 MECO_DIGEST := eco/tapeout_base.digest
 MECO_INPUTS := $(ECO_DIR)/$(TOP).odb $(MECO_DIGEST) $(CTS_DIR)/scan_chains.txt $(SPARE_LIST) $(SDC_FILES) $(FLOW_COMMON) \
   $(addprefix $(FLOW_DIR)/,meco.tcl meco_final.tcl meco_route.tcl eco_procs.tcl route_setup.tcl cts_setup.tcl) \
@@ -926,7 +929,6 @@ meco-bad: $(MECO_DIR)/$(TOP).def
 	@echo "meco-bad: the digest, the comparison and the routing step each fail on their fault"
 
 # Sign-off views of the metal-only ECO, merged as for the frozen block
-MECO_FINAL_DIR := build/meco_final
 
 $(STAMP_DIR)/meco_final: $(MECO_DIR)/$(TOP).def FORCE
 	$(call stamp,$(subst $(ROUTE_HOLD_DIR)/$(TOP).def,$(MECO_DIR)/$(TOP).def,$(FINAL_INPUTS)),$(shell klayout -v))
@@ -944,25 +946,42 @@ clock-report-meco: $(MECO_FINAL_DIR)/$(TOP).gds
 scan-shift-meco: $(MECO_DIR)/$(TOP).def
 	@$(MAKE) --no-print-directory scan-shift SCAN_DIR=build/scan_shift_meco SCAN_NETLIST=$(MECO_DIR)/$(TOP).v SCAN_CHAIN_FILE=$(MECO_DIR)/scan_chains.txt
 
+# Four-state reset runs of the patched copy's RTL and of the metal-only ECO's netlist
+reset-four-state-meco: $(MECO_DESIGN) $(MECO_DIR)/$(TOP).def | simulator-present
+	@rm -rf build/reset_four_state_meco && mkdir -p build/reset_four_state_meco/rtl build/reset_four_state_meco/netlist
+	@echo "reset-four-state-meco: patched RTL"
+	$(call reset_four_state_run,$$(tclsh scripts/rtl_files.tcl $(MECO_DESIGN)),build/reset_four_state_meco/rtl)
+	@tclsh scripts/cell_models.tcl build/reset_four_state_meco/cells.v ICGx2_ASAP7_75t_L $(KIT_CELL_MODELS)
+	@echo "reset-four-state-meco: netlist of $(MECO_DIR)"
+	$(call reset_four_state_run,$(SIM_GATE_OPTIONS) build/reset_four_state_meco/cells.v $(MECO_DIR)/$(TOP).v,build/reset_four_state_meco/netlist)
+	@for kind in rtl netlist; do for run in $(RESET_RUNS); do \
+	  log=build/reset_four_state_meco/$$kind/$${run%%:*}.log; \
+	  test "$$(tail -1 $$log)" = "exit 0" && grep -q "^reset-four-state: PASS" $$log || \
+	    { grep -v "warning" $$log | tail -10; echo "reset-four-state-meco: FAIL in $$log"; exit 1; }; \
+	done; done
+	@echo "reset-four-state-meco: PASS on the patched RTL and the metal-only ECO's netlist"
+
 # RTL assertions of the patched copy, the clear's among them
 assertions-meco: $(MECO_DESIGN)
 	@$(MAKE) --no-print-directory assertions ASSERT_DIR=build/assertions_meco \
 	  ASSERT_RTL_FILES="$$(tclsh scripts/rtl_files.tcl $(MECO_DESIGN))" \
 	  ASSERT_BENCH_FILES="$(MECO_SOURCE_DIR)/model/ondatra_chest_model.sv $(MECO_SOURCE_DIR)/tb/ondatra_chest_tb.sv"
 
-.PHONY: meco-source meco-synth meco meco-final clock-report-meco scan-shift-meco assertions-meco base-digest-write meco-bad
+.PHONY: meco-source meco-synth meco meco-final clock-report-meco scan-shift-meco assertions-meco base-digest-write meco-bad reset-four-state-meco
 
-# Whole sign-off: the layout of the frozen block and of the ECO from the committed files, the
-# sign-off command on each, one at a time, and the project's own checks. Every check runs, and
-# the target fails if one of them fails or a sign-off run does not print SIGNOFF PASS. After a
+# Whole sign-off: the layouts of the frozen block, the kit update ECO and the metal-only ECO from
+# the committed files, the sign-off command on each, one at a time, and the project's own checks.
+# Every check runs, and the target fails if one of them fails or a sign-off run does not print
+# SIGNOFF PASS. After a
 # change that moves the recorded figures, give SIGNOFF_FLAGS=--record and commit runs/signoff.csv.
 SIGNOFF_DIR := build/signoff
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := check-floorplan spare-census census hold-census clock-report clock-report-eco scan-shift scan-shift-eco reset-four-state assertions views-check
-SIGNOFF_RUNS := frozen:$(SIGNOFF_CONFIG) eco:signoff/$(TOP)_eco.toml
+OWN_CHECKS := check-floorplan spare-census census hold-census clock-report clock-report-eco clock-report-meco \
+  scan-shift scan-shift-eco scan-shift-meco reset-four-state reset-four-state-meco assertions assertions-meco views-check
+SIGNOFF_RUNS := frozen:$(SIGNOFF_CONFIG) eco:signoff/$(TOP)_eco.toml meco:signoff/$(TOP)_meco.toml
 
-signoff: $(FINAL_DIR)/$(TOP).gds $(ECO_FINAL_DIR)/$(TOP).gds
+signoff: $(FINAL_DIR)/$(TOP).gds $(ECO_FINAL_DIR)/$(TOP).gds $(MECO_FINAL_DIR)/$(TOP).gds $(MECO_SYNTH_DIR)/$(TOP).v
 	@mkdir -p $(SIGNOFF_DIR)
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
@@ -978,6 +997,6 @@ signoff: $(FINAL_DIR)/$(TOP).gds $(ECO_FINAL_DIR)/$(TOP).gds
 	  tail -1 $(SIGNOFF_DIR)/$$name.log | grep -q "^SIGNOFF PASS" || failed="$$failed $$name"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
-	echo "signoff: PASS, both sign-off runs and every own check"
+	echo "signoff: PASS, the three sign-off runs and every own check"
 
 .PHONY: eco-final clock-report-eco scan-shift-eco signoff

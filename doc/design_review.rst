@@ -235,3 +235,75 @@ passed. The faults below were in the specification's text.
        cycles a group at g = 2 and 10 at g = 1.
      - figure ``fit_latency_cycles`` of ``workload`` and ``shapes_b`` after the grid build's change
        (2,923 and 2,905)
+
+Release 1.2 plan review
+-----------------------
+
+The plan for release 1.2, spare cells in the base and the clear of the status counters taken as a
+metal-only ECO, was reviewed against the requirements by a reader who had no part in it. The reader
+traced the spares through every flow stage that touches flip-flops or buffers, worked the clear's
+toggle through each reset and clock phase, and checked what the ECO's own sign-off would and would not
+see.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Spare flip-flops placed before global placement with their clock pins tied low stop the scan
+       stitch, which traces each scan flip-flop's clock to ``clk_core`` or ``clk_reg``. With the stitch
+       told to skip them, the chain reorder after the tree still removes every buffer that drives
+       nothing, which takes every spare buffer without an error, and the floorplan check counts the
+       spare flip-flops as unstitched. The kit has no two-input multiplexer for the cell mix.
+     - high
+     - Every spare carries the prefix ``spare_``, which the scan swap, the stitch, the reorder and its
+       buffer clean-up, and the floorplan check's chain count skip. Spares are placed fixed and marked
+       so that no repair uses them, and each stage ends with a census that stops the flow on a spare
+       lost, moved or connected. AO22 and AOI22 stand in for the multiplexer.
+     - the census at the end of each stage and ``make spare-census``, with ``make spare-census-bad``
+       (one spare removed); the spares item of ``make check-floorplan``; ``make scan-shift``,
+       ``scan-shift-eco`` and ``scan-shift-meco`` through all 16 chains
+   * - C2
+     - After one clear the register block's toggle holds 1. A register reset alone returns it to 0,
+       and two ``clk_core`` edges later the core's edge detector sees a change and clears the
+       counters, although a register reset must not touch the core's status. A detector reset to 0 by
+       either reset clears them sooner still. No planned run resets the register port after a clear.
+     - high
+     - The core drops a clear while it sees either reset, and the detector loads the synchronizer's
+       output in every cycle, resets included, so it never sees a change that a reset made.
+     - the tenth run, ``counter_clear``: a lone register reset after one clear and after two clears,
+       the counters unchanged
+   * - C3
+     - The status word crosses by its own free-running handshake, so a word loaded before the clear
+       can reach the register block after the clear's acknowledge: a read right after it returns the
+       old counts in some clock phases and zero in others. Bounding the window by the next status
+       transfer does not bound it in cycles.
+     - medium
+     - The specification bounds the window at nine ``clk_reg`` cycles after the acknowledge, and the
+       test accepts either value inside it and only the cleared counts after it.
+     - the tenth run's reads at every ``clk_reg`` offset from the acknowledge to past the bound
+   * - C4
+     - An incremental detailed route of the touched nets can also move neighbouring nets, the clock's
+       leaf and trunk wires among them, which a metal-only change could then mend only with spares. A
+       goal on the changed cells alone would not show it.
+     - medium
+     - The touched nets are routed with every other net held as fixed wiring, and the metal-only ECO's
+       configuration bounds ``nets_rerouted`` at the count of nets that the change touches.
+     - the goal of ``signoff/ondatra_chest_meco.toml``, with the touched nets listed in the run
+       record; the routing step's own comparison of every held net, seen failing by ``make meco-bad``
+   * - C5
+     - ``make signoff`` rebuilds the base from source, and the frozen check compares the ECO with that
+       same rebuild, so a base placed differently from the one taped out (another router version,
+       thread count or kit) would pass unseen; two runs of release 1.1 that differed only in register
+       names placed 67,914 and 68,162 cells.
+     - medium
+     - The tape-out base's digest (each cell's name, master, orientation and origin, fill included)
+       is committed with the router's and kit's versions and the thread count, and the metal-only ECO
+       stops before it connects a spare if the rebuilt base differs.
+     - the digest check at the start of ``make meco``, seen failing by ``make meco-bad`` on a base
+       with one cell moved
