@@ -852,9 +852,12 @@ meco-source: $(MECO_DESIGN)
 
 # Synthesis of the patched copy, which the metal-only ECO's equivalence is proved against
 
+# The synthesis rule itself makes the copy's netlist in the inner make, which names the folder
+ifneq ($(SYNTH_DIR),$(MECO_SYNTH_DIR))
 $(MECO_SYNTH_DIR)/$(TOP).v: $(MECO_DESIGN)
 	@$(MAKE) --no-print-directory synth SYNTH_DIR=$(MECO_SYNTH_DIR) STAMP_DIR=build/meco_stamps \
 	  RTL_FILES="$$(tclsh scripts/rtl_files.tcl $(MECO_DESIGN))"
+endif
 
 meco-synth: $(MECO_SYNTH_DIR)/$(TOP).v
 
@@ -963,7 +966,7 @@ reset-four-state-meco: $(MECO_DESIGN) $(MECO_DIR)/$(TOP).def | simulator-present
 
 # RTL assertions of the patched copy, the clear's among them
 assertions-meco: $(MECO_DESIGN)
-	@$(MAKE) --no-print-directory assertions ASSERT_DIR=build/assertions_meco \
+	@$(MAKE) --no-print-directory assertions ASSERT_DIR=build/assertions_meco ASSERT_RUNS="$(ASSERT_RUNS) counter_clear:10" \
 	  ASSERT_RTL_FILES="$$(tclsh scripts/rtl_files.tcl $(MECO_DESIGN))" \
 	  ASSERT_BENCH_FILES="$(MECO_SOURCE_DIR)/model/ondatra_chest_model.sv $(MECO_SOURCE_DIR)/tb/ondatra_chest_tb.sv"
 
