@@ -1,4 +1,4 @@
-ondatra_chest specification, release 1.1
+ondatra_chest specification, release 1.2
 ========================================
 
 ondatra_chest is the uplink channel estimator and combiner of the NTN payload's baseband die. It serves
@@ -1269,3 +1269,83 @@ The kit update bans every xp33 and xp67 cell in all Vts, and the SLVT AND-OR and
 more inputs, and raises wire capacitance by 10% on M1 to M3 and 6% on M4 to M7. The frozen design's
 dont-use list already keeps out every banned cell, so the update's ECO only repairs the extra capacitance,
 within 5% of the standard-cell instances, with macros, pins and outline unchanged.
+
+Spare cells
+-----------
+
+The base of release 1.2 holds spare cells, so that a logic change after tape-out can be made in metal
+alone. They are placed in clusters after the floorplan and before global placement, fixed, so that the
+logic settles around them. Thirty clusters stand on a grid of 25 um (10 columns and 3 rows, centred on
+the rows above the SRAM row), and two more stand at the centres of the register block and of the
+control unit in release 1.1's placement, where changes at the register port land. Each cluster holds
+33 cells on the rows nearest its centre:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - count in a cluster
+   * - SDFHx1 (LVT), the design's scan flip-flop
+     - 2
+   * - INVx1, LVT and RVT
+     - 3 + 3
+   * - BUFx2, NAND2x1, NOR2x1, AO22x1, XOR2x1, LVT and RVT
+     - 2 + 2 of each
+   * - AOI22x1, OAI22x1, LVT and RVT
+     - 1 + 1 of each
+   * - TIELOx1 (LVT), whose output holds every input of the cluster
+     - 1
+
+The kit has no two-input multiplexer, so AO22 and AOI22 take its place. No spare is a cell that the kit
+update bans. Every output is open and every clock pin is tied low, so a spare neither switches nor loads
+the clock tree. All spares carry the prefix ``spare_``, which the scan swap, the chain stitch, the
+reorder after the tree and its removal of unloaded buffers, and the floorplan check skip. They are
+marked so that no repair uses them, and every stage from placement to the kit update ECO ends with a
+census against the floorplan's list, which stops the flow on a spare that is missing, moved, not fixed
+or connected. In all there are 1,056 spares of 122.7 um2, 1.54% of the kit update ECO's 68,465 placed
+standard cells. The cell counts, SLVT share and utilization in this document count them apart.
+
+The grid generator dropped two straps of release 1.1's row ends: the westmost VDD strap, which was
+drawn 0.6 um wide and ended at y = 89.95 um beside the worst IR point, and the VSS strap of the east
+end. It removes an M9 strap that stands within about 2 um of another net's strap from another stripe
+command (1.6 um was dropped and 2.0 um kept), and it places a strap by its centre line where the grid
+script had counted from its edge. Each row end's pair now stands in the widest gap that the channel
+straps leave there, 2 um from them, and the floorplan stops if any M9 strap is not 1.2 um wide over the
+whole core.
+
+Metal-only changes
+------------------
+
+A change after tape-out is taken on the tape-out database, the kit update ECO's routed layout, and
+leaves every cell where it is. Its RTL, documents and testbench change as a patch in ``eco/``, which the
+build applies to a copy of the design, so that the frozen design still rebuilds the base. The stage
+first checks the rebuilt base against the committed digest of the tape-out base (each cell's name,
+master, orientation and origin, fill included, with the router's and the kit's versions and the thread
+count), because a base placed differently would otherwise pass unnoticed. It then connects spares
+for the patched logic, found by query from the register names of the synthesized netlist, and routes
+the touched nets with every other net held as fixed wiring, so that no other net's wires move. New
+flip-flops take their clock from the nearest leaf of their clock that drives registers, and are
+stitched into a scan chain by metal after a flip-flop of the same leaf, on a link without hold
+buffers. The result is timed with the kit update's extraction.
+
+The first such change is the clear of the status counters (CONTROL[1]). It uses 17 spares of the two
+clusters at the register block and the control unit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - spares
+   * - CONTROL write decode with ``port_wdata[1]``, from the four write terms of the commit's decode
+     - NOR2 x 3, NAND2
+   * - toggle, cleared by the register reset (``clk_reg``, chain 15)
+     - SDFHx1, XOR2, NOR2
+   * - two synchronizer stages and the detector (``clk_core``, chains 6 and 12)
+     - SDFHx1 x 3, INVx1 x 3
+   * - counters' reset term: core reset, or a change at the detector while the register reset is
+       not seen, in both polarities
+     - XOR2, INVx1, AO22, AOI22
+
+The flip-flops have an inverting output only, so an inverter restores each next stage's value. The 24
+reset inputs of the counters' next-state logic move to the new term of the same polarity, one of them at
+the input of an inverter that drives only that logic. The change touches 39 nets.
