@@ -54,6 +54,7 @@ MECO_SOURCE_DIR := build/meco_source
 MECO_SYNTH_DIR := build/meco_synth
 MECO_DIR := build/meco
 MECO_FINAL_DIR := build/meco_final
+SPARE_LIST := $(FLOORPLAN_DIR)/spares.txt
 STAMP_DIR := build/stamps
 
 export TOP THREADS PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS RTL_FILES FUNC_SDC SHIFT_SDC
@@ -71,7 +72,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) inputs changed"; fi
 endef
 
-.PHONY: all synth unit-census floorplan place cts route final census census-bad clock-report clock-report-bad picture picture-final equivalence equivalence-bad early check-floorplan check-floorplan-bad check-flow-bad scan-shift scan-shift-bad reset-four-state reset-four-state-bad assertions assertions-bad clean FORCE
+.PHONY: all synth unit-census floorplan place cts route final census census-bad clock-report clock-report-bad picture picture-final picture-spares equivalence equivalence-bad early check-floorplan check-floorplan-bad check-flow-bad scan-shift scan-shift-bad reset-four-state reset-four-state-bad assertions assertions-bad clean FORCE
 all: place
 
 # Synthesis
@@ -288,6 +289,14 @@ $(FINAL_DIR)/$(TOP)_small.png: $(FINAL_DIR)/$(TOP).gds $(FLOW_DIR)/picture.tcl
 
 picture-final: $(FINAL_DIR)/$(TOP)_small.png
 
+# Small picture of the metal-only ECO's GDS with the spare clusters framed, for the README
+$(MECO_FINAL_DIR)/$(TOP)_spares.png: $(MECO_FINAL_DIR)/$(TOP).gds $(SPARE_LIST) scripts/picture_spares.py
+	@klayout -zz -rd gds=$(MECO_FINAL_DIR)/$(TOP).gds -rd spares=$(SPARE_LIST) -rd units=1000 -rd output=$@ -rd pixels=700 \
+	  -r scripts/picture_spares.py > $(MECO_FINAL_DIR)/picture_spares.log 2>&1 || { tail -10 $(MECO_FINAL_DIR)/picture_spares.log; exit 1; }
+	@grep "^picture_spares:" $(MECO_FINAL_DIR)/picture_spares.log
+
+picture-spares: $(MECO_FINAL_DIR)/$(TOP)_spares.png
+
 # Equivalence of the placed netlist with the RTL
 EQUIV_INPUTS := $(PLACE_DIR)/$(TOP)_functional.v $(SYNTH_DIR)/$(TOP).v $(RTL_FILES) $(EQUIV_SCRIPT) tools/tools.mk $(SYNTH_LIBS)
 
@@ -337,7 +346,6 @@ check-floorplan-bad: $(PLACE_DIR)/$(TOP).def
 	done
 
 # Spare cells at each stage, counted apart from the design's cells
-SPARE_LIST := $(FLOORPLAN_DIR)/spares.txt
 SPARE_CENSUS = openroad -no_init -exit scripts/spare_census.tcl
 SPARE_STAGES := place:$(PLACE_DIR) cts:$(CTS_DIR) route_hold:$(ROUTE_HOLD_DIR) eco:$(ECO_DIR) meco:$(MECO_DIR)
 
@@ -962,13 +970,24 @@ reset-four-state-meco: $(MECO_DESIGN) | simulator-present
 	done
 	@echo "reset-four-state-meco: PASS on the patched RTL"
 
+# Show the patched copy's tenth run failing on the frozen RTL, which ignores CONTROL[1]
+counter-clear-bad: $(MECO_DESIGN) | simulator-present
+	@rm -rf build/counter_clear_bad
+	@if $(MAKE) --no-print-directory assertions ASSERT_DIR=build/counter_clear_bad ASSERT_RUNS=counter_clear:10 \
+	    ASSERT_BENCH_FILES="$(RESET_MODELS) $(MECO_SOURCE_DIR)/model/ondatra_chest_model.sv $(MECO_SOURCE_DIR)/tb/ondatra_chest_tb.sv" \
+	    > build/counter_clear_bad.log 2>&1; then \
+	  echo "counter-clear-bad: the tenth run passed on the frozen RTL, but it must fail"; exit 1; fi
+	@grep -q "MISMATCH" build/counter_clear_bad/counter_clear.log || \
+	  { tail -5 build/counter_clear_bad.log; echo "counter-clear-bad: failed, but without a bench mismatch"; exit 1; }
+	@echo "counter-clear-bad: the tenth run fails on the frozen RTL: $$(grep -m1 -o "MISMATCH.*" build/counter_clear_bad/counter_clear.log)"
+
 # RTL assertions of the patched copy, the clear's among them
 assertions-meco: $(MECO_DESIGN)
 	@$(MAKE) --no-print-directory assertions ASSERT_DIR=build/assertions_meco ASSERT_RUNS="$(ASSERT_RUNS) counter_clear:10" \
 	  ASSERT_RTL_FILES="$$(tclsh scripts/rtl_files.tcl $(MECO_DESIGN))" \
-	  ASSERT_BENCH_FILES="$(MECO_SOURCE_DIR)/model/ondatra_chest_model.sv $(MECO_SOURCE_DIR)/tb/ondatra_chest_tb.sv"
+	  ASSERT_BENCH_FILES="$(RESET_MODELS) $(MECO_SOURCE_DIR)/model/ondatra_chest_model.sv $(MECO_SOURCE_DIR)/tb/ondatra_chest_tb.sv"
 
-.PHONY: meco-source meco-synth meco meco-final clock-report-meco scan-shift-meco assertions-meco base-digest-write meco-bad reset-four-state-meco
+.PHONY: meco-source meco-synth meco meco-final clock-report-meco scan-shift-meco assertions-meco base-digest-write meco-bad reset-four-state-meco counter-clear-bad
 
 # Whole sign-off: the layouts of the frozen block, the kit update ECO and the metal-only ECO from
 # the committed files, the sign-off command on each, one at a time, and the project's own checks.
