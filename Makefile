@@ -586,7 +586,14 @@ $(ECO_DIR)/$(TOP).def: $(STAMP_DIR)/eco
 
 eco: $(ECO_DIR)/$(TOP).def
 
-.PHONY: eco
+# The kit update's files alone (banned cells, wire RC and extraction rules), for a check that reads
+# them without the ECO's layout, such as the patched copy's bench in CI
+kit-update:
+	@mkdir -p $(KIT_UPDATE_DIR)
+	@tclsh scripts/dont_use.tcl $(PLATFORM_DIR)/config.mk $(KIT_UPDATE_DIR)/dont_use.txt $(ALL_SLOW_LIBS) > $(KIT_UPDATE_DIR)/dont_use.log
+	@tclsh scripts/kit_update.tcl $(KIT_UPDATE_DIR)/dont_use.txt $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules $(KIT_UPDATE_DIR)
+
+.PHONY: eco kit-update
 
 # Sign-off views of the ECO: its DEF, and the GDS merged as for the frozen block
 ECO_FINAL_DIR := build/eco_final
