@@ -1223,8 +1223,8 @@ placed after the trunk. ASAP7 allows
 no double width there (the legal widths jump from 0.024 to 0.12 um on M5 and from 0.032 to 0.16 um on
 M6 and M7), so the trunk is 0.12 um wide on M5, 0.16 um on M7 and of minimum width on M6. The targets at
 SS are about 250 ps of insertion, 30 ps of skew at the port registers, and 60 ps of slew at every sink
-at TT. The routed tree of run signoff-10 reaches 279.3 ps at SS (281.5 ps in release 1.0's run
-signoff-7), since the fit's datapath gate alone still drives most of the fit's 3,554 flip-flops. The port registers stay on the tree's common level, except the tracker's, which hang on
+at TT. The routed tree of release 1.2's run signoff-11 reaches 288.7 ps at SS (279.3 ps in release
+1.1's run signoff-10 and 281.5 ps in release 1.0's run signoff-7), since the fit's datapath gate alone still drives most of the fit's 3,554 flip-flops. The port registers stay on the tree's common level, except the tracker's, which hang on
 their own branch at the clock port as the budgets above require.
 
 Note that the insertion depends on the placement and not only on the netlist. Run signoff-9 reached
@@ -1234,14 +1234,16 @@ layouts, and every signal pin except ``clk_core`` moved), and for it the tree bu
 one buffer stage less, 6.7 buffers from the port to a register on average against 7.8 in signoff-10.
 Because the tree is balanced, the registers of every unit arrive 16 to 26 ps later in signoff-10. The
 step is already in the flow's figure after the tree is built (259.8 against 279.1 ps), and routing
-does not change it. A figure that includes the insertion is therefore taken from the release run.
+does not change it. A figure that includes the insertion is therefore taken from the release run. The
+spare cells of release 1.2 moved the placement in the same way, and the insertion rose by 9.4 ps.
 
 Signals route on M1 to M7. The grid has the cells' rails on M1 and M2, straps on M8 and M9, and via stacks
 to the rails and to the macros' M4 supply stripes. The block's supply pins are its M9 straps. Static IR
 drop is at most 3% on each rail, with 5 mW assumed for each macro.
 
 Flip-flops and clock buffers are LVT, and logic is LVT and RVT, with SLVT kept well under the limit of
-28%: 22.6% of the synthesized cells and 20.2% of the routed cells of run signoff-10. The frozen design keeps 25 ps of setup margin at SS for the kit update.
+28%: 22.6% of the synthesized cells, and 16.6% of the routed design cells of run signoff-11 (20.2% in
+release 1.1's run signoff-10), with the LVT and RVT spares aside. The frozen design keeps 25 ps of setup margin at SS for the kit update.
 
 Scan and the kit update
 -----------------------

@@ -168,3 +168,13 @@ constraints of the functional mode; the area is the standard-cell area in square
      - 0 (deck, sampled)
      - 9,037
      - signoff-10.rst
+   * - signoff-11
+     - cc96fed
+     - release 1.2 in the working build: the three layouts, the sign-off runs with --record and the own checks
+     - +46.4 (ECO +37.8, metal-only ECO +37.8)
+     - 0
+     - +9.7 (ECO +10.0, metal-only ECO +10.0)
+     - 0, then 2 edges 2 tracks over the adjusted capacity after repair
+     - 0 (deck, sampled)
+     - 9,197
+     - signoff-11.rst
