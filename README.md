@@ -109,6 +109,21 @@ with the other corner's constraints. The integration notes give its figures.
 
 Open: nothing is listed in signoff/pending. Noticed and not changed:
 
+- The four-state reset bench passes on the patched RTL, and on the metal-only ECO's netlist it fails on
+  `scan_out` alone (4,390 of 4,390 core checks of the idle run), because the last flip-flop of each chain
+  has no reset; every register-port output is known. The bench is locked, so that netlist run is not
+  one of the checks.
+- The tenth run reads `CORE_STATUS` at offsets 4 to 12 `clk_reg` cycles after the clear's acknowledge;
+  a four-phase handshake cannot acknowledge a second access sooner, so offsets 0 to 3 are not tested.
+- The spares have no `[[allow]]` entry in the sign-off configurations: the structure check finds nothing
+  in them, and an entry that matches no finding fails it (run signoff-11).
+- The patched RTL's synthesis differs from the frozen one by 450 cells, since synthesis maps the
+  datapath afresh, while the metal-only ECO adds logic only on 17 spares; the sign-off command proves
+  the ECO's netlist equal to that synthesis.
+- The touched nets are routed in a session that holds every other net as fixed wiring, with guard
+  strips for the clock trunk's spacing rule. The global router there hardly counts the held wires, which
+  did not matter for 39 nets near the register block but is untried for a larger change.
+
 - Three units stay above the requirement's estimates after three attempts each: the fit (29,261
   cells against 15,000), the grid build (4,763 against 4,000) and egress and control (4,324 against
   4,000), so the block has 61,268 cells by unit against about 51,000. The specification gives the
