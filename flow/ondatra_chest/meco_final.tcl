@@ -7,9 +7,13 @@ source $::env(FLOW_DIR)/eco_procs.tcl
 set meco_dir $::env(MECO_DIR)
 set kit_dir $::env(ECO_DIR)/kit_update
 
-# Layout with the touched nets routed again, and the constraints
+# Layout with the touched nets routed again, and the constraints. A layout read from DEF carries no
+# layer resistance, so the update's wire RC is set again, as the kit update ECO sets it, before the
+# extraction reads it.
 read_def $meco_dir/routed.def
 set block [ord::get_db_block]
+source $kit_dir/wire_rc.tcl
+set_wire_rc -clock -layer $flow_clock_estimate_layer
 set ::clock_tree_built 1
 read_flow_constraints
 set_propagated_clock [all_clocks]
