@@ -164,11 +164,19 @@ Own checks
    check: all floorplan and scan targets met
    scan-shift: PASS, 16 chains           (base, kit update ECO and metal-only ECO)
    views-check: PASS                      (views of the metal-only ECO)
-   clock_report: func PASS                (metal-only ECO, insertion 298.1 ps at SS in the own report)
+   clock_report: func PASS                (metal-only ECO)
    reset-four-state-meco: PASS on the patched RTL
    assertions: PASS, 10 runs without a failed assertion      (patched copy)
    counter-clear-bad: the tenth run fails on the frozen RTL: MISMATCH: beam 2 after its faults: CORE_STATUS reads ffff0001, expected 00e10000 or 00e00000
    meco-bad: the digest, the comparison and the routing step each fail on their fault
+
+After this run, a reading of the metal-only ECO's own extraction found that its timing session, which
+reads the routed layout from DEF, had no layer resistance and guessed it for M1 to M7: its own clock
+report gave 298.1 ps of insertion at SS where the kit update ECO's gives 289.1 ps, and the hand-off
+views carried the same error. Commit c601999 sets the update's wire RC in that session again. The DEF
+and GDS are unchanged, and the sign-off command extracts them itself, so none of its figures above
+changed; the own clock report and the views of the release run signoff-12 come from the corrected
+session.
 
 The four-state reset bench was also run on the metal-only ECO's netlist and failed there on
 ``scan_out`` alone: 4,390 of 4,390 core checks of the idle run found ``scan_out`` unknown, since the last
