@@ -286,7 +286,9 @@ see.
      - medium
      - The specification bounds the window at nine ``clk_reg`` cycles after the acknowledge, and the
        test accepts either value inside it and only the cleared counts after it.
-     - the tenth run's reads at every ``clk_reg`` offset from the acknowledge to past the bound
+     - the tenth run's reads at every ``clk_reg`` offset from 4 to 12 cycles after the acknowledge; a
+       four-phase handshake cannot acknowledge a second access sooner, so offsets 0 to 3 are not
+       tested
    * - C4
      - An incremental detailed route of the touched nets can also move neighbouring nets, the clock's
        leaf and trunk wires among them, which a metal-only change could then mend only with spares. A
