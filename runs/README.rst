@@ -178,3 +178,13 @@ constraints of the functional mode; the area is the standard-cell area in square
      - 0 (deck, sampled)
      - 9,197
      - signoff-11.rst
+   * - signoff-12
+     - c601999
+     - release 1.2 from a clean checkout: make signoff with the release bars, make views; the views check again after 3248546
+     - +46.4 (ECO +37.8, metal-only ECO +37.8)
+     - 0
+     - +9.7 (ECO +10.0, metal-only ECO +10.0)
+     - 0, then 2 edges 2 tracks over the adjusted capacity after repair
+     - 0 (deck, sampled)
+     - 9,197
+     - signoff-12.rst
