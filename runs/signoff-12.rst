@@ -53,9 +53,17 @@ adds only that Makefile change and documents), ``make views-check`` then passed,
    views-check-bad: tests/cases/views_timing_falling_edge.sed fails: views_timing: SS func egress setup largest difference -454.5 ps at out_valid ...
    views-check-corner-bad: tests/cases/views_sdc_fast_at_slow.txt fails: views_timing: SS func tracker_in setup largest difference +120.1 ps ...
 
+The checkout was then brought to commit 0a4113f (the tolerance change and documents only), and every
+own check of ``make signoff`` was run again on the same build, one after the other, with the same empty
+environment. None rebuilt a layout, and all 15 passed: check-floorplan, spare-census, census,
+hold-census, the three clock reports, the three scan shifts, both four-state reset runs, both assertion
+runs and views-check.
+
 So the release is signed off: all three sign-off runs of the clean checkout passed with the release
-bars, and every own check passed, the views check after the change of its tolerance, which a full
-``make signoff`` of a clean checkout of commit 3248546 has not repeated.
+bars, and every own check passed on that build, the views check after the change of its tolerance. A
+single ``make signoff`` of a clean checkout that prints its own PASS line after that change has not been
+run. CI (``.ci/run``) passed in a clean clone of commit 0a4113f with an empty environment in 13.9
+minutes.
 
 The sign-off command's figures equal those of run signoff-11 in every digit that the records give
 (setup +46.4, +37.8 and +37.8 ps at SS; hold +9.7, +10.0 and +10.0 ps at FF; IR drop 0.63%, 0.64% and

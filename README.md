@@ -33,7 +33,8 @@ check, failed there in scan shift (`out_ready` 10.3 ps more pessimistic in the v
 against 10 ps allowed, on a path with 5.6 ns of slack), so that `make signoff` ended with exit status 2.
 Commit 3248546 makes the check's tolerance about 1% of each mode's clock period (10 ps functional, 100
 ps in scan shift), and the views check then passed on the same build, with its bad cases still
-failing; a whole `make signoff` of a clean checkout after that commit has not been run.
+failing; every own check of `make signoff` then passed again on that build at commit 0a4113f. A whole
+`make signoff` of a clean checkout after that commit has not been run.
 
 The frozen design's RTL is release 1.1's freeze (commit f2adf27), unchanged. The base now holds 1,056
 spare cells in 32 fixed clusters, placed before global placement: 30 on a 25 um grid over the rows above
@@ -255,7 +256,7 @@ signoff run signoff/ondatra_chest.toml --only lock,design,bench,mutants,coverage
 ```
 
 This runs the nine testbench runs against the reference model, the mutation check and coverage. CI
-(`.ci/run`, 14.8 minutes in a clean clone of commit cc96fed with an empty environment) runs it, then
+(`.ci/run`, 13.9 minutes in a clean clone of commit 0a4113f with an empty environment) runs it, then
 the patched copy's design and ten bench runs (`make meco-source kit-update` and `signoff run
 signoff/ondatra_chest_meco.toml --only design,bench`), the RTL's assertions over the runs in the
 simulator (`make assertions`, `make assertions-meco`), the layout flow through placement (`make
