@@ -11,7 +11,8 @@ place, power, clock and time the block at the top level. The ports, registers an
 in the interface description.
 
 Every measured figure in these notes comes from the metal-only ECO's layout of the release run
-signoff-12, unless the text names another run. ``make views-check`` prints most of them again on a line
+signoff-12, unless the text names another run; the release run signoff-13 of a later commit rebuilt
+the same layout and wrote the same views, byte for byte. ``make views-check`` prints most of them again on a line
 that begins with ``views_lef:`` or ``views_timing:``. The reference arrivals of the hand-off constraints
 are printed by ``make views`` on lines that begin with ``views_sdc:``, the clock figures by ``make
 clock-report-meco`` on lines that begin with ``clock_report:``, the scan chain lengths by ``make
@@ -388,7 +389,8 @@ scan shift it found the setup slack of ``out_ready`` 10.3 ps smaller in the view
 (5,603.8 against 5,614.1 ps). That failed the check and ``make signoff``, and the scan shift tolerance
 was raised to 100 ps after it. The check stops at the first failure, so the scan shift comparison at FF
 was not made in that run. Run again on the views of run signoff-12 with the new tolerance, it passed,
-with a largest difference of 4.6 ps in scan shift at FF. With ``scan_en`` held at 1, the flat timing passes no rising clock edge through any of the 88
+with a largest difference of 4.6 ps in scan shift at FF. In the release run signoff-13 the check passed
+in both modes at both corners, with the same largest differences. With ``scan_en`` held at 1, the flat timing passes no rising clock edge through any of the 88
 clock gates, so the registers behind them have no setup or hold check in that mode. The views are written
 in the functional mode and keep those paths.
 

@@ -10,7 +10,7 @@ delivered as the routed frozen block, its kit update ECO and a metal-only ECO on
 
 ![routed layout with the spare clusters framed](runs/signoff-11.png)
 
-The metal-only ECO of release 1.2, runs signoff-11 and signoff-12 (257 x 177 um), drawn from its GDS by
+The metal-only ECO of release 1.2, runs signoff-11 to signoff-13 (257 x 177 um), drawn from its GDS by
 `make picture-spares` with the wires on M3 to M9 and a white frame around each of the 32 spare clusters. The
 SRAM row lies along the south edge; `clk_core` enters in the middle of the north edge.
 
@@ -32,9 +32,13 @@ the record check among them, so **the block and both ECOs are signed off**. One 
 check, failed there in scan shift (`out_ready` 10.3 ps more pessimistic in the view than on the layout,
 against 10 ps allowed, on a path with 5.6 ns of slack), so that `make signoff` ended with exit status 2.
 Commit 3248546 makes the check's tolerance about 1% of each mode's clock period (10 ps functional, 100
-ps in scan shift), and the views check then passed on the same build, with its bad cases still
-failing; every own check of `make signoff` then passed again on that build at commit 0a4113f. A whole
-`make signoff` of a clean checkout after that commit has not been run.
+ps in scan shift). The release run signoff-13 then ran one whole `make signoff` (104 minutes) of a
+clean checkout of commit 5485a18 with an empty build folder and environment and the release bars: it
+printed SIGNOFF PASS for the three configurations (29, 30 and 30 checks, the record check passing
+without `--record`) and `signoff: PASS, the three sign-off runs and every own check`, and `make views`
+passed. Every sign-off figure and every view file equals those of signoff-12. Release 1.2 is commit
+5485a18: to rebuild it, clone the repository, run `git checkout 5485a18` and `make
+signoff` (about 105 minutes on 8 threads).
 
 The frozen design's RTL is release 1.1's freeze (commit f2adf27), unchanged. The base now holds 1,056
 spare cells in 32 fixed clusters, placed before global placement: 30 on a 25 um grid over the rows above
