@@ -41,7 +41,8 @@ figure = "meco_cells_changed"
 value = "cells_added + cells_removed + cells_moved + cells_resized"
 max = 0
 
-# no net routed again but the 39 that the change touches (the run record lists them)
+# no net routed again but the 90 that the change touches (the run record lists them): 39 of the
+# counter clear and 51 of the scan output gates
 [[goal]]
 figure = "nets_rerouted"
-max = 39
+max = 90

@@ -419,6 +419,132 @@ dict for {index entry} [lsort -integer -stride 2 -index 0 $chains] {
 }
 close $channel
 
+# Scan outputs: the RTL holds scan_out at 0, while the stitched layout drives each from the last
+# flip-flop of its chain, which has no reset and is unknown after a reset. A spare AO22 on the path
+# to each output buffer passes the chain only while scan_en is 1 (A1 the chain, A2 the enable, B1
+# and B2 tied low), so that in the functional mode every scan output is 0 as in the RTL. Each gate
+# comes from a grid cluster with one left, since the clusters at the register block and the control
+# unit are kept for changes there, and takes the enable from the nearest flip-flop's scan enable net.
+set clusters {}
+set channel [open $::env(FLOORPLAN_DIR)/spares.txt r]
+foreach line [split [read $channel] \n] {
+    if {[regexp "^${flow_spare_prefix}(r\\d+c\\d+)_0_TIELO\\S* \\S+ (\\d+) (\\d+)" $line -> cluster x y]} {
+        dict set clusters $cluster [list $x $y]
+    }
+}
+close $channel
+if {[dict size $clusters] == 0} {
+    error "no grid clusters in $::env(FLOORPLAN_DIR)/spares.txt"
+}
+set enables {}
+foreach inst [$block getInsts] {
+    if {[is_spare $inst] || [$inst findITerm SE] eq "NULL"} {
+        continue
+    }
+    set net [[$inst findITerm SE] getNet]
+    if {$net ne "NULL"} {
+        lappend enables [list {*}[$inst getLocation] $net]
+    }
+}
+proc nearest_enable {gate} {
+    global enables
+    lassign [$gate getLocation] x y
+    set best ""
+    foreach entry $enables {
+        lassign $entry enable_x enable_y net
+        set distance [expr {abs($enable_x - $x) + abs($enable_y - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $net]
+        }
+    }
+    return [lindex $best 1]
+}
+set gated 0
+for {set chain 0} {$chain < 16} {incr chain} {
+    set port_net [$block findNet "scan_out\[$chain\]"]
+    if {$port_net eq "NULL"} {
+        error "no net scan_out\[$chain\]"
+    }
+    set buffer NULL
+    foreach iterm [$port_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set buffer [$iterm getInst]
+        }
+    }
+    if {$buffer eq "NULL" || ![string match BUF* [[$buffer getMaster] getName]]} {
+        error "scan_out\[$chain\] is not driven by an output buffer"
+    }
+    # Walk back from the output buffer through buffers and inverters that drive this path alone,
+    # and gate at the input of the one nearest the chain whose path to the port does not invert,
+    # so that the strong buffers that the repair put on the long wire to the south edge still
+    # drive it and the gate drives a short net
+    set sink $buffer
+    set cell $buffer
+    set inversions 0
+    while 1 {
+        set net [pin_net $cell A]
+        set loads 0
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$loads != 1 || $driver eq "NULL" || [is_spare $driver] ||
+            ![regexp {^(BUF|INV)} [[$driver getMaster] getName] -> kind]} {
+            break
+        }
+        set cell $driver
+        if {$kind eq "INV"} {
+            incr inversions
+        }
+        if {$inversions % 2 == 0} {
+            set sink $cell
+        }
+    }
+    set source [pin_net $sink A]
+    set driver NULL
+    foreach iterm [$source getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "NULL"} {
+        error "[$source getName] has no driver"
+    }
+
+    # Take the grid cluster that adds the least wire between the driver and the gated input
+    lassign [$driver getLocation] driver_x driver_y
+    lassign [$sink getLocation] sink_x sink_y
+    set by_distance {}
+    dict for {cluster position} $clusters {
+        lassign $position cluster_x cluster_y
+        lappend by_distance [list [expr {abs($cluster_x - $driver_x) + abs($cluster_y - $driver_y) +
+            abs($cluster_x - $sink_x) + abs($cluster_y - $sink_y)}] $cluster]
+    }
+    set gate ""
+    foreach entry [lsort -integer -index 0 $by_distance] {
+        if {![catch {take_spare [lindex $entry 1] AO22x1} spare]} {
+            set gate $spare
+            break
+        }
+    }
+    if {$gate eq ""} {
+        error "no spare AO22x1 left for scan_out\[$chain\]"
+    }
+    set output [odb::dbNet_create $block eco_scan_out_gate_$chain]
+    [$gate findITerm Y] connect $output
+    dict set touched [$output getName] 1
+    move_pin $gate A1 $source
+    move_pin $gate A2 [nearest_enable $gate]
+    move_pin $sink A $output
+    puts "meco: [$gate getName] gates scan_out\[$chain\] at [$sink getName]/A ([$source getName] from [$driver getName]) with [[nearest_enable $gate] getName]"
+    incr gated
+}
+puts "meco: $gated scan outputs gated by the scan enable"
+
 # Stop if a cell was added or removed, or the outline or pins changed
 if {[standard_cells $block] ne $cells_before} {
     error "a standard cell was added, removed, moved or resized"
