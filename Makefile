@@ -968,18 +968,41 @@ clock-report-meco: $(MECO_FINAL_DIR)/$(TOP).gds
 scan-shift-meco: $(MECO_DIR)/$(TOP).def
 	@$(MAKE) --no-print-directory scan-shift SCAN_DIR=build/scan_shift_meco SCAN_NETLIST=$(MECO_DIR)/$(TOP).v SCAN_CHAIN_FILE=$(MECO_DIR)/scan_chains.txt
 
-# Four-state reset runs of the patched copy's RTL. The bench checks scan_out with the core's outputs,
-# which a netlist drives from the last flip-flop of each chain, one without a reset, so on a netlist
-# it fails on scan_out alone and is not run here.
-reset-four-state-meco: $(MECO_DESIGN) | simulator-present
-	@rm -rf build/reset_four_state_meco && mkdir -p build/reset_four_state_meco
-	$(call reset_four_state_run,$$(tclsh scripts/rtl_files.tcl $(MECO_DESIGN)),build/reset_four_state_meco)
+# Four-state reset runs of the patched copy: its RTL, and the metal-only ECO's netlist with the kit's
+# cell models. The bench checks scan_out with the core's outputs; the metal-only ECO gates each scan
+# output with scan_en, so that its netlist holds them at 0 outside scan shift, as the RTL does.
+RESET_MECO_DIR := build/reset_four_state_meco
+
+reset-four-state-meco: $(MECO_DESIGN) $(MECO_DIR)/$(TOP).def | simulator-present
+	@rm -rf $(RESET_MECO_DIR) && mkdir -p $(RESET_MECO_DIR)/rtl $(RESET_MECO_DIR)/netlist
+	@test -s $(MECO_DIR)/$(TOP).v || { echo "reset-four-state-meco: $(MECO_DIR)/$(TOP).v missing"; exit 1; }
+	@echo "reset-four-state-meco: the patched RTL"
+	$(call reset_four_state_run,$$(tclsh scripts/rtl_files.tcl $(MECO_DESIGN)),$(RESET_MECO_DIR)/rtl)
+	@echo "reset-four-state-meco: the netlist $(MECO_DIR)/$(TOP).v"
+	@tclsh scripts/cell_models.tcl $(RESET_MECO_DIR)/netlist/cells.v ICGx2_ASAP7_75t_L $(KIT_CELL_MODELS)
+	$(call reset_four_state_run,$(SIM_GATE_OPTIONS) $(RESET_MECO_DIR)/netlist/cells.v $(MECO_DIR)/$(TOP).v,$(RESET_MECO_DIR)/netlist)
 	@for run in $(RESET_RUNS); do \
-	  log=build/reset_four_state_meco/$${run%%:*}.log; \
-	  test "$$(tail -1 $$log)" = "exit 0" && grep -q "^reset-four-state: PASS" $$log || \
-	    { grep -v "warning" $$log | tail -10; echo "reset-four-state-meco: FAIL in $$log"; exit 1; }; \
+	  for kind in rtl netlist; do \
+	    log=$(RESET_MECO_DIR)/$$kind/$${run%%:*}.log; \
+	    test "$$(tail -1 $$log)" = "exit 0" && grep -q "^reset-four-state: PASS" $$log || \
+	      { grep -v "warning" $$log | tail -10; echo "reset-four-state-meco: FAIL in $$log"; exit 1; }; \
+	  done; \
 	done
-	@echo "reset-four-state-meco: PASS on the patched RTL"
+	@echo "reset-four-state-meco: PASS on the patched RTL and on the metal-only ECO's netlist"
+
+# Show the netlist run failing on the kit update ECO's netlist, whose scan outputs are not gated
+reset-four-state-netlist-bad: $(ECO_DIR)/$(TOP).def | simulator-present
+	@rm -rf build/reset_four_state_netlist_bad && mkdir -p build/reset_four_state_netlist_bad
+	@test -s $(ECO_DIR)/$(TOP).v || { echo "reset-four-state-netlist-bad: $(ECO_DIR)/$(TOP).v missing"; exit 1; }
+	@tclsh scripts/cell_models.tcl build/reset_four_state_netlist_bad/cells.v ICGx2_ASAP7_75t_L $(KIT_CELL_MODELS)
+	$(call reset_four_state_run,$(SIM_GATE_OPTIONS) build/reset_four_state_netlist_bad/cells.v $(ECO_DIR)/$(TOP).v,build/reset_four_state_netlist_bad)
+	@for run in $(RESET_RUNS); do \
+	  log=build/reset_four_state_netlist_bad/$${run%%:*}.log; \
+	  test "$$(tail -1 $$log)" != "exit 0" || { echo "reset-four-state-netlist-bad: $$log passed, but it must fail"; exit 1; }; \
+	  grep -q "core output unknown: .* scan_out [01]*x" $$log || \
+	    { grep -v "warning" $$log | tail -10; echo "reset-four-state-netlist-bad: $$log failed, but not on an unknown scan output"; exit 1; }; \
+	  echo "reset-four-state-netlist-bad: $$log fails: $$(grep -m1 -o "core output unknown: .*" $$log)"; \
+	done
 
 # Show the patched copy's tenth run failing on the frozen RTL, which ignores CONTROL[1]
 counter-clear-bad: $(MECO_DESIGN) | simulator-present
@@ -998,7 +1021,7 @@ assertions-meco: $(MECO_DESIGN)
 	  ASSERT_RTL_FILES="$$(tclsh scripts/rtl_files.tcl $(MECO_DESIGN))" \
 	  ASSERT_BENCH_FILES="$(RESET_MODELS) $(MECO_SOURCE_DIR)/model/ondatra_chest_model.sv $(MECO_SOURCE_DIR)/tb/ondatra_chest_tb.sv"
 
-.PHONY: meco-source meco-synth meco meco-final clock-report-meco scan-shift-meco assertions-meco base-digest-write meco-bad reset-four-state-meco counter-clear-bad
+.PHONY: meco-source meco-synth meco meco-final clock-report-meco scan-shift-meco assertions-meco base-digest-write meco-bad reset-four-state-meco reset-four-state-netlist-bad counter-clear-bad
 
 # Whole sign-off: the layouts of the frozen block, the kit update ECO and the metal-only ECO from
 # the committed files, the sign-off command on each, one at a time, and the project's own checks.
