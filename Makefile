@@ -729,10 +729,13 @@ VIEWS_TRACKER_GAP_FF ?= 60
 # The view is driven by the constraints' input driver, which stands in for the top's
 VIEWS_DRIVER_CELL := BUFx4_ASAP7_75t_R
 
-# Accept port paths that the view alone times in scan shift. The views are written in the
-# functional mode, and with scan_en held at 1 the layout's timing passes only the falling edge
+# Accept port paths that the view alone times in scan shift. The views are written with the
+# functional constraints and scan_en free, and with scan_en held at 1 the layout's timing passes only the falling edge
 # through the clock gates, so the registers behind them have no check in that mode.
 VIEWS_VIEW_ONLY_MODES := shift
+# In the functional mode the metal-only ECO holds the scan outputs at 0 by scan_en, while the view,
+# written with the enable free, keeps their arcs for scan shift
+VIEWS_VIEW_ONLY_PORTS_func := scan_out*
 
 VIEWS_LEF_CHECK = VIEWS_LEF=$(VIEWS_DIR)/$(TOP).lef VIEWS_PINS=$(VIEWS_DIR)/$(TOP)_pins.txt \
   VIEWS_DEF=$(VIEWS_SOURCE)/$(TOP).def openroad -no_init -exit scripts/views_lef_check.tcl
@@ -781,7 +784,8 @@ define views_timing_check
 	    gap=$(VIEWS_TRACKER_GAP_SS); test $$corner = SS || gap=$(VIEWS_TRACKER_GAP_FF); \
 	    view_only=fail; case " $(VIEWS_VIEW_ONLY_MODES) " in *" $$mode "*) view_only=allow;; esac; \
 	    tolerance=$(VIEWS_SLACK_TOLERANCE_func); test $$mode = func || tolerance=$(VIEWS_SLACK_TOLERANCE_shift); \
-	    tclsh scripts/views_timing_compare.tcl $$corner $$mode $(1) $$tolerance $$gap $$view_only || exit 1; \
+	    ports='$(VIEWS_VIEW_ONLY_PORTS_func)'; test $$mode = func || ports=""; \
+	    tclsh scripts/views_timing_compare.tcl $$corner $$mode $(1) $$tolerance $$gap $$view_only "$$ports" || exit 1; \
 	  done; \
 	done
 endef
@@ -821,6 +825,15 @@ views-check-bad: $(VIEWS_WORK)/check.pass $(VIEWS_FLAT_TABLES)
 	    { echo "views-check-bad: $$fault did not fail at $$expected"; tail -5 $$folder/check.log; exit 1; }; \
 	  echo "views-check-bad: $$fault fails: $$(grep -m1 "^views_timing: $$expected.* FAIL" $$folder/check.log)"; \
 	done
+	@folder=$(VIEWS_DIR)/check_bad/no_scan_out_allowance; \
+	  rm -rf $$folder && mkdir -p $$folder; \
+	  cp $(VIEWS_CHECK_DIR)/flat_* $$folder/; \
+	  if $(MAKE) --no-print-directory views-check-timing VIEWS_TIMING_FOLDER=$$folder VIEWS_VIEW_ONLY_PORTS_func= > $$folder/check.log 2>&1; then \
+	    echo "views-check-bad: the views passed without the scan output allowance, but the layout's scan outputs are gated"; exit 1; \
+	  fi; \
+	  grep -q "^views_timing: SS func missing scan_out.* path only in the view FAIL" $$folder/check.log || \
+	    { echo "views-check-bad: without the scan output allowance the check did not fail at the scan outputs"; tail -5 $$folder/check.log; exit 1; }; \
+	  echo "views-check-bad: without the scan output allowance: $$(grep -m1 "^views_timing: SS func missing scan_out" $$folder/check.log)"
 
 # Show the timing check failing where a view is read with the other corner's hand-off constraints
 views-check-corner-bad: $(VIEWS_WORK)/check.pass $(VIEWS_FLAT_TABLES)

@@ -1,6 +1,6 @@
 # Timing view against the flat layout
 
-lassign $argv corner mode work tolerance tracker_gap view_only
+lassign $argv corner mode work tolerance tracker_gap view_only view_only_ports
 set label "$corner $mode"
 set failures 0
 
@@ -53,7 +53,9 @@ foreach name [lsort -dictionary [lsort -unique [concat [dict keys $flat] [dict k
             incr untimed
             continue
         }
-        if {$flat_slack eq "none" && $view_only eq "allow"} {
+        # A port that the view times and the layout does not may be allowed by mode, or by name
+        if {$flat_slack eq "none" && ($view_only eq "allow" ||
+            ($view_only_ports ne "" && [string match $view_only_ports $name]))} {
             incr view_alone
             continue
         }

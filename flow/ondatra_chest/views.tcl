@@ -86,12 +86,16 @@ if {$step eq "corner"} {
     # Read the functional constraints without input drivers, with port delays against the tree.
     # A driver in the constraints would be counted into every arc of the view. They are read after
     # the parasitics, so that the port delays refer to a register chosen on the extracted wires.
+    # The enable is left free as in the layout flow, since the functional mode's case analysis
+    # would hold the metal-only ECO's gated scan outputs at 0 and leave them without arcs, which a
+    # top needs in scan shift.
     set ::views_without_driver 1
+    set ::flow_scan_en_free 1
     set ::clock_tree_built 1
     read_sdc $::env(FUNC_SDC)
     set_propagated_clock [all_clocks]
     set scene [sta::find_scene $corner]
-    puts [format "views: %s setup WNS %.1f ps, hold WNS %.1f ps" $corner \
+    puts [format "views: %s setup WNS %.1f ps, hold WNS %.1f ps, with scan_en free" $corner \
         [expr {1e12 * [sta::worst_slack_scene $scene max]}] [expr {1e12 * [sta::worst_slack_scene $scene min]}]]
 
     # Write the timing view
