@@ -240,7 +240,10 @@ Scan and modes
 --------------
 
 The block has 16 scan chains, ``scan_in[i]`` to ``scan_out[i]``, with ``scan_en`` common to all. Hold
-``scan_en`` at 0 in functional operation.
+``scan_en`` at 0 in functional operation. In the metal-only ECO every ``scan_out`` is then 0, since a
+spare AO22 gates each chain's output with ``scan_en``; in the frozen block and the kit update ECO a
+scan output follows the last flip-flop of its chain, which has no reset, and is unknown after a reset
+until that flip-flop is loaded.
 
 .. list-table::
    :header-rows: 1
@@ -445,8 +448,8 @@ output open, so it neither switches nor loads the clock tree. No unused spare fl
 chain. The spares take 122.7 um2, and their count is 1.54% of the design's 68,465 standard cells, which
 the census counts apart from them.
 
-The metal-only ECO of release 1.2 connects 17 spares of the ``regs`` and ``control`` clusters, and they
-keep their names, so the prefix does not mean that a cell is unused. You must leave every spare as it
+The metal-only ECO of release 1.2 connects 33 spares, 17 of the ``regs`` and ``control`` clusters for
+the counter clear and 16 AO22 of grid clusters that gate the scan outputs, and they keep their names, so the prefix does not mean that a cell is unused. You must leave every spare as it
 is. The abstract covers them, so a top that places the block as a macro can't reach them. If you
 flatten the block, or run its netlist through a flow of your own, keep every cell with the prefix and
 do not remove, resize, move or tie off any of them, because a later metal-only change needs each one
@@ -466,15 +469,16 @@ Metal-only ECO
 
 The metal-only ECO's database, ``build/meco/ondatra_chest.odb``, is the one to take for release 1.2, with
 its DEF and GDS in ``build/meco_final`` and the views that ``make views`` writes from it. It differs from
-the kit update ECO's database in two things only: 17 spare cells are connected, and the 39 nets that the
+the kit update ECO's database in two things only: 33 spare cells are connected, and the 90 nets that the
 change touches are routed again. No cell is added, removed, moved or resized, every other net keeps its
 wiring, and the pins, pin order, outline and the supply straps on M8 and M9 are those of the kit update
 ECO. Its sign-off configuration, ``signoff/ondatra_chest_meco.toml``, holds them to the kit update ECO's
-layout and allows no net beyond those 39 to be routed again.
+layout and allows no net beyond those 90 to be routed again.
 
-The change is the clear of the status counters. Nothing changes at the ports, so the pins, budgets and
-constraints above apply as they are, and the clear crosses from ``clk_reg`` to ``clk_core`` inside the
-block. Two registers change:
+The change is the clear of the status counters, with the gates on the scan outputs. The pins, budgets
+and constraints above apply as they are; at the ports only the scan outputs change, which are 0 while
+``scan_en`` is 0 and pass their chains in scan shift as before. The clear crosses from ``clk_reg`` to
+``clk_core`` inside the block. Two registers change:
 
 .. list-table::
    :header-rows: 1

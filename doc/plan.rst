@@ -1330,8 +1330,8 @@ flip-flops take their clock from the nearest leaf of their clock that drives reg
 stitched into a scan chain by metal after a flip-flop of the same leaf, on a link without hold
 buffers. The result is timed with the kit update's extraction.
 
-The first such change is the clear of the status counters (CONTROL[1]). It uses 17 spares of the two
-clusters at the register block and the control unit:
+The first such change is the clear of the status counters (CONTROL[1]), taken with a gate on each
+scan output. The clear uses 17 spares of the two clusters at the register block and the control unit:
 
 .. list-table::
    :header-rows: 1
@@ -1350,4 +1350,17 @@ clusters at the register block and the control unit:
 
 The flip-flops have an inverting output only, so an inverter restores each next stage's value. The 24
 reset inputs of the counters' next-state logic move to the new term of the same polarity, one of them at
-the input of an inverter that drives only that logic. The change touches 39 nets.
+the input of an inverter that drives only that logic. The clear touches 39 nets.
+
+The RTL holds every ``scan_out`` at 0, while the stitched base drives each from the last flip-flop of
+its chain, which has no reset, so that outside scan shift the base's scan outputs follow that
+flip-flop and are unknown after a reset; the four-state reset bench finds them on the base's netlist.
+The metal-only ECO puts a spare AO22 of a grid cluster on each chain's path to its output buffer, A1
+the chain, A2 ``scan_en`` from the nearest flip-flop's scan enable net, B1 and B2 left tied low, so
+that a scan output passes its chain while ``scan_en`` is 1 and is 0 otherwise, as in the RTL. Each
+gate stands at the input of the buffer nearest the chain whose path to the port does not invert, so
+that the buffers that the repair put on the long wires to the south edge still drive them, and no
+chain's length or polarity changes. The 16 gates come from clusters r0c0, r0c2, r0c3 and r0c5 to r0c8
+of the first grid row and r1c7, and touch 51 nets: the 16 chain nets, 16 new nets into the buffers,
+11 scan enable nets and the tie-low nets of the 8 clusters. The whole ECO connects 33 spares and
+touches 90 nets, and the four-state reset bench passes on its netlist.

@@ -44,8 +44,8 @@ ondatra_chest-meco,hold_slack_ns,0.010013
 ondatra_chest-meco,max_delays_ns,0.909
 ondatra_chest-meco,meco_cells_changed,0
 ondatra_chest-meco,period_ns,0.909
-ondatra_chest-meco,power_mw,98.0042
+ondatra_chest-meco,power_mw,97.9964
 ondatra_chest-meco,setup_slack_ns,0.037821
 ondatra_chest-meco,synth_cells,61677
-ondatra_chest-meco,timed_endpoints,41602
-ondatra_chest-meco,wire_length_um,542736
+ondatra_chest-meco,timed_endpoints,41586
+ondatra_chest-meco,wire_length_um,543212

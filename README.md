@@ -53,9 +53,11 @@ The change after tape-out is a clear of the three status counters in `CORE_STATU
 port: writing 1 to `CONTROL[1]` clears them without a core reset, so software can restart its count of
 errors. It is taken as a metal-only ECO on the tape-out database: the RTL, documents and testbench
 change by the patches in `eco/`, which the build applies to a copy of the design, and `make meco`
-connects 17 spare cells (4 flip-flops, 13 gates) and routes the 39 touched nets again with every
-other net held, with no cell added, removed, moved or resized and M8, M9 and the supply grid
-unchanged. Its sign-off configuration is `signoff/ondatra_chest_meco.toml`.
+connects 17 spare cells (4 flip-flops, 13 gates) for the clear and 16 spare AO22 that gate the scan
+outputs with `scan_en`, so that the netlist holds them at 0 outside scan shift as the RTL does and the
+four-state reset bench passes on it. It routes the 90 touched nets again with every other net held,
+with no cell added, removed, moved or resized and M8, M9 and the supply grid unchanged. Its sign-off
+configuration is `signoff/ondatra_chest_meco.toml`.
 
 | target | limit | frozen block | kit update ECO | metal-only ECO |
 |---|---|---|---|---|
@@ -75,7 +77,7 @@ unchanged. Its sign-off configuration is `signoff/ondatra_chest_meco.toml`.
 | hold buffers | (none set) | 1,865, 2.7% of the placed design cells (own census) | 1,892, 2.8% | 1,892 |
 | DRC, LVS | clean | pass (DRC on a sample of windows) | pass | pass |
 | kit update | 0 banned, <= 5% changed | | 0 banned, 47 cells (0.07%) changed | 0 banned |
-| metal-only change | no cell added, removed, moved or resized; no net rerouted beyond those touched | | | 0 cells changed, 39 nets rerouted of 39 touched, base layers, pins, M8 and M9 unchanged |
+| metal-only change | no cell added, removed, moved or resized; no net rerouted beyond those touched | | | 0 cells changed, 90 nets rerouted of 90 touched, base layers, pins, M8 and M9 unchanged |
 | mutants, coverage | 85% and 70% caught, 90% covered | 28 / 30 and 20 / 20, 98.3% of lines | same RTL | 28 / 30 and 20 / 20, 98.3% of lines, on the patched copy |
 
 Figures are from run signoff-11. Timing and power through the SRAMs rest on the kit's typical-only
@@ -123,20 +125,27 @@ with the other corner's constraints. The integration notes give its figures.
 
 Open: nothing is listed in signoff/pending. Noticed and not changed:
 
-- The four-state reset bench passes on the patched RTL, and on the metal-only ECO's netlist it fails on
-  `scan_out` alone (4,390 of 4,390 core checks of the idle run), because the last flip-flop of each chain
-  has no reset; every register-port output is known. The bench is locked, so that netlist run is not
-  one of the checks.
+- The four-state reset bench passes on the patched RTL and on the metal-only ECO's netlist (`make
+  reset-four-state-meco`). On the kit update ECO's netlist it fails on `scan_out` alone (`make
+  reset-four-state-netlist-bad`, both runs), because there the last flip-flop of each chain, which has
+  no reset, drives its scan output; the frozen block's netlist has the same ungated outputs and was not
+  run. Those two layouts keep that, since their scan outputs change only with the metal-only ECO, and
+  their four-state runs are on the RTL.
+- The timing views are written with `scan_en` free, so that they keep the gated scan outputs' arcs
+  for scan shift. In the functional mode the view therefore times the 16 scan outputs, which the
+  layout holds at 0, and the views check accepts those 32 paths there by name; it compares every
+  other port as before.
 - The tenth run reads `CORE_STATUS` at offsets 4 to 12 `clk_reg` cycles after the clear's acknowledge;
   a four-phase handshake cannot acknowledge a second access sooner, so offsets 0 to 3 are not tested.
 - The spares have no `[[allow]]` entry in the sign-off configurations: the structure check finds nothing
   in them, and an entry that matches no finding fails it (run signoff-11).
 - The patched RTL's synthesis differs from the frozen one by 450 cells, since synthesis maps the
-  datapath afresh, while the metal-only ECO adds logic only on 17 spares; the sign-off command proves
+  datapath afresh, while the metal-only ECO adds the clear only on 17 spares; the sign-off command proves
   the ECO's netlist equal to that synthesis.
 - The touched nets are routed in a session that holds every other net as fixed wiring, with guard
   strips for the clock trunk's spacing rule. The global router there hardly counts the held wires, which
-  did not matter for 39 nets near the register block but is untried for a larger change.
+  did not matter for the 90 nets of this change (39 near the register block, 51 of the scan output
+  gates along the first grid row) but is untried for a larger change.
 
 - Three units stay above the requirement's estimates after three attempts each: the fit (29,261
   cells against 15,000), the grid build (4,763 against 4,000) and egress and control (4,324 against
@@ -251,7 +260,7 @@ declared at commit ce5a073; two later commits only gave registers the names that
 check pairs (run signoff-9), with the same cells. CI runs the coverage check from the freeze on.
 Release 1.0 was frozen at commit 9a3931b. Release 1.2 keeps release 1.1's freeze: its change is the
 patch set in `eco/`, whose patched copy synthesizes to 61,687 cells (61,677 standard cells), of which
-the metal-only ECO takes 17 spares.
+the metal-only ECO takes 17 spares, and 16 more for the scan output gates.
 
 ## Test command
 
