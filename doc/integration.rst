@@ -11,15 +11,14 @@ place, power, clock and time the block at the top level. The ports, registers an
 in the interface description.
 
 Every measured figure in these notes comes from the metal-only ECO's layout of the release run
-signoff-12, unless the text names another run; the release run signoff-13 of a later commit rebuilt
-the same layout and wrote the same views, byte for byte. ``make views-check`` prints most of them again on a line
+signoff-14, unless the text names another run. ``make views-check`` prints most of them again on a line
 that begins with ``views_lef:`` or ``views_timing:``. The reference arrivals of the hand-off constraints
 are printed by ``make views`` on lines that begin with ``views_sdc:``, the clock figures by ``make
 clock-report-meco`` on lines that begin with ``clock_report:``, the scan chain lengths by ``make
 scan-shift-meco``, and the spare cell counts by the census at the end of each flow stage on lines that
 begin with ``spare_census:``. The positions of the supply straps are read from the metal-only ECO's DEF.
-The IR drop is reported by the sign-off command, and runs signoff-11 and signoff-12 give the same
-figures, since they built the same layout. The clock report, views and views check of run signoff-11
+The IR drop is reported by the sign-off command, and runs signoff-11 to signoff-14 give the same
+figures (signoff-14's layout differs from the others only in the scan output gates' nets). The clock report, views and views check of run signoff-11
 are not used, because the timing session of its metal-only ECO extracted the layout without layer
 resistance.
 
@@ -117,7 +116,7 @@ the pin, with the mean register arrival midway between its early and late values
      - 95.6 to 101.4 ps
      - 57.4 to 61.2 ps
    * - ``clk_core`` SRAM clock pins
-     - 181.0 to 187.6 ps
+     - 181.1 to 187.6 ps
      - 101.5 to 106.5 ps
    * - ``clk_reg`` mean register arrival
      - 211.3 ps
@@ -205,19 +204,20 @@ driver (``BUFx4_ASAP7_75t_R``) at the clock pin, as in sign-off. Both modes give
      - TT
      - FF
    * - ``clk_core``
-     - 266.2 / 311.7 ps
-     - 201.7 / 235.1 ps
+     - 267.7 / 310.2 ps
+     - 201.7 / 235.0 ps
      - 165.1 / 191.9 ps
    * - ``clk_reg``
-     - 195.1 / 227.6 ps
-     - 148.3 / 173.2 ps
-     - 122.4 / 142.3 ps
+     - 194.7 / 227.8 ps
+     - 148.4 / 173.0 ps
+     - 122.4 / 142.2 ps
 
 Note that a file is valid at its own corner only. The ``clk_core`` arrivals move by about 100 ps from SS
-to FF, which is more than the tracker inputs' slack. On the layout of run signoff-12, the SS file read
-with the FF view gives the tracker inputs 100.4 ps of hold slack that they don't have, and the FF file
-read with the SS view gives them 120.1 ps of setup slack that they don't have (``make
-views-check-corner-bad``, run on that build after the release run; 98.5 and 117.8 ps in signoff-10).
+to FF, which is more than the tracker inputs' slack. On the layout of run signoff-14, the SS file read
+with the FF view gives the tracker inputs 101.7 ps of hold slack that they don't have, and the FF file
+read with the SS view gives them 118.8 ps of setup slack that they don't have (``make
+views-check-corner-bad``, run on the working build of the same layout; 100.4 and 120.1 ps in
+signoff-12, 98.5 and 117.8 ps in signoff-10).
 
 The tracker outputs count from the ``clk_core`` pin in every file, so their budgets carry no arrival.
 The files leave the inputs undriven, since your own cells drive them, and they keep every timing
@@ -341,9 +341,9 @@ the worst setup and hold slack of every port with the flat layout of the metal-o
 SPEF and the block's own constraints at the same corner, in both modes. It allows a difference at a port
 of about 1% of the mode's clock period, 10 ps in the functional mode and, since run signoff-12, 100 ps in
 scan shift, because a view holds each input as one pin capacitance behind your driver and gives no common
-clock path credit. The hand-off arrivals are measured by the layout tool, and they are within 0.5 ps of
+clock path credit. The hand-off arrivals are measured by the layout tool, and they are within 0.8 ps of
 those that the flat timing finds in the functional mode (the early ``clk_core`` arrival at FF), and
-within 3.6 ps in scan shift (the late ``clk_core`` arrival at SS). The largest differences in the
+within 3.0 ps in scan shift (the late ``clk_reg`` arrival at SS). The largest differences in the
 functional mode (view minus layout) are:
 
 .. list-table::
@@ -355,47 +355,53 @@ functional mode (view minus layout) are:
      - FF setup
      - FF hold
    * - ingress
-     - -0.5 ps
-     - -0.3 ps
-     - -0.4 ps
-     - -0.7 ps
+     - -0.6 ps
+     - -0.2 ps
+     - -0.6 ps
+     - -1.0 ps
    * - egress
-     - -6.4 ps
-     - -5.5 ps
-     - -0.2 ps
-     - -5.0 ps
+     - -6.0 ps
+     - -5.3 ps
+     - -0.5 ps
+     - -5.3 ps
    * - tracker inputs
-     - +0.3 ps
-     - -0.2 ps
-     - -0.3 ps
-     - -0.7 ps
+     - +0.5 ps
+     - -0.1 ps
+     - -0.6 ps
+     - -1.0 ps
    * - tracker outputs
      - -0.5 ps
      - +0.2 ps
      - -0.3 ps
      - +0.1 ps
    * - register port
-     - -6.0 ps
-     - +5.8 ps
-     - -4.4 ps
-     - +4.1 ps
-   * - scan
+     - -6.3 ps
+     - +5.4 ps
+     - -4.5 ps
+     - +4.0 ps
+   * - scan inputs
+     - -0.4 ps
+     - -0.5 ps
      - -0.9 ps
-     - -0.3 ps
-     - -0.6 ps
-     - +0.7 ps
+     - -0.9 ps
 
 Every egress difference in the table is at the ``out_ready`` input. In the functional mode the check
-compares 838 slacks at each corner. In scan shift it compares 318 and leaves out 520 port paths that the
-view times and the layout does not. In run signoff-12 the check allowed 10 ps in both modes, and at SS in
+compares 806 slacks at each corner and leaves out the 32 of the scan outputs, which only the view
+times. In scan shift it compares 318 and leaves out 520 port paths that the view times and the layout
+does not. In run signoff-12 the check allowed 10 ps in both modes, and at SS in
 scan shift it found the setup slack of ``out_ready`` 10.3 ps smaller in the view than on the layout
 (5,603.8 against 5,614.1 ps). That failed the check and ``make signoff``, and the scan shift tolerance
 was raised to 100 ps after it. The check stops at the first failure, so the scan shift comparison at FF
 was not made in that run. Run again on the views of run signoff-12 with the new tolerance, it passed,
-with a largest difference of 4.6 ps in scan shift at FF. In the release run signoff-13 the check passed
-in both modes at both corners, with the same largest differences. With ``scan_en`` held at 1, the flat timing passes no rising clock edge through any of the 88
+with a largest difference of 4.6 ps in scan shift at FF. In the release run signoff-14 the largest
+differences are 6.3 and 5.3 ps in the functional mode at SS and FF, and 8.9 and 4.5 ps in scan shift. With ``scan_en`` held at 1, the flat timing passes no rising clock edge through any of the 88
 clock gates, so the registers behind them have no setup or hold check in that mode. The views are written
-in the functional mode and keep those paths.
+with the functional constraints and ``scan_en`` free, and keep those paths. With ``scan_en`` free they
+also keep the scan outputs' arcs, which the metal-only ECO's gates would otherwise make constant, so that
+your scan shift timing reaches ``scan_out``; hold ``scan_en`` by case analysis in each mode, as the
+hand-off constraints do. In the functional mode the view then times the 16 scan outputs, which the
+layout holds at 0, and the check accepts those 32 paths by name (``make views-check-bad`` shows it
+failing without that allowance).
 
 The TT view is read back by ``make views``, and the TT constraints are written as the others, but
 neither is compared with the layout. ``make views-check`` takes about 4 minutes, most of it in the flat

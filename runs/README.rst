@@ -198,3 +198,13 @@ constraints of the functional mode; the area is the standard-cell area in square
      - 0 (deck, sampled)
      - 9,197
      - signoff-13.rst
+   * - signoff-14
+     - ad47a14
+     - release 1.2 with the scan outputs gated in the metal-only ECO: its sign-off with --record, then one whole make signoff of a clean checkout with the release bars; make views
+     - +46.4 (ECO +37.8, metal-only ECO +37.8)
+     - 0
+     - +9.7 (ECO +10.0, metal-only ECO +10.0)
+     - 0, then 2 edges 2 tracks over the adjusted capacity after repair
+     - 0 (deck, sampled)
+     - 9,197
+     - signoff-14.rst

@@ -8,9 +8,9 @@ subcarriers with a SINR figure. One instance serves eight beams per 125 us slot.
 implemented flat on ASAP7 at 1.1 GHz, with ten `fakeram_256x128` macros and 1,056 spare cells, and
 delivered as the routed frozen block, its kit update ECO and a metal-only ECO on top of that.
 
-![routed layout with the spare clusters framed](runs/signoff-11.png)
+![routed layout with the spare clusters framed](runs/signoff-14.png)
 
-The metal-only ECO of release 1.2, runs signoff-11 to signoff-13 (257 x 177 um), drawn from its GDS by
+The metal-only ECO of release 1.2, run signoff-14 (257 x 177 um), drawn from its GDS by
 `make picture-spares` with the wires on M3 to M9 and a white frame around each of the 32 spare clusters. The
 SRAM row lies along the south edge; `clk_core` enters in the middle of the north edge.
 
@@ -33,12 +33,16 @@ check, failed there in scan shift (`out_ready` 10.3 ps more pessimistic in the v
 against 10 ps allowed, on a path with 5.6 ns of slack), so that `make signoff` ended with exit status 2.
 Commit 3248546 makes the check's tolerance about 1% of each mode's clock period (10 ps functional, 100
 ps in scan shift). The release run signoff-13 then ran one whole `make signoff` (104 minutes) of a
-clean checkout of commit 5485a18 with an empty build folder and environment and the release bars: it
-printed SIGNOFF PASS for the three configurations (29, 30 and 30 checks, the record check passing
-without `--record`) and `signoff: PASS, the three sign-off runs and every own check`, and `make views`
-passed. Every sign-off figure and every view file equals those of signoff-12. Release 1.2 is commit
-5485a18: to rebuild it, clone the repository, run `git checkout 5485a18` and `make
-signoff` (about 105 minutes on 8 threads).
+clean checkout of commit 5485a18 with the release bars, which passed with every own check. One item
+of the release was still a listed miss there: the four-state reset bench failed on the metal-only
+ECO's netlist, whose scan outputs follow flip-flops without reset. The metal-only ECO now gates each
+scan output with `scan_en` on a spare AO22, and the release run signoff-14 ran one whole `make
+signoff` (120 minutes) of a clean checkout of commit ad47a14 with an empty build folder and
+environment and the release bars: it printed SIGNOFF PASS for the three configurations (29, 30 and
+30 checks, the record check passing without `--record`) and `signoff: PASS, the three sign-off runs
+and every own check`, the four-state reset bench on the metal-only ECO's netlist among them, and
+`make views` passed. **Release 1.2 is commit ad47a14**: to rebuild it, clone the repository, run `git
+checkout ad47a14` and `make signoff` (about 105 minutes on 8 threads).
 
 The frozen design's RTL is release 1.1's freeze (commit f2adf27), unchanged. The base now holds 1,056
 spare cells in 32 fixed clusters, placed before global placement: 30 on a 25 um grid over the rows above
@@ -65,8 +69,8 @@ configuration is `signoff/ondatra_chest_meco.toml`.
 | hold at FF and SS | slack >= 0 | +9.7 ps (FF), +30.2 ps (SS) | +10.0 ps, +30.3 ps | +10.0 ps, +30.3 ps |
 | uncertainty, derates | 27 / 8 ps, 5% (10% on the SRAMs) | in both mode SDCs | same SDCs | same SDCs |
 | port budgets, ingress, egress, tracker, register port | 410 / 455 / 590 / 40% | met, tracker outputs from the clock pin | met | met |
-| clock slew | 60 ps at every clock pin | met (sign-off clock check) | met | 52.2 ps worst over all pins, corners and modes (own report, run signoff-12) |
-| port-register skew | 45 ps (plan: 30 ps) | met (sign-off clock check) | met | 6.1 ps at SS (37 tracker output registers apart; own report, run signoff-12) |
+| clock slew | 60 ps at every clock pin | met (sign-off clock check) | met | 52.3 ps worst over all pins, corners and modes (own report, run signoff-14; 52.2 ps in signoff-12) |
+| port-register skew | 45 ps (plan: 30 ps) | met (sign-off clock check) | met | 6.1 ps at SS (37 tracker output registers apart; own report, run signoff-14) |
 | slot, fit latency, equalizer latency | 137,500 / 3,600 / 17 cycles | 99,423 / 2,923 / 17 | same RTL | 99,423 / 2,923 / 17 with the tenth run |
 | size | about 51,000 instances (lock: 102,000) | 61,237 cells after synthesis, 69,494 placed with 1,056 spares | 69,521 placed | 61,687 after synthesis of the patched RTL, 69,521 placed |
 | outline | 1.45:1 at 52%, fixed at RTL freeze | 256.72 x 176.85 um, 56.2% placed with the spares, 55.9% without | unchanged | unchanged (frozen check) |
@@ -80,7 +84,9 @@ configuration is `signoff/ondatra_chest_meco.toml`.
 | metal-only change | no cell added, removed, moved or resized; no net rerouted beyond those touched | | | 0 cells changed, 90 nets rerouted of 90 touched, base layers, pins, M8 and M9 unchanged |
 | mutants, coverage | 85% and 70% caught, 90% covered | 28 / 30 and 20 / 20, 98.3% of lines | same RTL | 28 / 30 and 20 / 20, 98.3% of lines, on the patched copy |
 
-Figures are from run signoff-11. Timing and power through the SRAMs rest on the kit's typical-only
+Figures are from run signoff-11, and for the metal-only ECO from the `--record` run of signoff-14,
+which its release run repeated digit for digit (the frozen block's and the kit update ECO's figures are the
+same in runs signoff-11 to signoff-14). Timing and power through the SRAMs rest on the kit's typical-only
 SRAM view, derated by 10%, and are estimates in that part. Against release 1.1 (run signoff-10) the
 frozen block gained 3.1 ps of setup and 0.6 ps of hold at FF, its clock insertion rose from 279.3 to
 288.7 ps because the spares moved the placement and with it the tree, and its IR drop fell from 0.97% to
@@ -95,10 +101,11 @@ What a metal-only change costs, and how it is taken:
   meco-source`, synthesized by `make meco-synth`, and its sign-off proves the ECO netlist equal to
   that synthesis and runs its testbench, mutants and coverage.
 - `make meco` checks the rebuilt base against the digest first, then maps the change onto spares in
-  `flow/ondatra_chest/meco.tcl` (the clusters at the register block and the control unit here), hangs
+  `flow/ondatra_chest/meco.tcl` (the clusters at the register block and the control unit for the
+  clear, grid clusters for the scan output gates), hangs
   each new flip-flop on the nearest clock leaf that drives registers and stitches it into a scan chain
   by metal, routes the touched nets alone, and times the result on the kit update's extraction. The
-  whole stage took 1.5 minutes on 8 threads.
+  whole stage took about 2 minutes on 8 threads.
 - The configuration's `[frozen]` table holds the base layers, pins, pin order, outline and the M8 and
   M9 layers to the tape-out database, and its goals allow no changed cell and no rerouted net beyond
   the touched ones.
@@ -269,7 +276,7 @@ signoff run signoff/ondatra_chest.toml --only lock,design,bench,mutants,coverage
 ```
 
 This runs the nine testbench runs against the reference model, the mutation check and coverage. CI
-(`.ci/run`, 13.9 minutes in a clean clone of commit 0a4113f with an empty environment) runs it, then
+(`.ci/run`, 17.6 minutes in a clean clone of commit ad47a14 with an empty environment, beside a release build) runs it, then
 the patched copy's design and ten bench runs (`make meco-source kit-update` and `signoff run
 signoff/ondatra_chest_meco.toml --only design,bench`), the RTL's assertions over the runs in the
 simulator (`make assertions`, `make assertions-meco`), the layout flow through placement (`make
