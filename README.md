@@ -303,7 +303,7 @@ the spare census, each also on a known bad input.
 | `make hold-census` | hold buffers by class (scan link, tracker input, other input port, SRAM input and output, other) of the routed, hold-repaired and both ECO layouts |
 | `make clock-report`, `make clock-report-eco`, `make clock-report-meco` | insertion, port-register skew, branch offsets and the slew at every clock pin, in both modes at SS, TT and FF |
 | `make scan-shift`, `make scan-shift-eco`, `make scan-shift-meco` | a shift through all 16 scan chains of the routed and both ECO netlists |
-| `make reset-four-state`, `make reset-four-state-meco` | a four-state run of the frozen and the patched RTL in which no control output may be unknown after reset |
+| `make reset-four-state`, `make reset-four-state-meco`, `make reset-four-state-netlist-bad` | a four-state run of the frozen RTL, and of the patched RTL and the metal-only ECO's netlist, in which no control output may be unknown after reset; the bad case shows the netlist run failing on the kit update ECO's netlist, whose scan outputs are not gated |
 | `make assertions`, `make assertions-meco` | the bench's runs in the simulator with the RTL's assertions checked (nine on the frozen RTL, ten on the patched copy), which the sign-off command's bench build leaves out |
 
 Each own check has a `-bad` target that shows it failing on an input from tests/cases (the views
