@@ -62,7 +62,8 @@
       "+test=sideband +seed=6",
       "+test=resets +seed=7",
       "+test=sweep_copy +seed=8",
-      "+test=sweep_status +seed=9"
+      "+test=sweep_status +seed=9",
+      "+test=counter_clear +seed=10"
     ]
   },
   "spec": "doc/plan.rst",

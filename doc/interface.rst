@@ -263,7 +263,8 @@ is high while the register port is in reset is answered after the reset ends.
    * - 0x01
      - CONTROL
      - W
-     - [0] commit: writing 1 requests a commit; reads 0
+     - [0] commit: writing 1 requests a commit; [1] clear: writing 1 clears the three counters of
+       CORE_STATUS; both read 0
      - 0
    * - 0x02
      - STATUS
@@ -276,7 +277,7 @@ is high while the register port is in reset is answered after the reset ends.
      - R
      - [15:0] beams accepted, counted when a beam's last data beat is accepted (wraps); [23:16] sideband
        errors (saturates at 255); [31:24] discarded beats
-       (saturates at 255); all cleared by a core reset
+       (saturates at 255); all cleared by a core reset and by a clear (CONTROL[1])
      - 0
    * - 0x04
      - DMRS
@@ -331,6 +332,25 @@ out of reset. The core keeps the offered set as its pending set and applies it a
 once the equalizer has drained, so a commit during a beam takes effect at the next beam. Until the core
 holds an active set it accepts no beat.
 
+Counter clear
+-------------
+
+A write of 1 to CONTROL[1] clears the three counters of CORE_STATUS, and a write of 0 to that bit does
+nothing. The write is acknowledged like any other.
+
+Let e1 be the ``clk_reg`` edge that raises the clear's ``reg_ack``. The core clears the counters together
+at one ``clk_core`` edge, the third or fourth after e1, and events after that edge count from 0 with the
+usual wrap and saturation. An event (a beam accepted, a sideband error or a discarded beat) is counted
+two ``clk_core`` edges after the edge that accepts its beat, which for a beam is its last data beat.
+So the event of a beat accepted at or before the first ``clk_core`` edge after e1 is cleared, that of a
+beat accepted at the second edge may or may not be counted, and that of a beat accepted at the third
+edge or later is counted.
+
+The register port reads a copy of CORE_STATUS that the core refreshes through a crossing of its own,
+so a read soon after the clear can still return the counts from before it. A read whose ``reg_ack``
+rises k ``clk_reg`` cycles after e1 may return the counts from before the clear or those after it for k
+up to 8, and returns only counts taken after the clear for k of 9 or more.
+
 Resets
 ------
 
@@ -343,11 +363,17 @@ configurations and CORE_STATUS. ``in_ready``, ``out_valid`` and ``trk_report_val
 asserted; subcarriers in flight are lost. The register port keeps its working and committed sets, refuses
 commits while it sees the core reset, and offers the committed set again. After the reset the core takes
 that set and then waits for a beat with ``in_sob`` high, discarding the beats before it, so an upstream
-that carries on mid-beam resynchronizes at its next beam.
+that carries on mid-beam resynchronizes at its next beam. A clear that reaches the core while it is in
+reset is dropped, which leaves no trace, because the reset clears the counters anyway.
 
 ``rst_reg_n`` alone returns every register to its reset value, with ``reg_ack`` low, and offers the reset
 set to the core. The core keeps running on its active set and applies the reset set at its next beam
-boundary. Beats, subcarriers and reports in flight are not affected.
+boundary. Beats, subcarriers and reports in flight are not affected. The counters keep their values
+and go on counting, whether or not clears were written before the reset, so a register reset never
+clears them. CORE_STATUS reads 0 until the first status transfer after the reset, which reaches the
+copy by the fifth ``clk_reg`` edge after ``rst_reg_n`` rises. A clear whose ``reg_ack`` rises after
+``rst_reg_n`` falls, or less than two ``clk_core`` cycles before, may be lost. An earlier clear is
+always taken.
 
 Both together do both. No port accepts a transfer while the logic behind it is in reset: from the
 third edge of its own clock after a reset reaches the pin until the reset ends, ``in_ready``,
@@ -377,3 +403,11 @@ Shared resources
      - they wait in the 24-entry FIFO, which cannot overflow; admission pauses as Egress says
    * - a prior and a report of the same beam in one cycle
      - independent ports; the report is of the fit that has ended
+   * - a commit and a clear in one write to CONTROL (0x3)
+     - both act: the commit follows its own rules and may be refused (STATUS[1]), and the counters are
+       cleared either way
+   * - an event at the ``clk_core`` edge that clears the counters
+     - the clear wins: the event is not counted, and the counter is 0 after that edge
+   * - a read of CORE_STATUS soon after a clear
+     - the copy may still hold the counts from before the clear, within the bound that Counter clear
+       gives

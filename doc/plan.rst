@@ -1053,6 +1053,52 @@ beam boundary. A commit is refused while a copy is in progress, so the committed
 the core copies it, and no half-written working set is ever copied. After a reset of either domain the
 committed set is offered to the core again, so traffic resumes without a new commit.
 
+Counter clear
+~~~~~~~~~~~~~
+
+A write of 1 to CONTROL[1] inverts ``u_regs.clear_toggle``, a ``clk_reg`` register that the register-port
+reset clears. The write decode is the one that the commit uses. The toggle is a crossing of its own, a
+single bit into the two-stage synchronizer ``u_control.u_sync_clear``, and the sign-off settings that
+the frozen block and the kit update ECO share list it as such. The edge detector ``u_control.clear_last`` loads the synchronizer's
+output in every cycle and has no reset. The clear pulse is
+``clear_seen != clear_last`` while neither the core reset nor the register reset as the core sees it is
+asserted. It shares the core reset's branch of the counters' update, so an event at the clearing edge
+is not counted. The change adds exactly four flip-flops (the toggle, the two synchronizer stages and the
+detector) and a few gates.
+
+Resets (design review C2). The core drops a clear while it sees either reset, and the detector follows the
+synchronizer through both, so the toggle's return to 0 in a lone register reset is never taken as a
+clear, whether one clear or two were written before. The minimum reset length is enough for this. With
+a register reset of that length, the toggle returns to 0 at the fourth ``clk_reg`` edge after the pin
+falls at the latest (two synchronizer edges, one more for a late resolution, and the loading edge). The
+core's synchronizer passes the change within three ``clk_core`` cycles and the detector follows in the
+fourth, so both have followed it before the pin rises, and the core goes on seeing the register reset
+for two more edges after the pin rises.
+
+Window after the acknowledge (design review C3). The register port reads a copy of the status word, which
+crosses by its own free-running toggle loop, so a word loaded before the clear can land after the
+clear's acknowledge. The interface description bounds that window. Let e1 be the ``clk_reg`` edge that
+raises the clear's ``reg_ack`` and flips the toggle, e2, e3 and so on the edges after it, T the ``clk_reg``
+period and t the ``clk_core`` period. Each step below allows one late resolution in every synchronizer
+and relies on 4t being at most T, which the interface description's rule that ``clk_core`` runs at least
+four times as fast as ``clk_reg`` guarantees.
+
+- The core clears the counters at the third or fourth ``clk_core`` edge after e1, less than 4t after it,
+  so before e2.
+- The last status word loaded at or before the clearing edge was therefore loaded before e2. The
+  register block's synchronizer takes it at e2 at the latest, passes it at e4 at the latest, and the copy
+  loads it at the next edge, by e5.
+- The acknowledge of that transfer crosses back through the core's synchronizer, and the core loads the
+  next word, which holds only counts taken after the clear, less than 4t after the acknowledge, before
+  e6. By the same steps that word is in the copy by e9.
+- A read returns the copy as it stood before the edge that raises its ``reg_ack``, so a read
+  acknowledged at e10, nine cycles after e1, or later sees that word or a newer one.
+
+The bound is reached only as t approaches T/4. A late resolution at e2 or e6 needs a status word
+loaded just before that edge, but the first word is loaded before e1 + 4t and the next less than 4t
+after the copy takes the first. At 909 ps, 4t is 3.64 ns, so neither late resolution can occur and the
+cleared counts reach the copy before the bound.
+
 Design sizes and margins
 ------------------------
 

@@ -87,6 +87,7 @@ module ondatra_chest (
   logic        status_ack;
   logic [31:0] status_hold;
   logic        core_configured;
+  logic        clear_toggle;
   config_t     active_config;
   logic        config_hold;
 
@@ -170,7 +171,8 @@ module ondatra_chest (
     .status_toggle      (status_toggle),
     .status_hold        (status_hold),
     .status_ack         (status_ack),
-    .core_configured    (core_configured)
+    .core_configured    (core_configured),
+    .clear_toggle       (clear_toggle)
   );
 
   // core side of the configuration
@@ -192,7 +194,8 @@ module ondatra_chest (
     .sideband_error     (sideband_error),
     .beat_discarded     (beat_discarded),
     .active_config      (active_config),
-    .config_hold        (config_hold)
+    .config_hold        (config_hold),
+    .clear_toggle       (clear_toggle)
   );
 
   ondatra_ingress u_ingress (

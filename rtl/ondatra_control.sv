@@ -18,7 +18,8 @@ module ondatra_control (
   input  logic                 sideband_error,
   input  logic                 beat_discarded,
   output ondatra_pkg::config_t active_config,
-  output logic                 config_hold
+  output logic                 config_hold,
+  input  logic                 clear_toggle
 );
 
   // configuration hand-off
@@ -95,13 +96,34 @@ module ondatra_control (
 
   assign config_hold = !core_configured | pending_valid;
 
+  // clear request from the register port
+  logic clear_seen;
+  logic clear_last;
+  logic clear;
+
+  ondatra_sync #(
+    .WIDTH (1)
+  ) u_sync_clear (
+    .clk (clk),
+    .d   (clear_toggle),
+    .q   (clear_seen)
+  );
+
+  // The detector has no reset and follows the synchronizer through both resets. A register reset
+  // returns the toggle to 0, and that change must not read as a clear once the reset ends.
+  always_ff @(posedge clk) begin
+    clear_last <= clear_seen;
+  end
+
+  assign clear = (clear_seen != clear_last) & !reset & !reg_reset;
+
   // status counters
   logic [15:0] beams;
   logic [7:0]  sideband_errors;
   logic [7:0]  discarded_beats;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset | clear) begin
       beams           <= 16'd0;
       sideband_errors <= 8'd0;
       discarded_beats <= 8'd0;
@@ -119,6 +141,9 @@ module ondatra_control (
       end
     end
   end
+
+  // check that a clear empties every counter, also against an event at the same edge
+  assert property (@(posedge clk) clear |=> (beams == 16'd0) && (sideband_errors == 8'd0) && (discarded_beats == 8'd0));
 
   // status crossing to the register port
   logic ack_seen;

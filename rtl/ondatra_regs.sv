@@ -17,7 +17,8 @@ module ondatra_regs (
   input  logic                 status_toggle,
   input  logic [31:0]          status_hold,
   output logic                 status_ack,
-  input  logic                 core_configured
+  input  logic                 core_configured,
+  output logic                 clear_toggle
 );
 
   // register map
@@ -208,6 +209,7 @@ module ondatra_regs (
   // commit and refusal
   logic taken_seen;
   logic busy;
+  logic control_write;
   logic commit;
   logic refused;
   logic clear_refused;
@@ -221,7 +223,8 @@ module ondatra_regs (
   );
 
   assign busy          = config_offer | taken_seen | core_reset;
-  assign commit        = write_access & (port_address == ADDRESS_CONTROL) & port_wdata[0];
+  assign control_write = write_access & (port_address == ADDRESS_CONTROL);
+  assign commit        = control_write & port_wdata[0];
   assign clear_refused = write_access & (port_address == ADDRESS_STATUS) & port_wdata[1];
 
   always_ff @(posedge clk) begin
@@ -231,6 +234,19 @@ module ondatra_regs (
       refused <= busy;
     end else if (clear_refused) begin
       refused <= 1'b0;
+    end
+  end
+
+  // clear of the core's counters, passed on as a toggle
+  logic clear_write;
+
+  assign clear_write = control_write & port_wdata[1];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      clear_toggle <= 1'b0;
+    end else if (clear_write) begin
+      clear_toggle <= !clear_toggle;
     end
   end
 

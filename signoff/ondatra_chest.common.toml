@@ -35,6 +35,12 @@ scheme = "synchroniser"
 from = ["u_control.config_taken", "u_control.core_configured", "u_control.status_toggle", "u_regs.config_offer", "u_regs.status_ack"]
 reason = "single handshake and status bits, each into a two-stage synchronizer"
 
+# clear request of the register port, a toggle
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.clear_toggle"]
+reason = "the clear toggle of the register block into the core's two-stage synchronizer u_control.u_sync_clear; the core takes a change of its output as one clear"
+
 # configuration set, held while it is offered
 [[crossing]]
 scheme = "qualified"

@@ -119,3 +119,8 @@ max = 17
 figure = "die_area_um2"
 min = 45360
 max = 45440
+
+# power on the workload, 23% below release 1.2's 97.8 mW
+[[goal]]
+figure = "power_mw"
+max = 75
