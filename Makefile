@@ -401,7 +401,9 @@ SCAN_NETLIST = $(if $(ROUTED_SCAN),$(ROUTE_HOLD_DIR)/$(TOP).v,$(PLACE_DIR)/$(TOP
 SCAN_CHAIN_FILE = $(if $(ROUTED_SCAN),$(CTS_DIR)/scan_chains.txt,$(PLACE_DIR)/scan_chains.txt)
 SCAN_CHAINS := 16
 KIT_CELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
-SCAN_MODELS := model/ICGx2_ASAP7_75t_L.sv model/fakeram_256x128.sv
+# The project's own models of the clock gate cells stand in for the kit's
+GATE_MODEL_CELLS := ICGx2_ASAP7_75t_L ICGx8DC_ASAP7_75t_L
+SCAN_MODELS := $(foreach cell,$(GATE_MODEL_CELLS),model/$(cell).sv) model/fakeram_256x128.sv
 
 # Run the scan shift bench on netlist $(1) in folder $(2), leaving the exit status last in its log
 define scan_shift_run
@@ -409,7 +411,7 @@ define scan_shift_run
 	@test -s $(SCAN_CHAIN_FILE) || { echo "scan-shift: $(SCAN_CHAIN_FILE) missing"; exit 1; }
 	@echo "scan-shift: chains of $(SCAN_CHAIN_FILE)"
 	@tclsh scripts/scan_chain_args.tcl $(SCAN_CHAIN_FILE) $(2)/chains.args $(SCAN_CHAINS)
-	@tclsh scripts/cell_models.tcl $(2)/cells.v ICGx2_ASAP7_75t_L $(KIT_CELL_MODELS)
+	@tclsh scripts/cell_models.tcl $(2)/cells.v "$(GATE_MODEL_CELLS)" $(KIT_CELL_MODELS)
 	@echo "scan-shift: simulating $(1)"
 	@{ timeout 600 $(call sim_run,ondatra_scan_shift_tb,$(SIM_GATE_OPTIONS) $$(cat $(2)/chains.args) \
 	    $(2)/cells.v $(SCAN_MODELS) $(1) tb/ondatra_scan_shift_tb.sv) 2>&1; echo "exit $$?"; } | \
@@ -436,7 +438,7 @@ scan-shift-bad: | simulator-present
 
 # Four-state RTL run from unknown registers through both resets, idle and with traffic
 RESET_DIR := build/reset_four_state
-RESET_MODELS := model/fakeram_256x128.sv model/ICGx2_ASAP7_75t_L.sv
+RESET_MODELS := model/fakeram_256x128.sv $(foreach cell,$(GATE_MODEL_CELLS),model/$(cell).sv)
 RESET_RUNS := idle:1:400 traffic:2:800
 
 # Run the reset bench on RTL files $(1) in folder $(2), leaving each run's exit status last in its log
@@ -479,7 +481,7 @@ reset-four-state-bad: | simulator-present
 ASSERT_DIR ?= build/assertions
 ASSERT_RTL_FILES ?= $(RTL_FILES)
 ASSERT_BENCH_FILES ?= $(RESET_MODELS) model/ondatra_chest_model.sv tb/ondatra_chest_tb.sv
-ASSERT_RUNS ?= workload:1 backpressure:2 config:3 shapes_a:4 shapes_b:5 sideband:6 resets:7 sweep_copy:8 sweep_status:9
+ASSERT_RUNS ?= workload:1 backpressure:2 config:3 shapes_a:4 shapes_b:5 sideband:6 resets:7 sweep_copy:8 sweep_status:9 counter_clear:10
 ASSERT_SECONDS ?= 60
 
 assertions: | simulator-present
@@ -992,7 +994,7 @@ reset-four-state-meco: $(MECO_DESIGN) $(MECO_DIR)/$(TOP).def | simulator-present
 	@echo "reset-four-state-meco: the patched RTL"
 	$(call reset_four_state_run,$$(tclsh scripts/rtl_files.tcl $(MECO_DESIGN)),$(RESET_MECO_DIR)/rtl)
 	@echo "reset-four-state-meco: the netlist $(MECO_DIR)/$(TOP).v"
-	@tclsh scripts/cell_models.tcl $(RESET_MECO_DIR)/netlist/cells.v ICGx2_ASAP7_75t_L $(KIT_CELL_MODELS)
+	@tclsh scripts/cell_models.tcl $(RESET_MECO_DIR)/netlist/cells.v "$(GATE_MODEL_CELLS)" $(KIT_CELL_MODELS)
 	$(call reset_four_state_run,$(SIM_GATE_OPTIONS) $(RESET_MECO_DIR)/netlist/cells.v $(MECO_DIR)/$(TOP).v,$(RESET_MECO_DIR)/netlist)
 	@for run in $(RESET_RUNS); do \
 	  for kind in rtl netlist; do \
@@ -1007,7 +1009,7 @@ reset-four-state-meco: $(MECO_DESIGN) $(MECO_DIR)/$(TOP).def | simulator-present
 reset-four-state-netlist-bad: $(ECO_DIR)/$(TOP).def | simulator-present
 	@rm -rf build/reset_four_state_netlist_bad && mkdir -p build/reset_four_state_netlist_bad
 	@test -s $(ECO_DIR)/$(TOP).v || { echo "reset-four-state-netlist-bad: $(ECO_DIR)/$(TOP).v missing"; exit 1; }
-	@tclsh scripts/cell_models.tcl build/reset_four_state_netlist_bad/cells.v ICGx2_ASAP7_75t_L $(KIT_CELL_MODELS)
+	@tclsh scripts/cell_models.tcl build/reset_four_state_netlist_bad/cells.v "$(GATE_MODEL_CELLS)" $(KIT_CELL_MODELS)
 	$(call reset_four_state_run,$(SIM_GATE_OPTIONS) build/reset_four_state_netlist_bad/cells.v $(ECO_DIR)/$(TOP).v,build/reset_four_state_netlist_bad)
 	@for run in $(RESET_RUNS); do \
 	  log=build/reset_four_state_netlist_bad/$${run%%:*}.log; \

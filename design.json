@@ -5,6 +5,7 @@
     "rtl/ondatra_sync.sv",
     "rtl/ondatra_reset_sync.sv",
     "rtl/ondatra_clock_gate.sv",
+    "rtl/ondatra_macro_clock_gate.sv",
     "rtl/ondatra_sram.sv",
     "rtl/ondatra_cordic_vector.sv",
     "rtl/ondatra_cordic_rotate.sv",

@@ -256,6 +256,7 @@ module ondatra_chest (
 
     ondatra_sram u_pilot_bank (
       .clk      (clk_core),
+      .scan_en  (scan_en),
       .enable   (enable),
       .write    (ls_write[bank]),
       .address  (address),
@@ -329,6 +330,7 @@ module ondatra_chest (
 
     ondatra_sram u_grid_bank (
       .clk      (clk_core),
+      .scan_en  (scan_en),
       .enable   (enable),
       .write    (grid_write[bank]),
       .address  (address),
