@@ -263,7 +263,8 @@ foreach net_name {VDD VSS} {
 }
 result supply_layers $supply_ok "VDD: [lsort [dict keys [dict get $supply_layers VDD]]]; VSS: [lsort [dict keys [dict get $supply_layers VSS]]]"
 
-# Trace each scan chain from scan_in through scan inputs, buffers and inverters to scan_out
+# Trace each scan chain from scan_in through scan inputs, buffers and inverters to scan_out, which
+# must be driven through its gate with scan_en
 proc clock_port {iterm} {
     upvar #0 clock_port_of_net known
     set net [$iterm getNet]
@@ -324,7 +325,8 @@ proc scan_loads {net depth} {
     return $found
 }
 
-# Find the scan_out port that a net reaches, directly or through buffers and inverters
+# Find the scan_out port that a net reaches, directly or through buffers, inverters and the scan
+# output's gate, and note the gate that it passed
 proc scan_port {net depth} {
     if {$net eq "NULL" || $depth > 20} {
         return ""
@@ -336,9 +338,16 @@ proc scan_port {net depth} {
     }
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set gate [expr {[[$iterm getMTerm] getName] eq "A" && [regexp {^scan_out_gate_[0-9]+$} [$inst getName]]}]
+        if {$gate || [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
             set port [scan_port [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
             if {$port ne ""} {
+                if {$gate} {
+                    set ::scan_out_gate($port) $inst
+                }
                 return $port
             }
         }
@@ -410,6 +419,9 @@ for {set index 0} {$index < $target_chains} {incr index} {
     set expected_clock [expr {$index == $target_reg_chain ? "clk_reg" : "clk_core"}]
     if {$reached ne "scan_out\[$index\]"} {
         lappend chain_faults "$index:reaches_'$reached'"
+    } elseif {![info exists ::scan_out_gate($reached)] ||
+              [trace_clock_port [[$::scan_out_gate($reached) findITerm B] getNet]] ne "scan_en"} {
+        lappend chain_faults "$index:scan_out_not_gated_by_scan_en"
     }
     if {[dict keys $clocks] ne [list $expected_clock]} {
         lappend chain_faults "$index:clocks_[join [dict keys $clocks] ,]"

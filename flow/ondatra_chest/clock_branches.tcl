@@ -82,6 +82,31 @@ proc arrival_spread {insts pin_name corner} {
     return [list $mean [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }
 
+# Find the SRAMs
+proc sram_instances {} {
+    global flow_macro_master
+    set insts {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $flow_macro_master} {
+            lappend insts $inst
+        }
+    }
+    return $insts
+}
+
+# Find the clock gate that drives an SRAM's clock pin
+proc sram_clock_gate {sram} {
+    set net [[$sram findITerm clk] getNet]
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "GCLK"} {
+                return [$iterm getInst]
+            }
+        }
+    }
+    error "no clock gate drives the clock pin of SRAM [$sram getName]"
+}
+
 # Hang a list of sinks on a small branch: at each level one buffer for each group of loads,
 # groups taken from west to east, and a driver at the middle of the last level
 proc build_branch {name iterms group_sizes} {
@@ -162,7 +187,10 @@ proc hang_branch {driver trunk_drivers target branch_delay} {
 proc size_branch {driver buffers insts pin target estimate} {
     global flow_branch_drivers flow_branch_buffers flow_cts_slew_aim
     set db [ord::get_db]
-    set branch_pins [concat [lmap inst $insts {get_pins [$inst getName]/$pin}] [lmap inst $buffers {get_pins [$inst getName]/A}]]
+    set branch_pins [lmap inst $insts {get_pins [$inst getName]/$pin}]
+    foreach inst [concat $buffers [list $driver]] {
+        lappend branch_pins {*}[get_pins -of_objects [get_nets -of_objects [get_pins [$inst getName]/Y]] -filter "direction == input"]
+    }
     set best ""
     foreach buffer_master $flow_branch_buffers {
         foreach inst $buffers {

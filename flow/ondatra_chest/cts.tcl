@@ -14,30 +14,23 @@ set_routing_layers -signal [join $flow_signal_layers -] -clock [join $flow_clock
 # Estimate clock wires as M5, where the trunk runs, in place of the platform's average
 set_wire_rc -clock -layer $flow_clock_estimate_layer
 
-# Take the SRAM clock pins and the tracker port registers off the clock net. They are hung on
+# Take the SRAMs' clock gates and the tracker port registers off the clock net. They are hung on
 # early branches once the tree stands, since the tree builder would balance them with the rest.
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm clk_core] getNet]
-set sram_insts {}
-foreach iterm [$clock_net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-        lappend sram_insts [$iterm getInst]
-    }
-}
+set sram_insts [sram_instances]
+set sram_gates [lmap inst $sram_insts {sram_clock_gate $inst}]
 set tracker_insts [registers_of_ports {trk_} OUTPUT]
-foreach inst $tracker_insts {
+foreach inst [concat $tracker_insts $sram_gates] {
     if {[[$inst findITerm CLK] getNet] ne $clock_net} {
-        error "tracker port register [$inst getName] is not clocked straight from clk_core"
+        error "[$inst getName] is not clocked straight from clk_core"
     }
 }
-foreach inst $sram_insts {
-    [$inst findITerm clk] disconnect
-}
-foreach inst $tracker_insts {
+foreach inst [concat $sram_gates $tracker_insts] {
     [$inst findITerm CLK] disconnect
 }
 set sram_names [lmap inst $sram_insts {$inst getName}]
-puts "cts: [llength $sram_insts] SRAM clock pins and [llength $tracker_insts] tracker port registers set aside"
+puts "cts: [llength $sram_gates] SRAM clock gates and [llength $tracker_insts] tracker port registers set aside"
 
 # Build both trees, balanced, with LVT buffers
 source $::env(PNR_HOOKS)/clock_tree.tcl
@@ -134,10 +127,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set register_mean [mean_clock_arrival clk_core SS]
 
-# Build the SRAM branch, measure its own delay, and move it to the tap that then comes nearest to
-# its target ahead of the mean register arrival
+# Build the SRAM branch to the clock gates beside the macros, measure its own delay to the macros'
+# clock pins, the gates' delay with it, and move it to the tap that then comes nearest to its target
+# ahead of the mean register arrival
 set target [expr {$register_mean - $flow_early_offset}]
-lassign [build_branch sram_clock [lmap inst $sram_insts {$inst findITerm clk}] $flow_sram_groups] driver buffers
+lassign [build_branch sram_clock [lmap inst $sram_gates {$inst findITerm CLK}] $flow_sram_groups] driver buffers
 set tap [hang_branch $driver $trunk_drivers $target $flow_branch_delay]
 estimate_parasitics -placement
 set tap_arrival [clock_arrival [$tap getName]/Y SS]

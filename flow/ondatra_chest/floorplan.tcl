@@ -141,6 +141,75 @@ foreach row [$block getRows] {
 }
 puts "floorplan: $added taps added in short rows"
 
+# Put each SRAM's clock gate in the channel beside the macro's clock pin, in the row of the pin, on
+# the first free sites outside the keep-out. The gate then drives the pin over a wire of about 2 um,
+# which keeps the macro's clock slew within the limit.
+foreach inst $macro_row {
+    set gate NULL
+    foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "GCLK"} {
+            set gate [$iterm getInst]
+        }
+    }
+    if {$gate eq "NULL"} {
+        error "no clock gate drives the clock pin of SRAM [$inst getName]"
+    }
+    lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
+    set box [$inst getBBox]
+    set site [ord::microns_to_dbu $flow_site_width]
+    set width [[$gate getMaster] getWidth]
+    set east [expr {$pin_x - [$box xMin] > [$box xMax] - $pin_x}]
+    set gate_row NULL
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {$pin_y < [$row_box yMin] || $pin_y >= [$row_box yMax]} {
+            continue
+        }
+        if {$east && [$row_box xMin] >= [$box xMax]} {
+            set gap [expr {[$row_box xMin] - [$box xMax]}]
+        } elseif {!$east && [$row_box xMax] <= [$box xMin]} {
+            set gap [expr {[$box xMin] - [$row_box xMax]}]
+        } else {
+            continue
+        }
+        if {$gate_row eq "NULL" || $gap < $best_gap} {
+            set gate_row $row
+            set best_gap $gap
+        }
+    }
+    if {$gate_row eq "NULL"} {
+        error "no row beside the clock pin of SRAM [$inst getName]"
+    }
+    set row_box [$gate_row getBBox]
+    set taken {}
+    foreach other [$block getInsts] {
+        set other_box [$other getBBox]
+        if {[$other isPlaced] && ![[$other getMaster] isBlock] && [$other_box yMin] == [$row_box yMin] &&
+            [$other_box xMax] > [$row_box xMin] && [$other_box xMin] < [$row_box xMax]} {
+            lappend taken [list [$other_box xMin] [$other_box xMax]]
+        }
+    }
+    if {$east} {
+        set x [$row_box xMin]
+        set step $site
+    } else {
+        set x [expr {[$row_box xMax] - $width}]
+        set step [expr {-$site}]
+    }
+    while {[lsearch -exact [lmap span $taken {expr {$x < [lindex $span 1] && $x + $width > [lindex $span 0]}}] 1] >= 0} {
+        incr x $step
+    }
+    if {$x < [$row_box xMin] || $x + $width > [$row_box xMax]} {
+        error "no free sites beside the clock pin of SRAM [$inst getName]"
+    }
+    $gate setOrient [$gate_row getOrient]
+    $gate setLocation $x [$row_box yMin]
+    $gate setPlacementStatus FIRM
+    puts [format "floorplan: %s at %.3f %.3f, %.2f um from the clock pin of %s" [$gate getName] \
+        [ord::dbu_to_microns $x] [ord::dbu_to_microns [$row_box yMin]] \
+        [ord::dbu_to_microns [expr {abs($x + $width / 2 - $pin_x) + abs([$row_box yMin] - $pin_y)}]] [$inst getName]]
+}
+
 # Take the rows out of an end of the SRAM row that is too narrow for a pair of supply straps
 set strap_set [expr {2 * $flow_strap_width + $flow_strap_spacing}]
 set row_end [expr {$row_x + $row_width}]

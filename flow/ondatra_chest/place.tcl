@@ -4,8 +4,7 @@ source $::env(FLOW_DIR)/kit.tcl
 
 # Floorplan and constraints
 read_db $::env(FLOORPLAN_DIR)/$::env(TOP).odb
-set flow_scan_en_free 1
-read_sdc $::env(FUNC_SDC)
+read_flow_constraints
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use [read_dont_use $::env(SYNTH_DIR)/dont_use.txt]
 set_routing_layers -signal [join $flow_signal_layers -] -clock [join $flow_clock_layers -]

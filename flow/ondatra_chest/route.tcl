@@ -17,12 +17,7 @@ set_routing_layers -signal [join $flow_signal_layers -] -clock [join $flow_clock
 
 # Find the SRAMs, the tracker port registers and the early branches that clock them
 set block [ord::get_db_block]
-set sram_insts {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $flow_macro_master} {
-        lappend sram_insts $inst
-    }
-}
+set sram_insts [sram_instances]
 set tracker_insts [registers_of_ports {trk_} OUTPUT]
 set branch_buffers {}
 foreach inst [$block getInsts] {

@@ -143,6 +143,26 @@ proc connect_chain {block index flops head tail} {
     $tail connect $net
 }
 
+# Drive a scan output from an AND gate of the chain and scan_en, placed at the chain's last
+# flip-flop. The last flip-flop has no reset, so an ungated scan output is unknown after reset,
+# while the RTL holds it at 0. The gate holds it at 0 outside scan shift.
+proc gate_scan_out {block index scan_out last_flop} {
+    global flow_scan_out_gate
+    set scan_en [[$block findBTerm scan_en] getNet]
+    if {$scan_en eq "NULL"} {
+        error "scan_en drives nothing, so the scan outputs cannot be gated"
+    }
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster $flow_scan_out_gate] "scan_out_gate_$index"]
+    set net [odb::dbNet_create $block "scan_out_gated_$index"]
+    [$gate findITerm B] connect $scan_en
+    [$gate findITerm Y] connect $net
+    $scan_out disconnect
+    $scan_out connect $net
+    $gate setLocation {*}[$last_flop getLocation]
+    $gate setPlacementStatus PLACED
+    return $gate
+}
+
 # Write the chains, each with its clock, length and inversion, one flip-flop a line
 proc write_chains {path chain_flops} {
     upvar #0 domain domain

@@ -23,14 +23,21 @@ proc chain_head {block index} {
     return $net
 }
 
-# Find the pin that a chain's last output joins: the scan output port's buffer, if it has one
+# Find the pin that a chain's last output joins: the input of the scan output's gate, behind the
+# port's buffer
 proc chain_tail {block index} {
-    set port [$block findBTerm "scan_out\[$index\]"]
-    set driver [net_driver [$port getNet]]
-    if {$driver ne "NULL" && [$driver findITerm SI] eq "NULL"} {
-        return [$driver findITerm A]
+    set net [[$block findBTerm "scan_out\[$index\]"] getNet]
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || [$driver findITerm SI] ne "NULL"} {
+            break
+        }
+        if {[$driver getName] eq "scan_out_gate_$index"} {
+            return [$driver findITerm A]
+        }
+        set net [[$driver findITerm A] getNet]
     }
-    return $port
+    error "scan_out\[$index\] is not driven through its gate scan_out_gate_$index"
 }
 
 # Group the flip-flops by the clock net at their pins

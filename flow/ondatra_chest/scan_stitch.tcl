@@ -22,7 +22,8 @@ foreach index [core_chains_by_pin $block $core_chains] stripe $stripes {
 dict set chain_flops $flow_scan_reg_chain [settle_chain_end [serpentine $reg_flops]]
 
 # Connect scan_in to the first scan input, each output to the next scan input, and the last
-# output to scan_out. The twins have an inverting output only, so the chain inverts at each stage.
+# output to scan_out through its gate. The twins have an inverting output only, so the chain
+# inverts at each stage.
 dict for {index flops} [lsort -integer -stride 2 -index 0 $chain_flops] {
     set scan_in [$block findBTerm "scan_in\[$index\]"]
     set net [$scan_in getNet]
@@ -32,7 +33,8 @@ dict for {index flops} [lsort -integer -stride 2 -index 0 $chain_flops] {
     }
     set scan_out [$block findBTerm "scan_out\[$index\]"]
     set tied [$scan_out getNet]
-    connect_chain $block $index $flops $net $scan_out
+    set gate [gate_scan_out $block $index $scan_out [lindex $flops end]]
+    connect_chain $block $index $flops $net [$gate findITerm A]
 
     # Remove the tie cell that held scan_out
     if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {

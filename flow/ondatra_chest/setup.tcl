@@ -62,3 +62,4 @@ set flow_place_setup_margin 25
 set flow_scan_chains 16
 set flow_scan_reg_chain 15
 set flow_scan_sync_pattern {sync_first|sync_second|u_sync}
+set flow_scan_out_gate AND2x2_ASAP7_75t_R
