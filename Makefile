@@ -50,10 +50,6 @@ ROUTE_HOLD_DIR := build/route_hold
 ECO_DIR := build/eco
 FINAL_DIR := build/final
 EQUIV_DIR := build/equivalence
-MECO_SOURCE_DIR := build/meco_source
-MECO_SYNTH_DIR := build/meco_synth
-MECO_DIR := build/meco
-MECO_FINAL_DIR := build/meco_final
 SPARE_LIST := $(FLOORPLAN_DIR)/spares.txt
 STAMP_DIR := build/stamps
 
@@ -189,8 +185,8 @@ route-hold: $(ROUTE_HOLD_DIR)/$(TOP).def
 # Hold buffers by class: routed, after the hold repair on extracted wires, and after the ECO
 HOLD_CENSUS = openroad -no_init -exit scripts/hold_census.tcl
 
-hold-census: $(ROUTE_HOLD_DIR)/$(TOP).def $(ECO_DIR)/$(TOP).def $(MECO_DIR)/$(TOP).def
-	@for stage in $(ROUTE_DIR) $(ROUTE_HOLD_DIR) $(ECO_DIR) $(MECO_DIR); do \
+hold-census: $(ROUTE_HOLD_DIR)/$(TOP).def $(ECO_DIR)/$(TOP).def
+	@for stage in $(ROUTE_DIR) $(ROUTE_HOLD_DIR) $(ECO_DIR); do \
 	  echo "hold-census: $$stage/$(TOP).def"; \
 	  HOLD_CENSUS_DEF=$$stage/$(TOP).def $(HOLD_CENSUS) > $$stage/hold_census.log 2>&1 || \
 	    { tail -5 $$stage/hold_census.log; exit 1; }; \
@@ -289,13 +285,14 @@ $(FINAL_DIR)/$(TOP)_small.png: $(FINAL_DIR)/$(TOP).gds $(FLOW_DIR)/picture.tcl
 
 picture-final: $(FINAL_DIR)/$(TOP)_small.png
 
-# Small picture of the metal-only ECO's GDS with the spare clusters framed, for the README
-$(MECO_FINAL_DIR)/$(TOP)_spares.png: $(MECO_FINAL_DIR)/$(TOP).gds $(SPARE_LIST) scripts/picture_spares.py
-	@klayout -zz -rd gds=$(MECO_FINAL_DIR)/$(TOP).gds -rd spares=$(SPARE_LIST) -rd units=1000 -rd output=$@ -rd pixels=700 \
-	  -r scripts/picture_spares.py > $(MECO_FINAL_DIR)/picture_spares.log 2>&1 || { tail -10 $(MECO_FINAL_DIR)/picture_spares.log; exit 1; }
-	@grep "^picture_spares:" $(MECO_FINAL_DIR)/picture_spares.log
+# Small picture of the kit update ECO's GDS, the tape-out database, with the spare clusters framed,
+# for the README
+$(ECO_FINAL_DIR)/$(TOP)_spares.png: $(ECO_FINAL_DIR)/$(TOP).gds $(SPARE_LIST) scripts/picture_spares.py
+	@klayout -zz -rd gds=$(ECO_FINAL_DIR)/$(TOP).gds -rd spares=$(SPARE_LIST) -rd units=1000 -rd output=$@ -rd pixels=700 \
+	  -r scripts/picture_spares.py > $(ECO_FINAL_DIR)/picture_spares.log 2>&1 || { tail -10 $(ECO_FINAL_DIR)/picture_spares.log; exit 1; }
+	@grep "^picture_spares:" $(ECO_FINAL_DIR)/picture_spares.log
 
-picture-spares: $(MECO_FINAL_DIR)/$(TOP)_spares.png
+picture-spares: $(ECO_FINAL_DIR)/$(TOP)_spares.png
 
 # Equivalence of the placed netlist with the RTL
 EQUIV_INPUTS := $(PLACE_DIR)/$(TOP)_functional.v $(SYNTH_DIR)/$(TOP).v $(RTL_FILES) $(EQUIV_SCRIPT) tools/tools.mk $(SYNTH_LIBS)
@@ -347,13 +344,12 @@ check-floorplan-bad: $(PLACE_DIR)/$(TOP).def
 
 # Spare cells at each stage, counted apart from the design's cells
 SPARE_CENSUS = openroad -no_init -exit scripts/spare_census.tcl
-SPARE_STAGES := place:$(PLACE_DIR) cts:$(CTS_DIR) route_hold:$(ROUTE_HOLD_DIR) eco:$(ECO_DIR) meco:$(MECO_DIR)
+SPARE_STAGES := place:$(PLACE_DIR) cts:$(CTS_DIR) route_hold:$(ROUTE_HOLD_DIR) eco:$(ECO_DIR)
 
-# The metal-only ECO may connect the spares that it lists, and no other
-spare-census: $(MECO_DIR)/$(TOP).def
+spare-census: $(ECO_DIR)/$(TOP).def
 	@for entry in $(SPARE_STAGES); do \
 	  stage=$${entry%%:*}; folder=$${entry#*:}; \
-	  used=""; test $$stage != meco || used=$(MECO_DIR)/spares_used.txt; \
+	  used=""; \
 	  echo "spare-census: $$folder/$(TOP).def"; \
 	  SPARE_DEF=$$folder/$(TOP).def SPARE_LIST=$(SPARE_LIST) SPARE_STAGE=$$stage SPARE_USED=$$used $(SPARE_CENSUS) > $$folder/spare_census.log 2>&1 || \
 	    { grep "^spare" $$folder/spare_census.log || tail -5 $$folder/spare_census.log; exit 1; }; \
@@ -549,8 +545,8 @@ clean:
 FORCE:
 
 # Banned cells of the kit update and SLVT share of the synthesized, routed and ECO netlists
-census: $(MECO_DIR)/$(TOP).def
-	@for netlist in $(SYNTH_DIR)/$(TOP).v $(ROUTE_HOLD_DIR)/$(TOP).v $(ECO_DIR)/$(TOP).v $(MECO_DIR)/$(TOP).v; do \
+census: $(ECO_DIR)/$(TOP).def
+	@for netlist in $(SYNTH_DIR)/$(TOP).v $(ROUTE_HOLD_DIR)/$(TOP).v $(ECO_DIR)/$(TOP).v; do \
 	  echo "census: $$netlist"; \
 	  tclsh scripts/cell_census.tcl $(KIT_UPDATE_DIR)/banned_cells.txt $$netlist || exit 1; \
 	done
@@ -589,7 +585,7 @@ $(ECO_DIR)/$(TOP).def: $(STAMP_DIR)/eco
 eco: $(ECO_DIR)/$(TOP).def
 
 # The kit update's files alone (banned cells, wire RC and extraction rules), for a check that reads
-# them without the ECO's layout, such as the patched copy's bench in CI
+# them without the ECO's layout
 kit-update:
 	@mkdir -p $(KIT_UPDATE_DIR)
 	@tclsh scripts/dont_use.tcl $(PLATFORM_DIR)/config.mk $(KIT_UPDATE_DIR)/dont_use.txt $(ALL_SLOW_LIBS) > $(KIT_UPDATE_DIR)/dont_use.log
@@ -617,11 +613,11 @@ clock-report-eco: $(ECO_FINAL_DIR)/$(TOP).gds
 scan-shift-eco: $(ECO_DIR)/$(TOP).def
 	@$(MAKE) --no-print-directory scan-shift SCAN_DIR=build/scan_shift_eco SCAN_NETLIST=$(ECO_DIR)/$(TOP).v SCAN_CHAIN_FILE=$(CTS_DIR)/scan_chains.txt
 
-# Hand-off views of a routed database, by default the metal-only ECO's, which is the last. Each
+# Hand-off views of a routed database, by default the kit update ECO's, the tape-out database. Each
 # corner's timing view is written in a session of its own with only that corner's libraries, since a
 # session with several gives the fast view the slow clock-to-output. The frozen block is extracted
 # with the kit's own rules, the ECOs with the kit update's.
-VIEWS_SOURCE ?= $(MECO_DIR)
+VIEWS_SOURCE ?= $(ECO_DIR)
 VIEWS_RULES ?= $(if $(filter $(abspath $(ROUTE_HOLD_DIR)),$(abspath $(VIEWS_SOURCE))),$(PLATFORM_DIR),$(KIT_UPDATE_DIR))/rcx_patterns.rules
 VIEWS_DIR ?= build/views
 VIEWS_WORK = $(VIEWS_DIR)/work
@@ -735,8 +731,8 @@ VIEWS_DRIVER_CELL := BUFx4_ASAP7_75t_R
 # functional constraints and scan_en free, and with scan_en held at 1 the layout's timing passes only the falling edge
 # through the clock gates, so the registers behind them have no check in that mode.
 VIEWS_VIEW_ONLY_MODES := shift
-# In the functional mode the metal-only ECO holds the scan outputs at 0 by scan_en, while the view,
-# written with the enable free, keeps their arcs for scan shift
+# In the functional mode the layout holds the scan outputs at 0 by scan_en, while the view, written
+# with the enable free, keeps their arcs for scan shift
 VIEWS_VIEW_ONLY_PORTS_func := scan_out*
 
 VIEWS_LEF_CHECK = VIEWS_LEF=$(VIEWS_DIR)/$(TOP).lef VIEWS_PINS=$(VIEWS_DIR)/$(TOP)_pins.txt \
@@ -861,156 +857,71 @@ views-check-timing:
 
 .PHONY: views-check views-check-bad views-check-corner-bad views-check-timing
 
-# Patched copy of the design for the metal-only ECO: RTL, testbench, reference model, documents and
-# design description, with every patch of eco/ applied in order. The copy's design description
-# names its files from the project's root.
-MECO_PATCHES := $(sort $(wildcard eco/*.patch))
-MECO_DESIGN := $(MECO_SOURCE_DIR)/design.json
-MECO_SOURCE_INPUTS := $(MECO_PATCHES) design.json $(wildcard rtl/*.sv tb/*.sv model/*.sv doc/*.rst)
-
-$(STAMP_DIR)/meco_source: FORCE
-	$(call stamp,$(MECO_SOURCE_INPUTS),$(MECO_PATCHES))
-
-$(MECO_DESIGN): $(STAMP_DIR)/meco_source
-	@rm -rf $(MECO_SOURCE_DIR) && mkdir -p $(MECO_SOURCE_DIR)
-	@test -n "$(MECO_PATCHES)" || { echo "meco-source: no patch in eco/"; exit 1; }
-	@cp -r rtl tb model doc design.json $(MECO_SOURCE_DIR)/
-	@for patch in $(MECO_PATCHES); do \
-	  echo "meco-source: applying $$patch"; \
-	  patch -d $(MECO_SOURCE_DIR) -p1 --forward --no-backup-if-mismatch -s < $$patch || { echo "meco-source: $$patch does not apply"; exit 1; }; \
-	done
-	@sed -E -i 's#"(rtl|tb|model|doc)/#"$(MECO_SOURCE_DIR)/\1/#g' $(MECO_DESIGN)
-	@echo "meco-source: patched copy in $(MECO_SOURCE_DIR)"
-
-meco-source: $(MECO_DESIGN)
-
-# Synthesis of the patched copy, which the metal-only ECO's equivalence is proved against
-
-# The synthesis rule itself makes the copy's netlist in the inner make, which names the folder
-ifneq ($(SYNTH_DIR),$(MECO_SYNTH_DIR))
-$(MECO_SYNTH_DIR)/$(TOP).v: $(MECO_DESIGN)
-	@$(MAKE) --no-print-directory synth SYNTH_DIR=$(MECO_SYNTH_DIR) STAMP_DIR=build/meco_stamps \
-	  RTL_FILES="$$(tclsh scripts/rtl_files.tcl $(MECO_DESIGN))"
-endif
-
-meco-synth: $(MECO_SYNTH_DIR)/$(TOP).v
-
-# Metal-only ECO on the tape-out database, the kit update ECO's: stop if its base layers differ from
-# the committed digest, connect spare cells for the patched RTL, route the touched nets alone
-# again and time the result on the update's extraction
-MECO_DIGEST := eco/tapeout_base.digest
-MECO_INPUTS := $(ECO_DIR)/$(TOP).odb $(MECO_DIGEST) $(CTS_DIR)/scan_chains.txt $(SPARE_LIST) $(SDC_FILES) $(FLOW_COMMON) \
-  $(addprefix $(FLOW_DIR)/,meco.tcl meco_final.tcl meco_route.tcl eco_procs.tcl route_setup.tcl cts_setup.tcl) \
-  scripts/base_digest.tcl scripts/meco_def.tcl tools/tools.mk $(PNR_LIBS) $(PNR_FAST_LIBS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
-export MECO_DIR
-
-$(STAMP_DIR)/meco: $(ECO_DIR)/$(TOP).def FORCE | tools-present
-	$(call stamp,$(MECO_INPUTS),$(PNR_VERSION) $(THREADS))
-
-$(MECO_DIR)/$(TOP).def: $(STAMP_DIR)/meco
-	@rm -rf $(MECO_DIR) && mkdir -p $(MECO_DIR)
-	@echo "meco: checking the base layers of $(ECO_DIR)/$(TOP).def against $(MECO_DIGEST)"
-	@$(BASE_DIGEST_CHECK) $(ECO_DIR)/$(TOP).def $(MECO_DIGEST) > $(MECO_DIR)/digest.log 2>&1 || \
-	  { tail -5 $(MECO_DIR)/digest.log; echo "meco: the rebuilt base is not the tape-out base"; exit 1; }
-	@grep "^base_digest:" $(MECO_DIR)/digest.log
-	@echo "meco: connecting spares at $(THREADS) threads"
-	@time $(PNR_RUN) $(FLOW_DIR)/meco.tcl > $(MECO_DIR)/meco.log 2>&1 || { tail -30 $(MECO_DIR)/meco.log; exit 1; }
-	@grep "^meco:" $(MECO_DIR)/meco.log | tail -4
-	@echo "meco: routing the touched nets alone"
-	@$(MECO_ROUTE)
-	@echo "meco: timing on the kit update's extraction"
-	@time $(PNR_RUN) $(FLOW_DIR)/meco_final.tcl > $(MECO_DIR)/final.log 2>&1 || { tail -30 $(MECO_DIR)/final.log; exit 1; }
-	@grep "^meco" $(MECO_DIR)/final.log
-
-meco: $(MECO_DIR)/$(TOP).def
-
-# The digest check, and the three steps that route the touched nets alone: every other net held as
-# special wiring, the router on the touched nets, and their wiring spliced into the connected layout
+# Digest of the tape-out base, the kit update ECO's routed layout: its cells, their places and the
+# base layers, against which a later metal-only change checks that a rebuilt base is the one taped out
+BASE_DIGEST := eco/tapeout_base.digest
 BASE_DIGEST_CHECK = tclsh scripts/base_digest.tcl check
-define MECO_ROUTE
-tclsh scripts/meco_def.tcl hold $(MECO_DIR)/connected.def $(MECO_DIR)/touched_nets.txt $(TECH_LEF) $(MECO_DIR)/scratch.def \
-	  > $(MECO_DIR)/hold.log 2>&1 || { tail -5 $(MECO_DIR)/hold.log; exit 1; }
-	@grep "^meco_def:" $(MECO_DIR)/hold.log | tail -2
-	@time MECO_SCRATCH_DEF=$(MECO_DIR)/scratch.def MECO_ROUTED_DEF=$(MECO_DIR)/scratch_routed.def \
-	  $(PNR_RUN) $(FLOW_DIR)/meco_route.tcl > $(MECO_DIR)/meco_route.log 2>&1 || { tail -10 $(MECO_DIR)/meco_route.log; exit 1; }
-	@grep "^meco_route" $(MECO_DIR)/meco_route.log
-	@tclsh scripts/meco_def.tcl splice $(MECO_DIR)/connected.def $(MECO_DIR)/touched_nets.txt $(MECO_DIR)/scratch_routed.def \
-	  $(MECO_DIR)/routed.def > $(MECO_DIR)/splice.log 2>&1 || { tail -5 $(MECO_DIR)/splice.log; exit 1; }
-	@grep "^meco_def:" $(MECO_DIR)/splice.log | tail -3
-endef
 
-# Write the tape-out base's digest from the kit update ECO's layout, with the router's and the kit's
-# versions and the thread count; commit it with the release that tapes out
+base-digest: $(ECO_DIR)/$(TOP).def
+	@echo "base-digest: checking $(ECO_DIR)/$(TOP).def against $(BASE_DIGEST)"
+	@$(BASE_DIGEST_CHECK) $(ECO_DIR)/$(TOP).def $(BASE_DIGEST) > $(ECO_DIR)/digest.log 2>&1 || \
+	  { tail -5 $(ECO_DIR)/digest.log; echo "base-digest: FAIL, the rebuilt base is not the tape-out base"; exit 1; }
+	@grep "^base_digest:" $(ECO_DIR)/digest.log
+
+# Write the digest with the router's and the kit's versions and the thread count; commit it with the
+# release that tapes out
 base-digest-write: $(ECO_DIR)/$(TOP).def
-	tclsh scripts/base_digest.tcl write $(ECO_DIR)/$(TOP).def $(MECO_DIGEST) \
+	tclsh scripts/base_digest.tcl write $(ECO_DIR)/$(TOP).def $(BASE_DIGEST) \
 	  -note "generated by make base-digest-write (scripts/base_digest.tcl) from $(ECO_DIR)/$(TOP).def" \
 	  -note "router $(firstword $(PNR_VERSION)) $(lastword $(PNR_VERSION))" -note "kit $(notdir $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS))" -note "threads $(THREADS)"
 
-# Show the digest check failing on a base with one cell moved, and the held-wire checks of the
-# touched-net routing failing where a held net's wiring changed
-meco-bad: $(MECO_DIR)/$(TOP).def
-	@rm -rf build/meco_bad && mkdir -p build/meco_bad
-	@sed -f tests/cases/base_digest_moved_cell.sed $(ECO_DIR)/$(TOP).def > build/meco_bad/moved.def
-	@! cmp -s $(ECO_DIR)/$(TOP).def build/meco_bad/moved.def || { echo "meco-bad: the moved cell changed nothing"; exit 1; }
-	@if $(BASE_DIGEST_CHECK) build/meco_bad/moved.def $(MECO_DIGEST) > build/meco_bad/digest.log 2>&1; then \
-	  echo "meco-bad: the moved cell passed the digest check, but it must fail"; exit 1; fi
-	@grep "^base_digest: FAIL" build/meco_bad/digest.log | head -2
-	@sed -f tests/cases/meco_def_held_via_removed.sed $(MECO_DIR)/routed.def > build/meco_bad/via_removed.def
-	@if tclsh scripts/meco_def.tcl compare $(MECO_DIR)/connected.def $(MECO_DIR)/touched_nets.txt build/meco_bad/via_removed.def \
-	    > build/meco_bad/compare.log 2>&1; then echo "meco-bad: the removed via passed the comparison, but it must fail"; exit 1; fi
-	@grep "FAIL" build/meco_bad/compare.log | head -2
-	@if MECO_SCRATCH_DEF=$(MECO_DIR)/scratch.def MECO_ROUTED_DEF=build/meco_bad/scratch_routed.def \
-	    MECO_FAULT=tests/cases/meco_route_held_wire_moved.tcl $(PNR_RUN) $(FLOW_DIR)/meco_route.tcl > build/meco_bad/route.log 2>&1; then \
-	  echo "meco-bad: the moved held wire passed the routing step, but it must fail"; exit 1; fi
-	@grep "held nets" build/meco_bad/route.log | head -2
-	@echo "meco-bad: the digest, the comparison and the routing step each fail on their fault"
+# Show the digest check failing on a base with one cell moved
+base-digest-bad: $(ECO_DIR)/$(TOP).def
+	@rm -rf build/base_digest_bad && mkdir -p build/base_digest_bad
+	@sed -f tests/cases/base_digest_moved_cell.sed $(ECO_DIR)/$(TOP).def > build/base_digest_bad/moved.def
+	@! cmp -s $(ECO_DIR)/$(TOP).def build/base_digest_bad/moved.def || { echo "base-digest-bad: the moved cell changed nothing"; exit 1; }
+	@if $(BASE_DIGEST_CHECK) build/base_digest_bad/moved.def $(BASE_DIGEST) > build/base_digest_bad/digest.log 2>&1; then \
+	  echo "base-digest-bad: the moved cell passed the digest check, but it must fail"; exit 1; fi
+	@echo "base-digest-bad: tests/cases/base_digest_moved_cell.sed fails: $$(grep -m1 "^base_digest: FAIL" build/base_digest_bad/digest.log)"
 
-# Sign-off views of the metal-only ECO, merged as for the frozen block
+.PHONY: base-digest base-digest-write base-digest-bad
 
-$(STAMP_DIR)/meco_final: $(MECO_DIR)/$(TOP).def FORCE
-	$(call stamp,$(subst $(ROUTE_HOLD_DIR)/$(TOP).def,$(MECO_DIR)/$(TOP).def,$(FINAL_INPUTS)),$(shell klayout -v))
+# Four-state reset runs of the routed netlists of the frozen block and the kit update ECO, with the
+# kit's cell models. The bench checks scan_out with the core's outputs, and the scan stitching gates
+# each scan output with scan_en, so that the netlists hold them at 0 outside scan shift, as the RTL does.
+RESET_NETLIST_DIR := build/reset_four_state_netlist
+RESET_NETLISTS := frozen:$(ROUTE_HOLD_DIR)/$(TOP).v eco:$(ECO_DIR)/$(TOP).v
 
-$(MECO_FINAL_DIR)/$(TOP).gds: $(STAMP_DIR)/meco_final
-	$(call merge_gds,$(MECO_DIR)/$(TOP).def,$(MECO_FINAL_DIR))
-
-meco-final: $(MECO_FINAL_DIR)/$(TOP).gds $(MECO_SYNTH_DIR)/$(TOP).v
-
-# Clock tree report and scan shift of the metal-only ECO
-clock-report-meco: $(MECO_FINAL_DIR)/$(TOP).gds
-	@$(MAKE) --no-print-directory clock-report CLOCK_REPORT_DIR=build/clock_report_meco \
-	  CLOCK_REPORT_SOURCE="$(MECO_FINAL_DIR)/$(TOP).def $(MECO_DIR)/$(TOP).spef"
-
-scan-shift-meco: $(MECO_DIR)/$(TOP).def
-	@$(MAKE) --no-print-directory scan-shift SCAN_DIR=build/scan_shift_meco SCAN_NETLIST=$(MECO_DIR)/$(TOP).v SCAN_CHAIN_FILE=$(MECO_DIR)/scan_chains.txt
-
-# Four-state reset runs of the patched copy: its RTL, and the metal-only ECO's netlist with the kit's
-# cell models. The bench checks scan_out with the core's outputs; the metal-only ECO gates each scan
-# output with scan_en, so that its netlist holds them at 0 outside scan shift, as the RTL does.
-RESET_MECO_DIR := build/reset_four_state_meco
-
-reset-four-state-meco: $(MECO_DESIGN) $(MECO_DIR)/$(TOP).def | simulator-present
-	@rm -rf $(RESET_MECO_DIR) && mkdir -p $(RESET_MECO_DIR)/rtl $(RESET_MECO_DIR)/netlist
-	@test -s $(MECO_DIR)/$(TOP).v || { echo "reset-four-state-meco: $(MECO_DIR)/$(TOP).v missing"; exit 1; }
-	@echo "reset-four-state-meco: the patched RTL"
-	$(call reset_four_state_run,$$(tclsh scripts/rtl_files.tcl $(MECO_DESIGN)),$(RESET_MECO_DIR)/rtl)
-	@echo "reset-four-state-meco: the netlist $(MECO_DIR)/$(TOP).v"
-	@tclsh scripts/cell_models.tcl $(RESET_MECO_DIR)/netlist/cells.v "$(GATE_MODEL_CELLS)" $(KIT_CELL_MODELS)
-	$(call reset_four_state_run,$(SIM_GATE_OPTIONS) $(RESET_MECO_DIR)/netlist/cells.v $(MECO_DIR)/$(TOP).v,$(RESET_MECO_DIR)/netlist)
+reset-four-state-netlist: $(ROUTE_HOLD_DIR)/$(TOP).def $(ECO_DIR)/$(TOP).def | simulator-present
+	@rm -rf $(RESET_NETLIST_DIR) && mkdir -p $(RESET_NETLIST_DIR)
+	@tclsh scripts/cell_models.tcl $(RESET_NETLIST_DIR)/cells.v "$(GATE_MODEL_CELLS)" $(KIT_CELL_MODELS)
+	@for entry in $(RESET_NETLISTS); do \
+	  netlist=$${entry#*:}; \
+	  test -s $$netlist || { echo "reset-four-state-netlist: $$netlist missing"; exit 1; }; \
+	  mkdir -p $(RESET_NETLIST_DIR)/$${entry%%:*}; \
+	done
+	@echo "reset-four-state-netlist: the frozen block's netlist $(ROUTE_HOLD_DIR)/$(TOP).v"
+	$(call reset_four_state_run,$(SIM_GATE_OPTIONS) $(RESET_NETLIST_DIR)/cells.v $(ROUTE_HOLD_DIR)/$(TOP).v,$(RESET_NETLIST_DIR)/frozen)
+	@echo "reset-four-state-netlist: the kit update ECO's netlist $(ECO_DIR)/$(TOP).v"
+	$(call reset_four_state_run,$(SIM_GATE_OPTIONS) $(RESET_NETLIST_DIR)/cells.v $(ECO_DIR)/$(TOP).v,$(RESET_NETLIST_DIR)/eco)
 	@for run in $(RESET_RUNS); do \
-	  for kind in rtl netlist; do \
-	    log=$(RESET_MECO_DIR)/$$kind/$${run%%:*}.log; \
+	  for kind in frozen eco; do \
+	    log=$(RESET_NETLIST_DIR)/$$kind/$${run%%:*}.log; \
 	    test "$$(tail -1 $$log)" = "exit 0" && grep -q "^reset-four-state: PASS" $$log || \
-	      { grep -v "warning" $$log | tail -10; echo "reset-four-state-meco: FAIL in $$log"; exit 1; }; \
+	      { grep -v "warning" $$log | tail -10; echo "reset-four-state-netlist: FAIL in $$log"; exit 1; }; \
 	  done; \
 	done
-	@echo "reset-four-state-meco: PASS on the patched RTL and on the metal-only ECO's netlist"
+	@echo "reset-four-state-netlist: PASS on the netlists of the frozen block and the kit update ECO"
 
-# Show the netlist run failing on the kit update ECO's netlist, whose scan outputs are not gated
+# Show the netlist run failing on the kit update ECO's netlist with one scan output gate bypassed
 reset-four-state-netlist-bad: $(ECO_DIR)/$(TOP).def | simulator-present
 	@rm -rf build/reset_four_state_netlist_bad && mkdir -p build/reset_four_state_netlist_bad
 	@test -s $(ECO_DIR)/$(TOP).v || { echo "reset-four-state-netlist-bad: $(ECO_DIR)/$(TOP).v missing"; exit 1; }
+	@sed -f tests/cases/reset_four_state_scan_gate_bypassed.sed $(ECO_DIR)/$(TOP).v > build/reset_four_state_netlist_bad/$(TOP).v
+	@! cmp -s $(ECO_DIR)/$(TOP).v build/reset_four_state_netlist_bad/$(TOP).v || \
+	  { echo "reset-four-state-netlist-bad: the fault changed nothing"; exit 1; }
 	@tclsh scripts/cell_models.tcl build/reset_four_state_netlist_bad/cells.v "$(GATE_MODEL_CELLS)" $(KIT_CELL_MODELS)
-	$(call reset_four_state_run,$(SIM_GATE_OPTIONS) build/reset_four_state_netlist_bad/cells.v $(ECO_DIR)/$(TOP).v,build/reset_four_state_netlist_bad)
+	$(call reset_four_state_run,$(SIM_GATE_OPTIONS) build/reset_four_state_netlist_bad/cells.v build/reset_four_state_netlist_bad/$(TOP).v,build/reset_four_state_netlist_bad)
 	@for run in $(RESET_RUNS); do \
 	  log=build/reset_four_state_netlist_bad/$${run%%:*}.log; \
 	  test "$$(tail -1 $$log)" != "exit 0" || { echo "reset-four-state-netlist-bad: $$log passed, but it must fail"; exit 1; }; \
@@ -1019,38 +930,20 @@ reset-four-state-netlist-bad: $(ECO_DIR)/$(TOP).def | simulator-present
 	  echo "reset-four-state-netlist-bad: $$log fails: $$(grep -m1 -o "core output unknown: .*" $$log)"; \
 	done
 
-# Show the patched copy's tenth run failing on the frozen RTL, which ignores CONTROL[1]
-counter-clear-bad: $(MECO_DESIGN) | simulator-present
-	@rm -rf build/counter_clear_bad
-	@if $(MAKE) --no-print-directory assertions ASSERT_DIR=build/counter_clear_bad ASSERT_RUNS=counter_clear:10 \
-	    ASSERT_BENCH_FILES="$(RESET_MODELS) $(MECO_SOURCE_DIR)/model/ondatra_chest_model.sv $(MECO_SOURCE_DIR)/tb/ondatra_chest_tb.sv" \
-	    > build/counter_clear_bad.log 2>&1; then \
-	  echo "counter-clear-bad: the tenth run passed on the frozen RTL, but it must fail"; exit 1; fi
-	@grep -q "MISMATCH" build/counter_clear_bad/counter_clear.log || \
-	  { tail -5 build/counter_clear_bad.log; echo "counter-clear-bad: failed, but without a bench mismatch"; exit 1; }
-	@echo "counter-clear-bad: the tenth run fails on the frozen RTL: $$(grep -m1 -o "MISMATCH.*" build/counter_clear_bad/counter_clear.log)"
+.PHONY: reset-four-state-netlist reset-four-state-netlist-bad
 
-# RTL assertions of the patched copy, the clear's among them
-assertions-meco: $(MECO_DESIGN)
-	@$(MAKE) --no-print-directory assertions ASSERT_DIR=build/assertions_meco ASSERT_RUNS="$(ASSERT_RUNS) counter_clear:10" \
-	  ASSERT_RTL_FILES="$$(tclsh scripts/rtl_files.tcl $(MECO_DESIGN))" \
-	  ASSERT_BENCH_FILES="$(RESET_MODELS) $(MECO_SOURCE_DIR)/model/ondatra_chest_model.sv $(MECO_SOURCE_DIR)/tb/ondatra_chest_tb.sv"
-
-.PHONY: meco-source meco-synth meco meco-final clock-report-meco scan-shift-meco assertions-meco base-digest-write meco-bad reset-four-state-meco reset-four-state-netlist-bad counter-clear-bad
-
-# Whole sign-off: the layouts of the frozen block, the kit update ECO and the metal-only ECO from
-# the committed files, the sign-off command on each, one at a time, and the project's own checks.
-# Every check runs, and the target fails if one of them fails or a sign-off run does not print
-# SIGNOFF PASS. After a
-# change that moves the recorded figures, give SIGNOFF_FLAGS=--record and commit runs/signoff.csv.
+# Whole sign-off: the layouts of the frozen block and the kit update ECO from the committed files,
+# the sign-off command on each, one at a time, and the project's own checks. Every check runs, and
+# the target fails if one of them fails or a sign-off run does not print SIGNOFF PASS. After a change
+# that moves the recorded figures, give SIGNOFF_FLAGS=--record and commit runs/signoff.csv.
 SIGNOFF_DIR := build/signoff
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := check-floorplan spare-census census hold-census clock-report clock-report-eco clock-report-meco \
-  scan-shift scan-shift-eco scan-shift-meco reset-four-state reset-four-state-meco assertions assertions-meco views-check
-SIGNOFF_RUNS := frozen:$(SIGNOFF_CONFIG) eco:signoff/$(TOP)_eco.toml meco:signoff/$(TOP)_meco.toml
+OWN_CHECKS := check-floorplan spare-census census hold-census base-digest clock-report clock-report-eco \
+  scan-shift scan-shift-eco reset-four-state reset-four-state-netlist assertions macro-clock-check views-check
+SIGNOFF_RUNS := frozen:$(SIGNOFF_CONFIG) eco:signoff/$(TOP)_eco.toml
 
-signoff: $(FINAL_DIR)/$(TOP).gds $(ECO_FINAL_DIR)/$(TOP).gds $(MECO_FINAL_DIR)/$(TOP).gds $(MECO_SYNTH_DIR)/$(TOP).v
+signoff: $(FINAL_DIR)/$(TOP).gds $(ECO_FINAL_DIR)/$(TOP).gds
 	@mkdir -p $(SIGNOFF_DIR)
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
@@ -1066,6 +959,6 @@ signoff: $(FINAL_DIR)/$(TOP).gds $(ECO_FINAL_DIR)/$(TOP).gds $(MECO_FINAL_DIR)/$
 	  tail -1 $(SIGNOFF_DIR)/$$name.log | grep -q "^SIGNOFF PASS" || failed="$$failed $$name"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
-	echo "signoff: PASS, the three sign-off runs and every own check"
+	echo "signoff: PASS, the two sign-off runs and every own check"
 
 .PHONY: eco-final clock-report-eco scan-shift-eco signoff

@@ -87,8 +87,8 @@ if {$step eq "corner"} {
     # A driver in the constraints would be counted into every arc of the view. They are read after
     # the parasitics, so that the port delays refer to a register chosen on the extracted wires.
     # The enable is left free as in the layout flow, since the functional mode's case analysis
-    # would hold the metal-only ECO's gated scan outputs at 0 and leave them without arcs, which a
-    # top needs in scan shift.
+    # would hold the gated scan outputs at 0 and leave them without arcs, which a top needs in
+    # scan shift.
     set ::views_without_driver 1
     set ::flow_scan_en_free 1
     set ::clock_tree_built 1
