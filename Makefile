@@ -68,7 +68,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) inputs changed"; fi
 endef
 
-.PHONY: all synth unit-census floorplan place cts route final census census-bad clock-report clock-report-bad picture picture-final picture-spares equivalence equivalence-bad early check-floorplan check-floorplan-bad check-flow-bad scan-shift scan-shift-bad reset-four-state reset-four-state-bad assertions assertions-bad clean FORCE
+.PHONY: all synth unit-census floorplan place cts route final census census-bad clock-report clock-report-bad picture picture-final picture-spares equivalence equivalence-bad early check-floorplan check-floorplan-bad check-flow-bad scan-shift scan-shift-bad reset-four-state reset-four-state-bad assertions assertions-bad macro-clock-check clean FORCE
 all: place
 
 # Synthesis
@@ -538,9 +538,48 @@ assertions-bad: | simulator-present
 	  { grep -v "warning" $$log | tail -10; echo "assertions-bad: workload failed, but not on the slot check at line $$line"; exit 1; }; \
 	echo "assertions-bad: workload fails on the slot check at line $$line of the grid build ($$fired times), and the bench prints $$(grep -m1 "^BENCH" $$log)"
 
+# Gated clock edges of every SRAM macro against its accesses over the workload run. Give
+# MACRO_CLOCK_FAULT to compile a fault file in, and MACRO_CLOCK_DIR to keep its run apart.
+MACRO_CLOCK_DIR ?= build/macro_clock_check
+MACRO_CLOCK_FAULT ?=
+MACRO_CLOCK_MONITOR := tb/ondatra_macro_clock_monitor.sv
+MACRO_CLOCK_MACROS := 10
+MACRO_CLOCK_SECONDS := 300
+
+macro-clock-check: | simulator-present
+	@rm -rf $(MACRO_CLOCK_DIR) && mkdir -p $(MACRO_CLOCK_DIR)
+	@log=$(MACRO_CLOCK_DIR)/workload.log; \
+	echo "macro-clock-check: run workload, seed 1$(if $(MACRO_CLOCK_FAULT), with $(MACRO_CLOCK_FAULT))"; \
+	status=0; \
+	timeout $(MACRO_CLOCK_SECONDS) $(call sim_run,ondatra_chest_tb,$(SIM_ASSERT_OPTIONS) $(RTL_FILES) $(RESET_MODELS) \
+	  model/ondatra_chest_model.sv tb/ondatra_chest_tb.sv $(MACRO_CLOCK_MONITOR) $(MACRO_CLOCK_FAULT) \
+	  +test=workload +seed=1) > $$log 2>&1 || status=$$?; \
+	grep "^macro-clock-check: " $$log || true; \
+	reports=$$(grep -c "^macro-clock-check: [^ ]*: [0-9]* cycles" $$log || true); \
+	failed=$$(grep -c "^macro-clock-check: FAIL " $$log || true); \
+	if [ $$status = 124 ]; then \
+	  result="the run did not finish within $(MACRO_CLOCK_SECONDS) s"; \
+	elif [ $$reports != $(MACRO_CLOCK_MACROS) ]; then \
+	  result="$$reports of $(MACRO_CLOCK_MACROS) macros reported"; \
+	elif [ $$failed != 0 ]; then \
+	  result="unmatched edges or accesses in $$failed of $(MACRO_CLOCK_MACROS) macros"; \
+	elif ! grep -q -x "BENCH PASS" $$log; then \
+	  result="no BENCH PASS line"; \
+	elif [ $$status != 0 ]; then \
+	  result="exit status $$status"; \
+	else \
+	  result=""; \
+	fi; \
+	if [ -n "$$result" ]; then \
+	  grep -v -i "warning" $$log | grep -v "^macro-clock-check: " | tail -5; \
+	  echo "macro-clock-check: FAIL, $$result ($$log)"; \
+	  exit 1; \
+	fi; \
+	echo "macro-clock-check: PASS, one gated edge for each access of the $(MACRO_CLOCK_MACROS) macros and none without"
+
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ROUTE_HOLD_DIR) build/hold_census_bad $(FINAL_DIR) $(CLOCK_REPORT_DIR) build/clock_report_bad $(EQUIV_DIR) $(STAMP_DIR) build/flow_bad build/equivalence_bad build/signoff_early \
-  $(SCAN_DIR) build/scan_shift_bad $(RESET_DIR) build/reset_four_state_bad build/assertions build/assertions_bad build/eco build/eco_final build/clock_report_eco build/scan_shift_eco build/signoff build/views build/spare_census_bad
+  $(SCAN_DIR) build/scan_shift_bad $(RESET_DIR) build/reset_four_state_bad build/assertions build/assertions_bad build/macro_clock_check build/eco build/eco_final build/clock_report_eco build/scan_shift_eco build/signoff build/views build/spare_census_bad
 
 FORCE:
 
