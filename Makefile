@@ -68,7 +68,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) inputs changed"; fi
 endef
 
-.PHONY: all synth unit-census floorplan place cts route final census census-bad clock-report clock-report-bad picture picture-final picture-spares equivalence equivalence-bad early check-floorplan check-floorplan-bad check-flow-bad scan-shift scan-shift-bad reset-four-state reset-four-state-bad assertions assertions-bad macro-clock-check clean FORCE
+.PHONY: all synth unit-census floorplan place cts route final census census-bad clock-report clock-report-bad picture picture-final picture-spares equivalence equivalence-bad early check-floorplan check-floorplan-bad check-flow-bad scan-shift scan-shift-bad reset-four-state reset-four-state-bad assertions assertions-bad macro-clock-check macro-clock-check-bad clean FORCE
 all: place
 
 # Synthesis
@@ -577,9 +577,32 @@ macro-clock-check: | simulator-present
 	fi; \
 	echo "macro-clock-check: PASS, one gated edge for each access of the $(MACRO_CLOCK_MACROS) macros and none without"
 
+# Show the check failing on grid bank 1 alone, whose gate latch a fault file holds open
+MACRO_CLOCK_BAD_DIR := build/macro_clock_check_bad
+MACRO_CLOCK_BAD_FAULT := tests/cases/macro_clock_gate_open.sv
+MACRO_CLOCK_BAD_MACRO := g_grid[1].u_grid_bank
+
+macro-clock-check-bad: | simulator-present
+	@if $(MAKE) --no-print-directory macro-clock-check MACRO_CLOCK_DIR=$(MACRO_CLOCK_BAD_DIR) \
+	    MACRO_CLOCK_FAULT=$(MACRO_CLOCK_BAD_FAULT); then \
+	  echo "macro-clock-check-bad: the open gate passed, but it must fail"; exit 1; \
+	fi
+	@log=$(MACRO_CLOCK_BAD_DIR)/workload.log; \
+	grep -q -x "BENCH PASS" $$log || \
+	  { echo "macro-clock-check-bad: no BENCH PASS line, so the run did not fail on the gate alone"; exit 1; }; \
+	failed=$$(grep "^macro-clock-check: FAIL " $$log || true); \
+	test -n "$$failed" || { echo "macro-clock-check-bad: no macro failed"; exit 1; }; \
+	test "$$(echo "$$failed" | wc -l)" = 1 || { echo "macro-clock-check-bad: more than one macro failed"; exit 1; }; \
+	echo "$$failed" | grep -q -F ".$(MACRO_CLOCK_BAD_MACRO): " || \
+	  { echo "macro-clock-check-bad: the check failed, but not on $(MACRO_CLOCK_BAD_MACRO)"; exit 1; }; \
+	extra=$$(echo "$$failed" | grep -o "[0-9]* edges without access" | cut -d" " -f1); \
+	test "$${extra:-0}" -gt 0 || \
+	  { echo "macro-clock-check-bad: $(MACRO_CLOCK_BAD_MACRO) failed, but not on edges without an access"; exit 1; }; \
+	echo "macro-clock-check-bad: the check fails on $(MACRO_CLOCK_BAD_MACRO) alone, with $$extra edges without an access"
+
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ROUTE_HOLD_DIR) build/hold_census_bad $(FINAL_DIR) $(CLOCK_REPORT_DIR) build/clock_report_bad $(EQUIV_DIR) $(STAMP_DIR) build/flow_bad build/equivalence_bad build/signoff_early \
-  $(SCAN_DIR) build/scan_shift_bad $(RESET_DIR) build/reset_four_state_bad build/assertions build/assertions_bad build/macro_clock_check build/eco build/eco_final build/clock_report_eco build/scan_shift_eco build/signoff build/views build/spare_census_bad
+  $(SCAN_DIR) build/scan_shift_bad $(RESET_DIR) build/reset_four_state_bad build/assertions build/assertions_bad build/macro_clock_check build/macro_clock_check_bad build/eco build/eco_final build/clock_report_eco build/scan_shift_eco build/signoff build/views build/spare_census_bad
 
 FORCE:
 
