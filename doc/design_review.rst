@@ -309,3 +309,63 @@ see.
        stops before it connects a spare if the rebuilt base differs.
      - the digest check at the start of ``make meco``, seen failing by ``make meco-bad`` on a base
        with one cell moved
+
+Release 1.3 plan review
+-----------------------
+
+The plan for release 1.3, power recovery at the same function and outline with release 1.2's counter
+clear taken into the base, was reviewed by a reader who had no part in it. The reader worked the SRAM
+and clock gate wrappers, the fit's clock gating and the SRAM's timing and power view through the plan
+against the release 1.2 specification and interface description. The reader found no fault in the
+macro input hold at FF with the gate in the branch, the gate enable's hold, the macro clock pin's energy
+of 1.345 pJ an edge, the grid build's read and write-back under one gate, the pilot banks' enables
+straight after reset, the change from scan shift to capture, and the clear's reset rules and read
+window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The design's gate cell, ICGx2, driving a macro clock pin (25 fF) gives about 148 ps of slew at
+       SS against the 60 ps clock slew limit, at all ten macros. The kit update ECO keeps the tree, so
+       it could not mend them.
+     - high
+     - The macro gate is the strongest gate cell, ICGx8DC, which gives about 48 ps into the pin at SS
+       by the kit's tables. A simulation model of the cell serves the project's netlist runs.
+     - the own clock report at every clock pin, corner and mode (``make clock-report``, ``make
+       clock-report-eco``); the sign-off clock and electrical checks; the macro input hold at FF in the
+       sign-off timing
+   * - D2
+     - Gates named by pass stop the clock while a group's results still drain through the registers
+       that both passes share. At N = 4, g = 2 the last anchor is never loaded and ``in_ready`` stays
+       low past the 3,600-cycle bound, so every run fails on its first beam.
+     - high
+     - Gates by register stage, each enabled by the OR of the valid bits of every pipeline slot whose
+       registers it clocks. The shared multiplier registers are spread over at least three gates with
+       one enable, and an RTL assertion for each gate fails when its clock is off while one of its
+       slots is valid.
+     - ``make assertions`` over all ten runs, and ``make assertions-fit-bad``; the bench figure
+       ``bench_max_fit_latency_cycles`` at most 3,600
+   * - D3
+     - With the clear toggle's crossing listed in the metal-only configuration alone, the kit update
+       ECO, whose database is the tape-out, would find the crossing unlisted and fail its crossings
+       check.
+     - medium
+     - The crossing is listed in ``signoff/ondatra_chest.common.toml``, which both configurations
+       include.
+     - the crossings check of both sign-off runs
+   * - D4
+     - Every data beat reads both grid banks, so each is busy about 40% of the cycles and its gate
+       saves little. A 78 mW goal would pass with the gates of both grid banks dead (about 75.4 mW) or
+       those of the two reference pilot banks (about 77.3 mW).
+     - medium
+     - The goal is 75 mW, which fails either case, and each macro's gated clock edges on the workload
+       are compared with its accesses.
+     - the power goal of both sign-off runs; ``make macro-clock-check``, seen failing by ``make
+       macro-clock-check-bad``
