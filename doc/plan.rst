@@ -1364,49 +1364,26 @@ whole core.
 Metal-only changes
 ------------------
 
-A change after tape-out is taken on the tape-out database, the kit update ECO's routed layout, and
-leaves every cell where it is. Its RTL, documents and testbench change as a patch in ``eco/``, which the
-build applies to a copy of the design, so that the frozen design still rebuilds the base. The stage
-first checks the rebuilt base against the committed digest of the tape-out base (each cell's name,
-master, orientation and origin, fill included, with the router's and the kit's versions and the thread
-count), because a base placed differently would otherwise pass unnoticed. It then connects spares
-for the patched logic, found by query from the register names of the synthesized netlist, and routes
-the touched nets with every other net held as fixed wiring, so that no other net's wires move. New
-flip-flops take their clock from the nearest leaf of their clock that drives registers, and are
-stitched into a scan chain by metal after a flip-flop of the same leaf, on a link without hold
-buffers. The result is timed with the kit update's extraction.
+A change after tape-out is made in metal alone on the tape-out database, the kit update ECO's routed
+layout, and leaves every cell where it is. The stage that makes it is in release 1.2's commit ad47a14,
+which builds it and holds the worked flow for the next metal change after a tape-out. There the RTL,
+documents and testbench change by a patch in ``eco/`` that the build applies to a copy of the design, so
+that the frozen design still rebuilds the base. The stage first checks the rebuilt base against the
+committed digest of the tape-out base (each cell's name, master, orientation and origin, fill included,
+with the router's and the kit's versions and the thread count), because a base placed differently would
+otherwise pass unnoticed. It then connects spares for the patched logic, found by query from the
+register names of the synthesized netlist, and routes the touched nets with every other net held as
+fixed wiring. New flip-flops take their clock from the nearest leaf of their clock that drives
+registers, and are stitched into a scan chain by metal after a flip-flop of the same leaf. The result is
+timed with the kit update's extraction.
 
-The first such change is the clear of the status counters (CONTROL[1]), taken with a gate on each
-scan output. The clear uses 17 spares of the two clusters at the register block and the control unit:
+Release 1.2 took the clear of the status counters (CONTROL[1]) that way, on 17 spares of the clusters
+at the register block and the control unit, and gated each scan output with ``scan_en`` on a spare
+AO22 of a grid cluster, since the stitched base drove each scan output from the last flip-flop of its
+chain, which has no reset. That ECO connected 33 spares and touched 90 nets.
 
-.. list-table::
-   :header-rows: 1
-
-   * - function
-     - spares
-   * - CONTROL write decode with ``port_wdata[1]``, from the four write terms of the commit's decode
-     - NOR2 x 3, NAND2
-   * - toggle, cleared by the register reset (``clk_reg``, chain 15)
-     - SDFHx1, XOR2, NOR2
-   * - two synchronizer stages and the detector (``clk_core``, chains 6 and 12)
-     - SDFHx1 x 3, INVx1 x 3
-   * - counters' reset term: core reset, or a change at the detector while the register reset is
-       not seen, in both polarities
-     - XOR2, INVx1, AO22, AOI22
-
-The flip-flops have an inverting output only, so an inverter restores each next stage's value. The 24
-reset inputs of the counters' next-state logic move to the new term of the same polarity, one of them at
-the input of an inverter that drives only that logic. The clear touches 39 nets.
-
-The RTL holds every ``scan_out`` at 0, while the stitched base drives each from the last flip-flop of
-its chain, which has no reset, so that outside scan shift the base's scan outputs follow that
-flip-flop and are unknown after a reset; the four-state reset bench finds them on the base's netlist.
-The metal-only ECO puts a spare AO22 of a grid cluster on each chain's path to its output buffer, A1
-the chain, A2 ``scan_en`` from the nearest flip-flop's scan enable net, B1 and B2 left tied low, so
-that a scan output passes its chain while ``scan_en`` is 1 and is 0 otherwise, as in the RTL. Each
-gate stands at the input of the buffer nearest the chain whose path to the port does not invert, so
-that the buffers that the repair put on the long wires to the south edge still drive them, and no
-chain's length or polarity changes. The 16 gates come from clusters r0c0, r0c2, r0c3 and r0c5 to r0c8
-of the first grid row and r1c7, and touch 51 nets: the 16 chain nets, 16 new nets into the buffers,
-11 scan enable nets and the tie-low nets of the 8 clusters. The whole ECO connects 33 spares and
-touches 90 nets, and the four-state reset bench passes on its netlist.
+Release 1.3 is a new tape-out, so its base holds both changes. The counter clear is in the RTL (section
+Counter clear), and the scan stitching gates every scan output with ``scan_en``, so that the netlists of
+the frozen block and the kit update ECO hold the scan outputs at 0 outside scan shift, as the RTL does.
+Every spare of the new base is unused. The spares, their census and the committed digest of the
+tape-out base stay, and ``make base-digest-write`` writes the digest of the new tape-out base.
