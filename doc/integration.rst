@@ -1,22 +1,25 @@
-ondatra_chest integration notes, release 1.2
+ondatra_chest integration notes, release 1.3
 =============================================
 
 ``ondatra_chest`` is the uplink channel estimator and combiner of the baseband die, with ten
-``fakeram_256x128`` macros in a row along its south edge. Release 1.2 is delivered as the routed database
-of the metal-only ECO, which adds a clear of the status counters (CONTROL[1]) to the tape-out database,
-the kit update ECO's routed layout, by connecting spare cells. The kit update ECO and the routed frozen
-block that it started from are delivered with it. The base of release 1.2 holds 1,056 spare cells, and
-its M9 supply straps near the west and east edges are corrected. These notes give you what you need to
-place, power, clock and time the block at the top level. The ports, registers and resets are described
-in the interface description.
+``fakeram_256x128`` macros in a row along its south edge. Release 1.3 is delivered as the kit update
+ECO's routed database, which is the tape-out database, with the routed frozen block that it started
+from. Its base holds the clear of the status counters (CONTROL[1]) in the RTL, where release 1.2 added it
+by a metal-only ECO on spare cells, and 1,056 unused spare cells for a change after tape-out. These
+notes give you what you need to place, power, clock and time the block at the top level. The ports,
+registers and resets are described in the interface description.
 
-Every measured figure in these notes comes from the metal-only ECO's layout of the release run
-signoff-14, unless the text names another run. ``make views-check`` prints most of them again on a line
-that begins with ``views_lef:`` or ``views_timing:``. The reference arrivals of the hand-off constraints
-are printed by ``make views`` on lines that begin with ``views_sdc:``, the clock figures by ``make
-clock-report-meco`` on lines that begin with ``clock_report:``, the scan chain lengths by ``make
-scan-shift-meco``, and the spare cell counts by the census at the end of each flow stage on lines that
-begin with ``spare_census:``. The positions of the supply straps are read from the metal-only ECO's DEF.
+Release 1.3 is not yet signed off, so every measured figure in these notes is that of release 1.2's
+metal-only ECO in its release run signoff-14, unless the text names another run. That layout has the
+outline, pins, pin order and supply straps of release 1.2's kit update ECO. ``make views-check`` prints
+most of the figures again on a line that begins with ``views_lef:`` or ``views_timing:``. The reference
+arrivals of the hand-off constraints are printed by ``make views`` on lines that begin with
+``views_sdc:``, the clock figures by ``make clock-report`` and ``make clock-report-eco`` on lines that
+begin with ``clock_report:``, the scan chain lengths by ``make scan-shift`` and ``make scan-shift-eco``,
+and the spare cell counts by the census at the end of each flow stage on lines that begin with
+``spare_census:``. Release 1.2's commit ad47a14 gives the clock report and the scan shift of its
+metal-only ECO as ``make clock-report-meco`` and ``make scan-shift-meco``. The positions of the supply
+straps are read from the metal-only ECO's DEF.
 The IR drop is reported by the sign-off command, and runs signoff-11 to signoff-14 give the same
 figures (signoff-14's layout differs from the others only in the scan output gates' nets). The clock report, views and views check of run signoff-11
 are not used, because the timing session of its metal-only ECO extracted the layout without layer
@@ -240,10 +243,11 @@ Scan and modes
 --------------
 
 The block has 16 scan chains, ``scan_in[i]`` to ``scan_out[i]``, with ``scan_en`` common to all. Hold
-``scan_en`` at 0 in functional operation. In the metal-only ECO every ``scan_out`` is then 0, since a
-spare AO22 gates each chain's output with ``scan_en``; in the frozen block and the kit update ECO a
-scan output follows the last flip-flop of its chain, which has no reset, and is unknown after a reset
-until that flip-flop is loaded.
+``scan_en`` at 0 in functional operation. Every ``scan_out`` is then 0, since the scan stitching gates
+each chain's output with ``scan_en``. In release 1.2 only the metal-only ECO had these gates, on spare
+AO22 cells. Its frozen block and kit update ECO drive each scan output from the last flip-flop of its
+chain, which has no reset, so there a scan output is unknown after a reset until that flip-flop is
+loaded.
 
 .. list-table::
    :header-rows: 1
@@ -265,13 +269,13 @@ until that flip-flop is loaded.
      - 494 flip-flops
 
 The chains are stitched by location at placement and ordered again by clock leaf once the clock tree
-is built, so that a chain passes through each leaf of the tree in one piece. The metal-only ECO adds
-its four flip-flops to the chains of their clock leaves, two to chain 6 and one each to chains 12 and 15,
-which in the kit update ECO hold 608, 607 and 493 flip-flops. The exact list, with each chain's length
-and polarity, is written to ``build/meco/scan_chains.txt`` by the metal-only ECO, and to
-``build/cts/scan_chains.txt`` for the frozen block and the kit update ECO. ``make scan-shift``, ``make
-scan-shift-eco`` and ``make scan-shift-meco`` flush every chain of the frozen, the kit update ECO's and
-the metal-only ECO's netlist. Scan flip-flops of the kit have an inverting output, so a chain of odd
+is built, so that a chain passes through each leaf of the tree in one piece. The lengths above are
+those of release 1.2's metal-only ECO, which added the clear's four flip-flops by metal, two to chain 6
+and one each to chains 12 and 15 (608, 607 and 493 flip-flops in its kit update ECO). In release 1.3
+those flip-flops are part of the RTL and are stitched with the others. The exact list, with each
+chain's length and polarity, is written to ``build/cts/scan_chains.txt`` for the frozen block and the
+kit update ECO. ``make scan-shift`` and ``make scan-shift-eco`` flush every chain of the frozen block's
+and the kit update ECO's netlist. Scan flip-flops of the kit have an inverting output, so a chain of odd
 length inverts.
 
 In scan shift both clocks run at 100 MHz and ``scan_en`` is held at 1, which opens every clock gate.
@@ -283,9 +287,8 @@ functional operation.
 Views
 -----
 
-``make views`` writes the views of the metal-only ECO's database into ``build/views``. Give it
-``VIEWS_SOURCE=build/eco`` for the kit update ECO, or ``VIEWS_SOURCE=build/route_hold`` for the frozen
-block.
+``make views`` writes the views of the kit update ECO's database, the tape-out database, into
+``build/views``. Give it ``VIEWS_SOURCE=build/route_hold`` for the frozen block.
 
 .. list-table::
    :header-rows: 1
@@ -319,7 +322,7 @@ block.
      - none
      - ``make views-check``
    * - layout
-     - ``build/meco_final/ondatra_chest.gds``
+     - ``build/eco_final/ondatra_chest.gds``
      - none
      - sign-off DRC and LVS
 
@@ -331,18 +334,18 @@ includes the block's internal setup slack, the SRAM clock arrivals above, and th
 assumed 5 mW per macro.
 
 The abstract check reads the LEF with the kit's technology LEF alone and compares it with the DEF of the
-metal-only ECO and with the pin order: the outline, 423 signal pins with every shape, edge, layer and
-centre equal, 23 ``VDD`` and 24 ``VSS`` straps equal to the DEF's M9 special wiring, and obstructions
-over the whole outline on every layer that the DEF routes on (M1 to M9).
+layout that the views were written from and with the pin order: the outline, 423 signal pins with every
+shape, edge, layer and centre equal, 23 ``VDD`` and 24 ``VSS`` straps equal to the DEF's M9 special
+wiring, and obstructions over the whole outline on every layer that the DEF routes on (M1 to M9).
 
 The timing check times each corner's view alone, in a wrapper that brings every pin out, with the
 constraints file of the same corner and ``BUFx4_ASAP7_75t_R`` on every input as your driver. It compares
-the worst setup and hold slack of every port with the flat layout of the metal-only ECO, timed with its
-SPEF and the block's own constraints at the same corner, in both modes. It allows a difference at a port
-of about 1% of the mode's clock period, 10 ps in the functional mode and, since run signoff-12, 100 ps in
-scan shift, because a view holds each input as one pin capacitance behind your driver and gives no common
-clock path credit. The hand-off arrivals are measured by the layout tool, and they are within 0.8 ps of
-those that the flat timing finds in the functional mode (the early ``clk_core`` arrival at FF), and
+the worst setup and hold slack of every port with the flat layout that the views were written from,
+timed with its SPEF and the block's own constraints at the same corner, in both modes. It allows a
+difference at a port of about 1% of the mode's clock period, 10 ps in the functional mode and, since run
+signoff-12, 100 ps in scan shift, because a view holds each input as one pin capacitance behind your
+driver and gives no common clock path credit. The hand-off arrivals are measured by the layout tool,
+and they are within 0.8 ps of those that the flat timing finds in the functional mode (the early ``clk_core`` arrival at FF), and
 within 3.0 ps in scan shift (the late ``clk_reg`` arrival at SS). The largest differences in the
 functional mode (view minus layout) are:
 
@@ -397,7 +400,7 @@ with a largest difference of 4.6 ps in scan shift at FF. In the release run sign
 differences are 6.3 and 5.3 ps in the functional mode at SS and FF, and 8.9 and 4.5 ps in scan shift. With ``scan_en`` held at 1, the flat timing passes no rising clock edge through any of the 88
 clock gates, so the registers behind them have no setup or hold check in that mode. The views are written
 with the functional constraints and ``scan_en`` free, and keep those paths. With ``scan_en`` free they
-also keep the scan outputs' arcs, which the metal-only ECO's gates would otherwise make constant, so that
+also keep the scan outputs' arcs, which the scan output gates would otherwise make constant, so that
 your scan shift timing reaches ``scan_out``; hold ``scan_en`` by case analysis in each mode, as the
 hand-off constraints do. In the functional mode the view then times the 16 scan outputs, which the
 layout holds at 0, and the check accepts those 32 paths by name (``make views-check-bad`` shows it
@@ -454,12 +457,13 @@ output open, so it neither switches nor loads the clock tree. No unused spare fl
 chain. The spares take 122.7 um2, and their count is 1.54% of the design's 68,465 standard cells, which
 the census counts apart from them.
 
-The metal-only ECO of release 1.2 connects 33 spares, 17 of the ``regs`` and ``control`` clusters for
-the counter clear and 16 AO22 of grid clusters that gate the scan outputs, and they keep their names, so the prefix does not mean that a cell is unused. You must leave every spare as it
-is. The abstract covers them, so a top that places the block as a macro can't reach them. If you
-flatten the block, or run its netlist through a flow of your own, keep every cell with the prefix and
-do not remove, resize, move or tie off any of them, because a later metal-only change needs each one
-where the base placed it. A clean-up that removes cells with open outputs would take every unused spare.
+In release 1.3 every spare is unused. A metal-only change connects spares and leaves their names, as
+release 1.2's metal-only ECO did with 33 of them, so the prefix does not mean that a cell is unused.
+You must leave every spare as it is. The abstract covers them, so a top that places the block as a
+macro can't reach them. If you flatten the block, or run its netlist through a flow of your own, keep
+every cell with the prefix and do not remove, resize, move or tie off any of them, because a later
+metal-only change needs each one where the base placed it. A clean-up that removes cells with open
+outputs would take every unused spare.
 
 Kit update
 ----------
@@ -473,25 +477,23 @@ ECO moved or connected. Its layout is the tape-out database, on which every meta
 Metal-only ECO
 --------------
 
-The metal-only ECO's database, ``build/meco/ondatra_chest.odb``, is the one to take for release 1.2, with
-its DEF and GDS in ``build/meco_final`` and the views that ``make views`` writes from it. It differs from
-the kit update ECO's database in two things only: 33 spare cells are connected, and the 90 nets that the
-change touches are routed again. No cell is added, removed, moved or resized, every other net keeps its
-wiring, and the pins, pin order, outline and the supply straps on M8 and M9 are those of the kit update
-ECO. Its sign-off configuration, ``signoff/ondatra_chest_meco.toml``, holds them to the kit update ECO's
-layout and allows no net beyond those 90 to be routed again.
+Release 1.3 has no metal-only ECO. A change after its tape-out is made in metal on the kit update ECO's
+database by the stage in release 1.2's commit ad47a14, which builds release 1.2's metal-only ECO and
+holds the worked flow for the next such change. That ECO connected 33 spare cells and routed the 90
+nets that they touch again, with no cell added, removed, moved or resized, every other net's wiring
+kept, and the pins, pin order, outline and the supply straps on M8 and M9 of the kit update ECO. Its
+sign-off configuration held the layout to the kit update ECO's and allowed no net beyond those 90 to be
+routed again.
 
-The change is the clear of the status counters, with the gates on the scan outputs. The pins, budgets
-and constraints above apply as they are; at the ports only the scan outputs change, which are 0 while
-``scan_en`` is 0 and pass their chains in scan shift as before. The clear crosses from ``clk_reg`` to
-``clk_core`` inside the block. Two registers change:
+Release 1.3's base holds release 1.2's change in its own logic. The counter clear is in the RTL, and
+the scan stitching gates each scan output with ``scan_en``. Two registers differ from release 1.1:
 
 .. list-table::
    :header-rows: 1
 
    * - address
      - register
-     - release 1.2
+     - since release 1.2
    * - 0x01
      - CONTROL
      - bit 1 added: a write of 1 clears the three counters of CORE_STATUS, and the bit reads 0
@@ -499,8 +501,8 @@ and constraints above apply as they are; at the ports only the scan outputs chan
      - CORE_STATUS
      - the counters are cleared by a clear as well as by a core reset
 
-The register port reads a copy of CORE_STATUS, so a read whose ``reg_ack`` rises up to 8 ``clk_reg``
-cycles after the clear's ``reg_ack`` may still return the counts from before the clear. A read 9 or more
-cycles after it returns only counts taken after the clear. The interface description of release 1.2
-gives the rest of the behaviour in its sections Counter clear, Resets and Shared resources. The
-metal-only ECO's build writes that description, patched, into ``build/meco_source/doc``.
+The clear crosses from ``clk_reg`` to ``clk_core`` inside the block. The register port reads a copy of
+CORE_STATUS, so a read whose ``reg_ack`` rises up to 8 ``clk_reg`` cycles after the clear's ``reg_ack``
+may still return the counts from before the clear. A read 9 or more cycles after it returns only counts
+taken after the clear. The interface description gives the rest of the behaviour in its sections
+Counter clear, Resets and Shared resources.
