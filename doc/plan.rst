@@ -625,6 +625,42 @@ The kit's simulation model ORs each write into the old word. The project's own m
 (``model/fakeram_256x128.sv``) overwrites and returns an unknown word after a cycle with chip enable low,
 and every simulation names it as the macro's model.
 
+Each macro's clock passes through a gate of its own in the SRAM wrapper (``u_clock_gate``,
+``ondatra_macro_clock_gate``), enabled by the access's chip enable and opened by ``scan_en``. The chip
+enable stays connected, so the macro sees the same accesses. After a cycle without an access the macro
+gets no edge and holds its read data, which the design never uses, as before. The gate is ICGx8DC, the
+strongest gate cell of the kit, because the macro's clock pin takes about 25 fF and ICGx2 would give
+about 150 ps of slew there at SS against the 60 ps limit (ICGx8DC gives about 48 ps by the kit's
+tables, and no buffer follows it). Its enable is a full-cycle path from registers, checked at the
+gate's clock pin.
+
+The SRAM model charges 1.345 pJ on each clock edge whatever the chip enable, about 2.96 mW a macro at
+1.1 GHz, so the gates save that share of each macro's cycles in which it is not accessed. The shares on
+the workload (run ``+test=workload +seed=1``, 100,055 ``clk_core`` cycles after the core reset) come from
+``make macro-clock-check``, which also finds exactly one gated edge for every access and none without:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - accesses each
+     - share of cycles
+   * - pilot banks 0 and 1 (DMRS symbol 0)
+     - 7,920
+     - 7.9%
+   * - pilot banks 2 to 7
+     - 4,752
+     - 4.8%
+   * - grid bank 0
+     - 39,512
+     - 39.5%
+   * - grid bank 1
+     - 39,424
+     - 39.4%
+
+Every data beat reads both grid banks, so they stay busy about 40% of the cycles. The gates therefore
+save about 22.4 mW on the pilot banks and about 3.6 mW on the grid banks.
+
 Fit pipeline
 ------------
 

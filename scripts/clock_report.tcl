@@ -75,6 +75,7 @@ foreach inst [$block getInsts] {
         lappend sram_insts $inst
     }
 }
+set macro_clock_pins [lmap inst $sram_insts {get_full_name [get_pins [$inst getName]/clk]}]
 puts "clock_report: $mode [llength $core_ports] clk_core and [llength $reg_ports] clk_reg port registers, [llength $tracker_insts] tracker port registers, [llength $sram_insts] SRAMs"
 
 # Collect the pins of the clock network: ports, buffers, gates and clock pins
@@ -120,10 +121,17 @@ foreach corner $corners {
     }
     unset -nocomplain core_mean
 
+    # SRAM clock gates: the arrival at their clock pins, ahead of the macro pins by their delay
+    if {[llength $sram_insts] && ![catch {arrival_spread [lmap inst $sram_insts {sram_clock_gate $inst}] CLK $corner} spread]} {
+        lassign $spread mean low high
+        puts [format "clock_report: %s %s SRAM clock gates' clock pins from %.1f to %.1f ps" $mode $corner $low $high]
+    }
+
     # Slew at every pin of the clock network, held to the constraints' clock-path limit
     set worst 0.0
     set worst_pin ""
     set over 0
+    set macro_worst 0.0
     set channel [open $out_dir/slew_${mode}_$corner.tsv w]
     foreach pin $clock_pins {
         with_output_to_variable text [list report_slews -scenes $corner -digits 2 $pin]
@@ -139,8 +147,12 @@ foreach corner $corners {
         if {$clock_slew_limit ne "" && $slew > $clock_slew_limit} {
             incr over
         }
+        if {[get_full_name $pin] in $macro_clock_pins && $slew > $macro_worst} {
+            set macro_worst $slew
+        }
     }
     close $channel
+    puts [format "clock_report: %s %s SRAM clock pins' slew %.1f ps at most" $mode $corner $macro_worst]
     if {$worst_pin ne ""} {
         set limit [expr {$clock_slew_limit eq "" ? "none" : "$clock_slew_limit ps"}]
         section slew $corner [expr {$over == 0}] [format "worst %.1f ps at %s, %d pins over the limit (%s)" \
