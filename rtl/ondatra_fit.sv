@@ -106,8 +106,6 @@ module ondatra_fit
   logic [3:0]  beam_index;
   logic        beam_known;
   logic        fit_active;
-  logic        datapath_enable;
-  logic        gated_clk;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -124,16 +122,26 @@ module ondatra_fit
     end
   end
 
-  assign datapath_enable = fit_active | start_delay[0];
+  // beam configuration, and the prior a cycle later
+  logic configuration_enable;
+  logic configuration_clk;
 
-  ondatra_clock_gate u_clock_gate_datapath (
+  assign configuration_enable = start_delay[0] || start_delay[1];
+
+  ondatra_clock_gate u_clock_gate_configuration (
     .clk       (clk),
-    .enable    (datapath_enable),
+    .enable    (configuration_enable),
     .scan_en   (scan_en),
-    .gated_clk (gated_clk)
+    .gated_clk (configuration_clk)
   );
 
-  // beam configuration
+  // check the configuration's clock at the start
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!((start_delay[0] || start_delay[1]) && !configuration_enable && !scan_en));
+    end
+  end
+
   logic [2:0]              symbols;
   logic                    multiple;
   logic                    third;
@@ -147,7 +155,7 @@ module ondatra_fit
   logic signed [4:0]       distance [4];
   logic signed [15:0]      prior;
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge configuration_clk) begin
     if (start_delay[0]) begin
       symbols          <= active_config.dmrs_count;
       multiple         <= active_config.dmrs_count > 3'd1;
@@ -164,7 +172,7 @@ module ondatra_fit
   end
 
   for (genvar k = 0; k < 4; k++) begin : g_distance
-    always_ff @(posedge gated_clk) begin
+    always_ff @(posedge configuration_clk) begin
       if (start_delay[0]) begin
         distance[k] <= 5'(active_config.dmrs_pos[4*k +: 4]) - 5'(active_config.dmrs_pos[4*active_config.ref_index +: 4]);
       end
@@ -172,7 +180,7 @@ module ondatra_fit
   end
 
   // the prior of an unknown beam is zero
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge configuration_clk) begin
     if (start_delay[1]) begin
       prior <= (beam_known && beam_index < 4'd10) ? prior_table[beam_index] : '0;
     end
@@ -299,6 +307,7 @@ module ondatra_fit
   end
 
   // pilot store reads
+  logic        issue_next;
   logic        issue_valid;
   operation_t  issue;
   logic [1:0]  issue_symbol;
@@ -309,6 +318,7 @@ module ondatra_fit
   logic [7:0]  read_next;
   logic [7:0]  issue_banks;
 
+  assign issue_next = block != BLOCK_IDLE;
   assign issue_pilot = (block == BLOCK_PHASE) ? phase_base + 9'(block_pilot) : derotate_pilot_number;
 
   always_comb begin
@@ -329,25 +339,9 @@ module ondatra_fit
       issue_valid <= 1'b0;
     end else begin
       pilot_read  <= read_next;
-      issue_valid <= block != BLOCK_IDLE;
+      issue_valid <= issue_next;
     end
   end
-
-  always_ff @(posedge gated_clk) begin
-    issue_address      <= issue_pilot[8:1];
-    issue_symbol       <= block_symbol;
-    issue_parity       <= issue_pilot[0];
-    issue_phasor       <= derotate_phasor;
-    issue.derotate     <= block == BLOCK_DEROTATE;
-    issue.slot         <= derotate_slot;
-    issue.pilot_first  <= block_symbol == 2'd0;
-    issue.pilot_last   <= pilot_end;
-    issue.group_first  <= block_pilot == 4'd0;
-    issue.group_last   <= block_pilot == pilot_last;
-    issue.beam_last    <= block_pilot == pilot_last && derotate_group == group_last;
-  end
-
-  assign pilot_address = {8{issue_address}};
 
   // operation tags along the pipeline, and the end of each correlation sum once it is complete
   localparam int DEPTH = 6;
@@ -366,7 +360,76 @@ module ondatra_fit
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  // Open the multiplier stages while any slot from the scheduler to the last tag is valid, and split them
+  // over four gates by stage to keep each gate's load small. A gate per pass would stop a pass's results
+  // in the bubble after it and in the drain at the end of the beam.
+  logic datapath_enable;
+  logic read_clk;
+  logic operand_clk;
+  logic product_clk;
+  logic sum_clk;
+
+  assign datapath_enable = issue_next || issue_valid || tag_valid[1] || tag_valid[2] || tag_valid[3]
+                           || tag_valid[4] || tag_valid[5] || tag_valid[6];
+
+  ondatra_clock_gate u_clock_gate_read (
+    .clk       (clk),
+    .enable    (datapath_enable),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  ondatra_clock_gate u_clock_gate_operand (
+    .clk       (clk),
+    .enable    (datapath_enable),
+    .scan_en   (scan_en),
+    .gated_clk (operand_clk)
+  );
+
+  ondatra_clock_gate u_clock_gate_product (
+    .clk       (clk),
+    .enable    (datapath_enable),
+    .scan_en   (scan_en),
+    .gated_clk (product_clk)
+  );
+
+  ondatra_clock_gate u_clock_gate_sum (
+    .clk       (clk),
+    .enable    (datapath_enable),
+    .scan_en   (scan_en),
+    .gated_clk (sum_clk)
+  );
+
+  // check each stage's clock against the slots that feed it
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!((issue_next || issue_valid || tag_valid[1] || tag_valid[2] || tag_valid[3] || tag_valid[4]
+                 || tag_valid[5]) && !datapath_enable && !scan_en));
+      assert (!(tag_valid[2] && !datapath_enable && !scan_en));
+      assert (!(tag_valid[3] && !datapath_enable && !scan_en));
+      assert (!((tag_valid[4] || tag_valid[5] || tag_valid[6]) && !datapath_enable && !scan_en));
+    end
+  end
+
+  // register the issue
+  always_ff @(posedge read_clk) begin
+    issue_address      <= issue_pilot[8:1];
+    issue_symbol       <= block_symbol;
+    issue_parity       <= issue_pilot[0];
+    issue_phasor       <= derotate_phasor;
+    issue.derotate     <= block == BLOCK_DEROTATE;
+    issue.slot         <= derotate_slot;
+    issue.pilot_first  <= block_symbol == 2'd0;
+    issue.pilot_last   <= pilot_end;
+    issue.group_first  <= block_pilot == 4'd0;
+    issue.group_last   <= block_pilot == pilot_last;
+    issue.beam_last    <= block_pilot == pilot_last && derotate_group == group_last;
+  end
+
+  assign pilot_address = {8{issue_address}};
+
+  // move the tags
+  always_ff @(posedge read_clk) begin
     tag[1] <= issue;
     for (int s = 2; s <= DEPTH; s++) begin
       tag[s] <= tag[s-1];
@@ -383,7 +446,7 @@ module ondatra_fit
   logic        phasor_select;
   logic [31:0] phasor_operand;
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge read_clk) begin
     symbol_select    <= 8'd1 << {issue_symbol, issue_parity};
     reference_select <= issue.derotate ? 8'd0 : 8'd1 << {reference, issue_parity};
     phasor_select    <= issue.derotate;
@@ -411,7 +474,7 @@ module ondatra_fit
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge read_clk) begin
     for (int p = 0; p < 4; p++) begin
       operand_symbol[p] <= symbol_word[p];
       operand_other[p]  <= phasor_select ? phasor_operand : reference_word[p];
@@ -426,9 +489,16 @@ module ondatra_fit
   logic signed [15:0] root_i [4];
   logic signed [15:0] root_q [4];
 
-  always_ff @(posedge gated_clk) begin
-    derotating    <= phasor_select;
-    subtract      <= derotating;
+  // carry the pass along the stages
+  always_ff @(posedge read_clk) begin
+    derotating <= phasor_select;
+  end
+
+  always_ff @(posedge operand_clk) begin
+    subtract <= derotating;
+  end
+
+  always_ff @(posedge product_clk) begin
     subtract_next <= subtract;
   end
 
@@ -452,7 +522,7 @@ module ondatra_fit
     // The three products are a (c + d), d (a + b) and c (b - a), so that the real part is the first less
     // the second and the imaginary part the first plus the third. The phase pass takes the conjugate of the
     // reference symbol, so it uses c - d in the first product and adds the second.
-    always_ff @(posedge gated_clk) begin
+    always_ff @(posedge operand_clk) begin
       left[0]  <= a;
       right[0] <= derotating ? 17'(c) + 17'(d) : 17'(c) - 17'(d);
       left[1]  <= d;
@@ -463,7 +533,7 @@ module ondatra_fit
     end
 
     // Keep one named register for each product, so that the RTL and the netlist name them alike.
-    always_ff @(posedge gated_clk) begin
+    always_ff @(posedge product_clk) begin
       first_product  <= 33'(left[0] * right[0]);
       second_product <= 33'(left[1] * right[1]);
       third_product  <= 33'(left[2] * right[2]);
@@ -482,11 +552,14 @@ module ondatra_fit
   logic        power_first;
   logic [35:0] power_sum;
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge product_clk) begin
     for (int h = 0; h < 2; h++) begin
       power_half[h] <= 33'(root_i[2*h] * root_i[2*h]) + 33'(root_q[2*h] * root_q[2*h])
                        + 33'(root_i[2*h+1] * root_i[2*h+1]) + 33'(root_q[2*h+1] * root_q[2*h+1]);
     end
+  end
+
+  always_ff @(posedge sum_clk) begin
     power_symbol <= 34'(power_half[0]) + 34'(power_half[1]);
     power_first  <= tag[4].pilot_first;
     power_sum    <= power_first ? 36'(power_symbol) : power_sum + 36'(power_symbol);
@@ -497,7 +570,7 @@ module ondatra_fit
   logic signed [33:0] rotated_q [4];
   logic               accumulate;
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge product_clk) begin
     accumulate <= tag[3].derotate && !tag[3].pilot_first;
   end
 
@@ -510,7 +583,7 @@ module ondatra_fit
     assign base_q = accumulate ? rotated_q[p] : '0;
     assign second = subtract_next ? -34'(product[p][1]) : 34'(product[p][1]);
 
-    always_ff @(posedge gated_clk) begin
+    always_ff @(posedge sum_clk) begin
       rotated_i[p] <= base_i + 34'(product[p][0]) + second;
       rotated_q[p] <= base_q + 34'(product[p][0]) + 34'(product[p][2]);
     end
@@ -525,7 +598,7 @@ module ondatra_fit
   assign port_sum_i = 36'(rotated_i[0]) + 36'(rotated_i[1]) + 36'(rotated_i[2]) + 36'(rotated_i[3]);
   assign port_sum_q = 36'(rotated_q[0]) + 36'(rotated_q[1]) + 36'(rotated_q[2]) + 36'(rotated_q[3]);
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge sum_clk) begin
     correlation_i <= 25'(port_sum_i >>> 10);
     correlation_q <= 25'(port_sum_q >>> 10);
   end
@@ -536,7 +609,7 @@ module ondatra_fit
   logic signed [28:0] group_q;
 
   // The sum also runs over the derotation pass, whose values are never taken.
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge sum_clk) begin
     group_restart <= tag[5].group_first;
     if (group_restart) begin
       group_i <= 29'(correlation_i);
@@ -583,7 +656,45 @@ module ondatra_fit
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  // The anchor stage runs from a completed pilot to the last of the three-symbol lanes.
+  logic third_second;
+  logic third_third;
+  logic third_fourth;
+  logic third_out;
+  logic anchor_enable;
+  logic anchor_clk;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      third_second <= 1'b0;
+      third_third  <= 1'b0;
+      third_fourth <= 1'b0;
+      third_out    <= 1'b0;
+    end else begin
+      third_second <= anchor_now && third;
+      third_third  <= third_second;
+      third_fourth <= third_third;
+      third_out    <= third_fourth;
+    end
+  end
+
+  assign anchor_enable = anchor_now || third_second || third_third || third_fourth;
+
+  ondatra_clock_gate u_clock_gate_anchor (
+    .clk       (clk),
+    .enable    (anchor_enable),
+    .scan_en   (scan_en),
+    .gated_clk (anchor_clk)
+  );
+
+  // check the anchor stage's clock
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!((anchor_now || third_second || third_third || third_fourth) && !anchor_enable && !scan_en));
+    end
+  end
+
+  always_ff @(posedge anchor_clk) begin
     if (anchor_now) begin
       held_part <= sum_part;
     end
@@ -606,30 +717,12 @@ module ondatra_fit
   end
 
   // Three-symbol anchors share four lanes that scale by 5461 = 21 x 260 + 1, ports 0 and 1 first.
-  logic        third_second;
-  logic        third_third;
-  logic        third_fourth;
-  logic        third_out;
   logic [35:0] held_power;
   operation_t  held_tag;
   logic [13:0] lane_anchor [4];
   logic [55:0] staged_anchor;
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      third_second <= 1'b0;
-      third_third  <= 1'b0;
-      third_fourth <= 1'b0;
-      third_out    <= 1'b0;
-    end else begin
-      third_second <= anchor_now && third;
-      third_third  <= third_second;
-      third_fourth <= third_third;
-      third_out    <= third_fourth;
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge anchor_clk) begin
     if (third_second) begin
       held_power <= power_sum;
       held_tag   <= tag[6];
@@ -644,14 +737,14 @@ module ondatra_fit
     logic signed [31:0] product;
     logic signed [15:0] result;
 
-    always_ff @(posedge gated_clk) begin
+    always_ff @(posedge anchor_clk) begin
       upper <= third_second;
     end
 
     assign lane_in = upper ? held_part[l+4] : held_part[l];
     assign product = (32'(scaled) <<< 8) + (32'(scaled) <<< 2) + 32'(offset);
 
-    always_ff @(posedge gated_clk) begin
+    always_ff @(posedge anchor_clk) begin
       scaled <= (23'(lane_in) <<< 4) + (23'(lane_in) <<< 2) + 23'(lane_in);
       offset <= 19'(lane_in) + 19'sd32768;
       result <= 16'(product >>> 16);
@@ -660,7 +753,7 @@ module ondatra_fit
     assign lane_anchor[l] = saturate14(18'(result));
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge anchor_clk) begin
     if (third_fourth) begin
       staged_anchor <= {lane_anchor[3], lane_anchor[2], lane_anchor[1], lane_anchor[0]};
     end
@@ -683,7 +776,27 @@ module ondatra_fit
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  // clock the output registers with each anchor
+  logic output_enable;
+  logic output_clk;
+
+  assign output_enable = out_valid;
+
+  ondatra_clock_gate u_clock_gate_output (
+    .clk       (clk),
+    .enable    (output_enable),
+    .scan_en   (scan_en),
+    .gated_clk (output_clk)
+  );
+
+  // check the output clock
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(out_valid && !output_enable && !scan_en));
+    end
+  end
+
+  always_ff @(posedge output_clk) begin
     if (out_valid) begin
       for (int part = 0; part < 4; part++) begin
         anchor_data[14*part +: 14]    <= third ? staged_anchor[14*part +: 14] : shifted_part[part];
@@ -709,6 +822,7 @@ module ondatra_fit
   end
 
   // take each sum as it completes, one every eight cycles
+  logic        line_fit_clk;
   logic        vector_held;
   logic [2:0]  vector_wait;
   logic [3:0]  shift_needed;
@@ -748,7 +862,7 @@ module ondatra_fit
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge line_fit_clk) begin
     if (landing) begin
       vector_x <= 17'(group_i >>> shift_needed);
       vector_y <= 17'(group_q >>> shift_needed);
@@ -822,7 +936,7 @@ module ondatra_fit
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge line_fit_clk) begin
     if (vector_done) begin
       fit_other <= unwrap_other;
       fit_phase <= 22'(expected) + 22'(signed'(16'(vector_phase - expected[15:0])));
@@ -830,7 +944,7 @@ module ondatra_fit
   end
 
   // Register the weight before the multiplier, because the configuration sits in another unit.
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge line_fit_clk) begin
     fit_weight          <= weight;
     weighted            <= 38'(fit_phase * fit_weight);
     weighted_intercept  <= {weighted_intercept[0], fit_step};
@@ -968,7 +1082,29 @@ module ondatra_fit
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  // The line fit clock serves the sum waiting for the vectoring, the unwrap, the weighted sums and the
+  // phasor angle, each in the cycles that load it.
+  logic line_fit_enable;
+
+  assign line_fit_enable = landing || vector_done || fit_busy || weighted_valid[0] || weighted_valid[1]
+                           || rotate_prepare;
+
+  ondatra_clock_gate u_clock_gate_line_fit (
+    .clk       (clk),
+    .enable    (line_fit_enable),
+    .scan_en   (scan_en),
+    .gated_clk (line_fit_clk)
+  );
+
+  // check the line fit clock
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!((landing || vector_done || fit_busy || weighted_valid[0] || weighted_valid[1] || rotate_prepare)
+                && !line_fit_enable && !scan_en));
+    end
+  end
+
+  always_ff @(posedge line_fit_clk) begin
     rotate_angle <= line_store[rotate_line][31:16] + 16'(rotate_slope * distance[rotate_symbol]);
   end
 
