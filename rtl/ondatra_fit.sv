@@ -91,8 +91,28 @@ module ondatra_fit
     prior_stage_slope <= prior_port_slope;
   end
 
+  // Open the table's clock on a tracker prior and during reset, whose clear is synchronous.
+  logic prior_enable;
+  logic prior_clk;
+
+  assign prior_enable = reset || prior_stage_valid;
+
+  ondatra_clock_gate u_clock_gate_prior (
+    .clk       (clk),
+    .enable    (prior_enable),
+    .scan_en   (scan_en),
+    .gated_clk (prior_clk)
+  );
+
+  // check the table's clock on a prior
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(prior_stage_valid && !prior_enable && !scan_en));
+    end
+  end
+
   for (genvar b = 0; b < 10; b++) begin : g_prior
-    always_ff @(posedge clk) begin
+    always_ff @(posedge prior_clk) begin
       if (reset) begin
         prior_table[b] <= '0;
       end else if (prior_stage_valid && prior_stage_beam == 4'(b)) begin
