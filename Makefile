@@ -68,7 +68,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) inputs changed"; fi
 endef
 
-.PHONY: all synth unit-census floorplan place cts route final census census-bad clock-report clock-report-bad picture picture-final picture-spares equivalence equivalence-bad early check-floorplan check-floorplan-bad check-flow-bad scan-shift scan-shift-bad reset-four-state reset-four-state-bad assertions assertions-bad macro-clock-check macro-clock-check-bad clean FORCE
+.PHONY: all synth unit-census floorplan place cts route final census census-bad clock-report clock-report-bad picture picture-final picture-spares equivalence equivalence-bad early check-floorplan check-floorplan-bad check-flow-bad scan-shift scan-shift-bad reset-four-state reset-four-state-bad assertions assertions-bad assertions-fit-bad macro-clock-check macro-clock-check-bad clean FORCE
 all: place
 
 # Synthesis
@@ -603,6 +603,32 @@ macro-clock-check-bad: | simulator-present
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ROUTE_HOLD_DIR) build/hold_census_bad $(FINAL_DIR) $(CLOCK_REPORT_DIR) build/clock_report_bad $(EQUIV_DIR) $(STAMP_DIR) build/flow_bad build/equivalence_bad build/signoff_early \
   $(SCAN_DIR) build/scan_shift_bad $(RESET_DIR) build/reset_four_state_bad build/assertions build/assertions_bad build/macro_clock_check build/macro_clock_check_bad build/eco build/eco_final build/clock_report_eco build/scan_shift_eco build/signoff build/views build/spare_census_bad
+
+# Show the assertion run failing on the fit's sum stage check where the multiplier stages' enable
+# drops the last tag's valid, so that the group sums miss their last edge before a bubble.
+ASSERT_FIT_BAD_DIR := build/assertions_fit_bad
+ASSERT_SUM_CHECK := assert (!((tag_valid[4] || tag_valid[5] || tag_valid[6]) && !datapath_enable && !scan_en));
+
+assertions-fit-bad: | simulator-present
+	@rm -rf $(ASSERT_FIT_BAD_DIR) && mkdir -p $(ASSERT_FIT_BAD_DIR)/rtl
+	@sed -f tests/cases/assertions_fit_enable.sed rtl/ondatra_fit.sv > $(ASSERT_FIT_BAD_DIR)/rtl/ondatra_fit.sv
+	@! cmp -s rtl/ondatra_fit.sv $(ASSERT_FIT_BAD_DIR)/rtl/ondatra_fit.sv || \
+	  { echo "assertions-fit-bad: the fault changed nothing"; exit 1; }
+	@line=$$(grep -n -F '$(ASSERT_SUM_CHECK)' rtl/ondatra_fit.sv | cut -d: -f1); \
+	test -n "$$line" || { echo "assertions-fit-bad: the sum stage check is missing from rtl/ondatra_fit.sv"; exit 1; }; \
+	if $(MAKE) --no-print-directory assertions ASSERT_DIR=$(ASSERT_FIT_BAD_DIR)/runs \
+	    ASSERT_RTL_FILES="$(subst rtl/ondatra_fit.sv,$(ASSERT_FIT_BAD_DIR)/rtl/ondatra_fit.sv,$(RTL_FILES))"; then \
+	  echo "assertions-fit-bad: the faulty fit passed, but it must fail"; exit 1; \
+	fi; \
+	log=$(ASSERT_FIT_BAD_DIR)/runs/workload.log; \
+	fired=$$(grep -F '$(SIM_ASSERT_FAILED)' $$log | grep -c -F "$(ASSERT_FIT_BAD_DIR)/rtl/ondatra_fit.sv:$$line:" || true); \
+	test "$$fired" != 0 || \
+	  { grep -v "warning" $$log | tail -10; echo "assertions-fit-bad: workload failed, but not on the sum stage check at line $$line"; exit 1; }; \
+	echo "assertions-fit-bad: workload fails on the sum stage check at line $$line of the fit ($$fired times), and the bench prints $$(grep -m1 "^BENCH" $$log)"
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ROUTE_HOLD_DIR) build/hold_census_bad $(FINAL_DIR) $(CLOCK_REPORT_DIR) build/clock_report_bad $(EQUIV_DIR) $(STAMP_DIR) build/flow_bad build/equivalence_bad build/signoff_early \
+  $(SCAN_DIR) build/scan_shift_bad $(RESET_DIR) build/reset_four_state_bad build/assertions build/assertions_bad build/assertions_fit_bad build/eco build/eco_final build/clock_report_eco build/scan_shift_eco build/signoff build/views build/spare_census_bad
 
 FORCE:
 
