@@ -236,6 +236,7 @@ module ondatra_chest (
   ondatra_ls u_ls (
     .clk                (clk_core),
     .reset              (core_reset),
+    .scan_en            (scan_en),
     .ls_valid           (ls_valid),
     .ls_symbol          (ls_symbol),
     .ls_pilot           (ls_pilot),

@@ -3,6 +3,7 @@
 module ondatra_ls (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
   input  logic         ls_valid,
   input  logic [1:0]   ls_symbol,
   input  logic [8:0]   ls_pilot,
@@ -15,8 +16,30 @@ module ondatra_ls (
 
   localparam int PORTS = 4;
 
+  // Run the estimate's stages only while one of them holds a pilot beat, since they load nothing of use
+  // during data.
+  logic rotated_valid;
+  logic multiple_valid;
+  logic estimate_enable;
+  logic estimate_clk;
+
+  assign estimate_enable = ls_valid || rotated_valid || multiple_valid;
+
+  ondatra_clock_gate u_clock_gate_estimate (
+    .clk       (clk),
+    .enable    (estimate_enable),
+    .scan_en   (scan_en),
+    .gated_clk (estimate_clk)
+  );
+
+  // check the estimate's clock on every pilot
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!((ls_valid || rotated_valid || multiple_valid) && !estimate_enable && !scan_en));
+    end
+  end
+
   // rotate and combine the parts
-  logic               rotated_valid;
   logic [1:0]         rotated_symbol;
   logic [8:0]         rotated_pilot;
   logic               rotated_odd;
@@ -61,7 +84,7 @@ module ondatra_ls (
   end
 
   // hold the stage between pilots, so the arithmetic below stays quiet during data
-  always_ff @(posedge clk) begin
+  always_ff @(posedge estimate_clk) begin
     if (ls_valid) begin
       rotated_symbol <= ls_symbol;
       rotated_pilot  <= ls_pilot;
@@ -80,7 +103,6 @@ module ondatra_ls (
 
   // Odd phases split 181 u + 16 into 16 (11 u) + (5 u + 16), and even phases pass 16 (16 u), so that
   // one rounding stage serves both.
-  logic               multiple_valid;
   logic [1:0]         multiple_symbol;
   logic [8:0]         multiple_pilot;
   logic signed [16:0] multiple_high [2*PORTS];
@@ -102,7 +124,7 @@ module ondatra_ls (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge estimate_clk) begin
     multiple_symbol <= rotated_symbol;
     multiple_pilot  <= rotated_pilot;
     for (int part = 0; part < 2*PORTS; part++) begin
@@ -135,7 +157,7 @@ module ondatra_ls (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge estimate_clk) begin
     pilot_address <= multiple_pilot[8:1];
     for (int part = 0; part < 2*PORTS; part++) begin
       pilot_wdata[16*part +: 16] <= estimate[part][15:0];
