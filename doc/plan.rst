@@ -819,6 +819,68 @@ parts and the slope. ``make equivalence`` proved the placed netlist equal to the
 the placements above, used the equalizer on release 1.0's rotating CORDIC. The clock tree, routing and
 the full sign-off of the smaller fit were not run.
 
+Fit clock gates
+~~~~~~~~~~~~~~~
+
+The fit's registers are gated by register stage, not by pass, because both passes use the same operand,
+product and sum registers and a pass's results move on for up to ten cycles after its last read. Each gate
+opens while a pipeline slot that feeds its registers is valid, so the bubbles between passes and the
+drain at the end of a beam keep their edges. The read, operand, product and sum stages share one enable,
+the OR of ``issue_next`` (the scheduler's block is not idle), ``issue_valid`` and ``tag_valid[1]`` to
+``tag_valid[6]``, and are spread over four gates to keep each gate's load small. The flip-flop counts are
+those of the synthesized netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - registers
+     - enable
+     - flip-flops
+   * - ``u_clock_gate_read``
+     - issue, tags, read selects, phasor operand, read data
+     - shared
+     - 371
+   * - ``u_clock_gate_operand``
+     - operands and their sums
+     - shared
+     - 461
+   * - ``u_clock_gate_product``
+     - products, halves of the power
+     - shared
+     - 464
+   * - ``u_clock_gate_sum``
+     - derotated sums, power, correlation and its group sum
+     - shared
+     - 450
+   * - ``u_clock_gate_anchor``
+     - anchor parts, three-symbol lanes and their held power and tag
+     - ``anchor_now``, ``third_second``, ``third_third``, ``third_fourth``
+     - 463
+   * - ``u_clock_gate_output``
+     - anchor outputs, group slope and intercept
+     - ``out_valid``
+     - 177
+   * - ``u_clock_gate_line_fit``
+     - vectoring operands, unwrapped phase, weighted sums, phasor angle
+     - ``landing``, ``vector_done``, ``fit_busy``, ``weighted_valid``, ``rotate_prepare``
+     - 202
+   * - ``u_clock_gate_configuration``
+     - beam configuration and prior
+     - ``start_delay[0]``, ``start_delay[1]``
+     - 62
+   * - ``u_clock_gate_prior``
+     - tracker prior table
+     - ``prior_stage_valid``, reset
+     - 160
+
+Each gate has an assertion that fails when its enable is low, with ``scan_en`` low, while one of the slots
+that feed its registers is valid. The assertions name the slot valids, not the enable's expression, so an
+enable that loses a slot fails in the assertion runs (``make assertions``). ``make assertions-fit-bad``
+removes ``tag_valid[6]`` from the shared enable and shows the workload run failing on the sum stage's
+assertion. Because a pass is longer than the six tags, ``tag_valid[2]`` to ``tag_valid[5]`` are never the
+only valid slot, and removing one of them alone changes no edge.
+
 Equalizer pipeline
 ------------------
 
@@ -1306,8 +1368,19 @@ no double width there (the legal widths jump from 0.024 to 0.12 um on M5 and fro
 M6 and M7), so the trunk is 0.12 um wide on M5, 0.16 um on M7 and of minimum width on M6. The targets at
 SS are about 250 ps of insertion, 30 ps of skew at the port registers, and 60 ps of slew at every sink
 at TT. The routed tree of release 1.2's run signoff-11 reaches 288.7 ps at SS (279.3 ps in release
-1.1's run signoff-10 and 281.5 ps in release 1.0's run signoff-7), since the fit's datapath gate alone still drives most of the fit's 3,554 flip-flops. The port registers stay on the tree's common level, except the tracker's, which hang on
-their own branch at the clock port as the budgets above require.
+1.1's run signoff-10 and 281.5 ps in release 1.0's run signoff-7), since the fit's datapath gate alone still drives most of the fit's 3,554 flip-flops.
+Release 1.3 splits that gate by register stage, so that no fit gate drives more than 464 flip-flops (see
+Fit clock gates), with an insertion aim of 260 ps at SS. The port registers stay on the tree's common
+level, except the tracker's, which hang on their own branch at the clock port as the budgets above
+require.
+
+Register groups that would load every cycle without need are gated as well. The LS estimate's three
+stages (503 flip-flops) take edges only while one of them holds a pilot beat, and the fit's prior table
+(160) only on a tracker prior and in reset. In release 1.2's power report these groups were on the
+free-running clock at about 1.4 uW a flip-flop, about 0.88 mW together. The ingress input register (192)
+stays on its gate opened by ``in_ready``, because it must take every beat that the port accepts, and a
+gate on ``in_valid`` would put the port's 410 ps input delay on a gate enable, whose clock arrives ahead
+of the registers' clock.
 
 Note that the insertion depends on the placement and not only on the netlist. Run signoff-9 reached
 258.3 ps with the same cells under the register names from before the freeze was moved. That netlist
