@@ -600,10 +600,6 @@ macro-clock-check-bad: | simulator-present
 	  { echo "macro-clock-check-bad: $(MACRO_CLOCK_BAD_MACRO) failed, but not on edges without an access"; exit 1; }; \
 	echo "macro-clock-check-bad: the check fails on $(MACRO_CLOCK_BAD_MACRO) alone, with $$extra edges without an access"
 
-clean:
-	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ROUTE_HOLD_DIR) build/hold_census_bad $(FINAL_DIR) $(CLOCK_REPORT_DIR) build/clock_report_bad $(EQUIV_DIR) $(STAMP_DIR) build/flow_bad build/equivalence_bad build/signoff_early \
-  $(SCAN_DIR) build/scan_shift_bad $(RESET_DIR) build/reset_four_state_bad build/assertions build/assertions_bad build/macro_clock_check build/macro_clock_check_bad build/eco build/eco_final build/clock_report_eco build/scan_shift_eco build/signoff build/views build/spare_census_bad
-
 # Show the assertion run failing on the fit's sum stage check where the multiplier stages' enable
 # drops the last tag's valid, so that the group sums miss their last edge before a bubble.
 ASSERT_FIT_BAD_DIR := build/assertions_fit_bad
@@ -628,7 +624,9 @@ assertions-fit-bad: | simulator-present
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ROUTE_HOLD_DIR) build/hold_census_bad $(FINAL_DIR) $(CLOCK_REPORT_DIR) build/clock_report_bad $(EQUIV_DIR) $(STAMP_DIR) build/flow_bad build/equivalence_bad build/signoff_early \
-  $(SCAN_DIR) build/scan_shift_bad $(RESET_DIR) build/reset_four_state_bad build/assertions build/assertions_bad build/assertions_fit_bad build/eco build/eco_final build/clock_report_eco build/scan_shift_eco build/signoff build/views build/spare_census_bad
+  $(SCAN_DIR) build/scan_shift_bad $(RESET_DIR) build/reset_four_state_bad build/assertions build/assertions_bad build/assertions_fit_bad \
+  build/macro_clock_check build/macro_clock_check_bad build/reset_four_state_netlist build/reset_four_state_netlist_bad build/base_digest_bad \
+  build/eco build/eco_final build/clock_report_eco build/scan_shift_eco build/signoff build/views build/spare_census_bad
 
 FORCE:
 
