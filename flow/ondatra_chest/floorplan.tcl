@@ -46,22 +46,24 @@ foreach inst [$block getInsts] {
 }
 set macro_area [expr {[llength $macro_row] * $macro_width * $macro_height}]
 
-# Size the die for the planned utilization and aspect ratio, on whole rows and sites
-set core_area [expr {($cell_area + $macro_area) / $flow_utilization}]
+# Take the fixed core, on whole rows and sites, and stop if the netlist no longer fits the planned
+# utilization in it
 set margin $flow_core_margin
-set b [expr {2 * $margin * ($flow_aspect_ratio - 1)}]
-set core_height [expr {(-$b + sqrt($b * $b + 4 * $flow_aspect_ratio * $core_area)) / (2 * $flow_aspect_ratio)}]
+lassign $flow_core_size core_width core_height
 set core_height [expr {round($core_height / $flow_row_height) * $flow_row_height}]
-set core_width [expr {$core_area / $core_height}]
 set core_width [expr {round($core_width / $flow_site_width) * $flow_site_width}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {abs($utilization - $flow_utilization) > 0.01} {
+    error [format "the netlist fills %.1f%% of the fixed core, not %.0f%%" [expr {100 * $utilization}] [expr {100 * $flow_utilization}]]
+}
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 initialize_floorplan -site $flow_site \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
-puts [format "floorplan: cells %.1f um2, SRAMs %.1f um2, die %.2f x %.2f um, core %.2f x %.2f um" \
-    $cell_area $macro_area $die_width $die_height $core_width $core_height]
+puts [format "floorplan: cells %.1f um2, SRAMs %.1f um2, die %.2f x %.2f um, core %.2f x %.2f um, %.1f%% filled" \
+    $cell_area $macro_area $die_width $die_height $core_width $core_height [expr {100 * $utilization}]]
 
 # Place the SRAM row flush with the south core edge, in pairs whose pins face one channel
 set pair_width [expr {2 * $macro_width + $flow_macro_channel}]

@@ -1,8 +1,9 @@
 # ondatra_chest layout settings
 
-# Floorplan
+# Floorplan. The core is fixed at the size that 52% and 1.45:1 gave release 1.1's frozen netlist, and
+# later netlists keep that outline within a point of the utilization.
 set flow_utilization 0.52
-set flow_aspect_ratio 1.45
+set flow_core_size {248.08 168.21}
 set flow_core_margin 4.32
 set flow_row_height 0.27
 set flow_site asap7sc7p5t
