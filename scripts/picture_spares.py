@@ -24,6 +24,10 @@ if not clusters:
 
 # Draw the layout, and a frame 2 um wide around each cluster on a layer of its own
 view = pya.LayoutView()
+# Leave out texts and the names that the viewer writes into the empty SRAM cells, which run together
+# along the south edge at this size
+view.set_config("ghost-cells-visible", "false")
+view.set_config("text-visible", "false")
 view.load_layout(gds_path, True)
 view.max_hier()
 layout = view.cellview(0).layout()
