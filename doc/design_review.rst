@@ -367,5 +367,7 @@ window.
      - medium
      - The goal is 75 mW, which fails either case, and each macro's gated clock edges on the workload
        are compared with its accesses.
-     - the power goal of both sign-off runs; ``make macro-clock-check``, seen failing by ``make
-       macro-clock-check-bad``
+     - ``make macro-clock-check``, seen failing by ``make macro-clock-check-bad``; the power goal of both
+       sign-off runs. With the fit's and LS gates the block draws 69.2 mW (run signoff-15), so the goal
+       alone would pass either dead gate pair (about 72.8 and 74.6 mW), and the edge check is the one
+       that finds it

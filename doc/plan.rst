@@ -1,4 +1,4 @@
-ondatra_chest specification, release 1.2
+ondatra_chest specification, release 1.3
 ========================================
 
 ondatra_chest is the uplink channel estimator and combiner of the NTN payload's baseband die. It serves
@@ -1262,7 +1262,13 @@ the same 100 ps at SS.
 Outline. The die is 1.45 wide to 1 high, sized from the synthesized area at 52% utilization (cells and
 macros over the core), and is fixed at RTL freeze. The ten macros cover 10 x 1,404 = 14,045 um^2.
 
-RTL freeze. The RTL of release 1.1 is frozen at commit f2adf27, the last change to rtl/. Its synthesis
+RTL freeze. The RTL of release 1.3 is frozen at commit f4fce59, the last change to rtl/, which holds the
+counter clear and the clock gates of the SRAMs, the fit, the LS stages and the prior table. Its synthesis
+gives 61,241 cells (61,231 standard cells and the ten macros) and 21,417 um^2 by the libraries' areas.
+The floorplan keeps release 1.1's outline, which the netlist fills to 52.0%. A later RTL change needs a
+reason from a report, a review finding or a failing test.
+
+The RTL of release 1.1 was frozen at commit f2adf27, the last change to rtl/ before release 1.3. Its synthesis
 gives 61,237 cells (61,227 standard cells and the ten macros) and 21,412 um^2 by the libraries' areas.
 The floorplan sizes the core from the cells' footprints in the layout views, 7,653 um^2, and the macros'
 14,045 um^2. At 52% utilization and a 1.45:1 die that fixes the core at 248.08 x 168.21 um and the die at
@@ -1366,13 +1372,45 @@ limit. The clock is distributed by a balanced trunk on M5 to M7 with double spac
 placed after the trunk. ASAP7 allows
 no double width there (the legal widths jump from 0.024 to 0.12 um on M5 and from 0.032 to 0.16 um on
 M6 and M7), so the trunk is 0.12 um wide on M5, 0.16 um on M7 and of minimum width on M6. The targets at
-SS are about 250 ps of insertion, 30 ps of skew at the port registers, and 60 ps of slew at every sink
-at TT. The routed tree of release 1.2's run signoff-11 reaches 288.7 ps at SS (279.3 ps in release
-1.1's run signoff-10 and 281.5 ps in release 1.0's run signoff-7), since the fit's datapath gate alone still drives most of the fit's 3,554 flip-flops.
-Release 1.3 splits that gate by register stage, so that no fit gate drives more than 464 flip-flops (see
-Fit clock gates), with an insertion aim of 260 ps at SS. The port registers stay on the tree's common
-level, except the tracker's, which hang on their own branch at the clock port as the budgets above
-require.
+SS are about 250 ps of insertion (260 ps as release 1.3's aim), 30 ps of skew at the port registers,
+and 60 ps of slew at every clock pin. The port registers stay on the tree's common level, except the
+tracker's, which hang on their own branch at the clock port as the budgets above require.
+
+Release 1.2's routed tree reached 288.7 ps at SS by the sign-off command (run signoff-14, 285.2 ps by
+the project's clock report), because the fit's datapath gate alone drove most of the fit's 3,554
+flip-flops. Release 1.3 took three steps, each judged on the same
+placement after the tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - insertion at SS
+   * - the fit's gate split by register stage (see Fit clock gates), no fit gate above 464 flip-flops
+     - 271.5 ps after the tree, 275.7 ps routed
+   * - larger leaf clusters (40 sinks in 60 um in place of 24 in 40 um)
+     - 283.7 ps after the tree, not taken further
+   * - the tree builder's skew bound at 40 ps in place of 20
+     - 254.4 ps after the tree, 258.6 ps routed
+
+The skew bound of 20 ps made the tree builder pad every branch to the slowest one. At 40 ps it pads
+less, the port registers still lie within 7.3 ps of the mean at SS, and the repair after the tree
+added fewer hold buffers (966 against 1,018). Larger clusters gave longer leaf wires, which the slew
+aim answered with a deeper tree. The figures in the table are the flow's and the project's clock
+report's. The routed frozen block of run signoff-15 reaches 258.6 ps at SS, 191.4 ps at TT and 152.8 ps
+at FF in the clock report, and 256.7 ps at SS by the sign-off command. The kit update ECO keeps that
+tree, and its 10% more wire capacitance on M1 to M3 and 6% on M4 to M7 put it at 262.4 ps at SS in the
+clock report (154.9 ps at FF), 2.4 ps above the aim, which an ECO cannot mend without building the tree
+again.
+
+Each SRAM clock gate stands in the channel beside its macro's clock pin, and each pair of gates shares
+a buffer under the SRAM branch's driver, which hangs on the trunk where its arrival comes nearest to
+100 ps ahead of the mean register arrival at SS. The branch is sized for the macros' pins, with the
+gates' delay in it. In the routed frozen block of run signoff-15 the gates' clock pins arrive at 118.2
+to 129.0 ps at SS (69.2 to 78.7 ps at FF), and the macros' clock pins at 152.9 to 164.1 ps, 98.7 ps
+ahead of the mean at SS (59.5 ps at FF), with at most 33.0 ps of slew at SS, 22.1 ps at TT and 16.4 ps
+at FF. The gates' enables have at least 116 ps of setup slack at SS at their clock pins in the flow's
+timing of that layout (grid bank 0), since they come from registers a full cycle earlier.
 
 Register groups that would load every cycle without need are gated as well. The LS estimate's three
 stages (503 flip-flops) take edges only while one of them holds a pilot beat, and the fit's prior table
@@ -1381,6 +1419,47 @@ free-running clock at about 1.4 uW a flip-flop, about 0.88 mW together. The ingr
 stays on its gate opened by ``in_ready``, because it must take every beat that the port accepts, and a
 gate on ``in_valid`` would put the port's 410 ps input delay on a gate enable, whose clock arrives ahead
 of the registers' clock.
+
+The sign-off command's power on the workload (run ``+test=workload +seed=1``, typical corner, the
+functional mode) rests on the SRAM's typical-only view and on the 5 mW that the specification assumes
+for each macro, so it is an estimate. Release 1.2's report gave 97.8 mW, of which the macros drew
+81.5 mW: the 50 mW assumed, about 1.3 mW of leakage and about 30 mW from the clock pins, which charge
+1.345 pJ on every edge whether the macro is accessed or not. The macro clock gates take that last part
+down to each macro's share of the cycles (see Memories). The fit's gates by stage and the gates of the
+LS stages and the prior table take the clock and the flip-flops' power down further. By group, for the
+frozen block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - power on the workload
+     - release 1.2, run signoff-14
+     - release 1.3, run signoff-15
+   * - total
+     - 97.8 mW
+     - 69.2 mW
+   * - macros (50 mW of it assumed)
+     - 81.5 mW
+     - 55.1 mW
+   * - clock network
+     - 3.6 mW
+     - 2.5 mW
+   * - flip-flops
+     - 6.5 mW
+     - 5.6 mW
+   * - combinational cells
+     - 6.3 mW
+     - 6.0 mW
+   * - leakage (in the groups above)
+     - 1.4 mW
+     - 1.4 mW
+
+A macro's clock pin now draws 0.142 mW on pilot banks 2 to 7, 0.237 mW on pilot banks 0 and 1 and about
+1.18 mW on each grid bank, against 2.96 mW each before, and each macro gate draws 9 uW at most. A
+gate on both grid banks held open would add about 3.6 mW, and one on pilot banks 0 and 1 about 5.4 mW.
+With the other gates' savings the total would still stay under the goal of 75 mW (72.8 and 74.6 mW), so
+the goal alone no longer finds a dead macro gate. ``make macro-clock-check`` finds it, since it compares
+each macro's gated edges on the workload with its accesses.
 
 Note that the insertion depends on the placement and not only on the netlist. Run signoff-9 reached
 258.3 ps with the same cells under the register names from before the freeze was moved. That netlist
@@ -1397,8 +1476,9 @@ to the rails and to the macros' M4 supply stripes. The block's supply pins are i
 drop is at most 3% on each rail, with 5 mW assumed for each macro.
 
 Flip-flops and clock buffers are LVT, and logic is LVT and RVT, with SLVT kept well under the limit of
-28%: 22.6% of the synthesized cells, and 16.6% of the routed design cells of run signoff-11 (20.2% in
-release 1.1's run signoff-10), with the LVT and RVT spares aside. The frozen design keeps 25 ps of setup margin at SS for the kit update.
+28%: 23.1% of the synthesized cells, and 21.5% of the routed design cells of run signoff-15 (16.6% in
+release 1.2's run signoff-11), with the LVT and RVT spares aside. The flow repairs setup with 25 ps of
+margin at SS for the kit update, which the routed frozen block of run signoff-15 keeps only in part.
 
 Scan and the kit update
 -----------------------
@@ -1407,6 +1487,14 @@ Full scan is inserted after the floorplan by swapping every flip-flop for its sc
 location after the first global placement into 16 chains. Chain 15 holds the ``clk_reg`` flip-flops, so no
 chain mixes clocks. Every clock gate is opened by ``scan_en``. No chain ends on a synchronizer's first
 stage.
+
+Each scan output is driven through an AND2 of the chain and ``scan_en`` (``scan_out_gate_0`` to ``_15``),
+placed at the chain's last flip-flop, behind the port's buffer. That flip-flop has no reset, so an
+ungated scan output is unknown after reset while the RTL holds it at 0. With the gate both layouts hold
+the scan outputs at 0 outside scan shift, and the four-state reset bench passes on the routed netlists
+of the frozen block and the kit update ECO (``make reset-four-state-netlist``, which fails on a netlist
+with one gate held open). The reorder after the tree finds each chain's end at its gate again, and the
+floorplan check fails a chain whose scan output is not driven through its gate by ``scan_en``.
 
 Once the clock tree is built, the chains are ordered again by clock leaf. The ``clk_core`` flip-flops
 are sorted by the centre of their leaf from west to east and cut into 15 chains of equal length, and
@@ -1459,8 +1547,8 @@ the clock tree. All spares carry the prefix ``spare_``, which the scan swap, the
 reorder after the tree and its removal of unloaded buffers, and the floorplan check skip. They are
 marked so that no repair uses them, and every stage from placement to the kit update ECO ends with a
 census against the floorplan's list, which stops the flow on a spare that is missing, moved, not fixed
-or connected. In all there are 1,056 spares of 122.7 um2, 1.54% of the kit update ECO's 68,465 placed
-standard cells. The cell counts, SLVT share and utilization in this document count them apart.
+or connected. In all there are 1,056 spares of 122.7 um2, 1.55% of the kit update ECO's 68,049 design cells in
+run signoff-15. The cell counts, SLVT share and utilization in this document count them apart.
 
 The grid generator dropped two straps of release 1.1's row ends: the westmost VDD strap, which was
 drawn 0.6 um wide and ended at y = 89.95 um beside the worst IR point, and the VSS strap of the east
