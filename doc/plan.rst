@@ -1478,7 +1478,8 @@ drop is at most 3% on each rail, with 5 mW assumed for each macro.
 Flip-flops and clock buffers are LVT, and logic is LVT and RVT, with SLVT kept well under the limit of
 28%: 23.1% of the synthesized cells, and 21.5% of the routed design cells of run signoff-15 (16.6% in
 release 1.2's run signoff-11), with the LVT and RVT spares aside. The flow repairs setup with 25 ps of
-margin at SS for the kit update, which the routed frozen block of run signoff-15 keeps only in part.
+margin at SS for the kit update, and the routed frozen block of run signoff-15 keeps +40.7 ps at SS
+(+35.1 ps in its kit update ECO).
 
 Scan and the kit update
 -----------------------

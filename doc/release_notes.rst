@@ -16,8 +16,8 @@ estimates in every release.
      - signed off in
      - change
    * - 1.3
-     - not yet signed off
-     -
+     - the commit that holds run signoff-15's figures
+     - run signoff-15
      - power recovery, with the counter clear in the base
    * - 1.2
      - ad47a14
@@ -35,12 +35,54 @@ estimates in every release.
 Release 1.3
 -----------
 
-Release 1.3 starts a new tape-out that recovers power at the same function and outline. The counter
-clear of release 1.2's metal-only ECO moves into the RTL, each SRAM macro's clock is gated, the fit's
-clock gates are split by register stage, the base's scan stitching gates the scan outputs with
-``scan_en``, and the power goal on the workload is 75 mW against release 1.2's 97.8 mW. The metal-only
-stage stays in release 1.2's commit. The README's target table gives release 1.3's figures once its
-layouts are signed off, and release 1.2's until then.
+Release 1.3 starts a new tape-out that recovers power at the same function and outline. Its RTL is
+frozen at commit f4fce59. The counter clear of release 1.2's metal-only ECO is part of the RTL, each
+SRAM macro's clock passes through its own gate (ICGx8DC, beside the macro's clock pin), the fit's clock
+gates are split by register stage, the LS stages and the tracker prior table are gated, and the scan
+stitching gates the scan outputs with ``scan_en``. The clock tree's skew bound is 40 ps. The power goal
+on the workload is 75 mW, and the outline, pins' edges, clocks, modes and every other target stay as in
+release 1.2. The metal-only stage is not in this release. Release 1.2's commit ad47a14 builds it and
+holds the worked flow for the next change in metal after tape-out. The kit update ECO's routed
+database is the new tape-out database, and ``eco/tapeout_base.digest`` holds its digest.
+
+Run signoff-15 (``make signoff`` with ``--record`` of a clean checkout of commit 9f53145) printed
+SIGNOFF PASS for the frozen block (28 checks) and the kit update ECO (29) with every own check passing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - frozen block
+     - kit update ECO
+   * - setup at SS, hold at FF
+     - +40.7 ps, +11.2 ps
+     - +35.1 ps, +11.2 ps
+   * - power on the workload (estimate)
+     - 69.2 mW
+     - 69.3 mW
+   * - clock insertion at SS (clock report, sign-off command)
+     - 258.6, 256.7 ps
+     - 262.4, 260.1 ps
+   * - cells after synthesis, placed with the spares
+     - 61,241, 69,071
+     - 69,105
+   * - SLVT of the routed design cells
+     - 21.5%
+     - 21.5%
+   * - static IR drop, VDD and VSS
+     - 0.63%, 0.97%
+     - 0.64%, 0.99%
+   * - kit update
+     -
+     - 0 banned, 71 cells (0.10%) changed
+
+To build it, check out its commit and run, at the default of 8 threads:
+
+.. code-block:: text
+
+   make signoff SIGNOFF_FLAGS=--release
+   make views
+   make picture-spares
 
 Release 1.2
 -----------

@@ -208,3 +208,33 @@ constraints of the functional mode; the area is the standard-cell area in square
      - 0 (deck, sampled)
      - 9,197
      - signoff-14.rst
+   * - power-1
+     - 36eebd0, 6852256
+     - release 1.3 trials in the working build: routed and kit update ECO, the sign-off command's power check alone (71.3 mW with the SRAM gates, 69.5 mW with the fit, LS and prior gates)
+     - +36.9, then +24.7 (flow's timing after the hold repair)
+     - 0
+     - +7.1, then +10.5 (flow's timing)
+     -
+     - 0 (router)
+     -
+     - signoff-15.rst
+   * - clock-1
+     - 6852256
+     - clock tree stage alone on one placement: larger leaf clusters (283.7 ps at SS), a skew bound of 40 ps (254.4 ps), and the SRAM branch's groups
+     - +32.9 to +36.2 (after the tree's repair)
+     - 0
+     - +20.8 to +22.3 (SS)
+     -
+     -
+     -
+     - signoff-15.rst
+   * - signoff-15
+     - 9f53145
+     - release 1.3: make signoff with --record of a clean checkout, SIGNOFF PASS for both layouts and every own check
+     - +40.7 (ECO +35.1)
+     - 0
+     - +11.2 (ECO +11.2)
+     - 1 edge 1 track, then 8 edges 8 tracks over the adjusted capacity after repair, all with free tracks
+     - 0 (deck, sampled)
+     - 9,139
+     - signoff-15.rst
