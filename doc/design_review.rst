@@ -337,7 +337,8 @@ window.
        it could not mend them.
      - high
      - The macro gate is the strongest gate cell, ICGx8DC, which gives about 48 ps into the pin at SS
-       by the kit's tables. A simulation model of the cell serves the project's netlist runs.
+       by the kit's tables, placed beside the pin. A simulation model of the cell serves the project's
+       netlist runs. Run signoff-15 measured at most 33.0 ps at the macro pins at SS.
      - the own clock report at every clock pin, corner and mode (``make clock-report``, ``make
        clock-report-eco``); the sign-off clock and electrical checks; the macro input hold at FF in the
        sign-off timing
