@@ -5,25 +5,22 @@ ondatra_chest integration notes, release 1.3
 ``fakeram_256x128`` macros in a row along its south edge. Release 1.3 is delivered as the kit update
 ECO's routed database, which is the tape-out database, with the routed frozen block that it started
 from. Its base holds the clear of the status counters (CONTROL[1]) in the RTL, where release 1.2 added it
-by a metal-only ECO on spare cells, and 1,056 unused spare cells for a change after tape-out. These
-notes give you what you need to place, power, clock and time the block at the top level. The ports,
-registers and resets are described in the interface description.
+by a metal-only ECO on spare cells. It also holds a clock gate for each SRAM macro and 1,056 unused spare
+cells for a change after tape-out. These notes give you what you need to place, power, clock and time
+the block at the top level. The ports, registers and resets are described in the interface description.
 
-Release 1.3 is not yet signed off, so every measured figure in these notes is that of release 1.2's
-metal-only ECO in its release run signoff-14, unless the text names another run. That layout has the
-outline, pins, pin order and supply straps of release 1.2's kit update ECO. ``make views-check`` prints
-most of the figures again on a line that begins with ``views_lef:`` or ``views_timing:``. The reference
-arrivals of the hand-off constraints are printed by ``make views`` on lines that begin with
-``views_sdc:``, the clock figures by ``make clock-report`` and ``make clock-report-eco`` on lines that
-begin with ``clock_report:``, the scan chain lengths by ``make scan-shift`` and ``make scan-shift-eco``,
-and the spare cell counts by the census at the end of each flow stage on lines that begin with
-``spare_census:``. Release 1.2's commit ad47a14 gives the clock report and the scan shift of its
-metal-only ECO as ``make clock-report-meco`` and ``make scan-shift-meco``. The positions of the supply
-straps are read from the metal-only ECO's DEF.
-The IR drop is reported by the sign-off command, and runs signoff-11 to signoff-14 give the same
-figures (signoff-14's layout differs from the others only in the scan output gates' nets). The clock report, views and views check of run signoff-11
-are not used, because the timing session of its metal-only ECO extracted the layout without layer
-resistance.
+Every measured figure in these notes is that of the kit update ECO's layout, the tape-out database, in
+run signoff-15, unless the text names another layout. Run signoff-15 is ``make signoff`` of commit
+9f53145 in a clean checkout, with the sign-off command recording its figures, and it gave SIGNOFF PASS
+for the frozen block and for the kit update ECO. Release 1.3's release run and its verdict are recorded
+in the run records. ``make views-check`` prints most of the figures again on a line that begins with
+``views_lef:`` or ``views_timing:``. The reference arrivals of the hand-off constraints are printed by
+``make views`` on lines that begin with ``views_sdc:``, the clock figures by ``make clock-report-eco``
+(``make clock-report`` for the frozen block) on lines that begin with ``clock_report:``, the scan chain
+lengths by ``make scan-shift`` and ``make scan-shift-eco``, and the spare cell counts by the census at
+the end of each flow stage on lines that begin with ``spare_census:``. The positions of the supply
+straps are read from the kit update ECO's DEF. The IR drop and the power are reported by the sign-off
+command.
 
 Outline and pins
 ----------------
@@ -56,10 +53,14 @@ pin lies on the die edge, 0.024 um wide and 0.084 um deep.
      - 111
 
 ``clk_core`` stands in the middle of the north edge, at x = 128.364 um (the edge's middle is at
-128.358 um), and ``clk_reg`` on the south edge at x = 174.444 um. The pin order file
+128.358 um), and ``clk_reg`` on the south edge at x = 176.364 um. The pin order file
 (``build/views/ondatra_chest_pins.txt``) lists every signal pin with its edge, layer and centre, from south
 to north on the west and east edges and from west to east on the north and south edges. Take your pin
 order from it, since bits of a bus are not placed in index order.
+
+The pin order has changed since release 1.2. Every pin keeps its edge and layer, but all signal pins
+except ``clk_core`` stand at other positions and in another order (``clk_reg`` was at x = 174.444 um),
+so a top built for release 1.2 must take the new pin order file.
 
 Signals use M1 to M7 inside the block, and the power grid uses M8 and M9. The abstract blocks M1 to M9
 over the whole outline, so no top-level wire can cross the block, even where its straps leave room on
@@ -92,11 +93,49 @@ Note that the row-end straps have moved since release 1.1, whose ``VDD`` straps 
 (0.6 um wide and ending at y = 89.950 um) and 247.853 um and whose ``VSS`` strap stood at x = 7.615 um,
 so a grid drawn for release 1.1 must be checked against these positions. The abstract lists each strap
 as a shape of its supply pin. Connect your grid to every strap from above. The block's static IR drop
-is 0.64% on ``VDD`` (4.47 mV) and 0.51% on ``VSS`` (3.60 mV), computed with every M9 strap fed at once,
-and it will be higher where a strap is left unconnected. The worst ``VDD`` drop lies at (124.848,
-88.29) um, at an SRAM clock buffer just above the middle of the SRAM row, and the worst ``VSS`` drop at
-(50.004, 118.8) um. The IR-drop limit of the specification is shared between the levels, because their
-drops add, so keep your grid's drop to the straps within the rest of it.
+is 0.64% on ``VDD`` (4.49 mV) and 0.99% on ``VSS`` (6.90 mV), computed with every M9 strap fed at once,
+and it will be higher where a strap is left unconnected. The worst ``VDD`` drop lies at (54.054,
+129.87) um, at a leaf buffer of the ``clk_core`` tree, and the worst ``VSS`` drop at (130.788, 88.02) um,
+at the clock gate of pilot bank 5 (``g_pilot[5].u_pilot_bank.u_clock_gate.u_icg``). Note that the
+``VSS`` drop is larger than release 1.2's 0.51% (run signoff-14), so a top grid planned with release
+1.2's figures must be checked again. The IR-drop limit of the specification is shared between the
+levels, because their drops add, so keep your grid's drop to the straps within the rest of it.
+
+Power
+-----
+
+The sign-off command reports the block's power on the workload (run ``+test=workload +seed=1``, typical
+corner, functional mode). Like the IR drop, it rests on the SRAM's typical-only view and on the 5 mW
+assumed for each macro, so it is an estimate. It also leaves out glitch power, because the activity
+comes from a simulation without cell delays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - power on the workload
+     - frozen block
+     - kit update ECO
+   * - total
+     - 69.2 mW
+     - 69.3 mW
+   * - macros (50 mW of it assumed)
+     - 55.1 mW
+     - 55.1 mW
+   * - clock network
+     - 2.5 mW
+     - 2.6 mW
+   * - flip-flops
+     - 5.6 mW
+     - 5.6 mW
+   * - combinational cells
+     - 6.0 mW
+     - 6.1 mW
+   * - leakage (in the groups above)
+     - 1.4 mW
+     - 1.4 mW
+
+Release 1.2 drew 97.8 mW in its frozen block and 98.0 mW in its kit update ECO (run signoff-14). Most
+of the difference is in the macros, whose clock pins now take an edge only in a cycle with an access.
 
 Clocks
 ------
@@ -113,23 +152,34 @@ the pin, with the mean register arrival midway between its early and late values
      - SS
      - FF
    * - ``clk_core`` mean register arrival
-     - 289.1 ps
-     - 173.0 ps
+     - 262.4 ps
+     - 154.9 ps
    * - ``clk_core`` tracker output registers
-     - 95.6 to 101.4 ps
-     - 57.4 to 61.2 ps
+     - 95.1 to 99.1 ps
+     - 56.7 to 59.3 ps
    * - ``clk_core`` SRAM clock pins
-     - 181.1 to 187.6 ps
-     - 101.5 to 106.5 ps
+     - 154.7 to 165.8 ps
+     - 88.0 to 98.0 ps
    * - ``clk_reg`` mean register arrival
-     - 211.3 ps
-     - 127.4 ps
+     - 213.8 ps
+     - 129.6 ps
+
+The port registers of ``clk_core`` lie within 7.3 ps of its mean arrival at SS (4.5 ps at FF), and those
+of ``clk_reg`` within 6.0 ps (2.2 ps at FF).
+
+Each SRAM macro's clock passes through a clock gate of its own (ICGx8DC,
+``g_*.u_*_bank.u_clock_gate.u_icg``), which is placed in the channel beside the macro's clock pin. The
+gate is enabled by the macro's chip enable and opened by ``scan_en``, so in functional operation a macro
+takes a clock edge only in a cycle with an access, and in scan shift it takes every edge. The gates' clock
+pins arrive at 120.0 to 131.2 ps at SS and 70.2 to 80.1 ps at FF. The macros' clock pins follow at the
+arrivals in the table, 100.5 ps ahead of the mean register arrival at SS (60.4 ps at FF), with a slew of
+at most 33.0 ps at SS and 16.4 ps at FF.
 
 Drive each clock pin with a transition of at most 60 ps, the block's limit on every clock pin. The
 insertion is inside the timing views, so give the block no clock latency of your own. Note that the
 tracker captures ``trk_report_*`` with a clock that must be balanced against the edge at the block's
-``clk_core`` pin, not against the block's mean arrival, because those outputs launch 190.8 ps ahead
-of the common level at SS (113.8 ps at FF).
+``clk_core`` pin, not against the block's mean arrival, because those outputs launch 165.3 ps ahead
+of the common level at SS (96.9 ps at FF).
 
 Port budgets
 ------------
@@ -164,8 +214,8 @@ clock insertion.
      - 40% of the port's clock period
      - mean arrival of the chain's clock
 
-The tracker outputs' clock-to-output is 221.6 to 232.6 ps at SS and 126.3 to 132.9 ps at FF, from the
-edge at the ``clk_core`` pin, against 468.4 to 511.7 ps and 269.0 to 285.8 ps for the egress outputs, as
+The tracker outputs' clock-to-output is 221.6 to 243.4 ps at SS and 126.0 to 136.9 ps at FF, from the
+edge at the ``clk_core`` pin, against 448.3 to 529.4 ps and 251.7 to 286.8 ps for the egress outputs, as
 the views give them.
 
 Constraints
@@ -207,20 +257,20 @@ driver (``BUFx4_ASAP7_75t_R``) at the clock pin, as in sign-off. Both modes give
      - TT
      - FF
    * - ``clk_core``
-     - 267.7 / 310.2 ps
-     - 201.7 / 235.0 ps
-     - 165.1 / 191.9 ps
+     - 241.8 / 282.6 ps
+     - 182.5 / 211.5 ps
+     - 148.8 / 171.8 ps
    * - ``clk_reg``
-     - 194.7 / 227.8 ps
-     - 148.4 / 173.0 ps
-     - 122.4 / 142.2 ps
+     - 197.5 / 230.0 ps
+     - 150.8 / 175.0 ps
+     - 124.5 / 143.9 ps
 
 Note that a file is valid at its own corner only. The ``clk_core`` arrivals move by about 100 ps from SS
-to FF, which is more than the tracker inputs' slack. On the layout of run signoff-14, the SS file read
-with the FF view gives the tracker inputs 101.7 ps of hold slack that they don't have, and the FF file
-read with the SS view gives them 118.8 ps of setup slack that they don't have (``make
-views-check-corner-bad``, run on the working build of the same layout; 100.4 and 120.1 ps in
-signoff-12, 98.5 and 117.8 ps in signoff-10).
+to FF, which is more than the tracker inputs' slack. ``make views-check-corner-bad`` shows the effect,
+and it was not run on release 1.3. On the layout of release 1.2's metal-only ECO in run signoff-14
+(run on a working build of that layout), the SS file read with the FF view gave the tracker inputs
+101.7 ps of hold slack that they did not have, and the FF file read with the SS view gave them 118.8 ps
+of setup slack that they did not have.
 
 The tracker outputs count from the ``clk_core`` pin in every file, so their budgets carry no arrival.
 The files leave the inputs undriven, since your own cells drive them, and they keep every timing
@@ -234,20 +284,20 @@ Both resets are active low and asynchronous at the pin. Each must be held for at
 cycles plus four ``clk_core`` cycles, 43.6 ns at the specified clocks, and ``clk_core`` must run at least
 four times as fast as ``clk_reg`` in functional operation. Inside the block each reset enters a
 two-stage synchronizer in both clock domains, and the raw reset is bounded to one core period from the
-pin. That bound is met on the layout with 816.3 ps to spare at SS (at ``rst_reg_n``). Time the
+pin. That bound is met on the layout with 777.3 ps to spare at SS (at ``rst_reg_n``). Time the
 resets to the pin as asynchronous inputs with a bound of your own. Note that the views' reset arcs take
-the capture register's clock insertion as credit, so they show 188.9 ps more slack than the layout at
-SS (120.9 ps at FF, both at ``rst_reg_n``), and can't stand in for the block's own bound.
+the capture register's clock insertion as credit, so they show 188.3 ps more slack than the layout at
+SS (118.9 ps at FF, both at ``rst_reg_n``), and can't stand in for the block's own bound.
 
 Scan and modes
 --------------
 
 The block has 16 scan chains, ``scan_in[i]`` to ``scan_out[i]``, with ``scan_en`` common to all. Hold
-``scan_en`` at 0 in functional operation. Every ``scan_out`` is then 0, since the scan stitching gates
-each chain's output with ``scan_en``. In release 1.2 only the metal-only ECO had these gates, on spare
-AO22 cells. Its frozen block and kit update ECO drive each scan output from the last flip-flop of its
-chain, which has no reset, so there a scan output is unknown after a reset until that flip-flop is
-loaded.
+``scan_en`` at 0 in functional operation. Every ``scan_out`` is then 0 in the frozen block and the kit
+update ECO alike, since the scan stitching gates each chain's output with ``scan_en`` (an AND2 at the
+chain's last flip-flop). The four-state reset simulation of both routed netlists, which fails where a
+scan output gate is held open, passed in run signoff-15 (``make reset-four-state-netlist``). In release
+1.2 only the metal-only ECO had these gates.
 
 .. list-table::
    :header-rows: 1
@@ -255,28 +305,24 @@ loaded.
    * - chains
      - clock
      - length
-   * - 1 to 5, 7 to 11, 13 and 14
+   * - 0 to 4, 6, 7, 10, 11 and 13
      - ``clk_core``
      - 607 flip-flops each
-   * - 0 and 12
+   * - 5, 8, 9, 12 and 14
      - ``clk_core``
      - 608 flip-flops each
-   * - 6
-     - ``clk_core``
-     - 610 flip-flops
    * - 15
      - ``clk_reg``
      - 494 flip-flops
 
 The chains are stitched by location at placement and ordered again by clock leaf once the clock tree
-is built, so that a chain passes through each leaf of the tree in one piece. The lengths above are
-those of release 1.2's metal-only ECO, which added the clear's four flip-flops by metal, two to chain 6
-and one each to chains 12 and 15 (608, 607 and 493 flip-flops in its kit update ECO). In release 1.3
-those flip-flops are part of the RTL and are stitched with the others. The exact list, with each
-chain's length and polarity, is written to ``build/cts/scan_chains.txt`` for the frozen block and the
-kit update ECO. ``make scan-shift`` and ``make scan-shift-eco`` flush every chain of the frozen block's
-and the kit update ECO's netlist. Scan flip-flops of the kit have an inverting output, so a chain of odd
-length inverts.
+is built, so that a chain passes through each leaf of the tree in one piece. The frozen block and the
+kit update ECO have the same chains, and the counter clear's four flip-flops, which release 1.2's
+metal-only ECO added by metal, are stitched with the others. The exact list, with each chain's length
+and polarity, is written to ``build/cts/scan_chains.txt``. ``make scan-shift`` and ``make
+scan-shift-eco`` flush every chain of the frozen block's and the kit update ECO's netlist, and both
+passed in run signoff-15. Scan flip-flops of the kit have an inverting output, so a chain of odd length
+inverts.
 
 In scan shift both clocks run at 100 MHz and ``scan_en`` is held at 1, which opens every clock gate.
 The shift mode's constraints are ``constraints/ondatra_chest_shift.sdc``, handed off as
@@ -326,9 +372,9 @@ Views
      - none
      - sign-off DRC and LVS
 
-The views of both ECOs are extracted with the kit update's wire capacitance, and those of the frozen
-block with the kit's own. The SRAM has a typical view only, and its layout is an empty cell in the GDS,
-since the kit holds no layout of it: merge the SRAM's own layout at the top. Timing through the SRAMs is
+The views of the kit update ECO are extracted with the kit update's wire capacitance, and those of the
+frozen block with the kit's own. The SRAM has a typical view only, and its layout is an empty cell in the
+GDS, since the kit holds no layout of it: merge the SRAM's own layout at the top. Timing through the SRAMs is
 derated by 10% for that reason. Every figure that rests on the SRAM model is an estimate, which
 includes the block's internal setup slack, the SRAM clock arrivals above, and the IR drop with its
 assumed 5 mW per macro.
@@ -345,9 +391,9 @@ timed with its SPEF and the block's own constraints at the same corner, in both 
 difference at a port of about 1% of the mode's clock period, 10 ps in the functional mode and, since run
 signoff-12, 100 ps in scan shift, because a view holds each input as one pin capacitance behind your
 driver and gives no common clock path credit. The hand-off arrivals are measured by the layout tool,
-and they are within 0.8 ps of those that the flat timing finds in the functional mode (the early ``clk_core`` arrival at FF), and
-within 3.0 ps in scan shift (the late ``clk_reg`` arrival at SS). The largest differences in the
-functional mode (view minus layout) are:
+and they are within 0.3 ps of those that the flat timing finds in the functional mode (the early
+``clk_core`` arrival at SS), and within 7.6 ps in scan shift (the late ``clk_core`` arrival at SS). The
+largest differences in the functional mode (view minus layout) are:
 
 .. list-table::
    :header-rows: 1
@@ -358,47 +404,44 @@ functional mode (view minus layout) are:
      - FF setup
      - FF hold
    * - ingress
-     - -0.6 ps
+     - -1.1 ps
+     - -0.5 ps
+     - -0.8 ps
      - -0.2 ps
-     - -0.6 ps
-     - -1.0 ps
    * - egress
-     - -6.0 ps
-     - -5.3 ps
-     - -0.5 ps
-     - -5.3 ps
-   * - tracker inputs
-     - +0.5 ps
+     - -2.7 ps
+     - -0.7 ps
+     - -0.7 ps
      - -0.1 ps
+   * - tracker inputs
+     - +0.3 ps
      - -0.6 ps
-     - -1.0 ps
+     - +0.3 ps
+     - -0.2 ps
    * - tracker outputs
+     - -0.9 ps
+     - +0.6 ps
      - -0.5 ps
-     - +0.2 ps
-     - -0.3 ps
-     - +0.1 ps
+     - +0.3 ps
    * - register port
-     - -6.3 ps
-     - +5.4 ps
-     - -4.5 ps
-     - +4.0 ps
+     - -2.3 ps
+     - +1.6 ps
+     - -1.3 ps
+     - +0.9 ps
    * - scan inputs
-     - -0.4 ps
-     - -0.5 ps
-     - -0.9 ps
-     - -0.9 ps
+     - -2.3 ps
+     - +1.2 ps
+     - -1.6 ps
+     - +1.2 ps
 
-Every egress difference in the table is at the ``out_ready`` input. In the functional mode the check
-compares 806 slacks at each corner and leaves out the 32 of the scan outputs, which only the view
-times. In scan shift it compares 318 and leaves out 520 port paths that the view times and the layout
-does not. In run signoff-12 the check allowed 10 ps in both modes, and at SS in
-scan shift it found the setup slack of ``out_ready`` 10.3 ps smaller in the view than on the layout
-(5,603.8 against 5,614.1 ps). That failed the check and ``make signoff``, and the scan shift tolerance
-was raised to 100 ps after it. The check stops at the first failure, so the scan shift comparison at FF
-was not made in that run. Run again on the views of run signoff-12 with the new tolerance, it passed,
-with a largest difference of 4.6 ps in scan shift at FF. In the release run signoff-14 the largest
-differences are 6.3 and 5.3 ps in the functional mode at SS and FF, and 8.9 and 4.5 ps in scan shift. With ``scan_en`` held at 1, the flat timing passes no rising clock edge through any of the 88
-clock gates, so the registers behind them have no setup or hold check in that mode. The views are written
+The egress differences at SS are at the ``out_ready`` input. In the functional mode the check compares
+806 slacks at each corner and leaves out the 32 of the scan outputs, which only the view times. In scan
+shift it compares 310 and leaves out 528 port paths that the view times and the layout does not. The
+largest differences are 2.7 and 1.6 ps in the functional mode at SS and FF, and 10.4 and 4.4 ps in scan
+shift. The 10.4 ps is the setup slack of ``out_ready`` at SS, where run signoff-12 found 10.3 ps and
+failed the 10 ps that the check then allowed in scan shift. With ``scan_en`` held at 1, the flat timing
+passes no rising clock edge through any of the 107 clock gates (97 for register groups and one for each
+SRAM), so the registers behind them have no setup or hold check in that mode. The views are written
 with the functional constraints and ``scan_en`` free, and keep those paths. With ``scan_en`` free they
 also keep the scan outputs' arcs, which the scan output gates would otherwise make constant, so that
 your scan shift timing reaches ``scan_out``; hold ``scan_en`` by case analysis in each mode, as the
@@ -454,8 +497,8 @@ Every spare's instance name begins with ``spare_``, followed by its cluster (``r
 the grid, ``regs`` and ``control``), an index and its cell, for example ``spare_regs_1_SDFHx1_L``. An
 unused spare has every input, clock pins included, held low by its cluster's ``TIELOx1`` and every
 output open, so it neither switches nor loads the clock tree. No unused spare flip-flop is in a scan
-chain. The spares take 122.7 um2, and their count is 1.54% of the design's 68,465 standard cells, which
-the census counts apart from them.
+chain. The spares take 122.7 um2, and their count is 1.55% of the kit update ECO's 68,049 design cells,
+which the census counts apart from them.
 
 In release 1.3 every spare is unused. A metal-only change connects spares and leaves their names, as
 release 1.2's metal-only ECO did with 33 of them, so the prefix does not mean that a cell is unused.
@@ -472,7 +515,8 @@ The kit update ECO's database differs from the frozen block only in cells that w
 to meet timing with the update's wire capacitance. The SRAMs, pins, pin order, outline and clock tree
 are unchanged. Its sign-off configuration, ``signoff/ondatra_chest_eco.toml``, holds those to the frozen
 block and bounds the changed cells at 5%, and the flow's spare cell census stops on any spare that the
-ECO moved or connected. Its layout is the tape-out database, on which every metal-only change is made.
+ECO moved or connected. In run signoff-15 the ECO changed 0.10% of the standard-cell instances. Its
+layout is the tape-out database, on which every metal-only change is made.
 
 Metal-only ECO
 --------------
