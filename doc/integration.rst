@@ -266,11 +266,11 @@ driver (``BUFx4_ASAP7_75t_R``) at the clock pin, as in sign-off. Both modes give
      - 124.5 / 143.9 ps
 
 Note that a file is valid at its own corner only. The ``clk_core`` arrivals move by about 100 ps from SS
-to FF, which is more than the tracker inputs' slack. ``make views-check-corner-bad`` shows the effect,
-and it was not run on release 1.3. On the layout of release 1.2's metal-only ECO in run signoff-14
-(run on a working build of that layout), the SS file read with the FF view gave the tracker inputs
-101.7 ps of hold slack that they did not have, and the FF file read with the SS view gave them 118.8 ps
-of setup slack that they did not have.
+to FF, which is more than the tracker inputs' slack. ``make views-check-corner-bad`` shows the effect.
+On the kit update ECO of run signoff-15's commit (run on a working build of the same layout), the SS
+file read with the FF view gives the tracker inputs 92.8 ps of hold slack that they don't have, and the
+FF file read with the SS view gives them 111.1 ps of setup slack that they don't have (101.7 and
+118.8 ps on release 1.2's layout in run signoff-14).
 
 The tracker outputs count from the ``clk_core`` pin in every file, so their budgets carry no arrival.
 The files leave the inputs undriven, since your own cells drive them, and they keep every timing
