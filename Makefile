@@ -48,6 +48,7 @@ CTS_DIR := build/cts
 ROUTE_DIR := build/route
 ROUTE_HOLD_DIR := build/route_hold
 ECO_DIR := build/eco
+ECO_FINAL_DIR := build/eco_final
 FINAL_DIR := build/final
 EQUIV_DIR := build/equivalence
 SPARE_LIST := $(FLOORPLAN_DIR)/spares.txt
@@ -680,7 +681,6 @@ kit-update:
 .PHONY: eco kit-update
 
 # Sign-off views of the ECO: its DEF, and the GDS merged as for the frozen block
-ECO_FINAL_DIR := build/eco_final
 
 $(STAMP_DIR)/eco_final: $(ECO_DIR)/$(TOP).def FORCE
 	$(call stamp,$(subst $(ROUTE_HOLD_DIR)/$(TOP).def,$(ECO_DIR)/$(TOP).def,$(FINAL_INPUTS)),$(shell klayout -v))
