@@ -12,8 +12,8 @@ the block at the top level. The ports, registers and resets are described in the
 Every measured figure in these notes is that of the kit update ECO's layout, the tape-out database, in
 run signoff-15, unless the text names another layout. Run signoff-15 is ``make signoff`` of commit
 9f53145 in a clean checkout, with the sign-off command recording its figures, and it gave SIGNOFF PASS
-for the frozen block and for the kit update ECO. Release 1.3's release run and its verdict are recorded
-in the run records. ``make views-check`` prints most of the figures again on a line that begins with
+for the frozen block and for the kit update ECO. The release run signoff-16 of commit a1de25f, in a
+clean checkout with the release bars, gave the same figures and SIGNOFF PASS for both layouts. ``make views-check`` prints most of the figures again on a line that begins with
 ``views_lef:`` or ``views_timing:``. The reference arrivals of the hand-off constraints are printed by
 ``make views`` on lines that begin with ``views_sdc:``, the clock figures by ``make clock-report-eco``
 (``make clock-report`` for the frozen block) on lines that begin with ``clock_report:``, the scan chain

@@ -16,8 +16,8 @@ estimates in every release.
      - signed off in
      - change
    * - 1.3
-     - the commit that holds run signoff-15's figures
-     - run signoff-15
+     - a1de25f
+     - run signoff-16
      - power recovery, with the counter clear in the base
    * - 1.2
      - ad47a14
@@ -46,7 +46,11 @@ holds the worked flow for the next change in metal after tape-out. The kit updat
 database is the new tape-out database, and ``eco/tapeout_base.digest`` holds its digest.
 
 Run signoff-15 (``make signoff`` with ``--record`` of a clean checkout of commit 9f53145) printed
-SIGNOFF PASS for the frozen block (28 checks) and the kit update ECO (29) with every own check passing.
+SIGNOFF PASS for the frozen block (28 checks) and the kit update ECO (29) with every own check passing,
+and commit a1de25f holds its figures. The release run signoff-16 of commit a1de25f, ``make signoff``
+with the release bars in a clean checkout with an empty build folder and environment, printed SIGNOFF
+PASS for both layouts (29 and 30 checks, the record check among them) with every own check passing, and
+``make views`` passed. The rebuilt base matched the committed digest.
 
 .. list-table::
    :header-rows: 1
@@ -82,7 +86,9 @@ To build it, check out its commit and run, at the default of 8 threads:
 
    make signoff SIGNOFF_FLAGS=--release
    make views
-   make picture-spares
+
+``make picture-spares`` stops at commit a1de25f, because its rule names the kit update ECO's folder
+before the Makefile defines it. Commit 4ee72cc mends that and changes nothing else that the build reads.
 
 Release 1.2
 -----------

@@ -238,3 +238,13 @@ constraints of the functional mode; the area is the standard-cell area in square
      - 0 (deck, sampled)
      - 9,139
      - signoff-15.rst
+   * - signoff-16
+     - a1de25f
+     - release 1.3: make signoff of a clean checkout with the release bars, SIGNOFF PASS for both layouts and every own check; make views
+     - +40.7 (ECO +35.1)
+     - 0
+     - +11.2 (ECO +11.2)
+     - 1 edge 1 track, then 8 edges 8 tracks over the adjusted capacity after repair, all with free tracks
+     - 0 (deck, sampled)
+     - 9,139
+     - signoff-16.rst

@@ -207,5 +207,5 @@ Not met or not checked
 - The second global route, after the repair on the global routes, left 8 gcell edges one track each
   over the adjusted capacity, all with free tracks (release 1.2: 2), the tightest area at 95% beside
   the channel of pilot banks 2 and 3 near the SRAM gates. Detailed routing left no violation.
-- The views check's corner-swap case (``make views-check-corner-bad``) and the other bad cases of the
-  own checks were not part of this run. CI runs the RTL ones.
+- The bad cases of the own checks were not part of this run. They ran afterwards on the working build of
+  the same layout (run signoff-16 gives their lines), and CI of commit 9f53145 ran the RTL ones.

@@ -26,8 +26,10 @@ with its commit, figures and build commands, and the runs are recorded in [runs/
 Release 1.3 recovers power at the same function and outline. Its RTL, frozen at commit f4fce59, holds
 release 1.2's counter clear (`CONTROL[1]`), a clock gate for each SRAM macro, the fit's clock gates split
 by register stage and gates on the LS stages and the tracker prior table, and its scan stitching gates
-the scan outputs with `scan_en`. The figures are those of run signoff-15, `make signoff` with `--record`
-in a clean checkout, whose sign-off runs printed SIGNOFF PASS for both layouts.
+the scan outputs with `scan_en`. Release 1.3 is commit a1de25f and is signed off: in its release run
+signoff-16, `make signoff` of a clean checkout with the release bars printed SIGNOFF PASS for both
+layouts with every own check passing, and gave every figure of run signoff-15, `make signoff` with
+`--record`, which the table shows.
 
 | target | limit | frozen block | kit update ECO |
 |---|---|---|---|
