@@ -40,7 +40,7 @@ The changes
   ``scan_en``, on ICGx8DC, the kit's strongest gate cell, with a simulation model of it. ICGx2 would give
   about 150 ps of slew into the macro's clock pin at SS by the kit's tables.
 - Commits 0cfe8e8, 0ca48e3 and f4fce59 split the fit's datapath gate (2,650 flip-flops) by register stage
-  into nine gates of 62 to 464 flip-flops, four of them sharing the multiplier stages' enable, and gated
+  into eight gates of 62 to 464 flip-flops, four of them sharing the multiplier stages' enable, and gated
   the prior table (160) and the LS stages (503), each gate with an RTL assertion. Commit f4fce59 is the RTL
   freeze of release 1.3.
 - Commit ef0dfd6 gated each scan output with ``scan_en`` in the scan stitching and placed each SRAM gate
