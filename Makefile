@@ -34,8 +34,13 @@ TYPICAL_LIBS := $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib $(call logic_l
 # Design
 RTL_FILES ?= $(shell tclsh scripts/rtl_files.tcl)
 FUNC_SDC := constraints/$(TOP)_func.sdc
+FAST_SDC := constraints/$(TOP)_fast.sdc
 SHIFT_SDC := constraints/$(TOP)_shift.sdc
-SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/$(TOP)_common.sdc
+SDC_FILES := $(FUNC_SDC) $(FAST_SDC) $(SHIFT_SDC) constraints/$(TOP)_common.sdc
+
+# Synthesis and the layout's setup repair time the 1.25 GHz grade, which meets the 1.1 GHz grade's
+# budgets too, and hold is the same in every mode
+FLOW_SDC ?= $(FAST_SDC)
 FLOW_DIR := flow/$(TOP)
 FLOW_SETTINGS := $(FLOW_DIR)/setup.tcl
 FLOW_COMMON := $(FLOW_SETTINGS) $(FLOW_DIR)/kit.tcl $(FLOW_DIR)/spares.tcl
@@ -54,12 +59,12 @@ EQUIV_DIR := build/equivalence
 SPARE_LIST := $(FLOORPLAN_DIR)/spares.txt
 STAMP_DIR := build/stamps
 
-export TOP THREADS PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS RTL_FILES FUNC_SDC SHIFT_SDC
+export TOP THREADS PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS RTL_FILES FUNC_SDC FAST_SDC SHIFT_SDC FLOW_SDC
 export SYNTH_DIR FLOORPLAN_DIR PLACE_DIR CTS_DIR ROUTE_DIR ROUTE_HOLD_DIR FINAL_DIR EQUIV_DIR FLOW_DIR
 export SYNTH_LIBS := $(SLOW_LIBS)
 export PNR_LIBS := $(SLOW_LIBS)
 export PNR_FAST_LIBS := $(FAST_LIBS)
-export SYNTH_SDC := $(FUNC_SDC)
+export SYNTH_SDC := $(FLOW_SDC)
 export DONT_USE_FILE := $(SYNTH_DIR)/dont_use.txt
 
 # Rewrite a stamp only when the content of its inputs or its settings change
@@ -374,7 +379,7 @@ spare-census-bad: $(PLACE_DIR)/$(TOP).def
 check-flow-bad: $(SYNTH_DIR)/$(TOP).v
 	@for fault in tests/cases/flow_*; do \
 	  case $$fault in \
-	    *.sdc) setting="FUNC_SDC=$$fault" ;; \
+	    *.sdc) setting="FLOW_SDC=$$fault" ;; \
 	    *_settings.tcl) setting="FLOW_FAULT_SETTINGS=$$fault" ;; \
 	    *_layout.tcl) setting="FLOW_FAULT_LAYOUT=$$fault" ;; \
 	  esac; \
@@ -714,7 +719,7 @@ VIEWS_CORNERS := SS TT FF
 VIEWS_RUN = VIEWS_SOURCE=$(VIEWS_SOURCE) VIEWS_RULES=$(VIEWS_RULES) VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) \
   $(PNR_RUN) $(FLOW_DIR)/views.tcl
 
-VIEWS_MODES := func shift
+VIEWS_MODES := func fast shift
 
 VIEWS_LAYOUT := $(addprefix $(VIEWS_DIR)/$(TOP),.lef .v _pins.txt)
 VIEWS_TIMING := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef)
@@ -761,6 +766,9 @@ endef
 $(VIEWS_DIR)/$(TOP)_func_%.sdc: $(VIEWS_DIR)/$(TOP)_%.spef scripts/views_sdc.tcl
 	$(call views_sdc,func,$*)
 
+$(VIEWS_DIR)/$(TOP)_fast_%.sdc: $(VIEWS_DIR)/$(TOP)_%.spef scripts/views_sdc.tcl
+	$(call views_sdc,fast,$*)
+
 $(VIEWS_DIR)/$(TOP)_shift_%.sdc: $(VIEWS_DIR)/$(TOP)_%.spef scripts/views_sdc.tcl
 	$(call views_sdc,shift,$*)
 
@@ -800,12 +808,13 @@ VIEWS_CHECK_LIBS_FF := $(FAST_LIBS)
 VIEWS_CHECK_THREADS ?= 4
 
 # Allow a view about 1% of the mode's clock period of slack difference at a port, 10 ps in the
-# functional mode and 100 ps in scan shift, because it holds each input as one pin capacitance behind
+# functional modes and 100 ps in scan shift, because it holds each input as one pin capacitance behind
 # the top's driver and gives no common clock path credit. The tolerance follows the mode's period
 # since run signoff-12, whose shift mode read out_ready 10.3 ps more pessimistic in the view than on
 # the layout, with 5.6 ns of slack. The tracker outputs must leave at least half their branch's lead
 # of about 190 ps at SS (120 ps at FF) ahead of the egress outputs.
 VIEWS_SLACK_TOLERANCE_func ?= 10
+VIEWS_SLACK_TOLERANCE_fast ?= 10
 VIEWS_SLACK_TOLERANCE_shift ?= 100
 VIEWS_TRACKER_GAP_SS ?= 100
 VIEWS_TRACKER_GAP_FF ?= 60
@@ -817,9 +826,10 @@ VIEWS_DRIVER_CELL := BUFx4_ASAP7_75t_R
 # functional constraints and scan_en free, and with scan_en held at 1 the layout's timing passes only the falling edge
 # through the clock gates, so the registers behind them have no check in that mode.
 VIEWS_VIEW_ONLY_MODES := shift
-# In the functional mode the layout holds the scan outputs at 0 by scan_en, while the view, written
+# In the functional modes the layout holds the scan outputs at 0 by scan_en, while the view, written
 # with the enable free, keeps their arcs for scan shift
 VIEWS_VIEW_ONLY_PORTS_func := scan_out*
+VIEWS_VIEW_ONLY_PORTS_fast := scan_out*
 
 VIEWS_LEF_CHECK = VIEWS_LEF=$(VIEWS_DIR)/$(TOP).lef VIEWS_PINS=$(VIEWS_DIR)/$(TOP)_pins.txt \
   VIEWS_DEF=$(VIEWS_SOURCE)/$(TOP).def openroad -no_init -exit scripts/views_lef_check.tcl
@@ -867,8 +877,11 @@ define views_timing_check
 	    grep "^views_timing:" $$log; \
 	    gap=$(VIEWS_TRACKER_GAP_SS); test $$corner = SS || gap=$(VIEWS_TRACKER_GAP_FF); \
 	    view_only=fail; case " $(VIEWS_VIEW_ONLY_MODES) " in *" $$mode "*) view_only=allow;; esac; \
-	    tolerance=$(VIEWS_SLACK_TOLERANCE_func); test $$mode = func || tolerance=$(VIEWS_SLACK_TOLERANCE_shift); \
-	    ports='$(VIEWS_VIEW_ONLY_PORTS_func)'; test $$mode = func || ports=""; \
+	    case $$mode in \
+	      func) tolerance=$(VIEWS_SLACK_TOLERANCE_func); ports='$(VIEWS_VIEW_ONLY_PORTS_func)' ;; \
+	      fast) tolerance=$(VIEWS_SLACK_TOLERANCE_fast); ports='$(VIEWS_VIEW_ONLY_PORTS_fast)' ;; \
+	      *) tolerance=$(VIEWS_SLACK_TOLERANCE_shift); ports="" ;; \
+	    esac; \
 	    tclsh scripts/views_timing_compare.tcl $$corner $$mode $(1) $$tolerance $$gap $$view_only "$$ports" || exit 1; \
 	  done; \
 	done
@@ -912,7 +925,7 @@ views-check-bad: $(VIEWS_WORK)/check.pass $(VIEWS_FLAT_TABLES)
 	@folder=$(VIEWS_DIR)/check_bad/no_scan_out_allowance; \
 	  rm -rf $$folder && mkdir -p $$folder; \
 	  cp $(VIEWS_CHECK_DIR)/flat_* $$folder/; \
-	  if $(MAKE) --no-print-directory views-check-timing VIEWS_TIMING_FOLDER=$$folder VIEWS_VIEW_ONLY_PORTS_func= > $$folder/check.log 2>&1; then \
+	  if $(MAKE) --no-print-directory views-check-timing VIEWS_TIMING_FOLDER=$$folder VIEWS_VIEW_ONLY_PORTS_func= VIEWS_VIEW_ONLY_PORTS_fast= > $$folder/check.log 2>&1; then \
 	    echo "views-check-bad: the views passed without the scan output allowance, but the layout's scan outputs are gated"; exit 1; \
 	  fi; \
 	  grep -q "^views_timing: SS func missing scan_out.* path only in the view FAIL" $$folder/check.log || \

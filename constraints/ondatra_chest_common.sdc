@@ -64,23 +64,24 @@ set resets [get_ports {rst_core_n rst_reg_n}]
 # serves as a reference, since the resets are asynchronous.
 set_input_delay 0 -clock clk_core $resets
 
-# Bound the raw resets to one core period, because each enters a synchronizer in both domains
-set_max_delay 909 -ignore_clock_latency -from $resets
+# Bound the raw resets to one core period of the 1.25 GHz grade in every mode, because each
+# enters a synchronizer in both domains
+set_max_delay 800 -ignore_clock_latency -from $resets
 
 # Leave hold unchecked on the raw resets, which are asynchronous inputs
 set_false_path -hold -from $resets
 
 # Crossings from clk_core to clk_reg
-# Bound each crossing to one core period, because it enters a synchronizer or is held data
-# that a synchronized toggle qualifies
-set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
+# Bound each crossing to one core period of the 1.25 GHz grade in every mode, because it enters
+# a synchronizer or is held data that a synchronized toggle qualifies
+set_max_delay 800 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
 
 # Leave hold unchecked between the asynchronous clocks
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 
 # Crossings from clk_reg to clk_core
-# Bound each crossing to one core period, for the same reason
-set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
+# Bound each crossing to one core period of the 1.25 GHz grade, for the same reason
+set_max_delay 800 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
 
 # Leave hold unchecked between the asynchronous clocks
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]

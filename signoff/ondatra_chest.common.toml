@@ -8,8 +8,16 @@ name = "func"
 sdc = ["constraints/ondatra_chest_func.sdc"]
 
 [[mode]]
+name = "fast"
+sdc = ["constraints/ondatra_chest_fast.sdc"]
+
+[[mode]]
 name = "shift"
 sdc = ["constraints/ondatra_chest_shift.sdc"]
+
+# power and IR drop on the workload run at the 1.25 GHz grade's period
+[power]
+workload = "test=workload +seed=1 +period_ns=0.800"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -26,7 +34,7 @@ reason = "flip-flops are swapped for scan twins after the floorplan and stitched
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_reg_n"]
-modes = ["func"]
+modes = ["func", "fast"]
 reason = "asynchronous reset pins, each synchronized into both clock domains"
 
 # handshake bits between the register port and the core

@@ -22,11 +22,13 @@ ir_drop_pct = 3
 top_layer = "M7"
 top_supply_layer = "M9"
 
+# power and IR drop at the 1.25 GHz grade, which draws the most current
 [power]
+mode = "fast"
 macro_mw.fakeram_256x128 = 5.0
 
 [timing]
-max_delay_ns = 0.909
+max_delay_ns = 0.800
 
 # clocks by mode
 [[timing.clock]]
@@ -38,6 +40,19 @@ uncertainty_ns = [0.008, 0.027]
 [[timing.clock]]
 name = "clk_reg"
 modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
+
+# the 1.25 GHz grade
+[[timing.clock]]
+name = "clk_core"
+modes = ["fast"]
+period_ns = 0.800
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "clk_reg"
+modes = ["fast"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
 
@@ -74,10 +89,34 @@ modes = ["func"]
 output_ns = [0.0, 0.590]
 against = "pin"
 
+# ingress, egress and tracker in the 1.25 GHz grade, at the same shares of the period
+[[timing.port]]
+name = "in_*"
+modes = ["fast"]
+input_pct = [0.0, 45.0]
+output_pct = [0.0, 45.0]
+
+[[timing.port]]
+name = "out_*"
+modes = ["fast"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = "trk_prior_*"
+modes = ["fast"]
+input_pct = [0.0, 65.0]
+
+[[timing.port]]
+name = "trk_report_*"
+modes = ["fast"]
+output_pct = [0.0, 65.0]
+against = "pin"
+
 # register port and scan
 [[timing.port]]
 name = ["reg_*", "scan_*"]
-modes = ["func", "shift"]
+modes = ["func", "fast", "shift"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 
@@ -120,7 +159,7 @@ figure = "die_area_um2"
 min = 45360
 max = 45440
 
-# power on the workload, 23% below release 1.2's 97.8 mW
+# power on the workload at 1.25 GHz, 23% below release 1.2's 97.8 mW at 1.1 GHz
 [[goal]]
 figure = "power_mw"
 max = 75

@@ -6,7 +6,7 @@ source $::env(FLOW_DIR)/kit.tcl
 read_verilog $::env(SYNTH_DIR)/$::env(TOP).v
 link_design $::env(TOP)
 set flow_scan_en_free 1
-read_sdc $::env(FUNC_SDC)
+read_sdc $::env(FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use [read_dont_use $::env(SYNTH_DIR)/dont_use.txt]
 

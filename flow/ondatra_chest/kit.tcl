@@ -29,13 +29,15 @@ foreach liberty $::env(PNR_FAST_LIBS) {
     read_liberty -corner FF $liberty
 }
 
-# Read the functional constraints with scan_en left free, for its buffer tree and hold repair
+# Read the 1.25 GHz grade's constraints with scan_en left free, for its buffer tree and hold repair.
+# Their budgets are the same shares of a shorter period, so a layout that meets them meets the
+# 1.1 GHz grade too, and hold is the same in every mode.
 proc read_flow_constraints {} {
     set ::flow_scan_en_free 1
-    read_sdc $::env(FUNC_SDC)
+    read_sdc $::env(FLOW_SDC)
 
     # Cut the setup paths from scan_en. The enable is free here only so that it gets a buffer tree
-    # and hold repair. Sign-off holds it at 0 in the functional mode, and it switches only at the
+    # and hold repair. Sign-off holds it at 0 in the functional modes, and it switches only at the
     # 100 MHz of the shift mode, so no path from it has to meet the core period.
     set_false_path -setup -from [get_ports scan_en]
 }

@@ -59,6 +59,11 @@ estimate_parasitics -placement
 puts "place: before timing repair"
 report_corner_slack place
 
+# Keep the worst path of each failing endpoint before repair, for the pipeline cuts
+report_checks -path_delay max -scenes SS -group_path_count 5000 -endpoint_path_count 1 -slack_max 0 \
+    -format summary > $::env(PLACE_DIR)/setup_before_repair.rpt
+report_checks -path_delay max -scenes SS -group_path_count 20 > $::env(PLACE_DIR)/setup_paths_before_repair.rpt
+
 # Repair setup with the margin that the kit update needs, and legalize the new cells
 repair_timing -setup -setup_margin $flow_place_setup_margin
 detailed_placement
@@ -74,6 +79,17 @@ report_checks -path_delay max -scenes SS -group_path_count 10 -fields {slew cap 
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(PLACE_DIR)/electrical.rpt
 report_design_area
 report_corner_slack place
+
+# Count the repaired cells by threshold voltage
+set flavors {L 0 R 0 SL 0}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> flavor]} {
+        dict incr flavors $flavor
+    }
+}
+set cells [expr {[dict get $flavors L] + [dict get $flavors R] + [dict get $flavors SL]}]
+puts [format "place: %d cells, LVT %.1f%%, RVT %.1f%%, SLVT %.1f%%" $cells \
+    {*}[lmap flavor {L R SL} {expr {100.0 * [dict get $flavors $flavor] / $cells}}]]
 
 # Stop on a spare that was lost, moved or connected
 spare_census [ord::get_db_block] $::env(FLOORPLAN_DIR)/spares.txt place
