@@ -82,7 +82,7 @@ SYNTH_INPUTS := $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk scripts
   $(SYNTH_LIBS) $(ALL_SLOW_LIBS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(PLATFORM_DIR)/config.mk
 
 $(STAMP_DIR)/synth: FORCE | tools-present
-	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_VERSION) $(THREADS) $(RTL_FILES))
+	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_VERSION) $(THREADS) $(RTL_FILES) $(SYNTH_SDC))
 
 $(SYNTH_DIR)/$(TOP).v: $(STAMP_DIR)/synth
 	@rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
