@@ -119,17 +119,23 @@ module ondatra_control (
 
   // status counters
   logic [15:0] beams;
+  logic        beams_low_full;
   logic [7:0]  sideband_errors;
   logic [7:0]  discarded_beats;
 
+  // The beam counter's upper byte takes its carry from a register that is set while the lower byte
+  // is all ones, so that no carry ripples through all 16 bits in one cycle of the 1.25 GHz grade.
   always_ff @(posedge clk) begin
     if (reset | clear) begin
       beams           <= 16'd0;
+      beams_low_full  <= 1'b0;
       sideband_errors <= 8'd0;
       discarded_beats <= 8'd0;
     end else begin
       if (beam_accepted) begin
-        beams <= beams + 16'd1;
+        beams[7:0]     <= beams[7:0] + 8'd1;
+        beams[15:8]    <= beams[15:8] + 8'(beams_low_full);
+        beams_low_full <= beams[7:0] == 8'hFE;
       end
 
       if (sideband_error & (sideband_errors != 8'hFF)) begin
@@ -139,6 +145,13 @@ module ondatra_control (
       if (beat_discarded & (discarded_beats != 8'hFF)) begin
         discarded_beats <= discarded_beats + 8'd1;
       end
+    end
+  end
+
+  // check the registered carry against the lower byte
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (beams_low_full == (beams[7:0] == 8'hFF));
     end
   end
 

@@ -460,17 +460,21 @@ module ondatra_fit
   logic [31:0] phasor_store [2][4];
   logic [31:0] line_store [SLOTS];
 
-  // decode the read selects a cycle early
-  logic [7:0]  symbol_select;
-  logic [7:0]  reference_select;
+  // Decode the read selects a cycle early, in one copy for each port. A single copy drives the selects
+  // of all four ports' read data, 128 bits of each bank along the SRAM row, and its wires alone took
+  // more than the 1.25 GHz grade's period before placement's repair.
+  logic [7:0]  symbol_select [4];
+  logic [7:0]  reference_select [4];
   logic        phasor_select;
   logic [31:0] phasor_operand;
 
   always_ff @(posedge read_clk) begin
-    symbol_select    <= 8'd1 << {issue_symbol, issue_parity};
-    reference_select <= issue.derotate ? 8'd0 : 8'd1 << {reference, issue_parity};
-    phasor_select    <= issue.derotate;
-    phasor_operand   <= phasor_store[issue_phasor][issue_symbol];
+    for (int p = 0; p < 4; p++) begin
+      symbol_select[p]    <= 8'd1 << {issue_symbol, issue_parity};
+      reference_select[p] <= issue.derotate ? 8'd0 : 8'd1 << {reference, issue_parity};
+    end
+    phasor_select  <= issue.derotate;
+    phasor_operand <= phasor_store[issue_phasor][issue_symbol];
   end
 
   // capture the read data in the cycle after the read
@@ -484,10 +488,10 @@ module ondatra_fit
       symbol_word[p]    = '0;
       reference_word[p] = '0;
       for (int bank = 0; bank < 8; bank++) begin
-        if (symbol_select[bank]) begin
+        if (symbol_select[p][bank]) begin
           symbol_word[p] = symbol_word[p] | pilot_rdata[128*bank+32*p +: 32];
         end
-        if (reference_select[bank]) begin
+        if (reference_select[p][bank]) begin
           reference_word[p] = reference_word[p] | pilot_rdata[128*bank+32*p +: 32];
         end
       end
