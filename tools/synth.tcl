@@ -38,6 +38,10 @@ if {[llength $clock_gates]} {
 }
 puts "synth: [llength $clock_gates] instantiated clock gates kept"
 
+# Price the SLVT cells' leakage at a fifth of their area, so that the mapping takes them only where
+# a path needs them. At the default price the 1.25 GHz constraints gave 29.1% SLVT, over the 28% limit.
+set_layout_estimate -figures {leak_price 0.2}
+
 # Map, with the inner stages for the equivalence check
 synthesize -stages $::env(SYNTH_DIR)/stages
 
