@@ -124,7 +124,7 @@ floorplan: $(FLOORPLAN_DIR)/$(TOP).odb
 
 # Global placement, scan stitch and detailed placement
 PLACE_INPUTS := $(FLOORPLAN_DIR)/$(TOP).odb $(SYNTH_DIR)/dont_use.txt $(SDC_FILES) $(FLOW_COMMON) \
-  $(addprefix $(FLOW_DIR)/,place.tcl scan_stitch.tcl scan_chains.tcl) \
+  $(addprefix $(FLOW_DIR)/,place.tcl scan_stitch.tcl scan_chains.tcl clock_branches.tcl) \
   tools/tools.mk $(PNR_LIBS) $(PNR_FAST_LIBS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
 $(STAMP_DIR)/place: $(FLOORPLAN_DIR)/$(TOP).odb FORCE | tools-present
@@ -247,12 +247,12 @@ CLOCK_REPORT = CLOCK_REPORT_DEF=$(word 1,$(CLOCK_REPORT_SOURCE)) CLOCK_REPORT_SP
 
 clock-report: $(FINAL_DIR)/$(TOP).gds
 	@rm -rf $(CLOCK_REPORT_DIR) && mkdir -p $(CLOCK_REPORT_DIR)
-	@echo "clock-report: func and shift modes at SS, TT and FF"
-	@for mode in func shift; do \
+	@echo "clock-report: func, fast and shift modes at SS, TT and FF"
+	@for mode in func fast shift; do \
 	  { status=0; CLOCK_REPORT_MODE=$$mode CLOCK_REPORT_SDC=constraints/$(TOP)_$$mode.sdc CLOCK_REPORT_DIR=$(CLOCK_REPORT_DIR) \
 	    $(CLOCK_REPORT) > $(CLOCK_REPORT_DIR)/$$mode.log 2>&1 || status=$$?; echo $$status > $(CLOCK_REPORT_DIR)/$$mode.status; } & \
 	done; wait
-	@status=0; for mode in func shift; do \
+	@status=0; for mode in func fast shift; do \
 	  grep "^clock_report:" $(CLOCK_REPORT_DIR)/$$mode.log || tail -5 $(CLOCK_REPORT_DIR)/$$mode.log; \
 	  test "$$(cat $(CLOCK_REPORT_DIR)/$$mode.status)" = 0 || status=1; \
 	done; exit $$status

@@ -184,14 +184,15 @@ proc hang_branch {driver trunk_drivers target branch_delay} {
 
 # Size a branch's driver and buffers to bring its sinks nearest to the target at SS, within the
 # slew aim, on parasitics estimated as the option says
-proc size_branch {driver buffers insts pin target estimate} {
-    global flow_branch_drivers flow_branch_buffers flow_cts_slew_aim
+proc size_branch {driver buffers insts pin target estimate slew_aim} {
+    global flow_branch_drivers flow_branch_buffers
     set db [ord::get_db]
     set branch_pins [lmap inst $insts {get_pins [$inst getName]/$pin}]
     foreach inst [concat $buffers [list $driver]] {
         lappend branch_pins {*}[get_pins -of_objects [get_nets -of_objects [get_pins [$inst getName]/Y]] -filter "direction == input"]
     }
     set best ""
+    set least_slew ""
     foreach buffer_master $flow_branch_buffers {
         foreach inst $buffers {
             $inst swapMaster [$db findMaster $buffer_master]
@@ -200,15 +201,28 @@ proc size_branch {driver buffers insts pin target estimate} {
             $driver swapMaster [$db findMaster $driver_master]
             estimate_parasitics $estimate
             set arrival [lindex [arrival_spread $insts $pin SS] 0]
-            set slew [tcl::mathfunc::max {*}[lmap branch_pin $branch_pins {get_property $branch_pin slew_max}]]
-            if {$slew <= $flow_cts_slew_aim && ($best eq "" || abs($arrival - $target) < $best_error)} {
+            set slew 0
+            foreach branch_pin $branch_pins {
+                set pin_slew [get_property $branch_pin slew_max]
+                if {$pin_slew > $slew} {
+                    set slew $pin_slew
+                    set slowest_pin $branch_pin
+                }
+            }
+            if {$least_slew eq "" || $slew < $least_slew} {
+                set least_slew $slew
+                set slowest [get_full_name $slowest_pin]
+                set least_sizes "$driver_master driving $buffer_master"
+            }
+            if {$slew <= $slew_aim && ($best eq "" || abs($arrival - $target) < $best_error)} {
                 set best [list $driver_master $buffer_master]
                 set best_error [expr {abs($arrival - $target)}]
             }
         }
     }
     if {$best eq ""} {
-        error "no sizes keep the branch of [$driver getName] within the slew aim of $flow_cts_slew_aim ps"
+        error [format "no sizes keep the branch of %s within the slew aim of %s ps: at best %.1f ps at %s with %s" \
+            [$driver getName] $slew_aim $least_slew $slowest $least_sizes]
     }
     lassign $best driver_master buffer_master
     $driver swapMaster [$db findMaster $driver_master]

@@ -132,12 +132,16 @@ set register_mean [mean_clock_arrival clk_core SS]
 # ahead of the mean register arrival
 set target [expr {$register_mean - $flow_early_offset}]
 lassign [build_branch sram_clock [lmap inst $sram_gates {$inst findITerm CLK}] $flow_sram_groups] driver buffers
+
+# Give the driver's net along the SRAM row, about 185 um to the farthest pair buffer, the trunk's wide
+# wires. On minimum wires its slew at that buffer came to 51 ps on the global routes, over the aim.
+assign_ndr -ndr clock_trunk -net [[[$driver findITerm Y] getNet] getName]
 set tap [hang_branch $driver $trunk_drivers $target $flow_branch_delay]
 estimate_parasitics -placement
 set tap_arrival [clock_arrival [$tap getName]/Y SS]
 set branch_delay [expr {[lindex [arrival_spread $sram_insts clk SS] 0] - $tap_arrival}]
 set tap [hang_branch $driver $trunk_drivers $target $branch_delay]
-lassign [size_branch $driver $buffers $sram_insts clk $target -placement] driver_master buffer_master
+lassign [size_branch $driver $buffers $sram_insts clk $target -placement $flow_cts_slew_aim] driver_master buffer_master
 puts [format "cts: sram_clock hung on %s, branch %.1f ps, %s driving %d %s, sinks at %.1f ps against a target of %.1f ps" \
     [$tap getName] $branch_delay $driver_master [llength $buffers] $buffer_master \
     [lindex [arrival_spread $sram_insts clk SS] 0] $target]
@@ -146,7 +150,7 @@ puts [format "cts: sram_clock hung on %s, branch %.1f ps, %s driving %d %s, sink
 # the tracker's budgets count from the pin
 lassign [build_branch tracker_clock [lmap inst $tracker_insts {$inst findITerm CLK}] $flow_tracker_groups] driver buffers
 [$driver findITerm A] connect $port_net
-lassign [size_branch $driver $buffers $tracker_insts CLK 0 -placement] driver_master buffer_master
+lassign [size_branch $driver $buffers $tracker_insts CLK 0 -placement $flow_cts_slew_aim] driver_master buffer_master
 puts [format "cts: tracker_clock hung on the clk_core port buffer, %s driving %d %s, sinks at %.1f ps" \
     $driver_master [llength $buffers] $buffer_master [lindex [arrival_spread $tracker_insts CLK SS] 0]]
 
@@ -173,6 +177,10 @@ repair_design
 repair_timing -setup -setup_margin $flow_cts_setup_margin
 repair_design
 repair_timing -hold -hold_margin $flow_hold_margin
+
+# Swap SLVT back after the hold repair, whose buffers on the input ports take setup slack from
+# every path behind them
+recover_slvt cts $flow_cts_recovery_margin [read_dont_use $::env(SYNTH_DIR)/dont_use.txt]
 detailed_placement
 check_placement -verbose
 

@@ -34,4 +34,5 @@ set flow_branch_wire_delay 0.2
 
 # Repair after the tree
 set flow_cts_setup_margin 25
+set flow_cts_recovery_margin 40
 set flow_hold_margin 5

@@ -244,11 +244,12 @@ foreach {end_west end_east} [list $margin [expr {$row_x - $flow_macro_halo}] \
 # Power grid
 source $::env(FLOW_DIR)/pdn.tcl
 
-# Pins by name prefix on their edges
+# Pins by name prefix on their edges, the tracker outputs apart
 foreach {prefix edge} $flow_pin_edges {
     set names {}
     foreach bterm [$block getBTerms] {
-        if {[string match $prefix* [$bterm getName]] && [[$bterm getNet] getSigType] ni {POWER GROUND}} {
+        if {[string match $prefix* [$bterm getName]] && [[$bterm getNet] getSigType] ni {POWER GROUND}
+            && ![string match $flow_tracker_output_prefix* [$bterm getName]]} {
             lappend names [$bterm getName]
         }
     }
@@ -257,6 +258,22 @@ foreach {prefix edge} $flow_pin_edges {
     }
     set_io_pin_constraint -pin_names $names -region $edge:*
 }
+
+# Put the tracker outputs on the north edge beside the clock pin
+set tracker_outputs {}
+foreach bterm [$block getBTerms] {
+    if {[string match $flow_tracker_output_prefix* [$bterm getName]]} {
+        lappend tracker_outputs [$bterm getName]
+    }
+}
+if {![llength $tracker_outputs]} {
+    error "no port begins with $flow_tracker_output_prefix"
+}
+set tracker_west [expr {$die_width / 2 - $flow_tracker_pin_span / 2}]
+set tracker_east [expr {$die_width / 2 + $flow_tracker_pin_span / 2}]
+set_io_pin_constraint -pin_names $tracker_outputs -region top:$tracker_west-$tracker_east
+puts [format "floorplan: %d tracker outputs on the north edge from %.1f to %.1f um" [llength $tracker_outputs] \
+    $tracker_west $tracker_east]
 
 # Put the core clock in the middle of the north edge, beside the tracker pins, so that the
 # tracker port registers can be clocked from a short branch at the pin

@@ -145,3 +145,62 @@ proc report_corner_slack {stage} {
             [expr {1e12 * [sta::worst_slack_scene $scene min]}] [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene min]}]]
     }
 }
+
+# Return the worst setup slack at the outputs of an instance
+proc instance_setup_slack {inst} {
+    set slack ""
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set pin_slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+        if {$slack eq "" || $pin_slack < $slack} {
+            set slack $pin_slack
+        }
+    }
+    return $slack
+}
+
+# Swap SLVT cells for their LVT twins, most setup slack first, and keep each swap that leaves the
+# cell's paths at least the margin. Repair takes SLVT wherever a path falls short, and then keeps it
+# after later steps have made the path good again, so the share would pass its limit.
+proc recover_slvt {stage margin barred} {
+    global flow_spare_prefix
+    set db [ord::get_db]
+    set candidates {}
+    set total 0
+    set slvt 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [[$inst getMaster] getName]
+        if {![regexp {_ASAP7_75t_(L|R|SL)$} $name -> flavor] || [string match $flow_spare_prefix* [$inst getName]]} {
+            continue
+        }
+        incr total
+        if {$flavor ne "SL"} {
+            continue
+        }
+        incr slvt
+        regsub {_ASAP7_75t_SL$} $name {_ASAP7_75t_L} twin
+        set master [$db findMaster $twin]
+        if {$master eq "NULL" || $twin in $barred} {
+            continue
+        }
+        set slack [instance_setup_slack $inst]
+        if {$slack ne "" && $slack > $margin} {
+            lappend candidates [list $inst $master $slack]
+        }
+    }
+    set swapped 0
+    foreach candidate [lsort -real -decreasing -index 2 $candidates] {
+        lassign $candidate inst master
+        set old [$inst getMaster]
+        $inst swapMaster $master
+        if {[instance_setup_slack $inst] < $margin} {
+            $inst swapMaster $old
+        } else {
+            incr swapped
+        }
+    }
+    puts [format "%s: %d of %d SLVT cells swapped for LVT, SLVT %.1f%% -> %.1f%% of %d cells" $stage $swapped $slvt \
+        [expr {100.0 * $slvt / $total}] [expr {100.0 * ($slvt - $swapped) / $total}] $total]
+}

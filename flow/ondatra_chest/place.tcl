@@ -42,6 +42,28 @@ puts "place: $channels stretches beside the SRAMs kept free in global placement"
 # Global placement
 global_placement -timing_driven -density $flow_place_density
 
+# Move each tracker output's register into the rows under its pin, beside the clock pin, where the
+# tracker branch starts. Detailed placement then finds each a free site.
+source $::env(FLOW_DIR)/clock_branches.tcl
+set block [ord::get_db_block]
+set register_y [expr {[[$block getCoreArea] yMax] - [ord::microns_to_dbu $flow_tracker_register_depth]}]
+set moved 0
+foreach bterm [$block getBTerms] {
+    if {![string match $flow_tracker_output_prefix* [$bterm getName]]} {
+        continue
+    }
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    foreach inst [port_registers $bterm] {
+        $inst setLocation $pin_x $register_y
+        incr moved
+    }
+}
+if {!$moved} {
+    error "no tracker output register found"
+}
+puts "place: $moved tracker output registers moved under their pins"
+
 # Scan chains by location
 source $::env(FLOW_DIR)/scan_stitch.tcl
 check_constraints $::env(PLACE_DIR)/constraints.rpt
@@ -66,6 +88,7 @@ report_checks -path_delay max -scenes SS -group_path_count 20 > $::env(PLACE_DIR
 
 # Repair setup with the margin that the kit update needs, and legalize the new cells
 repair_timing -setup -setup_margin $flow_place_setup_margin
+recover_slvt place $flow_place_recovery_margin [read_dont_use $::env(SYNTH_DIR)/dont_use.txt]
 detailed_placement
 check_placement -verbose
 

@@ -66,7 +66,8 @@ puts "global_route: $upsized clock buffer sizes stepped up for the clock slew ai
 set sram_target [expr {[mean_clock_arrival clk_core SS] - $flow_early_offset}]
 foreach {kind insts pin target} [list sram $sram_insts clk $sram_target tracker $tracker_insts CLK 0] {
     set driver [$block findInst ${kind}_clock_driver]
-    lassign [size_branch $driver [dict get $branch_buffers $kind] $insts $pin $target -global_routing] driver_master buffer_master
+    lassign [size_branch $driver [dict get $branch_buffers $kind] $insts $pin $target -global_routing \
+        $flow_route_clock_slew_aim] driver_master buffer_master
     puts [format "global_route: %s branch resized to %s driving %s, sinks at %.1f ps against a target of %.1f ps" \
         $kind $driver_master $buffer_master [lindex [arrival_spread $insts $pin SS] 0] $target]
 }
@@ -77,6 +78,7 @@ foreach {kind insts pin target} [list sram $sram_insts clk $sram_target tracker 
 # every input port to about 40 ps of slack.
 repair_design
 repair_timing -setup -setup_margin $flow_route_setup_margin
+recover_slvt global_route $flow_route_recovery_margin [read_dont_use $::env(SYNTH_DIR)/dont_use.txt]
 repair_design
 detailed_placement
 check_placement -verbose

@@ -13,6 +13,7 @@ set flow_route_clock_slew_aim 50
 
 # Setup repair on global routes
 set flow_route_setup_margin 25
+set flow_route_recovery_margin 35
 
 # Fill every row, with decaps where they fit, in the threshold voltage of the neighbouring cells
 set flow_fill_masters {}

@@ -26,6 +26,12 @@ set flow_pin_layer_horizontal M4
 set flow_pin_layer_vertical M5
 set flow_clock_pin clk_core
 
+# Tracker outputs on a stretch of the north edge centred on the clock pin, their registers in the rows
+# below them, so that the tracker branch, which starts at the clock pin, stays short
+set flow_tracker_output_prefix trk_report_
+set flow_tracker_pin_span 24.0
+set flow_tracker_register_depth 2.0
+
 # Power grid
 set flow_rail_layers {M1 M2}
 set flow_rail_width 0.018
@@ -58,6 +64,10 @@ set flow_supply_layers {M8 M9}
 # Placement, spread enough that the logic above the SRAM row leaves room for its wires
 set flow_place_density 0.55
 set flow_place_setup_margin 25
+
+# SLVT recovery after each setup repair: the slack that a swap back to LVT must leave, above the
+# repair's 25 ps, for what the clock tree's skew and the routes take from a path later
+set flow_place_recovery_margin 50
 
 # Scan
 set flow_scan_chains 16
