@@ -17,7 +17,7 @@ sdc = ["constraints/ondatra_chest_shift.sdc"]
 
 # power and IR drop on the workload run at the 1.25 GHz grade's period
 [power]
-workload = "test=workload +seed=1 +period_ns=0.800"
+workload = "test=workload,seed=1 +period_ns=0.800"
 
 [[macro]]
 name = "fakeram_256x128"
