@@ -372,3 +372,67 @@ window.
        sign-off runs. With the fit's and LS gates the block draws 69.2 mW (run signoff-15), so the goal
        alone would pass either dead gate pair (about 72.8 and 74.6 mW), and the edge check is the one
        that finds it
+
+Release 1.4 plan review
+-----------------------
+
+The plan for release 1.4, a 1.25 GHz speed grade of the same layout, was reviewed against the
+requirements, the release 1.3 specification, integration notes, constraints and run records, and the
+locked limits with the ``fast`` mode, by one reader who had no part in it. The reader found no fault in
+the ``fast`` mode's port shares (360, 400 and 520 ps) and their limits entries, the budgets inside the
+block, the SRAM read's room of about 610 ps, the fit's room of about 20 and 10 cycles a group, the
+equalizer's seven arithmetic and four held stages, the phasor CORDIC's 8 cycles against 12g, the slot
+bounds, the kit update's loss of about 6 ps against the 25 ps margin, hold being the same in all three
+modes, and the 800 ps reset bound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A vectoring CORDIC slowed to one micro-rotation a cycle takes 16 cycles a start. At N = 4 and
+       g = 1 the phase pass's three sums land 6 cycles apart in its single operand register, so the
+       third overwrites the second, and one phase of the group is wrong.
+     - high
+     - Each CORDIC keeps one start every 8 cycles. One that does not fit 800 ps is unrolled into more
+       stages at the same rate. Both fit as they are: before placement's repair at 800 ps their worst
+       paths were 17.9 ps (equalizer) and 1.4 ps (fit) short of the margin, inside the period.
+     - the locked runs at g = 1 and N = 4 (``shapes_b``) against the model, and
+       ``bench_max_fit_latency_cycles`` at most 3,600, in the design and bench checks (2,923 cycles,
+       unchanged)
+   * - E2
+     - The budget table counted the uncertainty twice. Every path group loses 109 ps of slack at
+       800 ps, so the SRAM clock gates' enables fall from at least +116 ps to about +7 ps and the macro
+       inputs from about 650 to 541 ps.
+     - medium
+     - The table gives each group as its release 1.3 slack less 109 ps. The layout repairs setup in the
+       ``fast`` mode, so gate enables and macro inputs are timed at 800 ps from synthesis on.
+     - the ``fast`` mode's setup and clock gating checks at SS in both sign-off runs, and the
+       placement's slack in run fast-1
+   * - E3
+     - With power judged in ``func``, the 1.25 GHz grade's power and IR drop are never measured.
+     - medium
+     - The limits judge power and IR drop in the ``fast`` mode, on the workload run at 800 ps, which the
+       settings both configurations include name. The 1.1 GHz power comes from a power run in ``func``.
+     - the power and IR checks of both sign-off runs
+   * - E4
+     - One point of fill (417 um^2) holds about a thousand scan flip-flops but not their logic, while
+       registering every split product is about 808 bits before side operands and adders.
+     - medium
+     - The cuts are derived from the paths over 800 ps before repair in run fast-1: 49 flip-flops
+       (about 18 um^2), well within the point, so no area recovery was needed.
+     - the floorplan check's fill of the fixed core at the new freeze
+   * - E5
+     - The tracker outputs keep about 10 ps of the 25 ps margin at 800 ps, and a branch of their own
+       for the tracker inputs put their port registers outside the port-register window (run
+       tracker-input-1).
+     - medium
+     - The tracker input registers stay on the common level. The tracker outputs' pins stand on a
+       24 um stretch of the north edge centred on the ``clk_core`` pin, and their registers are moved
+       into the rows under them after global placement.
+     - the ``fast`` mode's port budgets and the port-register skew check of both sign-off runs

@@ -1,26 +1,25 @@
-ondatra_chest integration notes, release 1.3
-=============================================
+ondatra_chest integration notes, release 1.4 (head, not yet released)
+=====================================================================
 
 ``ondatra_chest`` is the uplink channel estimator and combiner of the baseband die, with ten
-``fakeram_256x128`` macros in a row along its south edge. Release 1.3 is delivered as the kit update
-ECO's routed database, which is the tape-out database, with the routed frozen block that it started
-from. Its base holds the clear of the status counters (CONTROL[1]) in the RTL, where release 1.2 added it
-by a metal-only ECO on spare cells. It also holds a clock gate for each SRAM macro and 1,056 unused spare
+``fakeram_256x128`` macros in a row along its south edge. It is delivered as the kit update ECO's routed
+database, which is the tape-out database, with the routed frozen block that it started from. One layout
+serves two speed grades, with ``clk_core`` at 1.1 GHz (mode ``func``) and at 1.25 GHz (mode ``fast``),
+at the same cycle counts, and a part that meets only 1.1 GHz is sold at the lower grade. The base holds
+the clear of the status counters (CONTROL[1]), a clock gate for each SRAM macro and 1,056 unused spare
 cells for a change after tape-out. These notes give you what you need to place, power, clock and time
 the block at the top level. The ports, registers and resets are described in the interface description.
 
-Every measured figure in these notes is that of the kit update ECO's layout, the tape-out database, in
-run signoff-15, unless the text names another layout. Run signoff-15 is ``make signoff`` of commit
-9f53145 in a clean checkout, with the sign-off command recording its figures, and it gave SIGNOFF PASS
-for the frozen block and for the kit update ECO. The release run signoff-16 of commit a1de25f, in a
-clean checkout with the release bars, gave the same figures and SIGNOFF PASS for both layouts. ``make views-check`` prints most of the figures again on a line that begins with
-``views_lef:`` or ``views_timing:``. The reference arrivals of the hand-off constraints are printed by
-``make views`` on lines that begin with ``views_sdc:``, the clock figures by ``make clock-report-eco``
-(``make clock-report`` for the frozen block) on lines that begin with ``clock_report:``, the scan chain
-lengths by ``make scan-shift`` and ``make scan-shift-eco``, and the spare cell counts by the census at
-the end of each flow stage on lines that begin with ``spare_census:``. The positions of the supply
-straps are read from the kit update ECO's DEF. The IR drop and the power are reported by the sign-off
-command.
+Release 1.3 (commit a1de25f) is the signed-off release, at 1.1 GHz. These notes describe the head, whose
+release run has not been made yet. Every measured figure in them is that of the kit update ECO's layout
+of the head's working build at 8 threads (commits c70842d to a38a9f8, which build the same layout),
+unless the text names another layout: the sign-off command's figures from run signoff-17, and the
+figures of ``make views-check``, ``make clock-report-eco``, ``make scan-shift-eco`` and the census from
+the same build. ``make views-check`` prints most of the figures again on a line that begins with
+``views_lef:`` or ``views_timing:``, and the clock figures are printed by ``make clock-report-eco``
+(``make clock-report`` for the frozen block) on lines that begin with ``clock_report:``. The positions
+of the supply straps are read from the kit update ECO's DEF. The IR drop and the power are reported by
+the sign-off command.
 
 Outline and pins
 ----------------
@@ -53,14 +52,16 @@ pin lies on the die edge, 0.024 um wide and 0.084 um deep.
      - 111
 
 ``clk_core`` stands in the middle of the north edge, at x = 128.364 um (the edge's middle is at
-128.358 um), and ``clk_reg`` on the south edge at x = 176.364 um. The pin order file
+128.358 um), and ``clk_reg`` on the south edge at x = 171.852 um. The tracker outputs ``trk_report_*``
+stand on the north edge between x = 136.812 and 140.268 um, beside ``clk_core``, and the tracker inputs
+``trk_prior_*`` between 161.964 and 170.220 um. The pin order file
 (``build/views/ondatra_chest_pins.txt``) lists every signal pin with its edge, layer and centre, from south
 to north on the west and east edges and from west to east on the north and south edges. Take your pin
 order from it, since bits of a bus are not placed in index order.
 
-The pin order has changed since release 1.2. Every pin keeps its edge and layer, but all signal pins
-except ``clk_core`` stand at other positions and in another order (``clk_reg`` was at x = 174.444 um),
-so a top built for release 1.2 must take the new pin order file.
+The pin order has changed since release 1.3. Every pin keeps its edge and layer, but the tracker
+outputs moved beside ``clk_core`` and other pins stand at other positions and in another order, so a
+top built for an earlier release must take the new pin order file.
 
 Signals use M1 to M7 inside the block, and the power grid uses M8 and M9. The abstract blocks M1 to M9
 over the whole outline, so no top-level wire can cross the block, even where its straps leave room on
@@ -93,54 +94,65 @@ Note that the row-end straps have moved since release 1.1, whose ``VDD`` straps 
 (0.6 um wide and ending at y = 89.950 um) and 247.853 um and whose ``VSS`` strap stood at x = 7.615 um,
 so a grid drawn for release 1.1 must be checked against these positions. The abstract lists each strap
 as a shape of its supply pin. Connect your grid to every strap from above. The block's static IR drop
-is 0.64% on ``VDD`` (4.49 mV) and 0.99% on ``VSS`` (6.90 mV), computed with every M9 strap fed at once,
-and it will be higher where a strap is left unconnected. The worst ``VDD`` drop lies at (54.054,
-129.87) um, at a leaf buffer of the ``clk_core`` tree, and the worst ``VSS`` drop at (130.788, 88.02) um,
-at the clock gate of pilot bank 5 (``g_pilot[5].u_pilot_bank.u_clock_gate.u_icg``). Note that the
-``VSS`` drop is larger than release 1.2's 0.51% (run signoff-14), so a top grid planned with release
-1.2's figures must be checked again. The IR-drop limit of the specification is shared between the
+at 1.25 GHz, the grade that draws the most current, is 0.59% on ``VDD`` (4.12 mV) and 1.05% on ``VSS``
+(7.33 mV), computed with every M9 strap fed at once on the frozen block of the head's working build
+(the sign-off command's power and IR checks, run alone), and it will be higher where a strap is left
+unconnected. The worst ``VDD`` drop lies at (135.054, 155.79) um, at the root buffer of the ``clk_core``
+tree, and the worst ``VSS`` drop at (130.788, 88.02) um, at the clock gate of pilot bank 5
+(``g_pilot[5].u_pilot_bank.u_clock_gate.u_icg``). Release 1.3 gave 0.64% and 0.99% at 1.1 GHz. The IR-drop limit of the specification is shared between the
 levels, because their drops add, so keep your grid's drop to the straps within the rest of it.
 
 Power
 -----
 
-The sign-off command reports the block's power on the workload (run ``+test=workload +seed=1``, typical
-corner, functional mode). Like the IR drop, it rests on the SRAM's typical-only view and on the 5 mW
-assumed for each macro, so it is an estimate. It also leaves out glitch power, because the activity
-comes from a simulation without cell delays.
+The sign-off command reports the block's power on the workload (run ``test=workload,seed=1``, typical
+corner) in the ``fast`` mode, with the workload's ``clk_core`` at 800 ps, because the 1.25 GHz grade
+draws the most current. The 1.1 GHz figure comes from the same run at 909 ps in the ``func`` mode
+(``signoff/ondatra_chest_power_func.toml``, run with ``--only power`` on the frozen block alone), for
+information. Like the IR drop, the power rests on the SRAM's typical-only view and on the 5 mW assumed
+for each macro, so it is an estimate. It also leaves out glitch power, because the activity comes from
+a simulation without cell delays.
 
 .. list-table::
    :header-rows: 1
 
    * - power on the workload
-     - frozen block
-     - kit update ECO
+     - frozen block, 1.25 GHz
+     - kit update ECO, 1.25 GHz
+     - frozen block, 1.1 GHz
    * - total
-     - 69.2 mW
-     - 69.3 mW
+     - 72.1 mW
+     - 72.3 mW
+     - 69.6 mW
    * - macros (50 mW of it assumed)
-     - 55.1 mW
+     - 55.6 mW
+     - 55.7 mW
      - 55.1 mW
    * - clock network
+     - 2.9 mW
+     - 2.9 mW
      - 2.5 mW
-     - 2.6 mW
    * - flip-flops
-     - 5.6 mW
+     - 6.4 mW
+     - 6.4 mW
      - 5.6 mW
    * - combinational cells
-     - 6.0 mW
-     - 6.1 mW
+     - 7.2 mW
+     - 7.3 mW
+     - 6.3 mW
    * - leakage (in the groups above)
      - 1.4 mW
      - 1.4 mW
+     - 1.4 mW
 
-Release 1.2 drew 97.8 mW in its frozen block and 98.0 mW in its kit update ECO (run signoff-14). Most
-of the difference is in the macros, whose clock pins now take an edge only in a cycle with an access.
+Release 1.3 drew 69.2 mW in its frozen block and 69.3 mW in its kit update ECO at 1.1 GHz (run
+signoff-15), and release 1.2 98.0 mW (run signoff-14).
 
 Clocks
 ------
 
-``clk_core`` runs at 909 ps and ``clk_reg`` at 10 ns, asynchronous to each other. A buffer at the
+``clk_core`` runs at 909 ps (1.1 GHz) or 800 ps (1.25 GHz) and ``clk_reg`` at 10 ns, asynchronous to
+each other. A buffer at the
 ``clk_core`` pin drives two branches: a short one to the 37 registers of the tracker outputs, and the
 root of the tree that clocks every other register. The clock figures below are measured from the edge at
 the pin, with the mean register arrival midway between its early and late values.
@@ -152,28 +164,28 @@ the pin, with the mean register arrival midway between its early and late values
      - SS
      - FF
    * - ``clk_core`` mean register arrival
-     - 262.4 ps
-     - 154.9 ps
+     - 253.2 ps
+     - 147.7 ps
    * - ``clk_core`` tracker output registers
-     - 95.1 to 99.1 ps
-     - 56.7 to 59.3 ps
+     - 79.6 to 81.2 ps
+     - 43.4 to 44.5 ps
    * - ``clk_core`` SRAM clock pins
-     - 154.7 to 165.8 ps
-     - 88.0 to 98.0 ps
+     - 147.9 to 157.8 ps
+     - 81.1 to 89.9 ps
    * - ``clk_reg`` mean register arrival
-     - 213.8 ps
-     - 129.6 ps
+     - 185.8 ps
+     - 110.0 ps
 
-The port registers of ``clk_core`` lie within 7.3 ps of its mean arrival at SS (4.5 ps at FF), and those
-of ``clk_reg`` within 6.0 ps (2.2 ps at FF).
+The port registers of ``clk_core`` lie within 12.5 ps of its mean arrival at SS (10.7 ps at FF), and
+those of ``clk_reg`` within 4.4 ps (2.4 ps at FF). The clock figures are the same in every mode.
 
 Each SRAM macro's clock passes through a clock gate of its own (ICGx8DC,
 ``g_*.u_*_bank.u_clock_gate.u_icg``), which is placed in the channel beside the macro's clock pin. The
 gate is enabled by the macro's chip enable and opened by ``scan_en``, so in functional operation a macro
 takes a clock edge only in a cycle with an access, and in scan shift it takes every edge. The gates' clock
-pins arrive at 120.0 to 131.2 ps at SS and 70.2 to 80.1 ps at FF. The macros' clock pins follow at the
-arrivals in the table, 100.5 ps ahead of the mean register arrival at SS (60.4 ps at FF), with a slew of
-at most 33.0 ps at SS and 16.4 ps at FF.
+pins arrive at 111.7 to 121.6 ps at SS and 62.8 to 71.5 ps at FF. The macros' clock pins follow at the
+arrivals in the table, 98.9 ps ahead of the mean register arrival at SS (60.9 ps at FF), with a slew of
+at most 33.2 ps at SS and 16.4 ps at FF.
 
 Drive each clock pin with a transition of at most 60 ps, the block's limit on every clock pin. The
 insertion is inside the timing views, so give the block no clock latency of your own. Note that the
@@ -186,37 +198,47 @@ Port budgets
 
 Each budget is the delay that your logic may take outside the block. All ports except the tracker
 outputs count their budget from the mean register arrival of their clock inside the block. The tracker
-outputs count from the edge at the ``clk_core`` pin, so the block's own share of 319 ps includes the
-clock insertion.
+outputs count from the edge at the ``clk_core`` pin, so the block's own share (319 ps at 1.1 GHz, 280 ps
+at 1.25 GHz) includes the clock insertion. The 1.25 GHz grade (mode ``fast``) gives each interface the
+same share of its 800 ps period as the requirement gives the 1.1 GHz grade (mode ``func``).
 
 .. list-table::
    :header-rows: 1
 
    * - interface
-     - outside the block
+     - outside the block, ``func``
+     - outside the block, ``fast``
      - counted from
    * - ingress, ``in_*`` inputs and ``in_ready``
      - 410 ps
+     - 360 ps
      - mean arrival of ``clk_core``
    * - egress, ``out_*`` outputs and ``out_ready``
      - 455 ps
+     - 400 ps
      - mean arrival of ``clk_core``
    * - tracker inputs, ``trk_prior_*``
      - 590 ps
+     - 520 ps
      - mean arrival of ``clk_core``
    * - tracker outputs, ``trk_report_*``
      - 590 ps
+     - 520 ps
      - the ``clk_core`` pin
    * - register port, ``reg_*``
+     - 40% of 10 ns
      - 40% of 10 ns
      - mean arrival of ``clk_reg``
    * - scan, ``scan_*``
      - 40% of the port's clock period
+     - 40% of the port's clock period
      - mean arrival of the chain's clock
 
-The tracker outputs' clock-to-output is 221.6 to 243.4 ps at SS and 126.0 to 136.9 ps at FF, from the
-edge at the ``clk_core`` pin, against 448.3 to 529.4 ps and 251.7 to 286.8 ps for the egress outputs, as
-the views give them.
+The tracker outputs' clock-to-output is 186.8 to 212.6 ps at SS and 102.4 to 113.2 ps at FF, from the
+edge at the ``clk_core`` pin, against 429.5 to 459.9 ps and 239.6 to 251.9 ps for the egress outputs, as
+the layout gives them (the views within 0.4 ps). At 1.25 GHz the tracker outputs have 800 - 520 - 27 =
+253 ps inside the block, so the slowest keeps 40.4 ps at SS. Release 1.3 gave 221.6 to 243.4 ps at SS,
+before the outputs and their registers moved beside the clock pin.
 
 Constraints
 -----------
@@ -231,10 +253,14 @@ file of the mode and corner that you time, with the timing view of the same corn
      - SS
      - TT
      - FF
-   * - functional
+   * - functional, 1.1 GHz
      - ``ondatra_chest_func_SS.sdc``
      - ``ondatra_chest_func_TT.sdc``
      - ``ondatra_chest_func_FF.sdc``
+   * - functional, 1.25 GHz
+     - ``ondatra_chest_fast_SS.sdc``
+     - ``ondatra_chest_fast_TT.sdc``
+     - ``ondatra_chest_fast_FF.sdc``
    * - scan shift
      - ``ondatra_chest_shift_SS.sdc``
      - ``ondatra_chest_shift_TT.sdc``
@@ -247,7 +273,7 @@ therefore measures, on the routed layout at each corner, the arrival at the regi
 and writes it into the files as numbers. Each budget that counts from the mean arrival is written from
 the clock pin instead: the late arrival is added to a maximum input delay and the early arrival to a
 minimum one, and both are subtracted at an output. The arrivals include the delay of the block's input
-driver (``BUFx4_ASAP7_75t_R``) at the clock pin, as in sign-off. Both modes give the same arrivals.
+driver (``BUFx4_ASAP7_75t_R``) at the clock pin, as in sign-off. All three modes give the same arrivals.
 
 .. list-table::
    :header-rows: 1
@@ -257,20 +283,19 @@ driver (``BUFx4_ASAP7_75t_R``) at the clock pin, as in sign-off. Both modes give
      - TT
      - FF
    * - ``clk_core``
-     - 241.8 / 282.6 ps
-     - 182.5 / 211.5 ps
-     - 148.8 / 171.8 ps
+     - 233.0 / 273.0 ps
+     - 175.2 / 203.1 ps
+     - 142.0 / 164.4 ps
    * - ``clk_reg``
-     - 197.5 / 230.0 ps
-     - 150.8 / 175.0 ps
-     - 124.5 / 143.9 ps
+     - 170.7 / 201.0 ps
+     - 129.4 / 151.0 ps
+     - 106.0 / 123.6 ps
 
 Note that a file is valid at its own corner only. The ``clk_core`` arrivals move by about 100 ps from SS
 to FF, which is more than the tracker inputs' slack. ``make views-check-corner-bad`` shows the effect.
-On the kit update ECO of run signoff-15's commit (run on a working build of the same layout), the SS
-file read with the FF view gives the tracker inputs 92.8 ps of hold slack that they don't have, and the
-FF file read with the SS view gives them 111.1 ps of setup slack that they don't have (101.7 and
-118.8 ps on release 1.2's layout in run signoff-14).
+On the head's kit update ECO (its working build), the SS file read with the FF view gives the tracker
+inputs 90.7 ps of hold slack that they don't have, and the FF file read with the SS view gives them
+107.8 ps of setup slack that they don't have (92.8 and 111.1 ps on release 1.3's layout).
 
 The tracker outputs count from the ``clk_core`` pin in every file, so their budgets carry no arrival.
 The files leave the inputs undriven, since your own cells drive them, and they keep every timing
@@ -284,10 +309,11 @@ Both resets are active low and asynchronous at the pin. Each must be held for at
 cycles plus four ``clk_core`` cycles, 43.6 ns at the specified clocks, and ``clk_core`` must run at least
 four times as fast as ``clk_reg`` in functional operation. Inside the block each reset enters a
 two-stage synchronizer in both clock domains, and the raw reset is bounded to one core period from the
-pin. That bound is met on the layout with 777.3 ps to spare at SS (at ``rst_reg_n``). Time the
-resets to the pin as asynchronous inputs with a bound of your own. Note that the views' reset arcs take
-the capture register's clock insertion as credit, so they show 188.3 ps more slack than the layout at
-SS (118.9 ps at FF, both at ``rst_reg_n``), and can't stand in for the block's own bound.
+pin, 800 ps in every mode. That bound is met on the layout with 707.0 ps to spare at SS (at
+``rst_reg_n``). Time the resets to the pin as asynchronous inputs with a bound of your own. Note that
+the views' reset arcs take the capture register's clock insertion as credit, so they show 163.3 ps more
+slack than the layout at SS (at ``rst_reg_n``, and 102.7 ps at FF at ``rst_core_n``), and can't stand in
+for the block's own bound.
 
 Scan and modes
 --------------
@@ -296,8 +322,7 @@ The block has 16 scan chains, ``scan_in[i]`` to ``scan_out[i]``, with ``scan_en`
 ``scan_en`` at 0 in functional operation. Every ``scan_out`` is then 0 in the frozen block and the kit
 update ECO alike, since the scan stitching gates each chain's output with ``scan_en`` (an AND2 at the
 chain's last flip-flop). The four-state reset simulation of both routed netlists, which fails where a
-scan output gate is held open, passed in run signoff-15 (``make reset-four-state-netlist``). In release
-1.2 only the metal-only ECO had these gates.
+scan output gate is held open, passed on the head's working build (``make reset-four-state-netlist``).
 
 .. list-table::
    :header-rows: 1
@@ -305,12 +330,12 @@ scan output gate is held open, passed in run signoff-15 (``make reset-four-state
    * - chains
      - clock
      - length
-   * - 0 to 4, 6, 7, 10, 11 and 13
+   * - 0, 2, 5, 7, 12 and 14
      - ``clk_core``
-     - 607 flip-flops each
-   * - 5, 8, 9, 12 and 14
+     - 610 flip-flops each
+   * - 1, 3, 4, 6, 8 to 11 and 13
      - ``clk_core``
-     - 608 flip-flops each
+     - 611 flip-flops each
    * - 15
      - ``clk_reg``
      - 494 flip-flops
@@ -321,7 +346,7 @@ kit update ECO have the same chains, and the counter clear's four flip-flops, wh
 metal-only ECO added by metal, are stitched with the others. The exact list, with each chain's length
 and polarity, is written to ``build/cts/scan_chains.txt``. ``make scan-shift`` and ``make
 scan-shift-eco`` flush every chain of the frozen block's and the kit update ECO's netlist, and both
-passed in run signoff-15. Scan flip-flops of the kit have an inverting output, so a chain of odd length
+passed on the head's working build. Scan flip-flops of the kit have an inverting output, so a chain of odd length
 inverts.
 
 In scan shift both clocks run at 100 MHz and ``scan_en`` is held at 1, which opens every clock gate.
@@ -387,7 +412,11 @@ wiring, and obstructions over the whole outline on every layer that the DEF rout
 The timing check times each corner's view alone, in a wrapper that brings every pin out, with the
 constraints file of the same corner and ``BUFx4_ASAP7_75t_R`` on every input as your driver. It compares
 the worst setup and hold slack of every port with the flat layout that the views were written from,
-timed with its SPEF and the block's own constraints at the same corner, in both modes. It allows a
+timed with its SPEF and the block's own constraints at the same corner, in all three modes. On the
+head's working build it compared 806 slacks at each corner in each functional mode, with the largest
+difference 3.6 ps at SS and 1.8 ps at FF in both (setup of ``reg_ack``), and in scan shift 6.7 ps at SS
+(``reg_wdata[26]``) and 5.2 ps at FF (hold of ``scan_out[12]``). The table and the paragraph after it
+give release 1.3's figures, from run signoff-15's layout. It allows a
 difference at a port of about 1% of the mode's clock period, 10 ps in the functional mode and, since run
 signoff-12, 100 ps in scan shift, because a view holds each input as one pin capacitance behind your
 driver and gives no common clock path credit. The hand-off arrivals are measured by the layout tool,
@@ -497,10 +526,10 @@ Every spare's instance name begins with ``spare_``, followed by its cluster (``r
 the grid, ``regs`` and ``control``), an index and its cell, for example ``spare_regs_1_SDFHx1_L``. An
 unused spare has every input, clock pins included, held low by its cluster's ``TIELOx1`` and every
 output open, so it neither switches nor loads the clock tree. No unused spare flip-flop is in a scan
-chain. The spares take 122.7 um2, and their count is 1.55% of the kit update ECO's 68,049 design cells,
+chain. The spares take 122.7 um2, and their count is 1.46% of the kit update ECO's 72,351 design cells,
 which the census counts apart from them.
 
-In release 1.3 every spare is unused. A metal-only change connects spares and leaves their names, as
+In the head every spare is unused. A metal-only change connects spares and leaves their names, as
 release 1.2's metal-only ECO did with 33 of them, so the prefix does not mean that a cell is unused.
 You must leave every spare as it is. The abstract covers them, so a top that places the block as a
 macro can't reach them. If you flatten the block, or run its netlist through a flow of your own, keep
@@ -515,13 +544,14 @@ The kit update ECO's database differs from the frozen block only in cells that w
 to meet timing with the update's wire capacitance. The SRAMs, pins, pin order, outline and clock tree
 are unchanged. Its sign-off configuration, ``signoff/ondatra_chest_eco.toml``, holds those to the frozen
 block and bounds the changed cells at 5%, and the flow's spare cell census stops on any spare that the
-ECO moved or connected. In run signoff-15 the ECO changed 0.10% of the standard-cell instances. Its
+ECO moved or connected. In run signoff-17 the ECO changed 0.13% of the standard-cell instances (55 added
+and 38 resized). Its
 layout is the tape-out database, on which every metal-only change is made.
 
 Metal-only ECO
 --------------
 
-Release 1.3 has no metal-only ECO. A change after its tape-out is made in metal on the kit update ECO's
+Releases 1.3 and 1.4 have no metal-only ECO. A change after its tape-out is made in metal on the kit update ECO's
 database by the stage in release 1.2's commit ad47a14, which builds release 1.2's metal-only ECO and
 holds the worked flow for the next such change. That ECO connected 33 spare cells and routed the 90
 nets that they touch again, with no cell added, removed, moved or resized, every other net's wiring

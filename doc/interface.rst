@@ -20,7 +20,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 1.1 GHz
+     - core clock, 1.1 GHz or 1.25 GHz (the two speed grades)
    * - ``clk_reg``
      - in
      - 1

@@ -1,4 +1,4 @@
-ondatra_chest specification, release 1.3
+ondatra_chest specification, release 1.4
 ========================================
 
 ondatra_chest is the uplink channel estimator and combiner of the NTN payload's baseband die. It serves
@@ -7,7 +7,8 @@ subcarrier spacing, 66 PRBs, four receive beam ports). For each beam it takes th
 per-pilot least-squares estimates, fits the intra-slot Doppler drift of every fit group against the beam
 tracker's prior, builds a channel grid, and then equalizes the beam's data symbols into one stream of
 subcarriers with a SINR figure. The die carries four instances, and each instance serves eight beams per
-125 us slot at 1.1 GHz on ASAP7.
+125 us slot on ASAP7. One layout is signed off in two speed grades, with ``clk_core`` at 1.1 GHz and at
+1.25 GHz, at the same cycle counts.
 
 The block is hardened as one flat level, ``ondatra_chest``. The ports, registers and the rules at every
 shared resource are given in the interface description. This document gives the
@@ -1127,17 +1128,25 @@ Clocks, resets and modes
    :header-rows: 1
 
    * - clock
-     - functional
-     - scan shift
+     - ``func``, 1.1 GHz grade
+     - ``fast``, 1.25 GHz grade
+     - ``shift``, scan shift
    * - ``clk_core``
      - 909 ps
+     - 800 ps
      - 10 ns
    * - ``clk_reg``
      - 10 ns, asynchronous to ``clk_core``
+     - 10 ns, asynchronous to ``clk_core``
      - 10 ns
 
-The modes are ``func`` and ``shift``, each with its own SDC. Uncertainty is 27 ps for setup and 8 ps for
-hold in both modes, and derates are 5% early and late, with 10% more on the macros.
+The modes are ``func``, ``fast`` and ``shift``, each with its own SDC. The two functional modes differ
+only in the core period and the port budgets, which in ``fast`` are the same shares of the period as the
+requirement gives for ``func``. Uncertainty is 27 ps for setup and 8 ps for hold in every mode, and
+derates are 5% early and late, with 10% more on the macros. Every crossing and the raw resets are bounded
+to 800 ps in every mode, one core period of the faster grade. Synthesis and every setup repair of the
+layout time the ``fast`` mode, which meets the ``func`` budgets too, since each of them is at least as
+long. Hold is the same in all three modes.
 
 Each domain has its own reset, ``rst_core_n`` and ``rst_reg_n``, active low. Each is synchronized into its
 own domain and used synchronously there. Each is also synchronized into the other domain, where it clears
@@ -1194,8 +1203,8 @@ four times as fast as ``clk_reg`` guarantees.
 
 The bound is reached only as t approaches T/4. A late resolution at e2 or e6 needs a status word
 loaded just before that edge, but the first word is loaded before e1 + 4t and the next less than 4t
-after the copy takes the first. At 909 ps, 4t is 3.64 ns, so neither late resolution can occur and the
-cleared counts reach the copy before the bound.
+after the copy takes the first. At 909 ps, 4t is 3.64 ns (3.2 ns at 800 ps), so neither late
+resolution can occur and the cleared counts reach the copy before the bound.
 
 Design sizes and margins
 ------------------------
@@ -1216,42 +1225,64 @@ slack after its repair, the routed frozen block +43.3 ps and the kit update ECO 
 so the 25 ps margin for the kit update holds; 28 of 30 mutants caught (20 of 20 in control logic);
 98.3% of lines and 98.1% of branches covered.
 
-Port budgets inside the block, at 909 ps with 27 ps of uncertainty and 5% derates:
+Port budgets inside the block, with 27 ps of uncertainty and 5% derates:
 
 .. list-table::
    :header-rows: 1
 
    * - interface
-     - outside
-     - inside
+     - outside, ``func``
+     - inside, ``func``
+     - outside, ``fast``
+     - inside, ``fast``
    * - ingress, inputs and ``in_ready``
      - 410 ps
      - about 450 ps
+     - 360 ps (45%)
+     - about 395 ps
    * - egress, outputs
      - 455 ps
      - about 405 ps
+     - 400 ps (50%)
+     - about 355 ps
    * - ``out_ready`` to about 45 enables
      - 455 ps
      - about 400 ps
+     - 400 ps (50%)
+     - about 345 ps
    * - tracker inputs, from the mean register arrival
      - 590 ps
      - about 290 ps
+     - 520 ps (65%)
+     - about 253 ps
    * - tracker outputs, from the ``clk_core`` pin
      - 590 ps
      - about 290 ps, of which about 90 ps are clock insertion
+     - 520 ps (65%)
+     - about 253 ps, of which about 80 ps are clock insertion
+   * - register port and scan
+     - 40%
+     - 60% less uncertainty
+     - 40%
+     - 60% less uncertainty
 
-The tracker's registers sit within 20 um of their pins on the north edge and reach the fit through a
+The tracker outputs' pins stand on a 24 um stretch of the north edge centred on the ``clk_core`` pin, and
+their registers are moved into the rows under them after global placement, so that the tracker branch,
+which starts at the clock pin's buffer, stays short. The tracker's registers reach the fit through a
 second register. The tracker outputs' budget counts from the ``clk_core`` pin, so that the tracker's
 share of about 320 ps inside the block includes the clock insertion. That share has to hold the
 insertion, clock to output and the wire, so the registers of the tracker outputs are clocked from a
 short branch under the buffer at the ``clk_core`` pin, at about 90 ps of insertion at SS, and both
 SDCs refer the tracker outputs to the clock pin. From the pin an output then has
-909 - 590 - 27 - 90 = 202 ps for clock to output and the wire. The second register stage absorbs the
+909 - 590 - 27 - 90 = 202 ps for clock to output and the wire in ``func``, and 800 - 520 - 27 - 80 =
+173 ps in ``fast``. The second register stage absorbs the
 skew of about 190 ps between that branch and the common level.
 
 The tracker inputs' budget counts from the mean register arrival, as for the other ports. Their
-registers stay on the common level, and an input captured there has 909 - 590 - 27 = 292 ps for the
-wire, the input buffer and the setup time.
+registers stay on the common level, and an input captured there has 909 - 590 - 27 = 292 ps (``func``)
+or 800 - 520 - 27 = 253 ps (``fast``) for the wire, the input buffer and the setup time. A branch of
+their own put the port registers outside the port-register window (run tracker-input-1), so they are
+judged by their ``fast``-mode setup slack, at least 25 ps at SS.
 
 Macro clock offset. The macros' clock pins are driven from a branch that arrives about 100 ps ahead of
 the mean register arrival at SS (about 60 ps at FF). The macros need 50 ps of input hold plus 10% derate;
@@ -1262,11 +1293,15 @@ the same 100 ps at SS.
 Outline. The die is 1.45 wide to 1 high, sized from the synthesized area at 52% utilization (cells and
 macros over the core), and is fixed at RTL freeze. The ten macros cover 10 x 1,404 = 14,045 um^2.
 
-RTL freeze. The RTL of release 1.3 is frozen at commit f4fce59, the last change to rtl/, which holds the
-counter clear and the clock gates of the SRAMs, the fit, the LS stages and the prior table. Its synthesis
-gives 61,241 cells (61,231 standard cells and the ten macros) and 21,417 um^2 by the libraries' areas.
-The floorplan keeps release 1.1's outline, which the netlist fills to 52.0%. A later RTL change needs a
-reason from a report, a review finding or a failing test.
+RTL freeze. The RTL of release 1.4 is frozen at commit 420db25, the last change to rtl/, which adds the
+two cuts of the 1.25 GHz grade (see The 1.25 GHz grade). Its synthesis in the ``fast`` mode gives
+64,761 cells (64,751 standard cells and the ten macros) and 21,770 um^2 by the libraries' areas, 12.8%
+of them SLVT. The floorplan keeps release 1.1's outline, which the netlist fills to 52.9%, within a point
+of 52%. A later RTL change needs a reason from a report, a review finding or a failing test.
+
+The RTL of release 1.3 was frozen at commit f4fce59, which holds the counter clear and the clock gates of
+the SRAMs, the fit, the LS stages and the prior table. Its synthesis at 909 ps gives 61,241 cells and
+21,417 um^2, which fill the fixed core to 52.0%.
 
 The RTL of release 1.1 was frozen at commit f2adf27, the last change to rtl/ before release 1.3. Its synthesis
 gives 61,237 cells (61,227 standard cells and the ten macros) and 21,412 um^2 by the libraries' areas.
@@ -1338,6 +1373,66 @@ three-symbol scaling) takes about 14,300 cells before any register, and fewer mu
 write-back, and egress and control's FIFO and four configuration copies, are storage and arithmetic that
 the function needs. The kit's flip-flops have only an inverted output, so most of the 9,604 flip-flops
 come with an inverter.
+
+The 1.25 GHz grade
+------------------
+
+The block keeps its function, cycle counts, outline and pins in both grades. Release 1.3's worst
+register path took 841.3 ps at SS, 68 ps over the 773 ps that 800 ps leaves after the uncertainty, and
+every path group loses 109 ps of slack against 909 ps. The RTL is pipelined only where a path takes more
+than the period before placement's repair, at the narrowest cut, since repair at 773 ps otherwise swaps
+much of the datapath to SLVT.
+
+Run fast-1 synthesized and placed release 1.3's RTL in the ``fast`` mode. Before repair 94 endpoints
+failed at SS (WNS -70.3 ps), and 14 of them took more than 800 ps, in three places:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - before repair
+     - cut
+   * - beam counter ``u_control.beams``, a 16-bit increment mapped as a ripple of 15 gate pairs
+     - -57.8 ps
+     - The upper byte takes its carry from ``beams_low_full``, a register set while the lower byte is
+       all ones. The count is the same in every cycle, and an assertion compares the register with the
+       lower byte.
+   * - the fit's read selects to its operand registers, one register driving 128 select gates along the
+       SRAM row
+     - -70.3 ps
+     - ``symbol_select`` and ``reference_select`` are decoded in one copy for each port, 48 more
+       flip-flops, so that each drives 32.
+   * - pilot bank 7's read data to the fit's operand registers
+     - -45.5 ps
+     - Not cut. The narrowest cut inside the path is the word of each pin-facing pair after its parity
+       select, 512 bits, and it would add a cycle to every pass of the fit. The path is 18 ps over with
+       the SRAM's 10% derate, on wires that repair buffers.
+
+The cuts add 49 flip-flops, about 18 um^2 against one point of fill (417 um^2), so no area recovery was
+needed. No stage was added to the equalizer or the fit, so the fit latency (2,905 cycles at g = 1 and
+2,923 at g = 2), the equalizer's 17 cycles and the phasor prefetch's lead are as before. Both CORDICs fit
+800 ps at two micro-rotations a cycle (worst slacks before repair -17.9 and -1.4 ps, inside the period),
+so each keeps one start every 8 cycles. After routing they hold the worst register paths of the block,
+about +27 ps at SS in the kit update ECO.
+
+The fit's read paths are short in cells and long in wire: before repair they pass six to eight weak
+gates along the SRAM row, and their cells and the placement decide by how much they miss, from about
+-7 to -127 ps in the trial placements, against +40 ps or more after repair in every one of them.
+
+SLVT. At 800 ps synthesis and every setup repair take SLVT wherever a path falls short, and keep it
+after later steps have made the path good again. Release 1.3's flow on release 1.3's RTL ended at 32.2%
+of the design cells (run fast-1), over the limit of 28%. Synthesis therefore prices SLVT's leakage at a
+fifth of the cell's area (12.8% SLVT synthesized, 0.9% more area), and after each setup repair the layout
+swaps SLVT cells back to their LVT twins, most slack first, keeping each swap that leaves the cell's paths
+a recovery margin: 50 ps at placement, 40 ps after the tree's hold repair and 35 ps on the global routes,
+above the repair's 25 ps, for what the tree's skew, the routes and the hold buffers take later.
+
+Tracker outputs. At 800 ps the tracker outputs have 800 - 520 - 27 = 253 ps from the ``clk_core`` pin,
+and release 1.3's layout gave them up to 243.4 ps. Their pins now stand on a 24 um stretch of the north
+edge centred on the clock pin, and their registers are moved into the rows under the pins after global
+placement, so that the tracker branch stays short (about 80 ps of insertion at SS) and so does each
+register's wire to its pin. The kit update ECO's clock-to-output is then 186.8 to 212.6 ps at SS, 40.4 ps
+inside the budget.
 
 Floorplan
 ---------
@@ -1476,10 +1571,11 @@ to the rails and to the macros' M4 supply stripes. The block's supply pins are i
 drop is at most 3% on each rail, with 5 mW assumed for each macro.
 
 Flip-flops and clock buffers are LVT, and logic is LVT and RVT, with SLVT kept well under the limit of
-28%: 23.1% of the synthesized cells, and 21.5% of the routed design cells of run signoff-15 (16.6% in
-release 1.2's run signoff-11), with the LVT and RVT spares aside. The flow repairs setup with 25 ps of
-margin at SS for the kit update, and the routed frozen block of run signoff-15 keeps +40.7 ps at SS
-(+35.1 ps in its kit update ECO).
+28% by the recovery after each setup repair (see The 1.25 GHz grade): 12.8% of the synthesized cells,
+and 7.5% of the routed design cells of the head's working build (21.5% in release 1.3's run
+signoff-15), with the LVT and RVT spares aside. The flow repairs setup in the ``fast`` mode with 25 ps
+of margin at SS for the kit update, and the routed frozen block of run signoff-17 keeps +34.0 ps at SS
+at 800 ps and +75.7 ps at 909 ps (+29.1 and +74.5 ps in its kit update ECO).
 
 Scan and the kit update
 -----------------------

@@ -32,6 +32,19 @@ estimates in every release.
      - run signoff-8
      - the frozen block and its kit update ECO
 
+Release 1.4, not yet released
+-----------------------------
+
+Release 1.4 adds a 1.25 GHz speed grade to the same block: one layout of the frozen block and one of the
+kit update ECO, each signed off at 1.1 GHz (mode ``func``) and 1.25 GHz (mode ``fast``). Its RTL is frozen
+at commit 420db25, which cuts the two register paths that took more than 800 ps before placement's
+repair (the beam counter's carry and the fit's read selects). Synthesis and the layout's setup repair
+run in the ``fast`` mode, the layout swaps SLVT cells back to LVT after each repair, and the tracker
+outputs with their registers stand beside the ``clk_core`` pin. The head's working build was signed off
+with ``--record`` in run signoff-17. Its release run, ``make signoff`` of a clean checkout with the
+release bars, has not been made, so release 1.3 stays the signed-off release. The README gives the
+head's figures.
+
 Release 1.3
 -----------
 
