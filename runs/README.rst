@@ -3,7 +3,8 @@ Runs
 
 Each run that decided something has a record beside this file. The table gives the figures of every run
 of the layout flow, in the order they were made. Slack is in picoseconds at the slow corner (SS) with the
-constraints of the functional mode; the area is the standard-cell area in square micrometres.
+constraints of the functional mode, or of the mode that the row names (``fast``, the 1.25 GHz grade, from
+run fast-1 on); the area is the standard-cell area in square micrometres.
 
 .. list-table::
    :header-rows: 1
@@ -248,3 +249,23 @@ constraints of the functional mode; the area is the standard-cell area in square
      - 0 (deck, sampled)
      - 9,139
      - signoff-16.rst
+   * - fast-1
+     - 231a0f6
+     - release 1.3's RTL synthesized and laid out in the fast mode (800 ps) in the working build, to the kit update ECO, which the SLVT census stopped
+     - -70.3 before placement's repair, +40.8 after it, +31.4 routed, ECO +25.0 (flow's timing, fast mode)
+     - 0
+     - +11.8 (FF, flow's timing)
+     -
+     - 0 (router)
+     -
+     - fast-1.rst
+   * - signoff-17
+     - a38a9f8
+     - release 1.4's head in the working build at 8 threads: the sign-off command with --record on both layouts, and every own check
+     - fast +34.0, func +75.7 (ECO fast +29.1, func +74.5)
+     - 0
+     - +10.8 (ECO +11.0)
+     - 0
+     - 0 (deck, sampled)
+     - 9,627
+     - signoff-17.rst
