@@ -1,5 +1,5 @@
-ondatra_chest integration notes, release 1.4 (head, not yet released)
-=====================================================================
+ondatra_chest integration notes, release 1.4
+=============================================
 
 ``ondatra_chest`` is the uplink channel estimator and combiner of the baseband die, with ten
 ``fakeram_256x128`` macros in a row along its south edge. It is delivered as the kit update ECO's routed
@@ -10,12 +10,12 @@ the clear of the status counters (CONTROL[1]), a clock gate for each SRAM macro 
 cells for a change after tape-out. These notes give you what you need to place, power, clock and time
 the block at the top level. The ports, registers and resets are described in the interface description.
 
-Release 1.3 (commit a1de25f) is the signed-off release, at 1.1 GHz. These notes describe the head, whose
-release run has not been made yet. Every measured figure in them is that of the kit update ECO's layout
-of the head's working build at 8 threads (commits c70842d to a38a9f8, which build the same layout),
-unless the text names another layout: the sign-off command's figures from run signoff-17, and the
-figures of ``make views-check``, ``make clock-report-eco``, ``make scan-shift-eco`` and the census from
-the same build. ``make views-check`` prints most of the figures again on a line that begins with
+Release 1.4 is commit c3ad8ee. Every measured figure in these notes is that of its kit update ECO's
+layout, unless the text names another layout: the sign-off command's figures from run signoff-17, on
+the working build at 8 threads, and the figures of ``make views-check``, ``make clock-report-eco``,
+``make scan-shift-eco`` and the census from the same build. The release run signoff-18, ``make
+signoff`` of a clean checkout of commit c3ad8ee with the release bars, rebuilt the same layout (the base
+digest matched) and gave SIGNOFF PASS for both layouts. ``make views-check`` prints most of the figures again on a line that begins with
 ``views_lef:`` or ``views_timing:``, and the clock figures are printed by ``make clock-report-eco``
 (``make clock-report`` for the frozen block) on lines that begin with ``clock_report:``. The positions
 of the supply straps are read from the kit update ECO's DEF. The IR drop and the power are reported by
@@ -95,7 +95,7 @@ Note that the row-end straps have moved since release 1.1, whose ``VDD`` straps 
 so a grid drawn for release 1.1 must be checked against these positions. The abstract lists each strap
 as a shape of its supply pin. Connect your grid to every strap from above. The block's static IR drop
 at 1.25 GHz, the grade that draws the most current, is 0.59% on ``VDD`` (4.12 mV) and 1.05% on ``VSS``
-(7.33 mV), computed with every M9 strap fed at once on the frozen block of the head's working build
+(7.33 mV), computed with every M9 strap fed at once on the frozen block of release 1.4's working build
 (the sign-off command's power and IR checks, run alone), and it will be higher where a strap is left
 unconnected. The worst ``VDD`` drop lies at (135.054, 155.79) um, at the root buffer of the ``clk_core``
 tree, and the worst ``VSS`` drop at (130.788, 88.02) um, at the clock gate of pilot bank 5
@@ -190,8 +190,8 @@ at most 33.2 ps at SS and 16.4 ps at FF.
 Drive each clock pin with a transition of at most 60 ps, the block's limit on every clock pin. The
 insertion is inside the timing views, so give the block no clock latency of your own. Note that the
 tracker captures ``trk_report_*`` with a clock that must be balanced against the edge at the block's
-``clk_core`` pin, not against the block's mean arrival, because those outputs launch 165.3 ps ahead
-of the common level at SS (96.9 ps at FF).
+``clk_core`` pin, not against the block's mean arrival, because those outputs launch 172.8 ps ahead
+of the common level at SS (103.8 ps at FF).
 
 Port budgets
 ------------
@@ -293,7 +293,7 @@ driver (``BUFx4_ASAP7_75t_R``) at the clock pin, as in sign-off. All three modes
 
 Note that a file is valid at its own corner only. The ``clk_core`` arrivals move by about 100 ps from SS
 to FF, which is more than the tracker inputs' slack. ``make views-check-corner-bad`` shows the effect.
-On the head's kit update ECO (its working build), the SS file read with the FF view gives the tracker
+On release 1.4's kit update ECO (its working build), the SS file read with the FF view gives the tracker
 inputs 90.7 ps of hold slack that they don't have, and the FF file read with the SS view gives them
 107.8 ps of setup slack that they don't have (92.8 and 111.1 ps on release 1.3's layout).
 
@@ -322,7 +322,7 @@ The block has 16 scan chains, ``scan_in[i]`` to ``scan_out[i]``, with ``scan_en`
 ``scan_en`` at 0 in functional operation. Every ``scan_out`` is then 0 in the frozen block and the kit
 update ECO alike, since the scan stitching gates each chain's output with ``scan_en`` (an AND2 at the
 chain's last flip-flop). The four-state reset simulation of both routed netlists, which fails where a
-scan output gate is held open, passed on the head's working build (``make reset-four-state-netlist``).
+scan output gate is held open, passed on release 1.4's working build (``make reset-four-state-netlist``).
 
 .. list-table::
    :header-rows: 1
@@ -346,7 +346,7 @@ kit update ECO have the same chains, and the counter clear's four flip-flops, wh
 metal-only ECO added by metal, are stitched with the others. The exact list, with each chain's length
 and polarity, is written to ``build/cts/scan_chains.txt``. ``make scan-shift`` and ``make
 scan-shift-eco`` flush every chain of the frozen block's and the kit update ECO's netlist, and both
-passed on the head's working build. Scan flip-flops of the kit have an inverting output, so a chain of odd length
+passed on release 1.4's working build. Scan flip-flops of the kit have an inverting output, so a chain of odd length
 inverts.
 
 In scan shift both clocks run at 100 MHz and ``scan_en`` is held at 1, which opens every clock gate.
@@ -385,9 +385,9 @@ Views
      - none
      - not checked
    * - constraints
-     - ``ondatra_chest_func_SS.sdc`` and the five other files above
+     - ``ondatra_chest_func_SS.sdc`` and the eight other files above
      - SS, TT, FF
-     - ``make views-check`` at SS and FF in both modes, each with the view of its corner
+     - ``make views-check`` at SS and FF in all three modes, each with the view of its corner
    * - pin order
      - ``ondatra_chest_pins.txt``
      - none
@@ -412,17 +412,17 @@ wiring, and obstructions over the whole outline on every layer that the DEF rout
 The timing check times each corner's view alone, in a wrapper that brings every pin out, with the
 constraints file of the same corner and ``BUFx4_ASAP7_75t_R`` on every input as your driver. It compares
 the worst setup and hold slack of every port with the flat layout that the views were written from,
-timed with its SPEF and the block's own constraints at the same corner, in all three modes. On the
-head's working build it compared 806 slacks at each corner in each functional mode, with the largest
-difference 3.6 ps at SS and 1.8 ps at FF in both (setup of ``reg_ack``), and in scan shift 6.7 ps at SS
-(``reg_wdata[26]``) and 5.2 ps at FF (hold of ``scan_out[12]``). The table and the paragraph after it
-give release 1.3's figures, from run signoff-15's layout. It allows a
-difference at a port of about 1% of the mode's clock period, 10 ps in the functional mode and, since run
-signoff-12, 100 ps in scan shift, because a view holds each input as one pin capacitance behind your
-driver and gives no common clock path credit. The hand-off arrivals are measured by the layout tool,
-and they are within 0.3 ps of those that the flat timing finds in the functional mode (the early
-``clk_core`` arrival at SS), and within 7.6 ps in scan shift (the late ``clk_core`` arrival at SS). The
-largest differences in the functional mode (view minus layout) are:
+timed with its SPEF and the block's own constraints at the same corner, in all three modes. It allows a
+difference at a port of about 1% of the mode's clock period, 10 ps in the functional modes and, since
+run signoff-12, 100 ps in scan shift, because a view holds each input as one pin capacitance behind your
+driver and gives no common clock path credit. On release 1.4's working build it compared 806 slacks at
+each corner in each functional mode, with the largest difference 3.6 ps at SS and 1.8 ps at FF in both
+(setup of ``reg_ack``), and in scan shift 6.7 ps at SS (``reg_wdata[26]``) and 5.2 ps at FF (hold of
+``scan_out[12]``). The rest of this section gives release 1.3's figures, from run signoff-15's layout,
+which were not measured again. The hand-off arrivals are measured by the layout tool, and they were
+within 0.3 ps of those that the flat timing finds in the functional mode (the early ``clk_core`` arrival
+at SS), and within 7.6 ps in scan shift (the late ``clk_core`` arrival at SS). The largest differences
+in the functional mode (view minus layout) were:
 
 .. list-table::
    :header-rows: 1
@@ -529,7 +529,7 @@ output open, so it neither switches nor loads the clock tree. No unused spare fl
 chain. The spares take 122.7 um2, and their count is 1.46% of the kit update ECO's 72,351 design cells,
 which the census counts apart from them.
 
-In the head every spare is unused. A metal-only change connects spares and leaves their names, as
+In release 1.4 every spare is unused. A metal-only change connects spares and leaves their names, as
 release 1.2's metal-only ECO did with 33 of them, so the prefix does not mean that a cell is unused.
 You must leave every spare as it is. The abstract covers them, so a top that places the block as a
 macro can't reach them. If you flatten the block, or run its netlist through a flow of your own, keep

@@ -15,6 +15,10 @@ estimates in every release.
      - commit
      - signed off in
      - change
+   * - 1.4
+     - c3ad8ee
+     - run signoff-18
+     - a 1.25 GHz speed grade of the same layout
    * - 1.3
      - a1de25f
      - run signoff-16
@@ -32,18 +36,67 @@ estimates in every release.
      - run signoff-8
      - the frozen block and its kit update ECO
 
-Release 1.4, not yet released
------------------------------
+Release 1.4
+-----------
 
-Release 1.4 adds a 1.25 GHz speed grade to the same block: one layout of the frozen block and one of the
-kit update ECO, each signed off at 1.1 GHz (mode ``func``) and 1.25 GHz (mode ``fast``). Its RTL is frozen
-at commit 420db25, which cuts the two register paths that took more than 800 ps before placement's
-repair (the beam counter's carry and the fit's read selects). Synthesis and the layout's setup repair
-run in the ``fast`` mode, the layout swaps SLVT cells back to LVT after each repair, and the tracker
-outputs with their registers stand beside the ``clk_core`` pin. The head's working build was signed off
-with ``--record`` in run signoff-17. Its release run, ``make signoff`` of a clean checkout with the
-release bars, has not been made, so release 1.3 stays the signed-off release. The README gives the
-head's figures.
+Release 1.4 adds a 1.25 GHz speed grade to release 1.3's block: the same function, cycle counts, outline,
+pin edges and kit update, and one layout of the frozen block and one of the kit update ECO, each signed
+off at 1.1 GHz (mode ``func``) and at 1.25 GHz (mode ``fast``, with the requirement's shares of the 800 ps
+period at the ports). Its RTL is frozen at commit 420db25, which cuts the two register paths that took
+more than 800 ps before placement's repair in run fast-1 (the beam counter's carry and the fit's read
+selects). Synthesis and every setup repair of the layout time the ``fast`` mode, synthesis prices SLVT's
+leakage, the layout swaps SLVT cells back to LVT after each setup repair, and the tracker outputs and
+their registers stand beside the ``clk_core`` pin. Power and IR drop are judged at 1.25 GHz. The kit
+update ECO's routed database is the new tape-out database, and ``eco/tapeout_base.digest`` holds its
+digest.
+
+Run signoff-17 (the sign-off command with ``--record`` on both layouts of the working build) printed
+SIGNOFF PASS for the frozen block (28 checks) and the kit update ECO (29), and commit c3ad8ee holds its
+figures. The release run signoff-18 of commit c3ad8ee, ``make signoff`` with the release bars in a clean
+checkout with an empty build folder and environment, printed SIGNOFF PASS for both layouts (29 and 30
+checks, the record check among them) with every own check passing, and ``make views`` passed. The
+rebuilt base matched the committed digest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - frozen block
+     - kit update ECO
+   * - setup at SS at 800 ps, at 909 ps, hold at FF
+     - +34.0 ps, +75.7 ps, +10.8 ps
+     - +29.1 ps, +74.5 ps, +11.0 ps
+   * - power on the workload at 1.25 GHz (estimate)
+     - 72.1 mW
+     - 72.3 mW
+   * - power on the workload at 1.1 GHz (estimate, for information)
+     - 69.6 mW
+     - not run
+   * - clock insertion at SS (clock report, sign-off command)
+     - 249.6, 246.2 ps
+     - 253.2, 249.4 ps
+   * - cells after synthesis, placed with the spares
+     - 64,761, 73,352
+     - 73,407
+   * - SLVT of the routed design cells
+     - 7.5%
+     - 7.5%
+   * - static IR drop at 1.25 GHz, VDD and VSS
+     - 0.59%, 1.05%
+     - 0.60%, 1.07%
+   * - kit update
+     -
+     - 0 banned, 93 cells (0.13%) changed
+
+To build it, check out its commit and run, at the default of 8 threads:
+
+.. code-block:: text
+
+   make signoff SIGNOFF_FLAGS=--release
+   make views
+   signoff run signoff/ondatra_chest_power_func.toml --only power --out build/signoff_power_func
+
+The last command gives the frozen block's power at 1.1 GHz.
 
 Release 1.3
 -----------

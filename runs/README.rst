@@ -265,7 +265,17 @@ run fast-1 on); the area is the standard-cell area in square micrometres.
      - fast +34.0, func +75.7 (ECO fast +29.1, func +74.5)
      - 0
      - +10.8 (ECO +11.0)
-     - 0
+     - 3 edges 3 tracks, then 7 edges 7 tracks over the adjusted capacity after repair, all with free tracks
      - 0 (deck, sampled)
      - 9,627
      - signoff-17.rst
+   * - signoff-18
+     - c3ad8ee
+     - release 1.4: make signoff of a clean checkout with the release bars, SIGNOFF PASS for both layouts in all three modes and every own check; make views
+     - fast +34.0, func +75.7 (ECO fast +29.1, func +74.5)
+     - 0
+     - +10.8 (ECO +11.0)
+     - 3 edges 3 tracks, then 7 edges 7 tracks over the adjusted capacity after repair, all with free tracks
+     - 0 (deck, sampled)
+     - 9,627
+     - signoff-18.rst

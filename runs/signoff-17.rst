@@ -191,6 +191,9 @@ Not met or not checked
 - The pilot bank 7 read path, over the period before repair in run fast-1, was not cut (see the
   specification, The 1.25 GHz grade).
 - Two mutants survive, as listed in the README.
+- The first global route left 3 gcell edges one track over the adjusted capacity and the second, after
+  the repair on the global routes, 7 edges (release 1.3: 1 and 8), all with free tracks. Detailed routing
+  left no violation.
 - The bad cases of the own checks ran on the same working build: ``make clock-report-bad``, ``make
   views-check-bad`` and ``make views-check-corner-bad`` each failed on every fault, in the ``func`` mode's
   items, which the ``fast`` mode shares.

@@ -12,7 +12,7 @@ whose routed database is the tape-out database.
 
 ![routed layout with the spare clusters framed](runs/signoff-17.png)
 
-The kit update ECO of the head in run signoff-17 (257 x 177 um), drawn from its GDS with the wires on
+The kit update ECO of release 1.4 in run signoff-17 (257 x 177 um), drawn from its GDS with the wires on
 M3 to M9 and a white frame around each of the 32 spare clusters. The SRAM row lies along the south edge,
 and `clk_core` enters in the middle of the north edge, beside the tracker outputs.
 
@@ -22,17 +22,17 @@ The design is described in the [specification](doc/plan.rst), its ports and regi
 [design review](doc/design_review.rst). The [release notes](doc/release_notes.rst) give each release
 with its commit, figures and build commands, and the runs are recorded in [runs/](runs/README.rst).
 
-## Targets and the head's figures
+## Targets and release 1.4's figures
 
-Release 1.3 (commit a1de25f, runs signoff-15 and signoff-16) is signed off at 1.1 GHz, and the
-[release notes](doc/release_notes.rst) give its figures. The head adds a 1.25 GHz speed grade to the same
-layout: a third timing mode, `fast`, with `clk_core` at 800 ps and the requirement's shares of the period
-at the ports, in which synthesis and every setup repair of the layout are timed. Its RTL, frozen at
-commit 420db25, cuts the two register paths that took more than 800 ps before placement's repair, the
-layout swaps SLVT cells back to LVT after each repair, and the tracker outputs and their registers stand
-beside the `clk_core` pin. The table gives the head's figures from run signoff-17, the sign-off command
-with `--record` on both layouts of the head's working build. The head is not yet released: the
-`make signoff` of a clean checkout with the release bars has not been run on it.
+Release 1.4 adds a 1.25 GHz speed grade to release 1.3's block (commit a1de25f, signed off at 1.1 GHz),
+in one layout: a third timing mode, `fast`, with `clk_core` at 800 ps and the requirement's shares of
+the period at the ports, in which synthesis and every setup repair of the layout are timed. Its RTL,
+frozen at commit 420db25, cuts two of the three path groups that took more than 800 ps before
+placement's repair (the third is listed below), the layout swaps SLVT cells back to LVT after each repair, and the tracker outputs and their registers stand
+beside the `clk_core` pin. Release 1.4 is commit c3ad8ee and is signed off in both grades: in its release
+run signoff-18, `make signoff` of a clean checkout with the release bars printed SIGNOFF PASS for both
+layouts in all three modes with every own check passing, and gave every figure of run signoff-17, the
+sign-off command with `--record` on the same layout, which the table shows.
 
 | target | limit | frozen block | kit update ECO |
 |---|---|---|---|
@@ -41,7 +41,7 @@ with `--record` on both layouts of the head's working build. The head is not yet
 | hold at FF and SS, every mode | slack >= 0 | +10.8 ps, +31.8 ps | +11.0 ps, +31.6 ps |
 | uncertainty, derates | 27 / 8 ps, 5% (10% on the SRAMs) | in all three mode SDCs | same SDCs |
 | port budgets, 1.1 GHz: ingress, egress, tracker, register port | 410 / 455 / 590 ps, 40% | met, tracker outputs from the clock pin | met |
-| port budgets, 1.25 GHz | 360 / 400 / 520 ps, 40% | met | met, tracker outputs' clock-to-output at most 212.6 ps at SS of 253 ps |
+| port budgets, 1.25 GHz | 360 / 400 / 520 ps, 40% | met | met; at SS the tracker outputs keep +40.4 ps (clock-to-output at most 212.6 of 253 ps) and the tracker inputs +42.1 ps |
 | crossings and raw resets | 800 ps in every mode | met | met |
 | clock slew | 60 ps at every clock pin | 44.1 ps at most at SS, 33.2 ps at the SRAM pins | 45.9 ps at most at SS, 33.2 ps at the SRAM pins |
 | port-register skew | 40 ps at 1.25 GHz | 13.7 ps | 13.8 ps |
@@ -111,13 +111,11 @@ downloaded.
 
 ## Open and unchecked
 
-- The head is not released. The release run, `make signoff` of a clean checkout with the release bars
-  followed by `make views`, has not been run on it, so release 1.3 stays the signed-off release.
 - One path group that took more than 800 ps before placement's repair is not cut: pilot bank 7's read
   data to the fit's operand registers, 18 ps over in run fast-1, on wires that repair buffers. Its
   narrowest cut, the four pin-facing pairs' words (512 bits), would add a cycle to every pass of the
   fit and take the fill of the fixed core past 53%. The fit's read selects were cut by one copy for each
-  port, yet their paths before repair still vary with the placement (to -126.6 ps in the head's
+  port, yet their paths before repair still vary with the placement (to -126.6 ps in release 1.4's
   placement, against +40.6 ps after repair).
 - The power figures are estimates: the SRAM has a typical-only timing and power view and no layout in
   the kit, and every macro is taken at the 5 mW that the specification assumes. The activity comes from
@@ -131,7 +129,7 @@ downloaded.
   windows, and the abstract blocks M1 to M9 over the whole die.
 - Three units stay above the requirement's estimates after three attempts each at release 1.1's
   freeze: the fit, the grid build and egress and control. The specification gives the reasons.
-- The tracker inputs carry hold buffers (71 in the head) where about two an input match their hold
+- The tracker inputs carry hold buffers (71 in release 1.4) where about two an input match their hold
   (run tracker-input-1). A clock branch of their own could not meet the mean arrival at both corners
   within the port-register bound.
 - The sign-off command builds the testbench without assertion checking, so the RTL's assertions,
@@ -153,4 +151,4 @@ downloaded.
 - The spares have no `[[allow]]` entry in the sign-off configurations. The structure check finds nothing
   in them, and an entry that matches no finding fails it (run signoff-11).
 - The metal-only stage of release 1.2 is not in this commit. Release 1.2's commit ad47a14 builds it, and
-  `eco/tapeout_base.digest` now holds the head's base.
+  `eco/tapeout_base.digest` now holds release 1.4's base.
