@@ -111,6 +111,7 @@ module ondatra_chest (
   logic         eq_sos;
   logic [3:0]   eq_beam;
   logic         admit_ok;
+  logic         data_accept;
   logic         data_open;
 
   // pilot store
@@ -217,6 +218,7 @@ module ondatra_chest (
     .beam_accepted      (beam_accepted),
     .sideband_error     (sideband_error),
     .beat_discarded     (beat_discarded),
+    .data_accept        (data_accept),
     .ls_valid           (ls_valid),
     .ls_symbol          (ls_symbol),
     .ls_pilot           (ls_pilot),
@@ -369,7 +371,7 @@ module ondatra_chest (
     .clk                (clk_core),
     .reset              (core_reset),
     .scan_en            (scan_en),
-    .admit              (eq_valid),
+    .admit              (data_accept),
     .admit_ok           (admit_ok),
     .eq_valid           (eq_out_valid),
     .eq_i               (eq_out_i),

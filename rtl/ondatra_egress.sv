@@ -24,10 +24,10 @@ module ondatra_egress (
   localparam int DEPTH = ondatra_pkg::EGRESS_DEPTH;
   localparam int WORD_BITS = 42;
 
-  // A beat accepted at edge e leaves on time when at most 15 earlier subcarriers are still
-  // outstanding after edge e. The count lags the acceptance by two edges, so the limit
-  // leaves room for one beat that the count has not seen yet.
-  localparam logic [4:0] ADMIT_LIMIT = 5'd15;
+  // Admit a beat while at most 17 subcarriers, its own two included, are outstanding after the edge
+  // that accepts it. The count takes each beat at that edge, so a stall of s cycles holds admission
+  // back by s cycles.
+  localparam logic [4:0] ADMIT_LIMIT = 5'd17;
 
   // transfer and load conditions
   logic                 transfer;
@@ -162,30 +162,40 @@ module ondatra_egress (
   end
 
   // admission count
-  logic       admit_seen;
+  // Form every next count from the register alone, so that the accepted beat and the transfer,
+  // which come from opposite edges of the block, only select among them.
   logic [4:0] outstanding;
-  logic [4:0] outstanding_held;
-  logic       held_ok;
-  logic       moved_ok;
+  logic [4:0] outstanding_next;
+  logic       admit_ok_next;
 
-  assign outstanding_held = admit_seen ? outstanding + 5'd2 : outstanding;
-  assign held_ok          = outstanding_held <= ADMIT_LIMIT;
-  assign moved_ok         = outstanding_held <= ADMIT_LIMIT + 5'd1;
+  always_comb begin
+    case ({admit, transfer})
+      2'b10: begin
+        outstanding_next = outstanding + 5'd2;
+        admit_ok_next    = outstanding <= ADMIT_LIMIT - 5'd2;
+      end
+      2'b11: begin
+        outstanding_next = outstanding + 5'd1;
+        admit_ok_next    = outstanding <= ADMIT_LIMIT - 5'd1;
+      end
+      2'b01: begin
+        outstanding_next = outstanding - 5'd1;
+        admit_ok_next    = outstanding <= ADMIT_LIMIT + 5'd1;
+      end
+      default: begin
+        outstanding_next = outstanding;
+        admit_ok_next    = outstanding <= ADMIT_LIMIT;
+      end
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      admit_seen  <= 1'b0;
       outstanding <= 5'd0;
       admit_ok    <= 1'b0;
     end else begin
-      admit_seen <= admit;
-      if (transfer) begin
-        outstanding <= outstanding_held - 5'd1;
-        admit_ok    <= moved_ok;
-      end else begin
-        outstanding <= outstanding_held;
-        admit_ok    <= held_ok;
-      end
+      outstanding <= outstanding_next;
+      admit_ok    <= admit_ok_next;
     end
   end
 

@@ -19,6 +19,7 @@ module ondatra_ingress (
   output logic                 beam_accepted,
   output logic                 sideband_error,
   output logic                 beat_discarded,
+  output logic                 data_accept,
   output logic                 ls_valid,
   output logic [1:0]           ls_symbol,
   output logic [8:0]           ls_pilot,
@@ -86,6 +87,7 @@ module ondatra_ingress (
   logic                    beam_known;
 
   // classify the beat
+  logic accept;
   logic beat;
   logic at_boundary;
   logic beam_start;
@@ -100,6 +102,7 @@ module ondatra_ingress (
   logic symbol_done;
   logic beam_done;
 
+  assign accept           = in_valid & in_ready;
   assign beat             = input_valid & input_ready;
   assign at_boundary      = state == STATE_BOUNDARY;
   assign beam_start       = beat & at_boundary & input_sob;
@@ -128,12 +131,13 @@ module ondatra_ingress (
 
   always_comb begin
     case (state)
+      // keep a beam that starts at this edge running while a new set waits
       STATE_BOUNDARY: begin
-        ready_next = beam_start | !config_hold;
+        ready_next = beam_start | (accept & in_sob) | !config_hold;
       end
-      // a beat accepted at this edge may be the last pilot beat, so pause for one cycle
+      // pause after the last pilot beat once it is accepted
       STATE_DMRS: begin
-        ready_next = !(dmrs_done | (in_ready & (beat ? dmrs_end_next : dmrs_end_here)));
+        ready_next = !(dmrs_done | (accept & (beat ? dmrs_end_next : dmrs_end_here)));
       end
       STATE_GRID_WAIT: begin
         ready_next = data_open & admit_ok;
@@ -272,6 +276,8 @@ module ondatra_ingress (
   assign fit_beam_known = beam_known;
 
   // data beats east
+  assign data_accept = accept & (state == STATE_DATA);
+
   assign eq_valid  = data_beat;
   assign eq_re     = input_data;
   assign eq_beat   = beat_index;
