@@ -522,6 +522,74 @@ assertions: | simulator-present
 	if [ -n "$$failed" ]; then echo "assertions: FAIL in$$failed"; exit 1; fi; \
 	echo "assertions: PASS, $(words $(ASSERT_RUNS)) runs without a failed assertion"
 
+# Directed handshake tests of the ingress and egress rules, one run each. A test fails on its own
+# failure line, an error or failed assertion, a missing pass line, a time-out or a bad exit status.
+DIRECTED_DIR ?= build/directed
+DIRECTED_TESTS ?= dmrs_gap commit_start stall_cost
+DIRECTED_RTL_FILES ?= $(RTL_FILES)
+DIRECTED_SECONDS := 60
+
+directed: | simulator-present
+	@rm -rf $(DIRECTED_DIR) && mkdir -p $(DIRECTED_DIR)
+	@failed=""; \
+	for test in $(DIRECTED_TESTS); do \
+	  log=$(DIRECTED_DIR)/$$test.log; \
+	  start=$$EPOCHREALTIME; \
+	  status=0; \
+	  timeout $(DIRECTED_SECONDS) $(call sim_run,ondatra_directed_tb,$(SIM_ASSERT_OPTIONS) $(DIRECTED_RTL_FILES) $(RESET_MODELS) \
+	    tb/ondatra_directed_tb.sv +test=$$test) > $$log 2>&1 || status=$$?; \
+	  seconds=$$(awk "BEGIN { printf \"%.1f\", $$EPOCHREALTIME - $$start }"); \
+	  if [ $$status = 124 ]; then \
+	    result="did not finish within $(DIRECTED_SECONDS) s"; \
+	  elif grep -q "^DIRECTED FAIL" $$log; then \
+	    result="$$(grep -m1 "^DIRECTED FAIL" $$log | sed "s/^DIRECTED FAIL: //")"; \
+	  elif grep -q -F '$(SIM_ASSERT_FAILED)' $$log; then \
+	    result="failed assertion at $$(grep -m1 -F '$(SIM_ASSERT_FAILED)' $$log | grep -o '[^ ]*\.sv:[0-9]*')"; \
+	  elif grep -q "^$(SIM_ERROR_LINE)" $$log; then \
+	    result="$$(grep -m1 "^$(SIM_ERROR_LINE)" $$log)"; \
+	  elif ! grep -q -x "DIRECTED PASS" $$log; then \
+	    result="no DIRECTED PASS line"; \
+	  elif [ $$status != 0 ]; then \
+	    result="exit status $$status"; \
+	  else \
+	    result=""; \
+	  fi; \
+	  if [ -n "$$result" ]; then \
+	    echo "directed: $$test FAIL after $$seconds s, $$result ($$log)"; \
+	    failed="$$failed $$test"; \
+	  else \
+	    echo "directed: $$test PASS in $$seconds s"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "directed: FAIL in$$failed"; exit 1; fi; \
+	echo "directed: PASS, $(words $(DIRECTED_TESTS)) tests"
+
+# Show each directed test failing on the fault of the RTL that it was written for. Each case names
+# the RTL file that it changes and the test that must fail.
+DIRECTED_BAD_DIR := build/directed_bad
+
+directed-bad: | simulator-present
+	@rm -rf $(DIRECTED_BAD_DIR)
+	@for fault in tests/cases/directed_*.sed; do \
+	  name=$$(basename $$fault .sed); \
+	  file=$$(sed -n 's/^# File: //p' $$fault); \
+	  test=$$(sed -n 's/^# Expected failure: //p' $$fault); \
+	  test -n "$$file" -a -n "$$test" || { echo "directed-bad: $$fault names no file or test"; exit 1; }; \
+	  folder=$(DIRECTED_BAD_DIR)/$$name; \
+	  mkdir -p $$folder/rtl; \
+	  sed -f $$fault $$file > $$folder/$$file; \
+	  ! cmp -s $$file $$folder/$$file || { echo "directed-bad: $$fault changed nothing in $$file"; exit 1; }; \
+	  if $(MAKE) --no-print-directory directed DIRECTED_DIR=$$folder/runs DIRECTED_TESTS=$$test \
+	      DIRECTED_RTL_FILES="$$(echo $(RTL_FILES) | sed "s|$$file|$$folder/$$file|")" > $$folder/directed.log 2>&1; then \
+	    echo "directed-bad: $$fault passed $$test, but it must fail"; exit 1; \
+	  fi; \
+	  grep -q "^directed: $$test FAIL" $$folder/directed.log || \
+	    { tail -5 $$folder/directed.log; echo "directed-bad: $$fault did not fail in $$test"; exit 1; }; \
+	  echo "directed-bad: $$fault fails: $$(grep -m1 "^directed: $$test FAIL" $$folder/directed.log)"; \
+	done
+
+.PHONY: directed directed-bad
+
 # Show the assertion run failing on the grid build's slot check where grid_ready no longer waits
 # for a free slot. The workload bench still passes with this fault, so only the assertion finds it.
 ASSERT_BAD_DIR := build/assertions_bad
