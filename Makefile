@@ -348,6 +348,65 @@ check-floorplan-bad: $(PLACE_DIR)/$(TOP).def
 	  echo "check-floorplan-bad: $$fault fails at $$(grep "^check: $$expected FAIL" build/check_bad.log)"; \
 	done
 
+# Constraints of every mode on a layout: every endpoint constrained and every register clocked, at
+# SS and FF. Each mode and corner runs in a session of its own.
+MODES_DIR := build/check_modes
+MODES_CORNERS := SS FF
+MODES_LIBS_SS := $(SLOW_LIBS)
+MODES_LIBS_FF := $(FAST_LIBS)
+MODES_CHECK = openroad -no_init -exit scripts/check_modes.tcl
+
+# Check layout $(1) from DEF $(2) and SPEF $(3) (none before routing) in folder $(4), with the shift
+# mode's constraints from $(5)
+define check_modes_run
+	@test -s $(2) || { echo "check-modes: $(2) missing"; exit 1; }
+	@test -z "$(3)" || test -s $(3) || { echo "check-modes: $(3) missing"; exit 1; }
+	@mkdir -p $(4)
+	@for mode in func fast shift; do \
+	  sdc=constraints/$(TOP)_$$mode.sdc; test $$mode != shift || sdc=$(5); \
+	  for corner in $(MODES_CORNERS); do \
+	    log=$(4)/$(1)_$${mode}_$$corner.log; \
+	    { status=0; MODES_LAYOUT=$(1) MODES_MODE=$$mode MODES_CORNER=$$corner MODES_SDC=$$sdc MODES_DEF=$(2) MODES_SPEF=$(3) \
+	        MODES_LIBS="$$(if [ $$corner = SS ]; then echo $(MODES_LIBS_SS); else echo $(MODES_LIBS_FF); fi)" \
+	        MODES_DIR=$(4) $(MODES_CHECK) > $$log 2>&1 || status=$$?; echo $$status > $${log%.log}.status; } & \
+	  done; \
+	done; wait
+	@status=0; for mode in func fast shift; do \
+	  for corner in $(MODES_CORNERS); do \
+	    log=$(4)/$(1)_$${mode}_$$corner.log; \
+	    grep "^check_modes:" $$log || tail -5 $$log; \
+	    test "$$(cat $${log%.log}.status)" = 0 && grep -q "^check_modes: .* PASS$$" $$log || status=1; \
+	  done; \
+	done; \
+	if [ $$status != 0 ]; then echo "check-modes: FAIL on $(1)"; exit 1; fi; \
+	echo "check-modes: $(1) PASS in func, fast and shift at $(MODES_CORNERS)"
+endef
+
+# Placed layout
+check-modes: $(PLACE_DIR)/$(TOP).def
+	@rm -rf $(MODES_DIR)/placed
+	$(call check_modes_run,placed,$(PLACE_DIR)/$(TOP).def,,$(MODES_DIR)/placed,$(SHIFT_SDC))
+
+# Routed frozen block and kit update ECO
+check-modes-routed: $(FINAL_DIR)/$(TOP).gds $(ECO_FINAL_DIR)/$(TOP).gds
+	@rm -rf $(MODES_DIR)/routed
+	$(call check_modes_run,frozen,$(FINAL_DIR)/$(TOP).def,$(ROUTE_HOLD_DIR)/$(TOP).spef,$(MODES_DIR)/routed,$(SHIFT_SDC))
+	$(call check_modes_run,eco,$(ECO_FINAL_DIR)/$(TOP).def,$(ECO_DIR)/$(TOP).spef,$(MODES_DIR)/routed,$(SHIFT_SDC))
+
+# Show the check failing on the placed layout where the shift mode holds scan_en at 1
+check-modes-bad: $(PLACE_DIR)/$(TOP).def
+	@rm -rf $(MODES_DIR)/bad && mkdir -p $(MODES_DIR)
+	@if $(MAKE) --no-print-directory check-modes-held > $(MODES_DIR)/bad.log 2>&1; then \
+	  echo "check-modes-bad: tests/cases/modes_scan_en_held.sdc passed, but it must fail"; exit 1; fi
+	@grep -q "^check_modes: placed shift SS .* unconstrained or unclocked FAIL" $(MODES_DIR)/bad/placed_shift_SS.log || \
+	  { tail -5 $(MODES_DIR)/bad.log; echo "check-modes-bad: failed, but not on the shift mode's endpoints"; exit 1; }
+	@echo "check-modes-bad: tests/cases/modes_scan_en_held.sdc fails: $$(grep -m1 "FAIL" $(MODES_DIR)/bad/placed_shift_SS.log)"
+
+check-modes-held:
+	$(call check_modes_run,placed,$(PLACE_DIR)/$(TOP).def,,$(MODES_DIR)/bad,tests/cases/modes_scan_en_held.sdc)
+
+.PHONY: check-modes check-modes-routed check-modes-bad check-modes-held
+
 # Spare cells at each stage, counted apart from the design's cells
 SPARE_CENSUS = openroad -no_init -exit scripts/spare_census.tcl
 SPARE_STAGES := place:$(PLACE_DIR) cts:$(CTS_DIR) route_hold:$(ROUTE_HOLD_DIR) eco:$(ECO_DIR)
@@ -1106,7 +1165,7 @@ reset-four-state-netlist-bad: $(ECO_DIR)/$(TOP).def | simulator-present
 SIGNOFF_DIR := build/signoff
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := check-floorplan spare-census census hold-census base-digest clock-report clock-report-eco \
+OWN_CHECKS := check-floorplan check-modes-routed spare-census census hold-census base-digest clock-report clock-report-eco \
   scan-shift scan-shift-eco reset-four-state reset-four-state-netlist assertions macro-clock-check views-check
 SIGNOFF_RUNS := frozen:$(SIGNOFF_CONFIG) eco:signoff/$(TOP)_eco.toml
 

@@ -11,8 +11,12 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # Derate the SRAM by 10%, because it has a typical view only
+# Its setup and hold times both grow by the late and early check derates, since a larger hold
+# time is the pessimistic direction.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram_256x128]
 
 # Clock slew
 # Hold every clock pin and clock buffer to the 60 ps clock-pin slew limit, at every corner

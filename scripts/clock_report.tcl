@@ -54,10 +54,6 @@ set ::clock_tree_built 1
 read_sdc $::env(CLOCK_REPORT_SDC)
 set_propagated_clock [all_clocks]
 
-# Free the scan enable. Held at 1, it opens every clock gate, yet the timer then passes no clock
-# edge through the gates and leaves their registers untimed, while the enable's value changes
-# nothing else on the clock paths.
-unset_case_analysis [get_ports scan_en]
 if {$clock_slew_limit eq ""} {
     puts "clock_report: $mode sets no clock-path slew limit"
 } else {
