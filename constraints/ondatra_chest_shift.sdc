@@ -13,23 +13,28 @@ source [file join [file dirname [info script]] ondatra_chest_common.sdc]
 # Time scan_en against clk_core with its port budget, and hold it at its shift value at its loads on
 # clk_reg instead. Against clk_reg it would be a crossing, whose 800 ps bound the port budget alone
 # exceeds, and the tester holds it steady through the shift.
-set register_port_registers [all_registers -clock clk_reg -edge_triggered]
-set register_port_gates {}
-foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
-    set gate_clocks [get_property [get_pins -of_objects $gate -filter "name == CLK"] clocks]
-    if {"clk_reg" in [lmap clock $gate_clocks {get_name $clock}]} {
-        lappend register_port_gates $gate
+
+# The hand-off constraints set ::views_abstract and leave these pins out, since a view has none of
+# them and keeps the enable's arcs as they were written
+if {![info exists ::views_abstract]} {
+    set register_port_registers [all_registers -clock clk_reg -edge_triggered]
+    set register_port_gates {}
+    foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
+        set gate_clocks [get_property [get_pins -of_objects $gate -filter "name == CLK"] clocks]
+        if {"clk_reg" in [lmap clock $gate_clocks {get_name $clock}]} {
+            lappend register_port_gates $gate
+        }
     }
+
+    # Hold chain 15's scan enables and its scan output gate at 1
+    set_case_analysis 1 [get_pins -of_objects $register_port_registers -filter "direction == input && name == SE"]
+    set_case_analysis 1 [get_pins {scan_out_gate_15/B}]
+
+    # Hold the register port's clock gates' SE pins at 0, not 1. With SE at 1 the timer passes no
+    # rising edge through a gate, and with it at 0 the free functional enable keeps the gate's clock
+    # arc, which does not depend on the enable.
+    set_case_analysis 0 [get_pins -of_objects $register_port_gates -filter "name == SE"]
 }
-
-# Hold chain 15's scan enables and its scan output gate at 1
-set_case_analysis 1 [get_pins -of_objects $register_port_registers -filter "direction == input && name == SE"]
-set_case_analysis 1 [get_pins {scan_out_gate_15/B}]
-
-# Hold the register port's clock gates' SE pins at 0, not 1. With SE at 1 the timer passes no
-# rising edge through a gate, and with it at 0 the free functional enable keeps the gate's clock
-# arc, which does not depend on the enable.
-set_case_analysis 0 [get_pins -of_objects $register_port_gates -filter "name == SE"]
 
 # Functional inputs and the ingress and egress outputs on clk_core
 set functional_inputs [get_ports -filter "direction == input" {in_* out_* trk_*}]

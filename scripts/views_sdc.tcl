@@ -131,6 +131,9 @@ foreach line $lines {
         if {$switch eq "views_without_driver"} {
             lappend result "# Leave the inputs undriven, since the top drives them with its own cells"
             set block drop
+        } elseif {$switch eq "views_abstract"} {
+            lappend result "# Leave scan_en free at the view's arcs, since the view has no inner pins"
+            set block drop
         } else {
             set block keep
         }
