@@ -934,25 +934,21 @@ VIEWS_CHECK_LIBS_SS := $(SLOW_LIBS)
 VIEWS_CHECK_LIBS_FF := $(FAST_LIBS)
 VIEWS_CHECK_THREADS ?= 4
 
-# Allow a view about 1% of the mode's clock period of slack difference at a port, 10 ps in the
+# Allow a view about 1% of the mode's clock period of setup slack difference at a port, 10 ps in the
 # functional modes and 100 ps in scan shift, because it holds each input as one pin capacitance behind
-# the top's driver and gives no common clock path credit. The tolerance follows the mode's period
-# since run signoff-12, whose shift mode read out_ready 10.3 ps more pessimistic in the view than on
-# the layout, with 5.6 ns of slack. The tracker outputs must leave at least half their branch's lead
-# of about 190 ps at SS (120 ps at FF) ahead of the egress outputs.
+# the top's driver and gives no common clock path credit. Hold slack does not scale with the period,
+# so its difference is held to 10 ps in every mode. The tracker outputs must leave at least half their
+# branch's lead of about 190 ps at SS (120 ps at FF) ahead of the egress outputs.
 VIEWS_SLACK_TOLERANCE_func ?= 10
 VIEWS_SLACK_TOLERANCE_fast ?= 10
 VIEWS_SLACK_TOLERANCE_shift ?= 100
+VIEWS_HOLD_TOLERANCE ?= 10
 VIEWS_TRACKER_GAP_SS ?= 100
 VIEWS_TRACKER_GAP_FF ?= 60
 
 # The view is driven by the constraints' input driver, which stands in for the top's
 VIEWS_DRIVER_CELL := BUFx4_ASAP7_75t_R
 
-# Accept port paths that the view alone times in scan shift. The views are written with the
-# functional constraints and scan_en free, and with scan_en held at 1 the layout's timing passes only the falling edge
-# through the clock gates, so the registers behind them have no check in that mode.
-VIEWS_VIEW_ONLY_MODES := shift
 # In the functional modes the layout holds the scan outputs at 0 by scan_en, while the view, written
 # with the enable free, keeps their arcs for scan shift
 VIEWS_VIEW_ONLY_PORTS_func := scan_out*
@@ -1003,13 +999,12 @@ define views_timing_check
 	      { tail -5 $$log; echo "views_timing: $$corner $$mode abstract FAIL, the view could not be timed"; exit 1; }; \
 	    grep "^views_timing:" $$log; \
 	    gap=$(VIEWS_TRACKER_GAP_SS); test $$corner = SS || gap=$(VIEWS_TRACKER_GAP_FF); \
-	    view_only=fail; case " $(VIEWS_VIEW_ONLY_MODES) " in *" $$mode "*) view_only=allow;; esac; \
 	    case $$mode in \
 	      func) tolerance=$(VIEWS_SLACK_TOLERANCE_func); ports='$(VIEWS_VIEW_ONLY_PORTS_func)' ;; \
 	      fast) tolerance=$(VIEWS_SLACK_TOLERANCE_fast); ports='$(VIEWS_VIEW_ONLY_PORTS_fast)' ;; \
 	      *) tolerance=$(VIEWS_SLACK_TOLERANCE_shift); ports="" ;; \
 	    esac; \
-	    tclsh scripts/views_timing_compare.tcl $$corner $$mode $(1) $$tolerance $$gap $$view_only "$$ports" || exit 1; \
+	    tclsh scripts/views_timing_compare.tcl $$corner $$mode $(1) $$tolerance $(VIEWS_HOLD_TOLERANCE) $$gap "$$ports" || exit 1; \
 	  done; \
 	done
 endef
@@ -1043,6 +1038,21 @@ views-check-bad: $(VIEWS_WORK)/check.pass $(VIEWS_FLAT_TABLES)
 	  rm -rf $$folder && mkdir -p $$folder; \
 	  cp $(VIEWS_CHECK_DIR)/flat_* $$folder/; \
 	  if $(MAKE) --no-print-directory views-check-timing VIEWS_TIMING_FOLDER=$$folder VIEWS_TIMING_FAULT=$$fault > $$folder/check.log 2>&1; then \
+	    echo "views-check-bad: $$fault passed, but it must fail"; exit 1; \
+	  fi; \
+	  grep -q "^views_timing: $$expected.* FAIL" $$folder/check.log || \
+	    { echo "views-check-bad: $$fault did not fail at $$expected"; tail -5 $$folder/check.log; exit 1; }; \
+	  echo "views-check-bad: $$fault fails: $$(grep -m1 "^views_timing: $$expected.* FAIL" $$folder/check.log)"; \
+	done
+	@for fault in tests/cases/views_table_*.awk; do \
+	  expected=$$(sed -n 's/^# Expected failure: //p' $$fault); \
+	  table=$$(sed -n 's/^# Table: //p' $$fault); \
+	  folder=$(VIEWS_DIR)/check_bad/$$(basename $$fault .awk); \
+	  rm -rf $$folder && mkdir -p $$folder; \
+	  cp $(VIEWS_CHECK_DIR)/flat_* $$folder/; \
+	  awk -F '\t' -v OFS='\t' -f $$fault $(VIEWS_CHECK_DIR)/$$table > $$folder/$$table; \
+	  ! cmp -s $(VIEWS_CHECK_DIR)/$$table $$folder/$$table || { echo "views-check-bad: $$fault changed nothing in $$table"; exit 1; }; \
+	  if $(MAKE) --no-print-directory views-check-timing VIEWS_TIMING_FOLDER=$$folder > $$folder/check.log 2>&1; then \
 	    echo "views-check-bad: $$fault passed, but it must fail"; exit 1; \
 	  fi; \
 	  grep -q "^views_timing: $$expected.* FAIL" $$folder/check.log || \
@@ -1166,7 +1176,7 @@ SIGNOFF_DIR := build/signoff
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-floorplan check-modes-routed spare-census census hold-census base-digest clock-report clock-report-eco \
-  scan-shift scan-shift-eco reset-four-state reset-four-state-netlist assertions macro-clock-check views-check
+  scan-shift scan-shift-eco reset-four-state reset-four-state-netlist assertions directed macro-clock-check views-check
 SIGNOFF_RUNS := frozen:$(SIGNOFF_CONFIG) eco:signoff/$(TOP)_eco.toml
 
 signoff: $(FINAL_DIR)/$(TOP).gds $(ECO_FINAL_DIR)/$(TOP).gds

@@ -36,6 +36,13 @@ if {![info exists ::views_abstract]} {
     set_case_analysis 0 [get_pins -of_objects $register_port_gates -filter "name == SE"]
 }
 
+# The hand-off constraints keep this block instead
+if {[info exists ::views_abstract]} {
+    # Cut the view's arcs from scan_en into the registers and scan output of clk_reg, which the layout
+    # holds at their shift value above
+    set_false_path -from [get_ports scan_en] -to [get_clocks clk_reg]
+}
+
 # Functional inputs and the ingress and egress outputs on clk_core
 set functional_inputs [get_ports -filter "direction == input" {in_* out_* trk_*}]
 set functional_outputs [get_ports -filter "direction == output" {in_* out_*}]

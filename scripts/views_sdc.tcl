@@ -123,6 +123,12 @@ foreach line $lines {
         }
         continue
     }
+    if {$line eq "if \{\[info exists ::views_abstract\]\} \{"} {
+        set result [lrange $result 0 end-[llength $comments]]
+        set block keep
+        set comments {}
+        continue
+    }
     if {[regexp {^if \{!\[info exists ::(\w+)\]\} \{$} $line -> switch]} {
         set first [lsearch -glob $comments "*$switch*"]
         if {$first >= 0} {

@@ -1,6 +1,6 @@
 # Timing view against the flat layout
 
-lassign $argv corner mode work tolerance tracker_gap view_only view_only_ports
+lassign $argv corner mode work setup_tolerance hold_tolerance tracker_gap view_only_ports
 set label "$corner $mode"
 set failures 0
 
@@ -53,9 +53,8 @@ foreach name [lsort -dictionary [lsort -unique [concat [dict keys $flat] [dict k
             incr untimed
             continue
         }
-        # A port that the view times and the layout does not may be allowed by mode, or by name
-        if {$flat_slack eq "none" && ($view_only eq "allow" ||
-            ($view_only_ports ne "" && [string match $view_only_ports $name]))} {
+        # A port that the view times and the layout does not may be allowed by name
+        if {$flat_slack eq "none" && $view_only_ports ne "" && [string match $view_only_ports $name]} {
             incr view_alone
             continue
         }
@@ -89,6 +88,7 @@ foreach kind {ingress egress tracker_in tracker_out register scan reset other} {
             continue
         }
         lassign [dict get $largest $kind $check] difference name flat_slack view_slack
+        set tolerance [expr {$check eq "setup" ? $setup_tolerance : $hold_tolerance}]
         if {$kind eq "reset"} {
             set ok [expr {$difference >= -$tolerance && $difference <= $insertion + $tolerance}]
             puts [format "views_timing: %s %s %s largest difference %+.1f ps at %s, layout %.1f ps, view %.1f ps, the view's credit of clock insertion (at most %.1f ps)%s" \
@@ -124,8 +124,8 @@ foreach entry $missing {
 if {$view_alone} {
     puts "views_timing: $label $view_alone port paths timed by the view alone, left out in this mode"
 }
-puts [format "views_timing: %s compare %s (%d slacks compared, largest difference %.1f ps against %s ps, %d untimed on both sides, %d port paths missing)" \
-    $label [expr {$failures ? "FAIL" : "ok"}] $compared $worst $tolerance $untimed [llength $missing]]
+puts [format "views_timing: %s compare %s (%d slacks compared, largest difference %.1f ps against %s ps of setup and %s ps of hold, %d untimed on both sides, %d port paths missing)" \
+    $label [expr {$failures ? "FAIL" : "ok"}] $compared $worst $setup_tolerance $hold_tolerance $untimed [llength $missing]]
 
 # Check that the tracker outputs leave on the early branch, well ahead of the egress outputs
 foreach {side ports} [list layout $flat view $abstract] {
