@@ -41,6 +41,8 @@ SDC_FILES := $(FUNC_SDC) $(FAST_SDC) $(SHIFT_SDC) constraints/$(TOP)_common.sdc
 # Synthesis and the layout's setup repair time the 1.25 GHz grade, which meets the 1.1 GHz grade's
 # budgets too, and hold is the same in every mode
 FLOW_SDC ?= $(FAST_SDC)
+# Synthesis and the layout stages read the flow's constraints alone, with the file that they source
+FLOW_SDC_FILES = $(FLOW_SDC) constraints/$(TOP)_common.sdc
 FLOW_DIR := flow/$(TOP)
 FLOW_SETTINGS := $(FLOW_DIR)/setup.tcl
 FLOW_COMMON := $(FLOW_SETTINGS) $(FLOW_DIR)/kit.tcl $(FLOW_DIR)/spares.tcl
@@ -78,7 +80,7 @@ endef
 all: place
 
 # Synthesis
-SYNTH_INPUTS := $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk scripts/dont_use.tcl \
+SYNTH_INPUTS := $(RTL_FILES) $(FLOW_SDC_FILES) tools/synth.tcl tools/tools.mk scripts/dont_use.tcl \
   $(SYNTH_LIBS) $(ALL_SLOW_LIBS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(PLATFORM_DIR)/config.mk
 
 $(STAMP_DIR)/synth: FORCE | tools-present
@@ -107,7 +109,7 @@ $(UNIT_CENSUS_DIR)/census.txt: $(SYNTH_DIR)/$(TOP).v tools/unit_census.tcl scrip
 unit-census: $(UNIT_CENSUS_DIR)/census.txt
 
 # Floorplan, power grid, pins and scan swap
-FLOORPLAN_INPUTS := $(SYNTH_DIR)/$(TOP).v $(SYNTH_DIR)/dont_use.txt $(SDC_FILES) $(FLOW_COMMON) \
+FLOORPLAN_INPUTS := $(SYNTH_DIR)/$(TOP).v $(SYNTH_DIR)/dont_use.txt $(FLOW_SDC_FILES) $(FLOW_COMMON) \
   $(addprefix $(FLOW_DIR)/,floorplan.tcl pdn.tcl scan_swap.tcl) \
   tools/tools.mk $(PNR_LIBS) $(PNR_FAST_LIBS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
@@ -123,7 +125,7 @@ $(FLOORPLAN_DIR)/$(TOP).odb: $(STAMP_DIR)/floorplan
 floorplan: $(FLOORPLAN_DIR)/$(TOP).odb
 
 # Global placement, scan stitch and detailed placement
-PLACE_INPUTS := $(FLOORPLAN_DIR)/$(TOP).odb $(SYNTH_DIR)/dont_use.txt $(SDC_FILES) $(FLOW_COMMON) \
+PLACE_INPUTS := $(FLOORPLAN_DIR)/$(TOP).odb $(SYNTH_DIR)/dont_use.txt $(FLOW_SDC_FILES) $(FLOW_COMMON) \
   $(addprefix $(FLOW_DIR)/,place.tcl scan_stitch.tcl scan_chains.tcl clock_branches.tcl) \
   tools/tools.mk $(PNR_LIBS) $(PNR_FAST_LIBS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
@@ -139,7 +141,7 @@ $(PLACE_DIR)/$(TOP).def: $(STAMP_DIR)/place
 place: $(PLACE_DIR)/$(TOP).def
 
 # Clock tree, early branches and repair at both corners
-CTS_INPUTS := $(PLACE_DIR)/$(TOP).odb $(SYNTH_DIR)/dont_use.txt $(SDC_FILES) $(FLOW_COMMON) \
+CTS_INPUTS := $(PLACE_DIR)/$(TOP).odb $(SYNTH_DIR)/dont_use.txt $(FLOW_SDC_FILES) $(FLOW_COMMON) \
   $(addprefix $(FLOW_DIR)/,cts.tcl cts_setup.tcl clock_branches.tcl scan_order.tcl scan_chains.tcl) $(PNR_HOOKS)/clock_tree.tcl \
   tools/tools.mk $(PNR_LIBS) $(PNR_FAST_LIBS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
@@ -155,7 +157,7 @@ $(CTS_DIR)/$(TOP).def: $(STAMP_DIR)/cts
 cts: $(CTS_DIR)/$(TOP).def
 
 # Global route, repair, detailed route and fill
-ROUTE_INPUTS := $(CTS_DIR)/$(TOP).odb $(SYNTH_DIR)/dont_use.txt $(SDC_FILES) $(FLOW_COMMON) \
+ROUTE_INPUTS := $(CTS_DIR)/$(TOP).odb $(SYNTH_DIR)/dont_use.txt $(FLOW_SDC_FILES) $(FLOW_COMMON) \
   $(addprefix $(FLOW_DIR)/,route.tcl route_setup.tcl cts_setup.tcl clock_branches.tcl) \
   tools/tools.mk $(PNR_LIBS) $(PNR_FAST_LIBS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(PLATFORM_DIR)/rcx_patterns.rules
 
@@ -171,7 +173,7 @@ $(ROUTE_DIR)/$(TOP).def: $(STAMP_DIR)/route
 route: $(ROUTE_DIR)/$(TOP).def
 
 # Hold repair on the extracted wires of the routed layout, and the changed nets routed again
-ROUTE_HOLD_INPUTS := $(ROUTE_DIR)/$(TOP).odb $(ROUTE_DIR)/$(TOP).spef $(SYNTH_DIR)/dont_use.txt $(SDC_FILES) $(FLOW_COMMON) \
+ROUTE_HOLD_INPUTS := $(ROUTE_DIR)/$(TOP).odb $(ROUTE_DIR)/$(TOP).spef $(SYNTH_DIR)/dont_use.txt $(FLOW_SDC_FILES) $(FLOW_COMMON) \
   $(addprefix $(FLOW_DIR)/,route_hold.tcl eco_procs.tcl route_setup.tcl cts_setup.tcl) \
   tools/tools.mk $(PNR_LIBS) $(PNR_FAST_LIBS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(PLATFORM_DIR)/rcx_patterns.rules $(PLATFORM_DIR)/setRC.tcl
 
@@ -782,7 +784,7 @@ census-bad: $(ROUTE_DIR)/$(TOP).def
 # Kit update ECO on the routed layout: banned cells swapped, timing repaired on the update's
 # wire parasitics within 5% of the standard cells, changed nets routed again
 KIT_UPDATE_DIR := $(ECO_DIR)/kit_update
-ECO_INPUTS := $(ROUTE_HOLD_DIR)/$(TOP).odb $(SYNTH_DIR)/dont_use.txt $(SDC_FILES) $(FLOW_COMMON) \
+ECO_INPUTS := $(ROUTE_HOLD_DIR)/$(TOP).odb $(SYNTH_DIR)/dont_use.txt $(FLOW_SDC_FILES) $(FLOW_COMMON) \
   $(addprefix $(FLOW_DIR)/,eco.tcl eco_procs.tcl route_setup.tcl cts_setup.tcl) $(PNR_HOOKS)/eco_setup_repair.tcl scripts/dont_use.tcl scripts/kit_update.tcl scripts/cell_census.tcl \
   tools/tools.mk $(PNR_LIBS) $(PNR_FAST_LIBS) $(ALL_SLOW_LIBS) $(PLATFORM_DIR)/config.mk $(PLATFORM_DIR)/setRC.tcl \
   $(PLATFORM_DIR)/rcx_patterns.rules $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
