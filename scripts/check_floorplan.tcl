@@ -305,6 +305,9 @@ proc trace_clock_port {net} {
     }
     return ""
 }
+# Repeater masters that a chain may pass, the clock inverters that timing repair also takes among them
+set repeater_masters {^(BUF|INV|HB|CKINV)}
+
 # Scan inputs that a net reaches, directly or through buffers and inverters
 proc scan_loads {net depth} {
     set found {}
@@ -318,7 +321,7 @@ proc scan_loads {net depth} {
         set inst [$iterm getInst]
         if {[[$iterm getMTerm] getName] eq "SI"} {
             lappend found $iterm
-        } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        } elseif {[regexp $::repeater_masters [[$inst getMaster] getName]]} {
             lappend found {*}[scan_loads [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
         }
     }
@@ -342,7 +345,7 @@ proc scan_port {net depth} {
             continue
         }
         set gate [expr {[[$iterm getMTerm] getName] eq "A" && [regexp {^scan_out_gate_[0-9]+$} [$inst getName]]}]
-        if {$gate || [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        if {$gate || [regexp $::repeater_masters [[$inst getMaster] getName]]} {
             set port [scan_port [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
             if {$port ne ""} {
                 if {$gate} {
