@@ -12,6 +12,7 @@ module ondatra_directed_tb;
   localparam int LATENCY = 16;
   localparam int SETTLED_EDGES = 48;
   localparam int STALL_SEPARATION = 120;
+  localparam int IDLE_EDGES = 32;
   localparam int MAX_REPORTED = 20;
   localparam int DISCARDED_BEATS = 12;
   localparam real CORE_HALF_NS = 0.455;
@@ -761,7 +762,15 @@ module ondatra_directed_tb;
       fail($sformatf("%s: the core did not reach a beam boundary with in_ready high (phase %0d, %0d beats queued, %0d subcarriers due)",
                      where, phase, upstream.size(), expected.size()));
     end
-    repeat (2) @(posedge clk_core);
+
+    // hold in_ready high at the idle boundary, with no set waiting
+    repeat (IDLE_EDGES) begin
+      @(posedge clk_core);
+      if (in_ready !== 1'b1) begin
+        fail($sformatf("%s: in_ready low at edge %0d of an idle beam boundary with no set waiting, expected high until a beat is accepted",
+                       where, core_edge));
+      end
+    end
   endtask
 
   task automatic wait_beam_phase(int number, int wanted, string where);
