@@ -10,9 +10,9 @@ create_clock -name clk_reg -period $reg_period [get_ports clk_reg]
 source [file join [file dirname [info script]] ondatra_chest_common.sdc]
 
 # Scan enable
-# Time scan_en against clk_core with its port budget, and hold it at its shift value at its loads on
-# clk_reg instead. Against clk_reg it would be a crossing, whose 800 ps bound the port budget alone
-# exceeds, and the tester holds it steady through the shift.
+# Time scan_en against clk_core with its port budget, and leave its paths into clk_reg untimed. Against
+# clk_reg it would be a crossing, whose 800 ps bound the port budget alone exceeds, and the tester holds
+# it steady through the shift.
 
 # The hand-off constraints set ::views_abstract and leave these pins out, since a view has none of
 # them and keeps the enable's arcs as they were written
@@ -26,8 +26,12 @@ if {![info exists ::views_abstract]} {
         }
     }
 
-    # Hold chain 15's scan enables and its scan output gate at 1
-    set_case_analysis 1 [get_pins -of_objects $register_port_registers -filter "direction == input && name == SE"]
+    # Leave chain 15's scan enables untimed. Held at 1 by case analysis, they would turn chain 15 into a
+    # constant shift register in the crossing analysis, which takes scan_in as 0, and hide the
+    # register port's side of every crossing.
+    set_disable_timing -from CLK -to SE $register_port_registers
+
+    # Hold chain 15's scan output gate at 1
     set_case_analysis 1 [get_pins {scan_out_gate_15/B}]
 
     # Hold the register port's clock gates' SE pins at 0, not 1. With SE at 1 the timer passes no
@@ -39,7 +43,7 @@ if {![info exists ::views_abstract]} {
 # The hand-off constraints keep this block instead
 if {[info exists ::views_abstract]} {
     # Cut the view's arcs from scan_en into the registers and scan output of clk_reg, which the layout
-    # holds at their shift value above
+    # leaves untimed above
     set_false_path -from [get_ports scan_en] -to [get_clocks clk_reg]
 }
 

@@ -37,6 +37,13 @@ from = ["rst_core_n", "rst_reg_n"]
 modes = ["func", "fast"]
 reason = "asynchronous reset pins, each synchronized into both clock domains"
 
+# raw resets in scan shift, where the synchronizers' functional inputs are timed as well
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["shift"]
+reason = "the same reset pins and synchronizers; scan shift leaves the core's scan enables free and only leaves chain 15's untimed, so the synchronizers' functional inputs stay in the search"
+
 # handshake bits between the register port and the core
 [[crossing]]
 scheme = "synchroniser"
