@@ -205,7 +205,8 @@ Sideband errors. Inside a beam, a beat with ``in_sob`` high at any position but 
 ``in_dmrs`` disagrees with the counted symbol, or a beat whose ``in_beam`` differs from the first beat's
 counts one sideband error. The beat is processed as the count says. A beam whose index is not below the
 beam count counts one sideband error at its first beat, is processed with a prior of 0, and is reported
-and output with its index as given.
+and output with its index as given. A beat counts at most one sideband error, however many of these
+rules it breaks.
 
 Egress
 ------
@@ -244,8 +245,9 @@ Register port
 A transfer is a four-phase handshake on ``clk_reg``. The requester raises ``reg_req`` with ``reg_write``,
 ``reg_addr`` and ``reg_wdata`` stable. The block answers with ``reg_ack`` high two or three cycles later,
 with ``reg_rdata`` valid for a read, and holds ``reg_ack`` high until ``reg_req`` falls. The access takes
-effect once, in the cycle that raises ``reg_ack``. ``reg_ack`` never waits on ``clk_core``. A request that
-is high while the register port is in reset is answered after the reset ends.
+effect once, in the cycle that raises ``reg_ack``, and a read returns the values of that cycle.
+``reg_ack`` never waits on ``clk_core``. A request that is high while the register port is in reset is
+answered after the reset ends.
 
 .. list-table:: Registers (word addresses)
    :header-rows: 1
@@ -270,7 +272,10 @@ is high while the register port is in reset is answered after the reset ends.
      - STATUS
      - R, W1C
      - [0] copy busy; [1] commit refused (sticky, write 1 to clear; also cleared by an accepted commit);
-       [2] core configured (the core holds an active set)
+       [2] core configured (the core holds an active set). During a core reset, STATUS[0] is 1 and
+       STATUS[2] is 0 after the third ``clk_reg`` edge that follows the fall of ``rst_core_n``. After
+       ``rst_core_n`` rises, STATUS[0] falls within seven ``clk_reg`` cycles, and STATUS[2] follows the
+       core's state within three.
      - 0
    * - 0x03
      - CORE_STATUS
@@ -283,7 +288,8 @@ is high while the register port is in reset is answered after the reset ends.
      - DMRS
      - RW
      - [1:0] N - 1; [5:4] ref; [8] comb offset c; [19:16] pos[0]; [23:20] pos[1]; [27:24] pos[2];
-       [31:28] pos[3]
+       [31:28] pos[3]. The N positions must be distinct and below 14, and ref must be below N. Other
+       settings are forbidden.
      - 0xB852_0003 (N = 4, ref 0, c = 0, positions 2, 5, 8, 11)
    * - 0x05
      - FRAME
@@ -318,8 +324,9 @@ is high while the register port is in reset is answered after the reset ends.
        beams
      - 0x0001_0040
 
-Other addresses read 0 and ignore writes, and are acknowledged. The reset weights are the least-squares
-line over the reset positions, with the distances 0, 3, 6 and 9 from the reference.
+Other addresses read 0 and ignore writes, and are acknowledged. Bits without a field read 0. FRAME[11:8]
+reads back as written. The reset weights are the least-squares line over the reset positions, with the
+distances 0, 3, 6 and 9 from the reference.
 
 Configuration hand-off
 ----------------------
@@ -327,10 +334,10 @@ Configuration hand-off
 Writes go to the working set and are acknowledged at once. A commit (CONTROL[0]) copies the working set
 into the committed set in one ``clk_reg`` cycle, and the committed set is then offered to the core. While
 an offer is in progress (STATUS[0] high) a commit is refused: nothing is copied and STATUS[1] is set.
-Software repeats a refused commit. An offer completes within about five ``clk_reg`` cycles once the core is
-out of reset. The core keeps the offered set as its pending set and applies it at the next beam boundary
-once the equalizer has drained, so a commit during a beam takes effect at the next beam. Until the core
-holds an active set it accepts no beat.
+Software repeats a refused commit. Once the core is out of reset, STATUS[0] falls within seven
+``clk_reg`` cycles after the commit's ``reg_ack`` rises. The core keeps the offered set as its pending
+set and applies it at the next beam boundary once the equalizer has drained, so a commit during a beam
+takes effect at the next beam. Until the core holds an active set it accepts no beat.
 
 Counter clear
 -------------
@@ -357,14 +364,18 @@ Resets
 Each reset is active low and asynchronous at the pin. Its minimum length is four ``clk_reg`` cycles
 (40 ns) plus four ``clk_core`` cycles, which covers both two-stage synchronizers and the cycle that clears
 each pipeline. ``clk_core`` must run at least four times as fast as ``clk_reg`` in functional operation.
+At power-up, assert both resets together, each for at least its minimum length. They may be released
+in either order.
 
 ``rst_core_n`` alone clears every core pipeline, the egress FIFO, the prior table, the pending and active
-configurations and CORE_STATUS. ``in_ready``, ``out_valid`` and ``trk_report_valid`` are low while it is
-asserted; subcarriers in flight are lost. The register port keeps its working and committed sets, refuses
-commits while it sees the core reset, and offers the committed set again. After the reset the core takes
-that set and then waits for a beat with ``in_sob`` high, discarding the beats before it, so an upstream
-that carries on mid-beam resynchronizes at its next beam. A clear that reaches the core while it is in
-reset is dropped, which leaves no trace, because the reset clears the counters anyway.
+configurations and CORE_STATUS. A read of CORE_STATUS acknowledged within four ``clk_reg`` cycles after
+``rst_core_n`` falls may return the counts from before the reset. ``in_ready``, ``out_valid`` and
+``trk_report_valid`` are low while it is asserted; subcarriers in flight are lost. The register port
+keeps its working and committed sets, refuses commits while it sees the core reset, and offers the
+committed set again. After the reset the core takes that set and then waits for a beat with ``in_sob``
+high, discarding the beats before it, so an upstream that carries on mid-beam resynchronizes at its next
+beam. A clear that reaches the core while it is in reset is dropped, which leaves no trace, because the
+reset clears the counters anyway.
 
 ``rst_reg_n`` alone returns every register to its reset value, with ``reg_ack`` low, and offers the reset
 set to the core. The core keeps running on its active set and applies the reset set at its next beam
@@ -375,10 +386,14 @@ copy by the fifth ``clk_reg`` edge after ``rst_reg_n`` rises. A clear whose ``re
 ``rst_reg_n`` falls, or less than two ``clk_core`` cycles before, may be lost. An earlier clear is
 always taken.
 
-Both together do both. No port accepts a transfer while the logic behind it is in reset: from the
-third edge of its own clock after a reset reaches the pin until the reset ends, ``in_ready``,
+Both together do both. No port accepts a transfer while the logic behind it is in reset. A transfer
+can still complete at the first three edges of its clock after the pin falls, or at the first four
+when the synchronizer resolves late. Beats accepted at those edges are lost, while subcarriers and
+reports transferred there are correct. After those edges and until the reset ends, ``in_ready``,
 ``out_valid``, ``trk_report_valid`` and ``reg_ack`` are low, and ``trk_prior_valid`` and ``reg_req`` are
-ignored.
+ignored. The reset ends when the pin rises. Priors at the first three ``clk_core`` edges after
+``rst_core_n`` rises may be ignored. A request that is high when ``rst_reg_n`` rises, or is raised in
+the cycle after, is answered at the third or fourth ``clk_reg`` edge after the rise.
 
 Shared resources
 ----------------
@@ -390,6 +405,9 @@ Shared resources
      - outcome
    * - a commit while an offer is in progress
      - refused; STATUS[1] set; the committed and pending sets keep the earlier set
+   * - a commit acknowledged just before a beam's first beat
+     - a beam whose first beat is accepted at one of the first five ``clk_core`` edges after the commit's
+       ``reg_ack`` rises runs the earlier set, and a later beam runs the new set
    * - a write to a working register in the cycle of a commit
      - register accesses are sequential: a commit copies the working set as all earlier writes left it
    * - a tracker prior for a beam whose fit is running

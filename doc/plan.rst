@@ -317,7 +317,7 @@ Data flow and rates
      - 1,584
    * - fit and grid
      - 396 pilots x (N - 1 + N) cycles on four complex multipliers, plus fill
-     - 2,923 (bound 3,600)
+     - 2,923 + l0 (bound 3,600)
    * - data
      - 10 x 396 beats at one beat every two cycles
      - 7,920
@@ -333,10 +333,12 @@ least 396 cycles and the equalizer drains in 17.
 
 The requirement states the fit bound at N = 4 and g = 1. There the phase pass takes 3 cycles and the
 derotation pass 4 cycles for each of the 396 pilots (2,772 cycles), and the chain of the first group, the
-grid build's last group and the hand-over to ingress add 133 cycles, for 2,905. The slowest case of the
-locked runs is N = 4 and g = 2, at 2,923 cycles, since its first derotation pass starts later. The
-phase pass of later groups runs while the CORDICs work on earlier ones, so the multipliers wait mainly at
-the start and at the end of a beam. The fit pipeline below gives the cycles of each step.
+grid build's last group and the hand-over to ingress add 133 cycles, for 2,905 plus l0 cycles, l0 being
+the slot index of the first data symbol (0 to 4), which the phasor prefetch reaches one symbol a cycle
+from symbol 0. The slowest case of the locked runs is N = 4 and g = 2, at 2,923 cycles with l0 = 0, since
+its first derotation pass starts later. The phase pass of later groups runs while the CORDICs work on
+earlier ones, so the multipliers wait mainly at the start and at the end of a beam. The fit pipeline
+below gives the cycles of each step.
 
 Units
 -----
@@ -724,8 +726,8 @@ as a slot is free, and the rotating CORDIC computes one phasor for it.
      - 82
      - 128
    * - fit latency, bound 3,600 (release 1.0)
-     - 2,905 (2,874)
-     - 2,923 (2,914)
+     - 2,905 + l0 (2,874)
+     - 2,923 + l0 (2,914)
 
 The step cycles follow from the RTL and were checked against a trace of the testbench's ``shapes_b`` run
 (its first beam, N = 4, g = 1) and ``workload`` run (N = 4, g = 2), with the fit alone changed. The fit
@@ -738,9 +740,9 @@ cycles against release 1.0's 99,351, eight times the 9 cycles that the fit adds 
 The derotation pass of a group also waits for the grid build. It starts only while ``grid_ready`` is
 high, and not before the grid build has counted the first anchor of the group before, two cycles after
 that anchor. The grid build therefore sets part of the fit latency, most at fewer DMRS symbols, whose
-passes are shorter. A change to the grid build must keep within what the bound leaves at N = 4:
-(3,600 - 2,923) / 33 = about 20 cycles a group at g = 2, and (3,600 - 2,905) / 66 = about 10 cycles a
-group at g = 1.
+passes are shorter. A change to the grid build must keep within what the bound leaves at N = 4 and
+l0 = 4: (3,600 - 2,927) / 33 = about 20 cycles a group at g = 2, and (3,600 - 2,909) / 66 = about 10
+cycles a group at g = 1.
 
 Each complex multiplier forms the product of the symbol X = a + jb and the other operand Y = c + jd with
 three real products, a (c + d), d (a + b) and c (b - a). The real part of X Y is the first less the second,
@@ -1214,7 +1216,8 @@ Cycle budget. A beam takes 1,584 + 2,923 + 7,920 = 12,427 cycles at N = 4 and g 
 bubbles.
 
 Fit bound. 396 x (2N - 1) = 2,772 cycles at N = 4, plus 133 cycles at g = 1 and 151 at g = 2 for the
-chain of the first group, the grid build's last group and the hand-over, against 3,600.
+chain of the first group, the grid build's last group and the hand-over, plus l0 cycles for the phasor
+prefetch, at most 2,927 against 3,600.
 
 Egress latency. 1 + 2 + 1 + 2 + 1 + 2 + 1 + 1 + 4 + 1 + 1 = 17 cycles, as the equalizer pipeline table
 gives.

@@ -45,7 +45,7 @@ sign-off command with `--record` on the same layout, which the table shows.
 | crossings and raw resets | 800 ps in every mode | met | met |
 | clock slew | 60 ps at every clock pin | 44.1 ps at most at SS, 33.2 ps at the SRAM pins | 45.9 ps at most at SS, 33.2 ps at the SRAM pins |
 | port-register skew | 40 ps at 1.25 GHz | 13.7 ps | 13.8 ps |
-| slot, fit latency, equalizer latency | 137,500 / 3,600 / 17 cycles | 99,423 / 2,923 / 17 | same RTL |
+| slot, fit latency, equalizer latency | 137,500 / 3,600 / 17 cycles | 99,423 / 2,923 / 17, the fit at N = 4, g = 2 with the DMRS on symbols 2, 5, 8 and 11 | same RTL |
 | power on the workload at 1.25 GHz (estimate) | 75 mW | 72.1 mW | 72.3 mW |
 | power on the workload at 1.1 GHz (estimate, for information) | | 69.6 mW (release 1.3: 69.2 mW) | not run |
 | clock insertion at SS | | 249.6 ps in the clock report (246.2 ps by the sign-off command) | 253.2 ps in the clock report (249.4 ps by the sign-off command) |
