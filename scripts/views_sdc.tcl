@@ -112,6 +112,8 @@ set driver ""
 set result {}
 set comments {}
 set block ""
+set pattern {^\s*(set_false_path|set_multicycle_path|set_max_delay|set_min_delay|set_disable_timing)\M}
+set dropped 0
 foreach line $lines {
     if {$block ne ""} {
         if {$line eq "\}"} {
@@ -120,6 +122,9 @@ foreach line $lines {
             lappend result [regsub {^    } $line ""]
         } else {
             regexp {set_driving_cell -lib_cell (\S+)} $line -> driver
+            if {[regexp $pattern $line]} {
+                incr dropped
+            }
         }
         continue
     }
@@ -186,8 +191,8 @@ foreach variable [dict keys $references] {
     }
 }
 
-# Check that every timing exception is kept, with its written reason on the line above
-set pattern {^\s*(set_false_path|set_multicycle_path|set_max_delay|set_min_delay|set_disable_timing)\M}
+# Check that every timing exception outside a dropped block is kept, with its written reason on the
+# line above
 set exceptions 0
 set previous ""
 foreach line $result {
@@ -199,8 +204,8 @@ foreach line $result {
     }
     set previous $line
 }
-if {$exceptions != [llength [lsearch -all -regexp $lines $pattern]]} {
-    error "$mode_name: [llength [lsearch -all -regexp $lines $pattern]] exceptions in the constraints, $exceptions kept"
+if {$exceptions + $dropped != [llength [lsearch -all -regexp $lines $pattern]]} {
+    error "$mode_name: [llength [lsearch -all -regexp $lines $pattern]] exceptions in the constraints, $exceptions kept and $dropped left out with their block"
 }
 
 # Write the file with its title and origin
