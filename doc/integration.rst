@@ -1,5 +1,5 @@
-ondatra_chest integration notes, release 1.4
-=============================================
+ondatra_chest integration notes
+===============================
 
 ``ondatra_chest`` is the uplink channel estimator and combiner of the baseband die, with ten
 ``fakeram_256x128`` macros in a row along its south edge. It is delivered as the kit update ECO's routed
@@ -10,12 +10,12 @@ the clear of the status counters (CONTROL[1]), a clock gate for each SRAM macro 
 cells for a change after tape-out. These notes give you what you need to place, power, clock and time
 the block at the top level. The ports, registers and resets are described in the interface description.
 
-Release 1.4 is commit c3ad8ee. Every measured figure in these notes is that of its kit update ECO's
-layout, unless the text names another layout: the sign-off command's figures from run signoff-17, on
-the working build at 8 threads, and the figures of ``make views-check``, ``make clock-report-eco``,
-``make scan-shift-eco`` and the census from the same build. The release run signoff-18, ``make
-signoff`` of a clean checkout of commit c3ad8ee with the release bars, rebuilt the same layout (the base
-digest matched) and gave SIGNOFF PASS for both layouts. ``make views-check`` prints most of the figures again on a line that begins with
+Every measured figure in these notes is that of the kit update ECO's layout of the head (commit
+9a77f82, the RTL frozen at b260c6e), unless the text names another layout: the sign-off command's
+figures from run signoff-20, ``make signoff`` of a clean checkout, and the figures of ``make
+views-check``, ``make clock-report-eco``, ``make scan-shift-eco`` and the census from run signoff-19's
+working build of the same layout (the base digest matched). Release 1.4 (commit c3ad8ee) has another
+layout and pin order. ``make views-check`` prints most of the figures again on a line that begins with
 ``views_lef:`` or ``views_timing:``, and the clock figures are printed by ``make clock-report-eco``
 (``make clock-report`` for the frozen block) on lines that begin with ``clock_report:``. The positions
 of the supply straps are read from the kit update ECO's DEF. The IR drop and the power are reported by
@@ -52,15 +52,15 @@ pin lies on the die edge, 0.024 um wide and 0.084 um deep.
      - 111
 
 ``clk_core`` stands in the middle of the north edge, at x = 128.364 um (the edge's middle is at
-128.358 um), and ``clk_reg`` on the south edge at x = 171.852 um. The tracker outputs ``trk_report_*``
+128.358 um), and ``clk_reg`` on the south edge at x = 169.068 um. The tracker outputs ``trk_report_*``
 stand on the north edge between x = 136.812 and 140.268 um, beside ``clk_core``, and the tracker inputs
-``trk_prior_*`` between 161.964 and 170.220 um. The pin order file
+``trk_prior_*`` between 157.164 and 163.212 um. The pin order file
 (``build/views/ondatra_chest_pins.txt``) lists every signal pin with its edge, layer and centre, from south
 to north on the west and east edges and from west to east on the north and south edges. Take your pin
 order from it, since bits of a bus are not placed in index order.
 
-The pin order has changed since release 1.3. Every pin keeps its edge and layer, but the tracker
-outputs moved beside ``clk_core`` and other pins stand at other positions and in another order, so a
+The pin order has changed since release 1.4, and most signal pins stand elsewhere on their edge.
+Every pin keeps its edge and layer, and the tracker outputs keep their place beside ``clk_core``, but a
 top built for an earlier release must take the new pin order file.
 
 Signals use M1 to M7 inside the block, and the power grid uses M8 and M9. The abstract blocks M1 to M9
@@ -94,12 +94,12 @@ Note that the row-end straps have moved since release 1.1, whose ``VDD`` straps 
 (0.6 um wide and ending at y = 89.950 um) and 247.853 um and whose ``VSS`` strap stood at x = 7.615 um,
 so a grid drawn for release 1.1 must be checked against these positions. The abstract lists each strap
 as a shape of its supply pin. Connect your grid to every strap from above. The block's static IR drop
-at 1.25 GHz, the grade that draws the most current, is 0.59% on ``VDD`` (4.12 mV) and 1.05% on ``VSS``
-(7.33 mV), computed with every M9 strap fed at once on the frozen block of release 1.4's working build
-(the sign-off command's power and IR checks, run alone), and it will be higher where a strap is left
-unconnected. The worst ``VDD`` drop lies at (135.054, 155.79) um, at the root buffer of the ``clk_core``
-tree, and the worst ``VSS`` drop at (130.788, 88.02) um, at the clock gate of pilot bank 5
-(``g_pilot[5].u_pilot_bank.u_clock_gate.u_icg``). Release 1.3 gave 0.64% and 0.99% at 1.1 GHz. The IR-drop limit of the specification is shared between the
+at 1.25 GHz, the grade that draws the most current, is 0.60% on ``VDD`` (4.22 mV) and 1.00% on ``VSS``
+(7.02 mV) on the frozen block in run signoff-20 (0.61% and 1.02% on the kit update ECO), computed with every M9 strap fed at
+once, and it will be higher where a strap is left unconnected. The worst ``VDD`` drop lies at (132.84,
+156.33) um, at a leaf buffer of the ``clk_core`` tree, and the worst ``VSS`` drop at (130.788, 88.02)
+um, at the clock gate of pilot bank 5 (``g_pilot[5].u_pilot_bank.u_clock_gate.u_icg``). Release 1.4 gave
+0.59% and 1.05%, and release 1.3 0.64% and 0.99% at 1.1 GHz. The IR-drop limit of the specification is shared between the
 levels, because their drops add, so keep your grid's drop to the straps within the rest of it.
 
 Power
@@ -121,32 +121,34 @@ a simulation without cell delays.
      - kit update ECO, 1.25 GHz
      - frozen block, 1.1 GHz
    * - total
-     - 72.1 mW
-     - 72.3 mW
-     - 69.6 mW
+     - 72.4 mW
+     - 72.5 mW
+     - 69.9 mW
    * - macros (50 mW of it assumed)
      - 55.6 mW
-     - 55.7 mW
+     - 55.6 mW
      - 55.1 mW
    * - clock network
      - 2.9 mW
      - 2.9 mW
-     - 2.5 mW
+     - 2.6 mW
    * - flip-flops
-     - 6.4 mW
-     - 6.4 mW
-     - 5.6 mW
+     - 6.5 mW
+     - 6.5 mW
+     - 5.7 mW
    * - combinational cells
-     - 7.2 mW
      - 7.3 mW
-     - 6.3 mW
+     - 7.4 mW
+     - 6.4 mW
    * - leakage (in the groups above)
      - 1.4 mW
      - 1.4 mW
      - 1.4 mW
 
-Release 1.3 drew 69.2 mW in its frozen block and 69.3 mW in its kit update ECO at 1.1 GHz (run
-signoff-15), and release 1.2 98.0 mW (run signoff-14).
+The 1.25 GHz figures are from run signoff-20, and the 1.1 GHz figures from a power run on run
+signoff-19's working build of the same layout. Release 1.4 drew 72.1 mW in its frozen block and 72.3 mW
+in its kit update ECO at 1.25 GHz and 69.6 mW at 1.1 GHz (run signoff-17), release 1.3 69.2 mW at
+1.1 GHz (run signoff-15), and release 1.2 98.0 mW (run signoff-14).
 
 Clocks
 ------
@@ -164,34 +166,34 @@ the pin, with the mean register arrival midway between its early and late values
      - SS
      - FF
    * - ``clk_core`` mean register arrival
-     - 253.2 ps
-     - 147.7 ps
+     - 250.1 ps
+     - 146.9 ps
    * - ``clk_core`` tracker output registers
-     - 79.6 to 81.2 ps
-     - 43.4 to 44.5 ps
+     - 80.0 to 81.8 ps
+     - 43.3 to 44.3 ps
    * - ``clk_core`` SRAM clock pins
-     - 147.9 to 157.8 ps
-     - 81.1 to 89.9 ps
+     - 148.7 to 158.6 ps
+     - 81.3 to 90.1 ps
    * - ``clk_reg`` mean register arrival
-     - 185.8 ps
-     - 110.0 ps
+     - 182.5 ps
+     - 109.5 ps
 
-The port registers of ``clk_core`` lie within 12.5 ps of its mean arrival at SS (10.7 ps at FF), and
-those of ``clk_reg`` within 4.4 ps (2.4 ps at FF). The clock figures are the same in every mode.
+The port registers of ``clk_core`` lie within 14.6 ps of its mean arrival at SS (13.7 ps at FF), and
+those of ``clk_reg`` within 1.6 ps (2.8 ps at FF). The clock figures are the same in every mode.
 
 Each SRAM macro's clock passes through a clock gate of its own (ICGx8DC,
 ``g_*.u_*_bank.u_clock_gate.u_icg``), which is placed in the channel beside the macro's clock pin. The
 gate is enabled by the macro's chip enable and opened by ``scan_en``, so in functional operation a macro
 takes a clock edge only in a cycle with an access, and in scan shift it takes every edge. The gates' clock
-pins arrive at 111.7 to 121.6 ps at SS and 62.8 to 71.5 ps at FF. The macros' clock pins follow at the
-arrivals in the table, 98.9 ps ahead of the mean register arrival at SS (60.9 ps at FF), with a slew of
+pins arrive at 112.4 to 122.4 ps at SS and 63.0 to 71.7 ps at FF. The macros' clock pins follow at the
+arrivals in the table, 94.9 ps ahead of the mean register arrival at SS (59.9 ps at FF), with a slew of
 at most 33.2 ps at SS and 16.4 ps at FF.
 
 Drive each clock pin with a transition of at most 60 ps, the block's limit on every clock pin. The
 insertion is inside the timing views, so give the block no clock latency of your own. Note that the
 tracker captures ``trk_report_*`` with a clock that must be balanced against the edge at the block's
-``clk_core`` pin, not against the block's mean arrival, because those outputs launch 172.8 ps ahead
-of the common level at SS (103.8 ps at FF).
+``clk_core`` pin, not against the block's mean arrival, because those outputs launch 169.1 ps ahead
+of the common level at SS (103.1 ps at FF).
 
 Port budgets
 ------------
@@ -234,11 +236,11 @@ same share of its 800 ps period as the requirement gives the 1.1 GHz grade (mode
      - 40% of the port's clock period
      - mean arrival of the chain's clock
 
-The tracker outputs' clock-to-output is 186.8 to 212.6 ps at SS and 102.4 to 113.2 ps at FF, from the
-edge at the ``clk_core`` pin, against 429.5 to 459.9 ps and 239.6 to 251.9 ps for the egress outputs, as
-the layout gives them (the views within 0.4 ps). At 1.25 GHz the tracker outputs have 800 - 520 - 27 =
-253 ps inside the block, so the slowest keeps 40.4 ps at SS. Release 1.3 gave 221.6 to 243.4 ps at SS,
-before the outputs and their registers moved beside the clock pin.
+The tracker outputs' clock-to-output is 195.0 to 212.9 ps at SS and 105.3 to 113.3 ps at FF, from the
+edge at the ``clk_core`` pin, against 426.1 to 453.2 ps and 241.2 to 253.9 ps for the egress outputs, as
+the layout gives them (the views within 0.3 ps). At 1.25 GHz the tracker outputs have 800 - 520 - 27 =
+253 ps inside the block, so the slowest keeps 40.1 ps at SS. Release 1.4 gave 186.8 to 212.6 ps at SS,
+and release 1.3 221.6 to 243.4 ps, before the outputs and their registers moved beside the clock pin.
 
 Constraints
 -----------
@@ -283,19 +285,19 @@ driver (``BUFx4_ASAP7_75t_R``) at the clock pin, as in sign-off. All three modes
      - TT
      - FF
    * - ``clk_core``
-     - 233.0 / 273.0 ps
-     - 175.2 / 203.1 ps
-     - 142.0 / 164.4 ps
+     - 230.3 / 269.7 ps
+     - 173.8 / 201.3 ps
+     - 141.3 / 163.8 ps
    * - ``clk_reg``
-     - 170.7 / 201.0 ps
-     - 129.4 / 151.0 ps
-     - 106.0 / 123.6 ps
+     - 168.3 / 196.7 ps
+     - 127.6 / 149.6 ps
+     - 105.7 / 122.0 ps
 
 Note that a file is valid at its own corner only. The ``clk_core`` arrivals move by about 100 ps from SS
 to FF, which is more than the tracker inputs' slack. ``make views-check-corner-bad`` shows the effect.
-On release 1.4's kit update ECO (its working build), the SS file read with the FF view gives the tracker
-inputs 90.7 ps of hold slack that they don't have, and the FF file read with the SS view gives them
-107.8 ps of setup slack that they don't have (92.8 and 111.1 ps on release 1.3's layout).
+On the head's kit update ECO (run signoff-19's working build), the SS file read with the FF view gives
+the tracker inputs 88.6 ps of hold slack that they don't have, and the FF file read with the SS view
+gives them 104.2 ps of setup slack that they don't have (90.7 and 107.8 ps on release 1.4's layout).
 
 The tracker outputs count from the ``clk_core`` pin in every file, so their budgets carry no arrival.
 The files leave the inputs undriven, since your own cells drive them, and they keep every timing
@@ -322,7 +324,7 @@ The block has 16 scan chains, ``scan_in[i]`` to ``scan_out[i]``, with ``scan_en`
 ``scan_en`` at 0 in functional operation. Every ``scan_out`` is then 0 in the frozen block and the kit
 update ECO alike, since the scan stitching gates each chain's output with ``scan_en`` (an AND2 at the
 chain's last flip-flop). The four-state reset simulation of both routed netlists, which fails where a
-scan output gate is held open, passed on release 1.4's working build (``make reset-four-state-netlist``).
+scan output gate is held open, passed on run signoff-19's working build (``make reset-four-state-netlist``).
 
 .. list-table::
    :header-rows: 1
@@ -346,11 +348,19 @@ kit update ECO have the same chains, and the counter clear's four flip-flops, wh
 metal-only ECO added by metal, are stitched with the others. The exact list, with each chain's length
 and polarity, is written to ``build/cts/scan_chains.txt``. ``make scan-shift`` and ``make
 scan-shift-eco`` flush every chain of the frozen block's and the kit update ECO's netlist, and both
-passed on release 1.4's working build. Scan flip-flops of the kit have an inverting output, so a chain of odd length
+passed on run signoff-19's working build. Scan flip-flops of the kit have an inverting output, so a chain of odd length
 inverts.
 
-In scan shift both clocks run at 100 MHz and ``scan_en`` is held at 1, which opens every clock gate.
-The shift mode's constraints are ``constraints/ondatra_chest_shift.sdc``, handed off as
+In scan shift both clocks run at 100 MHz and ``scan_en`` is 1, which opens every clock gate. The shift
+mode's constraints leave ``scan_en`` free against ``clk_core``, with its port budget, and leave its
+paths into ``clk_reg`` untimed: the SE checks of chain 15's flip-flops are disabled, chain 15's scan
+output gate is held at 1, and the SE pins of the register port's ten clock gates at 0. With SE held at
+1 the timer passes no rising edge through the kit's clock gate cells, and at 0 the gate keeps its clock
+arc, so every register is clocked and every endpoint constrained in this mode, which ``make
+check-modes-routed`` checks on both layouts at SS and FF. Against ``clk_reg`` the enable would be a
+crossing, whose 800 ps bound its 40% budget alone exceeds. Time your scan shift the same way, since holding ``scan_en`` at 1 on the port leaves the
+registers behind the clock gates without a check. The shift mode's constraints are
+``constraints/ondatra_chest_shift.sdc``, handed off as
 ``ondatra_chest_shift_SS.sdc`` and its TT and FF files. Every port's budget is 40% of the 10 ns period,
 from the mean register arrival, except the tracker outputs, which count from the ``clk_core`` pin as in
 functional operation.
@@ -400,7 +410,8 @@ Views
 The views of the kit update ECO are extracted with the kit update's wire capacitance, and those of the
 frozen block with the kit's own. The SRAM has a typical view only, and its layout is an empty cell in the
 GDS, since the kit holds no layout of it: merge the SRAM's own layout at the top. Timing through the SRAMs is
-derated by 10% for that reason. Every figure that rests on the SRAM model is an estimate, which
+derated by 10% for that reason, its setup and hold times included. Every figure that rests on the SRAM
+model is an estimate, which
 includes the block's internal setup slack, the SRAM clock arrivals above, and the IR drop with its
 assumed 5 mW per macro.
 
@@ -413,16 +424,11 @@ The timing check times each corner's view alone, in a wrapper that brings every 
 constraints file of the same corner and ``BUFx4_ASAP7_75t_R`` on every input as your driver. It compares
 the worst setup and hold slack of every port with the flat layout that the views were written from,
 timed with its SPEF and the block's own constraints at the same corner, in all three modes. It allows a
-difference at a port of about 1% of the mode's clock period, 10 ps in the functional modes and, since
-run signoff-12, 100 ps in scan shift, because a view holds each input as one pin capacitance behind your
-driver and gives no common clock path credit. On release 1.4's working build it compared 806 slacks at
-each corner in each functional mode, with the largest difference 3.6 ps at SS and 1.8 ps at FF in both
-(setup of ``reg_ack``), and in scan shift 6.7 ps at SS (``reg_wdata[26]``) and 5.2 ps at FF (hold of
-``scan_out[12]``). The rest of this section gives release 1.3's figures, from run signoff-15's layout,
-which were not measured again. The hand-off arrivals are measured by the layout tool, and they were
-within 0.3 ps of those that the flat timing finds in the functional mode (the early ``clk_core`` arrival
-at SS), and within 7.6 ps in scan shift (the late ``clk_core`` arrival at SS). The largest differences
-in the functional mode (view minus layout) were:
+setup difference at a port of about 1% of the mode's clock period, 10 ps in the functional modes and
+100 ps in scan shift, and a hold difference of 10 ps in every mode, because a view holds each input as
+one pin capacitance behind your driver and gives no common clock path credit. In run signoff-19 it
+compared 806 slacks at each corner in each functional mode and 840 in scan shift, every port of the
+block in that mode. The largest differences in the functional mode (view minus layout) were:
 
 .. list-table::
    :header-rows: 1
@@ -433,50 +439,48 @@ in the functional mode (view minus layout) were:
      - FF setup
      - FF hold
    * - ingress
-     - -1.1 ps
-     - -0.5 ps
-     - -0.8 ps
-     - -0.2 ps
+     - -8.6 ps
+     - -2.1 ps
+     - -4.4 ps
+     - +1.7 ps
    * - egress
-     - -2.7 ps
-     - -0.7 ps
-     - -0.7 ps
-     - -0.1 ps
-   * - tracker inputs
+     - -2.4 ps
+     - +2.1 ps
+     - -0.4 ps
      - +0.3 ps
+   * - tracker inputs
+     - -1.8 ps
+     - -2.2 ps
+     - -0.1 ps
+     - -0.4 ps
+   * - tracker outputs
      - -0.6 ps
      - +0.3 ps
-     - -0.2 ps
-   * - tracker outputs
-     - -0.9 ps
-     - +0.6 ps
-     - -0.5 ps
-     - +0.3 ps
+     - -0.4 ps
+     - +0.2 ps
    * - register port
-     - -2.3 ps
-     - +1.6 ps
-     - -1.3 ps
+     - -2.9 ps
+     - +2.6 ps
+     - -1.7 ps
+     - +1.3 ps
+   * - scan
+     - -3.9 ps
+     - -2.2 ps
+     - -1.7 ps
      - +0.9 ps
-   * - scan inputs
-     - -2.3 ps
-     - +1.2 ps
-     - -1.6 ps
-     - +1.2 ps
 
-The egress differences at SS are at the ``out_ready`` input. In the functional mode the check compares
-806 slacks at each corner and leaves out the 32 of the scan outputs, which only the view times. In scan
-shift it compares 310 and leaves out 528 port paths that the view times and the layout does not. The
-largest differences are 2.7 and 1.6 ps in the functional mode at SS and FF, and 10.4 and 4.4 ps in scan
-shift. The 10.4 ps is the setup slack of ``out_ready`` at SS, where run signoff-12 found 10.3 ps and
-failed the 10 ps that the check then allowed in scan shift. With ``scan_en`` held at 1, the flat timing
-passes no rising clock edge through any of the 107 clock gates (97 for register groups and one for each
-SRAM), so the registers behind them have no setup or hold check in that mode. The views are written
-with the functional constraints and ``scan_en`` free, and keep those paths. With ``scan_en`` free they
-also keep the scan outputs' arcs, which the scan output gates would otherwise make constant, so that
-your scan shift timing reaches ``scan_out``; hold ``scan_en`` by case analysis in each mode, as the
-hand-off constraints do. In the functional mode the view then times the 16 scan outputs, which the
-layout holds at 0, and the check accepts those 32 paths by name (``make views-check-bad`` shows it
-failing without that allowance).
+The ingress difference at SS is the setup slack of ``in_sob`` (173.4 ps on the layout at 909 ps), which
+reaches the ``in_ready`` register at a beam boundary. The ``fast`` mode gives the same differences. In
+scan shift the largest differences were 8.6 ps at SS and 4.5 ps at FF, both at ``in_sob``, and the
+largest hold difference 3.3 ps (``scan_out[8]`` at SS).
+
+The views are written with the functional constraints and ``scan_en`` free. With ``scan_en`` free they
+keep the scan outputs' arcs, which the scan output gates would otherwise make constant, so that your
+scan shift timing reaches ``scan_out``; hold ``scan_en`` at 0 by case analysis in the functional modes,
+as the hand-off constraints do. In the functional mode the view then times the 16 scan outputs, which
+the layout holds at 0, and the check accepts those 32 paths by name (``make views-check-bad`` shows it
+failing without that allowance). The hand-off shift constraints leave ``scan_en`` free and cut its arcs
+into the registers and scan output of ``clk_reg``, which the layout holds at their shift value.
 
 The TT view is read back by ``make views``, and the TT constraints are written as the others, but
 neither is compared with the layout. ``make views-check`` takes about 4 minutes, most of it in the flat
@@ -529,7 +533,7 @@ output open, so it neither switches nor loads the clock tree. No unused spare fl
 chain. The spares take 122.7 um2, and their count is 1.46% of the kit update ECO's 72,351 design cells,
 which the census counts apart from them.
 
-In release 1.4 every spare is unused. A metal-only change connects spares and leaves their names, as
+In the head's layout every spare is unused. A metal-only change connects spares and leaves their names, as
 release 1.2's metal-only ECO did with 33 of them, so the prefix does not mean that a cell is unused.
 You must leave every spare as it is. The abstract covers them, so a top that places the block as a
 macro can't reach them. If you flatten the block, or run its netlist through a flow of your own, keep
@@ -544,16 +548,17 @@ The kit update ECO's database differs from the frozen block only in cells that w
 to meet timing with the update's wire capacitance. The SRAMs, pins, pin order, outline and clock tree
 are unchanged. Its sign-off configuration, ``signoff/ondatra_chest_eco.toml``, holds those to the frozen
 block and bounds the changed cells at 5%, and the flow's spare cell census stops on any spare that the
-ECO moved or connected. In run signoff-17 the ECO changed 0.13% of the standard-cell instances (55 added
-and 38 resized). Its
+ECO moved or connected. In run signoff-20 the ECO changed 0.20% of the standard-cell instances (114 added
+and 35 resized). Its
 layout is the tape-out database, on which every metal-only change is made.
 
 Metal-only ECO
 --------------
 
-Releases 1.3 and 1.4 have no metal-only ECO. A change after its tape-out is made in metal on the kit update ECO's
+Releases 1.3 and 1.4 and the head have no metal-only ECO. A change after its tape-out is made in metal on the kit update ECO's
 database by the stage in release 1.2's commit ad47a14, which builds release 1.2's metal-only ECO and
-holds the worked flow for the next such change. That ECO connected 33 spare cells and routed the 90
+holds the worked flow for the next such change. Its scripts, configuration and patches also stand in
+``eco/release-1.2/`` as they are at that commit, outside the build. That ECO connected 33 spare cells and routed the 90
 nets that they touch again, with no cell added, removed, moved or resized, every other net's wiring
 kept, and the pins, pin order, outline and the supply straps on M8 and M9 of the kit update ECO. Its
 sign-off configuration held the layout to the kit update ECO's and allowed no net beyond those 90 to be

@@ -192,7 +192,9 @@ Beams arrive one after the other, each as 5,544 beats: first the N DMRS symbols 
 
 The block counts the beats itself from the active configuration. ``in_ready`` follows these rules:
 
-- During the DMRS symbols, every beat is accepted at once.
+- During the DMRS symbols, every beat is accepted at once. ``in_ready`` stays high from the beam's first
+  beat until the last DMRS beat is accepted, also in cycles with ``in_valid`` low, and is low from the
+  next edge.
 - After the last DMRS beat, ``in_ready`` stays low until the beam's grid is ready, at most 3,600 cycles
   after that beat was accepted.
 - During the data symbols, a beat is accepted at most every second cycle, and only when the egress
@@ -220,10 +222,12 @@ Latency. A data beat accepted at edge e has its two subcarriers transferred at e
 whenever ``out_ready`` is high at every edge from e - 1 to e + 17. The window starts before the
 acceptance because ``in_ready`` is a register: admission is decided one edge ahead, so a stall at edge
 e - 1 or e is not yet seen when the beat is accepted. ``out_ready`` low delays the
-subcarriers behind the stall by the stall's length. Admission then pauses for about one cycle per
-subcarrier that the stall left in the FIFO, so the next beat admitted again leaves with the fixed
-latency. Because the admission count sees a transfer two edges late, each stall can cost at most one
-cycle more than its length. No
+subcarriers behind the stall by the stall's length. The block counts the subcarriers that are admitted
+and not yet transferred, taking each data beat at the edge that accepts it, and admits the next beat
+while at most 17 are outstanding after its acceptance, its own two included. Admission therefore pauses
+for about one cycle per subcarrier that the stall left in the FIFO, so the next beat admitted again
+leaves with the fixed latency, and each stall costs at most one cycle more than its length (a stall of
+s cycles delays the next data beat by s cycles when ``out_ready`` is high on either side of it). No
 subcarrier is lost or repeated, whatever ``out_ready`` does.
 
 Tracker

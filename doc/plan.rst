@@ -603,7 +603,8 @@ Memories
 
 All ten memories are ``fakeram_256x128``: 16.72 x 84.0 um, one read or write port, one cycle of read
 latency, no write mask, signal pins on the west edge on M4, and a typical timing view only (218 ps clock to
-output, 50 ps setup and hold), derated by 10%. Every figure that rests on that view is an estimate. Read
+output, 50 ps setup and hold), derated by 10% in its arcs and in its setup and hold times (55 ps
+each). Every figure that rests on that view is an estimate. Read
 data is undefined in the cycle after a cycle with chip enable low, so it is always used in the cycle
 after its read, captured into a register or, in the grid build, written straight back, and never read from
 the macro twice.
@@ -944,8 +945,13 @@ The pipeline never stalls. The egress FIFO holds 24 subcarriers. Ingress admits 
 subcarriers in the FIFO and in flight, together with the beat, will have left the FIFO by the time the beat
 arrives while ``out_ready`` stays high. So the FIFO cannot overflow, every beat leaves exactly 17 cycles
 after it was accepted unless ``out_ready`` falls during its flight, and a stall of s cycles delays
-admission by s cycles rather than by a whole pipeline drain. ``out_ready`` reaches neither the lanes nor
-ingress except through that count.
+admission by s cycles rather than by a whole pipeline drain. The egress counts the subcarriers admitted
+and not yet transferred, taking each data beat at the edge that accepts it (``in_valid`` and ``in_ready``
+in the data symbols), and allows the next beat while at most 17 are outstanding after that edge, the
+beat's own two included. Since ``in_ready`` is a register, that decision governs the acceptance two edges
+later. The count's next values are formed from its register alone, so that the accepted beat from the
+west edge and the transfer from the east edge only select among them. ``out_ready`` reaches neither the
+lanes nor ingress except through that count.
 
 Every multiplier of the equalizer is a whole product in one stage. Release 1.0 split each multiplier into
 byte parts and copied their operands after its first placement, which failed setup by up to 103 ps
@@ -1145,10 +1151,19 @@ Clocks, resets and modes
 The modes are ``func``, ``fast`` and ``shift``, each with its own SDC. The two functional modes differ
 only in the core period and the port budgets, which in ``fast`` are the same shares of the period as the
 requirement gives for ``func``. Uncertainty is 27 ps for setup and 8 ps for hold in every mode, and
-derates are 5% early and late, with 10% more on the macros. Every crossing and the raw resets are bounded
-to 800 ps in every mode, one core period of the faster grade. Synthesis and every setup repair of the
-layout time the ``fast`` mode, which meets the ``func`` budgets too, since each of them is at least as
-long. Hold is the same in all three modes.
+derates are 5% early and late, with 10% more on the macros' arcs and their setup and hold times. Every
+crossing and the raw resets are bounded to 800 ps in every mode, one core period of the faster grade.
+Synthesis and every setup repair of the layout time the ``fast`` mode, which meets the ``func`` budgets
+too, since each of them is at least as long. Hold is the same in all three modes.
+
+The functional modes hold ``scan_en`` at 0. Scan shift leaves it free against ``clk_core`` with its
+port budget, since with SE held at 1 the timer passes no rising edge through the kit's clock gates. Its
+paths into ``clk_reg`` are left untimed, because there it would be a crossing whose 800 ps bound its 40%
+budget alone exceeds: the SE checks of chain 15's 494 flip-flops are disabled, chain 15's scan output
+gate is held at 1, and the register port's ten gates' SE at 0, which keeps their clock arc. Case
+analysis at 1 on chain 15's scan enables would make the register port a constant shift register in the
+crossing check, which takes ``scan_in`` as 0. So every register is clocked and every endpoint
+constrained in all three modes.
 
 Each domain has its own reset, ``rst_core_n`` and ``rst_reg_n``, active low. Each is synchronized into its
 own domain and used synchronously there. Each is also synchronized into the other domain, where it clears
@@ -1288,7 +1303,7 @@ their own put the port registers outside the port-register window (run tracker-i
 judged by their ``fast``-mode setup slack, at least 25 ps at SS.
 
 Macro clock offset. The macros' clock pins are driven from a branch that arrives about 100 ps ahead of
-the mean register arrival at SS (about 60 ps at FF). The macros need 50 ps of input hold plus 10% derate;
+the mean register arrival at SS (about 60 ps at FF). The macros need 55 ps of input hold, 50 ps derated by 10%;
 with registers launching 60 ps after the macro's clock at FF and a clock-to-output of at least 15 ps,
 hold has about 20 ps to spare without a buffer on each of the 1,380 macro inputs, and the read path gains
 the same 100 ps at SS.
@@ -1296,11 +1311,16 @@ the same 100 ps at SS.
 Outline. The die is 1.45 wide to 1 high, sized from the synthesized area at 52% utilization (cells and
 macros over the core), and is fixed at RTL freeze. The ten macros cover 10 x 1,404 = 14,045 um^2.
 
-RTL freeze. The RTL of release 1.4 is frozen at commit 420db25, the last change to rtl/, which adds the
-two cuts of the 1.25 GHz grade (see The 1.25 GHz grade). Its synthesis in the ``fast`` mode gives
-64,761 cells (64,751 standard cells and the ten macros) and 21,770 um^2 by the libraries' areas, 12.8%
-of them SLVT. The floorplan keeps release 1.1's outline, which the netlist fills to 52.9%, within a point
-of 52%. A later RTL change needs a reason from a report, a review finding or a failing test.
+RTL freeze. The RTL is frozen at commit b260c6e, the last change to rtl/, which mends the ingress's
+``in_ready`` decisions and the egress's admission count against the interface description (each with a
+failing directed test). Its synthesis in the ``fast`` mode gives 63,602 cells (63,592 standard cells and
+the ten macros) and 21,707 um^2 by the libraries' areas, 15.4% of them SLVT. The floorplan keeps release
+1.1's outline, which the netlist fills to 52.7%, within a point of 52%. A later RTL change needs a reason
+from a report, a review finding or a failing test.
+
+The RTL of release 1.4 was frozen at commit 420db25, which adds the two cuts of the 1.25 GHz grade (see
+The 1.25 GHz grade). Its synthesis gives 64,761 cells and 21,770 um^2, 12.8% of them SLVT, which fill
+the fixed core to 52.9%.
 
 The RTL of release 1.3 was frozen at commit f4fce59, which holds the counter clear and the clock gates of
 the SRAMs, the fit, the LS stages and the prior table. Its synthesis at 909 ps gives 61,241 cells and

@@ -279,3 +279,23 @@ run fast-1 on); the area is the standard-cell area in square micrometres.
      - 0 (deck, sampled)
      - 9,627
      - signoff-18.rst
+   * - signoff-19
+     - 0636beb
+     - the handshake mends and the stricter shift and SRAM checks in the working build: make signoff with --record; the floorplan check and the frozen block's crossings in scan shift failed, stopped in the kit update ECO's run
+     - fast +32.8 (flow; ECO +26.1)
+     - 0
+     - +10.5 (flow; ECO +10.6)
+     - 12 edges 12 tracks, then 19 edges 21 tracks over the adjusted capacity after repair
+     - 0 (deck, sampled)
+     - 9,679
+     - signoff-19.rst
+   * - signoff-20
+     - 9a77f82, a6fa3bb
+     - make signoff with --record of a clean checkout: SIGNOFF PASS for both layouts in all three modes and every own check (the clone fast-forwarded to a6fa3bb before the views check)
+     - fast +33.8, func +73.7 (ECO fast +26.4, func +72.3)
+     - 0
+     - +10.0 (ECO +10.1)
+     - as signoff-19, the same layout
+     - 0 (deck, sampled)
+     - 9,679
+     - signoff-20.rst
