@@ -102,8 +102,7 @@ then runs the RTL's assertions over the ten runs in the simulator (`make asserti
 bad case), the layout flow through placement (`make place`), the equivalence check of the placed
 netlist against the RTL (`make equivalence`), `signoff run --early` on the placed layout (`make early`),
 every mode's constraints on the placed layout (`make check-modes`), the floorplan and scan check (`make check-floorplan`) and the spare census, each also on a known bad
-input. At commit c70842d it took 14.1 minutes in a clean clone with an empty environment, beside a
-sign-off run.
+input. At commit 76bc897 it took 19.7 minutes in a clean clone with an empty environment.
 
 ## Tools
 
